@@ -1,0 +1,440 @@
+Rhodonite-TRM interface
+=======================
+
+This is what the clusters, the front end and the scan controller see of the
+ring manager. Every port is synchronous to ``clk``. A transfer on a valid/ready
+channel happens in a cycle in which both valid and ready are high at the rising
+edge that ends it. That cycle is the transfer's *acceptance cycle*; cycle
+numbers below count from it (cycle 0).
+
+The ring holds 8,192 lines of 16 bytes. Line ``A`` lives in bank ``A[2:0]``.
+Records are numbered 0 to ``R-1`` with ``R = 8 * RECORDS_PER_BANK``. The
+implemented value of ``RECORDS_PER_BANK`` is 80, so ``R`` is 640 and record
+numbers are 10 bits wide.
+
+Top-level ports
+---------------
+
+``N`` is 0 to 3. Directions are seen from the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 50
+
+   * - port
+     - dir
+     - bits
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - fabric clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``clusterN_req_valid``
+     - in
+     - 1
+     - request valid
+   * - ``clusterN_req_ready``
+     - out
+     - 1
+     - request accepted at this edge if valid is high; driven from a register
+   * - ``clusterN_req_opcode``
+     - in
+     - 3
+     - request code, see `Requests`_
+   * - ``clusterN_req_operand``
+     - in
+     - 32
+     - line, size or record and count, by opcode
+   * - ``clusterN_req_tag``
+     - in
+     - 6
+     - returned with the response; names a reservation for ``ALLOC``
+   * - ``clusterN_req_data``
+     - in
+     - 128
+     - write payload, or the grant word of a ``LAUNCH`` in bits 63 to 0
+   * - ``clusterN_rsp_valid``
+     - out
+     - 1
+     - response valid for exactly one cycle; there is no ready
+   * - ``clusterN_rsp_status``
+     - out
+     - 2
+     - 0 ``OK``, 1 ``RETRY``, 2 ``ERROR``; 3 is never sent
+   * - ``clusterN_rsp_tag``
+     - out
+     - 6
+     - tag of the request answered
+   * - ``clusterN_rsp_data``
+     - out
+     - 128
+     - read line, or the grant word of an ``ALLOC``; zero otherwise
+   * - ``frontend_out_valid``
+     - out
+     - 1
+     - descriptor or register reply valid
+   * - ``frontend_out_ready``
+     - in
+     - 1
+     - front end takes the word at this edge
+   * - ``frontend_out_data``
+     - out
+     - 64
+     - launch descriptor or register reply, see `Front-end words`_
+   * - ``frontend_in_valid``
+     - in
+     - 1
+     - configuration packet valid
+   * - ``frontend_in_ready``
+     - out
+     - 1
+     - packet accepted at this edge if valid is high; driven from a register
+   * - ``frontend_in_data``
+     - in
+     - 64
+     - configuration packet
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, bypasses the reset synchronizer; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 20
+     - scan chain inputs; chains 0 to 15 are two per bank (bank ``b`` has chains ``2b`` and ``2b+1``), 16 to 19 belong to the top
+   * - ``scan_out``
+     - out
+     - 20
+     - scan chain outputs; their value is undefined in functional operation
+
+Once valid is high on a request channel or on ``frontend_out``, the payload
+must stay stable and valid must stay high until the transfer happens.
+``frontend_out`` keeps to this rule on the block's side.
+
+Requests
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 44
+
+   * - code
+     - name
+     - operand and data
+     - response
+   * - 0
+     - ``READ``
+     - ``operand[12:0]`` line
+     - ``OK`` with the line in ``rsp_data``
+   * - 1
+     - ``WRITE``
+     - ``operand[12:0]`` line, ``data`` the payload
+     - none
+   * - 2
+     - ``ALLOC``
+     - ``operand[10:0]`` size in lines, 1 to 1,024
+     - ``OK`` with the grant word, ``RETRY`` or ``ERROR``
+   * - 3
+     - ``LAUNCH``
+     - ``operand[9:0]`` record, ``operand[31:16]`` child count, ``data[63:0]`` the record's grant word
+     - ``OK``, ``RETRY`` or ``ERROR``
+   * - 4
+     - ``RETIRE``
+     - ``operand[9:0]`` record
+     - none
+   * - 5
+     - ``CANCEL``
+     - none; ``tag`` names the reservation
+     - none
+   * - 6, 7
+     - reserved
+     - none
+     - none; counted in ``REQUEST_ERRORS``
+
+Operand bits outside the fields shown are ignored. ``rsp_data`` is zero in
+every response except an ``OK`` to ``READ`` or ``ALLOC``.
+
+The grant word is laid out as follows, with every other bit zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9 to 0
+     - record
+   * - 28 to 16
+     - base line
+   * - 42 to 32
+     - size in lines, 1 to 1,024
+
+Issue order and response timing
+-------------------------------
+
+Each port keeps its requests in order. An accepted request waits in the port
+until it *issues*, and a port issues at most one request per cycle, in
+acceptance order. A request that has a response (``READ``, ``ALLOC`` and
+``LAUNCH``) is answered exactly 7 cycles after the cycle in which it issues.
+Because a port issues at most one request per cycle, its responses never
+collide, and they come back in request order.
+
+Without contention a request issues in cycle 1, so its response is valid in
+cycle 8. The following hold a request back, and count as contention:
+
+* a ``READ`` whose bank takes a read from another port in that cycle (each bank
+  takes one read per cycle, in round-robin order over the ports);
+* a ``READ`` to a bank that holds a write from the same port that has not yet
+  been written;
+* a ``READ`` to a bank that has queued writes in the cycle that the bank keeps
+  free of reads (one cycle in four while it has writes queued);
+* a ``WRITE`` whose bank has no room for another write from this port (four
+  per port and bank), or a ``RETIRE`` whose bank has no room for another
+  retire from this port (two per port and bank);
+* any request behind one of these in the same port.
+
+``ALLOC``, ``LAUNCH``, ``CANCEL`` and reserved codes never wait. The
+cluster must hold room in its own response buffer for every ``READ``,
+``ALLOC`` and ``LAUNCH`` before it sends it, since the response channel
+has no ready.
+
+``req_ready`` is low while the port holds three requests that have not issued,
+so a port that stalls takes at most two more requests after its head.
+
+Allocation
+----------
+
+The allocator takes at most one ``ALLOC`` every two cycles, in round-robin
+order over the ports. An ``ALLOC`` that issues while the allocator is busy,
+or that loses to another port's ``ALLOC`` in the same cycle, is answered
+``RETRY`` and takes no reservation. An ``ALLOC`` that the allocator takes is
+answered as follows, in this order:
+
+#. ``ERROR`` if its size is 0 or over 1,024.
+#. ``RETRY`` if ``CONTROL.ALLOC_ENABLE`` is 0.
+#. If a reservation is held by the same port and tag, ``OK`` if the free lines
+   cover the size and a record number is free, and the reservation ends;
+   otherwise ``RETRY``, and the reservation stays with its size updated.
+#. If a reservation is held by another port or tag, ``OK`` only if the free
+   lines less the reserved size still cover the size and two record numbers
+   are free; otherwise ``RETRY``.
+#. If no reservation is held, ``OK`` if the free lines cover the size and a
+   record number is free. Otherwise ``RETRY``, and the request takes the
+   reservation: its port, tag and size.
+
+A record number is free while fewer than ``min(RECORD_LIMIT, R)`` records are
+allocated and not yet released. Records are granted in ring order: record
+numbers count up from 0 and wrap at ``R``, and each record's base line is the
+line after the previous record's last line, modulo 8,192.
+
+A cluster whose ``ALLOC`` was answered ``RETRY`` must repeat it with the same
+tag and size, and must not use that tag for another ``ALLOC`` on that port
+until it is granted or cancelled. ``CANCEL`` with the reservation's port and
+tag ends the reservation; a ``CANCEL`` that matches no reservation does
+nothing. ``CONTROL.CLEAR_RESERVATION`` ends it from the front end.
+
+Launch
+------
+
+A ``LAUNCH`` is answered ``ERROR`` if its record is ``R`` or more, is not
+allocated (it was never granted or has been released), has been launched
+already, or differs from the record field of the grant word in ``data``. If
+two ports launch the same record in one cycle, the lower-numbered port is
+taken first. A ``LAUNCH`` that is not an error is answered ``RETRY`` when its
+port's launch queue (two entries) is full, and leaves no trace. Otherwise it
+is answered ``OK`` and the record is launched.
+
+A launched record waits until every ``WRITE`` that its port issued before the
+``LAUNCH`` has been written into its bank. Then:
+
+* with a child count above zero, the count is added to the record's reference
+  count in bank ``record mod 8``, and once the bank has applied it one launch
+  descriptor leaves on ``frontend_out``;
+* with a child count of zero, the record is marked done, and no descriptor is
+  sent.
+
+Descriptors leave in the order in which their increments are applied, which
+for one port is its launch order.
+
+Retire and release
+------------------
+
+A ``RETIRE`` subtracts one from its record's reference count. It is dropped and
+counted in ``RETIRE_ERRORS`` if the record is ``R`` or more, or if its count in
+the bank is zero, which covers a record never launched, launched with no
+children, already fully retired, or released. When a count reaches zero the
+record is done.
+
+The oldest allocated record is released once it is launched and done: its
+lines and its number become free. Release follows allocation order, one record
+every two cycles, so a done record waits for every older one.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - ``WRITE`` and ``READ`` of one line from two ports
+     - order is free; the read returns the old or the new line. A ``LAUNCH``
+       orders the launching port's earlier writes before every child's read.
+   * - ``READ`` after the same port's ``WRITE`` to the same line
+     - the read returns the new line
+   * - two ``WRITE``\ s of one line from the same port
+     - the later one stays
+   * - two ``WRITE``\ s of one line from two ports
+     - order is free
+   * - two ``ALLOC``\ s in one cycle
+     - one is taken in round-robin order, the other is answered ``RETRY``
+   * - ``LAUNCH`` of a record not allocated, released or launched twice
+     - ``ERROR``, counted in ``LAUNCH_ERRORS``; nothing else changes
+   * - two ``LAUNCH``\ es of one record in one cycle
+     - the lower-numbered port's is taken, the other is ``ERROR``
+   * - ``RETIRE`` at zero or before launch
+     - dropped, counted in ``RETIRE_ERRORS``
+   * - ``RETIRE`` and the increment of one record in one cycle
+     - cannot happen for a well-behaved cluster, since children exist only
+       after the descriptor; the bank applies the increment first
+   * - request while ``rst_n`` is low, or before ``req_ready`` has risen after reset
+     - not accepted, since ``req_ready`` is low
+   * - request in flight when reset asserts
+     - discarded with no response; an ``ALLOC`` granted then is lost with the
+       whole ring state
+
+Front-end words
+---------------
+
+``frontend_in_data`` carries one register access a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63 to 62
+     - kind: 0 write, 1 read, 2 and 3 ignored
+   * - 55 to 48
+     - register address
+   * - 31 to 0
+     - write value
+
+A read is answered on ``frontend_out`` by a reply word. Replies leave in
+request order. When the next word is chosen, a waiting reply goes ahead of a
+waiting descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - descriptor
+     - register reply
+   * - 63 to 62
+     - 1
+     - 2
+   * - 61 to 60
+     - launching port
+     - 0
+   * - 57 to 48
+     - record
+     - register address in 55 to 48
+   * - 44 to 32
+     - base line
+     - 0
+   * - 26 to 16
+     - size in lines
+     - value in 31 to 0
+   * - 15 to 0
+     - child count
+     -
+
+Every bit that the table does not name is zero.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 12 54
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 ``ALLOC_ENABLE``; bit 1 ``CLEAR_RESERVATION`` and bit 2
+       ``CLEAR_ERRORS`` act when written as 1 and read as 0
+   * - 0x01
+     - ``RECORD_LIMIT``
+     - RW
+     - ``R``
+     - bits 9 to 0: most records allocated at once; a value above ``R`` acts as ``R``
+   * - 0x02
+     - ``RING_STATUS``
+     - RO
+     - 0
+     - bits 13 to 0 lines in use, 25 to 16 records allocated, 31 a reservation is held
+   * - 0x03
+     - ``HEAD``
+     - RO
+     - 0
+     - bits 12 to 0 next base line, 13 its phase, 25 to 16 next record, 26 its phase
+   * - 0x04
+     - ``TAIL``
+     - RO
+     - 0
+     - bits 12 to 0 oldest record's base line, 13 its phase, 25 to 16 oldest record, 26 its phase
+   * - 0x05
+     - ``RESERVATION``
+     - RO
+     - 0
+     - bits 10 to 0 size, 21 to 16 tag, 25 to 24 port, 31 held
+   * - 0x06
+     - ``RETIRE_ERRORS``
+     - RO
+     - 0
+     - bits 15 to 0, dropped ``RETIRE``\ s, saturating
+   * - 0x07
+     - ``LAUNCH_ERRORS``
+     - RO
+     - 0
+     - bits 15 to 0, ``LAUNCH``\ es answered ``ERROR``, saturating
+   * - 0x08
+     - ``REQUEST_ERRORS``
+     - RO
+     - 0
+     - bits 15 to 0, reserved codes and ``ALLOC``\ s answered ``ERROR``, saturating
+   * - 0x09
+     - ``ID``
+     - RO
+     - ``R``
+     - bits 9 to 0: ``R``
+
+Other addresses read as 0 and ignore writes. ``frontend_in_ready`` is low while
+the reply queue is full.
+
+Reset
+-----
+
+``rst_n`` must be low for at least 4 cycles with ``clk`` running, and must be
+low whenever ``scan_mode`` changes. Within 3 rising edges of ``rst_n`` falling,
+every ``req_ready``, ``rsp_valid``, ``frontend_in_ready`` and
+``frontend_out_valid`` is low, and they stay low while ``rst_n`` is low.
+After ``rst_n`` rises, ``req_ready`` and ``frontend_in_ready`` stay low until
+every bank has left reset, and rise within 16 cycles. Reset clears the ring
+(no record allocated, head and tail at line 0 and record 0, both phases 0),
+the reservation, every reference count, queue and pipeline, and the registers
+to the values above. It does not clear the ring's lines, whose contents are
+undefined until written.
