@@ -25,7 +25,7 @@ Serious findings
      - serious
      - ``LAUNCH`` carries base and size in its grant word, so the table sees
        one write at allocation and one read at release, in alternate cycles.
-     - bench ``alloc_rate`` (one-line records, no children, four ports, one
+     - bench ``r1`` (one-line records, no children, four ports, one
        grant every two cycles); pipeline model
    * - R2
      - With ``frontend_out_ready`` low, the launch queue fills, a ``LAUNCH``
@@ -34,13 +34,13 @@ Serious findings
      - serious
      - ``LAUNCH`` never holds a port. It is answered 7 cycles after issue
        with ``OK``, ``RETRY`` or ``ERROR``.
-     - bench ``frontend_stall``
+     - bench ``r2``
    * - R3
      - A slot arbiter indexed by the cycle number hands every free SRAM cycle
        to the same port when reads leave the bank one free cycle in four.
      - serious
      - The reserved port advances on each free SRAM cycle, not on each clock.
-     - bench ``bank_share``
+     - bench ``r3``
    * - R4
      - ASAP7 has no scan flop with an asynchronous reset. Such flops would
        leave the chains, and a scan flop driving a partition's reset would
@@ -58,7 +58,7 @@ Serious findings
      - serious
      - The first refused request holds a reservation of lines and a record
        number. Other requests that would take them are refused.
-     - bench ``large_alloc``; message model
+     - bench ``r5``; message model
    * - R6
      - An ``ALLOC`` answer and a read line meet on a response channel
        without ready.
@@ -157,7 +157,7 @@ Second reading
      - The reservation belongs to a port and tag. The cluster repeats a
        refused ``ALLOC`` with the same tag and size and does not reuse the
        tag meanwhile. ``CANCEL`` and ``CONTROL.CLEAR_RESERVATION`` end it.
-     - bench ``hazards`` (case b) and ``large_alloc``
+     - bench ``hazards`` (case b) and ``r5``
    * - S3
      - The reset synchronizer's output falls at any point in a cycle and
        feeds synchronously reset flops directly, so some bits of a response
