@@ -159,7 +159,8 @@ Requests
      - none; counted in ``REQUEST_ERRORS``
 
 Operand bits outside the fields shown are ignored. ``rsp_data`` is zero in
-every response except an ``OK`` to ``READ`` or ``ALLOC``.
+every response except an ``OK`` to ``READ`` or ``ALLOC``. While
+``rsp_valid`` is low, ``rsp_status``, ``rsp_tag`` and ``rsp_data`` are zero.
 
 The grant word is laid out as follows, with every other bit zero.
 
@@ -298,7 +299,8 @@ Requests that meet
    * - ``LAUNCH`` of a record not allocated, released or launched twice
      - ``ERROR``, counted in ``LAUNCH_ERRORS``; nothing else changes
    * - two ``LAUNCH``\ es of one record in one cycle
-     - the lower-numbered port's is taken, the other is ``ERROR``
+     - taken as if the lower-numbered port's came first: if it is answered
+       ``OK``, the other is ``ERROR``
    * - ``RETIRE`` at zero or before launch
      - dropped, counted in ``RETIRE_ERRORS``
    * - ``RETIRE`` and the increment of one record in one cycle
@@ -422,18 +424,23 @@ Registers
      - ``R``
      - bits 9 to 0: ``R``
 
-Other addresses read as 0 and ignore writes. ``frontend_in_ready`` is low while
-the reply queue is full.
+Other addresses read as 0 and ignore writes. ``frontend_in_ready`` is low
+while the replies queued and the reads still on their way to the queue could
+fill it, so a register read is never lost.
 
 Reset
 -----
 
 ``rst_n`` must be low for at least 4 cycles with ``clk`` running, and must be
-low whenever ``scan_mode`` changes. Within 3 rising edges of ``rst_n`` falling,
-every ``req_ready``, ``rsp_valid``, ``frontend_in_ready`` and
+low whenever ``scan_mode`` changes. From the fourth rising edge after
+``rst_n`` falls (the third when it falls more than a setup time before an
+edge), every ``req_ready``, ``rsp_valid``, ``frontend_in_ready`` and
 ``frontend_out_valid`` is low, and they stay low while ``rst_n`` is low.
 After ``rst_n`` rises, ``req_ready`` and ``frontend_in_ready`` stay low until
-every bank has left reset, and rise within 16 cycles. Reset clears the ring
+every bank has left reset and every pipeline behind the ports is empty. They
+rise at the twelfth rising edge after ``rst_n`` rises (the thirteenth when
+it rises within the synchronizer's setup window), and never later than the
+sixteenth. Reset clears the ring
 (no record allocated, head and tail at line 0 and record 0, both phases 0),
 the reservation, every reference count, queue and pipeline, and the registers
 to the values above. It does not clear the ring's lines, whose contents are

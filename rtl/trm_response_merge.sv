@@ -61,10 +61,19 @@ module trm_response_merge (
         logic [5:0]   tag_q;
         logic [127:0] data_q;
 
+        // Clear the fields in reset too: a station lane flushed a cycle late
+        // by a short reset could otherwise leave a stale tag and line here.
         always_ff @(posedge port_clk) begin
-            status_q <= status_next[p];
-            tag_q <= tag_next[p];
-            data_q <= data_next[p];
+            if (rst) begin
+                status_q <= 2'd0;
+                tag_q <= 6'd0;
+                data_q <= 128'd0;
+            end
+            else begin
+                status_q <= status_next[p];
+                tag_q <= tag_next[p];
+                data_q <= data_next[p];
+            end
         end
 
         assign rsp_status[p] = status_q;
