@@ -1,0 +1,75 @@
+{
+  "top": "trm_bank",
+  "files": [
+    "rtl/trm_bank.sv",
+    "rtl/trm_bank_intake.sv",
+    "rtl/trm_bank_storage.sv",
+    "rtl/trm_ref_counts.sv",
+    "rtl/trm_slot_arbiter.sv",
+    "rtl/trm_clock_gate.sv",
+    "rtl/trm_sram_256x128.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "trm_tb",
+    "files": [
+      "rtl/rhodonite_trm.sv",
+      "rtl/trm_allocator.sv",
+      "rtl/trm_config.sv",
+      "rtl/trm_control.sv",
+      "rtl/trm_credits.sv",
+      "rtl/trm_error_counter.sv",
+      "rtl/trm_fence.sv",
+      "rtl/trm_launch_check.sv",
+      "rtl/trm_port_front.sv",
+      "rtl/trm_read_dispatch.sv",
+      "rtl/trm_record_flags.sv",
+      "rtl/trm_record_table.sv",
+      "rtl/trm_release.sv",
+      "rtl/trm_request_station.sv",
+      "rtl/trm_reset_sync.sv",
+      "rtl/trm_reset_tree.sv",
+      "rtl/trm_response_merge.sv",
+      "rtl/trm_return_station.sv",
+      "rtl/trm_sram_256x32.sv",
+      "tb/trm_model.sv",
+      "tb/trm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bank/bank.mk",
+    "sdc": [
+      "constraints/bank.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

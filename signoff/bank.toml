@@ -1,0 +1,102 @@
+# Sign-off configuration of the bank partition (trm_bank)
+include = "signoff/bank.limits.toml"
+design = "designs/bank.json"
+
+[files]
+synth = "build/bank/synth.v"
+def = "build/bank/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank.sdc"]
+
+# Spine budgets, from the top floorplan: a station register and up to
+# 450 um of repeated spine wire lie outside every pin. The bank number is a
+# strap tied at the top, so it has no outside delay and its own entry.
+[[timing.port]]
+name = "rst"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "read*"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "write*"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "inc_*"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "retire_*"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "done_*"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.02, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "bank_id*"
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Data SRAMs, with the project's overwriting model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched after the first placement, and scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "static"
+from = ["bank_id"]
+reason = "bank number, tied to a constant at the top"
