@@ -137,25 +137,36 @@ module trm_bank_intake (
         logic [1:0]       tail;
         logic [1:0]       head;
         logic [2:0]       count;
+        logic [2:0]       count_next;
+        logic             pending;
         logic [3:0][9:0]  entry_line;
         logic [3:0][127:0] entry_data;
 
         assign push = write_valid[port] && !write_retire[port] && (write_line[port][2:0] == bank_id);
 
+        always_comb begin
+            count_next = count;
+            if (push && !write_pop[port])
+                count_next = count + 3'd1;
+            else if (!push && write_pop[port])
+                count_next = count - 3'd1;
+        end
+
+        // The pending flag is kept in its own register, so the arbiter and the
+        // 128-bit write select behind it do not wait for the count compare.
         always_ff @(posedge clk) begin
             if (rst) begin
                 tail <= 2'd0;
                 head <= 2'd0;
                 count <= 3'd0;
+                pending <= 1'b0;
             end else begin
                 if (push)
                     tail <= tail + 2'd1;
                 if (write_pop[port])
                     head <= head + 2'd1;
-                if (push && !write_pop[port])
-                    count <= count + 3'd1;
-                else if (!push && write_pop[port])
-                    count <= count - 3'd1;
+                count <= count_next;
+                pending <= count_next != 3'd0;
             end
         end
 
@@ -181,7 +192,7 @@ module trm_bank_intake (
             assign entry_data[slot] = data_held;
         end
 
-        assign write_pending[port] = count != 3'd0;
+        assign write_pending[port] = pending;
         assign write_head_entry[port] = entry_line[head];
         assign write_head_data[port] = entry_data[head];
     end
