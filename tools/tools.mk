@@ -18,3 +18,6 @@ PNR_STOP_MESSAGES = STA-0366|STA-0367|STA-0368|STA-0369|STA-0471
 
 # Synthesis messages that stop a stage: a constraint line that did not run
 SYNTH_STOP_MESSAGES = SDC-002
+
+# Options of the layout tool that the flow scripts take through a hook
+export PNR_HOOKS := $(CURDIR)/tools/hooks/layout.tcl

@@ -1,0 +1,17 @@
+# Layout tool options beyond plain OpenROAD, for the flow scripts
+#
+# The flow passes its targets here; another tool set replaces this file and
+# returns its own words for them, or none.
+
+# Clock tree: a bound on skew, so that the tree builder does not spend skew
+# on data paths, and the slew aimed at on register clock pins
+proc tree_limit_options {skew slew} {
+    list -max_skew $skew -max_slew $slew
+}
+
+# Wire estimates from placement and global routes calibrated to the kit's
+# extraction rules, so that repair before detailed routing sees the same
+# loads as the extracted layout
+proc estimate_like_extraction {rules} {
+    set_extraction_rules_file $rules
+}
