@@ -69,8 +69,12 @@ From the spine edge eastwards the partition holds the following bands.
      - 72.596 to 89.316
      - SRAMs 2 and 3, pins on their west edge
 
-Both columns start at y = 6.48 um, so the gaps beside the inner column are
-6.48 um below and 6.96 um above. Because the SRAMs block M1 to M4, wires
+Both columns start at y = 6.48 um. The two SRAMs of a column stand 0.48 um
+apart (ten M4 tracks), because abutted, the upper SRAM's lowest read data
+pin lies 48 nm from the lower one's M4 obstruction and cannot be routed
+without a spacing violation (run ``bank-route-1``). The lower 0.36 um of
+that gap is blocked on M2 to M4, so that it is no channel. The gaps beside
+the inner column are then 6.48 um below and above. Because the SRAMs block M1 to M4, wires
 between the corridor and the spine side must pass through these gaps. We
 place the port select on the spine side, so only the selected write (138
 wires), the read address and enables, and the read data with its port and

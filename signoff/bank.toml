@@ -4,7 +4,8 @@ design = "designs/bank.json"
 
 [files]
 synth = "build/bank/synth.v"
-def = "build/bank/placed.def"
+def = "build/bank/final.def"
+gds = "build/bank/final.gds"
 
 [[mode]]
 name = "func"
@@ -85,10 +86,20 @@ name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Data SRAMs, with the project's overwriting model
+# Data SRAMs, with the project's overwriting model. The kit has one typical
+# view and no layout of them, so every corner reads that view (derated in
+# the SDC) and the GDS holds an empty cell.
 [[macro]]
 name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["tb/models/fakeram_256x128.v"]
+
+# Record-table SRAMs of the top, which the top's testbench instantiates
+# around the partition
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-# trm_bank partition: synthesis to global placement, checks and views
+# trm_bank partition: synthesis to GDS, checks, views and sign-off
 #
 # Each stage runs when the checksum of its inputs changes, not their dates.
 
@@ -34,6 +34,9 @@ BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* ICGx2* I
 
 BANK_LAYOUT := flow/bank/load.tcl flow/bank/rc.tcl
 
+# Corners that the stages from the clock tree on repair together
+BANK_REPAIR_CORNERS := SS FF
+
 define update_sum
 	@mkdir -p $(@D)
 	@{ echo "$(SUM_WORDS)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
@@ -45,7 +48,8 @@ define stop_on_messages
 endef
 
 .PHONY: FORCE bank-synth bank-floorplan bank-scan bank-place bank-equiv bank-check \
-	bank-early bank-abstract bank-picture bank-ci
+	bank-early bank-abstract bank-picture bank-ci bank-cts bank-groute bank-droute \
+	bank-final bank-gds bank-views bank-routed-picture bank-signoff
 
 # Synthesis
 $(BANK_DIR)/synth.sum: SUM_WORDS = $(RECORDS_PER_BANK) $(BANK_DONT_USE) $(BANK_SYNTH_LIBS)
@@ -143,3 +147,80 @@ bank-picture: $(BANK_DIR)/placed.odb
 	magick $(BANK_DIR)/placed_full.png -resize 50% -colors 32 doc/images/bank_placed.png
 
 bank-ci: bank-place bank-equiv bank-early bank-check
+
+# Clock tree and repair at both corners
+$(BANK_DIR)/cts.sum: $(BANK_DIR)/placed.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank/cts.tcl $(PNR_HOOKS) FORCE
+	$(update_sum)
+
+$(BANK_DIR)/cts.odb: $(BANK_DIR)/cts.sum
+	BANK_CORNERS="$(BANK_REPAIR_CORNERS)" $(PNR_RUN) flow/bank/cts.tcl > $(BANK_DIR)/cts.log 2>&1 \
+		|| { tail -20 $(BANK_DIR)/cts.log; exit 1; }
+	$(call stop_on_messages,$(PNR_STOP_MESSAGES),$(BANK_DIR)/cts.log)
+	@grep -E '^(cts:|wns|tns|worst|Design area)' $(BANK_DIR)/cts.log
+
+bank-cts: $(BANK_DIR)/cts.odb
+
+# Global route
+$(BANK_DIR)/groute.sum: $(BANK_DIR)/cts.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank/groute.tcl $(PNR_HOOKS) FORCE
+	$(update_sum)
+
+$(BANK_DIR)/groute.odb: $(BANK_DIR)/groute.sum
+	BANK_CORNERS="$(BANK_REPAIR_CORNERS)" $(PNR_RUN) flow/bank/groute.tcl > $(BANK_DIR)/groute.log 2>&1 \
+		|| { tail -20 $(BANK_DIR)/groute.log; exit 1; }
+	$(call stop_on_messages,$(PNR_STOP_MESSAGES),$(BANK_DIR)/groute.log)
+	@grep -E '^(wns|tns|worst|Design area)' $(BANK_DIR)/groute.log
+
+bank-groute: $(BANK_DIR)/groute.odb
+
+# Detailed route
+$(BANK_DIR)/droute.sum: $(BANK_DIR)/groute.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank/droute.tcl $(PNR_HOOKS) FORCE
+	$(update_sum)
+
+$(BANK_DIR)/droute.odb: $(BANK_DIR)/droute.sum
+	BANK_CORNERS="$(BANK_REPAIR_CORNERS)" $(PNR_RUN) flow/bank/droute.tcl > $(BANK_DIR)/droute.log 2>&1 \
+		|| { tail -20 $(BANK_DIR)/droute.log; exit 1; }
+
+bank-droute: $(BANK_DIR)/droute.odb
+
+# Antennas, fill and the final database
+$(BANK_DIR)/final.sum: $(BANK_DIR)/droute.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank/final.tcl $(PNR_HOOKS) FORCE
+	$(update_sum)
+
+$(BANK_DIR)/final.odb: $(BANK_DIR)/final.sum
+	BANK_CORNERS="$(BANK_REPAIR_CORNERS)" $(PNR_RUN) flow/bank/final.tcl > $(BANK_DIR)/final.log 2>&1 \
+		|| { tail -20 $(BANK_DIR)/final.log; exit 1; }
+	@grep -E '^(corner|wns|tns|worst|Design area)' $(BANK_DIR)/final.log
+
+bank-final: $(BANK_DIR)/final.odb
+
+# GDS with the kit's cell layouts; the SRAM has none and stays a black box
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final.odb flow/bank/stream.py
+	klayout -zz -r flow/bank/stream.py -rd platform=$(PLATFORM_DIR) -rd source=$(BANK_DIR)/final.def \
+		-rd top=trm_bank -rd out=$@ -rd 'empty=fakeram_256x128' > $(BANK_DIR)/stream.log 2>&1 \
+		|| { tail -20 $(BANK_DIR)/stream.log; rm -f $@; exit 1; }
+	@grep '^stream:' $(BANK_DIR)/stream.log
+
+bank-gds: $(BANK_DIR)/final.gds
+
+# Abstract and timing views of the routed partition for the top, one corner a
+# session, from the constraints without the driving cell
+bank-views: $(BANK_DIR)/final.odb
+	@mkdir -p $(BANK_DIR)/abstract
+	for corner in SS TT FF; do \
+		BANK_CORNER=$$corner BANK_VIEWS=1 $(PNR_RUN) flow/bank/views.tcl \
+			> $(BANK_DIR)/abstract/views_$$corner.log 2>&1 || exit 1; \
+	done
+	echo "$$(date '+%Y-%m-%d %H:%M')  trm_bank.lef and trm_bank_ss.lib, trm_bank_tt.lib, trm_bank_ff.lib now come from the routed partition (final.odb): built clock tree, extracted wires, one corner a session, no driving cell." \
+		>> $(BANK_DIR)/abstract/README
+
+# Picture of the routed partition, scaled down for the documents
+bank-routed-picture: $(BANK_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen BANK_PICTURE=$(CURDIR)/$(BANK_DIR)/routed_full.png \
+		BANK_PICTURE_DEF=$(BANK_DIR)/final.def \
+		openroad -exit -no_init -no_splash flow/bank/picture.tcl \
+		> $(BANK_DIR)/routed_picture.log 2>&1 || { tail -20 $(BANK_DIR)/routed_picture.log; exit 1; }
+	magick $(BANK_DIR)/routed_full.png -resize 50% -colors 32 doc/images/bank_routed.png
+
+# Whole sign-off of the partition, RTL to GDS first
+bank-signoff: $(BANK_DIR)/final.gds
+	signoff run signoff/bank.toml -j 4

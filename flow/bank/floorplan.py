@@ -27,6 +27,11 @@ CORRIDOR = 25.184
 SRAM_BOTTOM = 6.48
 HALO = 1.08
 
+# Ten M4 tracks between the two SRAMs of a column. Abutted, the upper SRAM's
+# lowest pin lies 48 nm from the lower one's M4 obstruction, which the
+# router cannot reach without a spacing violation.
+STACK_GAP = 0.48
+
 # Spine pins
 PIN_LAYER = "M4"
 PIN_EDGE_MARGIN = 1.0
@@ -113,7 +118,7 @@ def main():
     corridor = round(outer_x - (inner_x + sram_width), 3)
     if abs(corridor - CORRIDOR) > SITE_WIDTH:
         sys.exit(f"floorplan.py: corridor {corridor} um, planned {CORRIDOR} um")
-    rows_y = [SRAM_BOTTOM, round(SRAM_BOTTOM + sram_height, 3)]
+    rows_y = [SRAM_BOTTOM, round(SRAM_BOTTOM + sram_height + STACK_GAP, 3)]
     slots = []
     for y in rows_y:
         slots.append({"column": "inner", "x": inner_x, "y": y, "orient": "MY"})

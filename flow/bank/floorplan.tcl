@@ -33,10 +33,30 @@ foreach name $srams slot $plan_slots {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Stack gaps
+# The gap between the two SRAMs of a column is a spacer for the upper one's
+# lowest pins, not a channel. Blocking its lower part on the horizontal
+# layers keeps global routes out of it and leaves those pins their spacing.
+set units [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+foreach lower $srams {
+    set lower_box [[$block findInst $lower] getBBox]
+    foreach upper $srams {
+        set upper_box [[$block findInst $upper] getBBox]
+        if {[$upper_box xMin] != [$lower_box xMin] || [$upper_box yMin] <= [$lower_box yMax]} {
+            continue
+        }
+        set top [expr {[$upper_box yMin] - round(0.12 * $units)}]
+        foreach layer {M2 M3 M4} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] $top
+        }
+    }
+}
+
 # Corridor between the SRAM columns, for the SRAM-side registers. Without it
 # the placer pulls them to the spine side, and every SRAM pin then crosses
 # the gaps beside the inner column.
-set units [$block getDbUnitsPerMicron]
 set corridor [odb::dbRegion_create $block corridor]
 $corridor setRegionType INCLUSIVE
 lassign [lmap value $plan_corridor {expr {round($value * $units)}}] x0 y0 x1 y1

@@ -1,4 +1,4 @@
-# Picture of the placed partition
+# Picture of the partition, placed unless BANK_PICTURE_DEF names another stage
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -6,7 +6,11 @@ foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(BANK_BUILD)/placed.def
+set layout $::env(BANK_BUILD)/placed.def
+if {[info exists ::env(BANK_PICTURE_DEF)]} {
+    set layout $::env(BANK_PICTURE_DEF)
+}
+read_def $layout
 
 # Cells and SRAMs without the supply rails and straps, which would hide them
 foreach net {VDD VSS} {

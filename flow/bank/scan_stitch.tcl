@@ -65,9 +65,11 @@ proc buffer_by_tiles {net tile_um level} {
     set count 0
     foreach key [lsort [dict keys $tiles]] {
         set loads [dict get $tiles $key]
+        # Buffer and net get different names, because a netlist reader
+        # refuses a cell named like a wire.
         set name "scan_en_tree_${level}_$count"
         set buffer [odb::dbInst_create $block $master $name]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block "scan_en_branch_${level}_$count"]
         set sum_x 0
         set sum_y 0
         foreach iterm $loads {
@@ -81,7 +83,7 @@ proc buffer_by_tiles {net tile_um level} {
         [$buffer findITerm Y] connect $branch
         $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
         $buffer setPlacementStatus PLACED
-        set_dont_touch [get_nets $name]
+        set_dont_touch [get_nets [$branch getName]]
         incr count
     }
     puts "scan: $count scan enable buffers at level $level"

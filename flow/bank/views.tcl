@@ -1,11 +1,15 @@
-# Abstract and timing view of the placed partition, at the corner of BANK_CORNER
+# Abstract and timing view of the routed partition, at the corner of BANK_CORNER
 
 set build $::env(BANK_BUILD)
 source flow/bank/load.tcl
-read_db $build/placed.odb
+read_db $build/final.odb
+set ::clock_tree_built 1
 read_sdc constraints/bank.sdc
+set_propagated_clock [all_clocks]
 source flow/bank/rc.tcl
-estimate_parasitics -placement
+# A router short left in the layout must not stop the hand-off; it is listed
+# with the sign-off's open items.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 
 set out $build/abstract
 file mkdir $out

@@ -1,0 +1,53 @@
+# Stream the routed partition to GDS: the DEF read through the kit's LEF and
+# layer map, with the kit's cell layouts merged in under the top cell.
+#
+# Run as: klayout -zz -r flow/bank/stream.py -rd platform=DIR -rd source=FILE
+#         -rd top=NAME -rd out=FILE -rd empty=REGEX
+
+import re
+import sys
+
+import pya
+
+technology = pya.Technology()
+technology.load(f"{platform}/KLayout/asap7.lyt")
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [
+    f"{platform}/lef/asap7_tech_1x_201209.lef",
+    f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    f"{platform}/lef/fakeram_256x128.lef",
+]
+
+layout = pya.Layout()
+layout.read(source, options)
+top_index = layout.cell(top).cell_index()
+
+# LEF views of the cells give way to their GDS; vias stay
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for vt in ("R", "L", "SL"):
+    layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds")
+
+merged = pya.Layout()
+merged.dbu = layout.dbu
+merged.create_cell(top).copy_tree(layout.cell(top))
+
+# The kit has no layout of its SRAM, so that cell stays empty and the
+# sign-off decks treat it as a black box. Any other empty cell is an error.
+errors = 0
+allowed = re.compile(empty)
+for cell in merged.each_cell():
+    if cell.is_empty() and not allowed.fullmatch(cell.name):
+        print(f"stream: cell {cell.name} has no layout")
+        errors += 1
+    if cell.name != top and cell.parent_cells() == 0:
+        print(f"stream: cell {cell.name} is not placed under {top}")
+        errors += 1
+if errors:
+    sys.exit(1)
+
+merged.write(out)
+print(f"stream: wrote {out} with {merged.cells()} cells")
