@@ -1,0 +1,32 @@
+// Simulation model of the 256x32 macro: a write replaces the row, and a read
+// gives the row on rd_out after the enabled edge. rd_out holds its value
+// during writes and idle cycles, so read data is judged only after a read.
+
+module fakeram7_256x32 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [31:0] rd_out;
+    input      [7:0]  addr_in;
+    input             we_in;
+    input      [31:0] wd_in;
+    input             clk;
+    input             ce_in;
+
+    reg [31:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            else
+                rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
