@@ -303,6 +303,14 @@ Requests that meet
        ``OK``, the other is ``ERROR``
    * - ``RETIRE`` at zero or before launch
      - dropped, counted in ``RETIRE_ERRORS``
+   * - more ``RETIRE``\ s of a record than its child count
+     - a cluster error. The extra ones are dropped and counted while the
+       count is zero. One that is still on its way when the record number
+       has been granted and launched again subtracts from the new record,
+       which the block cannot tell apart.
+   * - ``CANCEL`` and ``ALLOC`` of the reservation's port and tag in one cycle
+     - the ``CANCEL`` acts first; a ``CANCEL`` one or more cycles later acts
+       after the ``ALLOC``, even while that is still being answered
    * - ``RETIRE`` and the increment of one record in one cycle
      - cannot happen for a well-behaved cluster, since children exist only
        after the descriptor; the bank applies the increment first
@@ -382,7 +390,8 @@ Registers
      - ``RECORD_LIMIT``
      - RW
      - ``R``
-     - bits 9 to 0: most records allocated at once; a value above ``R`` acts as ``R``
+     - bits 9 to 0: most records allocated at once; reads back as written,
+       and a value above ``R`` acts as ``R``
    * - 0x02
      - ``RING_STATUS``
      - RO
@@ -424,7 +433,8 @@ Registers
      - ``R``
      - bits 9 to 0: ``R``
 
-Other addresses read as 0 and ignore writes. ``frontend_in_ready`` is low
+Other addresses read as 0 and ignore writes. A register write takes effect
+in the cycle after the packet is accepted. ``frontend_in_ready`` is low
 while the replies queued and the reads still on their way to the queue could
 fill it, so a register read is never lost.
 
