@@ -253,8 +253,11 @@ granted again, or when another port launches the same record, takes the
 count of a live child. The record is then released while a child still
 has to read it. A well-behaved cluster never sends such a retire, and a
 bank's retire queue drains within a few cycles while a record number comes
-round again only after 640 grants. The model therefore holds back the grant
-or launch of a record while a stray retire of it is queued.
+round again only after 640 grants. The design does not guard against it,
+and the interface specification lists it as a cluster error that the block
+cannot detect. To check everything else, the model holds back the grant or
+launch of a record while a stray retire of it is queued, and the race is
+only switched on with ``STRAY_RETIRE_RACE``.
 
 In the pipeline model the ``inc_done`` handshake has margin, so the model
 cannot show that it is needed. The increment lane never stalls, a child

@@ -852,6 +852,24 @@ distant front-end link. Setup is checked at SS (0.63 V, 100 C) and hold at SS
 and FF, with 5% OCV. The partition ports get one set of budgets that holds in
 all eight placements.
 
+Protocol models
+---------------
+
+The record protocol was checked in two Murphi models before the RTL of the
+fence, reference counts and release was written. The document "Record
+protocol models" gives their sizes, what they leave out and the
+counterexamples of their broken copies. Neither model found a fault in the
+protocol as specified here. They show three things the design relies on.
+A launch's snapshot must count a ``write_done`` that arrives in the same
+cycle as the launch, or the fence waits for ever. A zero-child record must
+pass the write fence before it is marked done, or a late write lands in a
+released record. The descriptor must wait for ``inc_done``, because the
+margin that otherwise keeps a child's retire behind its increment rests on
+the increment lane never stalling. The models also show the limit of the
+retire check: an extra ``RETIRE`` still queued when its record number is
+launched again takes a live child's count, which the interface
+specification lists as a cluster error.
+
 Reset
 -----
 
