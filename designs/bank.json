@@ -52,7 +52,17 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=latency",
+      "+test=workload",
+      "+test=r1",
+      "+test=r2",
+      "+test=r3",
+      "+test=r5",
+      "+test=reset",
+      "+test=errors",
+      "+test=ring",
+      "+test=hazards",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1988 @@
+// Self-checking testbench of rhodonite_trm, one run per +test=NAME
+
+module trm_tb;
+
+    import trm_model_pkg::*;
+
+    // clock and cycle count
+
+    real period_ns;
+    logic clk;
+    logic rst_n;
+    longint cycle;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.0;
+        clk = 0;
+        forever begin
+            #(period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    initial cycle = 0;
+    always @(posedge clk)
+        cycle = cycle + 1;
+
+    // design under test
+
+    logic         req_valid [PORTS];
+    logic         req_ready [PORTS];
+    logic [2:0]   req_opcode [PORTS];
+    logic [31:0]  req_operand [PORTS];
+    logic [5:0]   req_tag [PORTS];
+    logic [127:0] req_data [PORTS];
+    logic         rsp_valid [PORTS];
+    logic [1:0]   rsp_status [PORTS];
+    logic [5:0]   rsp_tag [PORTS];
+    logic [127:0] rsp_data [PORTS];
+
+    logic         frontend_out_valid;
+    logic         frontend_out_ready;
+    logic [63:0]  frontend_out_data;
+    logic         frontend_in_valid;
+    logic         frontend_in_ready;
+    logic [63:0]  frontend_in_data;
+
+    logic         scan_en;
+    logic         scan_mode;
+    logic [19:0]  scan_in;
+    logic [19:0]  scan_out;
+
+    rhodonite_trm dut (
+        .clk                  (clk),
+        .rst_n                (rst_n),
+        .cluster0_req_valid   (req_valid[0]),
+        .cluster0_req_ready   (req_ready[0]),
+        .cluster0_req_opcode  (req_opcode[0]),
+        .cluster0_req_operand (req_operand[0]),
+        .cluster0_req_tag     (req_tag[0]),
+        .cluster0_req_data    (req_data[0]),
+        .cluster0_rsp_valid   (rsp_valid[0]),
+        .cluster0_rsp_status  (rsp_status[0]),
+        .cluster0_rsp_tag     (rsp_tag[0]),
+        .cluster0_rsp_data    (rsp_data[0]),
+        .cluster1_req_valid   (req_valid[1]),
+        .cluster1_req_ready   (req_ready[1]),
+        .cluster1_req_opcode  (req_opcode[1]),
+        .cluster1_req_operand (req_operand[1]),
+        .cluster1_req_tag     (req_tag[1]),
+        .cluster1_req_data    (req_data[1]),
+        .cluster1_rsp_valid   (rsp_valid[1]),
+        .cluster1_rsp_status  (rsp_status[1]),
+        .cluster1_rsp_tag     (rsp_tag[1]),
+        .cluster1_rsp_data    (rsp_data[1]),
+        .cluster2_req_valid   (req_valid[2]),
+        .cluster2_req_ready   (req_ready[2]),
+        .cluster2_req_opcode  (req_opcode[2]),
+        .cluster2_req_operand (req_operand[2]),
+        .cluster2_req_tag     (req_tag[2]),
+        .cluster2_req_data    (req_data[2]),
+        .cluster2_rsp_valid   (rsp_valid[2]),
+        .cluster2_rsp_status  (rsp_status[2]),
+        .cluster2_rsp_tag     (rsp_tag[2]),
+        .cluster2_rsp_data    (rsp_data[2]),
+        .cluster3_req_valid   (req_valid[3]),
+        .cluster3_req_ready   (req_ready[3]),
+        .cluster3_req_opcode  (req_opcode[3]),
+        .cluster3_req_operand (req_operand[3]),
+        .cluster3_req_tag     (req_tag[3]),
+        .cluster3_req_data    (req_data[3]),
+        .cluster3_rsp_valid   (rsp_valid[3]),
+        .cluster3_rsp_status  (rsp_status[3]),
+        .cluster3_rsp_tag     (rsp_tag[3]),
+        .cluster3_rsp_data    (rsp_data[3]),
+        .frontend_out_valid   (frontend_out_valid),
+        .frontend_out_ready   (frontend_out_ready),
+        .frontend_out_data    (frontend_out_data),
+        .frontend_in_valid    (frontend_in_valid),
+        .frontend_in_ready    (frontend_in_ready),
+        .frontend_in_data     (frontend_in_data),
+        .scan_en              (scan_en),
+        .scan_mode            (scan_mode),
+        .scan_in              (scan_in),
+        .scan_out             (scan_out)
+    );
+
+    // bench state
+
+    trm_model model;
+    string test_name;
+    int unsigned random_state;
+
+    trm_request pending [PORTS][$];
+    trm_request presented [PORTS];
+    bit taken_last [PORTS];
+    trm_config config_pending[$];
+    trm_config config_presented;
+    bit config_taken_last;
+
+    // 0 always ready, 1 stalled, 2 ready three cycles in four on average
+    int out_ready_mode;
+
+    bit [63:0] descriptors_seen[$];
+    bit [63:0] frontend_words[$];
+    longint read_responses [PORTS];
+    longint write_accepts [PORTS];
+
+    bit in_reset;
+    int edges_in_reset;
+    longint reset_release_cycle;
+    bit waiting_for_ready;
+    bit last_out_valid;
+    bit last_out_ready;
+    bit [63:0] last_out_data;
+    bit judging;
+
+    int bench_errors;
+    longint watchdog_limit;
+    int running;
+
+    // state shared with forked helpers
+    bit stop_traffic;
+    longint shared_total;
+    int shared_count [PORTS];
+    int shared_refused [PORTS];
+    bit [63:0] shared_grants [PORTS][$];
+    bit [63:0] shared_records[$];
+    int retry_jitter;
+    longint trace_from;
+
+    // child jobs started by descriptors
+    typedef struct {
+        int record;
+        int base;
+        int size;
+        int first;
+        int reads;
+        int passes;
+        longint retire_at;
+    } job_t;
+
+    job_t jobs[$];
+    trm_request delayed_retires[$];
+    bit workers_on [PORTS];
+    int job_reads;
+    int job_passes;
+    int job_retire_delay;
+    bit jobs_from_descriptors;
+
+    function automatic void bench_fail(string message);
+        bench_errors++;
+        if (bench_errors <= 40)
+            $display("ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    function automatic int unsigned next_random();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic int pick(int limit);
+        return int'(next_random() % limit);
+    endfunction
+
+    function automatic bit [127:0] random_line();
+        return {next_random(), next_random(), next_random(), next_random()};
+    endfunction
+
+    // ----------------------------------------------------------------
+    // drivers and sampling
+
+    task automatic drive_inputs();
+        for (int port = 0; port < PORTS; port++) begin
+            if (taken_last[port])
+                presented[port] = null;
+            taken_last[port] = 0;
+            if (presented[port] == null && pending[port].size() > 0 && pending[port][0].not_before <= cycle)
+                presented[port] = pending[port].pop_front();
+            if (presented[port] != null) begin
+                req_valid[port] = 1;
+                req_opcode[port] = presented[port].opcode;
+                req_operand[port] = presented[port].operand;
+                req_tag[port] = presented[port].tag;
+                req_data[port] = presented[port].data;
+            end else begin
+                req_valid[port] = 0;
+                req_opcode[port] = '0;
+                req_operand[port] = '0;
+                req_tag[port] = '0;
+                req_data[port] = '0;
+            end
+        end
+        if (config_taken_last)
+            config_presented = null;
+        config_taken_last = 0;
+        if (config_presented == null && config_pending.size() > 0 && config_pending[0].not_before <= cycle)
+            config_presented = config_pending.pop_front();
+        frontend_in_valid = (config_presented != null);
+        frontend_in_data = (config_presented != null) ? config_presented.word : '0;
+        case (out_ready_mode)
+            0: frontend_out_ready = 1;
+            1: frontend_out_ready = 0;
+            default: frontend_out_ready = (pick(4) != 0);
+        endcase
+    endtask
+
+    function automatic bit outputs_quiet();
+        bit quiet;
+        quiet = (frontend_out_valid === 1'b0) && (frontend_in_ready === 1'b0);
+        for (int port = 0; port < PORTS; port++)
+            quiet = quiet && (req_ready[port] === 1'b0) && (rsp_valid[port] === 1'b0);
+        return quiet;
+    endfunction
+
+    function automatic bit control_unknown();
+        bit unknown;
+        unknown = $isunknown(frontend_out_valid) || $isunknown(frontend_in_ready);
+        for (int port = 0; port < PORTS; port++)
+            unknown = unknown || $isunknown(req_ready[port]) || $isunknown(rsp_valid[port]);
+        return unknown;
+    endfunction
+
+    task automatic sample_outputs();
+        // reset phase
+        if (rst_n !== 1'b1) begin
+            if (!in_reset) begin
+                in_reset = 1;
+                model.reset(cycle);
+            end
+            if (edges_in_reset >= 3 && !outputs_quiet())
+                bench_fail("a ready, response or front-end valid is not low three edges into reset");
+            for (int port = 0; port < PORTS; port++)
+                if (presented[port] != null && req_valid[port] && req_ready[port] === 1'b1) begin
+                    presented[port].accepted = 1;
+                    presented[port].discarded = 1;
+                    taken_last[port] = 1;
+                end
+            if (config_presented != null && frontend_in_ready === 1'b1) begin
+                config_presented.accepted = 1;
+                config_presented.discarded = 1;
+                config_taken_last = 1;
+            end
+            last_out_valid = 0;
+            return;
+        end
+        if (in_reset) begin
+            in_reset = 0;
+            reset_release_cycle = cycle;
+            waiting_for_ready = 1;
+            judging = 1;
+        end
+        if (!judging)
+            return;
+
+        if (control_unknown())
+            bench_fail("a ready or valid output is unknown after reset");
+
+        if (waiting_for_ready) begin
+            bit all_ready;
+            all_ready = (frontend_in_ready === 1'b1);
+            for (int port = 0; port < PORTS; port++)
+                all_ready = all_ready && (req_ready[port] === 1'b1);
+            if (all_ready)
+                waiting_for_ready = 0;
+            else if (cycle - reset_release_cycle >= 16) begin
+                bench_fail("ready has not risen on every port 16 cycles after reset");
+                waiting_for_ready = 0;
+            end
+        end
+
+        // +trace_from=N prints the pins for 60 cycles
+        if (trace_from > 0 && cycle >= trace_from && cycle < trace_from + 60) begin
+            for (int port = 0; port < PORTS; port++)
+                $display("TRACE %0d port %0d req %0b/%0b code %0d operand %08h rsp %0b status %0d tag %0d", cycle, port,
+                         req_valid[port], req_ready[port], req_opcode[port], req_operand[port], rsp_valid[port],
+                         rsp_status[port], rsp_tag[port]);
+            $display("TRACE %0d out %0b/%0b %016h in %0b/%0b %016h", cycle, frontend_out_valid, frontend_out_ready,
+                     frontend_out_data, frontend_in_valid, frontend_in_ready, frontend_in_data);
+        end
+
+        // requests
+        for (int port = 0; port < PORTS; port++)
+            if (presented[port] != null && req_valid[port] && req_ready[port] === 1'b1) begin
+                model.accept(presented[port], cycle);
+                taken_last[port] = 1;
+                if (presented[port].opcode == OP_WRITE)
+                    write_accepts[port]++;
+            end
+
+        // responses, in request order on each port
+        for (int port = 0; port < PORTS; port++)
+            if (rsp_valid[port] === 1'b1) begin
+                trm_request answered;
+                answered = model.response(port, cycle, rsp_status[port], rsp_tag[port], rsp_data[port]);
+                assert (answered != null)
+                else bench_fail($sformatf("port %0d: response (status %0d, tag %0d) with no request owed one",
+                                          port, rsp_status[port], rsp_tag[port]));
+                if (answered != null && answered.opcode == OP_READ)
+                    read_responses[port]++;
+            end
+
+        // front-end link
+        if (config_presented != null && frontend_in_ready === 1'b1) begin
+            model.frontend_in(config_presented, cycle);
+            config_taken_last = 1;
+        end
+        if (last_out_valid && !last_out_ready && (frontend_out_valid !== 1'b1 || frontend_out_data !== last_out_data))
+            bench_fail("frontend_out dropped or changed a word before it was taken");
+        if (frontend_out_valid === 1'b1 && frontend_out_ready) begin
+            frontend_words.push_back(frontend_out_data);
+            if (model.frontend_out(cycle, frontend_out_data))
+                descriptors_seen.push_back(frontend_out_data);
+        end
+        last_out_valid = (frontend_out_valid === 1'b1);
+        last_out_ready = frontend_out_ready;
+        last_out_data = frontend_out_data;
+
+        model.end_of_cycle(cycle);
+    endtask
+
+    always @(posedge clk)
+        if (rst_n !== 1'b1)
+            edges_in_reset = edges_in_reset + 1;
+        else
+            edges_in_reset = 0;
+
+    // Inputs change on the falling edge and everything is sampled a quarter
+    // period later, so a transfer is seen in the cycle whose rising edge ends it.
+    initial begin
+        for (int port = 0; port < PORTS; port++) begin
+            req_valid[port] = 0;
+            req_opcode[port] = '0;
+            req_operand[port] = '0;
+            req_tag[port] = '0;
+            req_data[port] = '0;
+        end
+        frontend_in_valid = 0;
+        frontend_in_data = '0;
+        frontend_out_ready = 1;
+        @(posedge clk);
+        forever begin
+            @(negedge clk);
+            drive_inputs();
+            #(period_ns / 4.0);
+            sample_outputs();
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // requests
+
+    function automatic trm_request make(int port, bit [2:0] opcode, bit [31:0] operand, int tag,
+                                        bit [127:0] data = '0);
+        trm_request request;
+        request = new(port, opcode, operand, 6'(tag), data);
+        return request;
+    endfunction
+
+    function automatic void put(trm_request request);
+        pending[request.port].push_back(request);
+    endfunction
+
+    task automatic await(trm_request request);
+        while (!request.done())
+            @(posedge clk);
+    endtask
+
+    task automatic await_config(trm_config access);
+        while (!access.done())
+            @(posedge clk);
+    endtask
+
+    // Forked helpers count themselves in running.
+    task automatic join_all();
+        while (running > 0)
+            @(posedge clk);
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic read_line(int port, int line, output trm_request request);
+        request = make(port, OP_READ, 32'(line), line % 64);
+        put(request);
+    endtask
+
+    function automatic trm_request write_line(int port, int line, bit [127:0] data);
+        trm_request request;
+        request = make(port, OP_WRITE, 32'(line), 0, data);
+        put(request);
+        return request;
+    endfunction
+
+    task automatic alloc_once(int port, int size, int tag, output trm_request request);
+        request = make(port, OP_ALLOC, 32'(size), tag);
+        put(request);
+        await(request);
+    endtask
+
+    task automatic alloc_until_ok(int port, int size, int tag, output bit [63:0] grant, output longint first);
+        trm_request request;
+        first = -1;
+        grant = '0;
+        forever begin
+            alloc_once(port, size, tag, request);
+            if (first < 0)
+                first = request.accept_cycle;
+            if (request.discarded)
+                return;
+            if (request.status == STATUS_OK) begin
+                grant = request.rsp_data[63:0];
+                return;
+            end
+            if (request.status == STATUS_ERROR) begin
+                bench_fail($sformatf("port %0d: ALLOC of %0d lines answered ERROR", port, size));
+                return;
+            end
+            if (retry_jitter > 0)
+                wait_cycles(pick(retry_jitter));
+        end
+    endtask
+
+    task automatic launch_once(int port, bit [63:0] grant, int children, output bit [1:0] status);
+        trm_request request;
+        request = make(port, OP_LAUNCH, launch_operand(int'(grant[9:0]), children), int'(grant[9:0]) % 64,
+                       {64'd0, grant});
+        put(request);
+        await(request);
+        status = request.status;
+    endtask
+
+    // A launch that goes ahead of the port's queued requests.
+    task automatic launch_ahead(int port, bit [63:0] grant, int children, output bit [1:0] status);
+        trm_request request;
+        request = make(port, OP_LAUNCH, launch_operand(int'(grant[9:0]), children), int'(grant[9:0]) % 64,
+                       {64'd0, grant});
+        pending[port].push_front(request);
+        await(request);
+        status = request.status;
+    endtask
+
+    task automatic launch_until_ok(int port, bit [63:0] grant, int children, int gap);
+        bit [1:0] status;
+        forever begin
+            launch_once(port, grant, children, status);
+            if (status == STATUS_OK)
+                return;
+            if (status == STATUS_ERROR) begin
+                bench_fail($sformatf("port %0d: LAUNCH of record %0d answered ERROR", port, grant[9:0]));
+                return;
+            end
+            wait_cycles(gap);
+        end
+    endtask
+
+    function automatic trm_request retire(int port, int record);
+        trm_request request;
+        request = make(port, OP_RETIRE, 32'(record), 0);
+        put(request);
+        return request;
+    endfunction
+
+    task automatic config_access(bit [63:0] word, output trm_config access);
+        access = new(word);
+        config_pending.push_back(access);
+        await_config(access);
+    endtask
+
+    task automatic reg_read(bit [7:0] address, output bit [31:0] value);
+        trm_config access;
+        config_access(register_read_word(address), access);
+        value = access.reply[31:0];
+    endtask
+
+    task automatic reg_write(bit [7:0] address, bit [31:0] value);
+        trm_config access;
+        config_access(register_write_word(address, value), access);
+    endtask
+
+    function automatic bit ports_idle();
+        bit idle;
+        idle = config_pending.size() == 0 && config_presented == null && jobs.size() == 0 &&
+               delayed_retires.size() == 0 && model.in_flight() == 0;
+        for (int port = 0; port < PORTS; port++)
+            idle = idle && pending[port].size() == 0 && presented[port] == null;
+        return idle;
+    endfunction
+
+    task automatic wait_idle();
+        while (!ports_idle())
+            @(posedge clk);
+    endtask
+
+    // Idle for long enough that every write has landed and every done record
+    // has been released, then let the model take that as fact.
+    task automatic quiesce();
+        wait_idle();
+        wait_cycles(200);
+        model.settle(cycle);
+    endtask
+
+    task automatic expect_register(bit [7:0] address, bit [31:0] expected, string what);
+        bit [31:0] value;
+        reg_read(address, value);
+        if (value != expected)
+            bench_fail($sformatf("%s: register %02h reads %08h, %08h expected", what, address, value, expected));
+    endtask
+
+    // The documents give the other fields of RESERVATION only while one is held.
+    task automatic expect_no_reservation(string what);
+        bit [31:0] value;
+        reg_read(REG_RESERVATION, value);
+        if (value[31])
+            bench_fail($sformatf("%s: RESERVATION reads %08h, none is held", what, value));
+    endtask
+
+    // Fills lines with known data from one port.
+    task automatic fill_lines(int port, int first, int count, int stride);
+        for (int index = 0; index < count; index++)
+            void'(write_line(port, (first + index * stride) % LINES, random_line()));
+    endtask
+
+    // ----------------------------------------------------------------
+    // child jobs
+
+    function automatic void jobs_for(bit [63:0] descriptor);
+        int children;
+        int size;
+        children = int'(descriptor[15:0]);
+        size = int'(descriptor[26:16]);
+        for (int child = 0; child < children; child++) begin
+            job_t job;
+            job.record = int'(descriptor[57:48]);
+            job.base = int'(descriptor[44:32]);
+            job.size = size;
+            job.first = (size * child) / children;
+            job.reads = (job_reads < 0 || job_reads > size) ? size : job_reads;
+            job.passes = job_passes;
+            job.retire_at = cycle + job_retire_delay;
+            jobs.push_back(job);
+        end
+    endfunction
+
+    initial begin
+        forever begin
+            @(posedge clk);
+            while (jobs_from_descriptors && descriptors_seen.size() > 0)
+                jobs_for(descriptors_seen.pop_front());
+        end
+    end
+
+    // Retires that a child sends after a delay, so that they do not block the
+    // rest of its port's queue.
+    initial begin
+        forever begin
+            trm_request waiting[$];
+            @(posedge clk);
+            waiting.delete();
+            foreach (delayed_retires[index])
+                if (delayed_retires[index].not_before <= cycle)
+                    put(delayed_retires[index]);
+                else
+                    waiting.push_back(delayed_retires[index]);
+            delayed_retires = waiting;
+        end
+    end
+
+    task automatic worker(int port);
+        forever begin
+            @(posedge clk);
+            if (workers_on[port] && pending[port].size() < 8 && jobs.size() > 0) begin
+                job_t job;
+                trm_request request;
+                job = jobs.pop_front();
+                for (int pass = 0; pass < job.passes; pass++)
+                    for (int index = 0; index < job.reads; index++) begin
+                        read_line(port, (job.base + (job.first + index) % job.size) % LINES, request);
+                    end
+                request = make(port, OP_RETIRE, 32'(job.record), 0);
+                if (job.retire_at > cycle) begin
+                    request.not_before = job.retire_at;
+                    delayed_retires.push_back(request);
+                end else
+                    put(request);
+            end
+        end
+    endtask
+
+    // ----------------------------------------------------------------
+    // reset
+
+    task automatic apply_reset(int cycles);
+        @(negedge clk);
+        rst_n = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            for (int index = 0; index < pending[port].size(); index++)
+                pending[port][index].discarded = 1;
+            pending[port].delete();
+            if (presented[port] != null)
+                presented[port].discarded = 1;
+            presented[port] = null;
+        end
+        foreach (config_pending[index])
+            config_pending[index].discarded = 1;
+        config_pending.delete();
+        if (config_presented != null)
+            config_presented.discarded = 1;
+        config_presented = null;
+        jobs.delete();
+        delayed_retires.delete();
+        descriptors_seen.delete();
+        repeat (cycles) @(negedge clk);
+        rst_n = 1;
+    endtask
+
+    task automatic wait_ready();
+        bit all_ready;
+        do begin
+            @(posedge clk);
+            all_ready = (frontend_in_ready === 1'b1);
+            for (int port = 0; port < PORTS; port++)
+                all_ready = all_ready && (req_ready[port] === 1'b1);
+        end while (!all_ready && rst_n === 1'b1);
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: latency
+
+    task automatic test_latency();
+        trm_request request;
+        int worst [4];
+        int line;
+        trm_request stream[$];
+        bit [63:0] grant;
+        longint first;
+        bit [1:0] status;
+
+        fill_lines(0, 64, 8, 1);
+        wait_idle();
+        wait_cycles(64);
+
+        // one read at a time, every port and bank
+        for (int pair = 0; pair < 4; pair++)
+            worst[pair] = 0;
+        for (int port = 0; port < PORTS; port++)
+            for (int bank = 0; bank < BANKS; bank++) begin
+                read_line(port, 64 + bank, request);
+                await(request);
+                if (request.rsp_cycle - request.accept_cycle != 8)
+                    bench_fail($sformatf("port %0d: uncontended READ of bank %0d took %0d cycles", port, bank,
+                                         request.rsp_cycle - request.accept_cycle));
+                if (int'(request.rsp_cycle - request.accept_cycle) > worst[bank / 2])
+                    worst[bank / 2] = int'(request.rsp_cycle - request.accept_cycle);
+                wait_cycles(4);
+            end
+        $display("FIGURE read_latency_pair1_cycles %0d", worst[0]);
+        $display("FIGURE read_latency_pair2_cycles %0d", worst[1]);
+        $display("FIGURE read_latency_pair3_cycles %0d", worst[2]);
+        $display("FIGURE read_latency_pair4_cycles %0d", worst[3]);
+        if (worst[0] != 8 || worst[3] != 8)
+            bench_fail($sformatf("read latency is %0d cycles at pair 1 and %0d at pair 4, not 8", worst[0], worst[3]));
+
+        // a read every cycle on every port, never two in one bank
+        for (int index = 0; index < 64; index++)
+            for (int port = 0; port < PORTS; port++) begin
+                line = 64 + (2 * port + index) % BANKS;
+                read_line(port, line, request);
+                stream.push_back(request);
+            end
+        foreach (stream[index]) begin
+            await(stream[index]);
+            if (stream[index].rsp_cycle - stream[index].accept_cycle != 8)
+                bench_fail($sformatf("port %0d: READ in a conflict-free stream took %0d cycles", stream[index].port,
+                                     stream[index].rsp_cycle - stream[index].accept_cycle));
+        end
+
+        // allocation and launch answers take the same slot
+        for (int port = 0; port < PORTS; port++) begin
+            alloc_once(port, 4, port, request);
+            if (request.status != STATUS_OK || request.rsp_cycle - request.accept_cycle != 8)
+                bench_fail($sformatf("port %0d: lone ALLOC answered %0d after %0d cycles", port, request.status,
+                                     request.rsp_cycle - request.accept_cycle));
+            grant = request.rsp_data[63:0];
+            request = make(port, OP_LAUNCH, launch_operand(int'(grant[9:0]), 0), 1, {64'd0, grant});
+            put(request);
+            await(request);
+            if (request.status != STATUS_OK || request.rsp_cycle - request.accept_cycle != 8)
+                bench_fail($sformatf("port %0d: lone LAUNCH answered %0d after %0d cycles", port, request.status,
+                                     request.rsp_cycle - request.accept_cycle));
+            wait_cycles(4);
+        end
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the latency runs");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: workload
+
+    task automatic produce(int port, int size, int children, int tag);
+        bit [63:0] grant;
+        longint first;
+        int base;
+        alloc_until_ok(port, size, tag, grant, first);
+        base = int'(grant[28:16]);
+        for (int index = 0; index < size; index++)
+            void'(write_line(port, (base + index) % LINES, random_line()));
+        launch_until_ok(port, grant, children, 16);
+    endtask
+
+    task automatic test_workload();
+        longint window_start;
+        longint window_end;
+        longint counted;
+        longint total;
+        longint started [PORTS];
+
+        jobs_from_descriptors = 1;
+        job_reads = -1;
+        job_passes = 1;
+        job_retire_delay = 0;
+
+        // records allocated, written and launched on every port
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    for (int record = 0; record < 4; record++)
+                        produce(worker_port, 128, 4, worker_port * 8 + record);
+                    running--;
+                end
+            join_none
+        end
+        join_all();
+        while (descriptors_seen.size() > 0 || model.in_flight() > 0)
+            @(posedge clk);
+        wait_cycles(32);
+
+        // children read every line of their record on all four ports
+        for (int port = 0; port < PORTS; port++) begin
+            started[port] = read_responses[port];
+            workers_on[port] = 1;
+        end
+        do @(posedge clk);
+        while (read_responses[0] == started[0] || read_responses[1] == started[1] ||
+               read_responses[2] == started[2] || read_responses[3] == started[3]);
+        wait_cycles(16);
+        window_start = cycle;
+        counted = 0;
+        for (int port = 0; port < PORTS; port++)
+            counted += read_responses[port];
+        while (jobs.size() > 0)
+            @(posedge clk);
+        window_end = cycle;
+        total = 0;
+        for (int port = 0; port < PORTS; port++)
+            total += read_responses[port];
+        $display("NOTE read window from cycle %0d to %0d, %0d lines", window_start, window_end, total - counted);
+        if (window_end - window_start < 1000)
+            bench_fail("the sustained read window is shorter than 1,000 cycles");
+        else begin
+            longint rate;
+            rate = ((total - counted) * 1000) / (window_end - window_start);
+            $display("FIGURE read_lines_per_kcycle %0d", rate);
+            if (rate < 3200)
+                bench_fail($sformatf("sustained read rate %0d lines per 1,000 cycles, under 3,200", rate));
+        end
+
+        // producers and children side by side, then the ring drains
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    for (int record = 0; record < 3; record++)
+                        produce(worker_port, 64, 4, 32 + worker_port * 8 + record);
+                    running--;
+                end
+            join_none
+        end
+        join_all();
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the workload");
+        begin
+            bit [31:0] head;
+            reg_read(REG_HEAD, head);
+            expect_register(REG_TAIL, head, "tail meets head after the workload");
+        end
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: R1, back-to-back one-line records
+
+    task automatic test_r1();
+        longint window_start;
+        longint window_end;
+        int window;
+
+        window = 3000;
+        reg_write(REG_RECORD_LIMIT, 32);
+        wait_cycles(40);
+        stop_traffic = 0;
+        shared_total = 0;
+        window_start = cycle + 200;
+        window_end = window_start + window;
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    begin
+                        trm_request asked[$];
+                        while (!stop_traffic) begin
+                            if (pending[worker_port].size() == 0) begin
+                                trm_request request;
+                                request = make(worker_port, OP_ALLOC, 32'd1, worker_port);
+                                put(request);
+                                asked.push_back(request);
+                            end
+                            while (asked.size() > 0 && asked[0].done()) begin
+                                trm_request answer;
+                                answer = asked.pop_front();
+                                if (answer.status == STATUS_OK) begin
+                                    trm_request start;
+                                    if (answer.rsp_cycle >= window_start && answer.rsp_cycle < window_end)
+                                        shared_total++;
+                                    start = make(worker_port, OP_LAUNCH, launch_operand(int'(answer.rsp_data[9:0]), 0),
+                                                 8, answer.rsp_data);
+                                    pending[worker_port].push_front(start);
+                                end
+                            end
+                            @(posedge clk);
+                        end
+                        while (asked.size() > 0) begin
+                            trm_request answer;
+                            await(asked[0]);
+                            answer = asked.pop_front();
+                            if (answer.status == STATUS_OK)
+                                put(make(worker_port, OP_LAUNCH, launch_operand(int'(answer.rsp_data[9:0]), 0), 8,
+                                         answer.rsp_data));
+                        end
+                    end
+                    running--;
+                end
+            join_none
+        end
+        while (cycle < window_end)
+            @(posedge clk);
+        stop_traffic = 1;
+        join_all();
+        $display("FIGURE r1_grants_per_kcycle %0d", (shared_total * 1000) / window);
+        $display("FIGURE r1_releases_per_kcycle_min %0d", ((shared_total - 32) * 1000) / window);
+        if (shared_total < window / 2 - 2)
+            bench_fail($sformatf("%0d grants in %0d cycles; one every two cycles is due", shared_total, window));
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "every one-line record released");
+        reg_write(REG_RECORD_LIMIT, RECORDS);
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: R2, front end stalled under launch traffic
+
+    task automatic test_r2();
+        longint reads_before [PORTS];
+        longint stall_start;
+        int words_before;
+        trm_config register_read;
+        bit [63:0] first_word;
+        bit [63:0] read_word;
+
+        jobs_from_descriptors = 1;
+        job_reads = -1;
+        job_passes = 1;
+        job_retire_delay = 0;
+
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    for (int record = 0; record < 10; record++) begin
+                        bit [63:0] grant;
+                        longint first;
+                        alloc_until_ok(worker_port, 16, worker_port * 16 + record, grant, first);
+                        shared_grants[worker_port].push_back(grant);
+                        for (int index = 0; index < 16; index++)
+                            void'(write_line(worker_port, (int'(grant[28:16]) + index) % LINES, random_line()));
+                    end
+                    running--;
+                end
+            join_none
+        end
+        join_all();
+
+        // long-lived children keep reading through the stall
+        job_passes = 150;
+        for (int port = 0; port < PORTS; port++) begin
+            launch_until_ok(port, shared_grants[port].pop_front(), 4, 8);
+            workers_on[port] = 1;
+        end
+        while (descriptors_seen.size() > 0 || jobs.size() > 0)
+            @(posedge clk);
+        wait_cycles(40);
+        job_passes = 1;
+
+        stall_start = cycle;
+        out_ready_mode = 1;
+        for (int port = 0; port < PORTS; port++) begin
+            reads_before[port] = read_responses[port];
+            shared_count[port] = 0;
+            shared_refused[port] = 0;
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    begin
+                        bit [63:0] waiting[$];
+                        waiting = shared_grants[worker_port];
+                        while (waiting.size() > 0 && cycle < stall_start + 1600) begin
+                            bit [1:0] status;
+                            launch_ahead(worker_port, waiting[0], 2, status);
+                            if (status == STATUS_OK) begin
+                                void'(waiting.pop_front());
+                                shared_count[worker_port]++;
+                            end else begin
+                                shared_refused[worker_port]++;
+                                wait_cycles(40);
+                            end
+                        end
+                        shared_grants[worker_port] = waiting;
+                    end
+                    running--;
+                end
+            join_none
+        end
+        wait_cycles(100);
+        read_word = register_read_word(REG_ID);
+        register_read = new(read_word);
+        config_pending.push_back(register_read);
+        for (int index = 0; index < 8; index++) begin
+            trm_config extra;
+            bit [63:0] word;
+            word = register_read_word(8'(index % 2 == 0 ? REG_RECORD_LIMIT : REG_CONTROL));
+            extra = new(word);
+            config_pending.push_back(extra);
+        end
+        while (cycle < stall_start + 2000)
+            @(posedge clk);
+        join_all();
+
+        for (int port = 0; port < PORTS; port++) begin
+            $display("NOTE port %0d: %0d launches taken and %0d refused while the front end stalled, %0d lines read",
+                     port, shared_count[port], shared_refused[port], read_responses[port] - reads_before[port]);
+            if (read_responses[port] - reads_before[port] < 200)
+                bench_fail($sformatf("port %0d read only %0d lines while the front end stalled", port,
+                                     read_responses[port] - reads_before[port]));
+        end
+        if (shared_refused[0] + shared_refused[1] + shared_refused[2] + shared_refused[3] == 0)
+            bench_fail("no LAUNCH was refused while the front end stalled for 2,000 cycles");
+        $display("FIGURE r2_launches_taken_while_stalled %0d", shared_count[0] + shared_count[1] + shared_count[2] + shared_count[3]);
+
+        // The word on the link when it stalled must stay there, so the waiting
+        // reply may only pass the descriptors queued behind it.
+        words_before = frontend_words.size();
+        first_word = frontend_out_data;
+        out_ready_mode = 0;
+        while (frontend_words.size() < words_before + 2)
+            @(posedge clk);
+        if (frontend_words[words_before][63:62] != 2'd2 &&
+            (frontend_words[words_before] != first_word || frontend_words[words_before + 1][63:62] != 2'd2))
+        begin
+            int place;
+            await_config(register_read);
+            place = 0;
+            while (words_before + place < frontend_words.size() && frontend_words[words_before + place][63:62] != 2'd2)
+                place++;
+            bench_fail($sformatf("the register reply waiting since cycle %0d left as word %0d after the stall, behind %0d descriptors",
+                                 register_read.accept_cycle, place + 1, place));
+        end
+
+        // every record still waiting is launched now
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    while (shared_grants[worker_port].size() > 0)
+                        launch_until_ok(worker_port, shared_grants[worker_port].pop_front(), 2, 8);
+                    running--;
+                end
+            join_none
+        end
+        join_all();
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "every record released after the stall");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: R3, writers beside a bank saturated by reads
+
+    task automatic test_r3();
+        int bank;
+        int window;
+        longint window_start;
+        longint reads_start;
+        longint writes_start [PORTS];
+        longint reads_count;
+        longint writes_count [PORTS];
+        longint reads_before [PORTS];
+        longint reads_taken [PORTS];
+        trm_request request;
+
+        bank = 3;
+        window = 4000;
+        fill_lines(3, bank, 64, BANKS);
+        quiesce();
+        stop_traffic = 0;
+        for (int port = 0; port <= 2; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    begin
+                        int index;
+                        index = 0;
+                        while (!stop_traffic) begin
+                            if (pending[worker_port].size() < 4) begin
+                                if (worker_port == 0)
+                                    read_line(0, bank + BANKS * (index % 64), request);
+                                else
+                                    void'(write_line(worker_port, bank + BANKS * (100 * worker_port + index % 64),
+                                                     random_line()));
+                                index++;
+                            end
+                            @(posedge clk);
+                        end
+                    end
+                    running--;
+                end
+            join_none
+        end
+        wait_cycles(300);
+        window_start = cycle;
+        reads_start = read_responses[0];
+        for (int port = 0; port < PORTS; port++)
+            writes_start[port] = write_accepts[port];
+        wait_cycles(window);
+        reads_count = read_responses[0] - reads_start;
+        for (int port = 0; port < PORTS; port++)
+            writes_count[port] = write_accepts[port] - writes_start[port];
+        stop_traffic = 1;
+        join_all();
+        $display("FIGURE r3_reads_per_kcycle %0d", (reads_count * 1000) / window);
+        $display("FIGURE r3_writes_port1_per_kcycle %0d", (writes_count[1] * 1000) / window);
+        $display("FIGURE r3_writes_port2_per_kcycle %0d", (writes_count[2] * 1000) / window);
+        for (int port = 1; port <= 2; port++)
+            if (writes_count[port] < window / 16 - 8)
+                bench_fail($sformatf("port %0d wrote %0d lines in %0d cycles beside the reads; its slot gives at least %0d",
+                                     port, writes_count[port], window, window / 16 - 8));
+        if (reads_count < window / 2)
+            bench_fail($sformatf("the reading port got %0d lines in %0d cycles", reads_count, window));
+
+        // the written lines read back from a third port
+        quiesce();
+        for (int port = 1; port <= 2; port++)
+            for (int index = 0; index < 64; index++)
+                read_line(3, bank + BANKS * (100 * port + index), request);
+        quiesce();
+
+        // four ports reading one bank take turns
+        window = 1000;
+        stop_traffic = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    int index;
+                    index = 0;
+                    while (!stop_traffic) begin
+                        if (pending[worker_port].size() < 4) begin
+                            read_line(worker_port, bank + BANKS * (index % 64), request);
+                            index++;
+                        end
+                        @(posedge clk);
+                    end
+                    running--;
+                end
+            join_none
+        end
+        wait_cycles(100);
+        for (int port = 0; port < PORTS; port++)
+            reads_before[port] = read_responses[port];
+        wait_cycles(window);
+        for (int port = 0; port < PORTS; port++)
+            reads_taken[port] = read_responses[port] - reads_before[port];
+        stop_traffic = 1;
+        join_all();
+        for (int port = 0; port < PORTS; port++)
+            if (reads_taken[port] < window / 4 - 16)
+                bench_fail($sformatf("port %0d read %0d lines of a bank shared by four readers in %0d cycles", port,
+                                     reads_taken[port], window));
+        $display("FIGURE r3_shared_bank_reads_min_per_kcycle %0d",
+                 (min_of(min_of(reads_taken[0], reads_taken[1]), min_of(reads_taken[2], reads_taken[3])) * 1000) / window);
+        quiesce();
+    endtask
+
+    function automatic longint min_of(longint first, longint second);
+        return first < second ? first : second;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // run: R5, a large request among small_size ones
+
+    task automatic test_r5();
+        int worst;
+        int small_size;
+        int delay;
+        int bound;
+
+        // Requesters that retry at one fixed period can lock one port out of the
+        // allocator for good, since an ALLOC issued in the cycle after a taken one
+        // is refused without a reservation. Retries are spread by a few cycles.
+        small_size = 128;
+        delay = 600;
+        bound = 2 * delay;
+        retry_jitter = 4;
+        jobs_from_descriptors = 1;
+        job_reads = 2;
+        job_passes = 1;
+        job_retire_delay = delay;
+        for (int port = 1; port < PORTS; port++)
+            workers_on[port] = 1;
+        stop_traffic = 0;
+        for (int port = 1; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    while (!stop_traffic) begin
+                        bit [63:0] grant;
+                        longint first;
+                        alloc_until_ok(worker_port, small_size, 1, grant, first);
+                        launch_until_ok(worker_port, grant, 1, 8);
+                    end
+                    running--;
+                end
+            join_none
+        end
+        wait_cycles(2500);
+        worst = 0;
+        for (int round = 0; round < 3; round++) begin
+            bit [63:0] grant;
+            longint first;
+            bit [31:0] status;
+            reg_read(REG_RING_STATUS, status);
+            if (int'(status[13:0]) <= LINES - MAX_SIZE)
+                bench_fail($sformatf("only %0d lines in use before large request %0d; the ring should be full", status[13:0],
+                                     round));
+            alloc_until_ok(0, MAX_SIZE, 7, grant, first);
+            $display("NOTE large ALLOC %0d granted %0d cycles after its first attempt", round, cycle - first);
+            if (cycle - first > worst)
+                worst = int'(cycle - first);
+            launch_until_ok(0, grant, 1, 8);
+            wait_cycles(300);
+        end
+        stop_traffic = 1;
+        join_all();
+        retry_jitter = 0;
+        $display("FIGURE r5_max_wait_cycles %0d", worst);
+        if (worst > bound)
+            bench_fail($sformatf("the 1,024-line request waited %0d cycles, over %0d", worst, bound));
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the large requests");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: errors
+
+    task automatic test_errors();
+        trm_request request;
+        bit [63:0] grant;
+        bit [63:0] first_grant;
+        bit [63:0] idle_grant;
+        bit [63:0] waiting_grant;
+        longint first;
+        bit [1:0] status;
+
+        // requests the port refuses
+        alloc_once(0, 0, 1, request);
+        if (request.status != STATUS_ERROR)
+            bench_fail("ALLOC of 0 lines not answered ERROR");
+        wait_cycles(4);
+        alloc_once(1, 1025, 1, request);
+        if (request.status != STATUS_ERROR)
+            bench_fail("ALLOC of 1,025 lines not answered ERROR");
+        put(make(2, 3'd6, 32'hffff_ffff, 3));
+        put(make(3, 3'd7, 32'h0, 4));
+        quiesce();
+        expect_register(REG_REQUEST_ERRORS, 32'd4, "two bad sizes and two reserved codes");
+
+        // launches
+        launch_once(0, grant_word(5, 0, 1), 1, status);
+        if (status != STATUS_ERROR)
+            bench_fail("LAUNCH of a record never granted not answered ERROR");
+        alloc_until_ok(1, 8, 2, first_grant, first);
+        alloc_until_ok(1, 8, 2, idle_grant, first);
+        alloc_until_ok(1, 8, 2, waiting_grant, first);
+        for (int index = 0; index < 8; index++)
+            void'(write_line(1, int'(first_grant[28:16]) + index, random_line()));
+        grant = first_grant;
+        grant[9:0] = first_grant[9:0] + 10'd1;
+        request = make(1, OP_LAUNCH, launch_operand(int'(first_grant[9:0]), 1), 2, {64'd0, grant});
+        put(request);
+        await(request);
+        if (request.status != STATUS_ERROR)
+            bench_fail("LAUNCH whose grant word names another record not answered ERROR");
+        launch_once(1, first_grant, 1, status);
+        if (status != STATUS_OK)
+            bench_fail("LAUNCH of an allocated record not answered OK");
+        launch_once(1, first_grant, 1, status);
+        if (status != STATUS_ERROR)
+            bench_fail("second LAUNCH of a record not answered ERROR");
+        launch_once(2, grant_word(700, 0, 1), 1, status);
+        if (status != STATUS_ERROR)
+            bench_fail("LAUNCH of record 700 not answered ERROR");
+        while (descriptors_seen.size() == 0)
+            @(posedge clk);
+        void'(descriptors_seen.pop_front());
+
+        // retires
+        void'(retire(2, int'(waiting_grant[9:0])));
+        void'(retire(3, int'(first_grant[9:0])));
+        wait_cycles(30);
+        void'(retire(3, int'(first_grant[9:0])));
+        void'(retire(0, 900));
+        launch_once(1, idle_grant, 0, status);
+        quiesce();
+        void'(retire(0, int'(idle_grant[9:0])));
+        launch_once(2, idle_grant, 0, status);
+        if (status != STATUS_ERROR)
+            bench_fail("LAUNCH of a released record not answered ERROR");
+        quiesce();
+        expect_register(REG_LAUNCH_ERRORS, 32'd5, "five bad launches");
+        expect_register(REG_RETIRE_ERRORS, 32'd4, "four dropped retires");
+        expect_register(REG_REQUEST_ERRORS, 32'd4, "request errors unchanged");
+
+        // enable, clear and unmapped registers
+        reg_write(REG_CONTROL, 32'h0);
+        wait_cycles(CONFIG_WINDOW + 4);
+        expect_register(REG_CONTROL, 32'h0, "allocation disabled");
+        alloc_once(0, 4, 9, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("ALLOC with allocation disabled not answered RETRY");
+        reg_write(REG_CONTROL, 32'h5);
+        wait_cycles(CONFIG_WINDOW + 4);
+        expect_register(REG_CONTROL, 32'h1, "enable set, clear reads 0");
+        expect_register(REG_LAUNCH_ERRORS, 32'd0, "launch errors cleared");
+        expect_register(REG_RETIRE_ERRORS, 32'd0, "retire errors cleared");
+        expect_register(REG_REQUEST_ERRORS, 32'd0, "request errors cleared");
+        reg_write(8'h09, 32'h55);
+        reg_write(8'h30, 32'h1234);
+        expect_register(8'h30, 32'h0, "unmapped address");
+        expect_register(REG_ID, RECORDS, "identity");
+        begin
+            trm_config ignored;
+            bit [63:0] word;
+            word = {2'd2, 6'd0, REG_ID, 48'd0};
+            ignored = new(word);
+            config_pending.push_back(ignored);
+            word = {2'd3, 6'd0, REG_ID, 48'd0};
+            ignored = new(word);
+            config_pending.push_back(ignored);
+        end
+        quiesce();
+        alloc_once(0, 4, 9, request);
+        launch_until_ok(0, request.rsp_data[63:0], 0, 8);
+        launch_until_ok(1, waiting_grant, 0, 8);
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the error cases");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: ring
+
+    task automatic test_ring();
+        bit [63:0] grant;
+        longint first;
+        trm_request request;
+        bit [31:0] value;
+
+        expect_register(REG_HEAD, 32'd0, "head after reset");
+        expect_register(REG_TAIL, 32'd0, "tail after reset");
+        expect_register(REG_RING_STATUS, 32'd0, "ring after reset");
+        expect_register(REG_RECORD_LIMIT, RECORDS, "record limit after reset");
+
+        // wrap with the phase bit
+        for (int index = 0; index < 9; index++) begin
+            alloc_until_ok(index % PORTS, 1000, index, grant, first);
+            launch_until_ok(index % PORTS, grant, 0, 8);
+        end
+        quiesce();
+        expect_register(REG_HEAD, {5'd0, 1'b0, 10'd9, 2'd0, 1'b1, 13'(9000 - LINES)}, "head after one wrap");
+        expect_register(REG_TAIL, {5'd0, 1'b0, 10'd9, 2'd0, 1'b1, 13'(9000 - LINES)}, "tail after one wrap");
+
+        // full
+        for (int index = 0; index < 8; index++) begin
+            alloc_until_ok(1, MAX_SIZE, 2, grant, first);
+            shared_records.push_back(grant);
+        end
+        quiesce();
+        expect_register(REG_RING_STATUS, {6'd0, 10'd8, 2'd0, 14'(LINES)}, "ring full");
+        alloc_once(2, 1, 5, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("ALLOC into a full ring not answered RETRY");
+        quiesce();
+        expect_register(REG_RESERVATION, {1'b1, 5'd0, 2'd2, 2'd0, 6'd5, 5'd0, 11'd1}, "reservation of the refused ALLOC");
+        launch_until_ok(3, shared_records.pop_front(), 0, 8);
+        quiesce();
+        alloc_once(2, 1, 5, request);
+        if (request.status != STATUS_OK)
+            bench_fail("reserved ALLOC not granted after a release");
+        launch_until_ok(2, request.rsp_data[63:0], 0, 8);
+
+        // empty
+        while (shared_records.size() > 0)
+            launch_until_ok(0, shared_records.pop_front(), 0, 8);
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty again");
+        reg_read(REG_HEAD, value);
+        expect_register(REG_TAIL, value, "tail meets head");
+
+        // every record number in use
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    for (int index = 0; index < RECORDS / PORTS; index++) begin
+                        bit [63:0] each;
+                        longint start;
+                        alloc_until_ok(worker_port, 1, worker_port, each, start);
+                        shared_records.push_back(each);
+                    end
+                    running--;
+                end
+            join_none
+        end
+        join_all();
+        quiesce();
+        expect_register(REG_RING_STATUS, {6'd0, 10'(RECORDS), 2'd0, 14'(RECORDS)}, "every record number in use");
+        alloc_once(0, 1, 7, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("ALLOC with every record number in use not answered RETRY");
+        while (shared_records.size() > 0)
+            launch_until_ok(1, shared_records.pop_front(), 0, 8);
+        quiesce();
+        alloc_once(0, 1, 7, request);
+        if (request.status != STATUS_OK)
+            bench_fail("ALLOC not granted once record numbers were free");
+        launch_until_ok(0, request.rsp_data[63:0], 0, 8);
+        quiesce();
+        reg_read(REG_HEAD, value);
+        if (value[26] != 1'b1)
+            bench_fail($sformatf("head record phase not set after %0d records (HEAD %08h)", RECORDS, value));
+
+        // record limit
+        reg_write(REG_RECORD_LIMIT, 32'hffff_fc03);
+        wait_cycles(CONFIG_WINDOW + 4);
+        expect_register(REG_RECORD_LIMIT, 3, "record limit keeps bits 9 to 0");
+        for (int index = 0; index < 3; index++) begin
+            alloc_until_ok(0, 2, 10, grant, first);
+            shared_records.push_back(grant);
+        end
+        alloc_once(1, 2, 11, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("ALLOC over the record limit not answered RETRY");
+        quiesce();
+        reg_write(REG_CONTROL, 32'h3);
+        reg_write(REG_RECORD_LIMIT, 1023);
+        wait_cycles(CONFIG_WINDOW + 4);
+        expect_register(REG_RECORD_LIMIT, 1023, "record limit above R");
+        alloc_once(1, 2, 11, request);
+        if (request.status != STATUS_OK)
+            bench_fail("ALLOC with a record limit above R not granted");
+        shared_records.push_back(request.rsp_data[63:0]);
+        while (shared_records.size() > 0)
+            launch_until_ok(2, shared_records.pop_front(), 0, 8);
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty at the end");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: hazards
+
+    task automatic test_hazards();
+        trm_request request;
+        trm_request first_read;
+        trm_request second_read;
+        bit [63:0] grant;
+        bit [63:0] filler [$];
+        longint first;
+        bit [1:0] status;
+
+        // (a) two reads of one bank, then an ALLOC behind one of them
+        fill_lines(3, 0, 4, BANKS);
+        quiesce();
+        for (int round = 0; round < 8; round++) begin
+            int left;
+            int right;
+            left = round % PORTS;
+            right = (round + 1 + round / PORTS) % PORTS;
+            read_line(left, BANKS * (round % 4), first_read);
+            read_line(right, BANKS * ((round + 1) % 4), second_read);
+            request = make(left, OP_ALLOC, 32'd2, 20 + round);
+            request.not_before = cycle + 2;
+            put(request);
+            await(request);
+            await(first_read);
+            await(second_read);
+            if (request.rsp_cycle <= first_read.rsp_cycle)
+                bench_fail("ALLOC answered ahead of the READ before it on the same port");
+            if (request.status == STATUS_OK)
+                launch_until_ok(left, request.rsp_data[63:0], 0, 8);
+            wait_cycles(8);
+        end
+        quiesce();
+
+        // (b) a reservation belongs to its port and tag
+        alloc_until_ok(1, MAX_SIZE, 1, grant, first);
+        filler.push_back(grant);
+        for (int index = 0; index < 7; index++) begin
+            alloc_until_ok(1, 1023, 1, grant, first);
+            filler.push_back(grant);
+        end
+        alloc_once(0, MAX_SIZE, 5, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("1,024-line ALLOC with 7 lines free not answered RETRY");
+        quiesce();
+        expect_register(REG_RESERVATION, {1'b1, 5'd0, 2'd0, 2'd0, 6'd5, 5'd0, 11'd1024}, "reservation of port 0 tag 5");
+        expect_register(REG_RING_STATUS, {1'b1, 5'd0, 10'd8, 2'd0, 14'(LINES - 7)}, "ring status with a reservation");
+        launch_until_ok(1, filler.pop_front(), 0, 8);
+        quiesce();
+        alloc_once(0, 16, 6, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("another tag on the reserving port took reserved lines");
+        alloc_once(1, 16, 5, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("the reserving tag on another port took reserved lines");
+        alloc_once(0, 4, 6, request);
+        if (request.status != STATUS_OK)
+            bench_fail("a small_size ALLOC beside the reservation was refused");
+        else
+            filler.push_back(request.rsp_data[63:0]);
+        alloc_once(0, MAX_SIZE, 5, request);
+        if (request.status != STATUS_OK)
+            bench_fail("the reservation's own port and tag were refused");
+        else
+            filler.push_back(request.rsp_data[63:0]);
+        quiesce();
+        expect_no_reservation("reservation ends with its grant");
+        alloc_once(2, 512, 9, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("512-line ALLOC into a full ring not answered RETRY");
+        put(make(2, OP_CANCEL, 32'd0, 8));
+        quiesce();
+        expect_register(REG_RESERVATION, {1'b1, 5'd0, 2'd2, 2'd0, 6'd9, 5'd0, 11'd512}, "CANCEL of another tag");
+        put(make(2, OP_CANCEL, 32'd0, 9));
+        quiesce();
+        expect_no_reservation("CANCEL ends the reservation");
+        launch_until_ok(1, filler.pop_front(), 0, 8);
+        quiesce();
+        alloc_once(3, 1000, 1, request);
+        if (request.status != STATUS_OK)
+            bench_fail("ALLOC refused after CANCEL");
+        else
+            filler.push_back(request.rsp_data[63:0]);
+        alloc_once(1, MAX_SIZE, 3, request);
+        quiesce();
+        reg_write(REG_CONTROL, 32'h3);
+        wait_cycles(CONFIG_WINDOW + 4);
+        expect_no_reservation("CLEAR_RESERVATION");
+        while (filler.size() > 0)
+            launch_until_ok(2, filler.pop_front(), 0, 8);
+        quiesce();
+
+        // (c) launches while the launching port's writes wait in a bank kept
+        // busy by reads and by another port's writes
+        begin
+            bit [63:0] record_x;
+            bit [63:0] record_f;
+            bit [63:0] record_y;
+            bit [63:0] record_z;
+            int busy_line;
+            alloc_until_ok(0, 8, 1, record_x, first);
+            for (int index = 0; index < 8; index++) begin
+                alloc_until_ok(2, index < 7 ? MAX_SIZE : MAX_SIZE - 8, 1, record_f, first);
+                launch_until_ok(2, record_f, 0, 8);
+            end
+            busy_line = int'(record_x[28:16]);
+            stop_traffic = 0;
+            for (int port = 1; port <= 2; port++) begin
+                automatic int worker_port = port;
+                running++;
+                fork
+                    begin
+                        while (!stop_traffic) begin
+                            if (pending[worker_port].size() < 4) begin
+                                if (worker_port == 1)
+                                    read_line(1, (busy_line + BANKS * (2 + pick(8))) % LINES, first_read);
+                                else
+                                    void'(write_line(2, (busy_line + BANKS * (16 + pick(32))) % LINES, random_line()));
+                            end
+                            @(posedge clk);
+                        end
+                        running--;
+                    end
+                join_none
+            end
+            wait_cycles(40);
+            descriptors_seen.delete();
+
+            // no children: record X must not be released before its lines are written
+            for (int round = 0; round < 4; round++)
+                void'(write_line(0, busy_line, random_line()));
+            for (int index = 1; index < 8; index++)
+                void'(write_line(0, (busy_line + index) % LINES, random_line()));
+            launch_until_ok(0, record_x, 0, 8);
+            alloc_until_ok(3, 8, 1, record_y, first);
+            if (record_y[28:16] != record_x[28:16])
+                bench_fail($sformatf("record Y at line %0d, not on record X's lines", record_y[28:16]));
+            for (int index = 0; index < 8; index++)
+                void'(write_line(3, (int'(record_y[28:16]) + index) % LINES, random_line()));
+            for (int index = 0; index < 8; index++)
+                read_line(3, (int'(record_y[28:16]) + index) % LINES, request);
+            launch_until_ok(3, record_y, 1, 8);
+            while (descriptors_seen.size() == 0)
+                @(posedge clk);
+            void'(descriptors_seen.pop_front());
+            for (int index = 0; index < 8; index++)
+                read_line(0, (int'(record_y[28:16]) + index) % LINES, request);
+            void'(retire(0, int'(record_y[9:0])));
+
+            // children: no child reads before the launching port's writes land
+            alloc_until_ok(0, 8, 2, record_z, first);
+            for (int round = 0; round < 4; round++)
+                void'(write_line(0, int'(record_z[28:16]), random_line()));
+            for (int index = 1; index < 8; index++)
+                void'(write_line(0, (int'(record_z[28:16]) + index) % LINES, random_line()));
+            launch_until_ok(0, record_z, 1, 8);
+            while (descriptors_seen.size() == 0)
+                @(posedge clk);
+            void'(descriptors_seen.pop_front());
+            for (int index = 0; index < 8; index++)
+                read_line(3, (int'(record_z[28:16]) + index) % LINES, request);
+            void'(retire(3, int'(record_z[9:0])));
+            wait_cycles(200);
+            stop_traffic = 1;
+            join_all();
+        end
+        quiesce();
+
+        // (e) one record launched by two ports in one cycle
+        begin
+            trm_request lower;
+            trm_request higher;
+            alloc_until_ok(0, 4, 3, grant, first);
+            wait_cycles(4);
+            lower = make(1, OP_LAUNCH, launch_operand(int'(grant[9:0]), 0), 1, {64'd0, grant});
+            higher = make(2, OP_LAUNCH, launch_operand(int'(grant[9:0]), 0), 2, {64'd0, grant});
+            put(higher);
+            put(lower);
+            await(lower);
+            await(higher);
+            if (lower.accept_cycle != higher.accept_cycle)
+                bench_fail("the two launches of one record were not accepted in one cycle");
+            else if (lower.status != STATUS_OK || higher.status != STATUS_ERROR)
+                bench_fail($sformatf("launches of one record in one cycle answered %0d on port 1 and %0d on port 2",
+                                     lower.status, higher.status));
+        end
+        quiesce();
+
+        // (d) every response slot on every port
+        for (int port = 0; port < PORTS; port++)
+            for (int index = 0; index < 48; index++)
+                case (pick(4))
+                    0: put(make(port, OP_READ, 32'(pick(64)), index));
+                    1: put(make(port, OP_ALLOC, 32'(1 + pick(4)), 40 + port));
+                    2: put(make(port, OP_LAUNCH, launch_operand(RECORDS - 1, 1), index, {64'd0, grant_word(RECORDS - 1, 0, 1)}));
+                    default: put(make(port, OP_WRITE, 32'(64 + pick(64)), index, random_line()));
+                endcase
+        wait_idle();
+        quiesce();
+        while (model.records_allocated() > 0) begin
+            bit [31:0] value;
+            reg_read(REG_TAIL, value);
+            launch_until_ok(0, grant_word(int'(value[25:16]), 0, 1), 0, 8);
+            quiesce();
+        end
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the hazards");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: reset
+
+    task automatic background_traffic();
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    while (!stop_traffic) begin
+                        if (pending[worker_port].size() < 3)
+                            case (pick(5))
+                                0: put(make(worker_port, OP_READ, 32'(pick(LINES)), pick(64)));
+                                1: put(make(worker_port, OP_WRITE, 32'(pick(LINES)), 0, random_line()));
+                                2: put(make(worker_port, OP_ALLOC, 32'(1 + pick(64)), worker_port));
+                                3: put(make(worker_port, OP_LAUNCH, launch_operand(pick(8), 1), 0,
+                                            {64'd0, grant_word(0, 0, 1)}));
+                                default: ;
+                            endcase
+                        @(posedge clk);
+                    end
+                    running--;
+                end
+            join_none
+        end
+    endtask
+
+    task automatic test_reset();
+        trm_request request;
+        trm_request other;
+        bit [63:0] grant;
+        longint first;
+
+        // minimum reset alone in mid-traffic, then a request in the first cycle after it
+        for (int round = 0; round < 3; round++) begin
+            stop_traffic = 0;
+            background_traffic();
+            wait_cycles(100 + 37 * round);
+            stop_traffic = 1;
+            apply_reset(4);
+            request = make(round % PORTS, OP_ALLOC, 32'd5, 1);
+            put(request);
+            join_all();
+            await(request);
+            if (request.status != STATUS_OK || request.rsp_data[63:0] != grant_word(0, 0, 5))
+                bench_fail($sformatf("first ALLOC after reset answered %0d with %016h; record 0 at line 0 is due",
+                                     request.status, request.rsp_data[63:0]));
+            if (request.accept_cycle - reset_release_cycle > 17)
+                bench_fail("request presented after reset not accepted within 16 cycles");
+            quiesce();
+        end
+
+        // reset in every cycle of a request's life
+        for (int offset = 0; offset < 10; offset++) begin
+            reg_write(REG_RECORD_LIMIT, 7);
+            reg_write(REG_CONTROL, 32'h1);
+            fill_lines(2, 0, 8, 1);
+            alloc_until_ok(1, 16, 2, grant, first);
+            put(make(1, OP_LAUNCH, launch_operand(int'(grant[9:0]), 2), 3, {64'd0, grant}));
+            put(make(3, 3'd7, 32'd0, 1));
+            read_line(2, offset % 8, other);
+            request = make(0, OP_ALLOC, 32'd9, 4);
+            put(request);
+            while (!request.accepted)
+                @(posedge clk);
+            wait_cycles(offset);
+            apply_reset(4);
+            wait_ready();
+            expect_register(REG_RECORD_LIMIT, RECORDS, "record limit after reset");
+            expect_register(REG_HEAD, 32'd0, "head after reset");
+            expect_register(REG_RING_STATUS, 32'd0, "ring after reset");
+            expect_register(REG_REQUEST_ERRORS, 32'd0, "request errors after reset");
+            alloc_once(3, 3, 1, request);
+            if (request.status != STATUS_OK || request.rsp_data[63:0] != grant_word(0, 0, 3))
+                bench_fail($sformatf("ALLOC after reset at offset %0d answered %0d with %016h", offset, request.status,
+                                     request.rsp_data[63:0]));
+
+            // the count of the launch before the reset is gone
+            shared_records.delete();
+            shared_records.push_back(request.rsp_data[63:0]);
+            while (shared_records[$][9:0] < grant[9:0]) begin
+                bit [63:0] more;
+                alloc_until_ok(3, 1, 1, more, first);
+                shared_records.push_back(more);
+            end
+            void'(retire(2, int'(grant[9:0])));
+            quiesce();
+            expect_register(REG_RETIRE_ERRORS, 32'd1, "retire of a record launched before the reset");
+            while (shared_records.size() > 0)
+                launch_until_ok(3, shared_records.pop_front(), 0, 8);
+            quiesce();
+        end
+
+        // reset with descriptors waiting on a stalled front end, and a long reset
+        jobs_from_descriptors = 0;
+        out_ready_mode = 1;
+        for (int index = 0; index < 4; index++) begin
+            alloc_until_ok(index, 4, 1, grant, first);
+            launch_until_ok(index, grant, 1, 8);
+        end
+        wait_cycles(50);
+        apply_reset(4);
+        out_ready_mode = 0;
+        wait_ready();
+        wait_cycles(50);
+        if (descriptors_seen.size() != 0)
+            bench_fail("a descriptor from before the reset left after it");
+        apply_reset(20);
+        wait_ready();
+        alloc_once(2, 1, 1, request);
+        if (request.rsp_data[63:0] != grant_word(0, 0, 1))
+            bench_fail("ALLOC after a long reset not granted record 0 at line 0");
+        launch_until_ok(2, request.rsp_data[63:0], 0, 8);
+        quiesce();
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: random
+
+    task automatic test_random(int length);
+        longint finish;
+
+        jobs_from_descriptors = 1;
+        job_reads = 3;
+        job_passes = 1;
+        job_retire_delay = 0;
+        out_ready_mode = 2;
+        finish = cycle + length;
+        stop_traffic = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            workers_on[port] = (port != 0);
+            running++;
+            fork
+                begin
+                    begin
+                        trm_request asking;
+                        int tag;
+                        int size;
+                        bit choose;
+                        tag = 0;
+                        choose = 1;
+                        asking = null;
+                        while (!stop_traffic) begin
+                            if (asking != null && asking.done()) begin
+                                if (asking.status == STATUS_OK)
+                                    shared_grants[worker_port].push_back(asking.rsp_data[63:0]);
+                                if (asking.status != STATUS_RETRY || pick(16) == 0) begin
+                                    if (asking.status == STATUS_RETRY)
+                                        put(make(worker_port, OP_CANCEL, next_random(), tag));
+                                    tag = (tag + 1) % 64;
+                                    choose = 1;
+                                end
+                                asking = null;
+                            end
+                            if (pending[worker_port].size() < 2)
+                                case (pick(16))
+                                    0, 1, 2, 3, 4: put(make(worker_port, OP_READ, {next_random(), 13'(pick(1024))}, pick(64)));
+                                    5, 6, 7: put(make(worker_port, OP_WRITE, {next_random(), 13'(pick(1024))}, 0, random_line()));
+                                    8, 9: if (asking == null) begin
+                                        if (choose)
+                                            case (pick(32))
+                                                0: size = 0;
+                                                1: size = 1025;
+                                                2: size = MAX_SIZE;
+                                                default: size = 1 + pick(200);
+                                            endcase
+                                        choose = 0;
+                                        asking = make(worker_port, OP_ALLOC, {next_random(), 11'(size)}, tag);
+                                        put(asking);
+                                    end
+                                    10, 11: if (shared_grants[worker_port].size() > 0) begin
+                                        bit [63:0] grant;
+                                        trm_request launch;
+                                        grant = shared_grants[worker_port][0];
+                                        launch = make(worker_port, OP_LAUNCH, launch_operand(int'(grant[9:0]), pick(4)),
+                                                      pick(64), {next_random(), next_random(), grant});
+                                        launch.operand[15:10] = 6'(next_random());
+                                        if (pick(20) == 0)
+                                            launch.data[9:0] = grant[9:0] + 10'd1;
+                                        put(launch);
+                                        await(launch);
+                                        if (launch.status == STATUS_OK)
+                                            void'(shared_grants[worker_port].pop_front());
+                                    end
+                                    12: if (pick(8) == 0)
+                                        void'(retire(worker_port, RECORDS + pick(300)));
+                                    13: put(make(worker_port, 3'(6 + pick(2)), next_random(), pick(64)));
+                                    default: ;
+                                endcase
+                            @(posedge clk);
+                        end
+                        if (asking != null) begin
+                            await(asking);
+                            if (asking.status == STATUS_OK)
+                                shared_grants[worker_port].push_back(asking.rsp_data[63:0]);
+                        end
+                    end
+                    running--;
+                end
+            join_none
+        end
+        running++;
+        fork
+            begin
+                while (!stop_traffic) begin
+                    bit [31:0] value;
+                    case (pick(8))
+                        0: reg_read(REG_RING_STATUS, value);
+                        1: reg_read(REG_HEAD, value);
+                        2: reg_read(REG_RETIRE_ERRORS, value);
+                        3: reg_read(REG_LAUNCH_ERRORS, value);
+                        4: reg_read(REG_REQUEST_ERRORS, value);
+                        5: reg_read(REG_ID, value);
+                        6: reg_read(REG_CONTROL, value);
+                        default: reg_read(8'(pick(256)), value);
+                    endcase
+                    wait_cycles(20 + pick(40));
+                end
+                running--;
+            end
+        join_none
+        wait_cycles(length / 3);
+        reg_write(REG_RECORD_LIMIT, 12);
+        wait_cycles(length / 6);
+        reg_write(REG_RECORD_LIMIT, RECORDS);
+        while (cycle < finish)
+            @(posedge clk);
+        stop_traffic = 1;
+        join_all();
+        out_ready_mode = 0;
+        workers_on[0] = 1;
+        for (int port = 0; port < PORTS; port++)
+            while (shared_grants[port].size() > 0)
+                launch_until_ok(port, shared_grants[port].pop_front(), 0, 8);
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after random traffic");
+        begin
+            bit [31:0] value;
+            reg_read(REG_RETIRE_ERRORS, value);
+            reg_read(REG_LAUNCH_ERRORS, value);
+            reg_read(REG_REQUEST_ERRORS, value);
+        end
+    endtask
+
+    // ----------------------------------------------------------------
+    // main
+
+    initial begin
+        int seed;
+        longint limit;
+
+        model = new();
+        rst_n = 0;
+        scan_en = 0;
+        scan_mode = 0;
+        scan_in = '0;
+        out_ready_mode = 0;
+        in_reset = 0;
+        judging = 0;
+        edges_in_reset = 0;
+        bench_errors = 0;
+        running = 0;
+        retry_jitter = 0;
+        jobs_from_descriptors = 0;
+        job_reads = -1;
+        job_passes = 1;
+        job_retire_delay = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            presented[port] = null;
+            taken_last[port] = 0;
+            workers_on[port] = 0;
+            read_responses[port] = 0;
+            write_accepts[port] = 0;
+        end
+        config_presented = null;
+        config_taken_last = 0;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "latency";
+        if (!$value$plusargs("trace_from=%d", trace_from))
+            trace_from = 0;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
+        case (test_name)
+            "workload": limit = 40000;
+            "r1": limit = 12000;
+            "r2": limit = 20000;
+            "r5": limit = 30000;
+            "ring": limit = 20000;
+            "random": limit = 30000;
+            default: limit = 16000;
+        endcase
+        watchdog_limit = limit;
+
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            fork
+                worker(worker_port);
+            join_none
+        end
+
+        repeat (8) @(negedge clk);
+        rst_n = 1;
+        wait_ready();
+        wait_cycles(4);
+
+        case (test_name)
+            "latency": test_latency();
+            "workload": test_workload();
+            "r1": test_r1();
+            "r2": test_r2();
+            "r3": test_r3();
+            "r5": test_r5();
+            "errors": test_errors();
+            "ring": test_ring();
+            "hazards": test_hazards();
+            "reset": test_reset();
+            "random": test_random(6000);
+            default: bench_fail({"unknown test ", test_name});
+        endcase
+        finish_run();
+    end
+
+    task automatic finish_run();
+        wait_cycles(50);
+        void'(model.lost_responses(cycle, 0));
+        model.check_descriptors_delivered();
+        $display("NOTE %0d cycles, %0d reads checked, %0d grants, %0d releases seen by the model, %0d register reads taken while the ring moved",
+                 cycle, model.checked_reads, model.grants, model.releases, model.unchecked_register_reads);
+        $display("NOTE answers: %s", model.answer_summary());
+        $display("FIGURE %s_cycles %0d", test_name, cycle);
+        if (model.errors + bench_errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d model errors, %0d bench errors", model.errors, bench_errors);
+        $finish;
+    endtask
+
+    // watchdog
+    initial begin
+        @(posedge clk);
+        forever begin
+            @(posedge clk);
+            if (cycle > watchdog_limit && watchdog_limit > 0) begin
+                $display("ERROR cycle %0d: watchdog, the run did not finish", cycle);
+                for (int port = 0; port < PORTS; port++)
+                    $display("NOTE port %0d: %0d requests queued, %0s presented, ready %0b", port,
+                             pending[port].size(), presented[port] == null ? "none" : "one", req_ready[port]);
+                $display("NOTE %0d responses owed, %0d jobs, %0d helpers running, front end ready %0b valid %0b",
+                         model.in_flight(), jobs.size(), running, frontend_in_ready, frontend_out_valid);
+                $display("BENCH FAIL: watchdog");
+                $finish;
+            end
+            if (judging && cycle % 1024 == 0)
+                void'(model.lost_responses(cycle, 4000));
+        end
+    end
+
+endmodule
