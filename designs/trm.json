@@ -61,6 +61,7 @@
       "+test=errors",
       "+test=ring",
       "+test=hazards",
+      "+test=records",
       "+test=random +seed=1"
     ]
   },

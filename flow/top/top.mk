@@ -1,0 +1,115 @@
+# Top level rhodonite_trm, from RTL to placement, with the eight partitions as hardened blocks.
+# Needs tools/tools.mk for SYNTH_RUN, PNR_RUN, PNR_STOP_MESSAGES and THREADS.
+
+TOP_BUILD      ?= build/top
+TOP_FLOW       := flow/top
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+BANK_VIEWS     ?= build/bank/abstract
+TOP_BANK_LEF   ?= $(BANK_VIEWS)/trm_bank.lef
+TOP_BANK_LIB   ?= $(BANK_VIEWS)/trm_bank_ss.lib
+TOP_DENSITY    ?= 0.6
+TOP_EARLY_DIR  ?= $(TOP_BUILD)/early
+
+# Sources: every RTL file but the partition's own, which the top sees through its views
+TOP_BANK_RTL   := rtl/trm_bank.sv rtl/trm_bank_intake.sv rtl/trm_bank_storage.sv rtl/trm_slot_arbiter.sv \
+                  rtl/trm_sram_256x128.sv rtl/trm_ref_counts.sv
+TOP_RTL        := $(filter-out $(TOP_BANK_RTL),$(sort $(wildcard rtl/*_pkg.sv)) \
+                  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+TOP_SDC        := constraints/trm_func.sdc
+
+# Slow-corner Liberty of every Vt, the SRAM and the partition; macros last
+TOP_KIT_LIBS    = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+TOP_LIBS        = $(TOP_KIT_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TOP_BANK_LIB)
+TOP_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(TOP_FLOW) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) \
+          TOP_SDC=$(TOP_SDC)
+
+# A stage reruns when the checksum of its inputs changes, not their dates
+define top_stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A layout stage fails on its own error or on a constraint that matched nothing
+define top_layout_verdict
+@if grep -E '$(PNR_STOP_MESSAGES)' $(1); then echo "$(1): constraint without effect"; exit 1; fi
+endef
+
+.PHONY: top-synth top-floorplan top-place top-groute top-check top-early top-picture top-ci FORCE
+
+# Synthesis
+$(TOP_BUILD)/synth/inputs.sum: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_BANK_LIB) FORCE
+	$(call top_stamp,$(THREADS) $(TOP_DONT_USE))
+
+$(TOP_BUILD)/synth/rhodonite_trm.v: $(TOP_BUILD)/synth/inputs.sum
+	$(SYNTH_RUN) top=rhodonite_trm "files=$(TOP_RTL)" sdc=$(TOP_SDC) out=$@ sdc_dir=/opt/signoff \
+	    "libs=$(TOP_LIBS)" "dont_use=$(TOP_DONT_USE)" > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/synth/synth.log; exit 1; }
+
+top-synth: $(TOP_BUILD)/synth/rhodonite_trm.v
+
+# Floorplan
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/rhodonite_trm.v $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_SDC) \
+    $(addprefix $(TOP_FLOW)/,floorplan.py floorplan.tcl power_grid.tcl scan_swap.tcl mid_station.tcl read_views.tcl)
+
+$(TOP_BUILD)/floorplan/inputs.sum: $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call top_stamp,$(THREADS))
+
+$(TOP_BUILD)/floorplan/rhodonite_trm.odb: $(TOP_BUILD)/floorplan/inputs.sum
+	python3 $(TOP_FLOW)/floorplan.py --bank-lef $(TOP_BANK_LEF) --sram-lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	    $(foreach vt,R L SL,--cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --netlist $(TOP_BUILD)/synth/rhodonite_trm.v --out $(TOP_BUILD)/floorplan/plan.tcl
+	$(TOP_ENV) NETLIST=$(TOP_BUILD)/synth/rhodonite_trm.v PLAN_TCL=$(TOP_BUILD)/floorplan/plan.tcl \
+	    STAGE_DIR=$(TOP_BUILD)/floorplan $(PNR_RUN) $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/floorplan/floorplan.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/floorplan/floorplan.log; exit 1; }
+	$(call top_layout_verdict,$(TOP_BUILD)/floorplan/floorplan.log)
+
+top-floorplan: $(TOP_BUILD)/floorplan/rhodonite_trm.odb
+
+# Placement
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan/rhodonite_trm.odb $(TOP_BANK_LIB) $(TOP_SDC) \
+    $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl stage_checks.tcl mid_station.tcl read_views.tcl)
+
+$(TOP_BUILD)/place/inputs.sum: $(TOP_PLACE_INPUTS) FORCE
+	$(call top_stamp,$(THREADS) $(TOP_DENSITY))
+
+$(TOP_BUILD)/place/rhodonite_trm.odb: $(TOP_BUILD)/place/inputs.sum
+	$(TOP_ENV) FLOORPLAN_ODB=$(TOP_BUILD)/floorplan/rhodonite_trm.odb PLACE_DENSITY=$(TOP_DENSITY) \
+	    STAGE_DIR=$(TOP_BUILD)/place $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place/place.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/place/place.log; exit 1; }
+	$(call top_layout_verdict,$(TOP_BUILD)/place/place.log)
+
+top-place: $(TOP_BUILD)/place/rhodonite_trm.odb
+
+# Global route of the placed top, for congestion and routed slack (outside CI)
+$(TOP_BUILD)/groute/worst_slack.rpt: $(TOP_BUILD)/place/rhodonite_trm.odb $(TOP_FLOW)/groute.tcl
+	@mkdir -p $(TOP_BUILD)/groute
+	$(TOP_ENV) PLACED_ODB=$(TOP_BUILD)/place/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/groute \
+	    $(PNR_RUN) $(TOP_FLOW)/groute.tcl > $(TOP_BUILD)/groute/groute.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/groute/groute.log; exit 1; }
+
+top-groute: $(TOP_BUILD)/groute/worst_slack.rpt
+
+# Floorplan and scan rules on the placed top
+top-check: $(TOP_BUILD)/place/rhodonite_trm.odb
+	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/place/rhodonite_trm.def \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(TOP_BANK_LEF) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --flow-settings $(TOP_FLOW)/place.tcl
+
+# Constraints and taps at every mode and corner, on the placed top
+top-early: $(TOP_BUILD)/place/rhodonite_trm.odb
+	signoff run signoff/trm.toml -D bank_views=$(BANK_VIEWS) --early $(TOP_BUILD)/place/rhodonite_trm.def \
+	    --out $(TOP_EARLY_DIR)
+
+# Picture of the placed top for the documents
+top-picture: $(TOP_BUILD)/place/rhodonite_trm.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(TOP_BANK_LEF) PICTURE_DEF=$(TOP_BUILD)/place/rhodonite_trm.def \
+	    PICTURE_PNG=doc/images/top_placement.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1
+
+# Checks on every landing: the placed top against its floorplan and scan rules, then the early sign-off
+top-ci: top-check top-early
