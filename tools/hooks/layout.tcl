@@ -15,3 +15,10 @@ proc tree_limit_options {skew slew} {
 proc estimate_like_extraction {rules} {
     set_extraction_rules_file $rules
 }
+
+# Layers that the router and repairs keep the given nets to; the ways into
+# pins may leave them, and nets behind new buffers take the range over
+proc keep_nets_on_layers {nets layers} {
+    if {![llength $nets]} return
+    set_net_routing -layers $layers [lmap net $nets { sta::find_net [$net getName] }]
+}
