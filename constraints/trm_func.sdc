@@ -48,8 +48,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan chain ports
-# The chains carry no data in functional operation, but their ports keep a small budget so that every endpoint is timed.
-set_input_delay {*}$outside -max 100 [get_ports scan_in*]
+# The chains carry no data in functional operation, so their ports are timed in the shift mode and cut here.
+# With scan_en at 0 no flop takes its scan input, and the placed partition is proved equal to its RTL with scan_en
+# held at 0 (make bank-equiv), where scan_in is read by nothing. scan_out is undefined in functional operation by
+# the interface specification, and every testbench run holds scan_en, scan_mode and scan_in at 0.
+# The port delays only name the clock. The scan inputs keep a bound of one shift period in place of a full false
+# path, so that the first flop of each chain and the partitions' scan inputs still have a check.
+set_input_delay {*}$outside -max 0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

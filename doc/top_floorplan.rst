@@ -14,10 +14,11 @@ the channel between pairs 2 and 3.
 .. figure:: images/top_placement.png
    :width: 30%
 
-   The placed top of run ``trm-place-6``. The partitions are the filled
-   blocks, the grey boxes are the mid station region, and the three SRAMs
-   stand at the south-east corner. The top's own cells are too small to show
-   at this scale.
+   The placed top of run ``trm-place-16``. The partitions are the light
+   blocks and the top's cells are grey: the south end, the mid station in the
+   channel between pairs 2 and 3 and the spine beside it, the columns of
+   repeaters in the channels and the pin buffers along the spine. The three
+   SRAMs stand at the south-east corner.
 
 The floorplan is worked out by ``flow/top/floorplan.py`` from three inputs:
 the partition's abstract, the SRAM's LEF and the synthesized netlist. Every
@@ -51,10 +52,10 @@ height plus one channel, with no channel above pair 4.
      - 8.640
      - pair pitch less the partition height
    * - south end
-     - 71.280
+     - 69.120
      - see below, rounded up to 2.16
    * - die and core
-     - 188.622 x 822.960
+     - 188.622 x 820.800
      - two partitions and the spine, by the south end and four pairs
 
 Partitions stand on a grid of 2.16 um, where the standard-cell rows (0.27 um)
@@ -76,12 +77,13 @@ reset synchronizer and tree. Its height is the larger of two figures:
   as the scan flop that replaces it, times 1.2 for what placement repair adds,
   over a target density of 0.6, plus the SRAM area, divided by the die width.
 
-For run ``trm-place-6`` the netlist holds 5,994 um2 of cells with scan flops,
-which asks for 69.1 um, so the south end is 71.28 um high. The factor of 1.2
-was measured on the stand-in partition (run ``trm-stub-7``). With the
-partition's real views placement repair has added far more (see the run
-records), and the south end ends up 76.4% full against the 70% that the
-floorplan check allows. That check fails until the repair is understood.
+For run ``trm-place-16`` the netlist holds 5,964 um2 of cells with scan flops,
+which asks for 68.8 um, so the south end is 69.12 um high. The factor of 1.2
+was measured on the stand-in partition (run ``trm-stub-7``). With the real
+views and the spine repeaters of the next section the placed south end is
+50.9% full, taps included, against the 70% that the floorplan check allows,
+so the factor stands. Runs ``trm-place-2`` to ``trm-place-6`` filled it to
+73 to 76% with the tens of thousands of buffers that their repair inserted.
 
 The three record-table SRAMs (8.36 x 42 um) stand at the east end of the
 south end, flush with its south edge and the east edge, 15 um apart. Their
@@ -92,9 +94,9 @@ beside a macro gets no tap cell.
 Spine, channels and stations
 ----------------------------
 
-The spine and the channels are kept for repeaters. Soft placement blockages
-cover them, so the placer leaves them empty while repair can still put
-buffers there. Two places are open to cells:
+The spine and the channels are kept for the buses. During global placement
+soft placement blockages cover them, so the synthesized logic has two places
+to go:
 
 * the south end;
 * the mid station region, made of the whole channel between pairs 2 and 3
@@ -103,17 +105,62 @@ buffers there. Two places are open to cells:
 The mid station region is a fence. Its group holds every register of
 ``u_mid_request_station`` and ``u_mid_return_station``, found by name, and
 every gate of the synthesized netlist whose loads all lie in that group,
-found by connectivity. Buffers that repair adds can inherit the group of a
-station driver while they serve the south end, so after each repair step
-the flow takes out of the group every cell that is not a station register
-and drives anything outside the group, and moves it to the centre of its
-pins before legalization. The south stations need no fence: with the spine
-and the channels closed, the south end is the only room near their ports.
+found by connectivity. The south stations need no fence: with the spine and
+the channels closed, the south end is the only room near their ports.
+
+The fence and the blockages are removed once global placement is done. The
+layout tool keeps every cell outside a group out of its region, so with them
+in place repair found no room for buffers beside the partition pins. In run
+``trm-place-6`` it took its whole repair back for that reason and left the
+spine buses to setup repair, which inserted 39,731 buffers.
 
 The mid station sits 2 x 190.08 um above the south end, so the wire between
 the south and mid request stations, and between the mid return station and
 the response merge, is about 380 um plus the run along the south end. That
 is within the 450 um that the read pipeline allows for one stage.
+
+Spine repeaters
+~~~~~~~~~~~~~~~
+
+The flow repeats the spine buses itself (``flow/top/spine_repeaters.tcl``),
+once a pair pitch. On M7 (12.5 ohm/um and 0.147 fF/um) a 190 um segment
+has 2.4 kohm and 28 fF, whose own delay is about 35 ps, and a ``BUFx8``
+drives it in about 55 ps at the slow corner (``spine_launch1514`` in
+``trm-place-16`` takes 53.4 ps into 28.1 fF). A segment thus costs about
+90 ps, and the 450 um of one pipeline stage take about three of them. Left to
+itself, repair put a repeater every 64 um whatever length limit it was given,
+at 65 ps a stage. That makes the bus slower and puts three times the cells
+into it, and the spine could not take the pins of so many cells.
+
+Each bus gets the following buffers, all ``BUFx8``:
+
+* a launch buffer beside its driver. For a partition output it stands in
+  the spine beside the pin, so that the partition's weak output drives only
+  a few micrometres. Loads beside the driver, or in the south
+  end with it, stay on the driver's net for repair to serve;
+* one repeater in each channel that the bus crosses, where at least 60 um of
+  the bus lie beyond it;
+* a landing buffer where the loads beyond the last repeater are more than
+  four or spread over more than 20 um across the strip, such as the fence
+  logic that takes a done slot. Behind a repeater it stands in the
+  repeater's column at the near edge of its loads, so that the bus keeps its
+  own M7 track down to it, and repair buffers the net behind it.
+
+The repeaters of a channel are spread over its whole width, in columns of
+one bit each row, sorted by the position of the bus's ends so that buses do
+not cross. Kept within 40 um of the spine, they asked for more M7 tracks
+there than it has, and the router detoured them through steps of M6
+and M7 at over twice their length (run ``trm-place-9``). In
+``trm-place-16`` the channels hold 1,647, 1,016 and 742 repeaters, 3.1, 4.9
+and 6.7 um apart.
+
+The buses and their buffers are marked dont_touch through repair. Released
+to setup repair (``trm-place-13``), they were cut into 64 um pieces again,
+18,457 buffers in all, and the global route overflowed. Setup repair at
+placement aims 100 ps past the clock, because the global routes of the
+buses run longer than their estimates where they converge on the pins:
+``trm-place-16`` reads +164.1 ps at placement and +40.2 ps on its global
+routes.
 
 Pins
 ----
@@ -146,7 +193,7 @@ enter at the spine.
 Bits of a bus follow one another from bit 0. The 1,408 pins take 0.127 um
 each. ``clk`` is always on M7 and, since the middle group sits at the centre
 of the edge, lands within 0.2 um of the spine centre (94.416 um against
-94.311 um in run ``trm-place-6``).
+94.311 um in run ``trm-place-16``).
 
 Clock entry
 -----------
@@ -155,11 +202,19 @@ The clock enters at the south edge below the spine. Its trunk will run north
 in the spine on M5, and the placement estimates price clock wires on M5. The
 partitions' clock pins stand at the same place in every copy, since the
 copies differ only by mirroring about their vertical axis, which keeps pin
-heights. Ideal clocks are used up to placement. The partition's timing model
-states its own insertion delay (the mean of its shortest and longest clock
-path is about 250 ps at the slow corner), and the timer takes the partition's
-flops as clocked at the ideal edge, so the tree must later reach the
-partition clock pins that much ahead of the top's own flops.
+heights.
+
+Ideal clocks are used up to placement. The partition's timing model states
+its shortest and longest clock path (192.7 and 309.9 ps at the slow corner),
+and with ideal clocks the timer puts the partition's clock pin that much
+ahead of the edge, the shortest path where the partition captures and the
+longest where it launches. Its flops are thus timed at the ideal edge like
+the top's own. For example, ``u_bank7/ret_tag[1]`` launches at -309.9 ps,
+and its clock-to-output arc of 359.7 ps brings it to the pin at 49.8 ps.
+A ``set_clock_latency`` on the partition clock pins would add to this (a
+latency of -310 ps moved that launch to -619.9 ps), so the constraints set
+none. The tree must later reach the partition clock pins about 250 ps, the
+mean of the two paths, ahead of the top's own flops.
 
 Power grid
 ----------
@@ -206,12 +261,52 @@ alone. Placement estimates price wires on M6 for east-west runs and M7 for
 north-south runs, which suits the long spine buses and flatters the short
 wires in the south end.
 
+The 10 um of the spine hold only 277 M3 and 208 M5 tracks, which the pin
+connections need. Every signal net that reaches above the south end and runs
+at least 50 um north is therefore held to M6 and M7 for the router and for
+repair, clocks and ``scan_en`` aside (6,230 nets in ``trm-place-16``). The
+connections into the pins may still use the lower layers. The setting goes
+through the layout hook, and the global route stage sets it again on the
+repaired netlist. Routed without it, the placement of ``trm-place-12`` used
+M3 and M5 in the spine much as with it, but read -123.0 ps against
+-93.0 ps.
+
+The global route of ``trm-place-16`` left no gcell edge over its capacity.
+The table gives the tracks in use over the height of pair 1, averaged from
+the route guides, against the tracks that cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - spine at pair 1
+     - partitions and spine at pair 1
+     - channel between pairs 1 and 2
+   * - M3
+     - 188 of 277
+     - 188 of 5,240
+     - 265 of 5,240
+   * - M5
+     - 132 of 208
+     - 132 of 3,930
+     - 326 of 3,930
+   * - M7
+     - 160 of 156
+     - 1,944 of 2,947
+     - 2,487 of 2,947
+
+M7 above the spine itself is full, so the buses spread over the partitions,
+and the channel between pairs 1 and 2, with its 1,647 repeaters, is the
+busiest place on M7.
+
 Scan
 ----
 
 After the floorplan every ``DFFHQN`` flop of the top becomes the ``SDFH``
 scan flop of the same drive and threshold voltage, with ``SE`` on
-``scan_en``. The reset synchronizer stays out. After a first global
+``scan_en``. The scan ports are timed in the shift mode only. In functional
+mode the constraints cut ``scan_out`` and bound ``scan_in`` to one shift
+period, because no chain shifts there. The reset synchronizer stays out. After a first global
 placement the top's flops are cut into chains 16 to 19, in bands of 10 um
 from south to north that turn at each end, each chain about a quarter of the
 flops. Chains 0 to 15 run through the partitions, chain ``2b + k`` through

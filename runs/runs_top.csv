@@ -13,3 +13,13 @@ trm-place-3,trm,global placement,-4622.6,-6733270.4,,,,,,,south end sized for 1.
 trm-place-4,trm,global route,-3867.7,-6490657.9,,61% of die,,10845,,91.2,repeat of trm-place-2 (placement -894.3 ps to the picosecond); route in its own session; M3 120% M5 148% M7 81%; worst 749% at 82.1 71.8; early sign-off PARTIAL with every judged check passed
 trm-place-5,trm,global route,-3750.4,-6533231.2,,60% of die,,10622,67635,91.2,scan_en buffer tree; placement -833.6 ps TNS -719584.7; M3 120% M5 147% M7 81%; worst 768% at 83.2 71.8; SLVT 21.7% of cells; slew violations up to 1.67 ns after setup repair; floorplan check FAIL (south end 72.8%)
 trm-place-6,trm,global route,-3880.3,-6618473.9,,61% of die,,10848,67285,91.3,port pins moved inside the die; placement -916.2 ps TNS -792086.3; M3 120% M5 148% M7 81%; worst 743% at 83.2 71.8; SLVT 29.2% of cells; slew violations up to 1.71 ns; floorplan check FAIL (south end 76.4%); early sign-off PARTIAL with every judged check passed
+trm-place-7,trm,global route,-692.3,-532569.3,,63732 total; 34% of die,,,,,mid station region and spine keep-outs lifted before repair; spine buses held to M6 and M7; scan ports cut in func; placement +75.2 ps TNS 0; repair 14.5k buffers about 64 um apart; M3 42% M5 37% M6 32% M7 36%; worst 251% at 86.6 112.9
+trm-place-8,trm,global route,-340.2,-123835.8,,2 total (M6),,,,,own repeaters: launch buffer at each spine bus driver and one repeater per channel crossed (6550 buffers); repair adds 1007; placement +77.2 ps
+trm-place-9,trm,global route,-301.4,-85652.6,,0,,,,,landing buffers among loads spread across the strip (14); placement +90.9 ps
+trm-place-10,trm,global route,-66.2,-1223.7,,0,,,,,channel repeaters spread over the whole channel width; detours around the spine gone; placement +84.0 ps; slew violations on repeated buses
+trm-place-11,trm,global route,-91.1,-1241.7,,0,,,,,landing buffers also for more than 4 loads (772); placement +74.6 ps; 65 slew violations
+trm-place-12,trm,global route,-93.0,-1887.5,,0,,,,,landings in their repeater's column; placement +84.6 ps
+trm-place-13,trm,global route,-492.8,-287495.5,,133289 total; 34% of die,,,,,repeaters released to setup repair with a 100 ps margin: it added 18457 buffers and cut the buses again; placement +165.0 ps; failed
+trm-place-14,trm,global route,-38.6,-128.2,,0,,,,,repeaters kept; setup repair with a 100 ps margin; placement +169.1 ps
+trm-place-15,trm,global route,70.5,0.0,,0,,,,,channel columns ordered by the buses' ends; south-end loads left on the driver's net; placement +175.8 ps; 14 slew violations
+trm-place-16,trm,global route,40.2,0.0,,0,,7922,45424,89.7,repeater in a channel once 60 um of bus lie beyond it; placement +164.1 ps TNS 0; 11468 repair buffers of which 7565 placed by the flow; no slew or load violations; south end 50.9% full; floorplan check PASS; early sign-off PARTIAL with every judged check passed; SLVT 2.8% of cells; M6 16% M7 41% of tracks

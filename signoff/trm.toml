@@ -19,12 +19,11 @@ name = "shift"
 sdc = ["constraints/trm_shift.sdc"]
 
 # Hardened partition, placed eight times
-# Port budgets beyond the specification's cluster and front-end ones: scan ports in both modes, every port in shift
+# Port budgets beyond the specification's cluster and front-end ones: every port in shift
+# The scan ports carry no data in func, where the constraints cut them, so they have a budget in shift alone.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -1,7 +1,9 @@
 # Top placement
 
 source $::env(FLOW_DIR)/read_views.tcl
-source $::env(FLOW_DIR)/mid_station.tcl
+source $::env(FLOW_DIR)/spine_nets.tcl
+source $::env(FLOW_DIR)/spine_repeaters.tcl
+source $::env(PNR_HOOKS)
 read_db $::env(FLOORPLAN_ODB)
 read_mode_constraints
 set_wire_values
@@ -14,11 +16,33 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Placement by wire length
 # The timing-driven mode buffered the spine buses several times over against the partitions' output limits, so
-# buffering is left to repair, whose buffers are then sorted into or out of the mid station.
+# the flow buffers them itself once the cells are placed.
 set block [ord::get_db_block]
 global_placement -density $density
-update_mid_station_group $block
+
+# Station region and keep-outs lifted
+# The mid station region and the soft blockages over the spine and channels only steer global placement. The
+# layout tool keeps every cell outside a group out of its region, and repair would have no room for the repeaters
+# and pin buffers that the spine needs beside the partition pins.
+odb::dbGroup_destroy [$block findGroup mid_station]
+odb::dbRegion_destroy [$block findRegion mid_station]
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
 detailed_placement
+
+# Spine repeaters
+# Repair put a repeater every 64 um of spine bus, whatever length limit it had, and the spine cannot take the pins
+# of so many cells. The buses get one repeater per channel instead, and repair leaves them alone.
+insert_spine_repeaters $block [spine_nets $block 50]
+detailed_placement
+
+# Spine buses on M6 and M7
+# Only M7 runs north over the partitions. Left to itself the router fills M3 and M5 of the 10 um spine with the
+# long buses, which leaves no tracks for the pin connections there.
+set spine_buses [spine_nets $block 50]
+keep_nets_on_layers $spine_buses M6-M7
+puts "spine buses on M6 and M7: [llength $spine_buses] nets"
 estimate_parasitics -placement
 
 # Electrical repair
@@ -27,14 +51,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-update_mid_station_group $block
 detailed_placement
 
 # Setup repair before the clock tree
-repair_timing -setup -setup_margin 0
-update_mid_station_group $block
-detailed_placement
-repair_timing -setup -setup_margin 0
+# The spine repeaters keep their dont_touch mark, because setup repair cut the buses into 64 um pieces again
+# when it was lifted. Repair aims 100 ps past the clock because the global routes of the spine buses run longer
+# than their estimates where they converge on the pins.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 100
 detailed_placement
 check_placement
 

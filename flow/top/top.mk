@@ -5,8 +5,10 @@ TOP_BUILD      ?= build/top
 TOP_FLOW       := flow/top
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 BANK_VIEWS     ?= build/bank/abstract
-TOP_BANK_LEF   ?= $(BANK_VIEWS)/trm_bank.lef
-TOP_BANK_LIB   ?= $(BANK_VIEWS)/trm_bank_ss.lib
+TOP_VIEWS      := $(TOP_BUILD)/views
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,trm_bank.lef trm_bank_ss.lib trm_bank_tt.lib trm_bank_ff.lib)
+TOP_BANK_LEF   ?= $(TOP_VIEWS)/trm_bank.lef
+TOP_BANK_LIB   ?= $(TOP_VIEWS)/trm_bank_ss.lib
 TOP_DENSITY    ?= 0.6
 TOP_EARLY_DIR  ?= $(TOP_BUILD)/early
 
@@ -39,6 +41,11 @@ endef
 
 .PHONY: top-synth top-floorplan top-place top-groute top-check top-early top-picture top-ci FORCE
 
+# Partition views, copied at the start of every run so that a run repeats while the partition's flow rewrites them
+$(TOP_VIEW_FILES): $(TOP_VIEWS)/%: FORCE
+	@mkdir -p $(TOP_VIEWS)
+	@cmp -s $(BANK_VIEWS)/$* $@ || cp $(BANK_VIEWS)/$* $@
+
 # Synthesis
 $(TOP_BUILD)/synth/inputs.sum: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_BANK_LIB) FORCE
 	$(call top_stamp,$(THREADS) $(TOP_DONT_USE))
@@ -69,8 +76,8 @@ $(TOP_BUILD)/floorplan/rhodonite_trm.odb: $(TOP_BUILD)/floorplan/inputs.sum
 top-floorplan: $(TOP_BUILD)/floorplan/rhodonite_trm.odb
 
 # Placement
-TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan/rhodonite_trm.odb $(TOP_BANK_LIB) $(TOP_SDC) \
-    $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl stage_checks.tcl mid_station.tcl read_views.tcl)
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan/rhodonite_trm.odb $(TOP_BANK_LIB) $(TOP_SDC) $(PNR_HOOKS) \
+    $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl stage_checks.tcl spine_nets.tcl spine_repeaters.tcl read_views.tcl)
 
 $(TOP_BUILD)/place/inputs.sum: $(TOP_PLACE_INPUTS) FORCE
 	$(call top_stamp,$(THREADS) $(TOP_DENSITY))
@@ -84,7 +91,8 @@ $(TOP_BUILD)/place/rhodonite_trm.odb: $(TOP_BUILD)/place/inputs.sum
 top-place: $(TOP_BUILD)/place/rhodonite_trm.odb
 
 # Global route of the placed top, for congestion and routed slack (outside CI)
-$(TOP_BUILD)/groute/worst_slack.rpt: $(TOP_BUILD)/place/rhodonite_trm.odb $(TOP_FLOW)/groute.tcl
+$(TOP_BUILD)/groute/worst_slack.rpt: $(TOP_BUILD)/place/rhodonite_trm.odb $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/spine_nets.tcl \
+    $(PNR_HOOKS)
 	@mkdir -p $(TOP_BUILD)/groute
 	$(TOP_ENV) PLACED_ODB=$(TOP_BUILD)/place/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/groute \
 	    $(PNR_RUN) $(TOP_FLOW)/groute.tcl > $(TOP_BUILD)/groute/groute.log 2>&1 \
@@ -101,15 +109,16 @@ top-check: $(TOP_BUILD)/place/rhodonite_trm.odb
 	    --flow-settings $(TOP_FLOW)/place.tcl
 
 # Constraints and taps at every mode and corner, on the placed top
-top-early: $(TOP_BUILD)/place/rhodonite_trm.odb
-	signoff run signoff/trm.toml -D bank_views=$(BANK_VIEWS) --early $(TOP_BUILD)/place/rhodonite_trm.def \
+top-early: $(TOP_BUILD)/place/rhodonite_trm.odb $(TOP_VIEW_FILES)
+	signoff run signoff/trm.toml -D bank_views=$(TOP_VIEWS) --early $(TOP_BUILD)/place/rhodonite_trm.def \
 	    --out $(TOP_EARLY_DIR)
 
 # Picture of the placed top for the documents
 top-picture: $(TOP_BUILD)/place/rhodonite_trm.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(TOP_BANK_LEF) PICTURE_DEF=$(TOP_BUILD)/place/rhodonite_trm.def \
-	    PICTURE_PNG=doc/images/top_placement.png QT_QPA_PLATFORM=offscreen \
+	    PICTURE_PNG=$(TOP_BUILD)/place/placed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1
+	magick $(TOP_BUILD)/place/placed_full.png -resize 50% -colors 32 doc/images/top_placement.png
 
 # Checks on every landing: the placed top against its floorplan and scan rules, then the early sign-off
 top-ci: top-check top-early
