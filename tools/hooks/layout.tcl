@@ -22,3 +22,17 @@ proc keep_nets_on_layers {nets layers} {
     if {![llength $nets]} return
     set_net_routing -layers $layers [lmap net $nets { sta::find_net [$net getName] }]
 }
+
+# Extraction that the timer reads at once; the layout tool otherwise keeps
+# timing on its estimates until the parasitics come back through a file
+proc extract_for_timing {rules args} {
+    extract_parasitics -ext_model_file $rules {*}$args -for_timing
+}
+
+# Detailed-routing options that route the given nets first
+proc route_first_options {nets} {
+    if {![llength $nets]} {
+        return {}
+    }
+    list -first_nets $nets
+}
