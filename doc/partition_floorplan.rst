@@ -11,7 +11,7 @@ pair face the spine with the same pin order from south to north.
 .. image:: images/bank_placed.png
    :width: 40%
 
-The picture shows the placed partition (run ``bank-place-3`` in runs/), with
+The picture shows the placed partition (run ``bank-route-6`` in runs/), with
 the supply wiring left out.
 
 Outline
@@ -63,8 +63,9 @@ From the spine edge eastwards the partition holds the following bands.
      - SRAMs 0 and 1, pins on their east edge
    * - corridor
      - 47.392 to 72.596
-     - write register, read data register, SRAM address and enable select,
-       read data select, hold buffers
+     - write register with the SRAM address and enable select (lower
+       half), read data register with the read data select (upper half),
+       hold buffers
    * - outer SRAM column (R0)
      - 72.596 to 89.316
      - SRAMs 2 and 3, pins on their west edge
@@ -72,19 +73,50 @@ From the spine edge eastwards the partition holds the following bands.
 Both columns start at y = 6.48 um. The two SRAMs of a column stand 0.48 um
 apart (ten M4 tracks), because abutted, the upper SRAM's lowest read data
 pin lies 48 nm from the lower one's M4 obstruction and cannot be routed
-without a spacing violation (run ``bank-route-1``). The lower 0.36 um of
-that gap is blocked on M2 to M4, so that it is no channel. The gaps beside
-the inner column are then 6.48 um below and above. Because the SRAMs block M1 to M4, wires
-between the corridor and the spine side must pass through these gaps. We
-place the port select on the spine side, so only the selected write (138
-wires), the read address and enables, and the read data with its port and
-tag (136 wires) cross them. The SRAM positions lie on the M4 track pitch
-(0.048 um) and the row pitch, so their M4 pins sit on tracks.
+without a spacing violation (run ``bank-route-1``). The gap is blocked on
+M2 to M4, so that it is no channel through the column. Only its top 0.12 um
+stays open for 0.5 um at the pin edge, because a blockage closer than that
+to the upper SRAM's lowest pins breaks their spacing in the same way.
 
-The SRAMs keep a halo of 1.08 um, in which the rows are cut. The corridor is
-a placement region during global placement only. The region is removed
+Gaps
+----
+
+The SRAMs block M1 to M4, and M5 runs north and south only, so every wire
+between the corridor and the spine side passes through one of the two gaps
+beside the inner column, 6.48 um high and 18.9 um long with the halo. Each
+gap has 166 M2 and 135 M4 tracks. The global router keeps 15% of them for
+the detailed router, which leaves about 255 for each gap.
+
+We place the port select on the spine side, so only the selected write
+(128 data bits, the entry and the port), the read address and enables, and
+the read data with its valid flag cross. That is about 300 wires, too many
+for one gap, so each group is steered to its own gap.
+
+* The write register and the logic from it to the SRAM address, enable and
+  write data pins are kept in the lower half of the corridor. The write
+  lanes are the lower part of the spine edge, so the selected write reaches
+  the write register through the lower gap. The read address takes the
+  same way from the read lanes at the south end.
+* The read data register and the read data select are kept in the upper
+  half of the corridor. The return lane's output registers stand near its
+  pins in the upper part of the spine edge, so the read data take the upper
+  gap.
+
+The groups are found from the SRAM pins by connectivity, and each is a
+placement region during global placement only. The regions are removed
 before repair, because the layout tool keeps every other cell out of a
-region and would otherwise legalize repair buffers on corridor nets far away.
+region and would otherwise legalize repair buffers on corridor nets far
+away. Logic fed only by spine-side registers, such as the read lane select,
+is left out of the groups, so that only its result crosses a gap. In run
+``bank-route-6`` the global routes led 177 nets through the lower gap and
+132 through the upper one. One gcell edge beside the lower gap was a track
+over the router's reserve, and detailed routing left no marker.
+
+No cell is placed in the gaps. The via stacks from the M5 straps down to
+the M1 rails block M2 to M4 around each strap, so in the gaps they are taken
+out, except on the two rails next to the die edge. Those rails tie the
+straps over the inner column, and the corridor's rails, to the rest of the
+grid.
 
 Spine pins
 ----------
@@ -179,14 +211,55 @@ pins. The straps are the partition's supply pins for the top's via stacks
 from M8 and M9. Supply and signal routing stay on M1 to M5, which leaves M6
 and M7 above the partition to the spine.
 
+Each strap reaches the rails of its net through a stack of vias from M1 to
+M5. The V1 of these stacks has no 5 nm M2 end-cap, so the kit's rule deck
+wants 30 nm corner to corner from it to any other V1 (rule V1.S.3), while
+the router keeps only the 18 nm of the technology LEF. Two measures keep
+that distance:
+
+* Every rail via gets a frame of V1 obstructions 18 nm outside it, which
+  holds the router's vias at least 54 nm away in x or y.
+* Scan flops and a few other cells carry a V1 of their own on the M2 track
+  next to a rail. Where placement puts one within 30 nm of a rail via, the
+  final stage takes that via stack out, as long as its rail keeps at least
+  two others. In run ``bank-route-7`` this took out 213 of about 7,500
+  stacks.
+
+The gaps beside the inner SRAM column keep their stacks only on the two
+rails next to the die edge (see Gaps).
+
 Scan
 ----
 
 Synthesis maps flops to ``DFFHQNx*``. After the floorplan each is replaced by
 the ``SDFHx*`` of the same drive and threshold, with ``scan_en`` on its scan
 enable. After a first global placement the flops are ordered in stripes of
-10 um from north to south, alternating in direction, and cut into two chains
-of equal length (2,515 and 2,514 flops at ``RECORDS_PER_BANK`` = 80). The
-scan enable gets a two-level tree of ``BUFx4`` buffers, one for each 8 um
-tile of loads and one for each 30 um tile of those, which repair leaves
-alone. The ICG test enables are loads of the same tree.
+10 um, alternating in direction, and cut into two chains of equal length
+(2,517 and 2,516 flops at ``RECORDS_PER_BANK`` = 80). The order runs through
+the corridor from north to south first and then through the spine side from
+south to north, so the chains cross the inner SRAM column once rather than
+once for every stripe. The scan enable gets a two-level tree of buffers, one
+for each 8 um tile of loads and one for each 30 um tile of those, which
+repair leaves alone. They are placed as ``BUFx4`` and sized to ``BUFx12f``
+before the clock tree, because a leaf buffer drives about 50 scan enables.
+The ICG test enables are loads of the same tree.
+
+SRAM clocks
+-----------
+
+The registers beside the SRAMs (write register, read data register) sit
+behind clock gates, while the SRAMs take the free-running clock. The SRAM
+clock pins are taken off the clock net before the tree is built, and the
+two SRAM-side clock gates are held in place while it is built, because the
+tree builder otherwise moves gates towards its trunk. Each SRAM is then
+clocked through a ``BUFx4`` of its own, 2 um off its pin edge, from the net
+that feeds the nearest of those gates. The SRAM so sees the clock edge about
+a gate and a buffer level before the registers that drive its inputs, which
+covers its 50 ps input hold time. In run ``bank-route-6`` this left no hold
+miss at the SRAM pins at SS or FF on extracted wires.
+
+A register leaf would clock the SRAM after those registers, and a leaf behind
+a gate would stop the SRAM clock whenever the gate is closed. Runs
+``bank-route-2`` to ``bank-route-4`` hung each SRAM on the nearest leaf,
+which was always one behind the write, read data or return gate.
+``bank-route-1`` used the same rule, and its tree log was not kept.

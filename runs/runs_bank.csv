@@ -7,3 +7,7 @@ bank-place-4,bank,global placement,21.2,0,13.1,,,,14918,53,write pending flag re
 bank-route-1,bank,sign-off,,,,747 (adjusted only),3,9033,,55.9,"tree LVT, 314-330 ps at SS, skew 16 ps; 2,666 hold buffers at the tree and 870 at global route; slack passed at sign-off in both modes and all corners; 3 router markers; scan enable tree over 320 ps slew; see bank_route_1.rst"
 bank-route-2,bank,detailed route,,,,233 (adjusted only),22,,,56,"SRAMs of a column 0.48 um apart with the lower part of the gap blocked; estimates calibrated to extraction; global route failed (GRT-0116) at 25% on M2 and M4 and passed at 15%; detailed route did not close in the time given; not signed off"
 bank-route-3,bank,detailed route,-16.1,,11.3,270 (adjusted only),13,,,56,"as bank-route-2 plus BUFx12f scan enable tree and 171 port buffers; WNS is the global-route estimate; not signed off"
+bank-route-4,bank,detailed route,22.4,0,11.2,0,0,9098,,56,"corridor split into write and read halves by connectivity; read lane select left on the spine side; no cells and no strap vias in the gaps; scan chains cross the inner column once; no global-route capacity in the slot between stacked SRAMs (2 tracks over before); 178 nets through the lower gap and 135 through the upper; router closed in 5 passes; timing is the global-route estimate; SRAMs still clocked from gated leaves"
+bank-route-5,bank,sign-off,105.6,0,10.8,2 (adjusted only),0 router; 66 V1.S.3 in 36 of 171 windows,9071,20181,56.0,"SRAM clocks from the net feeding the SRAM-side clock gates, gates held during the tree; extraction fed to timing; timing ECO stage on extracted wires (740 padding buffers); sign-off failed on scan enable slew (50 pins at 0.81 ns), 2 port buffers, V1.S.3 and mutants"
+bank-route-6,bank,sign-off,119.7,0,10.5,1 (adjusted only),0 router; 34 V1.S.3 in 36 of 171 windows,9099,20665,56.1,"scan enable tree built after the timing-driven placement; port nets kept from repair; V1 keep-outs around the rail vias; slot between stacked SRAMs blocked but at the pin edge; sign-off passed all but drc (V1.S.3 between rail vias and scan flop SE cuts)"
+bank-route-7,bank,sign-off,119.7,0,10.5,1 (adjusted only),0,9099,20665,56.1,"as bank-route-6 with 213 rail via stacks taken out beside cell V1 cuts in the final stage; SIGNOFF PASS; IR drop 0.91% against 1.0%"

@@ -49,7 +49,7 @@ endef
 
 .PHONY: FORCE bank-synth bank-floorplan bank-scan bank-place bank-equiv bank-check \
 	bank-early bank-abstract bank-picture bank-ci bank-cts bank-groute bank-droute \
-	bank-final bank-gds bank-views bank-routed-picture bank-signoff
+	bank-eco bank-final bank-gds bank-views bank-routed-picture bank-signoff
 
 # Synthesis
 $(BANK_DIR)/synth.sum: SUM_WORDS = $(RECORDS_PER_BANK) $(BANK_DONT_USE) $(BANK_SYNTH_LIBS)
@@ -97,7 +97,7 @@ bank-scan: $(BANK_DIR)/scan.odb
 
 # Global placement
 $(BANK_DIR)/placed.sum: $(BANK_DIR)/scan.odb $(BANK_SDC) $(BANK_LAYOUT) \
-		flow/bank/place.tcl flow/bank/scan_stitch.tcl FORCE
+		flow/bank/place.tcl flow/bank/scan_stitch.tcl flow/bank/scan_enable.tcl FORCE
 	$(update_sum)
 
 $(BANK_DIR)/placed.odb: $(BANK_DIR)/placed.sum
@@ -182,8 +182,19 @@ $(BANK_DIR)/droute.odb: $(BANK_DIR)/droute.sum
 
 bank-droute: $(BANK_DIR)/droute.odb
 
+# Timing ECO on extracted wires, with the touched nets routed again
+$(BANK_DIR)/eco.sum: $(BANK_DIR)/droute.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank/eco.tcl $(PNR_HOOKS) FORCE
+	$(update_sum)
+
+$(BANK_DIR)/eco.odb: $(BANK_DIR)/eco.sum
+	BANK_CORNERS="$(BANK_REPAIR_CORNERS)" $(PNR_RUN) flow/bank/eco.tcl > $(BANK_DIR)/eco.log 2>&1 \
+		|| { tail -20 $(BANK_DIR)/eco.log; exit 1; }
+	@grep -E '^(eco:|wns|tns|worst|Design area)' $(BANK_DIR)/eco.log
+
+bank-eco: $(BANK_DIR)/eco.odb
+
 # Antennas, fill and the final database
-$(BANK_DIR)/final.sum: $(BANK_DIR)/droute.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank/final.tcl $(PNR_HOOKS) FORCE
+$(BANK_DIR)/final.sum: $(BANK_DIR)/eco.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank/final.tcl $(PNR_HOOKS) FORCE
 	$(update_sum)
 
 $(BANK_DIR)/final.odb: $(BANK_DIR)/final.sum

@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
 
 # Port buffers
 # An input that meets logic, or an output driven by logic, gets a buffer of
-# its own, so that the top sees one known cell at every pin.
+# its own, so that the top sees one known cell at every pin. The net between
+# pin and buffer is kept from repair, which otherwise took some of these
+# buffers out again and hung logic on the pin.
 set buffer_cell BUFx2_ASAP7_75t_R
 proc is_buffer_or_register {inst} {
     set master [$inst getMaster]
@@ -43,6 +45,7 @@ foreach port [$block getBTerms] {
     }
     if {$needed} {
         insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]]
+        set_dont_touch [get_nets [[$port getNet] getName]]
         incr port_buffers
     }
 }
@@ -60,6 +63,18 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SRAM-side clock gates stay where placement put them, beside their
+# registers in the corridor. Left free, the tree builder moved them towards
+# the trunk, the read data gate to the spine side, and every gated branch
+# then crossed a gap to reach its registers.
+set sram_side_gates {}
+foreach inst [$block getInsts] {
+    if {[string match u_storage.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend sram_side_gates $inst
+    }
+}
+
 # Tree
 # LVT buffers keep the insertion delay, and with it the 5% derate that
 # every port's hold check pays, about 20% shorter than RVT ones. A slew of
@@ -73,30 +88,26 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 20 \
     {*}[tree_limit_options $tree_skew $tree_slew]
 
-# SRAM clocks
-# Each SRAM gets a buffer of its own behind the leaf buffer nearest its clock
-# pin, so it is clocked one buffer after the flops around it. That gives its
-# 50 ps input hold time a head start and costs only the read side, which
-# reaches the read data register beside the SRAM with most of a cycle spare.
-set leaves {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]]} {
-        continue
-    }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] isBlock] == 0 &&
-            [[[$iterm getInst] getMaster] isSequential]} {
-            lappend leaves $inst
-            break
-        }
-    }
+foreach inst $sram_side_gates {
+    $inst setPlacementStatus PLACED
 }
+
+# SRAM clocks
+# Each SRAM is clocked through a buffer of its own from the net that feeds
+# the nearest SRAM-side clock gate. The write and read data registers beside
+# the SRAMs sit behind those gates, so the SRAM sees the edge about a gate
+# and a buffer level before the registers that drive its inputs, which its
+# 50 ps input hold time needs. A register leaf would clock it after them,
+# and a leaf behind a gate would stop its clock whenever that gate is closed.
+set gate_nets {}
+foreach inst $sram_side_gates {
+    lappend gate_nets [list [[$inst findITerm CLK] getNet] [$inst getLocation] [$inst getName]]
+}
+if {$gate_nets eq ""} {
+    error "cts: no SRAM-side clock gate to take the SRAM clock from"
+}
+
+# The buffer stands 2 um off the SRAM edge that carries the clock pin.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set index 0
 foreach sram $srams {
@@ -104,24 +115,33 @@ foreach sram $srams {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
+    foreach gate $gate_nets {
+        lassign $gate net location gate_name
+        lassign $location x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+            set best $net
+            set best_gate $gate_name
             set best_distance $distance
         }
     }
-    set name "sram_clock_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # Buffer and net get different names, because a netlist reader refuses
+    # a cell named like a wire.
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+    [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation [expr {$pin_x - 2000}] $pin_y
+    set sram_box [$sram getBBox]
+    if {$pin_x > ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+        set buffer_x [expr {[$sram_box xMax] + 2000}]
+    } else {
+        set buffer_x [expr {[$sram_box xMin] - 2000 - [$buffer_master getWidth]}]
+    }
+    $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts "cts: [$sram getName] clocked behind [$best getName], [expr {$best_distance / 1000.0}] um away"
+    puts "cts: [$sram getName] clocked from [$best getName], the clock of $best_gate [expr {$best_distance / 1000.0}] um away"
     incr index
 }
 global_connect

@@ -35,32 +35,61 @@ foreach name $srams slot $plan_slots {
 
 # Stack gaps
 # The gap between the two SRAMs of a column is a spacer for the upper one's
-# lowest pins, not a channel. Blocking its lower part on the horizontal
-# layers keeps global routes out of it and leaves those pins their spacing.
+# lowest pins, not a channel. Its lower part is blocked on the horizontal
+# layers over the whole column. The top 0.12 um stays open for 0.5 um at
+# the pin edge, where those pins need their spacing, and is blocked beyond:
+# left open, it was a channel through the column for the detailed router,
+# whose wires then met the SRAM pin wiring at the column edge (run
+# bank-route-6).
 set units [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
+set pin_clearance [expr {round(0.5 * $units)}]
 foreach lower $srams {
-    set lower_box [[$block findInst $lower] getBBox]
+    set lower_inst [$block findInst $lower]
+    set lower_box [$lower_inst getBBox]
     foreach upper $srams {
         set upper_box [[$block findInst $upper] getBBox]
         if {[$upper_box xMin] != [$lower_box xMin] || [$upper_box yMin] <= [$lower_box yMax]} {
             continue
         }
         set top [expr {[$upper_box yMin] - round(0.12 * $units)}]
+        if {[$lower_inst getOrient] eq "MY"} {
+            set slit_x0 [$lower_box xMin]
+            set slit_x1 [expr {[$lower_box xMax] - $pin_clearance}]
+        } else {
+            set slit_x0 [expr {[$lower_box xMin] + $pin_clearance}]
+            set slit_x1 [$lower_box xMax]
+        }
         foreach layer {M2 M3 M4} {
             odb::dbObstruction_create $block [$tech findLayer $layer] \
                 [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] $top
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                $slit_x0 $top $slit_x1 [$upper_box yMin]
         }
     }
 }
 
-# Corridor between the SRAM columns, for the SRAM-side registers. Without it
-# the placer pulls them to the spine side, and every SRAM pin then crosses
-# the gaps beside the inner column.
-set corridor [odb::dbRegion_create $block corridor]
-$corridor setRegionType INCLUSIVE
-lassign [lmap value $plan_corridor {expr {round($value * $units)}}] x0 y0 x1 y1
-odb::dbBox_create $corridor $x0 $y0 $x1 $y1
+# Corridor halves between the SRAM columns, for the SRAM-side registers.
+# Without them the placer pulls those registers to the spine side, and
+# every SRAM pin then crosses the gaps beside the inner column. The write
+# register goes in the lower half and the read data register in the upper
+# one, so that each group takes the gap nearest to it.
+foreach {name box} [list corridor_write $plan_corridor_write corridor_read $plan_corridor_read] {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+}
+
+# Gap keep-outs
+# Every wire between the corridor and the spine side crosses a gap beside
+# the inner column on M2 or M4. No cell is placed there, so that no cell
+# pin takes those tracks. The rows stay, because their rails are the only
+# supply link between the corridor and the spine side below M5.
+foreach box $plan_gaps {
+    lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
 
 # Rows, keep-outs and taps
 # The halo cuts the rows around each SRAM, so no cell is placed there.

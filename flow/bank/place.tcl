@@ -6,70 +6,153 @@ read_db $build/scan.odb
 read_sdc constraints/bank.sdc
 source flow/bank/rc.tcl
 
-# Corridor members: the SRAM-side registers and clock gates, the logic
-# between the SRAM outputs and the next registers (read data select), and
-# the logic between the last registers and the SRAM inputs (address and
-# enable select). The write select stays on the spine side, so that only
-# the selected write crosses the gaps.
+# Corridor groups, found from the SRAM pins. The write side holds the
+# logic between the last registers and the SRAM inputs (address, enable and
+# write data) and the SRAM-side registers that end it. The read side holds
+# the logic between the SRAM outputs and the next registers (read data
+# select), those registers, and the SRAM-side registers that steer the
+# select. Logic fed only by spine-side registers, such as the read lane
+# select, stays on the spine side, so that only its result crosses a gap.
+set block [ord::get_db_block]
+
 proc is_logic {inst} {
     set master [$inst getMaster]
     expr {![$master isSequential] && ![$master isBlock] && [$master getType] eq "CORE"}
 }
 
-proc cone {net direction members_name} {
-    upvar 1 $members_name members
+proc is_storage_register {inst} {
+    set master [$inst getMaster]
+    expr {[string match u_storage.* [$inst getName]] && [$master isSequential] && ![$master isBlock]}
+}
+
+proc signal_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        return ""
+    }
+    return $net
+}
+
+# Whether the logic cone in front of a cell starts at an SRAM-side register
+proc fed_by_storage {inst} {
+    global storage_fed
+    set name [$inst getName]
+    if {[info exists storage_fed($name)]} {
+        return $storage_fed($name)
+    }
+    set storage_fed($name) 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [signal_net $iterm]] eq ""} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set source [$driver getInst]
+            if {[is_storage_register $source] || ([is_logic $source] && [fed_by_storage $source])} {
+                set storage_fed($name) 1
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc cone {net direction group_name} {
+    upvar 1 $group_name group
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {$direction eq "forward" && ![$iterm isInputSignal]} {
+        if {($direction eq "forward" && ![$iterm isInputSignal]) ||
+            ($direction eq "backward" && ![$iterm isOutputSignal])} {
             continue
         }
-        if {$direction eq "backward" && ![$iterm isOutputSignal]} {
+        if {[dict exists $group [$inst getName]]} {
             continue
         }
-        if {![is_logic $inst] || [dict exists $members [$inst getName]]} {
+        if {[is_storage_register $inst]} {
+            dict set group [$inst getName] $inst
             continue
         }
-        dict set members [$inst getName] $inst
+        if {![is_logic $inst] || ($direction eq "backward" && ![fed_by_storage $inst])} {
+            continue
+        }
+        dict set group [$inst getName] $inst
         foreach next [$inst getITerms] {
-            if {[$next getNet] eq "NULL" || [[$next getNet] getSigType] ne "SIGNAL"} {
+            if {[set next_net [signal_net $next]] eq ""} {
                 continue
             }
             if {($direction eq "forward" && [$next isOutputSignal]) ||
                 ($direction eq "backward" && [$next isInputSignal])} {
-                cone [$next getNet] $direction members
+                cone $next_net $direction group
             }
         }
     }
 }
 
-set block [ord::get_db_block]
-set members [dict create]
-foreach inst [$block getInsts] {
-    if {[string match u_storage.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        dict set members [$inst getName] $inst
-    }
-}
+set write_side [dict create]
+set read_side [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+        if {[set net [signal_net $iterm]] eq "" || [[$iterm getMTerm] getName] eq "clk"} {
             continue
         }
         if {[$iterm isOutputSignal]} {
-            cone $net forward members
+            cone $net forward read_side
         } else {
-            cone $net backward members
+            cone $net backward write_side
         }
     }
 }
-set corridor_group [odb::dbGroup_create [$block findRegion corridor] corridor]
-dict for {name inst} $members {
-    $corridor_group addInst $inst
+
+# SRAM-side registers that steer the read data select
+dict for {name inst} $read_side {
+    if {![is_logic $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [signal_net $iterm]] eq ""} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [is_storage_register [$driver getInst]]} {
+                dict set read_side [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+    }
 }
-puts "corridor: [dict size $members] cells"
+
+# Clock gates go with the side that holds most of their registers.
+foreach inst [$block getInsts] {
+    if {![string match u_storage.* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set votes [dict create write 0 read 0]
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        set name [[$sink getInst] getName]
+        if {[dict exists $write_side $name]} {
+            dict incr votes write
+        } elseif {[dict exists $read_side $name]} {
+            dict incr votes read
+        }
+    }
+    if {[dict get $votes write] >= [dict get $votes read]} {
+        dict set write_side [$inst getName] $inst
+    } else {
+        dict set read_side [$inst getName] $inst
+    }
+}
+
+foreach side {write read} {
+    set group [odb::dbGroup_create [$block findRegion corridor_$side] corridor_$side]
+    dict for {name inst} [set ${side}_side] {
+        $group addInst $inst
+    }
+    puts "corridor: [dict size [set ${side}_side]] cells on the $side side"
+}
 
 # First placement, by wire length alone, for the chain order
 global_placement -density 0.62 -random_seed 1
@@ -77,14 +160,20 @@ global_placement -density 0.62 -random_seed 1
 # Scan
 source flow/bank/scan_stitch.tcl
 
-# Timing-driven placement from there; the scan enable tree stays as built.
+# Timing-driven placement from there. It buffers nets as it goes, and scan
+# enable is kept from that until its own tree is built on the new places.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -incremental -density 0.62 -random_seed 1
+unset_dont_touch [get_nets scan_en]
+source flow/bank/scan_enable.tcl
 
-# The corridor region only guides global placement. The layout tool keeps
+# The corridor regions only guide global placement. The layout tool keeps
 # every other cell out of a region, so repair buffers on corridor nets would
-# be legalized far away; it goes before repair and legalization.
-odb::dbGroup_destroy $corridor_group
-odb::dbRegion_destroy [$block findRegion corridor]
+# be legalized far away; they go before repair and legalization.
+foreach side {write read} {
+    odb::dbGroup_destroy [$block findGroup corridor_$side]
+    odb::dbRegion_destroy [$block findRegion corridor_$side]
+}
 
 # Repair and legal places
 estimate_parasitics -placement

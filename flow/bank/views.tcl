@@ -2,6 +2,7 @@
 
 set build $::env(BANK_BUILD)
 source flow/bank/load.tcl
+source $::env(PNR_HOOKS)
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/bank.sdc
@@ -9,7 +10,7 @@ set_propagated_clock [all_clocks]
 source flow/bank/rc.tcl
 # A router short left in the layout must not stop the hand-off; it is listed
 # with the sign-off's open items.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_for_timing $platform/rcx_patterns.rules -allow_connection_faults
 
 set out $build/abstract
 file mkdir $out

@@ -1,0 +1,38 @@
+name,figure,value
+bank,bench_errors_cycles,1781
+bank,bench_hazards_cycles,11379
+bank,bench_latency_cycles,1483
+bank,bench_r1_cycles,3963
+bank,bench_r1_grants_per_kcycle,500
+bank,bench_r1_releases_per_kcycle_min,489
+bank,bench_r2_cycles,10958
+bank,bench_r2_launches_taken_while_stalled,13
+bank,bench_r3_cycles,8790
+bank,bench_r3_reads_per_kcycle,750
+bank,bench_r3_shared_bank_reads_min_per_kcycle,250
+bank,bench_r3_writes_port1_per_kcycle,187
+bank,bench_r3_writes_port2_per_kcycle,62
+bank,bench_r5_cycles,5565
+bank,bench_r5_max_wait_cycles,335
+bank,bench_random_cycles,6777
+bank,bench_read_latency_pair1_cycles,8
+bank,bench_read_latency_pair2_cycles,8
+bank,bench_read_latency_pair3_cycles,8
+bank,bench_read_latency_pair4_cycles,8
+bank,bench_read_lines_per_kcycle,3970
+bank,bench_records_cycles,11757
+bank,bench_reset_cycles,8227
+bank,bench_ring_cycles,14567
+bank,bench_workload_cycles,4435
+bank,cell_area_um2,3393.48
+bank,core_area_um2,16205.5
+bank,die_area_um2,16205.5
+bank,excepted_endpoints,0
+bank,exceptions,2
+bank,hold_slack_ns,0.010518
+bank,period_ns,1
+bank,power_mw,24.2769
+bank,setup_slack_ns,0.119658
+bank,synth_cells,14914
+bank,timed_endpoints,21780
+bank,wire_length_um,238099
