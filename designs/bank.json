@@ -62,6 +62,7 @@
       "+test=errors",
       "+test=ring",
       "+test=hazards",
+      "+test=records",
       "+test=random +seed=1"
     ]
   },

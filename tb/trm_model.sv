@@ -15,6 +15,13 @@ package trm_model_pkg;
     // A configuration write is taken to act within this many cycles.
     localparam int CONFIG_WINDOW = 16;
 
+    // A record's last RETIRE shows as its release in a TAIL reply no sooner
+    // than 15 cycles later, and its space goes to an ALLOC issued no sooner
+    // than 11 cycles later. A record with children counts as released only
+    // after these margins, which keep three cycles of slack.
+    localparam int TAIL_MARGIN = 12;
+    localparam int ALLOC_MARGIN = 8;
+
     localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
     localparam bit [2:0] OP_READ = 3'd0;
@@ -246,6 +253,11 @@ package trm_model_pkg;
         event_t timeline[$];
         longint processed;
 
+        // TAIL values of the last releases, which a register read can still
+        // show, each with the first reply cycle that may show it
+        bit [31:0] recent_tails[$];
+        longint recent_tails_from[$];
+
         // statistics for the final summary
         int unchecked_register_reads;
         int answers [3][3];
@@ -323,6 +335,10 @@ package trm_model_pkg;
             end
             timeline.delete();
             processed = cycle;
+            recent_tails.delete();
+            recent_tails.push_back(32'd0);
+            recent_tails_from.delete();
+            recent_tails_from.push_back(cycle);
         endfunction
 
         // ----------------------------------------------------------------
@@ -797,6 +813,17 @@ package trm_model_pkg;
             return count;
         endfunction
 
+        // The same, where a record with children counts only from margin
+        // cycles after its last RETIRE
+        function int released_by(longint cycle, int margin);
+            int count;
+            count = 0;
+            while (count < ring.size() && record_done_by(ring[count], cycle) &&
+                   (ring[count].children == 0 || ring[count].done_cycle + margin < cycle))
+                count++;
+            return count;
+        endfunction
+
         function bit fits(int released, int need_lines, int need_records, int limit);
             int free_lines;
             int allocated;
@@ -923,7 +950,7 @@ package trm_model_pkg;
             else
                 candidates = batch;
 
-            most_released = releasable_by(cycle);
+            most_released = released_by(cycle, ALLOC_MARGIN);
             config_candidates(cycle, states);
             released_needed = most_released;
             allowed = 0;
@@ -983,6 +1010,12 @@ package trm_model_pkg;
                 tail_phase = record.base_phase ^ (record.base + record.size >= LINES);
                 tail_record = (record.id + 1) % RECORDS;
                 tail_record_phase = record.id_phase ^ (record.id + 1 == RECORDS);
+                recent_tails.push_back(register_value(REG_TAIL));
+                recent_tails_from.push_back(record.children > 0 ? record.done_cycle + TAIL_MARGIN : record.done_cycle);
+                while (recent_tails.size() > 32) begin
+                    void'(recent_tails.pop_front());
+                    void'(recent_tails_from.pop_front());
+                end
                 releases++;
             end
         endfunction
@@ -1238,8 +1271,11 @@ package trm_model_pkg;
                     // Size, tag and port of RESERVATION are only given while one is held.
                     if (address == REG_RESERVATION && !register_value(address)[31])
                         value[30:0] = '0;
-                    if (!ring_settled(access.accept_cycle, access.reply_cycle))
+                    if (!ring_settled(access.accept_cycle, access.reply_cycle)) begin
                         unchecked_register_reads++;
+                        if (address == REG_TAIL)
+                            check_moving_tail(value, access.reply_cycle);
+                    end
                     else if (value != register_value(address))
                         fail($sformatf("front end: register %02h reads %08h, %08h due", address, value,
                                        register_value(address)));
@@ -1249,6 +1285,51 @@ package trm_model_pkg;
                         fail($sformatf("front end: register %02h reads %08h, %08h due", address, value,
                                        register_value(address)));
             endcase
+        endfunction
+
+        function bit [31:0] tail_at(int index);
+            bit [31:0] value;
+            value = '0;
+            value[12:0] = 13'(ring[index].base);
+            value[13] = ring[index].base_phase;
+            value[25:16] = 10'(ring[index].id);
+            value[26] = ring[index].id_phase;
+            return value;
+        endfunction
+
+        // While records are granted and released, TAIL must still name a
+        // record that was the oldest at some point: one just released, or one
+        // whose older records were all done by the reply. Passing a record
+        // whose children have not all retired is a release too early.
+        function void check_moving_tail(bit [31:0] value, longint reply_cycle);
+            int done_count;
+            done_count = released_by(reply_cycle, TAIL_MARGIN);
+            foreach (recent_tails[index])
+                if (value == recent_tails[index]) begin
+                    if (recent_tails_from[index] >= reply_cycle)
+                        fail($sformatf("front end: TAIL reads %08h in cycle %0d, a release that the last RETIRE allows from cycle %0d",
+                                       value, reply_cycle, recent_tails_from[index] + 1));
+                    return;
+                end
+            for (int index = 0; index < ring.size(); index++)
+                if (value == tail_at(index)) begin
+                    if (index > done_count)
+                        fail($sformatf("front end: TAIL reads %08h in cycle %0d, past record %0d, which has %0d of %0d children outstanding (done in cycle %0d, launched %0d)",
+                                       value, reply_cycle, ring[done_count].id, ring[done_count].remaining,
+                                       ring[done_count].children, ring[done_count].done_cycle, ring[done_count].launched));
+                    return;
+                end
+            if (done_count == ring.size() && value == register_value(REG_HEAD))
+                return;
+            fail($sformatf("front end: TAIL reads %08h, which is not the base of a record that may be the oldest", value));
+        endfunction
+
+        // Error count since the last clear, once every event has been seen.
+        function int counter_total(int counter);
+            int low;
+            int high;
+            counter_range(counter, now + COUNTER_MARGIN, now, low, high);
+            return low;
         endfunction
 
         // Once the ports have been idle for a while, every release that may have

@@ -149,6 +149,11 @@ module trm_tb;
     int retry_jitter;
     longint trace_from;
 
+    // A child that retires in the cycle after its descriptor, on this port
+    int retire_on_descriptor;
+    trm_request quick_retire;
+    longint quick_descriptor_cycle;
+
     // child jobs started by descriptors
     typedef struct {
         int record;
@@ -167,6 +172,7 @@ module trm_tb;
     int job_passes;
     int job_retire_delay;
     bit jobs_from_descriptors;
+    bit hold_last_child;
 
     function automatic void bench_fail(string message);
         bench_errors++;
@@ -331,8 +337,15 @@ module trm_tb;
             bench_fail("frontend_out dropped or changed a word before it was taken");
         if (frontend_out_valid === 1'b1 && frontend_out_ready) begin
             frontend_words.push_back(frontend_out_data);
-            if (model.frontend_out(cycle, frontend_out_data))
+            if (model.frontend_out(cycle, frontend_out_data)) begin
                 descriptors_seen.push_back(frontend_out_data);
+                if (retire_on_descriptor >= 0) begin
+                    quick_retire = make(retire_on_descriptor, OP_RETIRE, 32'(frontend_out_data[57:48]), 0);
+                    quick_descriptor_cycle = cycle;
+                    pending[retire_on_descriptor].push_front(quick_retire);
+                    retire_on_descriptor = -1;
+                end
+            end
         end
         last_out_valid = (frontend_out_valid === 1'b1);
         last_out_ready = frontend_out_ready;
@@ -560,7 +573,7 @@ module trm_tb;
             job.first = (size * child) / children;
             job.reads = (job_reads < 0 || job_reads > size) ? size : job_reads;
             job.passes = job_passes;
-            job.retire_at = cycle + job_retire_delay;
+            job.retire_at = (hold_last_child && child == children - 1) ? -1 : cycle + job_retire_delay;
             jobs.push_back(job);
         end
     endfunction
@@ -604,7 +617,7 @@ module trm_tb;
                 if (job.retire_at > cycle) begin
                     request.not_before = job.retire_at;
                     delayed_retires.push_back(request);
-                end else
+                end else if (job.retire_at >= 0)
                     put(request);
             end
         end
@@ -697,6 +710,35 @@ module trm_tb;
                 bench_fail($sformatf("port %0d: READ in a conflict-free stream took %0d cycles", stream[index].port,
                                      stream[index].rsp_cycle - stream[index].accept_cycle));
         end
+
+        // a read right behind the same port's write of the line, every port and bank
+        stream.delete();
+        for (int port = 0; port < PORTS; port++)
+            for (int bank = 0; bank < BANKS; bank++) begin
+                line = BANKS * (16 + port) + bank;
+                void'(write_line(port, line, random_line()));
+                read_line(port, line, request);
+                stream.push_back(request);
+            end
+        foreach (stream[index])
+            await(stream[index]);
+
+        // one row in each of a bank's four SRAMs, written upwards and then
+        // downwards, and read back after each pass
+        stream.delete();
+        for (int pass = 0; pass < 2; pass++) begin
+            for (int bank = 0; bank < BANKS; bank++)
+                for (int sram = 0; sram < 4; sram++)
+                    void'(write_line(bank % PORTS, 2048 * (pass == 0 ? sram : 3 - sram) + BANKS * 40 + bank,
+                                     random_line()));
+            for (int bank = 0; bank < BANKS; bank++)
+                for (int sram = 0; sram < 4; sram++) begin
+                    read_line(bank % PORTS, 2048 * sram + BANKS * 40 + bank, request);
+                    stream.push_back(request);
+                end
+        end
+        foreach (stream[index])
+            await(stream[index]);
 
         // allocation and launch answers take the same slot
         for (int port = 0; port < PORTS; port++) begin
@@ -1034,10 +1076,11 @@ module trm_tb;
         longint writes_count [PORTS];
         longint reads_before [PORTS];
         longint reads_taken [PORTS];
+        longint fewest;
         trm_request request;
 
         bank = 3;
-        window = 4000;
+        window = 2400;
         fill_lines(3, bank, 64, BANKS);
         quiesce();
         stop_traffic = 0;
@@ -1093,9 +1136,55 @@ module trm_tb;
                 read_line(3, bank + BANKS * (100 * port + index), request);
         quiesce();
 
-        // four ports reading one bank take turns
-        window = 1000;
+        // Every bank in turn is kept busy by one port's reads while the other
+        // three write a burst of eight lines into it, more than their queues
+        // hold, and then read the lines back. A second round changes the
+        // reading port, so every port writes into every bank beside reads.
+        for (int round = 0; round < 2 * BANKS; round++) begin
+            int busy;
+            int reader;
+            longint burst_start;
+            trm_request readbacks[$];
+            busy = round % BANKS;
+            reader = (busy + 2 * (round / BANKS)) % PORTS;
+            stop_traffic = 0;
+            running++;
+            fork
+                begin
+                    while (!stop_traffic) begin
+                        if (pending[reader].size() < 4)
+                            read_line(reader, busy + BANKS * pick(64), request);
+                        @(posedge clk);
+                    end
+                    running--;
+                end
+            join_none
+            wait_cycles(16);
+            burst_start = cycle;
+            for (int port = 0; port < PORTS; port++)
+                if (port != reader) begin
+                    for (int index = 0; index < 8; index++)
+                        void'(write_line(port, busy + BANKS * (200 + 16 * port + index), random_line()));
+                    for (int index = 0; index < 8; index++) begin
+                        read_line(port, busy + BANKS * (200 + 16 * port + index), request);
+                        readbacks.push_back(request);
+                    end
+                end
+            foreach (readbacks[index])
+                await(readbacks[index]);
+            if (cycle - burst_start > 600)
+                bench_fail($sformatf("write bursts into bank %0d beside the reads took %0d cycles", busy,
+                                     cycle - burst_start));
+            stop_traffic = 1;
+            join_all();
+        end
+        quiesce();
+
+        // four ports reading one bank take turns, in every bank
+        window = 200;
+        fewest = window;
         stop_traffic = 0;
+        bank = 0;
         for (int port = 0; port < PORTS; port++) begin
             automatic int worker_port = port;
             running++;
@@ -1114,26 +1203,26 @@ module trm_tb;
                 end
             join_none
         end
-        wait_cycles(100);
-        for (int port = 0; port < PORTS; port++)
-            reads_before[port] = read_responses[port];
-        wait_cycles(window);
-        for (int port = 0; port < PORTS; port++)
-            reads_taken[port] = read_responses[port] - reads_before[port];
+        for (int shared = 0; shared < BANKS; shared++) begin
+            bank = shared;
+            wait_cycles(40);
+            for (int port = 0; port < PORTS; port++)
+                reads_before[port] = read_responses[port];
+            wait_cycles(window);
+            for (int port = 0; port < PORTS; port++) begin
+                reads_taken[port] = read_responses[port] - reads_before[port];
+                if (reads_taken[port] < fewest)
+                    fewest = reads_taken[port];
+                if (reads_taken[port] < window / 4 - 16)
+                    bench_fail($sformatf("port %0d read %0d lines of bank %0d, shared by four readers, in %0d cycles",
+                                         port, reads_taken[port], shared, window));
+            end
+        end
         stop_traffic = 1;
         join_all();
-        for (int port = 0; port < PORTS; port++)
-            if (reads_taken[port] < window / 4 - 16)
-                bench_fail($sformatf("port %0d read %0d lines of a bank shared by four readers in %0d cycles", port,
-                                     reads_taken[port], window));
-        $display("FIGURE r3_shared_bank_reads_min_per_kcycle %0d",
-                 (min_of(min_of(reads_taken[0], reads_taken[1]), min_of(reads_taken[2], reads_taken[3])) * 1000) / window);
+        $display("FIGURE r3_shared_bank_reads_min_per_kcycle %0d", (fewest * 1000) / window);
         quiesce();
     endtask
-
-    function automatic longint min_of(longint first, longint second);
-        return first < second ? first : second;
-    endfunction
 
     // ----------------------------------------------------------------
     // run: R5, a large request among small_size ones
@@ -1473,6 +1562,20 @@ module trm_tb;
         alloc_once(1, 16, 5, request);
         if (request.status != STATUS_RETRY)
             bench_fail("the reserving tag on another port took reserved lines");
+        alloc_once(1, 600, 5, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("a 600-line ALLOC with the reserving tag on another port was not refused");
+        alloc_once(1, MAX_SIZE, 5, request);
+        if (request.status != STATUS_RETRY)
+            bench_fail("a 1,024-line ALLOC with the reserving tag on another port was not refused");
+        alloc_once(1, 2, 5, request);
+        if (request.status != STATUS_OK)
+            bench_fail("a 2-line ALLOC with the reserving tag on another port was refused beside the reservation");
+        else
+            filler.push_back(request.rsp_data[63:0]);
+        quiesce();
+        expect_register(REG_RESERVATION, {1'b1, 5'd0, 2'd0, 2'd0, 6'd5, 5'd0, 11'd1024},
+                        "reservation kept by port 0 tag 5 after port 1 used the tag");
         alloc_once(0, 4, 6, request);
         if (request.status != STATUS_OK)
             bench_fail("a small_size ALLOC beside the reservation was refused");
@@ -1606,6 +1709,163 @@ module trm_tb;
         end
         quiesce();
 
+        // (f) Zero-child launches right behind their writes: one into a pair 4
+        // bank kept busy by another port's reads, then a second one issued while
+        // the first record's write_done is still on its way. A new owner of the
+        // lines asks for them all the time and must read back its own data.
+        begin
+            bit [63:0] record_x;
+            bit [63:0] record_a;
+            bit [63:0] record_b;
+            bit [63:0] record_y;
+            bit [31:0] head;
+            trm_request launches[$];
+            int busy_bank;
+            int left;
+
+            busy_bank = 7;
+            reg_read(REG_HEAD, head);
+            left = (busy_bank - int'(head[2:0]) + BANKS) % BANKS;
+            if (left > 0) begin
+                alloc_until_ok(1, left, 1, grant, first);
+                launch_until_ok(1, grant, 0, 8);
+            end
+            alloc_until_ok(1, 1, 1, record_x, first);
+            alloc_until_ok(1, 1, 1, record_a, first);
+            alloc_until_ok(1, 2, 1, record_b, first);
+            if (int'(record_x[18:16]) != busy_bank)
+                bench_fail($sformatf("record X at line %0d, not in bank %0d", record_x[28:16], busy_bank));
+            left = LINES - 4;
+            while (left > 0) begin
+                int size;
+                size = left > MAX_SIZE ? MAX_SIZE : left;
+                alloc_until_ok(2, size, 1, grant, first);
+                launch_until_ok(2, grant, 0, 8);
+                left -= size;
+            end
+            stop_traffic = 0;
+            running++;
+            fork
+                begin
+                    while (!stop_traffic) begin
+                        if (pending[2].size() < 4)
+                            read_line(2, busy_bank + BANKS * pick(64), first_read);
+                        @(posedge clk);
+                    end
+                    running--;
+                end
+            join_none
+            wait_cycles(20);
+            descriptors_seen.delete();
+            void'(write_line(1, int'(record_x[28:16]), random_line()));
+            launches.push_back(make(1, OP_LAUNCH, launch_operand(int'(record_x[9:0]), 0), 1, {64'd0, record_x}));
+            put(launches[$]);
+            running++;
+            fork
+                begin
+                    alloc_until_ok(3, 4, 2, record_y, first);
+                    running--;
+                end
+            join_none
+            await(launches[$]);
+
+            // X's write has landed by now, so both launches find room in the queue
+            wait_cycles(24);
+            void'(write_line(1, int'(record_a[28:16]), random_line()));
+            void'(write_line(1, int'(record_b[28:16]), random_line()));
+            void'(write_line(1, (int'(record_b[28:16]) + 1) % LINES, random_line()));
+            launches.push_back(make(1, OP_LAUNCH, launch_operand(int'(record_a[9:0]), 0), 2, {64'd0, record_a}));
+            put(launches[$]);
+            launches.push_back(make(1, OP_LAUNCH, launch_operand(int'(record_b[9:0]), 0), 3, {64'd0, record_b}));
+            put(launches[$]);
+            foreach (launches[index]) begin
+                await(launches[index]);
+                if (launches[index].status != STATUS_OK)
+                    bench_fail($sformatf("zero-child LAUNCH %0d behind its write answered %0d", index,
+                                         launches[index].status));
+            end
+            while (record_y == '0)
+                @(posedge clk);
+            if (record_y[28:16] != record_x[28:16])
+                bench_fail($sformatf("record Y at line %0d, not on record X's line %0d", record_y[28:16],
+                                     record_x[28:16]));
+            for (int index = 0; index < 4; index++)
+                void'(write_line(3, (int'(record_y[28:16]) + index) % LINES, random_line()));
+            launch_until_ok(3, record_y, 1, 8);
+            while (descriptors_seen.size() == 0)
+                @(posedge clk);
+            void'(descriptors_seen.pop_front());
+            for (int index = 0; index < 4; index++)
+                read_line(0, (int'(record_y[28:16]) + index) % LINES, request);
+            void'(retire(0, int'(record_y[9:0])));
+            wait_cycles(40);
+            stop_traffic = 1;
+            join_all();
+        end
+        quiesce();
+
+        // (g) A launch k cycles after the WRITE before it, for k from 1 to 12,
+        // into pair 1 and pair 4, with no child and with one. Nothing else runs.
+        for (int far = 0; far < 2; far++)
+            for (int children = 0; children < 2; children++)
+                for (int gap = 1; gap <= 12; gap++) begin
+                    bit [63:0] record;
+                    trm_request write;
+                    trm_request launch;
+                    int line;
+                    alloc_until_ok(0, 8, 3, record, first);
+                    line = int'(record[28:16]) + ((far == 1 ? 7 : 0) - int'(record[18:16]) + BANKS) % BANKS;
+                    write = write_line(0, line % LINES, random_line());
+                    while (!write.accepted)
+                        @(posedge clk);
+                    descriptors_seen.delete();
+                    launch = make(0, OP_LAUNCH, launch_operand(int'(record[9:0]), children), 3, {64'd0, record});
+                    launch.not_before = write.accept_cycle + gap;
+                    put(launch);
+                    await(launch);
+                    if (launch.status != STATUS_OK || launch.accept_cycle != write.accept_cycle + gap)
+                        bench_fail($sformatf("LAUNCH %0d cycles after a write to bank %0d answered %0d, %0d cycles after it",
+                                             gap, line % BANKS, launch.status, launch.accept_cycle - write.accept_cycle));
+                    if (children > 0) begin
+                        while (descriptors_seen.size() == 0)
+                            @(posedge clk);
+                        void'(descriptors_seen.pop_front());
+                        read_line(1, line % LINES, request);
+                        await(request);
+                        request = retire(1, int'(record[9:0]));
+                        await(request);
+                    end
+                end
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "every record of the write-to-launch sweep released");
+
+        // (h) A child retires in the first cycle after its descriptor, on each
+        // port, for a record counted in a pair 4 bank.
+        begin
+            bit [31:0] retire_errors;
+            reg_read(REG_RETIRE_ERRORS, retire_errors);
+            for (int port = 0; port < PORTS; port++) begin
+                bit [63:0] record;
+                alloc_until_ok(port, 1, 4, record, first);
+                while (record[2:0] < 3'd6) begin
+                    launch_until_ok(port, record, 0, 8);
+                    alloc_until_ok(port, 1, 4, record, first);
+                end
+                void'(write_line(port, int'(record[28:16]), random_line()));
+                retire_on_descriptor = port;
+                launch_until_ok(port, record, 1, 8);
+                while (quick_retire == null || !quick_retire.accepted)
+                    @(posedge clk);
+                if (quick_retire.accept_cycle != quick_descriptor_cycle + 1)
+                    bench_fail($sformatf("port %0d: RETIRE accepted %0d cycles after the descriptor, 1 intended", port,
+                                         quick_retire.accept_cycle - quick_descriptor_cycle));
+                quick_retire = null;
+            end
+            quiesce();
+            expect_register(REG_RETIRE_ERRORS, retire_errors, "retires right behind their increments");
+            expect_register(REG_RING_STATUS, 32'd0, "records retired right behind their increments released");
+        end
+
         // (d) every response slot on every port
         for (int port = 0; port < PORTS; port++)
             for (int index = 0; index < 48; index++)
@@ -1624,6 +1884,214 @@ module trm_tb;
             quiesce();
         end
         expect_register(REG_RING_STATUS, 32'd0, "ring empty after the hazards");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: records
+
+    bit [63:0] record_grants[int];
+
+    // Every count of the batch has bit 3 set, and the first eight records have
+    // enough children for each port to send a burst of retires into one bank.
+    function automatic int batch_children(int record);
+        return record < BANKS ? 32 : 8 + record % 8;
+    endfunction
+
+    task automatic test_records();
+        int batch;
+        int bad_launches;
+        int strays;
+        int producers;
+        trm_request request;
+        trm_request seconds[$];
+        bit [31:0] value;
+
+        // a batch of records alive at once, six in every bank
+        batch = 6 * BANKS;
+        strays = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    for (int index = 0; index < batch / PORTS; index++) begin
+                        bit [63:0] grant;
+                        longint first;
+                        int base;
+                        alloc_until_ok(worker_port, 1 + pick(3), worker_port, grant, first);
+                        base = int'(grant[28:16]);
+                        for (int line = 0; line < int'(grant[42:32]); line++)
+                            void'(write_line(worker_port, (base + line) % LINES, random_line()));
+                        launch_until_ok(worker_port, grant, batch_children(int'(grant[9:0])), 8);
+                        record_grants[int'(grant[9:0])] = grant;
+                    end
+                    running--;
+                end
+            join_none
+        end
+        join_all();
+        while (descriptors_seen.size() < batch)
+            @(posedge clk);
+
+        // second launches from another port
+        foreach (record_grants[id]) begin
+            request = make((id + 1) % PORTS, OP_LAUNCH, launch_operand(id, 1), id % 64, {64'd0, record_grants[id]});
+            put(request);
+            seconds.push_back(request);
+        end
+        wait_idle();
+        wait_cycles(40);
+        reg_read(REG_RING_STATUS, value);
+        if (int'(value[25:16]) != batch)
+            bench_fail($sformatf("RING_STATUS reads %08h with every child of the batch still running; %0d records are due",
+                                 value, batch));
+
+        // Children retire record by record, every port at once. The pause after
+        // each record gives a record released too early the time to show in TAIL.
+        foreach (record_grants[id]) begin
+            bit [63:0] grant;
+            trm_request retires[$];
+            grant = record_grants[id];
+            for (int child = 0; child < batch_children(id); child++) begin
+                if (child < PORTS)
+                    read_line(child, (int'(grant[28:16]) + child % int'(grant[42:32])) % LINES, request);
+                retires.push_back(retire(child % PORTS, id));
+            end
+            foreach (retires[index])
+                await(retires[index]);
+            wait_cycles(24);
+            reg_read(REG_TAIL, value);
+            if (int'(value[25:16]) != id) begin
+                void'(retire(id % PORTS, id));
+                strays++;
+            end
+        end
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "batch released");
+
+        // Every record number once, under a record limit. The last child of
+        // each record retires from port 3, in record order and at least 12
+        // cycles after the one before, so each record in turn is the oldest
+        // while its last child runs. TAIL is read every few cycles, and every
+        // record seen released gets one more RETIRE, which must be dropped.
+        // Counts are even, and the eight records of slot 45 take 66 children
+        // so that one count in every bank passes 64.
+        reg_write(REG_RECORD_LIMIT, 16);
+        wait_cycles(CONFIG_WINDOW + 4);
+        jobs_from_descriptors = 1;
+        hold_last_child = 1;
+        job_reads = 1;
+        job_passes = 1;
+        job_retire_delay = 0;
+        descriptors_seen.delete();
+        for (int port = 0; port < PORTS - 1; port++)
+            workers_on[port] = 1;
+        shared_total = 0;
+        stop_traffic = 0;
+        producers = PORTS - 1;
+        for (int port = 0; port < PORTS - 1; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    while (shared_total < RECORDS) begin
+                        bit [63:0] grant;
+                        longint first;
+                        int id;
+                        trm_request second;
+                        alloc_until_ok(worker_port, 1 + pick(2), worker_port, grant, first);
+                        shared_total++;
+                        id = int'(grant[9:0]);
+                        for (int line = 0; line < int'(grant[42:32]); line++)
+                            void'(write_line(worker_port, (int'(grant[28:16]) + line) % LINES, random_line()));
+                        launch_until_ok(worker_port, grant, id / BANKS == 45 ? 66 : 2 + 2 * (id % 2), 8);
+                        second = make((id + 1) % PORTS, OP_LAUNCH, launch_operand(id, 1), id % 64, {64'd0, grant});
+                        put(second);
+                        seconds.push_back(second);
+                    end
+                    producers--;
+                    running--;
+                end
+            join_none
+        end
+        reg_read(REG_TAIL, value);
+        running++;
+        fork
+            begin
+                trm_config reads[$];
+                int count;
+                int released;
+                longint last_read;
+                count = 0;
+                released = int'(value[25:16]);
+                last_read = 0;
+                while (!stop_traffic || reads.size() > 0) begin
+                    if (!stop_traffic && reads.size() < 2 && cycle >= last_read + 2) begin
+                        trm_config access;
+                        bit [63:0] word;
+                        word = register_read_word(count % 16 == 15 ? REG_RETIRE_ERRORS : REG_TAIL);
+                        access = new(word);
+                        config_pending.push_back(access);
+                        reads.push_back(access);
+                        last_read = cycle;
+                        count++;
+                    end
+                    while (reads.size() > 0 && reads[0].done()) begin
+                        trm_config access;
+                        access = reads.pop_front();
+                        if (access.word[55:48] == REG_TAIL && !access.discarded)
+                            while (released != int'(access.reply[25:16])) begin
+                                void'(retire(released % (PORTS - 1), released));
+                                strays++;
+                                released = (released + 1) % RECORDS;
+                            end
+                    end
+                    @(posedge clk);
+                end
+                running--;
+            end
+        join_none
+        begin
+            int id;
+            int sequenced;
+            longint last_retire;
+            id = int'(value[25:16]);
+            sequenced = 0;
+            last_retire = 0;
+            while (producers > 0 || sequenced < shared_total) begin
+                int index;
+                trm_request last;
+                index = model.find_record(id);
+                if (index < 0 || model.ring[index].descriptor_cycle < 0 || model.ring[index].remaining != 1 ||
+                    cycle < last_retire + 12) begin
+                    @(posedge clk);
+                    continue;
+                end
+                last = retire(PORTS - 1, id);
+                await(last);
+                last_retire = last.accept_cycle;
+                sequenced++;
+                id = (id + 1) % RECORDS;
+            end
+        end
+        stop_traffic = 1;
+        join_all();
+        hold_last_child = 0;
+        quiesce();
+        reg_write(REG_RECORD_LIMIT, RECORDS);
+        $display("NOTE %0d records swept, %0d second launches, %0d retires of released records", shared_total,
+                 seconds.size(), strays);
+
+        bad_launches = 0;
+        foreach (seconds[index]) begin
+            await(seconds[index]);
+            if (seconds[index].status != STATUS_ERROR)
+                bad_launches++;
+        end
+        if (bad_launches > 0)
+            bench_fail($sformatf("%0d second launches of a record were not answered ERROR", bad_launches));
+        expect_register(REG_LAUNCH_ERRORS, seconds.size(), "one error for every second launch");
+        expect_register(REG_RETIRE_ERRORS, strays, "one error for every retire of a released record");
     endtask
 
     // ----------------------------------------------------------------
@@ -1676,6 +2144,14 @@ module trm_tb;
             if (request.accept_cycle - reset_release_cycle > 17)
                 bench_fail("request presented after reset not accepted within 16 cycles");
             quiesce();
+
+            // every count is zero after the reset, so a retire of any record is dropped
+            if (round == 0) begin
+                for (int record = 0; record < RECORDS; record++)
+                    void'(retire(record % PORTS, record));
+                quiesce();
+                expect_register(REG_RETIRE_ERRORS, RECORDS, "a retire of every record number after reset");
+            end
         end
 
         // reset in every cycle of a request's life
@@ -1702,6 +2178,7 @@ module trm_tb;
             if (request.status != STATUS_OK || request.rsp_data[63:0] != grant_word(0, 0, 3))
                 bench_fail($sformatf("ALLOC after reset at offset %0d answered %0d with %016h", offset, request.status,
                                      request.rsp_data[63:0]));
+            void'(retire(1, 0));
 
             // the count of the launch before the reset is gone
             shared_records.delete();
@@ -1713,7 +2190,7 @@ module trm_tb;
             end
             void'(retire(2, int'(grant[9:0])));
             quiesce();
-            expect_register(REG_RETIRE_ERRORS, 32'd1, "retire of a record launched before the reset");
+            expect_register(REG_RETIRE_ERRORS, 32'd2, "retires of record 0 before its launch and of a record launched before the reset");
             while (shared_records.size() > 0)
                 launch_until_ok(3, shared_records.pop_front(), 0, 8);
             quiesce();
@@ -1890,7 +2367,10 @@ module trm_tb;
         bench_errors = 0;
         running = 0;
         retry_jitter = 0;
+        retire_on_descriptor = -1;
+        quick_retire = null;
         jobs_from_descriptors = 0;
+        hold_last_child = 0;
         job_reads = -1;
         job_passes = 1;
         job_retire_delay = 0;
@@ -1916,6 +2396,7 @@ module trm_tb;
             "r2": limit = 20000;
             "r5": limit = 30000;
             "ring": limit = 20000;
+            "records": limit = 20000;
             "random": limit = 30000;
             default: limit = 16000;
         endcase
@@ -1943,6 +2424,7 @@ module trm_tb;
             "errors": test_errors();
             "ring": test_ring();
             "hazards": test_hazards();
+            "records": test_records();
             "reset": test_reset();
             "random": test_random(6000);
             default: bench_fail({"unknown test ", test_name});
@@ -1950,7 +2432,60 @@ module trm_tb;
         finish_run();
     end
 
+    // The cluster's part of draining the ring: every record still allocated is
+    // launched and every child still owed retires. Then the ring must be empty,
+    // TAIL must meet HEAD and the error counters must hold exactly the errors
+    // that the run provoked.
+    task automatic drain_ring();
+        bit [63:0] unlaunched[$];
+        int owed[$];
+        bit [31:0] value;
+        bit [31:0] head;
+
+        out_ready_mode = 0;
+        for (int port = 0; port < PORTS; port++)
+            workers_on[port] = 1;
+        quiesce();
+        foreach (model.ring[index])
+            if (!model.ring[index].launched)
+                unlaunched.push_back(grant_word(model.ring[index].id, model.ring[index].base, model.ring[index].size));
+            else if (model.ring[index].remaining > 0 && model.ring[index].descriptor_cycle >= 0)
+                for (int child = 0; child < model.ring[index].remaining; child++)
+                    owed.push_back(model.ring[index].id);
+        if (unlaunched.size() + owed.size() > 0)
+            $display("NOTE drain: %0d records launched and %0d children retired at the end", unlaunched.size(),
+                     owed.size());
+        foreach (owed[index])
+            void'(retire(index % PORTS, owed[index]));
+        foreach (unlaunched[index])
+            launch_until_ok(0, unlaunched[index], 0, 8);
+        quiesce();
+
+        if (model.records_allocated() != 0)
+            bench_fail($sformatf("%0d records are still allocated after the drain", model.records_allocated()));
+        reg_read(REG_RING_STATUS, value);
+        if (value[25:0] != 26'd0)
+            bench_fail($sformatf("RING_STATUS reads %08h after the drain; no record and no line may be in use", value));
+        reg_read(REG_HEAD, head);
+        reg_read(REG_TAIL, value);
+        if (value != head)
+            bench_fail($sformatf("TAIL reads %08h and HEAD %08h after the drain", value, head));
+        reg_read(REG_RETIRE_ERRORS, value);
+        if (value != 32'(model.counter_total(COUNT_RETIRE)))
+            bench_fail($sformatf("RETIRE_ERRORS reads %0d, the run dropped %0d retires", value,
+                                 model.counter_total(COUNT_RETIRE)));
+        reg_read(REG_LAUNCH_ERRORS, value);
+        if (value != 32'(model.counter_total(COUNT_LAUNCH)))
+            bench_fail($sformatf("LAUNCH_ERRORS reads %0d, the run sent %0d bad launches", value,
+                                 model.counter_total(COUNT_LAUNCH)));
+        reg_read(REG_REQUEST_ERRORS, value);
+        if (value != 32'(model.counter_total(COUNT_REQUEST)))
+            bench_fail($sformatf("REQUEST_ERRORS reads %0d, the run sent %0d bad requests", value,
+                                 model.counter_total(COUNT_REQUEST)));
+    endtask
+
     task automatic finish_run();
+        drain_ring();
         wait_cycles(50);
         void'(model.lost_responses(cycle, 0));
         model.check_descriptors_delivered();
