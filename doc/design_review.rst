@@ -66,6 +66,7 @@ Serious findings
      - Every request with a response is answered a fixed time after it
        issues, and a port issues at most one request per cycle (see S1).
      - response-order assertion in every bench run; bench ``hazards``
+       and ``records``
    * - R7
      - A 24 um spine is a channel between partitions, over the 10 um limit.
      - serious
@@ -107,7 +108,9 @@ Minor findings
        zero, corrupts state and can stop release.
      - Launches are checked against the allocated records and a launched
        bit; bad retires are dropped and counted. Covered by bench
-       ``errors``.
+       ``errors``, ``records`` (a second launch of every record number, a
+       retire after each release) and ``reset`` (a retire of every record
+       number).
    * - M4
      - A read one cycle after the same port's write to the same bank waits
        for the write-done round trip.
@@ -157,7 +160,8 @@ Second reading
      - The reservation belongs to a port and tag. The cluster repeats a
        refused ``ALLOC`` with the same tag and size and does not reuse the
        tag meanwhile. ``CANCEL`` and ``CONTROL.CLEAR_RESERVATION`` end it.
-     - bench ``hazards`` (case b) and ``r5``
+     - bench ``hazards`` (case b, with another port's ``ALLOC``\ s of the
+       reserved tag) and ``r5``
    * - S3
      - The reset synchronizer's output falls at any point in a cycle and
        feeds synchronously reset flops directly, so some bits of a response
@@ -174,7 +178,7 @@ Second reading
      - Zero-child launches pass the same write fence, and the record is
        marked done only once its port's earlier writes have landed. No
        descriptor is sent for them.
-     - bench ``hazards`` (case c); message and pipeline models
+     - bench ``hazards`` (cases c, f and g); message and pipeline models
    * - S5
      - The rule that the cluster reserves response space covers reads and
        allocations but not ``LAUNCH`` answers, so a lost ``RETRY`` leaves a

@@ -294,14 +294,16 @@ What the models leave out
 Cases for the testbench
 -----------------------
 
-Each broken rule above gives a case that the RTL testbench must run.
+Each broken rule above gives a case that the RTL testbench must run. The
+last column names the testbench run that holds it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 63 15
 
    * - case
      - sequence and expected outcome
+     - run
    * - zero-child launch behind a late write
      - Port 1 allocates a one-line record in a pair 4 bank, writes it, and
        issues ``LAUNCH`` with count 0 in the next cycle while another port
@@ -309,6 +311,7 @@ Each broken rule above gives a case that the RTL testbench must run.
        (``TAIL``) before the write is in the SRAM. Another port then
        allocates the same lines, writes new data and a child of its record
        reads them back, which must return the new data.
+     - ``hazards`` (f)
    * - snapshot with a write_done in the same cycle
      - A port writes one line with no other traffic and issues ``LAUNCH``
        k cycles after the ``WRITE`` issued, for k from 1 to 12, to a pair 1
@@ -316,21 +319,25 @@ Each broken rule above gives a case that the RTL testbench must run.
        model the collision is at k = 4 for pair 1 and k = 5 for pair 4. Every
        launch must give its descriptor or its done state, and the record
        must be released.
+     - ``hazards`` (g)
    * - snapshot counts pulses in flight
      - One port allocates a one-line and then a two-line record, writes
        them and launches both with count 0, the second launch issued while
        the first record's ``write_done`` is still on its way. Neither record
        may be released before its writes are in the SRAMs.
+     - ``hazards`` (f)
    * - decrement against its increment
      - Launch a record with count 1 into a pair 4 bank and retire its child
        on the first cycle it can, from each port. ``RETIRE_ERRORS`` must stay
        zero and the record must be released once.
+     - ``hazards`` (h)
    * - reservation by port
      - Port 0 is refused an ``ALLOC`` and takes the reservation. Port 1 then
        sends ``ALLOC``\ s with the same tag, some larger than the free lines
        less the reserved size. Those must be answered ``RETRY``, and
        ``RESERVATION`` must keep port 0, its tag and its size until port 0's
        repeated request is granted.
+     - ``hazards`` (b)
    * - stray retire racing a launch
      - Port 0 sends ``RETIRE`` of an allocated record that is not launched,
        one cycle before port 1 launches it with count 1, sweeping the gap
@@ -339,3 +346,5 @@ Each broken rule above gives a case that the RTL testbench must run.
        child. Where it reaches the bank after the increment, the record is
        done before its child retires. The case reports which gaps give which
        outcome, since the interface does not fix the order.
+     - not run: the interface specification lists this race as a cluster
+       error that the block cannot detect
