@@ -15,7 +15,7 @@ include flow/top/top.mk
 CI_DIR ?= build/ci
 SIGNOFF ?= signoff
 
-.PHONY: help ci ci-bench ci-bank ci-top signoff signoff-bank signoff-trm
+.PHONY: help ci ci-bench ci-bank ci-top ci-checks signoff signoff-bank signoff-trm signoff-checks
 
 help:
 	@echo "make ci        checks run on every landing (bench, bank flow to placement, equivalence, early sign-off, floorplan checks)"
@@ -25,24 +25,35 @@ help:
 	@echo "make signoff   every level from RTL to sign-off (outside CI)"
 
 # Checks on every landing
-ci: ci-bench ci-bank ci-top
+ci: ci-bench ci-bank ci-top ci-checks
 	@echo "ci: all checks passed"
 
+SIGNOFF_CORES ?= 12
+
 ci-bench:
-	$(SIGNOFF) run signoff/trm.toml --only lock,design,bench --out $(CI_DIR)/trm-function
-	$(SIGNOFF) run signoff/bank.toml --only lock,design,bench --out $(CI_DIR)/bank-function
+	$(SIGNOFF) run signoff/trm.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out $(CI_DIR)/trm-function
+	$(SIGNOFF) run signoff/bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out $(CI_DIR)/bank-function
 
 ci-bank: bank-ci
 
-# The top's CI steps read the partition's views from its placement, since
-# routing the partition is left to make signoff
-ci-top: bank-abstract top-ci
+# The top reads the views of the routed partition
+ci-top: bank-views top-ci
 
-# Whole sign-off, one level at a time, partition first
-signoff: signoff-bank signoff-trm
+# Scan shift, four-state reset and Vt share on the placed levels
+ci-checks: check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top
 
-signoff-bank: bank-place
-	$(SIGNOFF) run signoff/bank.toml
+# Whole sign-off, one level at a time, partition first, then the project's
+# own checks on the final layouts
+signoff: signoff-bank signoff-trm signoff-checks
 
-signoff-trm: signoff-bank top-place
-	$(SIGNOFF) run signoff/trm.toml
+signoff-bank: bank-signoff
+
+signoff-trm: signoff-bank
+	$(MAKE) top-signoff
+
+signoff-checks: signoff-trm
+	$(MAKE) check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top \
+	    SCAN_BANK_NETLIST=build/bank/final.v VT_BANK_DEF=build/bank/final.def \
+	    SCAN_TOP_NETLIST=build/top/final/rhodonite_trm.v VT_TOP_DEF=build/top/final/rhodonite_trm.def
