@@ -23,3 +23,4 @@ trm-place-13,trm,global route,-492.8,-287495.5,,133289 total; 34% of die,,,,,rep
 trm-place-14,trm,global route,-38.6,-128.2,,0,,,,,repeaters kept; setup repair with a 100 ps margin; placement +169.1 ps
 trm-place-15,trm,global route,70.5,0.0,,0,,,,,channel columns ordered by the buses' ends; south-end loads left on the driver's net; placement +175.8 ps; 14 slew violations
 trm-place-16,trm,global route,40.2,0.0,,0,,7922,45424,89.7,repeater in a channel once 60 um of bus lie beyond it; placement +164.1 ps TNS 0; 11468 repair buffers of which 7565 placed by the flow; no slew or load violations; south end 50.9% full; floorplan check PASS; early sign-off PARTIAL with every judged check passed; SLVT 2.8% of cells; M6 16% M7 41% of tracks
+trm-place-17,trm,global placement,166.5,0.0,,,,,,90,make ci at commit 0a02a7d from a clean clone; partition views from the partition routed by the committed flow (bank-route-7 scripts); 11907 repair buffers; SLVT 4.7% of cells; floorplan check and early sign-off pass; not routed
