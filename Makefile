@@ -11,6 +11,7 @@ include tools/checks.mk
 include model/model.mk
 include flow/bank/bank.mk
 include flow/top/top.mk
+include flow/flat.mk
 
 CI_DIR ?= build/ci
 SIGNOFF ?= signoff
@@ -23,6 +24,7 @@ help:
 	@echo "make bench-all every testbench run in both simulators"
 	@echo "make checks    scan shift, four-state reset and Vt share checks on the built layouts"
 	@echo "make signoff   every level from RTL to sign-off (outside CI)"
+	@echo "make flat-timing, make clock-check  flat timing and clock arrival across both levels on the final layouts"
 
 # Checks on every landing
 ci: ci-bench ci-bank ci-top ci-checks
@@ -57,3 +59,4 @@ signoff-checks: signoff-trm
 	$(MAKE) check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top \
 	    SCAN_BANK_NETLIST=build/bank/final.v VT_BANK_DEF=build/bank/final.def \
 	    SCAN_TOP_NETLIST=build/top/final/rhodonite_trm.v VT_TOP_DEF=build/top/final/rhodonite_trm.def
+	$(MAKE) -k flat-timing clock-check
