@@ -216,6 +216,34 @@ latency of -310 ps moved that launch to -619.9 ps), so the constraints set
 none. The tree must later reach the partition clock pins about 250 ps, the
 mean of the two paths, ahead of the top's own flops.
 
+Clock tree
+----------
+
+The tree is built by ``flow/top/cts.tcl``. The tree builder takes each
+partition clock pin as a sink with the insertion delay of the partition's
+timing model, so it puts the pins ahead of the top's flops by itself. With the
+views of ``bank-route-1`` (193 to 310 ps inside the partition) ``u_bank0/clk``
+saw the edge at 556 ps and the flops of the south return station at 786 ps
+(run ``trm-cts-1``). The farthest clock pin stands 816 um north of the clock
+port, so the top's flops end up deep in the tree, 500 to 850 ps at SS with
+BUFx4 to BUFx12f and 394 to 743 ps once BUFx16f and BUFx24 were allowed
+(``trm-cts-2``). Among themselves they are tight: after repair the top's
+10,042 registers saw the edge between 817 and 867 ps at SS.
+
+A deep tree costs hold at the inputs. Port delays count from the register
+nearest the mean arrival, and 5% OCV puts its early arrival and a port
+register's late one about a tenth of the insertion apart (60 to 70 ps at SS).
+Each data input therefore gets two ``HB4xp67`` delay cells in front of the
+three queue entries behind it, and hold repair may use the kit's delay
+cells, which the flow otherwise bars. The valid and ready inputs carry logic
+and are left to hold repair.
+
+The three record-table SRAMs are kept off the tree and clocked afterwards
+through a ``BUFx4`` each, from the net above the leaf of the nearest
+free-running register, so they see the edge with their registers rather than
+on a macro tree of their own. Slew at the flops is held to 55 ps at SS and
+skew to 30 ps.
+
 Power grid
 ----------
 
@@ -298,6 +326,25 @@ the route guides, against the tracks that cross it.
 M7 above the spine itself is full, so the buses spread over the partitions,
 and the channel between pairs 1 and 2, with its 1,647 repeaters, is the
 busiest place on M7.
+
+The detailed router could not use the spine that way. Routed as above, it
+stopped after its first pass with 290,613 markers, 214,464 of them over the
+spine and most of them M7 shorts between spine buses (run ``trm-route-1``).
+The global route stage (``flow/top/route_global.tcl``) therefore holds back
+90% of M7 and 60% of M3 and M5 inside the spine above the south end, and
+15% of M2 to M5 and 30% of M6 and M7 everywhere. The buses then turn over a
+partition on M6 and run north on their own M7 tracks, and the router closes
+down to a few dozen markers (43 in ``trm-route-4``). The price is setup. The
+global route overflows its reduced M7 capacity, buses detour, and a repeated
+segment that was placed for 28 fF drives up to 114 fF, so ``trm-route-4``
+misses by 218.5 ps on extracted wires. The spine and channels as placed do
+not hold the buses, and ``runs/top_route_1.rst`` gives the figures.
+
+.. figure:: images/top_routed.png
+   :width: 30%
+
+   M6 and M7 of the routed top of run ``trm-route-4``, before fill. The
+   buses' M7 covers the partitions from the south end to pair 3.
 
 Scan
 ----

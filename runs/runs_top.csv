@@ -24,3 +24,11 @@ trm-place-14,trm,global route,-38.6,-128.2,,0,,,,,repeaters kept; setup repair w
 trm-place-15,trm,global route,70.5,0.0,,0,,,,,channel columns ordered by the buses' ends; south-end loads left on the driver's net; placement +175.8 ps; 14 slew violations
 trm-place-16,trm,global route,40.2,0.0,,0,,7922,45424,89.7,repeater in a channel once 60 um of bus lie beyond it; placement +164.1 ps TNS 0; 11468 repair buffers of which 7565 placed by the flow; no slew or load violations; south end 50.9% full; floorplan check PASS; early sign-off PARTIAL with every judged check passed; SLVT 2.8% of cells; M6 16% M7 41% of tracks
 trm-place-17,trm,global placement,166.5,0.0,,,,,,90,make ci at commit 0a02a7d from a clean clone; partition views from the partition routed by the committed flow (bank-route-7 scripts); 11907 repair buffers; SLVT 4.7% of cells; floorplan check and early sign-off pass; not routed
+trm-cts-1,trm,clock tree,-10.9,-15.1,-112.2,,,9196,64907,90,"tree on trm-place-16 with views of bank-route-1; partition clock pins 230 ps ahead of the top's flops from their timing model; latency 510 to 854 ps at SS; hold repair stopped at its limit of 10818 buffers, input ports 110 ps short; placement estimates"
+trm-cts-2,trm,clock tree,3.3,0.0,-94.3,,,9163,64674,90,"BUFx16f and BUFx24 allowed in the tree: latency 394 to 743 ps; 10408 hold buffers"
+trm-cts-3,trm,clock tree,0.1,0.0,-103.3,,,8856,61346,90,"kit delay cells let into hold repair: 7080 hold cells; the queue entries behind each input still padded apart"
+trm-cts-4,trm,clock tree,4.4,0.0,15.0,,,8741,60002,90,"two HB4xp67 at each of 746 data inputs before repair, then about 4600 hold cells; no hold miss at SS or FF on placement estimates"
+trm-route-1,trm,detailed route,-14.3,-32.4,12.0,0,290613 (router stopped),,,,"routes of trm-cts-4; global route clean by its own count but 17% of the die over what detailed routing fills; 214464 markers over the spine, mostly M7 shorts between spine buses; WNS is the global-route figure"
+trm-route-2,trm,detailed route,-67.8,-574.2,-1.1,31737 M7 (against reserves),151300 (router stopped),,,,"M7 closed in the spine to the global router; 15% reserve on M2 to M5 and 30% on M6 and M7; buses moved to M3 and M5 in the spine"
+trm-route-3,trm,detailed route,-79.0,-1581.7,7.2,41031 M7 (against reserves),754,,,,"M3 and M5 mostly closed in the spine too; router converged in 17 rounds (883 s); markers left in the mid station channel and the south end beside the spine; delay cells open to every repair of the stage"
+trm-route-4,trm,sign-off,-218.5,-45541.0,-6.3,40021 M7 (against reserves),43,9539,71273,91,"tree and routes again with the views of bank-route-7 (insertion 236 to 375 ps at SS); 740 inputs with delay cells; global route -152.7 ps; router 335236 to 43 markers in 28 rounds (1690 s); WNS TNS hold on extracted wires (hold at FF); ECO stage not run; spine buses detour, a repeated segment drives up to 114 fF; see top_route_1.rst"

@@ -4,11 +4,13 @@ design = "designs/trm.json"
 
 [vars]
 bank_views = "build/bank/abstract"
+bank_gds = "build/bank/final.gds"
+top_build = "build/top"
 
 [files]
-synth = "build/top/synth/rhodonite_trm.v"
-def = "build/top/final/rhodonite_trm.def"
-gds = "build/top/final/rhodonite_trm.gds"
+synth = "$top_build/synth/rhodonite_trm.v"
+def = "$top_build/final/rhodonite_trm.def"
+gds = "$top_build/final/rhodonite_trm.gds"
 
 [[mode]]
 name = "func"
@@ -62,6 +64,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[macro]]
 name = "trm_bank"
 lef = "$bank_views/trm_bank.lef"
+gds = "$bank_gds"
 lib = { slow = "$bank_views/trm_bank_ss.lib", typical = "$bank_views/trm_bank_tt.lib", fast = "$bank_views/trm_bank_ff.lib" }
 
 # Record-table SRAMs at the top, and the partition's data SRAMs, with the project's overwriting models

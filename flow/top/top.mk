@@ -122,3 +122,86 @@ top-picture: $(TOP_BUILD)/place/rhodonite_trm.odb
 
 # Checks on every landing: the placed top against its floorplan and scan rules, then the early sign-off
 top-ci: top-check top-early
+
+# Back end of the top, from the placed database to GDS and sign-off (outside CI)
+TOP_CORNERS    ?= SS FF
+TOP_BANK_GDS   ?= build/bank/final.gds
+TOP_LATE_ENV    = $(TOP_ENV) BANK_VIEWS=$(TOP_VIEWS) TOP_CORNERS="$(TOP_CORNERS)"
+TOP_LATE_FILES  = $(TOP_VIEW_FILES) $(TOP_SDC) $(PNR_HOOKS) $(addprefix $(TOP_FLOW)/,corner_views.tcl spine_nets.tcl)
+
+.PHONY: top-cts top-route top-eco top-final top-gds top-signoff top-routed-picture
+
+# Clock tree, then repair at both corners
+$(TOP_BUILD)/cts/inputs.sum: $(TOP_BUILD)/place/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/cts.tcl FORCE
+	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
+
+$(TOP_BUILD)/cts/rhodonite_trm.odb: $(TOP_BUILD)/cts/inputs.sum
+	$(TOP_LATE_ENV) PLACED_ODB=$(TOP_BUILD)/place/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/cts \
+	    $(PNR_RUN) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/cts/cts.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/cts/cts.log; exit 1; }
+	$(call top_layout_verdict,$(TOP_BUILD)/cts/cts.log)
+
+top-cts: $(TOP_BUILD)/cts/rhodonite_trm.odb
+
+# Global route and repair on its wires
+$(TOP_BUILD)/route/inputs.sum: $(TOP_BUILD)/cts/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/route_global.tcl FORCE
+	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
+
+$(TOP_BUILD)/route/rhodonite_trm.odb: $(TOP_BUILD)/route/inputs.sum
+	$(TOP_LATE_ENV) CTS_ODB=$(TOP_BUILD)/cts/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/route \
+	    $(PNR_RUN) $(TOP_FLOW)/route_global.tcl > $(TOP_BUILD)/route/route.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/route/route.log; exit 1; }
+	$(call top_layout_verdict,$(TOP_BUILD)/route/route.log)
+
+# Detailed route
+$(TOP_BUILD)/droute/inputs.sum: $(TOP_BUILD)/route/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/droute.tcl FORCE
+	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
+
+$(TOP_BUILD)/droute/rhodonite_trm.odb: $(TOP_BUILD)/droute/inputs.sum
+	$(TOP_LATE_ENV) ROUTE_ODB=$(TOP_BUILD)/route/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/droute \
+	    $(PNR_RUN) $(TOP_FLOW)/droute.tcl > $(TOP_BUILD)/droute/droute.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/droute/droute.log; exit 1; }
+
+top-route: $(TOP_BUILD)/droute/rhodonite_trm.odb
+
+# Timing ECO on extracted wires, with the touched nets and those of the router's markers routed again
+$(TOP_BUILD)/eco/inputs.sum: $(TOP_BUILD)/droute/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/eco.tcl FORCE
+	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
+
+$(TOP_BUILD)/eco/rhodonite_trm.odb: $(TOP_BUILD)/eco/inputs.sum
+	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/droute/rhodonite_trm.odb ROUTED_DRC=$(TOP_BUILD)/droute/droute_drc.rpt \
+	    STAGE_DIR=$(TOP_BUILD)/eco $(PNR_RUN) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/eco/eco.log; exit 1; }
+
+top-eco: $(TOP_BUILD)/eco/rhodonite_trm.odb
+
+# Fill, final database and timing on extracted wires
+$(TOP_BUILD)/final/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/final.tcl FORCE
+	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
+
+$(TOP_BUILD)/final/rhodonite_trm.odb: $(TOP_BUILD)/final/inputs.sum
+	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/eco/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/final \
+	    $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final/final.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/final/final.log; exit 1; }
+
+top-final: $(TOP_BUILD)/final/rhodonite_trm.odb
+
+# GDS with the partition's own layout, the one that its sign-off judged
+$(TOP_BUILD)/final/rhodonite_trm.gds: $(TOP_BUILD)/final/rhodonite_trm.odb $(TOP_FLOW)/stream.py $(TOP_BANK_GDS)
+	klayout -zz -r $(TOP_FLOW)/stream.py -rd platform=$(PLATFORM_DIR) -rd source=$(TOP_BUILD)/final/rhodonite_trm.def \
+	    -rd bank_lef=$(TOP_BANK_LEF) -rd bank_gds=$(TOP_BANK_GDS) -rd top=rhodonite_trm -rd out=$@ \
+	    > $(TOP_BUILD)/final/stream.log 2>&1 || { tail -n 20 $(TOP_BUILD)/final/stream.log; rm -f $@; exit 1; }
+	@grep '^stream:' $(TOP_BUILD)/final/stream.log
+
+top-gds: $(TOP_BUILD)/final/rhodonite_trm.gds
+
+# Whole sign-off of the top on its routed layout and the partition's views and GDS
+top-signoff: $(TOP_BUILD)/final/rhodonite_trm.gds
+	signoff run signoff/trm.toml -j 4 -D bank_views=$(TOP_VIEWS) -D bank_gds=$(TOP_BANK_GDS) -D top_build=$(TOP_BUILD)
+
+# Picture of the routed top for the documents
+top-routed-picture: $(TOP_BUILD)/droute/rhodonite_trm.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(TOP_BANK_LEF) PICTURE_DEF=$(TOP_BUILD)/droute/rhodonite_trm.def PICTURE_LAYERS="M6 M7" \
+	    PICTURE_PNG=$(TOP_BUILD)/final/routed_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1
+	magick $(TOP_BUILD)/final/routed_full.png -resize 50% -colors 32 doc/images/top_routed.png

@@ -1,0 +1,151 @@
+# Top clock tree, then repair at the slow and fast corners
+
+source $::env(FLOW_DIR)/corner_views.tcl
+source $::env(FLOW_DIR)/spine_nets.tcl
+source $::env(PNR_HOOKS)
+read_db $::env(PLACED_ODB)
+read_mode_constraints
+set_wire_values
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(STAGE_DIR)
+keep_nets_on_layers [spine_nets $block 50] M6-M7
+
+# Record-table SRAMs off the tree
+# The tree builder would put them on a macro tree of their own, clocked well ahead of the registers that drive
+# their inputs. They are hung on the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        lappend srams $inst
+        [$inst findITerm clk] disconnect
+    }
+}
+
+# Tree
+# The partitions' clock pins are sinks with the insertion delay of their timing model (193 to 310 ps at SS), so
+# the tree reaches them about 250 ps ahead of the top's own flops. LVT buffers as in the partition, and 55 ps of
+# slew at SS keeps the typical corner under its 60 ps limit.
+set tree_skew 30
+set tree_slew 55
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -sink_clustering_max_diameter 20 \
+    {*}[tree_limit_options $tree_skew $tree_slew]
+
+# SRAM clocks
+# Each SRAM takes a buffer of its own on the net that feeds the leaf buffer of the nearest free-running register,
+# so it sees the edge about when that register does, a buffer level ahead of the registers behind clock gates.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set leaf_driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+    }
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} continue
+    set feed [[$leaf_driver findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    lappend leaf_nets [list $feed $x $y [$inst getName]]
+}
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach sram $srams {
+    set pin [$sram findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    foreach entry $leaf_nets {
+        lassign $entry net x y name
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_name $name
+            set best_distance $distance
+        }
+    }
+    # Buffer and net get different names, because a netlist reader refuses a cell named like a wire.
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set box [$sram getBBox]
+    $buffer setLocation [expr {[$box xMin] - 2000 - [$buffer_master getWidth]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$sram getName] clocked from [$best getName], beside [format %.1f [expr {$best_distance / 1000.0}]] um to $best_name"
+    incr index
+}
+global_connect
+detailed_placement
+
+# Constraints again, with port budgets against the built tree
+set ::clock_tree_built 1
+read_mode_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay cells at the data inputs
+# The inputs are timed against a register about 450 ps (FF) to 700 ps (SS) down the tree, and 5% OCV on that
+# insertion costs each of them 50 to 70 ps of hold. Two delay cells at each data input cover that once for the
+# three queue entries behind the pin, where hold repair padded every entry on its own and took over 7,000 cells.
+# The valid and ready inputs feed the queue enables through logic and are left to hold repair.
+set delay_cell HB4xp67_ASAP7_75t_R
+set data_inputs [get_ports {cluster*_req_opcode* cluster*_req_operand* cluster*_req_tag* cluster*_req_data*
+    frontend_in_data*}]
+foreach port $data_inputs {
+    foreach step {1 2} {
+        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $port]
+    }
+}
+puts "cts: [llength $data_inputs] data inputs with two delay cells each"
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -digits 1 > $reports/skew.rpt
+foreach bank {u_bank0 u_bank7} {
+    report_checks -from [get_pins $bank/clk] -path_delay max -format full_clock_expanded -digits 1 > $reports/launch_$bank.rpt
+}
+report_checks -path_delay max -digits 1 -format full_clock_expanded > $reports/setup_before.rpt
+report_checks -path_delay min -digits 1 -format full_clock_expanded > $reports/hold_before.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair at both corners
+# Hold is repaired 15 ps past the 8 ps uncertainty, for the step from placement estimates to extracted wires.
+repair_design
+repair_timing -setup -setup_margin 20
+
+# Delay cells for hold
+# The inputs are timed against a register about 450 ps (FF) to 700 ps (SS) down the tree, and 5% OCV on that
+# insertion costs every input about 60 ps of hold. Padded with plain buffers that took over 10,000 cells, so the
+# kit's delay cells, barred with the other fractional drives, are let into hold repair.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 15
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+report_clock_skew -digits 1 >> $reports/skew.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_worst_slack -max -digits 1 > $reports/worst_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/worst_slack.rpt
+report_tns -digits 1 >> $reports/worst_slack.rpt
+report_design_area > $reports/area.rpt
+report_cell_usage > $reports/cells.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $reports/rhodonite_trm.odb
+write_def $reports/rhodonite_trm.def

@@ -1,0 +1,81 @@
+# Top global route, and repair on its wires at both corners
+
+source $::env(FLOW_DIR)/corner_views.tcl
+source $::env(FLOW_DIR)/spine_nets.tcl
+source $::env(FLOW_DIR)/spine_repeaters.tcl
+source $::env(PNR_HOOKS)
+read_db $::env(CTS_ODB)
+set ::clock_tree_built 1
+read_mode_constraints
+set_propagated_clock [all_clocks]
+set_wire_values
+estimate_like_extraction $platform/rcx_patterns.rules
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Spine buses on M6 and M7, found again on the repaired netlist
+set block [ord::get_db_block]
+set spine_buses [spine_nets $block 50]
+keep_nets_on_layers $spine_buses M6-M7
+puts "spine buses on M6 and M7: [llength $spine_buses] nets"
+
+# No bus along the spine
+# The spine's 156 M7 tracks were full in the guides, and the first detailed route left 290,000 markers, most of
+# them M7 shorts between spine buses in the spine. With M7 alone closed there, the buses moved to M3 and M5 in the
+# spine. With all three vertical layers mostly closed, the buses turn over the partitions on M6 and run north on
+# their M7 tracks, and the spine keeps its vertical tracks for the clock trunk and the pin connections.
+lassign [spine_layout $block] spine_x0 spine_x1
+set dbu [$block getDefUnits]
+set south [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "trm_bank"} continue
+    expr {[[$inst getBBox] yMin] / double($dbu)}
+}]]
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+foreach {layer reserve} {M3 0.6 M5 0.6 M7 0.9} {
+    set_global_routing_region_adjustment [list $spine_x0 $south $spine_x1 $die_top] -layer $layer -adjustment $reserve
+}
+
+# Reserve for the detailed router
+# The global router fills a layer to its last track, where the detailed router needs about a quarter of them free
+# beside the spine. With these reserves the router's own check found 1% of the die over what detailed routing
+# fills, against 17% without, so the overflow that the global route reports against the reduced capacity is
+# accepted.
+foreach {layer reserve} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.3 M7 0.3} {
+    set_global_routing_layer_adjustment $layer $reserve
+}
+
+set reports $::env(STAGE_DIR)
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/setup_before.rpt
+
+# Repair, with the routes updated where cells changed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 12
+set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_worst_slack -max -digits 1 > $reports/worst_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/worst_slack.rpt
+report_tns -digits 1 >> $reports/worst_slack.rpt
+report_design_area > $reports/area.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $reports/rhodonite_trm.odb
+write_def $reports/rhodonite_trm.def
+write_guides $reports/route.guide
