@@ -31,7 +31,9 @@ table gives each one's settings.
 | partition utilization at start | 52% | 53.3% placed, 56.1% routed | `bank-route-7` |
 | partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
 | top setup at SS, placed | within 5% of the period | +166.5 ps placed, +40.2 ps on global routes (`trm-place-16`) | `trm-place-17` (CI at 0a02a7d) |
-| top static IR drop | 1.9% share of 3% | not measured: the top is not routed | |
+| top setup and hold, routed | met at SS and FF | setup -231.1 ps at SS, hold -5.4 ps at FF, extracted | `trm-route-4` sign-off |
+| top static IR drop | 1.9% share of 3% | 3.22% | `trm-route-4` sign-off |
+| flat timing across both levels | met | setup -61.4 ps at SS, hold -12.9 ps at FF (func); shift met | `trm-route-3` with `bank-route-7` |
 | SLVT share | at most 35% of cells | partition 2.9%, top 4.7% (placed) | CI at 0a02a7d |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | `trm-place-16` |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | CI at 0a02a7d |
@@ -45,7 +47,8 @@ Closed:
   gives SIGNOFF PASS on run `bank-route-7` (`runs/bank_signoff_route_7.txt`).
 - The top is placed on the designed floorplan with setup met at the slow
   corner and a global route without overflow (`trm-place-16`,
-  `runs/top_place_spine_repeaters.rst`).
+  `runs/top_place_spine_repeaters.rst`), and has a clock tree, detailed
+  routes and a GDS (`trm-route-4`), still with the open items below.
 - Both levels are synthesized at full size with `RECORDS_PER_BANK` = 80.
 - The testbench's twelve runs pass on the RTL in both simulators, with the
   figures above, and mutants and coverage pass at both levels.
@@ -55,13 +58,21 @@ Closed:
 
 Open:
 
-- The top level has no clock tree, detailed routing, GDS or sign-off run
-  yet, so the top's timing, power, static drop, DRC and LVS are open, and
-  so is the 8-cycle latency on the final netlists of both levels
-  together.
-- Flat timing across the hierarchy with extracted parasitics, and the
-  check of clock skew and insertion delay across both levels, are not
-  written yet.
+- The top is routed and streamed (`trm-route-4`), but not signed off.
+  Its sign-off run fails setup (-231 ps at SS on spine buses that detour
+  around the spine's held-back tracks), hold at FF and in the shift mode,
+  slew, static drop (3.22% against 1.9%), routing (43 router markers and
+  144 spacing markers at the channel edges) and LVS, and lists unread
+  operand bits and the scan inputs as items still without their entries.
+  Every item stands in `signoff/pending` with its figure and cause
+  (`runs/top_signoff_route_4.txt`). The timing ECO stage is written but
+  was not run.
+- Flat timing across the hierarchy and the clock-arrival check fail on
+  `trm-route-3` (`runs/flat_timing_trm_route_3.txt`), as listed in
+  `signoff/pending`.
+- The 8-cycle latency on the final netlists of both levels together has
+  not been simulated; the partition's final netlist passes the testbench
+  in its own sign-off (gate simulation of `bank-route-7`).
 - The RTL is not frozen, and the die outline is not in the limits.
 - The top's own logic synthesizes to 34,551 cells against the plan's
   15,000 (the sign-off size check allows 45,000): about 10,000 of them are
