@@ -36,3 +36,14 @@ proc route_first_options {nets} {
     }
     list -first_nets $nets
 }
+
+# Timing repair on a routed design: repair on extracted wires, route the
+# changed nets again and extract, in rounds; a round that makes timing worse
+# is taken back. Hold repair may use the cells that the caller frees.
+proc repair_on_routes {rules setup_margin hold_margin route_options} {
+    repair_routed_timing \
+        -setup_margin $setup_margin \
+        -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules -allow_connection_faults] \
+        -route_args $route_options
+}
