@@ -48,16 +48,20 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan chain ports
-# The chains carry no data in functional operation, so their ports are timed in the shift mode and cut here.
-# With scan_en at 0 no flop takes its scan input, and the placed partition is proved equal to its RTL with scan_en
-# held at 0 (make bank-equiv), where scan_in is read by nothing. scan_out is undefined in functional operation by
-# the interface specification, and every testbench run holds scan_en, scan_mode and scan_in at 0.
-# The port delays only name the clock. The scan inputs keep a bound of one shift period in place of a full false
-# path, so that the first flop of each chain and the partitions' scan inputs still have a check.
+# The chains carry no data in functional operation. With scan_en at 0 no flop takes its scan input, and the placed
+# partition is proved equal to its RTL with scan_en held at 0 (make bank-equiv), where scan_in is read by nothing.
+# The scan inputs are still timed here as inputs of clk with the shift mode's lowest delay, so that the first
+# flop of each chain and the partitions' scan inputs get their hold check and repair in the functional flow too
+# (trm-route-4, with scan_in cut for hold here, missed shift-mode hold by 112 ps at those flops).
+# scan_out is undefined in functional operation by the interface specification, and every testbench run holds
+# scan_en, scan_mode and scan_in at 0.
 set_input_delay {*}$outside -max 0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+# Setup from the scan inputs gets the shift mode's ten periods, hold stays on the launch edge. Proof: scan_in
+# is read by nothing with scan_en at 0 (the equivalence run above), so no functional value depends on when it
+# arrives; in the shift mode the same paths are timed at the 10 ns shift period.
+set_multicycle_path 10 -setup -from [get_ports scan_in*]
+set_multicycle_path 9 -hold -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

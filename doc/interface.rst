@@ -433,7 +433,9 @@ Registers
      - ``R``
      - bits 9 to 0: ``R``
 
-Other addresses read as 0 and ignore writes. A register write takes effect
+Other addresses read as 0 and ignore writes. Write-value bits outside a
+register's fields are ignored, as are bits 61 to 56 and 47 to 32 of every
+front-end word. A register write takes effect
 in the cycle after the packet is accepted. ``frontend_in_ready`` is low
 while the replies queued and the reads still on their way to the queue could
 fill it, so a register read is never lost.

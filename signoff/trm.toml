@@ -82,6 +82,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and scan_out is tied low in the RTL"
 
+# Inputs that the interface specification ignores
+[[allow]]
+what = "unread_input"
+names = [
+    "cluster0_req_operand[13]", "cluster0_req_operand[14]", "cluster0_req_operand[15]",
+    "cluster1_req_operand[13]", "cluster1_req_operand[14]", "cluster1_req_operand[15]",
+    "cluster2_req_operand[13]", "cluster2_req_operand[14]", "cluster2_req_operand[15]",
+    "cluster3_req_operand[13]", "cluster3_req_operand[14]", "cluster3_req_operand[15]",
+    "frontend_in_data[10]", "frontend_in_data[11]", "frontend_in_data[12]", "frontend_in_data[13]",
+    "frontend_in_data[14]", "frontend_in_data[15]", "frontend_in_data[16]", "frontend_in_data[17]",
+    "frontend_in_data[18]", "frontend_in_data[19]", "frontend_in_data[20]", "frontend_in_data[21]",
+    "frontend_in_data[22]", "frontend_in_data[23]", "frontend_in_data[24]", "frontend_in_data[25]",
+    "frontend_in_data[26]", "frontend_in_data[27]", "frontend_in_data[28]", "frontend_in_data[29]",
+    "frontend_in_data[30]", "frontend_in_data[31]", "frontend_in_data[32]", "frontend_in_data[33]",
+    "frontend_in_data[34]", "frontend_in_data[35]", "frontend_in_data[36]", "frontend_in_data[37]",
+    "frontend_in_data[38]", "frontend_in_data[39]", "frontend_in_data[40]", "frontend_in_data[41]",
+    "frontend_in_data[42]", "frontend_in_data[43]", "frontend_in_data[44]", "frontend_in_data[45]",
+    "frontend_in_data[46]", "frontend_in_data[47]", "frontend_in_data[56]", "frontend_in_data[57]",
+    "frontend_in_data[58]", "frontend_in_data[59]", "frontend_in_data[60]", "frontend_in_data[61]"
+]
+reason = "the interface specification ignores operand bits 15 to 13 of every request, and front-end word bits 61 to 56 and 47 to 32 and write-value bits outside the register fields, which leave bits 31 to 10 unused; the logic reads none of them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

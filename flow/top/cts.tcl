@@ -39,12 +39,29 @@ clock_tree_synthesis \
 # SRAM clocks
 # Each SRAM takes a buffer of its own on the net that feeds the leaf buffer of the nearest free-running register,
 # so it sees the edge about when that register does, a buffer level ahead of the registers behind clock gates.
+# A register is free-running when the buffers above its clock pin lead back to the clock port without a clock
+# gate. After the SRAMs moved up against pair 1 (trm-route-5), the nearest registers were those of port fronts
+# behind their entry gates, and the SRAMs would have been clocked only while those gates were open.
+proc free_running {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
 set leaf_nets {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {![free_running [$clock_pin getNet]]} continue
     set leaf_driver ""
     foreach iterm [[$clock_pin getNet] getITerms] {
         if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
@@ -105,6 +122,27 @@ foreach port $data_inputs {
     }
 }
 puts "cts: [llength $data_inputs] data inputs with two delay cells each"
+
+# A buffer at every other input that meets logic
+# The valid and ready inputs, scan_mode and the scan inputs of the top's chains went straight into gates or
+# flops in trm-route-4, where the specification wants a buffer at each port. The buffer is kept through repair,
+# which could otherwise take it out again.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} continue
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr port_buffers
+}
+puts "cts: $port_buffers inputs given a buffer"
 detailed_placement
 estimate_parasitics -placement
 

@@ -8,6 +8,9 @@ read_mode_constraints
 set_propagated_clock [all_clocks]
 set_wire_values
 
+# Rail vias that a cell cut comes too close to (V1.S.3)
+source $::env(FLOW_DIR)/rail_vias.tcl
+
 # Fill
 # One filler set for each threshold, so every gap matches its neighbours' implant
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -17,7 +17,7 @@ M7_PITCH, M7_OFFSET = 0.064, 0.016
 SPINE_MAX = 10.0
 CHANNEL_MAX = 10.0
 SRAM_GAP = 15.0               # cell rows between SRAMs stay long enough for their own taps
-SOUTH_ROWS_ABOVE_SRAM = 12    # rows between the SRAM tops and pair 1
+SOUTH_ROWS_BELOW_SRAM = 12    # rows between the south edge's pins and the SRAMs
 SOUTH_UTILIZATION = 0.60      # target cell density of the south end after placement
 REPAIR_GROWTH = 1.20          # buffers and sizing added by placement, over the scan netlist
 PIN_EDGE_MARGIN = 1.0
@@ -128,7 +128,7 @@ def main():
     # The south end holds the top's logic but the mid station at its target density, and at least the SRAMs.
     cell_area = netlist_cell_area(args.netlist, read_cell_areas(args.cell_lef))
     south_need = (cell_area * REPAIR_GROWTH / SOUTH_UTILIZATION + 3 * sram_width * sram_height) / die_width
-    south = snap_up(max(sram_height + SOUTH_ROWS_ABOVE_SRAM * ROW_HEIGHT, south_need), PARTITION_Y_GRID)
+    south = snap_up(max(sram_height + SOUTH_ROWS_BELOW_SRAM * ROW_HEIGHT, south_need), PARTITION_Y_GRID)
     pair_pitch = snap_down(bank_height + CHANNEL_MAX, PARTITION_Y_GRID)
     channel = pair_pitch - bank_height
     if channel < 0:
@@ -145,11 +145,14 @@ def main():
         else:
             banks[bank] = (west_x, pair_y[pair], 'MY')
 
-    # Record-table SRAMs at the east of the south end, pins facing west
+    # Record-table SRAMs at the east of the south end, pins facing west, against pair 1 rather than the south
+    # edge, so that the ports of cluster 3 below them reach their port front without going round them. On the
+    # partitions' grid, so that the SRAMs' M4 pins stay on tracks.
     srams = []
+    sram_y = snap_down(south - sram_height, PARTITION_Y_GRID)
     for index in range(3):
         x = snap_down(die_width - sram_width - index * (sram_width + SRAM_GAP), SITE_WIDTH)
-        srams.append((x, 0.0, 'R0'))
+        srams.append((x, sram_y, 'R0'))
 
     # Station regions
     south_box = (0.0, 0.0, die_width, south)

@@ -39,6 +39,20 @@ foreach name $srams place $sram_places {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
+# No rows under the port pins
+# The supply straps on M5 stop short of the pins, which reach 0.4 um in on M5 and M7, so the rails of the lowest
+# rows had no via to them over the width of a pin group. In trm-route-4 a buffer in the lowest row dropped 22.5 mV,
+# where the rest of the south end dropped 8 mV at most. The rows below 1.08 um go, four rows of the south end.
+set pin_keepout [expr {round(1.08 * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] < $pin_keepout} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "floorplan: $removed rows under the port pins removed"
+
 # Port pins on the south edge
 # Each pin is 0.4 um long and its centre stands 0.2 um in, so the shape starts at the die edge.
 foreach {name layer x} $pin_places {

@@ -34,11 +34,56 @@ foreach {layer reserve} {M3 0.6 M5 0.6 M7 0.9} {
     set_global_routing_region_adjustment [list $spine_x0 $south $spine_x1 $die_top] -layer $layer -adjustment $reserve
 }
 
+# Keep-out bands along the partitions' north and south edges
+# The partitions' abstract covers M1 to M5 up to their edges. In trm-route-4 the router ran M4 and M5 wires in
+# the channels up to about 0.06 um from that edge, and the router's own checker then found 144 spacing markers
+# against the partitions (Metal_Spacing on M4 and M5, at y = 69.04, 440.71 and 449.20 um). Bands of 0.1 um on M4
+# and M5 outside those edges keep the wires off; they leave out the top's supply straps that cross them.
+proc supply_spans {block layer y0 y1} {
+    set spans {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+                lappend spans [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    return [lsort -integer -index 0 $spans]
+}
+set band [expr {round(0.1 * $dbu)}]
+set band_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "trm_bank"} continue
+    set box [$inst getBBox]
+    foreach {y0 y1} [list [expr {[$box yMin] - $band}] [$box yMin] [$box yMax] [expr {[$box yMax] + $band}]] {
+        foreach layer {M4 M5} {
+            set x [expr {[$box xMin] - $band}]
+            set x_end [expr {[$box xMax] + $band}]
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            foreach span [concat [supply_spans $block $layer $y0 $y1] [list [list [expr {$x_end + $band}] $x_end]]] {
+                lassign $span s0 s1
+                set gap_end [expr {min($s0 - $band, $x_end)}]
+                if {$gap_end > $x} {
+                    odb::dbObstruction_create $block $tech_layer $x $y0 $gap_end $y1
+                    incr band_count
+                }
+                set x [expr {max($x, $s1 + $band)}]
+            }
+        }
+    }
+}
+puts "keep-out bands at the partition edges: $band_count"
+
 # Reserve for the detailed router
-# The global router fills a layer to its last track, where the detailed router needs about a quarter of them free
-# beside the spine. With these reserves the router's own check found 1% of the die over what detailed routing
-# fills, against 17% without, so the overflow that the global route reports against the reduced capacity is
-# accepted.
+# The global router fills a layer to its last track, where the detailed router needs some free beside the pins.
+# M2 to M5 keep 15% everywhere. M6 and M7 keep 15% too: over the partitions they carry straight buses and no pin,
+# and at pair 1 the buses take about 1,950 of the 2,790 M7 tracks over the two partitions. A reserve of 30% there
+# (trm-route-2 to trm-route-4) left fewer tracks than buses, and the global route detoured them by 40,000 tracks
+# over capacity; the detailed router's markers in trm-route-4 lay in the south end and the mid station channel,
+# none over a partition.
 foreach {layer reserve} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.3 M7 0.3} {
     set_global_routing_layer_adjustment $layer $reserve
 }
@@ -52,6 +97,13 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
     > $reports/setup_before.rpt
 
 # Repair, with the routes updated where cells changed
+# The spine buffers were placed for 190 um segments of about 28 fF; on global routes some drive more. Repair may
+# size them now, while their nets stay as placed, so that no bus is cut into short pieces again.
+foreach inst [$block getInsts] {
+    if {[string match spine_launch* [$inst getName]] || [string match spine_repeater* [$inst getName]]} {
+        unset_dont_touch [sta::find_instance [$inst getName]]
+    }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10

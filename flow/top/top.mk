@@ -169,14 +169,14 @@ $(TOP_BUILD)/eco/inputs.sum: $(TOP_BUILD)/droute/rhodonite_trm.odb $(TOP_LATE_FI
 	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
 
 $(TOP_BUILD)/eco/rhodonite_trm.odb: $(TOP_BUILD)/eco/inputs.sum
-	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/droute/rhodonite_trm.odb ROUTED_DRC=$(TOP_BUILD)/droute/droute_drc.rpt \
+	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/droute/rhodonite_trm.odb \
 	    STAGE_DIR=$(TOP_BUILD)/eco $(PNR_RUN) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/eco/eco.log; exit 1; }
 
 top-eco: $(TOP_BUILD)/eco/rhodonite_trm.odb
 
 # Fill, final database and timing on extracted wires
-$(TOP_BUILD)/final/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/final.tcl FORCE
+$(TOP_BUILD)/final/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/rail_vias.tcl FORCE
 	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
 
 $(TOP_BUILD)/final/rhodonite_trm.odb: $(TOP_BUILD)/final/inputs.sum
