@@ -1,4 +1,5 @@
-# Project checks beside sign-off: scan shift, four-state reset and Vt share
+# Project checks beside sign-off: scan shift, four-state reset, Vt share and
+# read latency on the final netlists
 #
 # They read the layouts and netlists that the flow has written and build
 # none of them, so a missing input fails its check.
@@ -15,7 +16,7 @@ CHECK_SRAM_MODELS = $(sort $(wildcard tb/models/*.v))
 # of the RVT model, which behaves the same at zero delay.
 CELL_ALIASES = --alias _L=_R --alias _SL=_R
 
-.PHONY: checks check-scan-bank check-scan-top check-xprop check-vt-bank check-vt-top
+.PHONY: checks check-scan-bank check-scan-top check-xprop check-vt-bank check-vt-top check-latency-top
 
 # A check's log passes when the simulator exits 0, no error is printed and
 # the bench's pass line is the last one before the simulator's own summary.
@@ -101,13 +102,49 @@ check-vt-top:
 	    --macro-lef $(KIT_LEF_DIR)/fakeram7_256x32.lef --macro-lef $(VT_TOP_BANK_LEF) \
 	    $(addprefix --limit ,$(VT_LIMITS))
 
+# Read latency: the bench's latency run on the final netlists of both levels,
+# with the partition's netlist standing in for each of its instances. The
+# bench holds the scan inputs at 0. Its answer summary prints ERROR as a
+# column name, so the bench's own verdict replaces sim_verdict here.
+LATENCY_TOP_NETLIST  ?= build/top/final/rhodonite_trm.v
+LATENCY_BANK_NETLIST ?= build/bank/final.v
+LATENCY_CYCLES       ?= 8
+
+check-latency-top:
+	@for file in $(LATENCY_TOP_NETLIST) $(LATENCY_BANK_NETLIST) $(BENCH_FILES) $(KIT_CELL_MODELS) $(CHECK_SRAM_MODELS); do \
+	    test -f $$file || { echo "check-latency-top: cannot run, no $$file"; exit 1; }; \
+	done
+	@rm -f $(addprefix $(CHECKS_DIR)/latency_top/,cell_aliases.v sim.log)
+	@mkdir -p $(CHECKS_DIR)/latency_top
+	@python3 scripts/netlist_latency.py models --top rhodonite_trm \
+	    $(addprefix --netlist ,$(LATENCY_TOP_NETLIST) $(LATENCY_BANK_NETLIST)) \
+	    $(addprefix --cells ,$(KIT_CELL_MODELS) $(CHECK_SRAM_MODELS)) $(CELL_ALIASES) \
+	    --out $(CHECKS_DIR)/latency_top/cell_aliases.v
+	@start=$$(date +%s); \
+	timeout $(CHECKS_TIMEOUT) $(SIM) sim --threads 1 --build-threads $(THREADS) --timescale 1ns/1ps -nospecify \
+	    --cache $(CHECKS_DIR)/latency_top/cache --top trm_tb --seed $(BENCH_SEED) \
+	    $(BENCH_FILES) $(CHECKS_DIR)/latency_top/cell_aliases.v $(LATENCY_TOP_NETLIST) $(LATENCY_BANK_NETLIST) \
+	    $(CHECK_SRAM_MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) \
+	    +test=latency +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(CHECKS_DIR)/latency_top/sim.log 2>&1; \
+	code=$$?; \
+	echo "check-latency-top: simulation took $$(( $$(date +%s) - start )) s, exit $$code"; \
+	python3 scripts/netlist_latency.py figures $(CHECKS_DIR)/latency_top/sim.log \
+	    --pair 1 --pair 4 --cycles $(LATENCY_CYCLES); \
+	figures=$$?; \
+	$(call bench_verdict,$(CHECKS_DIR)/latency_top/sim.log,$$code); \
+	[ $$figures = 0 ] || status=1; \
+	if [ $$status = 0 ]; then echo "check-latency-top: PASS"; else echo "check-latency-top: FAIL, see $(CHECKS_DIR)/latency_top/sim.log"; fi; \
+	[ $$status = 0 ]
+
 # Every check whose inputs exist; the others are named
 CHECKS_READY = check-xprop \
     $(if $(wildcard $(SCAN_BANK_NETLIST)),check-scan-bank) \
     $(if $(wildcard $(VT_BANK_DEF)),check-vt-bank) \
     $(if $(wildcard $(SCAN_TOP_NETLIST)),check-scan-top) \
-    $(if $(wildcard $(VT_TOP_DEF)),check-vt-top)
-CHECKS_LEFT = $(filter-out $(CHECKS_READY),check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top)
+    $(if $(wildcard $(VT_TOP_DEF)),check-vt-top) \
+    $(if $(wildcard $(LATENCY_TOP_NETLIST)),check-latency-top)
+CHECKS_LEFT = $(filter-out $(CHECKS_READY),check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top \
+    check-latency-top)
 
 checks: $(CHECKS_READY)
 	@[ -z "$(CHECKS_LEFT)" ] || echo "checks: not run for want of their netlist or DEF: $(CHECKS_LEFT)"
