@@ -22,7 +22,7 @@ help:
 	@echo "make ci        checks run on every landing (bench, bank flow to placement, equivalence, early sign-off, floorplan checks)"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make bench-all every testbench run in both simulators"
-	@echo "make checks    scan shift, four-state reset and Vt share checks on the built layouts"
+	@echo "make checks    scan shift, four-state reset, Vt share and final-netlist read latency checks on the built layouts"
 	@echo "make signoff   every level from RTL to sign-off (outside CI)"
 	@echo "make flat-timing, make clock-check  flat timing and clock arrival across both levels on the final layouts"
 
@@ -56,7 +56,8 @@ signoff-trm: signoff-bank
 	$(MAKE) top-signoff
 
 signoff-checks: signoff-trm
-	$(MAKE) check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top \
+	$(MAKE) check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top check-latency-top \
 	    SCAN_BANK_NETLIST=build/bank/final.v VT_BANK_DEF=build/bank/final.def \
-	    SCAN_TOP_NETLIST=build/top/final/rhodonite_trm.v VT_TOP_DEF=build/top/final/rhodonite_trm.def
+	    SCAN_TOP_NETLIST=build/top/final/rhodonite_trm.v VT_TOP_DEF=build/top/final/rhodonite_trm.def \
+	    LATENCY_TOP_NETLIST=build/top/final/rhodonite_trm.v LATENCY_BANK_NETLIST=build/bank/final.v
 	$(MAKE) -k flat-timing clock-check
