@@ -79,11 +79,9 @@ puts "keep-out bands at the partition edges: $band_count"
 
 # Reserve for the detailed router
 # The global router fills a layer to its last track, where the detailed router needs some free beside the pins.
-# M2 to M5 keep 15% everywhere. M6 and M7 keep 15% too: over the partitions they carry straight buses and no pin,
-# and at pair 1 the buses take about 1,950 of the 2,790 M7 tracks over the two partitions. A reserve of 30% there
-# (trm-route-2 to trm-route-4) left fewer tracks than buses, and the global route detoured them by 40,000 tracks
-# over capacity; the detailed router's markers in trm-route-4 lay in the south end and the mid station channel,
-# none over a partition.
+# On the tree of trm-route-4, a reserve of 15% on M6 and M7 read -16.1 ps after repair, but the router's own
+# estimate put 26% of the die over what detailed routing fills; with 30% it read -95.6 ps and 5%. The sized
+# spine buffers gave most of the gain either way, so M6 and M7 keep 30%.
 foreach {layer reserve} {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.3 M7 0.3} {
     set_global_routing_layer_adjustment $layer $reserve
 }
