@@ -38,11 +38,4 @@ proc set_wire_values {} {
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
     set_wire_rc -clock -layer M5
     set_wire_rc -signal -layers {M6 M7}
-    # The kit's technology LEF gives the cut layers no resistance, so extraction counted the vias as shorts and
-    # read the routed top about 8 ps faster than sign-off did in trm-route-5. The cuts take the kit's values of
-    # its wire estimates (setRC), in ohms.
-    set tech [ord::get_db_tech]
-    foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-        [$tech findLayer $cut] setResistance $ohms
-    }
 }
