@@ -47,13 +47,3 @@ proc repair_on_routes {rules setup_margin hold_margin route_options} {
         -extract_args [list -ext_model_file $rules -allow_connection_faults] \
         -route_args $route_options
 }
-
-# Clock tree repair on a routed design toward a slew at the register clock
-# pins, with the changed clock nets routed and extracted again; a round that
-# loses slack or skew is taken back
-proc repair_clock_slew {rules slew route_options} {
-    repair_clock_tree \
-        -max_slew $slew \
-        -extract_args [list -ext_model_file $rules -allow_connection_faults] \
-        -route_args $route_options
-}
