@@ -129,7 +129,7 @@ TOP_BANK_GDS   ?= build/bank/final.gds
 TOP_LATE_ENV    = $(TOP_ENV) BANK_VIEWS=$(TOP_VIEWS) TOP_CORNERS="$(TOP_CORNERS)"
 TOP_LATE_FILES  = $(TOP_VIEW_FILES) $(TOP_SDC) $(PNR_HOOKS) $(addprefix $(TOP_FLOW)/,corner_views.tcl spine_nets.tcl)
 
-.PHONY: top-cts top-route top-eco top-final top-gds top-signoff top-routed-picture
+.PHONY: top-cts top-route top-eco top-fix top-final top-gds top-signoff top-routed-picture
 
 # Clock tree, then repair at both corners
 $(TOP_BUILD)/cts/inputs.sum: $(TOP_BUILD)/place/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/cts.tcl FORCE
@@ -175,12 +175,23 @@ $(TOP_BUILD)/eco/rhodonite_trm.odb: $(TOP_BUILD)/eco/inputs.sum
 
 top-eco: $(TOP_BUILD)/eco/rhodonite_trm.odb
 
+# Last violations: sizing and delay cells on the few endpoints under the margins
+$(TOP_BUILD)/fix/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/fix.tcl FORCE
+	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
+
+$(TOP_BUILD)/fix/rhodonite_trm.odb: $(TOP_BUILD)/fix/inputs.sum
+	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/eco/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/fix \
+	    $(PNR_RUN) $(TOP_FLOW)/fix.tcl > $(TOP_BUILD)/fix/fix.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/fix/fix.log; exit 1; }
+
+top-fix: $(TOP_BUILD)/fix/rhodonite_trm.odb
+
 # Fill, final database and timing on extracted wires
-$(TOP_BUILD)/final/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/rail_vias.tcl FORCE
+$(TOP_BUILD)/final/inputs.sum: $(TOP_BUILD)/fix/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/rail_vias.tcl FORCE
 	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
 
 $(TOP_BUILD)/final/rhodonite_trm.odb: $(TOP_BUILD)/final/inputs.sum
-	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/eco/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/final \
+	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/fix/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/final \
 	    $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_BUILD)/final/final.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/final/final.log; exit 1; }
 
