@@ -50,12 +50,12 @@ set_false_path -hold -from [get_ports rst_n]
 # Scan chain ports
 # The chains carry no data in functional operation. With scan_en at 0 no flop takes its scan input, and the placed
 # partition is proved equal to its RTL with scan_en held at 0 (make bank-equiv), where scan_in is read by nothing.
-# The scan inputs are still timed here as inputs of clk with the shift mode's lowest delay, so that the first
+# The scan inputs are still timed here as inputs of clk, with the shift mode's lowest delay for hold, so that the first
 # flop of each chain and the partitions' scan inputs get their hold check and repair in the functional flow too
 # (trm-route-4, with scan_in cut for hold here, missed shift-mode hold by 112 ps at those flops).
 # scan_out is undefined in functional operation by the interface specification, and every testbench run holds
 # scan_en, scan_mode and scan_in at 0.
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

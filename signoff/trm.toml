@@ -22,10 +22,12 @@ sdc = ["constraints/trm_shift.sdc"]
 
 # Hardened partition, placed eight times
 # Port budgets beyond the specification's cluster and front-end ones: every port in shift
-# The scan ports carry no data in func, where the constraints cut them, so they have a budget in shift alone.
+# The scan ports carry no data in func. There scan_out is cut, and scan_in has a delay that anchors the hold
+# check of the first flop of each chain, with ten periods for setup.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
