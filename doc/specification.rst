@@ -997,3 +997,12 @@ the pipeline needs take about 6,000 flops there, and because the kit's scan
 flops have only an inverted output, synthesis adds about 4,300 inverters.
 Eight partitions and the top come to 151,384 cells before scan, clock tree
 and repair.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``778e15b``, the last commit that
+changed ``rtl/``. The runs of the routed top (``trm-route-4`` and later) and
+of the signed-off partition (``bank-route-7``) were built from it. From here
+on an RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit.

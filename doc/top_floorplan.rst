@@ -71,7 +71,7 @@ The south end holds the port fronts, read dispatch, credits, the south
 stations, the control unit with the record table, the response merge and the
 reset synchronizer and tree. Its height is the larger of two figures:
 
-* the SRAM height (42 um) plus twelve rows, so that rows above the SRAMs can
+* the SRAM height (42 um) plus twelve rows, so that rows below the SRAMs can
   take the hold buffers of their inputs;
 * the area of the top's cells in the synthesized netlist, counting every flop
   as the scan flop that replaces it, times 1.2 for what placement repair adds,
@@ -86,10 +86,21 @@ so the factor stands. Runs ``trm-place-2`` to ``trm-place-6`` filled it to
 73 to 76% with the tens of thousands of buffers that their repair inserted.
 
 The three record-table SRAMs (8.36 x 42 um) stand at the east end of the
-south end, flush with its south edge and the east edge, 15 um apart. Their
-pins are all on their west edge (M4), so all three are placed R0 and face
-west into rows of cells. The gaps are wider than the 14 um under which a row
-beside a macro gets no tap cell.
+south end, flush with the east edge, 15 um apart, and as high as the
+partitions' 2.16 um grid allows below pair 1 (y = 25.92 um), so that their
+M4 pins stay on tracks. Their pins are all on their west edge (M4), so all
+three are placed R0 and face west into rows of cells. The gaps are wider than
+the 14 um under which a row beside a macro gets no tap cell. Up to run
+``trm-route-4`` they stood on the south edge, above cluster 3's port pins.
+Every wire from those pins then went round them to the port front, and the
+global route's most crowded place, the worst input paths and a clock leaf with
+97 um of wire for 9 flops all lay at their west side.
+
+The lowest four rows (below 1.08 um) are removed. The port pins reach 0.4 um
+into the die on M5 and M7, so the M5 straps of the supply grid start at
+0.79 um, and the rails of the lowest rows had no via to them along a pin
+group. In ``trm-route-4`` a buffer in the lowest row dropped 22.5 mV, where
+the rest of the south end dropped 8 mV at most.
 
 Spine, channels and stations
 ----------------------------
@@ -240,7 +251,8 @@ and are left to hold repair.
 
 The three record-table SRAMs are kept off the tree and clocked afterwards
 through a ``BUFx4`` each, from the net above the leaf of the nearest
-free-running register, so they see the edge with their registers rather than
+free-running register (one whose clock runs back to the port through buffers
+alone, with no clock gate), so they see the edge with their registers rather than
 on a macro tree of their own. Slew at the flops is held to 55 ps at SS and
 skew to 30 ps.
 
@@ -333,27 +345,46 @@ spine and most of them M7 shorts between spine buses (run ``trm-route-1``).
 The global route stage (``flow/top/route_global.tcl``) therefore holds back
 90% of M7 and 60% of M3 and M5 inside the spine above the south end, and
 15% of M2 to M5 and 30% of M6 and M7 everywhere. The buses then turn over a
-partition on M6 and run north on their own M7 tracks, and the router closes
-down to a few dozen markers (43 in ``trm-route-4``). The price is setup. The
-global route overflows its reduced M7 capacity, buses detour, and a repeated
-segment that was placed for 28 fF drives up to 114 fF, so ``trm-route-4``
-misses by 218.5 ps on extracted wires. The spine and channels as placed do
-not hold the buses, and ``runs/top_route_1.rst`` gives the figures.
+partition on M6 and run north on their own M7 tracks. Keep-out bands of
+0.1 um on M4 and M5 run along the partitions' north and south edges, where
+channel wires otherwise came too close to the partitions' obstructions
+(144 spacing markers in ``trm-route-4``). In ``trm-route-5`` the detailed
+router closed to no marker in 1,528 s.
+
+The spine buffers were placed for segments of about 28 fF, and the M6 hops
+make some of them drive up to 114 fF. The launch and channel buffers may
+therefore be sized at global route, while their nets stay as placed, and a
+timing ECO on the extracted wires follows detailed routing. That took the
+sign-off's setup from -231.1 ps (``trm-route-4``) to -2.6 ps
+(``trm-route-5``). A last stage sizes the few cells on the paths still
+within 10 ps and puts a delay cell on each short hold path at a pin with
+setup slack to spare, and ``trm-route-7`` met setup and hold at sign-off.
+
+The hops still cost slew. The kit's M6 and M7 carry about 15 ohm/um, and a
+spine segment keeps its slew under the partitions' 262 ps pin limit only
+below about 200 um of routed wire. With buffers once a pair pitch and an M6
+hop of 30 to 90 um at every load at the spine, 3,312 spine nets run longer,
+and their loads are the sign-off's 5,615 slew misses (``runs/top_route_5.rst``
+gives the figures). The floorplan offers no buffer site between channels
+along the buses, so this stays open.
 
 .. figure:: images/top_routed.png
    :width: 30%
 
-   M6 and M7 of the routed top of run ``trm-route-4``, before fill. The
-   buses' M7 covers the partitions from the south end to pair 3.
+   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-5``, before
+   the ECO and fill. The buses' M7 covers the partitions from the south end
+   to pair 3.
 
 Scan
 ----
 
 After the floorplan every ``DFFHQN`` flop of the top becomes the ``SDFH``
 scan flop of the same drive and threshold voltage, with ``SE`` on
-``scan_en``. The scan ports are timed in the shift mode only. In functional
-mode the constraints cut ``scan_out`` and bound ``scan_in`` to one shift
-period, because no chain shifts there. The reset synchronizer stays out. After a first global
+``scan_en``. In functional mode the constraints cut ``scan_out``, because no
+chain shifts there, and time ``scan_in`` as an input of ``clk`` with ten
+periods for setup and the usual hold check, so that the flow repairs hold at
+the first flop of every chain (``trm-route-4``, which cut ``scan_in`` for
+hold, missed it by 112 ps in the shift mode). The reset synchronizer stays out. After a first global
 placement the top's flops are cut into chains 16 to 19, in bands of 10 um
 from south to north that turn at each end, each chain about a quarter of the
 flops. Chains 0 to 15 run through the partitions, chain ``2b + k`` through

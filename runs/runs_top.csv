@@ -32,3 +32,7 @@ trm-route-1,trm,detailed route,-14.3,-32.4,12.0,0,290613 (router stopped),,,,"ro
 trm-route-2,trm,detailed route,-67.8,-574.2,-1.1,31737 M7 (against reserves),151300 (router stopped),,,,"M7 closed in the spine to the global router; 15% reserve on M2 to M5 and 30% on M6 and M7; buses moved to M3 and M5 in the spine"
 trm-route-3,trm,detailed route,-79.0,-1581.7,7.2,41031 M7 (against reserves),754,,,,"M3 and M5 mostly closed in the spine too; router converged in 17 rounds (883 s); markers left in the mid station channel and the south end beside the spine; delay cells open to every repair of the stage"
 trm-route-4,trm,sign-off,-218.5,-45541.0,-6.3,40021 M7 (against reserves),43,9539,71273,91,"tree and routes again with the views of bank-route-7 (insertion 236 to 375 ps at SS); 740 inputs with delay cells; global route -152.7 ps; router 335236 to 43 markers in 28 rounds (1690 s); WNS TNS hold on extracted wires (hold at FF); ECO stage not run; spine buses detour, a repeated segment drives up to 114 fF; see top_route_1.rst"
+trm-route-5,trm,global route,-80.1,-2298.9,9.0,,,,,,"fixes from the sign-off of trm-route-4: SRAMs against pair 1, rows under the pins removed, port buffers, scan_in timed for hold, spine buffers sized at global route, keep-out bands at the partition edges; placement +134.0 ps; tree +3.3 ps setup and hold on placement estimates"
+trm-route-5,trm,detailed route,-48.9,-310.6,1.0,,0,,,,"router 0 markers in 1528 s; extracted before the ECO"
+trm-route-5,trm,sign-off,-2.6,-4.1,-1.7,,0,9536,62784,91,"timing ECO with 5 ps margins (3142 s): +5.8 ps setup, +3.9 ps hold by the flow's extraction; sign-off -2.6 ps setup at SS (2 endpoints), -1.7 ps hold at FF (1 endpoint), 5615 slew misses at SS on spine buses, 13 clock pins over 60 ps at TT; routing, LVS, static drop, port buffers, crossings pass; see top_route_5.rst"
+trm-route-6,trm,ECO,-1.4,-1.4,1.8,,,,,,"the ECO of trm-route-5 again with 12 ps setup and 10 ps hold margins: its rounds stopped short at -1.4 ps by the flow's extraction, worse than with 5 ps margins"

@@ -17,27 +17,32 @@ logic on the left, the two SRAM columns facing the corridor between them.
 
 ## Targets and results
 
-The RTL is not frozen yet. "CI at 0a02a7d" is `make ci` run from a clean
-clone of commit 0a02a7d; other runs are named as in `runs/`, where the run
-table gives each one's settings.
+The RTL is frozen at commit `778e15b` (specification, section "RTL freeze").
+"CI at 0a02a7d" is `make ci` run from a clean clone of commit 0a02a7d; other
+runs are named as in `runs/`, where the run table gives each one's settings.
+The top's layout figures come from run `trm-route-7`, built with the flow of
+commit `8cf4cd2` (see "Runs of the top" below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8) | bench `latency`, CI at 0a02a7d |
+| uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency`, CI at 0a02a7d; `check-latency-top` on `trm-route-7` with `bank-route-7` |
 | sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload`, CI at 0a02a7d |
 | allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1`, CI at 0a02a7d |
 | `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,911 cells synthesized) | `bank-synth-1`, `bank-route-7` |
 | partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted | `bank-route-7` sign-off |
 | partition utilization at start | 52% | 53.3% placed, 56.1% routed | `bank-route-7` |
 | partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
-| top setup at SS, placed | within 5% of the period | +166.5 ps placed, +40.2 ps on global routes (`trm-place-16`) | `trm-place-17` (CI at 0a02a7d) |
-| top setup and hold, routed | met at SS and FF | setup -231.1 ps at SS, hold -5.4 ps at FF, extracted | `trm-route-4` sign-off |
-| top static IR drop | 1.9% share of 3% | 3.22% | `trm-route-4` sign-off |
-| flat timing across both levels | met | setup -61.4 ps at SS, hold -12.9 ps at FF (func); shift met | `trm-route-3` with `bank-route-7` |
-| SLVT share | at most 35% of cells | partition 2.9%, top 4.7% (placed) | CI at 0a02a7d |
-| channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | `trm-place-16` |
-| mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | CI at 0a02a7d |
+| top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (setup worst at SS, hold worst at FF) | `trm-route-7` sign-off |
+| top static IR drop | 1.9% share of 3% | 1.215% (8.5 mV) | `trm-route-5` sign-off |
+| top slew limits | Liberty's | 5,614 pins over at SS, all on spine buses | `trm-route-7` sign-off |
+| top clock-pin slew at TT | 60 ps | 72.45 ps on 13 of 10,039 pins | `trm-route-5` sign-off |
+| flat timing across both levels | met | func SS setup +19.6 ps, hold +12.9 ps; hold at FF -2.9 ps (func) and -0.4 ps (shift) | `trm-route-5` with `bank-route-7` |
+| SLVT share | at most 35% of cells | partition 2.9%, top 8.5% | `bank-route-7`, `trm-route-7` |
+| channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | `trm-route-7` |
+| mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | CI at 0a02a7d; `trm-route-5` sign-off |
 | coverage | 90% of lines and branches | top 99.8% and 99.3%, partition 100% | CI at 0a02a7d |
+
+![Routed top, M6 and M7](doc/images/top_routed.png)
 
 ## What is closed and what is open
 
@@ -45,42 +50,77 @@ Closed:
 
 - The partition `trm_bank` is routed and signed off: the sign-off command
   gives SIGNOFF PASS on run `bank-route-7` (`runs/bank_signoff_route_7.txt`).
-- The top is placed on the designed floorplan with setup met at the slow
-  corner and a global route without overflow (`trm-place-16`,
-  `runs/top_place_spine_repeaters.rst`), and has a clock tree, detailed
-  routes and a GDS (`trm-route-4`), still with the open items below.
-- Both levels are synthesized at full size with `RECORDS_PER_BANK` = 80.
+- The top is routed, repaired and streamed (`trm-route-7`). Its sign-off
+  of the checks that the last ECO stage can change passes setup and hold in
+  both modes at every corner, routing with no marker, LVS, static drop
+  (1.215% against 1.9%), structure, crossings, power, constraints and
+  exceptions (`runs/top_signoff_route_7.txt`). The whole sign-off of
+  `trm-route-5`, one ECO stage earlier, also passed equivalence, the bench
+  and gate simulation on the final netlist, coverage, mutants, macros and
+  the goals (`runs/top_signoff_route_5.txt`).
+- The RTL is frozen at `778e15b`.
 - The testbench's twelve runs pass on the RTL in both simulators, with the
   figures above, and mutants and coverage pass at both levels.
 - The protocol models pass (`make model`, outside CI).
-- The project's own checks pass on the placed levels: scan shift through
-  all 20 chains, the four-state reset, and the Vt share.
+- The project's own checks pass on the final layouts: scan shift through
+  all 20 chains, the four-state reset, the Vt share and the read latency on
+  the final netlists of both levels.
 
-Open:
+Open (each stands in `signoff/pending` with its figure and cause):
 
-- The top is routed and streamed (`trm-route-4`), but not signed off.
-  Its sign-off run fails setup (-231 ps at SS on spine buses that detour
-  around the spine's held-back tracks), hold at FF and in the shift mode,
-  slew, static drop (3.22% against 1.9%), routing (43 router markers and
-  144 spacing markers at the channel edges) and LVS, and lists unread
-  operand bits and the scan inputs as items still without their entries.
-  Every item stands in `signoff/pending` with its figure and cause
-  (`runs/top_signoff_route_4.txt`). The timing ECO stage is written but
-  was not run.
-- Flat timing across the hierarchy and the clock-arrival check fail on
-  `trm-route-3` (`runs/flat_timing_trm_route_3.txt`), as listed in
-  `signoff/pending`.
-- The 8-cycle latency on the final netlists of both levels together has
-  not been simulated; the partition's final netlist passes the testbench
-  in its own sign-off (gate simulation of `bank-route-7`).
-- The RTL is not frozen, and the die outline is not in the limits.
-- The top's own logic synthesizes to 34,551 cells against the plan's
-  15,000 (the sign-off size check allows 45,000): about 10,000 of them are
-  the registers of the stations, port fronts and output registers, and
-  about 4,300 the inverters that the kit's scan flops, which have only an
-  inverted output, add behind pass-through registers.
+- Slew on the spine buses: 5,614 pins over the limit at SS. The kit's M6 and
+  M7 carry about 15 ohm/um, and a bus segment meets the partitions' 262 ps
+  pin limit only under about 200 um of routed wire. The floorplan has buffer
+  sites only in the channels, once a 190 um pair pitch, and each load at the
+  spine adds an M6 hop of 30 to 90 um, so 3,312 spine nets run longer
+  (`runs/top_route_5.rst`). Sizing the drivers does not help; releasing the
+  buses to the ECO's buffering broke the routing. The fix needs buffer sites
+  between the channels or a narrower bus set, that is a floorplan or
+  architecture change.
+- Clock-pin slew at TT: 13 register clock pins at up to 72.45 ps against
+  60 ps, on routed leaves of 180 to 225 um in the south end. The tree is
+  built for 55 ps at SS on estimated wires; a tighter tree target is the
+  next step. A clock-tree repair on the routed layout made it worse.
+- Flat timing misses hold at FF by 2.9 ps (func) and 0.4 ps (shift) on
+  `trm-route-5`, and the clock-arrival check finds a top register 53.7 ps
+  from the partition's mean arrival against 50 ps. `trm-route-7` mends the
+  same hold path at the top; its flat run is listed in `signoff/pending`.
+- DRC of the top (`trm-route-5`, on 316 of 1,577 windows): 1,084 M6 shapes
+  wider than 0.64 um and 190 V7 enclosures in the supply via stacks from
+  M5 to the 1.6 um M8 straps, and one M5 and V4 spacing spot. The grid
+  needs smaller via arrays or intermediate straps, which means a new run
+  from the floorplan.
+- The levels check wants a passing partition run on the partition GDS as
+  it now stands, which was streamed again after `bank-route-7`; the
+  partition's sign-off is being run again on it.
+- The sign-off record (`runs/signoff.csv`) has no row for the top yet.
+- The top is therefore not signed off.
+- The top's own logic is 62,784 placed cells after repair (34,551
+  synthesized, the size check allows 45,000 in the synthesized netlist):
+  about 10,000 registers of the stations, port fronts and output registers,
+  about 4,300 inverters behind the scan flops' inverted output, and the
+  spine and repair buffers.
 - Timing paths through the SRAMs rest on the kit's typical-only SRAM views
   and are estimates.
+- A surviving mutant at the top (an inverted SRAM clock in the record
+  table) is listed by the mutant check; the bench does not yet tell it.
+
+Runs of the top:
+
+- `trm-route-5`: the full flow from synthesis with the fixes of the first
+  sign-off; detailed routing closed with no marker; its timing ECO left
+  -2.6 ps of setup and -1.7 ps of hold at sign-off. Its whole sign-off run
+  is `runs/top_signoff_route_5.txt`.
+- `trm-route-6`: its ECO again with wider margins, which ended worse and was
+  not used.
+- `trm-route-7`: the last-violation ECO stage (`flow/top/fix.tcl`) on the
+  ECO result of `trm-route-5`, then fill and GDS; sign-off of the checks
+  that the stage can change in `runs/top_signoff_route_7.txt`. Its earlier
+  stages are those of `trm-route-5`; the hook file and the global route's
+  comments were edited between them, with no command changed, and the
+  scan inputs' functional input delay in the SDC moved from 0 to 100 ps for
+  the sign-off's budget check, which the ten-period multicycle makes
+  irrelevant to the layout.
 
 ## Layout of the repository
 
@@ -101,7 +141,7 @@ Open:
 ## Building and testing
 
 The project needs the sign-off command `signoff` and the tools listed in
-`tools/README.rst`, with OpenROAD, Verilator, KLayout and the ASAP7 platform
+`tools/README.rst`, with OpenROAD, OpenSTA, Verilator, KLayout and the ASAP7 platform
 under `$FLOW_HOME`. `build/` holds every result and may be a link to a
 cache folder.
 
@@ -112,5 +152,6 @@ The test command, run by CI on every landing:
 It runs the testbench through the sign-off command at both levels, the
 partition's flow through placement with its equivalence proof, early
 sign-off and floorplan check, and the top's flow. `make model` runs the
-protocol models, `make checks` the project's own scan, four-state and Vt
-checks, and `make signoff` rebuilds every level to GDS and signs it off.
+protocol models, `make checks` the project's own scan, four-state, Vt and
+final-netlist latency checks, and `make signoff` rebuilds every level to GDS,
+signs it off and runs those checks with flat timing.
