@@ -49,5 +49,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(out)
+# Without the write time in the header, the same layout streams to the same bytes, so a sign-off run's record
+# of the file still holds after the stage runs again
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"stream: wrote {out} with {merged.cells()} cells")
