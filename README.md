@@ -29,7 +29,7 @@ commit `8cf4cd2` (see "Runs of the top" below).
 | sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload`, CI at 0a02a7d |
 | allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1`, CI at 0a02a7d |
 | `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,911 cells synthesized) | `bank-synth-1`, `bank-route-7` |
-| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted | `bank-route-7` sign-off |
+| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted | `bank-route-7` sign-off, run again on its restreamed GDS |
 | partition utilization at start | 52% | 53.3% placed, 56.1% routed | `bank-route-7` |
 | partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
 | top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (setup worst at SS, hold worst at FF) | `trm-route-7` sign-off |
@@ -90,9 +90,13 @@ Open (each stands in `signoff/pending` with its figure and cause):
   M5 to the 1.6 um M8 straps, and one M5 and V4 spacing spot. The grid
   needs smaller via arrays or intermediate straps, which means a new run
   from the floorplan.
-- The levels check wants a passing partition run on the partition GDS as
-  it now stands, which was streamed again after `bank-route-7`; the
-  partition's sign-off is being run again on it.
+- The partition's stage stamps hold no thread count. A check's make call at
+  4 threads rebuilt its back end from the tree on (a new router marker
+  appeared); rebuilt at 8 threads, the final DEF matched `bank-route-7`
+  byte for byte, and with the GDS now streamed without a write time the
+  partition passed its sign-off again on that file
+  (`runs/bank_signoff_route_7_restream.txt`). The stamps should hold the
+  thread count, as the top's do.
 - The sign-off record (`runs/signoff.csv`) has no row for the top yet.
 - The top is therefore not signed off.
 - The top's own logic is 62,784 placed cells after repair (34,551
