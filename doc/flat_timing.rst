@@ -135,10 +135,9 @@ Results
 -------
 
 The figures below come from the partition of run ``bank-route-7`` and the
-top of run ``trm-route-3``, whose final stage ran straight after detailed
-routing (no ECO stage). ``runs/flat_timing_trm_route_3.txt`` holds the
-excerpt. Paths through the SRAMs rest on their typical view and are
-estimates.
+top of run ``trm-route-7``, after its timing ECO and last-violation stage.
+``runs/flat_timing_trm_route_7.txt`` holds the excerpt. Paths through the
+SRAMs rest on their typical view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -149,32 +148,31 @@ estimates.
      - unannotated drivers
      - verdict
    * - func, SS
-     - -61.4
-     - 23.3
+     - 22.3
+     - 11.7
      - 0
-     - FAIL
+     - PASS
    * - func, FF
-     - 227.7
-     - -12.9
+     - 234.7
+     - 2.0
      - 0
-     - FAIL
+     - PASS
    * - shift, SS
-     - 6233.4
-     - 28.1
+     - 6440.9
+     - 30.0
      - 0
      - PASS
    * - shift, FF
-     - 6507.6
-     - 6.4
+     - 6550.6
+     - 4.5
      - 0
      - PASS
 
-Both shift sessions pass. The functional ones fail. The worst setup path lies
-inside the top (the request queue of port 3). Next come the spine paths from
-the south request station into banks 0 to 3 (-49.0 to -53.7 ps) and from banks
-2 and 3 into the south return station (-28.0 and -35.4 ps). The worst hold
-paths at FF run from the cluster input ports into the port queues, against the
-reference register described above.
+All four sessions pass. The first routed top, ``trm-route-3`` (no ECO),
+missed setup by 61.4 ps at SS and hold by 12.9 ps at FF
+(``runs/flat_timing_trm_route_3.txt``), and ``trm-route-5``, one stage before
+``trm-route-7``, missed hold at FF by 2.9 ps on the path that the last stage
+mends.
 
 .. list-table::
    :header-rows: 1
@@ -185,23 +183,23 @@ reference register described above.
      - FF min / max / mean (ps)
    * - top
      - 10,039
-     - 719.2 / 785.1 / 742.8
-     - 476.3 / 521.2 / 489.6
+     - 738.5 / 787.0 / 758.2
+     - 459.0 / 493.6 / 471.4
    * - ``u_bank0``
      - 5,033
-     - 696.2 / 760.1 / 710.5
-     - 453.0 / 487.9 / 460.6
+     - 704.8 / 768.7 / 719.1
+     - 438.1 / 473.0 / 445.7
    * - ``u_bank7``
      - 5,033
-     - 670.8 / 734.7 / 685.1
-     - 436.7 / 471.6 / 444.3
+     - 720.2 / 784.1 / 734.5
+     - 470.6 / 505.5 / 478.2
 
-The clock check fails at both corners. Every top register at a partition pin
-arrives after that partition's mean, by 18 to 87 ps at SS. The worst are the
-mid station's registers at pairs 3 and 4 (+87.1 ps from the mean of
-``u_bank6``). The partitions' registers arrive 32 to 58 ps ahead of the top's
-own, so the tree reaches the partition clock pins earlier than the balance
-above asks. The skew of the crossing paths runs from -82.9 to +85.4 ps at SS.
+The clock check still fails at SS, narrowly. Every top register at a
+partition pin arrives after that partition's mean, by 11 to 54 ps at SS and
+0 to 37 ps at FF. Two registers of the south return station's lane 0 stand
+53.8 ps after the mean of ``u_bank0`` and ``u_bank1``, against the bound of
+50 ps; all others are within 49.8 ps. In ``trm-route-3`` the worst was
+87.1 ps. The skew of the crossing paths runs from -52.8 to +49.9 ps at SS.
 
 Two runs on estimates came before. The placed top, read with its SPEF not
 joined, left 4,179 drivers partially annotated, every one of them a net across

@@ -36,7 +36,8 @@ commit `8cf4cd2` (see "Runs of the top" below).
 | top static IR drop | 1.9% share of 3% | 1.215% (8.5 mV) | `trm-route-5` sign-off |
 | top slew limits | Liberty's | 5,614 pins over at SS, all on spine buses | `trm-route-7` sign-off |
 | top clock-pin slew at TT | 60 ps | 72.45 ps on 13 of 10,039 pins | `trm-route-5` sign-off |
-| flat timing across both levels | met | func SS setup +19.6 ps, hold +12.9 ps; hold at FF -2.9 ps (func) and -0.4 ps (shift) | `trm-route-5` with `bank-route-7` |
+| flat timing across both levels | met | met in both modes: setup +22.3 ps at SS, hold +2.0 ps at FF (func) | `trm-route-7` with `bank-route-7` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | up to 53.8 ps at SS (2 registers over) | `trm-route-7` with `bank-route-7` |
 | SLVT share | at most 35% of cells | partition 2.9%, top 8.5% | `bank-route-7`, `trm-route-7` |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | `trm-route-7` |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | CI at 0a02a7d; `trm-route-5` sign-off |
@@ -81,10 +82,10 @@ Open (each stands in `signoff/pending` with its figure and cause):
   60 ps, on routed leaves of 180 to 225 um in the south end. The tree is
   built for 55 ps at SS on estimated wires; a tighter tree target is the
   next step. A clock-tree repair on the routed layout made it worse.
-- Flat timing misses hold at FF by 2.9 ps (func) and 0.4 ps (shift) on
-  `trm-route-5`, and the clock-arrival check finds a top register 53.7 ps
-  from the partition's mean arrival against 50 ps. `trm-route-7` mends the
-  same hold path at the top; its flat run is listed in `signoff/pending`.
+- Flat timing across both levels passes on `trm-route-7`, but the
+  clock-arrival check finds two south return station registers 53.8 ps
+  after the mean arrival of `u_bank0` and `u_bank1` against 50 ps
+  (`runs/flat_timing_trm_route_7.txt`).
 - DRC of the top (`trm-route-5`, on 316 of 1,577 windows): 1,084 M6 shapes
   wider than 0.64 um and 190 V7 enclosures in the supply via stacks from
   M5 to the 1.6 um M8 straps, and one M5 and V4 spacing spot. The grid
