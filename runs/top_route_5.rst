@@ -78,9 +78,12 @@ Figures
    * - sign-off, slew at SS
      - 6,614 pins over
      - 5,615 pins over, worst 0.87 ns
-   * - sign-off, routing, LVS, static drop, port buffers, crossings
+   * - sign-off, routing, LVS, port buffers, crossings
      - all failed
      - all passed
+   * - sign-off, static drop
+     - 3.22%
+     - 1.215%, without the partitions' power (see below)
 
 The sign-off figures of ``trm-route-5`` come from
 ``signoff run signoff/trm.toml --only structure,placement,crossings,grid,lvs,parasitics,electrical,slack,corners,power,ir,clocks,exceptions,constrained,sdc,routing``
@@ -176,6 +179,18 @@ buses, or M7 tracks next to the spine for every bus, and the floorplan has
 neither: the partitions cover M1 to M5 over 181 um of each 190 um pitch, and
 the 10 um spine holds 156 M7 tracks for about 2,000 buses. The slew stays
 open with this cause (``signoff/pending``).
+
+Static drop
+-----------
+
+The four rows under the pins took the south end's worst drop from 22.5 mV to
+8.5 mV (1.215%) in ``trm-route-5``. That run found no passing partition run
+on the partition's GDS, so the partitions counted as drawing nothing. The
+whole run of ``trm-route-7``, with each partition at the 24.28 mW of its own
+run, reads 3.65% on VDD (25.5 mV at ``u_bank7``) and 3.25% on VSS against
+1.9%. The partitions take their supply only through the via stacks from the
+M8 mesh (1.6 um straps every 21.6 um) onto their M5 straps; more straps or
+stacks over the partitions need a new run from the floorplan.
 
 Not run
 -------

@@ -33,7 +33,7 @@ commit `8cf4cd2` (see "Runs of the top" below).
 | partition utilization at start | 52% | 53.3% placed, 56.1% routed | `bank-route-7` |
 | partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
 | top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (setup worst at SS, hold worst at FF) | `trm-route-7` sign-off |
-| top static IR drop | 1.9% share of 3% | 1.215% (8.5 mV) | `trm-route-5` sign-off |
+| top static IR drop | 1.9% share of 3% | 3.65% on VDD, 3.25% on VSS, with the partitions' power | `trm-route-7` sign-off |
 | top slew limits | Liberty's | 5,614 pins over at SS, all on spine buses | `trm-route-7` sign-off |
 | top clock-pin slew at TT | 60 ps | 72.45 ps on 13 of 10,039 pins | `trm-route-5` sign-off |
 | flat timing across both levels | met | met in both modes: setup +22.3 ps at SS, hold +2.0 ps at FF (func) | `trm-route-7` with `bank-route-7` |
@@ -53,8 +53,8 @@ Closed:
   gives SIGNOFF PASS on run `bank-route-7` (`runs/bank_signoff_route_7.txt`).
 - The top is routed, repaired and streamed (`trm-route-7`). Its sign-off
   of the checks that the last ECO stage can change passes setup and hold in
-  both modes at every corner, routing with no marker, LVS, static drop
-  (1.215% against 1.9%), structure, crossings, power, constraints and
+  both modes at every corner, routing with no marker, LVS, structure,
+  crossings, power, constraints and
   exceptions (`runs/top_signoff_route_7.txt`). The whole sign-off of
   `trm-route-5`, one ECO stage earlier, also passed equivalence, the bench
   and gate simulation on the final netlist, coverage, mutants, macros and
@@ -78,6 +78,13 @@ Open (each stands in `signoff/pending` with its figure and cause):
   buses to the ECO's buffering broke the routing. The fix needs buffer sites
   between the channels or a narrower bus set, that is a floorplan or
   architecture change.
+- Static drop at the top: 3.65% on VDD and 3.25% on VSS against the top's
+  1.9% share, with each partition drawing the 24.28 mW of its own run. The
+  partitions are fed only through the via stacks from the 21.6 um M8 mesh
+  onto their M5 straps. `trm-route-5` read 1.215% only because no partition
+  run was found then and the partitions counted as drawing nothing. The grid
+  needs more straps or stacks over the partitions, a new floorplan run, like
+  the DRC item below.
 - Clock-pin slew at TT: 13 register clock pins at up to 72.45 ps against
   60 ps, on routed leaves of 180 to 225 um in the south end. The tree is
   built for 55 ps at SS on estimated wires; a tighter tree target is the
