@@ -36,3 +36,42 @@ bank,setup_slack_ns,0.119658
 bank,synth_cells,14914
 bank,timed_endpoints,21780
 bank,wire_length_um,238099
+trm,bench_errors_cycles,1781
+trm,bench_hazards_cycles,11379
+trm,bench_latency_cycles,1483
+trm,bench_r1_cycles,3963
+trm,bench_r1_grants_per_kcycle,500
+trm,bench_r1_releases_per_kcycle_min,489
+trm,bench_r2_cycles,10958
+trm,bench_r2_launches_taken_while_stalled,13
+trm,bench_r3_cycles,8790
+trm,bench_r3_reads_per_kcycle,750
+trm,bench_r3_shared_bank_reads_min_per_kcycle,250
+trm,bench_r3_writes_port1_per_kcycle,187
+trm,bench_r3_writes_port2_per_kcycle,62
+trm,bench_r5_cycles,5565
+trm,bench_r5_max_wait_cycles,335
+trm,bench_random_cycles,6777
+trm,bench_read_latency_pair1_cycles,8
+trm,bench_read_latency_pair2_cycles,8
+trm,bench_read_latency_pair3_cycles,8
+trm,bench_read_latency_pair4_cycles,8
+trm,bench_read_lines_per_kcycle,3970
+trm,bench_records_cycles,11773
+trm,bench_reset_cycles,8227
+trm,bench_ring_cycles,14567
+trm,bench_workload_cycles,4435
+trm,cell_area_um2,9536.36
+trm,core_area_um2,154617
+trm,die_area_um2,154821
+trm,excepted_endpoints,74
+trm,exceptions,11
+trm,hold_slack_ns,0.001284
+trm,max_delays_ns,11
+trm,multicycles,19
+trm,period_ns,1
+trm,power_mw,233.109
+trm,read_latency_spread_cycles,0
+trm,setup_slack_ns,0.000259
+trm,timed_endpoints,52505
+trm,wire_length_um,2.07166e+06

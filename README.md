@@ -51,14 +51,14 @@ Closed:
 
 - The partition `trm_bank` is routed and signed off: the sign-off command
   gives SIGNOFF PASS on run `bank-route-7` (`runs/bank_signoff_route_7.txt`).
-- The top is routed, repaired and streamed (`trm-route-7`). Its sign-off
-  of the checks that the last ECO stage can change passes setup and hold in
-  both modes at every corner, routing with no marker, LVS, structure,
-  crossings, power, constraints and
-  exceptions (`runs/top_signoff_route_7.txt`). The whole sign-off of
-  `trm-route-5`, one ECO stage earlier, also passed equivalence, the bench
-  and gate simulation on the final netlist, coverage, mutants, macros and
-  the goals (`runs/top_signoff_route_5.txt`).
+- The top is routed, repaired and streamed (`trm-route-7`). Its whole
+  sign-off run (`runs/top_signoff_route_7_full.txt`) passes setup and hold
+  in both modes at every corner, routing with no marker, LVS, structure,
+  crossings, placement, the supply grid, parasitics, power, macros, the
+  bench, coverage, mutants, the goals, the levels check against the
+  partition's passing run, constraints and exceptions, and recorded the
+  top's figures in `runs/signoff.csv`. Size, equivalence and gate
+  simulation ran on their own (`runs/top_signoff_route_7_synth.txt`).
 - The RTL is frozen at `778e15b`.
 - The testbench's twelve runs pass on the RTL in both simulators, with the
   figures above, and mutants and coverage pass at both levels.
@@ -67,7 +67,7 @@ Closed:
   all 20 chains, the four-state reset, the Vt share and the read latency on
   the final netlists of both levels.
 
-Open (each stands in `signoff/pending` with its figure and cause):
+Open (the sign-off items also stand in `signoff/pending` with figure and cause):
 
 - Slew on the spine buses: 5,614 pins over the limit at SS. The kit's M6 and
   M7 carry about 15 ohm/um, and a bus segment meets the partitions' 262 ps
@@ -93,9 +93,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
   clock-arrival check finds two south return station registers 53.8 ps
   after the mean arrival of `u_bank0` and `u_bank1` against 50 ps
   (`runs/flat_timing_trm_route_7.txt`).
-- DRC of the top (`trm-route-5`, on 316 of 1,577 windows): 1,084 M6 shapes
-  wider than 0.64 um and 190 V7 enclosures in the supply via stacks from
-  M5 to the 1.6 um M8 straps, and one M5 and V4 spacing spot. The grid
+- DRC of the top (`trm-route-7`, on the deck's sample of windows): 1,084 M6
+  shapes wider than 0.64 um and 190 V7 enclosures, all in the supply via
+  stacks from M5 to the 1.6 um M8 straps. The grid
   needs smaller via arrays or intermediate straps, which means a new run
   from the floorplan.
 - The partition's stage stamps hold no thread count. A check's make call at
@@ -105,7 +105,6 @@ Open (each stands in `signoff/pending` with its figure and cause):
   partition passed its sign-off again on that file
   (`runs/bank_signoff_route_7_restream.txt`). The stamps should hold the
   thread count, as the top's do.
-- The sign-off record (`runs/signoff.csv`) has no row for the top yet.
 - The top is therefore not signed off.
 - The top's own logic is 62,784 placed cells after repair (34,551
   synthesized, the size check allows 45,000 in the synthesized netlist):
@@ -126,8 +125,9 @@ Runs of the top:
 - `trm-route-6`: its ECO again with wider margins, which ended worse and was
   not used.
 - `trm-route-7`: the last-violation ECO stage (`flow/top/fix.tcl`) on the
-  ECO result of `trm-route-5`, then fill and GDS; sign-off of the checks
-  that the stage can change in `runs/top_signoff_route_7.txt`. Its earlier
+  ECO result of `trm-route-5`, then fill and GDS; its whole sign-off run is
+  `runs/top_signoff_route_7_full.txt`, and an earlier run of the checks that
+  the stage can change `runs/top_signoff_route_7.txt`. Its earlier
   stages are those of `trm-route-5`; the hook file and the global route's
   comments were edited between them, with no command changed, and the
   scan inputs' functional input delay in the SDC moved from 0 to 100 ps for
