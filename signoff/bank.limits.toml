@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 89.316 x 181.44 um, sized for the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16206

@@ -60,3 +60,8 @@ figure = "read_latency_spread_cycles"
 value = "bench_read_latency_pair4_cycles - bench_read_latency_pair1_cycles"
 min = 0
 max = 0
+
+# Outline at RTL freeze: 188.622 x 820.800 um, four pairs of 89.316 x 181.44 um partitions along a 9.99 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 154821
