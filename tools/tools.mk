@@ -6,7 +6,7 @@ EQUIV ?= eqcheck
 SIM ?= poppy
 
 # Threads for every heavy step; runs repeat exactly at a fixed count
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH_RUN = $(SYNTH) tools/synth.tcl threads=$(THREADS)
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)

@@ -47,3 +47,9 @@ proc repair_on_routes {rules setup_margin hold_margin route_options} {
         -extract_args [list -ext_model_file $rules -allow_connection_faults] \
         -route_args $route_options
 }
+
+# Extraction for timing that keeps its result where the router left an open
+# or a short, for reports and views of a layout that may still carry a marker
+proc extract_for_timing_despite_faults {rules} {
+    extract_for_timing $rules -allow_connection_faults
+}
