@@ -964,6 +964,12 @@ the spine with their pins, which lie on one edge only, in the same order.
 Partitions route M1 to M5 and leave M6 and M7 above them to the spine, the
 top routes to M7, and M8 and M9 carry power.
 
+A partition starts at 52% utilization. This is the area of every placed
+cell, tap and SRAM over the partition's core, which is its whole outline,
+measured on the placed partition, so the scan flops, the scan enable tree and
+the buffers that placement adds all count. The floorplan check in CI holds it
+within 3 points of 52%. Run ``bank-route-7`` measures 53.3% when placed.
+
 The document "Bank partition floorplan" derives the partition's outline from
 the first synthesis and the utilization target, and places the spine-side logic
 (intake, arbiters, reference counts and output registers) next to the pins,

@@ -66,7 +66,7 @@ Figures
    * - extracted, before the ECO, setup / TNS / hold
      - -218.5 / -45,541.0 / -6.3 ps
      - -48.9 / -310.6 / +1.0 ps
-   * - after the ECO (laypnr's extraction)
+   * - after the ECO (the flow's own extraction)
      - not run
      - +5.8 / 0 / +3.9 ps
    * - sign-off, setup at SS

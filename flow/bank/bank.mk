@@ -37,9 +37,11 @@ BANK_LAYOUT := flow/bank/load.tcl flow/bank/rc.tcl
 # Corners that the stages from the clock tree on repair together
 BANK_REPAIR_CORNERS := SS FF
 
+# The checksum takes in the thread count, since the placer and router give
+# other results at another count
 define update_sum
 	@mkdir -p $(@D)
-	@{ echo "$(SUM_WORDS)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo "$(THREADS) $(SUM_WORDS)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

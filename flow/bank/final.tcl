@@ -177,7 +177,7 @@ write_verilog $build/final.v
 # Timing on extracted wires, after the database is written
 # A router short left in the layout must not hide the timing report; the
 # short itself is counted by the router's check.
-extract_for_timing $platform/rcx_patterns.rules -allow_connection_faults
+extract_for_timing_despite_faults $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/reports/final_hold.rpt
 report_clock_skew -digits 1 > $build/reports/final_skew.rpt

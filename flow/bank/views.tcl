@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 source flow/bank/rc.tcl
 # A router short left in the layout must not stop the hand-off; it is listed
 # with the sign-off's open items.
-extract_for_timing $platform/rcx_patterns.rules -allow_connection_faults
+extract_for_timing_despite_faults $platform/rcx_patterns.rules
 
 set out $build/abstract
 file mkdir $out
