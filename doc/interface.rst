@@ -191,16 +191,18 @@ cycle 8. The following hold a request back, and count as contention:
 
 * a ``READ`` whose bank takes a read from another port in that cycle (each bank
   takes one read per cycle, in round-robin order over the ports);
-* a ``READ`` to a bank that holds a write from the same port that has not yet
-  been written;
-* a ``READ`` to a bank that has queued writes in the cycle that the bank keeps
-  free of reads (one cycle in four while it has writes queued);
+* a ``READ`` to a bank to which the same port has a ``WRITE`` in flight, from
+  the ``WRITE``'s issue until the bank has written it and reported so back
+  through the spine (the ``READ`` waits whatever line the ``WRITE`` names);
+* a ``READ`` to a bank in the cycle that the bank keeps free of reads, which
+  is one cycle in four while any port has a ``WRITE`` in flight to that bank;
 * a ``WRITE`` whose bank has no room for another write from this port (four
   per port and bank), or a ``RETIRE`` whose bank has no room for another
   retire from this port (two per port and bank);
 * any request behind one of these in the same port.
 
-``ALLOC``, ``LAUNCH``, ``CANCEL`` and reserved codes never wait. The
+``ALLOC``, ``LAUNCH``, ``CANCEL``, reserved codes and a ``RETIRE`` of a
+record ``R`` or more never wait. The
 cluster must hold room in its own response buffer for every ``READ``,
 ``ALLOC`` and ``LAUNCH`` before it sends it, since the response channel
 has no ready.
@@ -218,7 +220,8 @@ or that loses to another port's ``ALLOC`` in the same cycle, is answered
 answered as follows, in this order:
 
 #. ``ERROR`` if its size is 0 or over 1,024.
-#. ``RETRY`` if ``CONTROL.ALLOC_ENABLE`` is 0.
+#. ``RETRY`` if ``CONTROL.ALLOC_ENABLE`` is 0, and no reservation is taken
+   or changed.
 #. If a reservation is held by the same port and tag, ``OK`` if the free lines
    cover the size and a record number is free, and the reservation ends;
    otherwise ``RETRY``, and the reservation stays with its size updated.
@@ -251,6 +254,11 @@ taken first. A ``LAUNCH`` that is not an error is answered ``RETRY`` when its
 port's launch queue (two entries) is full, and leaves no trace. Otherwise it
 is answered ``OK`` and the record is launched.
 
+Only the record field of the grant word is checked. The base line and size
+that the descriptor carries are copied from bits 28 to 16 and 42 to 32 of
+the ``LAUNCH``'s ``data`` as the cluster sent them, and the block does not
+compare them with the record's grant.
+
 A launched record waits until every ``WRITE`` that its port issued before the
 ``LAUNCH`` has been written into its bank. Then:
 
@@ -261,7 +269,8 @@ A launched record waits until every ``WRITE`` that its port issued before the
   sent.
 
 Descriptors leave in the order in which their increments are applied, which
-for one port is its launch order.
+for one port is its launch order. Of two increments applied in the same
+cycle, the lower-numbered port's descriptor leaves first.
 
 Retire and release
 ------------------
@@ -279,42 +288,87 @@ every two cycles, so a done record waits for every older one.
 Requests that meet
 ------------------
 
+The table gives the outcome wherever two requests can meet on one line,
+record, reservation or register, or says that their order is free. Requests
+of one port meet in their issue order.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - case
      - outcome
-   * - ``WRITE`` and ``READ`` of one line from two ports
-     - order is free; the read returns the old or the new line. A ``LAUNCH``
-       orders the launching port's earlier writes before every child's read.
+   * - ``WRITE`` and ``READ`` of one line from two ports, in one cycle or
+       close together
+     - order is free, and the read returns the old or the new line. A
+       ``LAUNCH`` orders the launching port's earlier writes before every
+       child's read.
    * - ``READ`` after the same port's ``WRITE`` to the same line
      - the read returns the new line
+   * - ``WRITE`` after the same port's ``READ`` of the same line
+     - the read returns the old line
    * - two ``WRITE``\ s of one line from the same port
      - the later one stays
-   * - two ``WRITE``\ s of one line from two ports
-     - order is free
-   * - two ``ALLOC``\ s in one cycle
-     - one is taken in round-robin order, the other is answered ``RETRY``
-   * - ``LAUNCH`` of a record not allocated, released or launched twice
-     - ``ERROR``, counted in ``LAUNCH_ERRORS``; nothing else changes
-   * - two ``LAUNCH``\ es of one record in one cycle
-     - taken as if the lower-numbered port's came first: if it is answered
-       ``OK``, the other is ``ERROR``
-   * - ``RETIRE`` at zero or before launch
+   * - two ``WRITE``\ s of one line from two ports, in one cycle or close
+       together
+     - order is free, and one of the two lines stays
+   * - ``WRITE`` that the launching port issues after its ``LAUNCH``
+     - not waited for. A child may read the line before or after it lands.
+   * - ``READ``\ s of one bank from two ports in one cycle
+     - one issues, in round-robin order over the ports, and the other waits
+       at least one cycle, which delays its response by as much
+   * - ``RETIRE`` at zero or before the increment of its launch
      - dropped, counted in ``RETIRE_ERRORS``
+   * - ``RETIRE``\ s of one record from two ports in one cycle
+     - order is free. The bank applies one a cycle, the count falls by both,
+       and the record is done when it reaches zero.
    * - more ``RETIRE``\ s of a record than its child count
      - a cluster error. The extra ones are dropped and counted while the
        count is zero. One that is still on its way when the record number
        has been granted and launched again subtracts from the new record,
        which the block cannot tell apart.
-   * - ``CANCEL`` and ``ALLOC`` of the reservation's port and tag in one cycle
-     - the ``CANCEL`` acts first; a ``CANCEL`` one or more cycles later acts
-       after the ``ALLOC``, even while that is still being answered
    * - ``RETIRE`` and the increment of one record in one cycle
      - cannot happen for a well-behaved cluster, since children exist only
-       after the descriptor; the bank applies the increment first
-   * - request while ``rst_n`` is low, or before ``req_ready`` has risen after reset
+       after the descriptor. The bank applies the increment first, so the
+       count becomes the old count plus the child count less one.
+   * - two ``ALLOC``\ s in one cycle
+     - at most one is taken, in round-robin order. The other is answered
+       ``RETRY`` and takes no reservation.
+   * - ``ALLOC``\ s that issue in consecutive cycles
+     - the later one is answered ``RETRY`` and takes no reservation, unless
+       the earlier one was itself refused because the allocator was busy
+   * - ``CANCEL`` and ``ALLOC`` of the reservation's port and tag
+     - ordered by their issue in that port. A ``CANCEL`` that issues first
+       ends the reservation held before, and the ``ALLOC`` is then decided
+       as one without a reservation. A ``CANCEL`` that issues after the
+       ``ALLOC`` acts after it, even while the ``ALLOC`` is still being
+       answered, and ends any reservation that the ``ALLOC`` kept or took.
+   * - ``ALLOC`` and the release of an older record
+     - order is free. An ``ALLOC`` is checked against the free lines and
+       records as they stand two cycles after it issues, so space that a
+       release frees later goes to a later request. A release and a grant in
+       the same cycle are both applied.
+   * - ``LAUNCH`` of a record not allocated, released or launched twice
+     - ``ERROR``, counted in ``LAUNCH_ERRORS``; nothing else changes
+   * - two ``LAUNCH``\ es of one record in one cycle
+     - taken as if the lower-numbered port's came first. If it is answered
+       ``OK``, the other is ``ERROR``. If it is answered ``RETRY``, the other
+       is decided on its own.
+   * - ``CONTROL`` or ``RECORD_LIMIT`` write and an ``ALLOC``
+     - an ``ALLOC`` answered 7 or more cycles after the front-end word was
+       accepted is decided with the new ``ALLOC_ENABLE`` and
+       ``RECORD_LIMIT`` and after ``CLEAR_RESERVATION``. One answered
+       earlier is decided before the write.
+   * - ``CONTROL.CLEAR_ERRORS`` and errors in flight
+     - order is free. Each error is counted either before the clear, and
+       cleared with the rest, or after it.
+   * - register read and requests in flight
+     - order is free. The read returns the values that the registers hold
+       in the cycle after the word is accepted.
+   * - register reply and descriptor waiting together
+     - the reply leaves first
+   * - request while ``rst_n`` is low, or before ``req_ready`` has risen
+       after reset
      - not accepted, since ``req_ready`` is low
    * - request in flight when reset asserts
      - discarded with no response; an ``ALLOC`` granted then is lost with the
@@ -435,19 +489,33 @@ Registers
 
 Other addresses read as 0 and ignore writes. Write-value bits outside a
 register's fields are ignored, as are bits 61 to 56 and 47 to 32 of every
-front-end word. A register write takes effect
-in the cycle after the packet is accepted. ``frontend_in_ready`` is low
+front-end word. A write to ``CONTROL`` always sets ``ALLOC_ENABLE`` from bit
+0, so a write that clears the reservation or the errors must carry the
+enable it wants to keep.
+
+A register write is applied at the end of the cycle after the word is
+accepted, so the registers hold the new value from the second cycle on. A
+read takes the register's value in the cycle after the word is accepted,
+which includes every write accepted before it. ``frontend_in_ready`` is low
 while the replies queued and the reads still on their way to the queue could
 fill it, so a register read is never lost.
+
+``RECORD_LIMIT`` limits grants only. Set below the number of records
+allocated, it lets no record be granted until releases bring that number
+below it. ``RESERVATION`` keeps the port, tag and size of the last
+reservation after it ends, with bit 31 low. The error counters add every
+error of a cycle, several at once if several occur.
 
 Reset
 -----
 
 ``rst_n`` must be low for at least 4 cycles with ``clk`` running, and must be
-low whenever ``scan_mode`` changes. From the fourth rising edge after
-``rst_n`` falls (the third when it falls more than a setup time before an
+low whenever ``scan_mode`` changes. From the third rising edge after
+``rst_n`` falls (the fourth when it falls within a setup time before an
 edge), every ``req_ready``, ``rsp_valid``, ``frontend_in_ready`` and
 ``frontend_out_valid`` is low, and they stay low while ``rst_n`` is low.
+Responses can still appear before that edge. A word offered on
+``frontend_out`` and not yet taken is dropped.
 After ``rst_n`` rises, ``req_ready`` and ``frontend_in_ready`` stay low until
 every bank has left reset and every pipeline behind the ports is empty. They
 rise at the twelfth rising edge after ``rst_n`` rises (the thirteenth when
