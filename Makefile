@@ -12,6 +12,8 @@ include model/model.mk
 include flow/bank/bank.mk
 include flow/top/top.mk
 include flow/flat.mk
+include flow/views.mk
+include flow/docs.mk
 
 CI_DIR ?= build/ci
 SIGNOFF ?= signoff
@@ -25,6 +27,7 @@ help:
 	@echo "make checks    scan shift, four-state reset, Vt share and final-netlist read latency checks on the built layouts"
 	@echo "make signoff   every level from RTL to sign-off (outside CI)"
 	@echo "make flat-timing, make clock-check  flat timing and clock arrival across both levels on the final layouts"
+	@echo "make pin-order spine pin order of the partition (doc/partition_pins.rst) from its abstract"
 
 # Checks on every landing
 ci: ci-bench ci-bank ci-top ci-checks
@@ -52,7 +55,9 @@ signoff: signoff-bank signoff-trm signoff-checks
 
 signoff-bank: bank-signoff
 
-signoff-trm: signoff-bank
+# The top is built on the routed partition's views, which only bank-views
+# writes, so they are made before the top's flow starts.
+signoff-trm: signoff-bank bank-views
 	$(MAKE) top-signoff
 
 signoff-checks: signoff-trm

@@ -1,0 +1,407 @@
+Integration notes
+=================
+
+Rhodonite-TRM is delivered to the shader engine as one hard block,
+``rhodonite_trm``. It is a north-south strip that stands between the engine's
+two cluster columns, with every signal port on its south edge facing the
+engine crossbar. Inside it, eight placed copies of the bank partition
+``trm_bank`` stand in four mirrored pairs along a central spine, and the
+top's own logic and its three record-table SRAMs fill the south end. The
+block runs on one clock, ``clk``, at 1.0 GHz, and has one supply pair, VDD
+and VSS, which it takes from M9 straps. Chip integration places and connects
+only ``rhodonite_trm``. The partition's views are handed over as well,
+because the top's netlist and parasitics stop at the partition pins.
+
+The figures below come from the last routed layouts: the top of run
+``trm-route-7`` and the partition of run ``bank-route-7``. The partition is
+signed off. The top is not (see "What is open"), so every figure of the top
+can still change.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - placed
+     - signal routing
+     - supply pins
+   * - ``rhodonite_trm``
+     - 188.622 x 820.800
+     - once, R0, south edge toward the crossbar
+     - M2 to M7
+     - M9 straps (see "Supply")
+   * - ``trm_bank``
+     - 89.316 x 181.440
+     - eight times inside the top, even banks R0 on the east side, odd
+       banks MY on the west side
+     - M1 to M5
+     - M5 straps, 0.12 um wide at a 5.4 um pitch, joined by the top's grid
+
+The top's abstract obstructs M1 to M9 over the whole outline, so the engine
+routes nothing across the block. The obstruction reaches 0.1 um past the
+east, west and north edges, which the engine's placement should leave free.
+The partitions are placed and connected inside the block, so their views
+serve only to read the top's netlist and SPEF, or to time the block flat with
+the partition's own netlist and SPEF.
+
+Signal pins
+-----------
+
+All 1,408 signal pins are on the south edge. The long edges and the north
+edge carry none. Pins alternate between M5 (0.024 um wide) and M7 (0.032 um
+wide), each on a track of its own layer, and reach 0.4 um into the die from
+the edge. The groups run from west to east as below, with 2 um between
+groups. Within a cluster group the order is ``req_valid``, ``req_ready``,
+``req_opcode``, ``req_operand``, ``req_tag``, ``req_data``, ``rsp_valid``,
+``rsp_status``, ``rsp_tag``, ``rsp_data``, and the bits of a bus follow one
+another from bit 0 eastwards. The document "Top floorplan", section "Pins",
+gives the rule. The positions are those of the abstract of ``trm-route-7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - x (um)
+     - ports, west to east
+   * - cluster 0
+     - 0.960 to 39.872
+     - ``cluster0_req_*``, then ``cluster0_rsp_*``
+   * - cluster 1
+     - 42.048 to 80.960
+     - ``cluster1_req_*``, then ``cluster1_rsp_*``
+   * - middle
+     - 83.088 to 105.280
+     - ``frontend_in_valid``, ``frontend_in_ready``, ``frontend_in_data``,
+       ``scan_en``, ``scan_mode``, ``scan_in``, ``rst_n``, ``clk``,
+       ``scan_out``, ``frontend_out_valid``, ``frontend_out_ready``,
+       ``frontend_out_data``
+   * - cluster 2
+     - 107.424 to 146.368
+     - ``cluster2_req_*``, then ``cluster2_rsp_*``
+   * - cluster 3
+     - 148.512 to 187.456
+     - ``cluster3_req_*``, then ``cluster3_rsp_*``
+
+For example, ``cluster0_req_data[0]`` is the M7 pin at x = 6.400 um and
+``clk`` the M7 pin at x = 94.400 um. The document "Rhodonite-TRM interface",
+section "Top-level ports", gives the function of every port.
+
+Supply
+------
+
+The block's grid is a mesh of M8 straps running east to west and M9 straps
+running north to south, both 1.6 um wide at a 21.6 um pitch. The M9 straps
+run the full height of the block and are its supply pins. The engine must
+feed every one of them, either from above through V9 or by continuing straps of
+the same width and position across the north and south edges. The M8 straps
+end at the east and west edges and are listed in the abstract as pin shapes
+too, so an engine mesh on the same pitch can be joined to them there.
+
+The top's grid must change to bring its static drop within its share (see
+"Static drop"), so the strap count and positions below will change. They are
+read from the abstract of ``trm-route-7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin shapes (``trm-route-7``)
+     - VDD
+     - VSS
+   * - M9 straps, 1.6 um wide, y = 0 to 820.8 um
+     - 9, at x = 6.16 + 21.6k um (k = 0 to 8)
+     - 9, at x = 1.36 + 21.6k um (k = 0 to 8)
+   * - M8 strap ends at each long edge, 1.6 um high
+     - 40: 38 from y = 6.16 um, 21.6 um apart, and two in the channels
+     - 41: 38 from y = 1.36 um, 21.6 um apart, and three in the channels
+   * - M1 and M2 rail ends at the long edges, 0.018 um
+     - 254 on each layer
+     - 262 on each layer
+
+The rail ends belong to cell rows that reach the edge and are not meant for
+connection.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows 3% of static drop on each rail inside the block,
+shared out between the levels because their drops add. Sign-off analyses
+each level with ideal supplies at its own pins, for the top the nine M9
+straps of each net. The engine's drop up to those straps is its own and
+comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - ``trm_bank``
+     - 1.0%
+     - 0.91%
+     - ``bank-route-7`` sign-off
+   * - ``rhodonite_trm``, partitions drawing their own power
+     - 1.9%
+     - 3.65% on VDD (25.5 mV at ``u_bank7``), 3.25% on VSS (22.7 mV at
+       ``u_bank0``)
+     - ``trm-route-7`` sign-off, open
+   * - sum
+     - under 3%
+     - 4.56% on VDD
+     -
+
+The block draws 233.1 mW at TT on the workload's activity, of which each
+partition takes 24.28 mW (``trm-route-7`` and ``bank-route-7`` sign-off). The
+SRAMs count with 2.5 mW per 256x128 macro and 1 mW per 256x32 macro, the
+specification's figures, so power and drop are estimates.
+
+Clock
+-----
+
+``clk`` enters on M7 at x = 94.400 um, below the spine, whose centre is at
+94.311 um. The block builds its own tree from that pin to the top's
+registers, the SRAMs and the eight partition clock pins, and each partition
+has its own tree inside. The engine drives the pin and balances its own tree
+against the block's insertion delay, which the timing model states as the
+clock tree path of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - mean arrival at the 2,715 port registers (ps)
+     - 793.3
+     - 610.9
+     - 506.5
+     - ``trm-route-7`` sign-off, func
+   * - largest offset of a port register from that mean (ps, bound 50)
+     - 21.8
+     - 17.5
+     - 15.8
+     - ``trm-route-7`` sign-off, func
+   * - clock tree path in the timing model, min and max, rising, at 0 ps
+       input transition (ps)
+     - 640.2, 842.9
+     - 484.4, 650.3
+     - 395.4, 539.8
+     - model written from ``trm-route-7``
+   * - clock tree path of ``trm_bank``, min and max (ps)
+     - 236.4, 375.2
+     - 170.6, 277.5
+     - 133.5, 221.5
+     - ``bank-route-7`` views
+
+The model's minimum carries the 5% early derate of the constraints, so it
+lies below the mean arrival of the registers.
+
+Port timing
+-----------
+
+The constraints stand in ``constraints/`` by level and mode. Port delays
+count from the block register whose clock arrival is nearest the mean of all
+registers, and every input is driven by ``BUFx4_ASAP7_75t_R`` and every
+output loaded with 5 fF. Both modes use 30 ps of setup and 8 ps of hold
+uncertainty, 5% on-chip variation, and 10% on the SRAMs' delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func (1.0 ns), max and min delay (ps)
+     - shift (10 ns), max and min delay (ps)
+   * - ``cluster*_req_*`` in, ``cluster*_req_ready`` and ``cluster*_rsp_*`` out
+     - 400 and 0
+     - 400 and 0
+   * - ``frontend_*`` in and out
+     - 500 and 0
+     - 500 and 0
+   * - ``scan_in``
+     - 100 and 0, ten periods for setup
+     - 3,000 and 0
+   * - ``scan_out``
+     - not timed
+     - 3,000 and 0
+   * - ``scan_en``, ``scan_mode``
+     - held at 0
+     - held at 1
+   * - ``rst_n``
+     - at most one period from the port, no hold check
+     - at most one period from the port, no hold check
+
+The engine times the block with the Liberty model at SS and FF
+(``rhodonite_trm_ss.lib``, ``rhodonite_trm_ff.lib``). The model was written
+from the functional constraints without their driving cells, so its arcs
+hold the block's own paths only and the engine adds its real drivers. It
+knows nothing of the shift mode. Note that the model keeps arcs to
+``scan_out``, which the functional constraints cut, because the writer drops
+exceptions given with ``-to``. At SS, for example, the model gives
+``cluster0_req_valid`` a setup time of -354 ps and a hold time of 698 ps
+against ``clk`` (at 0 ps transition), because the port registers see the edge
+about 790 ps after the pin does.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a synchronizer
+inside the block. The document "Rhodonite-TRM specification", section
+"Reset", derives the length. Integration must keep to the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - shortest assertion, with ``clk`` running
+     - 4 cycles
+   * - outputs quiet (``req_ready``, ``rsp_valid``, ``frontend_in_ready``,
+       ``frontend_out_valid`` low)
+     - from the third rising edge after ``rst_n`` falls, the fourth when it
+       falls within a setup time of an edge
+   * - ports open (``req_ready`` and ``frontend_in_ready`` high)
+     - at the twelfth rising edge after ``rst_n`` rises, the thirteenth when
+       it rises within the synchronizer's setup window, never later than the
+       sixteenth
+   * - ``scan_mode`` changes
+     - only while ``rst_n`` is low
+
+The engine should start traffic on ``req_ready`` and ``frontend_in_ready``
+rather than on a cycle count. A word offered on ``frontend_out`` and not
+taken when reset asserts is dropped, and requests in flight get no response.
+
+Scan
+----
+
+The block has full scan with 20 chains, shifted at 10 ns with ``scan_en``
+and ``scan_mode`` high. ``rst_n`` must be low while ``scan_mode`` changes. The
+kit's scan flop has only an inverted output, so a chain inverts at every
+flop, and the table gives whether a whole chain inverts. The lengths were
+traced with ``scripts/scan_chains.py`` on the netlists that ``make views``
+copied from ``trm-route-7`` and ``bank-route-7``, and the scan shift check
+passed a walking one through every chain on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - where
+     - flops each
+     - chain inverts
+   * - ``2b`` (``b`` = 0 to 7)
+     - bank ``b``
+     - 2,517
+     - yes
+   * - ``2b + 1``
+     - bank ``b``
+     - 2,516
+     - no
+   * - 16, 17, 18
+     - top
+     - 2,510
+     - no
+   * - 19
+     - top
+     - 2,507
+     - yes
+
+The 20 chains hold 50,301 flops. A load of the longest chain takes 2,517
+shift cycles, 25.2 us at 10 ns.
+
+SRAM views
+----------
+
+The kit ships each SRAM with a typical Liberty view only, used at every
+corner with 10% of derate each way, and with no layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - where
+     - count
+   * - ``fakeram_256x128``
+     - four in every partition
+     - 32
+   * - ``fakeram7_256x32``
+     - record table at the top's south end
+     - 3
+
+The following rest on these views and are estimates:
+
+* every timing path into or out of an SRAM, at both levels and in every
+  corner, and the timing models as far as such paths shape them;
+* power and static drop, which take the SRAMs' power from the
+  specification's figures;
+* the GDS, where the SRAM cells are empty. DRC and LVS treat them as black
+  boxes known only by their LEF pins, so chip integration must put the real
+  macros' layout in under the same cell names.
+
+Views and how to rebuild them
+-----------------------------
+
+``make views`` writes the hand-off into ``build/views`` from the built
+layouts, and fails when one of them is missing. It does not build the
+layouts. ``make signoff`` builds and signs off both levels from the RTL, and
+``make bank-gds``, ``make bank-views`` and ``make top-gds`` build the
+partition's GDS, its views and the top's GDS alone. ``VIEWS_BANK`` (default ``build/bank``) and ``VIEWS_TOP``
+(default ``build/top``) name the layouts to take, and ``VIEWS_DIR`` the
+output. For example, ``make views VIEWS_TOP=build/top7`` takes the views of
+another top build. The partition's abstract and Liberty views are copied
+from its flow, and ``make views`` stops if the top was built with other ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``bank/trm_bank.gds``, ``trm/rhodonite_trm.gds``
+     - layout, the top's with the partition merged in
+     - copied from ``bank-gds``, ``top-gds``
+   * - ``bank/trm_bank.v``, ``trm/rhodonite_trm.v``
+     - final netlists, fill and tap cells included
+     - copied from the final stage of each level
+   * - ``bank/trm_bank.lef``, ``bank/trm_bank_{ss,tt,ff}.lib``
+     - partition abstract and timing views
+     - copied from ``bank-views``
+   * - ``trm/rhodonite_trm.lef``, ``trm/rhodonite_trm_{ss,tt,ff}.lib``
+     - top abstract and timing model
+     - ``flow/views_top.tcl``, one corner a session
+   * - ``*_{ss,tt,ff}.spef``
+     - extracted parasitics of each level, the partitions black boxes in the
+       top's
+     - ``flow/views_bank.tcl``, ``flow/views_top.tcl``
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - constraints of each mode with the reference register of the port
+       delays resolved on the layout at SS
+     - ``flow/views_sdc.tcl``
+
+The kit has one set of extraction rules, so the SPEF files of the three
+corners hold the same wires. Only node numbering and the last digit of a few
+values differ with the libraries loaded. The written constraints name the
+reference register that the slow corner gives. Sign-off finds it for each
+corner, and at SS it chose another register, whose arrival in the views'
+session lies 0.8 ps from that of the written one. From ``trm-route-7`` and ``bank-route-7``, ``make views`` took about
+one minute on two threads.
+
+What is open
+------------
+
+The sign-off of ``trm-route-7`` still fails on slew on the spine buses,
+static drop, clock-pin slew at TT and DRC in the supply via stacks, and the
+clock arrival check of flat timing misses its bound at two registers beside
+the partition pins. Size, equivalence and gate simulation of that top passed
+in a separate run.
+
+For the hand-off itself, the LEF files were read back by OpenROAD, the
+Liberty files by OpenSTA, and the written constraints read back onto the
+netlists of both levels without an error. The timing model was not compared
+with the flat timing of the block, no engine-level timing run has used it,
+and no model exists for the shift mode. The GDS files are the ones that
+sign-off judged and were not checked again.
