@@ -24,16 +24,65 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Leaves behind clock gates
+# The tree builder builds a tree behind a clock gate with many flops, but leaves a gate with a few dozen whole
+# however far they spread. In trm-route-7 a read gate 40 um from its 19 flops gave 72 ps at TT on routed wire.
+# Where such a gate (at most 32 loads) spreads over more than 20 um, its loads are split into groups of at most
+# 16 within 15 um, each behind a buffer at its centre, before the tree is built, so that the tree balances them
+# with the rest.
+set dbu [$block getDefUnits]
+proc load_groups {loads dbu} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= 16 && $width + $height <= 15 * $dbu} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $dbu] [load_groups [lrange $sorted $half end] $dbu]
+}
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+    }
+    if {[llength $loads] < 2 || [llength $loads] > 32} continue
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread <= 20 * $dbu} continue
+    foreach group [load_groups $loads $dbu] {
+        set count [expr {[llength $group] * double($dbu)}]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / $count}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / $count}]
+        set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins [lmap load $group { lindex $load 0 }]] \
+            -location [list $x $y] -buffer_name gate_leaf_buffer -net_name gate_leaf]
+        set_dont_touch $buffer
+        incr gate_buffers
+    }
+}
+puts "cts: $gate_buffers buffers behind clock gates"
+detailed_placement
+
 # Tree
-# The partitions' clock pins are sinks with the insertion delay of their timing model (193 to 310 ps at SS), so
-# the tree reaches them about 250 ps ahead of the top's own flops. LVT buffers as in the partition, and 55 ps of
-# slew at SS keeps the typical corner under its 60 ps limit.
+# The partitions' clock pins are sinks with the insertion delay of their timing model, so the tree reaches them
+# well ahead of the top's own flops. LVT buffers as in the partition.
+# Routed leaves came out with about twice the resistance of their estimates, so leaves hold at most 16 sinks
+# within 15 um, no tree wire runs more than 60 um between two cells, and the tree aims at 45 ps at SS.
 set tree_skew 30
-set tree_slew 55
+set tree_slew 45
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-    -sink_clustering_max_diameter 20 \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 15 \
+    -distance_between_buffers 60 \
     {*}[tree_limit_options $tree_skew $tree_slew]
 
 # SRAM clocks
@@ -98,6 +147,20 @@ foreach sram $srams {
     $buffer setPlacementStatus PLACED
     puts "cts: [$sram getName] clocked from [$best getName], beside [format %.1f [expr {$best_distance / 1000.0}]] um to $best_name"
     incr index
+}
+
+# Partition clock buffers
+# The tree builder balances a partition clock pin with the longest clock path of the partition's model (about
+# 380 ps at SS), while the partition's registers see the edge about 330 ps after the pin on average. The top's
+# registers at the partition pins thus came out 11 to 54 ps after the partition's mean (trm-route-7). A buffer in
+# front of each pin, added once the tree stands, moves the partition later by its delay. It is kept through repair.
+set partition_buffer_master BUFx4_ASAP7_75t_L
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "trm_bank"} continue
+    set buffer [insert_buffer -buffer_cell $partition_buffer_master -load_pins [get_pins [$inst getName]/clk] \
+        -buffer_name partition_clock_buffer -net_name partition_clock]
+    set_dont_touch $buffer
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
 }
 global_connect
 detailed_placement
