@@ -14,7 +14,7 @@ set_wire_values
 estimate_like_extraction $platform/rcx_patterns.rules
 
 set reports $::env(STAGE_DIR)
-extract_for_timing $platform/rcx_patterns.rules -allow_connection_faults
+extract_for_timing_despite_faults $platform/rcx_patterns.rules
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -35,7 +35,7 @@ write_db $reports/rhodonite_trm.odb
 write_def $reports/rhodonite_trm.def
 
 # Timing on the final wires of the stage
-extract_for_timing $platform/rcx_patterns.rules -allow_connection_faults
+extract_for_timing_despite_faults $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/hold_paths.rpt

@@ -27,7 +27,7 @@ write_verilog $reports/rhodonite_trm.v
 
 # Timing on extracted wires, after the database is written
 # A router short left in the layout must not hide the timing report; the router's check counts the short itself.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+extract_for_timing_despite_faults $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/hold_paths.rpt

@@ -16,7 +16,7 @@ estimate_like_extraction $platform/rcx_patterns.rules
 
 set reports $::env(STAGE_DIR)
 set block [ord::get_db_block]
-extract_for_timing $platform/rcx_patterns.rules -allow_connection_faults
+extract_for_timing_despite_faults $platform/rcx_patterns.rules
 puts "fix: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -121,7 +121,7 @@ detailed_route \
 write_db $reports/rhodonite_trm.odb
 write_def $reports/rhodonite_trm.def
 
-extract_for_timing $platform/rcx_patterns.rules -allow_connection_faults
+extract_for_timing_despite_faults $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/hold_paths.rpt
