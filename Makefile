@@ -28,6 +28,7 @@ help:
 	@echo "make signoff   every level from RTL to sign-off (outside CI)"
 	@echo "make flat-timing, make clock-check  flat timing and clock arrival across both levels on the final layouts"
 	@echo "make pin-order spine pin order of the partition (doc/partition_pins.rst) from its abstract"
+	@echo "make views     hand-off views of both levels from their built layouts into build/views"
 
 # Checks on every landing
 ci: ci-bench ci-bank ci-top ci-checks

@@ -196,9 +196,11 @@ mends.
 
 The clock check still fails at SS, narrowly. Every top register at a
 partition pin arrives after that partition's mean, by 11 to 54 ps at SS and
-0 to 37 ps at FF. Two registers of the south return station's lane 0 stand
-53.8 ps after the mean of ``u_bank0`` and ``u_bank1``, against the bound of
-50 ps; all others are within 49.8 ps. In ``trm-route-3`` the worst was
+0 to 37 ps at FF. The check prints the worst register of each partition:
+``gen_lane[0].data_q[119]`` of the south return station stands 53.8 ps
+after the mean of ``u_bank0`` and ``u_bank1``, against the bound of 50 ps.
+Counted from the same arrival files, 27 registers of the south return
+station stand 50.0 to 53.8 ps after that mean. In ``trm-route-3`` the worst was
 87.1 ps. The skew of the crossing paths runs from -52.8 to +49.9 ps at SS.
 
 Two runs on estimates came before. The placed top, read with its SPEF not

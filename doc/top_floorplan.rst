@@ -133,45 +133,126 @@ is within the 450 um that the read pipeline allows for one stage.
 Spine repeaters
 ~~~~~~~~~~~~~~~
 
-The flow repeats the spine buses itself (``flow/top/spine_repeaters.tcl``),
-once a pair pitch. On M7 (12.5 ohm/um and 0.147 fF/um) a 190 um segment
-has 2.4 kohm and 28 fF, whose own delay is about 35 ps, and a ``BUFx8``
-drives it in about 55 ps at the slow corner (``spine_launch1514`` in
-``trm-place-16`` takes 53.4 ps into 28.1 fF). A segment thus costs about
-90 ps, and the 450 um of one pipeline stage take about three of them. Left to
-itself, repair put a repeater every 64 um whatever length limit it was given,
-at 65 ps a stage. That makes the bus slower and puts three times the cells
-into it, and the spine could not take the pins of so many cells.
+The flow repeats the spine buses itself (``flow/top/spine_repeaters.tcl``).
+Left to itself, repair put a repeater every 64 um whatever length limit it
+was given, at 65 ps a stage, which puts three times the cells into a bus, and
+the spine could not take the pins of so many cells. The flow therefore plans
+each bus as one track with a few ``BUFx8`` repeaters on it, and repair leaves
+the buses alone.
 
-Each bus gets the following buffers, all ``BUFx8``:
+The buses fall into the classes below (widths from the RTL, both station
+groups alike). A pair's partitions share every request lane, so each
+request bit is one bus with loads at four partitions.
 
-* a launch buffer beside its driver. For a partition output it stands in
-  the spine beside the pin, so that the partition's weak output drives only
-  a few micrometres. Loads beside the driver, or in the south
-  end with it, stay on the driver's net for repair to serve;
-* one repeater in each channel that the bus crosses, where at least 60 um of
-  the bus lie beyond it;
-* a landing buffer where the loads beyond the last repeater are more than
-  four or spread over more than 20 um across the strip, such as the fence
-  logic that takes a done slot. Behind a repeater it stands in the
-  repeater's column at the near edge of its loads, so that the bus keeps its
-  own M7 track down to it, and repair buffers the net behind it.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 30 32
 
-The repeaters of a channel are spread over its whole width, in columns of
-one bit each row, sorted by the position of the bus's ends so that buses do
-not cross. Kept within 40 um of the spine, they asked for more M7 tracks
-there than it has, and the router detoured them through steps of M6
-and M7 at over twice their length (run ``trm-place-9``). In
-``trm-place-16`` the channels hold 1,647, 1,016 and 742 repeaters, 3.1, 4.9
-and 6.7 um apart.
+   * - class
+     - bits
+     - ends
+     - plan
+   * - write and retire lanes (4 ports, valid, retire, line, data)
+     - 572
+     - south request station to banks 0 to 3 and the mid station; mid
+       station to banks 4 to 7
+     - inner tracks, a repeater in each channel, spine repeaters where a
+       segment runs long
+   * - read lanes (4 ports, valid, line, tag)
+     - 80
+     - as above; a second copy from read dispatch to the mid station
+     - as above
+   * - increment lane (valid, record, count)
+     - 27
+     - as the write lanes
+     - as above
+   * - return lanes (valid, port, tag, data) of each partition
+     - 137
+     - partition pin to its return station
+     - launch in the spine at the pin, inner tracks
+   * - events of each partition (write done, credits, increment done,
+       done slot, retire error)
+     - 25
+     - partition pin to its return station
+     - as the return lanes
+   * - mid-station return lanes (4 lanes, valid, tag, data) and the events
+       of banks 4 to 7
+     - 640
+     - mid return station to the response merge and control in the south
+       end
+     - outer tracks, a repeater in each channel, a landing under the track
+       at the south end's top edge
 
-The buses and their buffers are marked dont_touch through repair. Released
-to setup repair (``trm-place-13``), they were cut into 64 um pieces again,
-18,457 buffers in all, and the global route overflowed. Setup repair at
-placement aims 100 ps past the clock, because the global routes of the
-buses run longer than their estimates where they converge on the pins:
-``trm-place-16`` reads +164.1 ps at placement and +40.2 ps on its global
-routes.
+About 2,000 buses cross pair 1 (2,042 spine net segments crossed its middle
+in ``trm-route-7``), against 2,947 M7 tracks across the die. Of those, 1,070
+have a load or driver at the spine within pair 1, and the rest pass over it.
+
+Segment length
+^^^^^^^^^^^^^^
+
+The kit's M6 and M7 carry about 15 ohm/um and 0.21 fF/um once extracted
+(``spine_bus4210`` of ``trm-route-7``: 5.06 kohm and 70 fF over 340 um). A
+distributed line of length L then has a 10 to 90% edge of about
+0.9 r c L\ :sup:`2`, 147 ps at 230 um, and the ``BUFx8`` adds about 40 ps
+driving 50 fF at SS. The routed spine nets of ``trm-route-7`` agree: a
+median of 127 ps at 150 to 200 um of routed wire and 215 ps at 200 to
+250 um, where the first misses of the partitions' 262 ps appear. Segments
+between channel repeaters in one column, 190 um long with no M6 hop, met
+the limit in every case.
+
+A segment is therefore planned at most 170 um long, counting its M7 run and
+every M6 hop between its track and a load or repeater off the track, so
+that with 15% of router detour it stays near 200 um of routed wire and
+about 170 ps. Segments between channel repeaters on one track have no hop
+and may run the full 190 um pair pitch.
+
+Tracks
+^^^^^^
+
+Each bus gets one track position for its whole length, a column 0.08 um
+wide, and every buffer of the bus stands under it (channel repeaters,
+launch and landing buffers in the south end and channels). Buses with a
+load or driver at the spine take the columns nearest the spine, the
+longest first, so that their M6 hops stay short. Buses that only pass a
+pair take the outer columns. A column holds several buses whose spans do
+not overlap, with 2 um between them. With 1,100 columns on each side the
+3,463 buses of ``trm-place-20`` all found a column.
+
+Repeater sites
+^^^^^^^^^^^^^^
+
+* Launch: beside the driver in the spine for a partition output, so that
+  the partition's weak output drives only a few micrometres; under the
+  track at the south end's top edge for a driver in the south end, and
+  under the track for one in a channel. Loads beside the driver, or in the
+  south end with it, stay on the driver's net for repair to serve.
+* Channels: a repeater under the track in each channel that the bus
+  crosses, where at least 60 um of it lie beyond. The repeaters of a
+  channel are set in rows by their order across it.
+* Spine: a repeater in the spine wherever the segment, with its hops, would
+  run over 170 um, for buses whose track lies within 40 um of the spine
+  (further out, the two hops to the spine would take most of the next
+  segment). The spine rows between the channels are free but for the mid
+  station and the pin buffers.
+* South edge: a bus that comes down into the south end lands under its
+  track at the end's top edge, and repair buffers the spread to its loads.
+* Landing: where the loads beyond the last repeater are more than four or
+  spread over more than 20 um across the strip, a landing buffer under the
+  track at the near edge of the loads, and repair buffers the net behind it.
+
+The buses and their buffers are marked dont_touch through repair, but for
+the landing and south edge buffers, whose output nets repair buffers.
+Released to setup repair (``trm-place-13``), the buses were cut into 64 um
+pieces again, 18,457 buffers in all, and the global route overflowed.
+Setup repair at placement aims 100 ps past the clock, because the global
+routes of the buses run longer than their estimates where they converge on
+the pins.
+
+The plan was judged at global route, on the floorplan of ``trm-route-5``
+(``runs/top_spine_plan.rst``). In ``trm-place-20`` it took the slew misses
+on the global routes from 5,359 to 1,533, with setup at -74.5 ps against
+-80.1 ps, but it has not met the limit yet, and no top has been routed
+with it.
 
 Pins
 ----
@@ -253,43 +334,351 @@ The three record-table SRAMs are kept off the tree and clocked afterwards
 through a ``BUFx4`` each, from the net above the leaf of the nearest
 free-running register (one whose clock runs back to the port through buffers
 alone, with no clock gate), so they see the edge with their registers rather than
-on a macro tree of their own. Slew at the flops is held to 55 ps at SS and
-skew to 30 ps.
+on a macro tree of their own. Skew is bounded to 30 ps.
+
+The tree aims at 45 ps of slew at the flops at SS. Its leaves hold at most 16
+sinks within 15 um, and no tree wire runs more than 60 um between two cells.
+These settings come from the routed ``trm-route-7``, whose worst clock pins
+(74.7 ps at TT in our own extraction, 72.45 ps at sign-off) sat behind a read
+gate of the south request station. That gate drove its 19 flops directly,
+40 um away, and the router's path to the farthest flop had twice the
+resistance of the global-route estimate (2.1 against 1.0 kohm). Long nets
+higher up (180 to 320 um routed) gave up to 148 ps at buffer inputs. The
+tree builder builds a tree behind a gate with many flops, but leaves one with
+a few dozen whole. So before the tree is built, each gate with at most 32
+loads that spread over more than 20 um gets a ``BUFx6f`` for each group of at
+most 16 loads within 15 um (34 buffers), and the tree balances them with
+the rest.
+
+The tree builder balances a partition clock pin against the longest clock
+path of the partition's model (about 380 ps at SS). The partition's registers
+see the edge about 330 ps after the pin on average, so the top's registers at
+the partition pins came out 11 to 54 ps after the partition's mean. Once the
+tree stands, each partition clock pin therefore gets a ``BUFx4`` of its own,
+kept through repair, which moves the partition later.
+
+The trials below start from the placement of ``trm-route-7`` and were
+measured on their global routes, after the global-route stage's repair
+(``trm-route-5`` is the same placement and tree as ``trm-route-7``). The
+offset is a top register's clock arrival at a partition pin less the mean
+arrival of that partition's registers, taken as the partition clock pin's
+arrival plus the partition's own mean insertion. That insertion (328 to
+334 ps at SS, 199 to 203 ps at FF) comes from the flat timing of
+``trm-route-7``. On that routed top the same sum gives the flat check's
+53.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``trm-route-5``
+     - ``trm-cts-8``
+     - ``trm-cts-10``
+   * - register clock pins, worst at SS / TT (ps)
+     - 67.1 / 49.3
+     - 88.4 / 66.8
+     - 48.2 / 33.9
+   * - register clock pins over 55 / 60 ps at SS
+     - 23 / 10
+     - 6 / 6
+     - 0 / 0
+   * - clock gate inputs, worst at SS / TT (ps)
+     - 82.1 / 75.6
+     - 78.3 / 56.1
+     - 81.1 / 76.0
+   * - buffer inputs, worst at SS / TT (ps)
+     - 176.2 / 155.7
+     - 115.1 / 89.7
+     - 110.6 / 95.9
+   * - clock buffers
+     - 941
+     - 1,308
+     - 1,339
+   * - top registers, SS min / max (ps)
+     - 762.7 / 811.4
+     - 818.9 / 894.1
+     - 787.6 / 860.1
+   * - south return station offset at SS (ps)
+     - +39.7 to +67.0
+     - +7.3 to +35.5
+     - +1.5 to +21.9
+   * - every offset at SS (ps)
+     - +20.7 to +67.0
+     - -15.9 to +35.5
+     - -17.3 to +21.9
+   * - every offset at FF (ps)
+     - -10.7 to +46.3
+     - -20.5 to +19.8
+     - -18.1 to +18.7
+   * - setup / hold after the tree stage (ps)
+     - +3.3 / +3.3
+     - +1.9 / -14.0
+     - +2.4 / +14.6
+   * - setup after the global-route stage (ps)
+     - -80.1
+     - -80.7
+     - -127.0
+
+In ``trm-cts-8`` the leaves were smaller, the wire bound was set and the
+partition buffers were added. The gates' own nets were still whole, and a
+leaf of six flops on both sides of the westmost record-table SRAM was routed
+to 120 um (88.4 ps). ``trm-cts-9`` split every gate and left one gate driving
+19 of the new buffers over 53 um, so the split is limited to gates of at most
+32 loads (``trm-cts-10``). The worst setup path of ``trm-cts-10`` captures in
+the south return station from a partition. It had used the late capture
+edge that the balance removes, so the timing ECO after routing has more to
+do. Nets that cross a record-table SRAM and one 211 um leaf buffer net
+(``clknet_leaf_16_clk``) still reach 96 ps at TT at buffer inputs. These
+runs were not detailed-routed, and no sign-off ran on them.
 
 Power grid
 ----------
 
-The top's supply mesh is on M8 and M9 and drops onto the partitions' M5
-straps by via stacks. The top's own rows get M1 and M2 rails and M5 straps,
-which the grid keeps off the partitions.
+The supply enters on M9 straps that run the whole length of the die and are
+the top's supply pins. M8 rows cross them and drop onto the partitions' M5
+straps, and onto the M5 straps of the top's own rows, through via stacks
+(``flow/top/power_grid.tcl``). The rows over the partitions are placed from
+the placed partition instances, and the M9 straps from the x positions of
+the partition straps, so every partition sees the same grid.
+
+Current and budget
+~~~~~~~~~~~~~~~~~~
+
+The top's share of the static drop is 1.9% of 0.7 V, 13.3 mV at the typical
+corner, and the grid aims at 1.5% (10.5 mV) on each net to leave room for the
+routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current at 0.7 V
+   * - one partition (its own run)
+     - 24.28 mW
+     - 34.7 mA, 2.04 mA on each of its 17 straps a net
+   * - one record-table SRAM
+     - 1 mW
+     - 1.4 mA
+   * - the top's own cells
+     - about 39 mW
+     - 56 mA, mostly in the south end and the mid station
+
+A partition's LEF supply pins are full-height M5 straps, 0.12 um wide, a
+VDD and a VSS strap 0.192 um apart every 5.4 um. The sign-off solver puts
+a partition's current on the nodes of these pin shapes. Each strap draws
+0.7 to 1.2 mA at mid-height and the rest at its two ends.
+The M5 strap has 3.86 ohm/um, so the distance from mid-height to the nearest
+via stack of the same net sets the drop. In ``trm-route-7`` the M8 straps
+stood every 21.6 um from the die's south edge, out of step with the 190.08 um
+pair pitch, and that distance ranged from 1.2 to 10.5 um: 25.5 mV (3.65%) on
+VDD and 22.7 mV (3.25%) on VSS.
+
+Path and resistance
+~~~~~~~~~~~~~~~~~~~
+
+The M9 straps are the sources. From a partition strap's mid-height node the
+current flows as follows (resistances of the sign-off solver):
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - size
+     - resistance (ohm)
+   * - M5 strap, mid-height to the first cut row
+     - 0.5 um of 0.12 um
+     - 1.93
+   * - V5
+     - 8 cuts
+     - 1.48
+   * - V6
+     - 8 cuts
+     - 1.03
+   * - V7
+     - 8 cuts
+     - 1.03
+   * - M8, stack to the edge of the M9 strap
+     - 0.45 to 0.65 um of 0.608 um
+     - 0.30 to 0.43
+   * - V8
+     - 5 x 14 cuts
+     - 0.09
+   * - total
+     -
+     - about 6.0
+
+At 0.7 to 1.0 mA that is 4.1 to 6.0 mV. The cuts set most of it, so the stack
+uses every cut row that the M6 width rule leaves.
+
+Straps
+~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - use
      - width (um)
-     - pitch (um)
+     - place
+     - reason
    * - M1, M2
-     - rails on the top's rows
      - 0.018
-     - 0.54
+     - rails on the top's rows
+     - the cells' supply pins
    * - M5
-     - straps over the top's rows and the record-table SRAMs
      - 0.12
-     - 2.16
+     - a VDD and a VSS strap every 2.16 um from x = 0.54, over the top's rows,
+       the spine, the channels and the SRAMs
+     - joins the rails to the M8 rows
    * - M8
-     - mesh, east to west
-     - 1.6
-     - 21.6
+     - 0.608
+     - rows of a VDD strap and a VSS strap 1.0 um above it, centred on a row
+       line (below)
+     - 8 cut rows at 0.078 um fit, with M6 and M7 pads 0.600 um tall. The deck
+       allows M6 0.64 um at most, and long M8 edges need 1.0 um between them
    * - M9
-     - mesh, north to south, and the supply pins
      - 1.6
-     - 21.6
+     - a strap of each net every 5.4 um, VDD 1.35 um west and VSS 1.35 um
+       east of x = 2.511 + 5.4k
+     - all four families of partition straps (VDD and VSS, east and west
+       copies) lie within 0.105 um of 2.511 + 5.4k, so each stack is 0.45 to
+       0.65 um of M8 from its net's M9 strap. The gap between M9 straps is 1.1 um
 
-Vias between M5 and M8 and between M8 and M9 are spread to the cut pitches
-that the kit's rules ask for (0.078 and 0.114 um). Static drop has not been
-analysed yet. The top's share of the drop is the specification's 1.9%.
+The row lines are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - row lines
+     - why
+   * - each partition
+     - its mid-height, 1.108 um inside each end, and three lines evenly between
+       each end and the middle (22.40 um apart), repeated every pair pitch
+     - the VDD and VSS stacks stand 0.5 um either side of the mid-height node.
+       At each end one net's strap lies flush with the partition edge, over the
+       end node, and the other's 1.6 um inside
+   * - each channel
+     - the channel's centre
+     - the channel rows and their M5 straps
+   * - south end
+     - 7 lines at most 10.8 um apart, one of them 0.2 um below the SRAMs' halo
+       and the top one 0.1 um below the SRAMs' tops
+     - no row crosses the end of an M5 strap there. A row that does gets a
+       shorter stack whose V6 and V7 row counts differ, and the end V7 cut then
+       lacks its M7 enclosure
+
+The sign-off solver sees only the lumped nodes, but in the partition the
+current enters evenly along the straps, 2.04 mA over 181.44 um or
+11.2 uA/um. Midway between stacks 22.40 um apart a strap then drops
+11.2 uA/um x 3.86 ohm/um x (22.40 um)^2 / 8, about 2.7 mV, and with half as
+many rows it would drop 10.9 mV. That sets the row pitch over the partitions.
+
+Via stacks
+~~~~~~~~~~
+
+Each partition strap gets 9 stacks of its net, one on each row of that net.
+The two short VSS pin stubs at the partition's ends get one stack each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - via
+     - array
+     - pads
+     - rules kept
+   * - V5 (M5 to M6)
+     - 1 x 8, pitch 0.078 um
+     - M6 0.046 to 0.074 x 0.600 um
+     - M6.W.2 (at most 0.64 um), M6.W.3 (not an even multiple of 32 nm),
+       V5.S.1-2-3
+   * - V6 (M6 to M7)
+     - 1 x 8, pitch 0.078 um
+     - M7 0.032 x 0.600 um, on an M7 track
+     - V6.S.1-2-3, V6.M6.EN.1, V6.M7.AUX.2
+   * - V7 (M7 to M8)
+     - 1 x 8, pitch 0.078 um
+     - the same M7 pad
+     - V7.M7.EN.1 (V6 and V7 have the same rows, so the pad ends 11 nm past
+       the end cuts), V7.S.1-2-3
+   * - V8 (M8 to M9)
+     - 5 x 14, pitch 0.114 um
+     - the straps
+     - V8.S.1-2, V8.M8.EN.1, V8.M9.EN.2
+
+The M7 pads are snapped to the M7 tracks (``-ongrid M7``), so that each
+stack column takes one M7 track rather than two.
+
+Tracks taken over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted on the floorplan over pair 1, a track being lost where a minimum
+wire on it would come closer to a pad than the spacing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - this grid
+     - ``trm-route-7``'s grid
+     - tracks there
+   * - M7 over both partitions
+     - 70 (2.5%)
+     - 132
+     - 2,791
+   * - M7 over the spine
+     - 8
+     - 16
+     - 156
+   * - M6 over the pair's height
+     - 189 (6.7%)
+     - 433
+     - 2,835
+
+The M6 tracks are lost in 19 bands of 10 or 11 tracks, 22.4 um apart, so an
+M6 hop to a partition pin that falls in a band moves up to 0.35 um.
+
+Estimated drop
+~~~~~~~~~~~~~~
+
+These figures are the estimate of the floorplan experiment ``trm-grid-1``:
+the floorplan of the ``trm-route-7`` netlist with the top's cells at their
+``trm-route-7`` places, solved by OpenROAD's ``analyze_power_grid`` with
+sign-off's layer resistances and M9 sources, 24.28 mW in each partition,
+1 mW in each SRAM and 39 mW spread over the top's cells by area. The same
+set-up on the old grid gave ``trm-route-7``'s sign-off figures (3.65% and
+3.24%). It has not yet been run through the routed flow and sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - node
+     - VDD (mV)
+     - VSS (mV)
+   * - even banks (east), each
+     - 4.30
+     - 4.23
+   * - odd banks (west), each
+     - 4.36
+     - 4.33
+   * - worst top cell (mid station, spine)
+     - 4.32
+     - 4.17
+   * - worst cell in the south end
+     - 1.80
+     - 1.49
+   * - SRAMs
+     - 0.72
+     - 0.76
+   * - worst, against 13.3 mV
+     - 4.36 (0.62%)
+     - 4.33 (0.62%)
+
+The kit's rule deck, run flat on the M4 to M9 layers of the floorplan
+streamed with the partition's GDS, finds no M6.W.2, V7.M7.EN.1 or V5, V6 and
+V7 spacing or enclosure marker (the old grid's floorplan had 3,783 M6.W.2).
+It leaves 35,880 V5.M6.AUX.2 and 35,880 V7.M8.AUX.2 markers (74,140 and
+77,923 before), classes that stock blocks have too.
 
 Routing layers
 --------------

@@ -36,3 +36,8 @@ trm-route-5,trm,global route,-80.1,-2298.9,9.0,,,,,,"fixes from the sign-off of 
 trm-route-5,trm,detailed route,-48.9,-310.6,1.0,,0,,,,"router 0 markers in 1528 s; extracted before the ECO"
 trm-route-5,trm,sign-off,-2.6,-4.1,-1.7,,0,9536,62784,91,"timing ECO with 5 ps margins (3142 s): +5.8 ps setup, +3.9 ps hold by the flow's extraction; sign-off -2.6 ps setup at SS (2 endpoints), -1.7 ps hold at FF (1 endpoint), 5615 slew misses at SS on spine buses, 13 clock pins over 60 ps at TT; routing, LVS, static drop, port buffers, crossings pass; see top_route_5.rst"
 trm-route-6,trm,ECO,-1.4,-1.4,1.8,,,,,,"the ECO of trm-route-5 again with 12 ps setup and 10 ps hold margins: its rounds stopped short at -1.4 ps by the flow's extraction, worse than with 5 ps margins"
+trm-place-17,trm,global route,-78.7,-4350.3,6.0,70138,,,,,"spine wire plan: a track column per bus, 200 um segments; 4964 slew misses on the global routes (5359 in trm-route-5); floorplan of trm-route-5; see top_spine_plan.rst"
+trm-place-18,trm,global route,-168.8,-20650.0,-12.9,54822,,,,,"170 um segments, south-edge stops, new clock tree; 3757 slew misses; see top_spine_plan.rst"
+trm-place-19,trm,global route,-224.7,-12869.7,2.4,59271,,,,,"south-edge buffers' nets left to repair; 2531 slew misses; see top_spine_plan.rst"
+trm-place-20,trm,global route,-74.5,-8817.3,7.0,90044,,,,,"spine repeaters along long runs for tracks within 40 um of the spine; 1533 slew misses, 1088 of them at partition pins; not routed; see top_spine_plan.rst"
+trm-grid-1,trm,floorplan,,,,,0,,,,"new power grid, static drop estimate 0.62% on each rail (3.65% and 3.25% in trm-route-7); no M6.W.2 or via marker in the grid by the kit's deck on the floorplan; see top_spine_plan.rst"

@@ -21,7 +21,10 @@ The RTL is frozen at commit `778e15b` (specification, section "RTL freeze").
 "CI at 0a02a7d" is `make ci` run from a clean clone of commit 0a02a7d; other
 runs are named as in `runs/`, where the run table gives each one's settings.
 The top's layout figures come from run `trm-route-7`, built with the flow of
-commit `8cf4cd2` (see "Runs of the top" below).
+commit `8cf4cd2` (see "Runs of the top" below). The flow has since taken a
+new power grid, clock tree and spine wire plan (commits `6e7d05e` to
+`42f9b59`), which were judged only up to global route; their estimates are
+given beside the routed figures and marked so.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,11 +36,11 @@ commit `8cf4cd2` (see "Runs of the top" below).
 | partition utilization at start | 52% | 53.3% placed, 56.1% routed | `bank-route-7` |
 | partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
 | top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (setup worst at SS, hold worst at FF) | `trm-route-7` sign-off |
-| top static IR drop | 1.9% share of 3% | 3.65% on VDD, 3.25% on VSS, with the partitions' power | `trm-route-7` sign-off |
-| top slew limits | Liberty's | 5,614 pins over at SS, all on spine buses | `trm-route-7` sign-off |
-| top clock-pin slew at TT | 60 ps | 72.45 ps on 13 of 10,039 pins | `trm-route-5` sign-off |
+| top static IR drop | 1.9% share of 3% | 3.65% on VDD, 3.25% on VSS, with the partitions' power; estimate on the new grid 0.62% on each rail | `trm-route-7` sign-off; floorplan experiment `trm-grid-1` |
+| top slew limits | Liberty's | 5,614 pins over at SS, all on spine buses; estimate with the wire plan 1,533 on the global routes | `trm-route-7` sign-off; `trm-place-20` global route |
+| top clock-pin slew at TT | 60 ps | 72.45 ps on 13 of 10,039 pins; estimate with the new tree 33.9 ps on the global routes | `trm-route-7` sign-off; `trm-cts-10` global route |
 | flat timing across both levels | met | met in both modes: setup +22.3 ps at SS, hold +2.0 ps at FF (func) | `trm-route-7` with `bank-route-7` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | up to 53.8 ps at SS (2 registers over) | `trm-route-7` with `bank-route-7` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | up to 53.8 ps at SS (27 south return station registers over); estimate with the new tree +21.9 ps | `trm-route-7` with `bank-route-7`; `trm-cts-10` global route |
 | SLVT share | at most 35% of cells | partition 2.9%, top 8.5% | `bank-route-7`, `trm-route-7` |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | `trm-route-7` |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | CI at 0a02a7d; `trm-route-5` sign-off |
@@ -69,42 +72,51 @@ Closed:
 
 Open (the sign-off items also stand in `signoff/pending` with figure and cause):
 
-- Slew on the spine buses: 5,614 pins over the limit at SS. The kit's M6 and
-  M7 carry about 15 ohm/um, and a bus segment meets the partitions' 262 ps
-  pin limit only under about 200 um of routed wire. The floorplan has buffer
-  sites only in the channels, once a 190 um pair pitch, and each load at the
-  spine adds an M6 hop of 30 to 90 um, so 3,312 spine nets run longer
-  (`runs/top_route_5.rst`). Sizing the drivers does not help; releasing the
-  buses to the ECO's buffering broke the routing. The fix needs buffer sites
-  between the channels or a narrower bus set, that is a floorplan or
-  architecture change.
-- Static drop at the top: 3.65% on VDD and 3.25% on VSS against the top's
-  1.9% share, with each partition drawing the 24.28 mW of its own run. The
-  partitions are fed only through the via stacks from the 21.6 um M8 mesh
-  onto their M5 straps. `trm-route-5` read 1.215% only because no partition
-  run was found then and the partitions counted as drawing nothing. The grid
-  needs more straps or stacks over the partitions, a new floorplan run, like
-  the DRC item below.
+- Slew on the spine buses: 5,614 pins over the limit at SS in
+  `trm-route-7`, on segments of 250 to 450 um of routed wire. The flow now
+  plans the buses (document "Top floorplan", Spine repeaters): a track
+  column for each bus, inner columns for buses with spine loads, every
+  buffer under its track, and repeaters in the spine where a segment with
+  its M6 hops would exceed 170 um. On the global routes of `trm-place-20`
+  that left 1,533 pins over (1,088 of them partition pins), against 5,359 for
+  the old plan, with setup at -74.5 ps against -80.1 ps
+  (`runs/top_spine_plan.rst`). It is not routed yet, and the remaining
+  misses are on buses whose tracks lie over 40 um from the spine.
+- Static drop at the top: 3.65% on VDD and 3.25% on VSS in `trm-route-7`
+  against the top's 1.9% share. Sign-off's solver puts each partition's
+  current at the middle and ends of its M5 straps, which lay up to 10.5 um
+  of thin M5 from a stack. The new grid puts narrow M8 rows through every
+  partition's middle and ends, placed from the partitions, and reads 0.62%
+  on each rail in a floorplan experiment with sign-off's solver and
+  resistances (`trm-grid-1`). Not yet routed or signed off.
+- DRC of the top (`trm-route-7`): 1,084 M6 shapes wider than 0.64 um and
+  190 V7 enclosures, all in the supply via stacks under the 1.6 um M8
+  straps. The new grid's stacks keep M6 to 0.6 um, and the kit's deck finds
+  no M6 width, via spacing or via enclosure marker in the grid on the
+  floorplan; the V7 enclosures appeared only after routing, so a routed run
+  must show them gone.
 - Clock-pin slew at TT: 13 register clock pins at up to 72.45 ps against
-  60 ps, on routed leaves of 180 to 225 um in the south end. The tree is
-  built for 55 ps at SS on estimated wires; a tighter tree target is the
-  next step. A clock-tree repair on the routed layout made it worse.
-- Flat timing across both levels passes on `trm-route-7`, but the
-  clock-arrival check finds two south return station registers 53.8 ps
-  after the mean arrival of `u_bank0` and `u_bank1` against 50 ps
-  (`runs/flat_timing_trm_route_7.txt`).
-- DRC of the top (`trm-route-7`, on the deck's sample of windows): 1,084 M6
-  shapes wider than 0.64 um and 190 V7 enclosures, all in the supply via
-  stacks from M5 to the 1.6 um M8 straps. The grid
-  needs smaller via arrays or intermediate straps, which means a new run
-  from the floorplan.
-- The partition's stage stamps hold no thread count. A check's make call at
-  4 threads rebuilt its back end from the tree on (a new router marker
-  appeared); rebuilt at 8 threads, the final DEF matched `bank-route-7`
-  byte for byte, and with the GDS now streamed without a write time the
-  partition passed its sign-off again on that file
-  (`runs/bank_signoff_route_7_restream.txt`). The stamps should hold the
-  thread count, as the top's do.
+  60 ps in `trm-route-7`. The new tree (smaller leaves, split clock-gate
+  nets, 45 ps aim at SS) reads 33.9 ps at TT on the global routes of
+  `trm-cts-10`, but global routes underestimated routed leaf slew by half on
+  one net, and clock-gate and buffer inputs still reach 76 and 96 ps there.
+- Clock arrival: flat timing passes on `trm-route-7`, but 27 south return
+  station registers arrive 50.0 to 53.8 ps after the mean arrival of
+  `u_bank0` and `u_bank1` against 50 ps. The new tree buffers the partition
+  clock pins to balance them and reads 1.5 to 21.9 ps on global routes;
+  the balance costs setup at the return station (-127.0 ps at global route
+  on the `trm-route-5` placement).
+- Timing on the new flow: not closed. The new grid, tree and wire plan
+  change the layout, so setup, hold and flat timing must close again after
+  a routed run with the ECO stages; that run did not fit in the time left.
+- The partition's stage stamps now hold the thread count, as the top's do.
+  Before, a check's make call at 4 threads rebuilt its back end from the
+  tree on (a new router marker appeared); rebuilt at 8 threads, the final
+  DEF matched `bank-route-7` byte for byte, and with the GDS now streamed
+  without a write time the partition passed its sign-off again on that file
+  (`runs/bank_signoff_route_7_restream.txt`). The stamps changed form, so
+  the next make call rebuilds the partition from synthesis, and it must run
+  with `THREADS=8` to repeat `bank-route-7`.
 - The top is therefore not signed off.
 - The top's own logic is 62,784 placed cells after repair (34,551
   synthesized, the size check allows 45,000 in the synthesized netlist):
@@ -113,8 +125,14 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   spine and repair buffers.
 - Timing paths through the SRAMs rest on the kit's typical-only SRAM views
   and are estimates.
-- A surviving mutant at the top (an inverted SRAM clock in the record
-  table) is listed by the mutant check; the bench does not yet tell it.
+- A surviving mutant at the top inverts the clock of the first
+  record-table SRAM (records 0 to 255), and no test at the ports can tell
+  it. Release reads the table at most every second cycle, and the
+  allocator's writes in between leave the SRAM's read data as it is, so the
+  table's output register takes the same entry whether the SRAM clocks on
+  the rising or the falling edge. Only two reads of that SRAM in
+  consecutive cycles would show it, and the design never issues them. The
+  mutant check passes with it (29 of 30).
 
 Runs of the top:
 
@@ -133,6 +151,12 @@ Runs of the top:
   scan inputs' functional input delay in the SDC moved from 0 to 100 ps for
   the sign-off's budget check, which the ten-period multicycle makes
   irrelevant to the layout.
+- `trm-place-17` to `trm-place-20`, `trm-grid-1` and `trm-cts-8` to
+  `trm-cts-10`: the spine wire plan, the new power grid and the new clock
+  tree, each judged at global route or on the floorplan
+  (`runs/top_spine_plan.rst`). `make signoff` at the head of main builds the
+  top with this flow, which has not been run past global route; the flow of
+  commit `8cf4cd2` rebuilds `trm-route-7`.
 
 ## Layout of the repository
 
@@ -167,3 +191,16 @@ sign-off and floorplan check, and the top's flow. `make model` runs the
 protocol models, `make checks` the project's own scan, four-state, Vt and
 final-netlist latency checks, and `make signoff` rebuilds every level to GDS,
 signs it off and runs those checks with flat timing.
+
+`make pin-order` writes the partition's spine pin order
+(`doc/partition_pins.rst`, generated) from its abstract.
+
+`make views` writes the hand-off views into `build/views` from the layouts
+that `make signoff` built (`build/bank` and `build/top`, or `VIEWS_BANK` and
+`VIEWS_TOP`), and fails when one is missing. The document "Integration
+notes" explains them.
+
+| folder | files |
+|---|---|
+| `bank/` | `trm_bank.gds`, `trm_bank.v` (final netlist), `trm_bank.lef`, Liberty `trm_bank_ss.lib`, `_tt.lib`, `_ff.lib`, SPEF `trm_bank_ss.spef`, `_tt.spef`, `_ff.spef`, SDC `trm_bank_func.sdc`, `trm_bank_shift.sdc` |
+| `trm/` | `rhodonite_trm.gds` (partitions merged), `rhodonite_trm.v`, `rhodonite_trm.lef`, timing model `rhodonite_trm_ss.lib`, `_tt.lib`, `_ff.lib`, SPEF `rhodonite_trm_ss.spef`, `_tt.spef`, `_ff.spef` (partitions as black boxes), SDC `rhodonite_trm_func.sdc`, `rhodonite_trm_shift.sdc` |
