@@ -83,6 +83,13 @@ up to 0.79 ns, on buses whose tracks lie more than 40 um from the spine, so
 they get no spine repeater, and on segments through the channel between
 pairs 2 and 3, where the mid station's logic keeps the spine crowded.
 
+.. figure:: ../doc/images/top_placed_spine_plan.png
+   :width: 30%
+
+   The placed top of ``trm-place-20``: the repeaters of each channel stand
+   under their buses' columns, and the spine holds the pin buffers and the
+   3,616 spine repeaters.
+
 ``trm-place-20`` leaves the global route fuller than ``trm-route-5`` did:
 82,292 tracks short on 69,776 gcell edges against 66,112 on 41,453, with M7
 at 69% of its tracks. ``trm-route-5`` routed clean from its figure; this one
