@@ -5,8 +5,8 @@ After ``trm-route-7`` the top's open items were the slew on the spine
 buses, the static drop and the supply-stack DRC, and the clock-pin slew with
 the clock-arrival bound. Each got a new design (``doc/top_floorplan.rst``,
 sections Spine repeaters, Power grid and Clock tree). This record gives the
-runs that judged them before any detailed route. No top has been routed with
-them yet.
+runs that judged them at global route, and the first detailed route of them
+together, which did not close.
 
 Spine buses
 -----------
@@ -92,8 +92,8 @@ pairs 2 and 3, where the mid station's logic keeps the spine crowded.
 
 ``trm-place-20`` leaves the global route fuller than ``trm-route-5`` did:
 82,292 tracks short on 69,776 gcell edges against 66,112 on 41,453, with M7
-at 69% of its tracks. ``trm-route-5`` routed clean from its figure; this one
-is untried.
+at 69% of its tracks. ``trm-route-5`` routed clean from its figure; the
+detailed route of the same plan in ``trm-route-8`` (below) did not.
 
 Power grid
 ----------
@@ -147,9 +147,42 @@ and 96 ps at TT on the global routes. Global routes underestimate leaf slew
 (38 ps against 75 ps routed on one net), so the margin is not yet shown on
 routed wire.
 
+Routed with the committed flow
+------------------------------
+
+``trm-route-8`` ran the committed flow from synthesis to GDS on 8 threads,
+the new grid, tree and wire plan together (805 s). It reached +114.6 ps at
+placement and -189.1 / -13,685.9 / +12.0 ps at global route, with 1,778
+slew misses on the global routes. Detailed routing did not close: the
+router stopped after its first pass with 416,616 markers and reported that
+81,005 nets met in more places than its rounds could part::
+
+    Violations left: 72357 Short on M6, 49949 Short on M7, 29114 Cut Spacing on V6,
+    28811 Short on M2, 20966 Lef58EolKeepOut on M4, 20880 Lef58EolKeepOut on M2, ...
+
+By place, 259,383 markers lie in the south end, 87,338 over the partitions,
+44,413 in the spine and 25,471 in the channels. The plan puts the launch
+buffer of every north-going bus and the landing of every south-going one
+under its track at the south end's top edge, so about 3,500 buffers stand
+in the top rows of the south end, and every driver and load of the south
+end reaches them there. ``trm-route-5`` spread its launches beside their
+drivers and routed clean. The launch and landing sites are the next change:
+spread over the south end's height, under the track or beside the driver.
+The later stages ran on regardless, since the detailed-route stage does not
+stop on markers, and their results mean nothing.
+
+The partition was rebuilt during this run, because its stage stamps now
+hold the thread count, and it came out different from ``bank-route-7``:
+the run's make call named ``BANK_VIEWS`` on its command line for the top,
+make passed it on to the partition's flow, and the partition's constraints
+then left out ``set_driving_cell`` as they do for its timing views. The
+build was put back from a clean build of the same commit, whose final DEF
+and GDS equal those of ``bank-route-7``. ``make signoff`` names no such
+variable.
+
 Not run
 -------
 
-No detailed route, ECO, sign-off or flat timing ran on any of these. The
-slew, drop and clock figures above are estimates on global routes or on the
+No ECO that counts, sign-off or flat timing ran on any of these. The slew,
+drop and clock figures above are estimates on global routes or on the
 floorplan.

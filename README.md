@@ -80,8 +80,12 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   its M6 hops would exceed 170 um. On the global routes of `trm-place-20`
   that left 1,533 pins over (1,088 of them partition pins), against 5,359 for
   the old plan, with setup at -74.5 ps against -80.1 ps
-  (`runs/top_spine_plan.rst`). It is not routed yet, and the remaining
-  misses are on buses whose tracks lie over 40 um from the spine.
+  (`runs/top_spine_plan.rst`). The remaining misses are on buses whose
+  tracks lie over 40 um from the spine. Routed with the new grid and tree
+  (`trm-route-8`), it did not close: the router stopped with 416,616
+  markers, 259,383 of them in the south end, where the plan stands every
+  launch and landing buffer in the top rows. Those sites must spread out
+  before the next run.
 - Static drop at the top: 3.65% on VDD and 3.25% on VSS in `trm-route-7`
   against the top's 1.9% share. Sign-off's solver puts each partition's
   current at the middle and ends of its M5 straps, which lay up to 10.5 um
@@ -154,9 +158,11 @@ Runs of the top:
 - `trm-place-17` to `trm-place-20`, `trm-grid-1` and `trm-cts-8` to
   `trm-cts-10`: the spine wire plan, the new power grid and the new clock
   tree, each judged at global route or on the floorplan
-  (`runs/top_spine_plan.rst`). `make signoff` at the head of main builds the
-  top with this flow, which has not been run past global route; the flow of
-  commit `8cf4cd2` rebuilds `trm-route-7`.
+  (`runs/top_spine_plan.rst`).
+- `trm-route-8`: the flow at the head of main from synthesis, whose detailed
+  route did not close (416,616 markers). `make signoff` at the head of main
+  builds this layout, so it does not reach a routed top that signs off; the
+  flow of commit `8cf4cd2` rebuilds `trm-route-7`.
 
 ## Layout of the repository
 
