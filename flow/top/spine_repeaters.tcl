@@ -156,11 +156,11 @@ proc insert_spine_repeaters {block nets} {
         dict with bus {}
         set hop_start [expr {abs($launch_x - $track)}]
 
-        # A launch in the south end or a channel stands under the bus's track, so the bus leaves on its own column
+        # A launch in the south end or a channel stands under the bus's track, at the driver's height in the south
+        # end, so the bus leaves on its own column and the launches spread over the end's rows
         if {!$from_partition} {
             if {$launch_y < $south} {
                 set launch_x $track
-                set launch_y [expr {$south - 0.8}]
                 set hop_start 0.0
             } else {
                 foreach channel $channels {
@@ -222,10 +222,14 @@ proc insert_spine_repeaters {block nets} {
                     set segment_start $y
                 }
             }
-            # A bus that comes down into the south end lands under its track at the end's top edge, and repair
-            # buffers the spread to its loads there
+            # A bus that comes down into the south end lands under its track at the height of its nearest load
+            # there, and repair buffers the spread to the others
             if {$direction < 0 && $launch_y >= $south && [lindex $side_loads end 1] < $south} {
-                lappend stops [list edge [expr {$south - 0.8}]]
+                set south_ys {}
+                foreach entry $side_loads {
+                    if {[lindex $entry 1] < $south} { lappend south_ys [lindex $entry 1] }
+                }
+                lappend stops [list edge [expr {min($south - 0.8, [tcl::mathfunc::max {*}$south_ys])}]]
             }
             set stops [lsort -real -index 1 $stops]
             if {$direction > 0} { set stops [lreverse $stops] }
