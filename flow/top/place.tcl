@@ -33,8 +33,7 @@ detailed_placement
 
 # Spine repeaters
 # Repair put a repeater every 64 um of spine bus, whatever length limit it had, and the spine cannot take the pins
-# of so many cells. The buses get a track each, a repeater in each channel under it, and one in the spine where a
-# segment with its hops would run longer than planned, and repair leaves them alone.
+# of so many cells. The buses get one repeater per channel instead, and repair leaves them alone.
 insert_spine_repeaters $block [spine_nets $block 50]
 detailed_placement
 
