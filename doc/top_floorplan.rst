@@ -133,12 +133,52 @@ is within the 450 um that the read pipeline allows for one stage.
 Spine repeaters
 ~~~~~~~~~~~~~~~
 
-The flow repeats the spine buses itself (``flow/top/spine_repeaters.tcl``).
-Left to itself, repair put a repeater every 64 um whatever length limit it
-was given, at 65 ps a stage, which puts three times the cells into a bus, and
-the spine could not take the pins of so many cells. The flow therefore plans
-each bus as one track with a few ``BUFx8`` repeaters on it, and repair leaves
-the buses alone.
+The flow repeats the spine buses itself (``flow/top/spine_repeaters.tcl``),
+once a pair pitch. On M7 (12.5 ohm/um and 0.147 fF/um) a 190 um segment
+has 2.4 kohm and 28 fF, whose own delay is about 35 ps, and a ``BUFx8``
+drives it in about 55 ps at the slow corner (``spine_launch1514`` in
+``trm-place-16`` takes 53.4 ps into 28.1 fF). A segment thus costs about
+90 ps, and the 450 um of one pipeline stage take about three of them. Left to
+itself, repair put a repeater every 64 um whatever length limit it was given,
+at 65 ps a stage. That makes the bus slower and puts three times the cells
+into it, and the spine could not take the pins of so many cells.
+
+Each bus gets the following buffers, all ``BUFx8``:
+
+* a launch buffer beside its driver. For a partition output it stands in
+  the spine beside the pin, so that the partition's weak output drives only
+  a few micrometres. Loads beside the driver, or in the south
+  end with it, stay on the driver's net for repair to serve;
+* one repeater in each channel that the bus crosses, where at least 60 um of
+  the bus lie beyond it;
+* a landing buffer where the loads beyond the last repeater are more than
+  four or spread over more than 20 um across the strip, such as the fence
+  logic that takes a done slot. Behind a repeater it stands in the
+  repeater's column at the near edge of its loads, so that the bus keeps its
+  own M7 track down to it, and repair buffers the net behind it.
+
+The repeaters of a channel are spread over its whole width, in columns of
+one bit each row, sorted by the position of the bus's ends so that buses do
+not cross. Kept within 40 um of the spine, they asked for more M7 tracks
+there than it has, and the router detoured them through steps of M6
+and M7 at over twice their length (run ``trm-place-9``). In
+``trm-place-16`` the channels hold 1,647, 1,016 and 742 repeaters, 3.1, 4.9
+and 6.7 um apart.
+
+The buses and their buffers are marked dont_touch through repair. Released
+to setup repair (``trm-place-13``), they were cut into 64 um pieces again,
+18,457 buffers in all, and the global route overflowed. Setup repair at
+placement aims 100 ps past the clock, because the global routes of the
+buses run longer than their estimates where they converge on the pins:
+``trm-place-16`` reads +164.1 ps at placement and +40.2 ps on its global
+routes.
+
+Wire plan
+^^^^^^^^^
+
+The channel repeaters leave 5,614 slew misses on the routed buses
+(``trm-route-7``), so a wire plan was designed and tried. It is not part of
+the flow.
 
 The buses fall into the classes below (widths from the RTL, both station
 groups alike). A pair's partitions share every request lane, so each
@@ -188,7 +228,7 @@ in ``trm-route-7``), against 2,947 M7 tracks across the die. Of those, 1,070
 have a load or driver at the spine within pair 1, and the rest pass over it.
 
 Segment length
-^^^^^^^^^^^^^^
+''''''''''''''
 
 The kit's M6 and M7 carry about 15 ohm/um and 0.21 fF/um once extracted
 (``spine_bus4210`` of ``trm-route-7``: 5.06 kohm and 70 fF over 340 um). A
@@ -207,7 +247,7 @@ about 170 ps. Segments between channel repeaters on one track have no hop
 and may run the full 190 um pair pitch.
 
 Tracks
-^^^^^^
+''''''
 
 Each bus gets one track position for its whole length, a column 0.08 um
 wide, and every buffer of the bus stands under it (channel repeaters,
@@ -219,7 +259,7 @@ not overlap, with 2 um between them. With 1,100 columns on each side the
 3,463 buses of ``trm-place-20`` all found a column.
 
 Repeater sites
-^^^^^^^^^^^^^^
+''''''''''''''
 
 * Launch: beside the driver in the spine for a partition output, so that
   the partition's weak output drives only a few micrometres; under the
@@ -240,19 +280,15 @@ Repeater sites
   spread over more than 20 um across the strip, a landing buffer under the
   track at the near edge of the loads, and repair buffers the net behind it.
 
-The buses and their buffers are marked dont_touch through repair, but for
-the landing and south edge buffers, whose output nets repair buffers.
-Released to setup repair (``trm-place-13``), the buses were cut into 64 um
-pieces again, 18,457 buffers in all, and the global route overflowed.
-Setup repair at placement aims 100 ps past the clock, because the global
-routes of the buses run longer than their estimates where they converge on
-the pins.
-
 The plan was judged at global route, on the floorplan of ``trm-route-5``
 (``runs/top_spine_plan.rst``). In ``trm-place-20`` it took the slew misses
 on the global routes from 5,359 to 1,533, with setup at -74.5 ps against
--80.1 ps, but it has not met the limit yet, and no top has been routed
-with it.
+-80.1 ps. Its detailed routes did not close: with every launch and landing
+in the south end's top rows the router stopped at 416,616 markers
+(``trm-route-8``), and with them spread over the south end at 113,192,
+most of them M6 shorts and V6 cut spacing around the spine repeaters' hops
+(``trm-route-9``). The flow therefore keeps the channel repeaters above, and
+the plan waits for repeater sites whose hops the M6 tracks can carry.
 
 Pins
 ----

@@ -118,9 +118,12 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   tree on (a new router marker appeared); rebuilt at 8 threads, the final
   DEF matched `bank-route-7` byte for byte, and with the GDS now streamed
   without a write time the partition passed its sign-off again on that file
-  (`runs/bank_signoff_route_7_restream.txt`). The stamps changed form, so
-  the next make call rebuilds the partition from synthesis, and it must run
-  with `THREADS=8` to repeat `bank-route-7`.
+  (`runs/bank_signoff_route_7_restream.txt`). The default thread count is
+  now 8, and a clean build of commit `b49a435` at 8 threads gave the final
+  DEF of `bank-route-7` byte for byte. A make call that names `BANK_VIEWS`
+  on its command line passes it on to the partition's flow, whose
+  constraints then drop `set_driving_cell` as they do for its timing views,
+  and the partition comes out different (seen in `trm-route-8`).
 - The top is therefore not signed off.
 - The top's own logic is 62,784 placed cells after repair (34,551
   synthesized, the size check allows 45,000 in the synthesized netlist):
