@@ -22,9 +22,9 @@ The RTL is frozen at commit `778e15b` (specification, section "RTL freeze").
 runs are named as in `runs/`, where the run table gives each one's settings.
 The top's layout figures come from run `trm-route-7`, built with the flow of
 commit `8cf4cd2` (see "Runs of the top" below). The flow has since taken a
-new power grid, clock tree and spine wire plan (commits `6e7d05e` to
-`42f9b59`), which were judged only up to global route; their estimates are
-given beside the routed figures and marked so.
+new power grid and clock tree (commits `6e7d05e` and `f6033eb`), judged up
+to global route; their estimates are given beside the routed figures and
+marked so. A spine wire plan was tried and taken out again (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ given beside the routed figures and marked so.
 | partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
 | top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (setup worst at SS, hold worst at FF) | `trm-route-7` sign-off |
 | top static IR drop | 1.9% share of 3% | 3.65% on VDD, 3.25% on VSS, with the partitions' power; estimate on the new grid 0.62% on each rail | `trm-route-7` sign-off; floorplan experiment `trm-grid-1` |
-| top slew limits | Liberty's | 5,614 pins over at SS, all on spine buses; estimate with the wire plan 1,533 on the global routes | `trm-route-7` sign-off; `trm-place-20` global route |
+| top slew limits | Liberty's | 5,614 pins over at SS, all on spine buses (a wire plan reached 1,533 on global routes but did not route) | `trm-route-7` sign-off; `trm-place-20`, `trm-route-9` |
 | top clock-pin slew at TT | 60 ps | 72.45 ps on 13 of 10,039 pins; estimate with the new tree 33.9 ps on the global routes | `trm-route-7` sign-off; `trm-cts-10` global route |
 | flat timing across both levels | met | met in both modes: setup +22.3 ps at SS, hold +2.0 ps at FF (func) | `trm-route-7` with `bank-route-7` |
 | clock arrival of top registers at partition pins | within 50 ps of the partition's mean | up to 53.8 ps at SS (27 south return station registers over); estimate with the new tree +21.9 ps | `trm-route-7` with `bank-route-7`; `trm-cts-10` global route |
@@ -80,12 +80,12 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   its M6 hops would exceed 170 um. On the global routes of `trm-place-20`
   that left 1,533 pins over (1,088 of them partition pins), against 5,359 for
   the old plan, with setup at -74.5 ps against -80.1 ps
-  (`runs/top_spine_plan.rst`). The remaining misses are on buses whose
-  tracks lie over 40 um from the spine. Routed with the new grid and tree
-  (`trm-route-8`), it did not close: the router stopped with 416,616
-  markers, 259,383 of them in the south end, where the plan stands every
-  launch and landing buffer in the top rows. Those sites must spread out
-  before the next run.
+  (`runs/top_spine_plan.rst`). Its detailed routes did not close
+  (`trm-route-8`, 416,616 markers with every launch and landing in the
+  south end's top rows; `trm-route-9`, 113,192 with them spread, mostly M6
+  shorts and V6 cut spacing around the spine repeaters' hops), so the flow
+  keeps the channel repeaters, and the slew stays open with the figure of
+  `trm-route-7`. The plan is the first of the three attempts.
 - Static drop at the top: 3.65% on VDD and 3.25% on VSS in `trm-route-7`
   against the top's 1.9% share. Sign-off's solver puts each partition's
   current at the middle and ends of its M5 straps, which lay up to 10.5 um
@@ -162,9 +162,12 @@ Runs of the top:
   `trm-cts-10`: the spine wire plan, the new power grid and the new clock
   tree, each judged at global route or on the floorplan
   (`runs/top_spine_plan.rst`).
-- `trm-route-8`: the flow at the head of main from synthesis, whose detailed
-  route did not close (416,616 markers). `make signoff` at the head of main
-  builds this layout, so it does not reach a routed top that signs off; the
+- `trm-route-8` and `trm-route-9`: the wire plan with the new grid and tree,
+  from synthesis; their detailed routes did not close (416,616 and 113,192
+  markers), and the flow went back to the channel repeaters.
+- `trm-route-10`: the flow at the head of main (channel repeaters, new grid,
+  new tree): -31.2 ps setup and -0.3 ps hold at global route. `make signoff`
+  at the head of main builds this layout; it has not been signed off. The
   flow of commit `8cf4cd2` rebuilds `trm-route-7`.
 
 ## Layout of the repository
