@@ -171,7 +171,21 @@ spread over the south end's height, under the track or beside the driver.
 The later stages ran on regardless, since the detailed-route stage does not
 stop on markers, and their results mean nothing.
 
-The partition was rebuilt during this run, because its stage stamps now
+``trm-route-9`` put each launch under its track at its driver's height and
+each south landing at its nearest load, so that they spread over the south
+end. Setup at global route was -140.9 ps (TNS -3,227 ps) with 3,220 slew
+misses, and the detailed route still stopped, at 113,192 markers: 21,958
+M6 shorts, 20,409 V6 cut spacings and 10,749 M7 shorts lead, around the
+3,661 spine repeaters, each of which takes two M6 hops and their V6 cuts
+beside the grid's stacks. ``trm-route-10`` ran the same flow with the
+channel repeaters of ``trm-route-5`` in place of the plan: -31.2 ps setup,
+-0.3 ps hold and TNS -267 ps at global route (4,545 slew misses), and its
+detailed route converged (146 markers after seven iterations). The flow
+keeps the channel repeaters, and the plan waits for repeater sites whose M6
+hops the tracks can carry, for example fewer spine repeaters placed only on
+the buses that miss, or buffers in the channels on short spurs.
+
+The partition was rebuilt during ``trm-route-8``, because its stage stamps now
 hold the thread count, and it came out different from ``bank-route-7``:
 the run's make call named ``BANK_VIEWS`` on its command line for the top,
 make passed it on to the partition's flow, and the partition's constraints
