@@ -180,7 +180,7 @@ M6 shorts, 20,409 V6 cut spacings and 10,749 M7 shorts lead, around the
 beside the grid's stacks. ``trm-route-10`` ran the same flow with the
 channel repeaters of ``trm-route-5`` in place of the plan: -31.2 ps setup,
 -0.3 ps hold and TNS -267 ps at global route (4,545 slew misses), and its
-detailed route converged (146 markers after seven iterations). The flow
+detailed route closed with no marker in 1,394 s. The flow
 keeps the channel repeaters, and the plan waits for repeater sites whose M6
 hops the tracks can carry, for example fewer spine repeaters placed only on
 the buses that miss, or buffers in the channels on short spurs.

@@ -166,7 +166,8 @@ Runs of the top:
   from synthesis; their detailed routes did not close (416,616 and 113,192
   markers), and the flow went back to the channel repeaters.
 - `trm-route-10`: the flow at the head of main (channel repeaters, new grid,
-  new tree): -31.2 ps setup and -0.3 ps hold at global route. `make signoff`
+  new tree): -31.2 ps setup and -0.3 ps hold at global route, and no router
+  marker after detailed routing (1,394 s). `make signoff`
   at the head of main builds this layout; it has not been signed off. The
   flow of commit `8cf4cd2` rebuilds `trm-route-7`.
 
