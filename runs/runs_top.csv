@@ -44,4 +44,4 @@ trm-grid-1,trm,floorplan,,,,,0,,,,"new power grid, static drop estimate 0.62% on
 trm-route-8,trm,detailed route,-189.1,-13685.9,12.0,,416616,,,,"committed flow from synthesis with the new grid, tree and wire plan; global route figures; detailed route stopped after its first pass with 416616 markers, 259383 of them in the south end where every launch and landing stands at the top edge; not usable; see top_spine_plan.rst"
 trm-route-9,trm,detailed route,-140.9,-3227.0,10.5,,113192,,,,"wire plan with launches at their drivers' height and south landings at their nearest load; 3220 slew misses at global route; detailed route left 113192 markers (M6 shorts, V6 cut spacing); not usable; see top_spine_plan.rst"
 trm-route-10,trm,global route,-31.2,-267.1,-0.3,,,,,,"the flow at the head of main: channel repeaters of trm-route-5 with the new grid and clock tree; 4545 slew misses at global route"
-trm-route-10,trm,detailed route,,,,,0,,,,"router 0 markers in 1394 s"
+trm-route-10,trm,detailed route,,,,,0,,,,"router 0 markers in 1394 s; sign-off static drop 0.68% VDD, 0.62% VSS on this layout (top_signoff_route_10_ir.txt)"

@@ -36,7 +36,7 @@ marked so. A spine wire plan was tried and taken out again (below).
 | partition utilization at start | 52% | 53.3% placed, 56.1% routed | `bank-route-7` |
 | partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
 | top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (setup worst at SS, hold worst at FF) | `trm-route-7` sign-off |
-| top static IR drop | 1.9% share of 3% | 3.65% on VDD, 3.25% on VSS, with the partitions' power; estimate on the new grid 0.62% on each rail | `trm-route-7` sign-off; floorplan experiment `trm-grid-1` |
+| top static IR drop | 1.9% share of 3% | 0.68% on VDD, 0.62% on VSS on the new grid, with the partitions' power (3.65% and 3.25% on the old grid) | sign-off's power and IR checks on `trm-route-10` after detailed routing, before its ECO; `trm-route-7` |
 | top slew limits | Liberty's | 5,614 pins over at SS, all on spine buses (a wire plan reached 1,533 on global routes but did not route) | `trm-route-7` sign-off; `trm-place-20`, `trm-route-9` |
 | top clock-pin slew at TT | 60 ps | 72.45 ps on 13 of 10,039 pins; estimate with the new tree 33.9 ps on the global routes | `trm-route-7` sign-off; `trm-cts-10` global route |
 | flat timing across both levels | met | met in both modes: setup +22.3 ps at SS, hold +2.0 ps at FF (func) | `trm-route-7` with `bank-route-7` |
@@ -86,13 +86,14 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   shorts and V6 cut spacing around the spine repeaters' hops), so the flow
   keeps the channel repeaters, and the slew stays open with the figure of
   `trm-route-7`. The plan is the first of the three attempts.
-- Static drop at the top: 3.65% on VDD and 3.25% on VSS in `trm-route-7`
-  against the top's 1.9% share. Sign-off's solver puts each partition's
-  current at the middle and ends of its M5 straps, which lay up to 10.5 um
-  of thin M5 from a stack. The new grid puts narrow M8 rows through every
-  partition's middle and ends, placed from the partitions, and reads 0.62%
-  on each rail in a floorplan experiment with sign-off's solver and
-  resistances (`trm-grid-1`). Not yet routed or signed off.
+- Static drop at the top, closed on the new grid: sign-off's power and IR
+  checks read 0.68% on VDD and 0.62% on VSS on `trm-route-10` after
+  detailed routing (power 232.75 mW with each partition at its own run's
+  24.28 mW), against 3.65% and 3.25% on the old grid of `trm-route-7`. The
+  grid puts narrow M8 rows through every partition's middle and ends,
+  where sign-off's solver puts each partition's current. The figure comes
+  from the layout before the ECO stages, which add a few cells; the whole
+  sign-off of the final layout has not run.
 - DRC of the top (`trm-route-7`): 1,084 M6 shapes wider than 0.64 um and
   190 V7 enclosures, all in the supply via stacks under the 1.6 um M8
   straps. The new grid's stacks keep M6 to 0.6 um, and the kit's deck finds
