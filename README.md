@@ -37,8 +37,8 @@ marked so. A spine wire plan was tried and taken out again (below).
 | partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
 | top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (setup worst at SS, hold worst at FF) | `trm-route-7` sign-off |
 | top static IR drop | 1.9% share of 3% | 0.68% on VDD, 0.62% on VSS on the new grid, with the partitions' power (3.65% and 3.25% on the old grid) | sign-off's power and IR checks on `trm-route-10` after detailed routing, before its ECO; `trm-route-7` |
-| top slew limits | Liberty's | 5,614 pins over at SS, all on spine buses (a wire plan reached 1,533 on global routes but did not route) | `trm-route-7` sign-off; `trm-place-20`, `trm-route-9` |
-| top clock-pin slew at TT | 60 ps | 72.45 ps on 13 of 10,039 pins; estimate with the new tree 33.9 ps on the global routes | `trm-route-7` sign-off; `trm-cts-10` global route |
+| top slew limits | Liberty's | 5,271 pins over at SS, all on spine buses (a wire plan reached 1,533 on global routes but did not route) | sign-off on `trm-route-10` after detailed routing; `trm-place-20`, `trm-route-9` |
+| top clock-pin slew at TT | 60 ps | 39.1 ps worst of 10,039 pins with the new tree (72.45 ps with the old one) | sign-off's clock check on `trm-route-10` after detailed routing; `trm-route-7` |
 | flat timing across both levels | met | met in both modes: setup +22.3 ps at SS, hold +2.0 ps at FF (func) | `trm-route-7` with `bank-route-7` |
 | clock arrival of top registers at partition pins | within 50 ps of the partition's mean | up to 53.8 ps at SS (27 south return station registers over); estimate with the new tree +21.9 ps | `trm-route-7` with `bank-route-7`; `trm-cts-10` global route |
 | SLVT share | at most 35% of cells | partition 2.9%, top 8.5% | `bank-route-7`, `trm-route-7` |
@@ -100,11 +100,12 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   no M6 width, via spacing or via enclosure marker in the grid on the
   floorplan; the V7 enclosures appeared only after routing, so a routed run
   must show them gone.
-- Clock-pin slew at TT: 13 register clock pins at up to 72.45 ps against
-  60 ps in `trm-route-7`. The new tree (smaller leaves, split clock-gate
-  nets, 45 ps aim at SS) reads 33.9 ps at TT on the global routes of
-  `trm-cts-10`, but global routes underestimated routed leaf slew by half on
-  one net, and clock-gate and buffer inputs still reach 76 and 96 ps there.
+- Clock-pin slew, closed with the new tree (smaller leaves, split
+  clock-gate nets, 45 ps aim at SS): sign-off's clock check reads 39.1 ps
+  worst at TT against 60 ps on `trm-route-10` after detailed routing
+  (`runs/top_signoff_route_10_timing.txt`), against 72.45 ps in
+  `trm-route-7`; its pending row goes. The final layout after the ECO
+  stages has not had its whole sign-off.
 - Clock arrival: flat timing passes on `trm-route-7`, but 27 south return
   station registers arrive 50.0 to 53.8 ps after the mean arrival of
   `u_bank0` and `u_bank1` against 50 ps. The new tree buffers the partition
