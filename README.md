@@ -94,12 +94,12 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   where sign-off's solver puts each partition's current. The figure comes
   from the layout before the ECO stages, which add a few cells; the whole
   sign-off of the final layout has not run.
-- DRC of the top (`trm-route-7`): 1,084 M6 shapes wider than 0.64 um and
-  190 V7 enclosures, all in the supply via stacks under the 1.6 um M8
-  straps. The new grid's stacks keep M6 to 0.6 um, and the kit's deck finds
-  no M6 width, via spacing or via enclosure marker in the grid on the
-  floorplan; the V7 enclosures appeared only after routing, so a routed run
-  must show them gone.
+- DRC of the top, closed on the new grid: sign-off's deck finds no judged
+  marker on `trm-route-10` after detailed routing, on the 316 of 1,577
+  windows that it draws (`runs/top_signoff_route_10_drc.txt`), where
+  `trm-route-7` had 1,084 M6.W.2 and 190 V7.M7.EN.1 in the supply stacks.
+  Its pending row goes. The final layout after the ECO stages has not been
+  run through the deck.
 - Clock-pin slew, closed with the new tree (smaller leaves, split
   clock-gate nets, 45 ps aim at SS): sign-off's clock check reads 39.1 ps
   worst at TT against 60 ps on `trm-route-10` after detailed routing
