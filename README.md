@@ -35,7 +35,7 @@ marked so. A spine wire plan was tried and taken out again (below).
 | partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted | `bank-route-7` sign-off, run again on its restreamed GDS |
 | partition utilization at start | 52% | 53.3% placed, 56.1% routed | `bank-route-7` |
 | partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
-| top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (setup worst at SS, hold worst at FF) | `trm-route-7` sign-off |
+| top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (`trm-route-7`); with the new grid and tree, setup -5.6 ps at SS on 2 endpoints, hold met (`trm-route-10`) | `trm-route-7` sign-off; `trm-route-10` sign-off subset |
 | top static IR drop | 1.9% share of 3% | 0.68% on VDD, 0.62% on VSS on the new grid, with the partitions' power (3.65% and 3.25% on the old grid) | sign-off's power and IR checks on `trm-route-10` after detailed routing, before its ECO; `trm-route-7` |
 | top slew limits | Liberty's | 5,271 pins over at SS, all on spine buses (a wire plan reached 1,533 on global routes but did not route) | sign-off on `trm-route-10` after detailed routing; `trm-place-20`, `trm-route-9` |
 | top clock-pin slew at TT | 60 ps | 39.1 ps worst of 10,039 pins with the new tree (72.45 ps with the old one) | sign-off's clock check on `trm-route-10` after detailed routing; `trm-route-7` |
@@ -112,9 +112,14 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   clock pins to balance them and reads 1.5 to 21.9 ps on global routes;
   the balance costs setup at the return station (-127.0 ps at global route
   on the `trm-route-5` placement).
-- Timing on the new flow: not closed. The new grid, tree and wire plan
-  change the layout, so setup, hold and flat timing must close again after
-  a routed run with the ECO stages; that run did not fit in the time left.
+- Timing on the new flow: `trm-route-10` (the flow at the head of main)
+  routed with no marker and passes hold in both modes at every corner, but
+  misses setup at SS by 5.6 ps on two write-data bits of port 3 into pair 2
+  (TNS -11.0 ps), through a spine bus stage of 265 ps, the same wire that
+  misses the slew limit (`runs/top_route_10.rst`). Its sign-off ran on a
+  subset of checks (structure, placement, routing, LVS, grid, parasitics,
+  slack, corners, electrical, clocks, power, IR, constraints, exceptions,
+  macros); the whole run and the DRC deck on its final layout did not.
 - The partition's stage stamps now hold the thread count, as the top's do.
   Before, a check's make call at 4 threads rebuilt its back end from the
   tree on (a new router marker appeared); rebuilt at 8 threads, the final
