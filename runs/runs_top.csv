@@ -45,3 +45,4 @@ trm-route-8,trm,detailed route,-189.1,-13685.9,12.0,,416616,,,,"committed flow f
 trm-route-9,trm,detailed route,-140.9,-3227.0,10.5,,113192,,,,"wire plan with launches at their drivers' height and south landings at their nearest load; 3220 slew misses at global route; detailed route left 113192 markers (M6 shorts, V6 cut spacing); not usable; see top_spine_plan.rst"
 trm-route-10,trm,global route,-31.2,-267.1,-0.3,,,,,,"the flow at the head of main: channel repeaters of trm-route-5 with the new grid and clock tree; 4545 slew misses at global route"
 trm-route-10,trm,detailed route,,,,,0,,,,"router 0 markers in 1394 s; sign-off static drop 0.68% VDD, 0.62% VSS on this layout (top_signoff_route_10_ir.txt)"
+trm-route-10,trm,sign-off,-5.6,-11.0,2.3,,0,9447,62153,,"sign-off subset on the final layout: setup -5.6 ps at SS (2 spine bus endpoints), hold met; routing, LVS, grid, IR (0.67% VDD, 0.62% VSS), clocks (clock-pin slew under 60 ps at TT) pass; 5271 slew misses on spine buses; see top_route_10.rst"

@@ -41,13 +41,13 @@ Figures by stage
      - -5.6 ps (2 endpoints, TNS -11.0 ps)
    * - sign-off of the final layout, hold
      - -1.7 ps at FF
-     - met in both modes at every corner
+     - +2.3 ps, met in both modes at every corner
    * - static drop, VDD / VSS
      - 3.65% / 3.25% (``trm-route-7``)
      - 0.67% / 0.62%
    * - clock-pin slew at TT
      - 72.45 ps (``trm-route-7``)
-     - 39.1 ps (detailed-routed layout)
+     - under 60 ps at every pin (39.1 ps on the detailed-routed layout)
    * - DRC in the supply stacks
      - 1,084 M6.W.2, 190 V7.M7.EN.1 (``trm-route-7``)
      - none judged (detailed-routed layout, 316 windows)
@@ -55,10 +55,12 @@ Figures by stage
      - 5,614 pins (``trm-route-7``)
      - 5,271 pins
 
-The sign-off figures of the final layout come from
+The sign-off subset on the final layout passed structure, placement,
+routing, LVS, the grid, macros, parasitics, power, IR, corners, clocks,
+constraints, exceptions and the SDC checks. The figures come from
 ``signoff run signoff/trm.toml --only structure,placement,routing,lvs,grid,parasitics,slack,corners,electrical,clocks,power,ir,constrained,sdc,exceptions,macros,antenna``
-(``runs/top_signoff_route_10_final.txt``). The clock slew and DRC figures
-come from the runs on the detailed-routed layout before the ECO stages
+(``runs/top_signoff_route_10_final.txt``). The DRC figures come from the
+run on the detailed-routed layout before the ECO stages
 (``runs/top_signoff_route_10_timing.txt``, ``runs/top_signoff_route_10_drc.txt``).
 
 Remaining setup paths
