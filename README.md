@@ -39,8 +39,8 @@ marked so. A spine wire plan was tried and taken out again (below).
 | top static IR drop | 1.9% share of 3% | 0.68% on VDD, 0.62% on VSS on the new grid, with the partitions' power (3.65% and 3.25% on the old grid) | sign-off's power and IR checks on `trm-route-10` after detailed routing, before its ECO; `trm-route-7` |
 | top slew limits | Liberty's | 5,271 pins over at SS, all on spine buses (a wire plan reached 1,533 on global routes but did not route) | sign-off on `trm-route-10` after detailed routing; `trm-place-20`, `trm-route-9` |
 | top clock-pin slew at TT | 60 ps | 39.1 ps worst of 10,039 pins with the new tree (72.45 ps with the old one) | sign-off's clock check on `trm-route-10` after detailed routing; `trm-route-7` |
-| flat timing across both levels | met | met in both modes: setup +22.3 ps at SS, hold +2.0 ps at FF (func) | `trm-route-7` with `bank-route-7` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | up to 53.8 ps at SS (27 south return station registers over); estimate with the new tree +21.9 ps | `trm-route-7` with `bank-route-7`; `trm-cts-10` global route |
+| flat timing across both levels | met | met in both modes: setup +24.7 ps at SS, hold +2.9 ps at FF (func); `trm-route-7`: +22.3 and +2.0 ps | `trm-route-10` with `bank-route-7` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -18.0 to +32.9 ps at SS with the new tree (`trm-route-7`: up to 53.8 ps, 27 registers over) | `trm-route-10` with `bank-route-7` |
 | SLVT share | at most 35% of cells | partition 2.9%, top 8.5% | `bank-route-7`, `trm-route-7` |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | `trm-route-7` |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | CI at 0a02a7d; `trm-route-5` sign-off |
@@ -106,12 +106,11 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   (`runs/top_signoff_route_10_timing.txt`), against 72.45 ps in
   `trm-route-7`; its pending row goes. The final layout after the ECO
   stages has not had its whole sign-off.
-- Clock arrival: flat timing passes on `trm-route-7`, but 27 south return
-  station registers arrive 50.0 to 53.8 ps after the mean arrival of
-  `u_bank0` and `u_bank1` against 50 ps. The new tree buffers the partition
-  clock pins to balance them and reads 1.5 to 21.9 ps on global routes;
-  the balance costs setup at the return station (-127.0 ps at global route
-  on the `trm-route-5` placement).
+- Clock arrival, closed with the new tree: on `trm-route-10` every top
+  register at a partition pin arrives within -18.0 to +32.9 ps of its
+  partition's mean at SS (bound 50 ps), and flat timing passes in both
+  modes (`runs/flat_timing_trm_route_10.txt`). In `trm-route-7` 27 south
+  return station registers were up to 53.8 ps late. Its pending row goes.
 - Timing on the new flow: `trm-route-10` (the flow at the head of main)
   routed with no marker and passes hold in both modes at every corner, but
   misses setup at SS by 5.6 ps on two write-data bits of port 3 into pair 2
