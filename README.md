@@ -20,11 +20,11 @@ logic on the left, the two SRAM columns facing the corridor between them.
 The RTL is frozen at commit `778e15b` (specification, section "RTL freeze").
 "CI at 0a02a7d" is `make ci` run from a clean clone of commit 0a02a7d; other
 runs are named as in `runs/`, where the run table gives each one's settings.
-The top's layout figures come from run `trm-route-7`, built with the flow of
-commit `8cf4cd2` (see "Runs of the top" below). The flow has since taken a
-new power grid and clock tree (commits `6e7d05e` and `f6033eb`), judged up
-to global route; their estimates are given beside the routed figures and
-marked so. A spine wire plan was tried and taken out again (below).
+The top's layout figures come from run `trm-route-10`, built with the flow
+of commit `fe8f76d` (the flow at the head of main: a new power grid and
+clock tree), and from `trm-route-7`, built with the flow of commit `8cf4cd2`,
+where a row names it (see "Runs of the top" below). A spine wire plan was
+tried in between and taken out again.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -66,26 +66,10 @@ Closed:
 - The testbench's twelve runs pass on the RTL in both simulators, with the
   figures above, and mutants and coverage pass at both levels.
 - The protocol models pass (`make model`, outside CI).
-- The project's own checks pass on the final layouts: scan shift through
-  all 20 chains, the four-state reset, the Vt share and the read latency on
-  the final netlists of both levels.
-
-Open (the sign-off items also stand in `signoff/pending` with figure and cause):
-
-- Slew on the spine buses: 5,614 pins over the limit at SS in
-  `trm-route-7`, on segments of 250 to 450 um of routed wire. The flow now
-  plans the buses (document "Top floorplan", Spine repeaters): a track
-  column for each bus, inner columns for buses with spine loads, every
-  buffer under its track, and repeaters in the spine where a segment with
-  its M6 hops would exceed 170 um. On the global routes of `trm-place-20`
-  that left 1,533 pins over (1,088 of them partition pins), against 5,359 for
-  the old plan, with setup at -74.5 ps against -80.1 ps
-  (`runs/top_spine_plan.rst`). Its detailed routes did not close
-  (`trm-route-8`, 416,616 markers with every launch and landing in the
-  south end's top rows; `trm-route-9`, 113,192 with them spread, mostly M6
-  shorts and V6 cut spacing around the spine repeaters' hops), so the flow
-  keeps the channel repeaters, and the slew stays open with the figure of
-  `trm-route-7`. The plan is the first of the three attempts.
+- The project's own checks pass on the final layouts of `trm-route-7` and
+  `bank-route-7`: scan shift through all 20 chains, the four-state reset,
+  the Vt share and the read latency on the final netlists of both levels.
+  They have not run on `trm-route-10`.
 - Static drop at the top, closed on the new grid: sign-off's power and IR
   checks read 0.68% on VDD and 0.62% on VSS on `trm-route-10` after
   detailed routing (power 232.75 mW with each partition at its own run's
@@ -111,6 +95,23 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   partition's mean at SS (bound 50 ps), and flat timing passes in both
   modes (`runs/flat_timing_trm_route_10.txt`). In `trm-route-7` 27 south
   return station registers were up to 53.8 ps late. Its pending row goes.
+
+Open (the sign-off items also stand in `signoff/pending` with figure and cause):
+
+- Slew on the spine buses: 5,271 pins over the limit at SS in
+  `trm-route-10` (5,614 in `trm-route-7`), on segments of 250 to 450 um of routed wire. The flow now
+  plans the buses (document "Top floorplan", Spine repeaters): a track
+  column for each bus, inner columns for buses with spine loads, every
+  buffer under its track, and repeaters in the spine where a segment with
+  its M6 hops would exceed 170 um. On the global routes of `trm-place-20`
+  that left 1,533 pins over (1,088 of them partition pins), against 5,359 for
+  the old plan, with setup at -74.5 ps against -80.1 ps
+  (`runs/top_spine_plan.rst`). Its detailed routes did not close
+  (`trm-route-8`, 416,616 markers with every launch and landing in the
+  south end's top rows; `trm-route-9`, 113,192 with them spread, mostly M6
+  shorts and V6 cut spacing around the spine repeaters' hops), so the flow
+  keeps the channel repeaters, and the slew stays open with the figure of
+  `trm-route-7`. The plan is the first of the three attempts.
 - Timing on the new flow: `trm-route-10` (the flow at the head of main)
   routed with no marker and passes hold in both modes at every corner, but
   misses setup at SS by 5.6 ps on two write-data bits of port 3 into pair 2
