@@ -99,19 +99,17 @@ Closed:
 Open (the sign-off items also stand in `signoff/pending` with figure and cause):
 
 - Slew on the spine buses: 5,271 pins over the limit at SS in
-  `trm-route-10` (5,614 in `trm-route-7`), on segments of 250 to 450 um of routed wire. The flow now
-  plans the buses (document "Top floorplan", Spine repeaters): a track
-  column for each bus, inner columns for buses with spine loads, every
-  buffer under its track, and repeaters in the spine where a segment with
-  its M6 hops would exceed 170 um. On the global routes of `trm-place-20`
-  that left 1,533 pins over (1,088 of them partition pins), against 5,359 for
-  the old plan, with setup at -74.5 ps against -80.1 ps
-  (`runs/top_spine_plan.rst`). Its detailed routes did not close
-  (`trm-route-8`, 416,616 markers with every launch and landing in the
-  south end's top rows; `trm-route-9`, 113,192 with them spread, mostly M6
-  shorts and V6 cut spacing around the spine repeaters' hops), so the flow
-  keeps the channel repeaters, and the slew stays open with the figure of
-  `trm-route-7`. The plan is the first of the three attempts.
+  `trm-route-10` (5,614 in `trm-route-7`), on segments of 250 to 450 um of
+  routed wire, with repeaters once a channel. A wire plan (document "Top
+  floorplan", Wire plan: a track column for each bus, inner columns for
+  buses with spine loads, repeaters in the spine where a segment with its
+  M6 hops would exceed 170 um) left 1,533 pins over on the global routes of
+  `trm-place-20`, but its detailed routes did not close (`trm-route-8`,
+  416,616 markers with every launch and landing in the south end's top
+  rows; `trm-route-9`, 113,192 with them spread, mostly M6 shorts and V6 cut
+  spacing around the spine repeaters' hops), so the flow keeps the channel
+  repeaters (`runs/top_spine_plan.rst`). The plan is the first of the three
+  attempts.
 - Timing on the new flow: `trm-route-10` (the flow at the head of main)
   routed with no marker and passes hold in both modes at every corner, but
   misses setup at SS by 5.6 ps on two write-data bits of port 3 into pair 2
