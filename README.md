@@ -28,7 +28,7 @@ tried in between and taken out again.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency`, CI at 0a02a7d; `check-latency-top` on `trm-route-7` with `bank-route-7` |
+| uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency`, CI at 0a02a7d; `check-latency-top` on `trm-route-7` and `trm-route-10` with `bank-route-7` |
 | sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload`, CI at 0a02a7d |
 | allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1`, CI at 0a02a7d |
 | `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,911 cells synthesized) | `bank-synth-1`, `bank-route-7` |
@@ -69,7 +69,10 @@ Closed:
 - The project's own checks pass on the final layouts of `trm-route-7` and
   `bank-route-7`: scan shift through all 20 chains, the four-state reset,
   the Vt share and the read latency on the final netlists of both levels.
-  They have not run on `trm-route-10`.
+  On `trm-route-10` scan shift (20 chains, 0 mismatches), the Vt share
+  (SLVT 8.23%) and the read latency (8 cycles at all four pairs) pass
+  (`runs/checks_trm_route_10.txt`); the four-state reset check did not run
+  on it.
 - Static drop at the top, closed on the new grid: sign-off's power and IR
   checks read 0.68% on VDD and 0.62% on VSS on `trm-route-10` after
   detailed routing (power 232.75 mW with each partition at its own run's
