@@ -14,7 +14,7 @@ the channel between pairs 2 and 3.
 .. figure:: images/top_placement.png
    :width: 30%
 
-   The placed top of run ``trm-place-16``. The partitions are the light
+   The placed top of run ``trm-route-10``. The partitions are the light
    blocks and the top's cells are grey: the south end, the mid station in the
    channel between pairs 2 and 3 and the spine beside it, the columns of
    repeaters in the channels and the pin buffers along the spine. The three
@@ -796,7 +796,7 @@ along the buses, so this stays open.
 .. figure:: images/top_routed.png
    :width: 30%
 
-   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-5``, before
+   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-10``, before
    the ECO and fill. The buses' M7 covers the partitions from the south end
    to pair 3.
 

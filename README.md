@@ -48,6 +48,9 @@ tried in between and taken out again.
 
 ![Routed top, M6 and M7](doc/images/top_routed.png)
 
+M6 (blue) and M7 (pink) of the routed top of run `trm-route-10`, before its
+ECO stages and fill.
+
 ## What is closed and what is open
 
 Closed:
