@@ -465,7 +465,10 @@ the south return station from a partition. It had used the late capture
 edge that the balance removes, so the timing ECO after routing has more to
 do. Nets that cross a record-table SRAM and one 211 um leaf buffer net
 (``clknet_leaf_16_clk``) still reach 96 ps at TT at buffer inputs. These
-runs were not detailed-routed, and no sign-off ran on them.
+runs were not detailed-routed. The routed top of ``trm-route-10``, built
+with this tree, met sign-off's clock-pin slew limit at TT, and every top
+register at a partition pin arrived within -18.0 to +32.9 ps of its
+partition's mean at SS (``runs/top_route_10.rst``).
 
 Power grid
 ----------
@@ -683,7 +686,9 @@ the floorplan of the ``trm-route-7`` netlist with the top's cells at their
 sign-off's layer resistances and M9 sources, 24.28 mW in each partition,
 1 mW in each SRAM and 39 mW spread over the top's cells by area. The same
 set-up on the old grid gave ``trm-route-7``'s sign-off figures (3.65% and
-3.24%). It has not yet been run through the routed flow and sign-off.
+3.24%). Routed in ``trm-route-10``, the grid reads 0.67% on VDD and 0.62%
+on VSS at sign-off, and the deck finds no judged marker in its stacks on the
+detailed-routed layout (``runs/top_route_10.rst``).
 
 .. list-table::
    :header-rows: 1
