@@ -105,11 +105,12 @@ the rest of the south end dropped 8 mV at most.
 Spine, channels and stations
 ----------------------------
 
-The spine and the channels are kept for the buses. During global placement
-soft placement blockages cover them, so the synthesized logic has two places
-to go:
+The spine, the channels and the south band (the top 8.64 um of the south
+end, see "South band" below) are kept for the buses. During global
+placement soft placement blockages cover them, so the synthesized logic has
+two places to go:
 
-* the south end;
+* the south end below the band;
 * the mid station region, made of the whole channel between pairs 2 and 3
   and the spine from the middle of pair 2 to the middle of pair 3.
 
@@ -151,6 +152,8 @@ Each bus gets the following buffers, all ``BUFx8``:
   end with it, stay on the driver's net for repair to serve;
 * one repeater in each channel that the bus crosses, where at least 60 um of
   the bus lie beyond it;
+* one repeater in the south band (below) where the bus crosses between the
+  south end's logic and pair 1;
 * a landing buffer where the loads beyond the last repeater are more than
   four or spread over more than 20 um across the strip, such as the fence
   logic that takes a done slot. Behind a repeater it stands in the
@@ -172,6 +175,41 @@ placement aims 100 ps past the clock, because the global routes of the
 buses run longer than their estimates where they converge on the pins:
 ``trm-place-16`` reads +164.1 ps at placement and +40.2 ps on its global
 routes.
+
+South band
+^^^^^^^^^^
+
+The south end has no channel between it and pair 1, so a bus that crossed
+from the south end's logic to channel 1, or from channel 1 down to the
+south end, ran 250 to 330 um without a repeater: the 69 um of the south end
+and the 181 um of pair 1, with the spread of its loads and its hops. In
+``trm-route-10`` these segments held 1,633 of the 2,475 nets over the slew
+limit: 734 from a channel-1 repeater into the south end, 725 from a
+launch in the south end to pair 1 and channel 1 and 174 return lanes of
+pair 1, with a median of 312 to 333 um of routed wire against about 220 um
+where the misses begin.
+
+The top 8.64 um of the south end (one channel height, 28 rows) is
+therefore a band kept for repeaters like a channel: a soft blockage keeps
+the logic out during global placement, and the spine repeaters treat it as
+one more stop. A bus gets a repeater in the band when its driver lies more
+than the band's height beyond the band's middle and it has loads on the
+other side: every north-going bus from the south end's logic and every
+south-going bus into it. The band's repeaters stand in columns in the same
+order as those of the channels, over the band's width less the three
+record-table SRAMs (and 1 um beside each), which reach into it. With the
+band, the longest unrepeated run between the south end and pair 2 is a pair
+pitch plus the hops, as between two channels.
+
+In ``trm-place-21`` (the band on ``trm-route-10``'s synthesized netlist and
+flow) the band took 1,859 repeaters, the south end was 53.4% full against
+50.6% without it, and on the global routes the slew misses fell from 4,545
+to 3,007, setup from -31.2 to -3.8 ps (TNS -267.1 to -4.0 ps), hold from
+-0.3 to +11.8 ps and the global router's congestion total from 85,441 to
+66,432 (``runs/top_spine_band.rst``). Giving the buses with partition pins
+the columns nearest the spine as well (``trm-place-22``) made every figure
+worse: 3,469 misses and -18.3 ps, because a bus's column then changed from
+one channel to the next.
 
 Wire plan
 ^^^^^^^^^

@@ -46,3 +46,6 @@ trm-route-9,trm,detailed route,-140.9,-3227.0,10.5,,113192,,,,"wire plan with la
 trm-route-10,trm,global route,-31.2,-267.1,-0.3,,,,,,"the flow at the head of main: channel repeaters of trm-route-5 with the new grid and clock tree; 4545 slew misses at global route"
 trm-route-10,trm,detailed route,,,,,0,,,,"router 0 markers in 1394 s; sign-off static drop 0.68% VDD, 0.62% VSS on this layout (top_signoff_route_10_ir.txt)"
 trm-route-10,trm,sign-off,-5.6,-11.0,2.3,,0,9447,62153,,"sign-off subset on the final layout: setup -5.6 ps at SS (2 spine bus endpoints), hold met; routing, LVS, grid, IR (0.67% VDD, 0.62% VSS), clocks (clock-pin slew under 60 ps at TT) pass; 5271 slew misses on spine buses; see top_route_10.rst"
+trm-place-21,trm,global route,-3.8,-4.0,11.8,66432,,,,,"south band: the top 8.64 um of the south end kept for 1859 spine repeaters, on trm-route-10's netlist; 3007 slew misses at global route against 4545; see top_spine_band.rst"
+trm-place-22,trm,global route,-18.3,-92.2,-3.4,64662,,,,,"south band and channel columns ordered by partition pins (nearest the spine first); 3469 slew misses at global route; not routed; see top_spine_band.rst"
+trm-fix-1,trm,sign-off,-13.8,,2.4,,,,,,"trm-route-10's ECO database through the last-violation stage with a 20 ps setup margin in place of 10: 41 cells resized, the flow's own setup -4.1 ps, sign-off setup -13.8 ps on 4 endpoints (against -5.6 ps on 2); margin left at 10"

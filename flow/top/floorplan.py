@@ -163,6 +163,9 @@ def main():
     keepouts = [(spine_x0, south, spine_x1, mid_spine[1]), (spine_x0, mid_spine[3], spine_x1, die_height)]
     for pair in (0, 2):
         keepouts.append((0.0, pair_y[pair] + bank_height, die_width, pair_y[pair + 1]))
+    # South band: the top rows of the south end, one channel high, for the repeaters of the buses that cross
+    # between the south end and channel 1
+    keepouts.append((0.0, south - channel, die_width, south))
 
     # Pins on the south edge, groups from west to east, M5 and M7 in turn
     groups = port_groups(read_ports(args.netlist, args.top))

@@ -46,6 +46,12 @@ proc insert_spine_repeaters {block nets} {
     set inserted {}
     set landings {}
     set column_landings {}
+    # South band: the top rows of the south end, one channel high. Buses that cross between the south end and
+    # channel 1 ran 250 um and more without a repeater; the band takes one, so that no segment is longer than a
+    # pair pitch.
+    set channel_height [expr {[lindex $channels 0 1] - [lindex $channels 0 0]}]
+    set band_index [llength $channels]
+    lappend channels [list [expr {$south - $channel_height}] $south]
     set channel_repeaters [lrepeat [llength $channels] {}]
     set count 0
 
@@ -87,7 +93,13 @@ proc insert_spine_repeaters {block nets} {
             set stops {}
             foreach channel $channels index [lsearch -all $channels *] {
                 set centre [expr {([lindex $channel 0] + [lindex $channel 1]) / 2.0}]
-                if {($centre - $launch_y) * $direction > 0 && ($far - $centre) * $direction > $channel_reach} {
+                if {$index == $band_index} {
+                    # The band serves a bus whose driver lies beyond it by more than the band itself: north-going
+                    # buses from the south end's logic, and south-going ones into it
+                    if {($centre - $launch_y) * $direction > $channel_height && ($far - $centre) * $direction > 0} {
+                        lappend stops [list $index $centre]
+                    }
+                } elseif {($centre - $launch_y) * $direction > 0 && ($far - $centre) * $direction > $channel_reach} {
                     lappend stops [list $index $centre]
                 }
             }
@@ -157,12 +169,39 @@ proc insert_spine_repeaters {block nets} {
     foreach channel $channels repeaters $channel_repeaters {
         if {![llength $repeaters]} continue
         lassign $channel low high
+        # Free stretches across the strip: the whole width in a channel; in the south band, the width less the
+        # record-table SRAMs that reach into it, with 1 um kept at each side of them
+        set free [list [list 1.0 [expr {$die_width - 1.0}]]]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isBlock] || [$master getName] eq "trm_bank"} continue
+            set box [$inst getBBox]
+            if {[$box yMax] / double($dbu) <= $low || [$box yMin] / double($dbu) >= $high} continue
+            set mx0 [expr {[$box xMin] / double($dbu) - 1.0}]
+            set mx1 [expr {[$box xMax] / double($dbu) + 1.0}]
+            set cut {}
+            foreach stretch $free {
+                lassign $stretch a b
+                if {$mx1 <= $a || $mx0 >= $b} { lappend cut $stretch; continue }
+                if {$mx0 - $a > 1.0} { lappend cut [list $a $mx0] }
+                if {$b - $mx1 > 1.0} { lappend cut [list $mx1 $b] }
+            }
+            set free $cut
+        }
+        set free_width [tcl::mathop::+ 0.0 {*}[lmap stretch $free { expr {[lindex $stretch 1] - [lindex $stretch 0]} }]]
         set rows [expr {int(($high - $low - 1.08) / 0.27)}]
         set columns [expr {int(ceil([llength $repeaters] / double($rows)))}]
-        set step [expr {($die_width - 2.0) / $columns}]
+        set step [expr {$free_width / $columns}]
         set repeaters [lmap entry [lsort -real -index 0 $repeaters] { lindex $entry 1 }]
         foreach repeater $repeaters index [lsearch -all $repeaters *] {
-            set x [expr {1.0 + ($index / $rows + 0.5) * $step}]
+            # Distance along the free stretches, then the place in them
+            set along [expr {($index / $rows + 0.5) * $step}]
+            foreach stretch $free {
+                lassign $stretch a b
+                set x [expr {$a + $along}]
+                if {$along <= $b - $a} break
+                set along [expr {$along - ($b - $a)}]
+            }
             set y [expr {$low + 0.54 + ($index % $rows) * 0.27}]
             $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         }

@@ -1,0 +1,116 @@
+South band for the spine repeaters, and columns by partition pins
+=================================================================
+
+After ``trm-route-10`` the top's open items were the slew on the spine
+buses (5,271 pins over at SS) and setup at SS (-5.6 ps on two write-data
+endpoints, through the same wires). The first attempt at the slew, the
+wire plan of ``runs/top_spine_plan.rst``, did not route. This record gives
+the second and third attempts, both judged at global route against
+``trm-route-10`` on the same synthesized netlist, partition views
+(``bank-route-7``) and thread count (8), and the routed run of the second.
+
+Where the misses were
+---------------------
+
+The routed nets of ``trm-route-10`` were read from its final DEF against
+the sign-off's slew report (``timing/func/SS/max_slew.rpt``): 5,270 pins
+on 2,475 nets, every one a spine bus segment of 220 to 516 um of routed
+wire, 34% of it M6. By where the segment's driver and loads
+stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - nets over
+     - routed length, min / median / max (um)
+   * - channel-1 repeater to loads in the south end
+     - 734
+     - 230 / 316 / 506
+   * - launch in the south end to pair 1 and channel 1
+     - 725
+     - 241 / 333 / 440
+   * - channel-2 repeater to pair 3 and channel 3
+     - 448
+     - 235 / 321 / 456
+   * - launch at a pair-1 partition pin to the south end
+     - 174
+     - 222 / 312 / 516
+   * - channel-1 repeater to pair 2 and channel 2
+     - 201
+     - 221 / 270 / 331
+   * - others
+     - 193
+     -
+
+``spine_bus5158``, the worst (1.06 ns against 0.275 ns), runs from a launch
+at y = 17 um in the south end past both partitions of pair 1 to the
+channel-1 repeater: 236 um of M7 and 93 um of M6, although its driver,
+loads and repeater all stand within 9 um of the spine, since the M7 tracks
+beside the spine are taken. Two thirds of the misses cross between the
+south end and channel 1, a run of the south end's 69 um plus a partition
+height with no repeater site between.
+
+Attempts at global route
+------------------------
+
+Attempt 2 (``trm-place-21``, build folder ``top11``) keeps the top 8.64 um
+of the south end as a band for repeaters, like a channel
+(doc/top_floorplan.rst, South band). Attempt 3 (``trm-place-22``, build
+folder ``top13``) adds to it an order of the columns in every channel and
+the band: repeaters whose segment has partition pins take the columns
+nearest the spine, on the side of the bus's ends, so that their M6 hops
+stay short, and buses that only pass a pair take the outer columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``trm-route-10``
+     - ``trm-place-21`` (band)
+     - ``trm-place-22`` (band, columns by pins)
+   * - spine buffers (band)
+     - 6,842 + 589 landings
+     - 8,606 (1,859) + 573 landings
+     - 8,606 (1,859) + 573 landings
+   * - placed setup at SS
+     - +152.5 ps
+     - +119.6 ps
+     - +105.4 ps
+   * - south end full (floorplan check, 70% allowed)
+     - 50.6%
+     - 53.4%
+     - not run
+   * - global route: setup / TNS / hold
+     - -31.2 / -267.1 / -0.3 ps
+     - -3.8 / -4.0 / +11.8 ps
+     - -18.3 / -92.2 / -3.4 ps
+   * - global route congestion total (M7)
+     - 85,441 (55,619)
+     - 66,432 (40,330)
+     - 64,662 (38,491)
+   * - slew misses on the global routes (pins / nets)
+     - 4,545 / 2,228
+     - 3,007 / 1,577
+     - 3,469 / 1,667
+
+With the band, the nets over whose driver stands in the south end fell
+from 681 to 299 and those driven from channel 1 from 851 to 476 (global
+routes of ``trm-route-10`` and ``trm-place-21``, by the same reading). What remains is led by the
+pair-1 return lanes (174 nets: their pins stand at the top of pair 1, 160
+to 175 um above the band, and the global routes take them far off the
+spine, whose tracks are full), the channel-2 repeaters into pair 3 (380)
+and the launches from the south end that still miss (290).
+
+Columns by partition pins cut the channel-1 misses into the south end
+further (268 to 190 nets) but the launches from the south end rose from
+290 to 463 and the channel-2 segments from 124 to 217: a bus whose segment
+had pins on one side of a channel and none on the other changed column
+there, and the column change costs an M6 jog. Attempt 3 was not routed.
+
+Attempt 2 routed
+----------------
+
+``trm-route-11`` ran attempt 2 from its floorplan to GDS (build folder
+``top11``, the flow of this commit's parent with the band). Its figures
+are given in the run table and in the README once its stages end.
