@@ -14,11 +14,12 @@ the channel between pairs 2 and 3.
 .. figure:: images/top_placement.png
    :width: 30%
 
-   The placed top of run ``trm-route-10``. The partitions are the light
+   The placed top of run ``trm-route-11``. The partitions are the light
    blocks and the top's cells are grey: the south end, the mid station in the
    channel between pairs 2 and 3 and the spine beside it, the columns of
-   repeaters in the channels and the pin buffers along the spine. The three
-   SRAMs stand at the south-east corner.
+   repeaters in the channels and in the south band at the top of the south
+   end, and the pin buffers along the spine. The three SRAMs stand at the
+   south-east corner and reach into the band.
 
 The floorplan is worked out by ``flow/top/floorplan.py`` from three inputs:
 the partition's abstract, the SRAM's LEF and the synthesized netlist. Every
@@ -831,15 +832,18 @@ setup slack to spare, and ``trm-route-7`` met setup and hold at sign-off.
 The hops still cost slew. The kit's M6 and M7 carry about 15 ohm/um, and a
 spine segment keeps its slew under the partitions' 262 ps pin limit only
 below about 200 um of routed wire. With buffers once a pair pitch and an M6
-hop of 30 to 90 um at every load at the spine, 3,312 spine nets run longer,
-and their loads are the sign-off's 5,615 slew misses (``runs/top_route_5.rst``
-gives the figures). The floorplan offers no buffer site between channels
-along the buses, so this stays open.
+hop of 30 to 90 um at every load at the spine, 3,312 spine nets ran longer
+in ``trm-route-5``, and their loads were the sign-off's 5,615 slew misses
+(``runs/top_route_5.rst`` gives the figures). The south band took the
+segments between the south end and pair 1 down to a pair pitch, which left
+3,662 misses after detailed routing in ``trm-route-11``
+(``runs/top_spine_band.rst``). The floorplan offers no buffer site between
+channels along the buses, so the rest stays open.
 
 .. figure:: images/top_routed.png
    :width: 30%
 
-   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-10``, before
+   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-11``, before
    the ECO and fill. The buses' M7 covers the partitions from the south end
    to pair 3.
 

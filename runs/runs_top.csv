@@ -49,3 +49,5 @@ trm-route-10,trm,sign-off,-5.6,-11.0,2.3,,0,9447,62153,,"sign-off subset on the 
 trm-place-21,trm,global route,-3.8,-4.0,11.8,66432,,,,,"south band: the top 8.64 um of the south end kept for 1859 spine repeaters, on trm-route-10's netlist; 3007 slew misses at global route against 4545; see top_spine_band.rst"
 trm-place-22,trm,global route,-18.3,-92.2,-3.4,64662,,,,,"south band and channel columns ordered by partition pins (nearest the spine first); 3469 slew misses at global route; not routed; see top_spine_band.rst"
 trm-fix-1,trm,sign-off,-13.8,,2.4,,,,,,"trm-route-10's ECO database through the last-violation stage with a 20 ps setup margin in place of 10: 41 cells resized, the flow's own setup -4.1 ps, sign-off setup -13.8 ps on 4 endpoints (against -5.6 ps on 2); margin left at 10"
+trm-route-11,trm,detailed route,11.6,,12.2,,0,,,,"south band (flow of bb8abf8) from the floorplan to GDS in 3049 s; router 0 markers in 1408 s; sign-off slack and electrical on the detailed-routed layout: setup +11.6 ps, hold +12.2 ps, 3662 slew misses at SS; see top_spine_band.rst"
+trm-route-11,trm,final,10.2,0.0,12.7,,,,,,"after the timing ECO and the last-violation stage, the flow's own extraction; the whole sign-off is the release run"

@@ -112,5 +112,44 @@ Attempt 2 routed
 ----------------
 
 ``trm-route-11`` ran attempt 2 from its floorplan to GDS (build folder
-``top11``, the flow of this commit's parent with the band). Its figures
-are given in the run table and in the README once its stages end.
+``top11``, the flow of commit ``bb8abf8``) in 3,049 s on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``trm-route-10``
+     - ``trm-route-11``
+   * - router markers after detailed routing
+     - 0 (1,394 s)
+     - 0 (1,408 s)
+   * - sign-off on the detailed-routed layout (slack and electrical
+       only), setup / hold
+     - -14.3 / -4.5 ps
+     - +11.6 / +12.2 ps
+   * - slew misses at SS on the detailed-routed layout
+     - 5,271 (final layout)
+     - 3,662, worst ``u_bank2/read0_valid`` 0.88 ns against 0.320 ns
+   * - after the timing ECO, the flow's extraction, setup / hold
+     - +6.3 / +3.6 ps
+     - +9.5 / +12.7 ps
+   * - after the last-violation stage, the flow's extraction
+     - +8.3 / +9.0 ps
+     - +10.2 / +12.7 ps
+
+The sign-off figures on the detailed-routed layout come from
+``signoff run signoff/trm.toml --only slack,electrical`` on a copy of
+that layout. The final layout's whole sign-off is the release run
+(``runs/release_1_0.rst``), which rebuilt the same layout from a clean
+checkout: its placement and global routes came out byte for byte equal to
+``trm-route-11``'s.
+
+Setup margin of the last-violation stage
+----------------------------------------
+
+Before the band, ``trm-fix-1`` ran the last-violation stage of
+``trm-route-10`` again with a setup margin of 20 ps in place of 10, to
+reach the two endpoints that the flow read at +8 ps and sign-off at
+-5.6 ps. It resized 41 cells, read -4.1 ps itself, and sign-off read
+-13.8 ps on 4 endpoints. The margin stays at 10 ps; the band removed the
+cause.
