@@ -108,6 +108,15 @@ further (268 to 190 nets) but the launches from the south end rose from
 had pins on one side of a channel and none on the other changed column
 there, and the column change costs an M6 jog. Attempt 3 was not routed.
 
+A further variant on the band, ``trm-place-23`` (build folder ``top14``),
+moved the launch of every partition output whose loads all lie south, from
+a pin within 45 um below a channel, up into that channel, to take the
+pair-1 return lanes off the full spine beside their pins. It raised 970
+launches. The pair-1 return lanes over the limit fell from 174 nets to 20,
+but the raised launches crowded the channels beside the spine: 3,955 slew
+misses, setup -98.0 ps (TNS -9,702.5 ps) and a congestion total of
+100,333 on the global routes. It was not routed and is not kept.
+
 Attempt 2 routed
 ----------------
 
