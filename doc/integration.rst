@@ -13,9 +13,12 @@ only ``rhodonite_trm``. The partition's views are handed over as well,
 because the top's netlist and parasitics stop at the partition pins.
 
 The figures below come from the last routed layouts: the top of run
-``trm-route-7`` and the partition of run ``bank-route-7``. The partition is
-signed off. The top is not (see "What is open"), so every figure of the top
-can still change.
+``trm-route-11`` and the partition of run ``bank-route-7``. The release run
+``release-1.0`` rebuilt both from a clean checkout, and its top layout, its
+netlist and every hand-off view came out byte for byte equal to these, so the
+sign-off figures below are those of ``release-1.0``. The partition is signed
+off. The top is not (see "What is open"), so every figure of the top can
+still change.
 
 Outline
 -------
@@ -42,7 +45,8 @@ Outline
 
 The top's abstract obstructs M1 to M9 over the whole outline, so the engine
 routes nothing across the block. The obstruction reaches 0.1 um past the
-east, west and north edges, which the engine's placement should leave free.
+east, west and north edges and 9 nm past the south edge, where the M9 straps
+end (see "Supply"). The engine's placement should leave that margin free.
 The partitions are placed and connected inside the block, so their views
 serve only to read the top's netlist and SPEF, or to time the block flat with
 the partition's own netlist and SPEF.
@@ -58,7 +62,7 @@ groups. Within a cluster group the order is ``req_valid``, ``req_ready``,
 ``req_opcode``, ``req_operand``, ``req_tag``, ``req_data``, ``rsp_valid``,
 ``rsp_status``, ``rsp_tag``, ``rsp_data``, and the bits of a bus follow one
 another from bit 0 eastwards. The document "Top floorplan", section "Pins",
-gives the rule. The positions are those of the abstract of ``trm-route-7``.
+gives the rule. The positions are those of the abstract of ``trm-route-11``.
 
 .. list-table::
    :header-rows: 1
@@ -92,33 +96,54 @@ section "Top-level ports", gives the function of every port.
 Supply
 ------
 
-The block's grid is a mesh of M8 straps running east to west and M9 straps
-running north to south, both 1.6 um wide at a 21.6 um pitch. The M9 straps
-run the full height of the block and are its supply pins. The engine must
-feed every one of them, either from above through V9 or by continuing straps of
-the same width and position across the north and south edges. The M8 straps
-end at the east and west edges and are listed in the abstract as pin shapes
-too, so an engine mesh on the same pitch can be joined to them there.
+The block's grid is a mesh of M8 rows running east to west and M9 straps
+running north to south. The M9 straps are 1.6 um wide, a VDD and a VSS strap
+every 5.4 um, which is the pitch of the partitions' own M5 supply straps. They
+run the full height of the block, 9 nm past its north and south edges, and
+are its supply pins. The engine must feed every one of them, either from
+above through V9 or by continuing straps of the same width and position
+across the north and south edges.
 
-The top's grid must change to bring its static drop within its share (see
-"Static drop"), so the strap count and positions below will change. They are
-read from the abstract of ``trm-route-7``.
+Each M8 row is a VDD strap with a VSS strap above it, both 0.608 um wide
+with 1.0 um between them, across the full width. The rows are placed from the
+partitions rather than on one pitch: nine over each partition, one in the
+middle of each channel and seven in the south end. Their ends at the east and
+west edges are listed in the abstract as pin shapes, so an engine strap of
+the same height can be joined to a row there, but the grid is designed to be
+fed through the M9 straps alone, as sign-off analyses it. The VSS strap of
+the top row lies along the north edge (y = 820.192 to 820.8 um), so the
+abstract lists it whole, as a pin shape over the full width of that edge. The
+positions below are read from the abstract of ``trm-route-11``.
 
 .. list-table::
    :header-rows: 1
 
-   * - pin shapes (``trm-route-7``)
+   * - pin shapes (``trm-route-11``)
      - VDD
      - VSS
-   * - M9 straps, 1.6 um wide, y = 0 to 820.8 um
-     - 9, at x = 6.16 + 21.6k um (k = 0 to 8)
-     - 9, at x = 1.36 + 21.6k um (k = 0 to 8)
-   * - M8 strap ends at each long edge, 1.6 um high
-     - 40: 38 from y = 6.16 um, 21.6 um apart, and two in the channels
-     - 41: 38 from y = 1.36 um, 21.6 um apart, and three in the channels
+   * - M9 straps, 1.6 um wide, y = -0.009 to 820.809 um
+     - 35, centred at x = 1.161 + 5.4k um (k = 0 to 34)
+     - 35, centred at x = 3.861 + 5.4k um (k = 0 to 34)
+   * - M8 strap ends at each long edge, 0.608 um high, 0.04 um deep
+     - 46, centred 0.804 um below the row lines
+     - 46, centred 0.804 um above the row lines, and the top row's strap
+       along the north edge
    * - M1 and M2 rail ends at the long edges, 0.018 um
      - 254 on each layer
      - 262 on each layer
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 row lines
+     - y (um)
+   * - south end
+     - 2.580, 13.326, 24.072, 34.732, 45.392, 56.052, 66.712
+   * - pair n (n = 1 to 4)
+     - 70.228 + 190.08(n - 1) + 22.403k (k = 0 to 8), from 1.108 um above
+       the partitions' south edge to 1.108 um below their north edge
+   * - channel above pair n (n = 1 to 3)
+     - 254.880 + 190.08(n - 1)
 
 The rail ends belong to cell rows that reach the edge and are not meant for
 connection.
@@ -128,7 +153,7 @@ Static drop
 
 The specification allows 3% of static drop on each rail inside the block,
 shared out between the levels because their drops add. Sign-off analyses
-each level with ideal supplies at its own pins, for the top the nine M9
+each level with ideal supplies at its own pins, for the top the 35 M9
 straps of each net. The engine's drop up to those straps is its own and
 comes on top.
 
@@ -141,20 +166,20 @@ comes on top.
      - run
    * - ``trm_bank``
      - 1.0%
-     - 0.91%
+     - 0.91% on VSS, 0.48% on VDD
      - ``bank-route-7`` sign-off
    * - ``rhodonite_trm``, partitions drawing their own power
      - 1.9%
-     - 3.65% on VDD (25.5 mV at ``u_bank7``), 3.25% on VSS (22.7 mV at
-       ``u_bank0``)
-     - ``trm-route-7`` sign-off, open
+     - 0.71% on VDD (4.95 mV), 0.72% on VSS (5.01 mV), both at
+       ``clkbuf_leaf_5_clk`` in the mid station's part of the spine
+     - ``release-1.0`` sign-off
    * - sum
      - under 3%
-     - 4.56% on VDD
+     - 1.63% on VSS
      -
 
-The block draws 233.1 mW at TT on the workload's activity, of which each
-partition takes 24.28 mW (``trm-route-7`` and ``bank-route-7`` sign-off). The
+The block draws 233.5 mW at TT on the workload's activity, of which each
+partition takes 24.28 mW (``release-1.0`` and ``bank-route-7`` sign-off). The
 SRAMs count with 2.5 mW per 256x128 macro and 1 mW per 256x32 macro, the
 specification's figures, so power and drop are estimates.
 
@@ -177,21 +202,21 @@ clock tree path of ``clk``.
      - FF
      - run
    * - mean arrival at the 2,715 port registers (ps)
-     - 793.3
-     - 610.9
-     - 506.5
-     - ``trm-route-7`` sign-off, func
+     - 801.3
+     - 608.0
+     - 497.4
+     - ``release-1.0`` sign-off, func
    * - largest offset of a port register from that mean (ps, bound 50)
-     - 21.8
-     - 17.5
-     - 15.8
-     - ``trm-route-7`` sign-off, func
+     - 14.6
+     - 9.8
+     - 8.8
+     - ``release-1.0`` sign-off, func
    * - clock tree path in the timing model, min and max, rising, at 0 ps
        input transition (ps)
-     - 640.2, 842.9
-     - 484.4, 650.3
-     - 395.4, 539.8
-     - model written from ``trm-route-7``
+     - 660.1, 837.8
+     - 495.6, 644.3
+     - 401.4, 531.5
+     - model written from ``trm-route-11``
    * - clock tree path of ``trm_bank``, min and max (ps)
      - 236.4, 375.2
      - 170.6, 277.5
@@ -242,9 +267,9 @@ hold the block's own paths only and the engine adds its real drivers. It
 knows nothing of the shift mode. Note that the model keeps arcs to
 ``scan_out``, which the functional constraints cut, because the writer drops
 exceptions given with ``-to``. At SS, for example, the model gives
-``cluster0_req_valid`` a setup time of -354 ps and a hold time of 698 ps
-against ``clk`` (at 0 ps transition), because the port registers see the edge
-about 790 ps after the pin does.
+``cluster0_req_valid`` a setup time of -342 ps and a hold time of 659 ps
+against ``clk`` (at 0 ps transition, model written from ``trm-route-11``),
+because the port registers see the edge about 800 ps after the pin does.
 
 Reset
 -----
@@ -283,8 +308,8 @@ and ``scan_mode`` high. ``rst_n`` must be low while ``scan_mode`` changes. The
 kit's scan flop has only an inverted output, so a chain inverts at every
 flop, and the table gives whether a whole chain inverts. The lengths were
 traced with ``scripts/scan_chains.py`` on the netlists that ``make views``
-copied from ``trm-route-7`` and ``bank-route-7``, and the scan shift check
-passed a walking one through every chain on the same layouts.
+copied from ``trm-route-11`` and ``bank-route-7``, and the scan shift check
+passed a walking one through every chain on the same netlists.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +376,10 @@ layouts. ``make signoff`` builds and signs off both levels from the RTL, and
 ``make bank-gds``, ``make bank-views`` and ``make top-gds`` build the
 partition's GDS, its views and the top's GDS alone. ``VIEWS_BANK`` (default ``build/bank``) and ``VIEWS_TOP``
 (default ``build/top``) name the layouts to take, and ``VIEWS_DIR`` the
-output. For example, ``make views VIEWS_TOP=build/top7`` takes the views of
-another top build. The partition's abstract and Liberty views are copied
-from its flow, and ``make views`` stops if the top was built with other ones.
+output. For example, ``make views VIEWS_TOP=build/top11
+VIEWS_DIR=build/views11`` takes the views of another top build into a folder
+of their own. The partition's abstract and Liberty views are copied from its
+flow, and ``make views`` stops if the top was built with other ones.
 
 .. list-table::
    :header-rows: 1
@@ -386,18 +412,25 @@ The kit has one set of extraction rules, so the SPEF files of the three
 corners hold the same wires. Only node numbering and the last digit of a few
 values differ with the libraries loaded. The written constraints name the
 reference register that the slow corner gives. Sign-off finds it for each
-corner, and at SS it chose another register, whose arrival in the views'
-session lies 0.8 ps from that of the written one. From ``trm-route-7`` and ``bank-route-7``, ``make views`` took about
-one minute on two threads.
+corner, and at SS (``release-1.0``) it chose another register, whose arrival
+in the views' session lies 0.2 ps from that of the written one. From
+``trm-route-11`` and ``bank-route-7``, ``make views`` took 49 s on six
+threads.
 
 What is open
 ------------
 
-The sign-off of ``trm-route-7`` still fails on slew on the spine buses,
-static drop, clock-pin slew at TT and DRC in the supply via stacks, and the
-clock arrival check of flat timing misses its bound at two registers beside
-the partition pins. Size, equivalence and gate simulation of that top passed
-in a separate run.
+The sign-off of ``release-1.0``, on the layout of ``trm-route-11``, still
+fails on slew on the spine buses, with 3,635 pins over the limit at SS (the
+worst at 0.876 ns against 0.32 ns). Its record check failed as well, because
+the recorded sign-off figures (``runs/signoff.csv``) lacked ``synth_cells``. Setup, hold, static drop,
+clock-pin slew, size, LVS, equivalence and gate simulation passed, and DRC
+found no judged marker in the 316 of 1,577 windows that the deck sampled.
+The release's ``make signoff`` stopped at the top's sign-off, so its last
+step, the project's own checks, was run on its own in the same clone. Scan
+shift, the four-state reset, the Vt share, the read latency on the final
+netlists, flat timing (func setup +12.2 ps at SS, hold +10.5 ps at FF) and
+the clock arrival check (-28.9 to +39.7 ps at SS against 50 ps) all pass.
 
 For the hand-off itself, the LEF files were read back by OpenROAD, the
 Liberty files by OpenSTA, and the written constraints read back onto the
