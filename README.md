@@ -10,137 +10,105 @@ fence, in-order release, read-return merge and record table, and eight copies
 of one hardened bank partition (`trm_bank`), placed as four mirrored pairs
 along a central spine.
 
-![Routed bank partition](doc/images/bank_routed.png)
+<img src="doc/images/top_routed.png" width="120" alt="Routed top, M6 and M7">
 
-The picture shows the routed partition (run `bank-route-7`): spine-side
-logic on the left, the two SRAM columns facing the corridor between them.
+M6 (blue) and M7 (pink) of the routed top (run `trm-route-11`, the release
+layout), 188.6 x 820.8 um, pair 1 at the bottom above the south end.
+
+## Release 1.0
+
+Release 1.0 is commit `1b3489c`. The release run `release-1.0`
+(`runs/release_1_0.rst`) built it with `make signoff` from a clean clone:
+both levels from RTL to GDS, the whole sign-off of each, and the hand-off
+views (`make views`).
+
+- The partition `trm_bank` is signed off: SIGNOFF PASS in `make signoff`,
+  and again with the release bars (`signoff run signoff/bank.toml
+  --release`).
+- The top `rhodonite_trm` is **not signed off**. Its sign-off passes 27
+  checks, among them setup and hold in both modes at every corner, DRC,
+  LVS, IR drop, clocks, equivalence, gate simulation and mutants. One check
+  is open and one failed. Slew on the spine buses is open (3,635 pins over at SS, in
+  `signoff/pending` after three attempts). The record check failed because
+  the top's figures in `runs/signoff.csv` lacked `synth_cells`, so
+  `make signoff` stopped before its last step. That step (scan shift,
+  four-state reset, Vt share, final-netlist latency, flat timing and clock
+  arrival) was run on its own in the same clone and passes. A second whole
+  sign-off of the same layout with `--record` then wrote the top's figures
+  to `runs/signoff.csv` and ended SIGNOFF OPEN, with the slew row as its
+  only open item (`runs/release_1_0_trm_record.txt`).
 
 ## Targets and results
 
 The RTL is frozen at commit `778e15b` (specification, section "RTL freeze").
-"CI at 0a02a7d" is `make ci` run from a clean clone of commit 0a02a7d; other
-runs are named as in `runs/`, where the run table gives each one's settings.
-The top's layout figures come from run `trm-route-10`, built with the flow
-of commit `fe8f76d` (the flow at the head of main: a new power grid and
-clock tree), and from `trm-route-7`, built with the flow of commit `8cf4cd2`,
-where a row names it (see "Runs of the top" below). A spine wire plan was
-tried in between and taken out again.
+Every figure below comes from `release-1.0` (commit `1b3489c`) unless the
+row names another run. The SRAM views are typical-only, so figures of paths through
+the SRAMs are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency`, CI at 0a02a7d; `check-latency-top` on `trm-route-7` and `trm-route-10` with `bank-route-7` |
-| sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload`, CI at 0a02a7d |
-| allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1`, CI at 0a02a7d |
-| `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,911 cells synthesized) | `bank-synth-1`, `bank-route-7` |
-| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted | `bank-route-7` sign-off, run again on its restreamed GDS |
-| partition utilization at start | 52% | 53.3% placed, 56.1% routed | `bank-route-7` |
-| partition static IR drop | 1.0% share of 3% | 0.91% | `bank-route-7` sign-off |
-| top setup and hold, routed | met at SS and FF, both modes | met in every mode and corner (`trm-route-7`); with the new grid and tree, setup -5.6 ps at SS on 2 endpoints, hold met (`trm-route-10`) | `trm-route-7` sign-off; `trm-route-10` sign-off subset |
-| top static IR drop | 1.9% share of 3% | 0.68% on VDD, 0.62% on VSS on the new grid, with the partitions' power (3.65% and 3.25% on the old grid) | sign-off's power and IR checks on `trm-route-10` after detailed routing, before its ECO; `trm-route-7` |
-| top slew limits | Liberty's | 5,271 pins over at SS, all on spine buses (a wire plan reached 1,533 on global routes but did not route) | sign-off on `trm-route-10` after detailed routing; `trm-place-20`, `trm-route-9` |
-| top clock-pin slew at TT | 60 ps | 39.1 ps worst of 10,039 pins with the new tree (72.45 ps with the old one) | sign-off's clock check on `trm-route-10` after detailed routing; `trm-route-7` |
-| flat timing across both levels | met | met in both modes: setup +24.7 ps at SS, hold +2.9 ps at FF (func); `trm-route-7`: +22.3 and +2.0 ps | `trm-route-10` with `bank-route-7` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -18.0 to +32.9 ps at SS with the new tree (`trm-route-7`: up to 53.8 ps, 27 registers over) | `trm-route-10` with `bank-route-7` |
-| SLVT share | at most 35% of cells | partition 2.9%, top 8.5% | `bank-route-7`, `trm-route-7` |
-| channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | `trm-route-7` |
-| mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | CI at 0a02a7d; `trm-route-5` sign-off |
-| coverage | 90% of lines and branches | top 99.8% and 99.3%, partition 100% | CI at 0a02a7d |
-
-![Routed top, M6 and M7](doc/images/top_routed.png)
-
-M6 (blue) and M7 (pink) of the routed top of run `trm-route-10`, before its
-ECO stages and fill.
+| uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency` in both sign-offs; `check-latency-top` |
+| sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload` |
+| allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1` |
+| `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,914 cells synthesized) | partition sign-off, size |
+| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted | partition sign-off |
+| partition utilization at start | 52% | 53.3% placed (`bank-route-7`), 56.1% routed | `bank-route-7`; partition sign-off |
+| partition static IR drop | 1.0% share of 3% | 0.91% | partition sign-off |
+| top setup and hold, routed | met at SS and FF, both modes | setup +8.1 ps at SS, hold +12.2 ps at FF (func); shift +4.83 ns and +12.2 ps | top sign-off |
+| top static IR drop | 1.9% share of 3% | 0.72% worst rail, with each partition at 24.28 mW (233.5 mW in all) | top sign-off |
+| top slew limits | Liberty's | **open**: 3,635 pins over at SS, all on spine buses, worst 0.876 ns against 0.320 ns | top sign-off |
+| top clock-pin slew at TT | 60 ps | 30.1 ps | top sign-off, clocks |
+| DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn; partition: 36 of 171) | both sign-offs |
+| flat timing across both levels | met | met in every mode: setup +12.2 ps at SS, hold +10.5 ps at FF (func); shift +6.37 ns and +13.6 ps | `make flat-timing` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -28.9 to +39.7 ps at SS, -18.3 to +28.1 ps at FF | `make clock-check` |
+| scan shift | every chain | 20 chains, 50,301 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
+| four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
+| SLVT share | at most 35% of cells | partition 0.52%, top 9.01% | `check-vt-bank`, `check-vt-top` |
+| channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | floorplan check in CI |
+| mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
+| coverage | 90% of lines and branches | top 99.8% and 99.3%, partition 100% | both sign-offs |
 
 ## What is closed and what is open
 
 Closed:
 
-- The partition `trm_bank` is routed and signed off: the sign-off command
-  gives SIGNOFF PASS on run `bank-route-7` (`runs/bank_signoff_route_7.txt`).
-- The top is routed, repaired and streamed (`trm-route-7`). Its whole
-  sign-off run (`runs/top_signoff_route_7_full.txt`) passes setup and hold
-  in both modes at every corner, routing with no marker, LVS, structure,
-  crossings, placement, the supply grid, parasitics, power, macros, the
-  bench, coverage, mutants, the goals, the levels check against the
-  partition's passing run, constraints and exceptions, and recorded the
-  top's figures in `runs/signoff.csv`. Size, equivalence and gate
-  simulation ran on their own (`runs/top_signoff_route_7_synth.txt`).
-- The RTL is frozen at `778e15b`.
-- The testbench's twelve runs pass on the RTL in both simulators, with the
-  figures above, and mutants and coverage pass at both levels.
-- The protocol models pass (`make model`, outside CI).
-- The project's own checks pass on the final layouts of `trm-route-7` and
-  `bank-route-7`: scan shift through all 20 chains, the four-state reset,
-  the Vt share and the read latency on the final netlists of both levels.
-  On `trm-route-10` scan shift (20 chains, 0 mismatches), the Vt share
-  (SLVT 8.23%) and the read latency (8 cycles at all four pairs) pass
-  (`runs/checks_trm_route_10.txt`); the four-state reset check did not run
-  on it.
-- Static drop at the top, closed on the new grid: sign-off's power and IR
-  checks read 0.68% on VDD and 0.62% on VSS on `trm-route-10` after
-  detailed routing (power 232.75 mW with each partition at its own run's
-  24.28 mW), against 3.65% and 3.25% on the old grid of `trm-route-7`. The
-  grid puts narrow M8 rows through every partition's middle and ends,
-  where sign-off's solver puts each partition's current. The figure comes
-  from the layout before the ECO stages, which add a few cells; the whole
-  sign-off of the final layout has not run.
-- DRC of the top, closed on the new grid: sign-off's deck finds no judged
-  marker on `trm-route-10` after detailed routing, on the 316 of 1,577
-  windows that it draws (`runs/top_signoff_route_10_drc.txt`), where
-  `trm-route-7` had 1,084 M6.W.2 and 190 V7.M7.EN.1 in the supply stacks.
-  Its pending row goes. The final layout after the ECO stages has not been
-  run through the deck.
-- Clock-pin slew, closed with the new tree (smaller leaves, split
-  clock-gate nets, 45 ps aim at SS): sign-off's clock check reads 39.1 ps
-  worst at TT against 60 ps on `trm-route-10` after detailed routing
-  (`runs/top_signoff_route_10_timing.txt`), against 72.45 ps in
-  `trm-route-7`; its pending row goes. The final layout after the ECO
-  stages has not had its whole sign-off.
-- Clock arrival, closed with the new tree: on `trm-route-10` every top
-  register at a partition pin arrives within -18.0 to +32.9 ps of its
-  partition's mean at SS (bound 50 ps), and flat timing passes in both
-  modes (`runs/flat_timing_trm_route_10.txt`). In `trm-route-7` 27 south
-  return station registers were up to 53.8 ps late. Its pending row goes.
+- The partition is signed off, with the release bars
+  (`runs/release_1_0_bank.txt`).
+- Setup and hold at the top, in both modes at every corner, on the release
+  layout. The south band of spine repeaters (document "Top floorplan",
+  South band) took the buses between the south end and pair 1 down to a
+  pair pitch, which closed the last setup miss of `trm-route-10` (-5.6 ps)
+  and cut the slew misses from 5,271 to 3,635.
+- Static drop at the top (0.72% against 1.9%) on the grid of M8 rows
+  through every partition's middle and ends and M9 at every strap pitch.
+- DRC of the top on the final layout, with the supply stacks' M6.W.2 and
+  V7.M7.EN.1 markers of the old grid gone.
+- Clock-pin slew (30.1 ps at TT against 60 ps) and the clock arrival at the
+  partitions with the new clock tree.
+- The project's own checks on the release layouts: scan shift, four-state
+  reset, Vt share, final-netlist latency, flat timing and clock arrival
+  (`runs/release_1_0_checks.txt`).
+- The hand-off views build from a clean checkout (`make views` in the
+  release run), and the document "Integration notes" gives their use.
 
-Open (the sign-off items also stand in `signoff/pending` with figure and cause):
+Open:
 
-- Slew on the spine buses: 5,271 pins over the limit at SS in
-  `trm-route-10` (5,614 in `trm-route-7`), on segments of 250 to 450 um of
-  routed wire, with repeaters once a channel. A wire plan (document "Top
-  floorplan", Wire plan: a track column for each bus, inner columns for
-  buses with spine loads, repeaters in the spine where a segment with its
-  M6 hops would exceed 170 um) left 1,533 pins over on the global routes of
-  `trm-place-20`, but its detailed routes did not close (`trm-route-8`,
-  416,616 markers with every launch and landing in the south end's top
-  rows; `trm-route-9`, 113,192 with them spread, mostly M6 shorts and V6 cut
-  spacing around the spine repeaters' hops), so the flow keeps the channel
-  repeaters (`runs/top_spine_plan.rst`). The plan is the first of the three
-  attempts.
-- Timing on the new flow: `trm-route-10` (the flow at the head of main)
-  routed with no marker and passes hold in both modes at every corner, but
-  misses setup at SS by 5.6 ps on two write-data bits of port 3 into pair 2
-  (TNS -11.0 ps), through a spine bus stage of 265 ps, the same wire that
-  misses the slew limit (`runs/top_route_10.rst`). Its sign-off ran on a
-  subset of checks (structure, placement, routing, LVS, grid, parasitics,
-  slack, corners, electrical, clocks, power, IR, constraints, exceptions,
-  macros); the whole run and the DRC deck on its final layout did not.
-- The partition's stage stamps now hold the thread count, as the top's do.
-  Before, a check's make call at 4 threads rebuilt its back end from the
-  tree on (a new router marker appeared); rebuilt at 8 threads, the final
-  DEF matched `bank-route-7` byte for byte, and with the GDS now streamed
-  without a write time the partition passed its sign-off again on that file
-  (`runs/bank_signoff_route_7_restream.txt`). The default thread count is
-  now 8, and a clean build of commit `b49a435` at 8 threads gave the final
-  DEF of `bank-route-7` byte for byte. A make call that names `BANK_VIEWS`
-  on its command line passes it on to the partition's flow, whose
-  constraints then drop `set_driving_cell` as they do for its timing views,
-  and the partition comes out different (seen in `trm-route-8`).
-- The top is therefore not signed off.
-- The top's own logic is 62,784 placed cells after repair (34,551
-  synthesized, the size check allows 45,000 in the synthesized netlist):
-  about 10,000 registers of the stations, port fronts and output registers,
-  about 4,300 inverters behind the scan flops' inverted output, and the
-  spine and repair buffers.
+- Slew on the spine buses: 3,635 pins over at SS (worst 0.876 ns against
+  0.320 ns), every one on a spine bus segment of more than about 220 um of
+  routed wire, a third of it M6 hops between the buses' M7 tracks and the
+  partition pins at the spine, whose own tracks are full. Three attempts
+  are recorded. A wire plan with repeaters in the spine reached 1,533 on
+  global routes, but did not route (`runs/top_spine_plan.rst`). The south
+  band routed clean and is kept. Columns ordered by partition pins, and
+  partition launches raised into the channel above, were worse at global
+  route (`runs/top_spine_band.rst`). What remains needs fewer or narrower
+  spine buses, which the RTL decides, or repeater sites over the
+  partitions. The item stands in `signoff/pending`, so the top is not
+  signed off.
+- The record check of the top's sign-off failed in the release run, as
+  said above. The record now holds the release layout's figures, but no
+  `make signoff` from a clean checkout has run since to show the record
+  check passing.
 - Timing paths through the SRAMs rest on the kit's typical-only SRAM views
   and are estimates.
 - A surviving mutant at the top inverts the clock of the first
@@ -151,36 +119,35 @@ Open (the sign-off items also stand in `signoff/pending` with figure and cause):
   the rising or the falling edge. Only two reads of that SRAM in
   consecutive cycles would show it, and the design never issues them. The
   mutant check passes with it (29 of 30).
+- The top's return lane uses 661 to 691 ps of the spine (`trm-route-10`)
+  against the 500 ps that the partition's constraints budget for it. Flat
+  timing closes only because the partition's outputs are fast.
+- A make call that names `BANK_VIEWS` on its command line passes it on to
+  the partition's flow, whose constraints then drop `set_driving_cell` as
+  they do for the timing views, and the partition is built differently.
+  `make signoff` names no such variable.
+- The detailed-route stage does not stop on router markers, so a layout
+  that did not close still runs through the ECO and GDS stages.
+- The top's own logic is 64,581 placed cells (33,967 synthesized): about
+  10,000 registers of the stations, port fronts and output registers,
+  about 4,300 inverters behind the scan flops' inverted output, and the
+  spine and repair buffers.
 
-Runs of the top:
+Runs of the top, in order (the run table is `runs/runs_top.csv`):
 
-- `trm-route-5`: the full flow from synthesis with the fixes of the first
-  sign-off; detailed routing closed with no marker; its timing ECO left
-  -2.6 ps of setup and -1.7 ps of hold at sign-off. Its whole sign-off run
-  is `runs/top_signoff_route_5.txt`.
-- `trm-route-6`: its ECO again with wider margins, which ended worse and was
-  not used.
-- `trm-route-7`: the last-violation ECO stage (`flow/top/fix.tcl`) on the
-  ECO result of `trm-route-5`, then fill and GDS; its whole sign-off run is
-  `runs/top_signoff_route_7_full.txt`, and an earlier run of the checks that
-  the stage can change `runs/top_signoff_route_7.txt`. Its earlier
-  stages are those of `trm-route-5`; the hook file and the global route's
-  comments were edited between them, with no command changed, and the
-  scan inputs' functional input delay in the SDC moved from 0 to 100 ps for
-  the sign-off's budget check, which the ten-period multicycle makes
-  irrelevant to the layout.
-- `trm-place-17` to `trm-place-20`, `trm-grid-1` and `trm-cts-8` to
-  `trm-cts-10`: the spine wire plan, the new power grid and the new clock
-  tree, each judged at global route or on the floorplan
-  (`runs/top_spine_plan.rst`).
-- `trm-route-8` and `trm-route-9`: the wire plan with the new grid and tree,
-  from synthesis; their detailed routes did not close (416,616 and 113,192
-  markers), and the flow went back to the channel repeaters.
-- `trm-route-10`: the flow at the head of main (channel repeaters, new grid,
-  new tree): -31.2 ps setup and -0.3 ps hold at global route, and no router
-  marker after detailed routing (1,394 s). `make signoff`
-  at the head of main builds this layout; it has not been signed off. The
-  flow of commit `8cf4cd2` rebuilds `trm-route-7`.
+- `trm-route-5` and `trm-route-7`: the first full flow and its last-violation
+  ECO on the old grid and tree; `trm-route-7` met setup and hold with 5,614
+  slew misses, 3.65% of drop and supply-stack DRC markers
+  (`runs/top_signoff_route_7_full.txt`).
+- `trm-place-17` to `-20`, `trm-route-8` and `-9`: the spine wire plan,
+  judged at global route and not routed clean (`runs/top_spine_plan.rst`).
+- `trm-route-10`: the new grid and tree with the channel repeaters; setup
+  -5.6 ps at SS (`runs/top_route_10.rst`).
+- `trm-place-21` to `-23`, `trm-fix-1` and `trm-route-11`: the south band
+  and its variants, and the release layout (`runs/top_spine_band.rst`).
+- `release-1.0`: `make signoff` from a clean clone of `1b3489c`, which
+  rebuilt the layout of `trm-route-11` byte for byte
+  (`runs/release_1_0.rst`).
 
 ## Layout of the repository
 
