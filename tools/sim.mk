@@ -98,3 +98,42 @@ bench-random-start: $(BENCH_SOURCES) tools/sim.mk
 	    if [ $$status = 0 ]; then echo "PASS reset from random start $$start"; else echo "FAIL reset from random start $$start, see $$log"; failed="$$failed $$start"; fi; \
 	done; \
 	[ -z "$$failed" ] || { echo "failed starts:$$failed"; exit 1; }
+
+# Unit bench of the record table: reads of different records in consecutive
+# cycles, which the top never issues. unit-record-table-mutant runs it on the
+# record table with SRAM 0 clocked on the falling edge (the mutant that the
+# top-level bench lets survive) and passes only when the bench catches it:
+# a completed run that reports wrong entries.
+UNIT_DIR ?= build/unit
+UNIT_RECORD_TABLE_OTHERS = rtl/trm_clock_gate.sv rtl/trm_sram_256x32.sv tb/models/fakeram7_256x32.v \
+    tb/unit/trm_record_table_tb.sv
+UNIT_SIM = poppy sim --threads 1 --build-threads $(BENCH_JOBS) --timescale 1ns/1ps -DFUNCTIONAL \
+    --cache $(UNIT_DIR)/cache --top trm_record_table_tb --seed $(BENCH_SEED)
+
+.PHONY: unit-record-table unit-record-table-mutant
+
+unit-record-table:
+	@test -f $(CELL_MODELS) || { echo "cell models not found: $(CELL_MODELS)"; exit 1; }
+	@mkdir -p $(UNIT_DIR)
+	@log=$(UNIT_DIR)/record_table.log; \
+	timeout $(BENCH_TIMEOUT) $(UNIT_SIM) rtl/trm_record_table.sv $(UNIT_RECORD_TABLE_OTHERS) -v $(CELL_MODELS) \
+	    +seed=$(BENCH_SEED) > $$log 2>&1; \
+	code=$$?; \
+	$(call bench_verdict,$$log,$$code); \
+	grep '^FIGURE ' $$log || true; \
+	if [ $$status = 0 ]; then echo "PASS record table unit bench"; else echo "FAIL record table unit bench, see $$log"; exit 1; fi
+
+unit-record-table-mutant:
+	@test -f $(CELL_MODELS) || { echo "cell models not found: $(CELL_MODELS)"; exit 1; }
+	@mkdir -p $(UNIT_DIR)/mutant
+	python3 scripts/record_table_mutant.py rtl/trm_record_table.sv $(UNIT_DIR)/mutant/trm_record_table.sv
+	@log=$(UNIT_DIR)/mutant/record_table.log; \
+	timeout $(BENCH_TIMEOUT) $(UNIT_SIM) $(UNIT_DIR)/mutant/trm_record_table.sv $(UNIT_RECORD_TABLE_OTHERS) \
+	    -v $(CELL_MODELS) +seed=$(BENCH_SEED) > $$log 2>&1; \
+	code=$$?; \
+	$(call bench_verdict,$$log,$$code); \
+	if [ $$status != 0 ] && grep -q '^FIGURE reads ' $$log && grep -q '^BENCH FAIL: read issued at cycle .* gave ' $$log; then \
+	    echo "PASS the unit bench catches the record table's SRAM 0 clock inverted ($$(grep -c '^BENCH FAIL: read issued' $$log) wrong entries shown, see $$log)"; \
+	else \
+	    echo "FAIL the unit bench does not catch the record table's SRAM 0 clock inverted, see $$log"; exit 1; \
+	fi
