@@ -18,7 +18,7 @@ include flow/docs.mk
 CI_DIR ?= build/ci
 SIGNOFF ?= signoff
 
-.PHONY: help ci ci-bench ci-bank ci-top ci-checks signoff signoff-bank signoff-trm signoff-checks
+.PHONY: help ci ci-bench ci-unit ci-bank ci-top ci-checks signoff signoff-bank signoff-trm signoff-checks
 
 help:
 	@echo "make ci        checks run on every landing (bench, bank flow to placement, equivalence, early sign-off, floorplan checks)"
@@ -31,7 +31,7 @@ help:
 	@echo "make views     hand-off views of both levels from their built layouts into build/views"
 
 # Checks on every landing
-ci: ci-bench ci-bank ci-top ci-checks
+ci: ci-bench ci-unit ci-bank ci-top ci-checks
 	@echo "ci: all checks passed"
 
 SIGNOFF_CORES ?= 12
@@ -41,6 +41,11 @@ ci-bench:
 	    --out $(CI_DIR)/trm-function
 	$(SIGNOFF) run signoff/bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out $(CI_DIR)/bank-function
+
+# The record table's unit bench, and the same bench seen to catch the
+# record table's SRAM 0 clocked on the falling edge, which no sequence at the
+# top's ports tells apart
+ci-unit: unit-record-table unit-record-table-mutant
 
 ci-bank: bank-ci
 

@@ -118,7 +118,14 @@ Open:
   table's output register takes the same entry whether the SRAM clocks on
   the rising or the falling edge. Only two reads of that SRAM in
   consecutive cycles would show it, and the design never issues them. The
-  mutant check passes with it (29 of 30).
+  sign-off's mutant check passes with it (29 of 30), since its benches may
+  drive only the top's ports. A unit bench of the record table
+  (`tb/unit/trm_record_table_tb.sv`, `make unit-record-table`, in CI) reads
+  different records in consecutive cycles, 1,565 of its 2,284 reads, and
+  catches the mutant: `make unit-record-table-mutant` runs it on a copy of
+  the record table with SRAM 0 clocked on the falling edge and passes only
+  when the bench reports wrong entries (264 in that run). Sign-off's figure
+  does not count this bench.
 - The top's return lane uses 661 to 691 ps of the spine (`trm-route-10`)
   against the 500 ps that the partition's constraints budget for it. Flat
   timing closes only because the partition's outputs are fast.
@@ -177,6 +184,7 @@ The test command, run by CI on every landing:
     make ci
 
 It runs the testbench through the sign-off command at both levels, the
+record table's unit bench and its run on the surviving mutant, the
 partition's flow through placement with its equivalence proof, early
 sign-off and floorplan check, and the top's flow. `make model` runs the
 protocol models, `make checks` the project's own scan, four-state, Vt and
