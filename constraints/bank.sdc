@@ -39,7 +39,9 @@ if {$mode eq "func"} {
 
 # Spine ports, drive and load
 # The timing views of the partition are written without the driving cell,
-# because the top times its own repeater at every pin.
+# because the top times its own repeater at every pin. The view sessions set
+# BANK_VIEW_SESSION; its name is the partition's own, so that the top's
+# BANK_VIEWS (the folder of the views) cannot switch the driving cell off.
 set spine_inputs {}
 foreach port [all_inputs] {
     if {[get_name $port] ni {clk bank_id[0] bank_id[1] bank_id[2]}} {
@@ -47,7 +49,7 @@ foreach port [all_inputs] {
     }
 }
 set spine_outputs [all_outputs]
-if {![info exists ::env(BANK_VIEWS)]} {
+if {![info exists ::env(BANK_VIEW_SESSION)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 $spine_outputs

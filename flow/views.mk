@@ -63,7 +63,7 @@ $(VIEWS_BANK_OUT)/trm_bank_%.spef: $(VIEWS_BANK_IN)/final.odb flow/views_bank.tc
 # Partition constraints of each mode, with the driving cell of its own sign-off
 $(VIEWS_BANK_OUT)/trm_bank_%.sdc: $(VIEWS_BANK_IN)/final.odb $(VIEWS_BANK_OUT)/trm_bank_ss.spef constraints/bank.sdc \
 		flow/views_sdc.tcl flow/bank/load.tcl
-	$(call views_session,env -u BANK_VIEWS -u BANK_CORNERS PLATFORM_DIR=$(PLATFORM_DIR) BANK_CORNER=SS SIGNOFF_MODE=$* \
+	$(call views_session,env -u BANK_VIEW_SESSION -u BANK_CORNERS PLATFORM_DIR=$(PLATFORM_DIR) BANK_CORNER=SS SIGNOFF_MODE=$* \
 	    VIEWS_LOAD=flow/bank/load.tcl VIEWS_ODB=$< VIEWS_SPEF=$(VIEWS_BANK_OUT)/trm_bank_ss.spef \
 	    VIEWS_SDC=constraints/bank.sdc VIEWS_SDC_OUT=$@,flow/views_sdc.tcl,bank_sdc_$*)
 

@@ -137,7 +137,7 @@ bank-early: $(BANK_DIR)/placed.odb
 bank-abstract: $(BANK_DIR)/placed.odb
 	@mkdir -p $(BANK_DIR)/abstract
 	for corner in SS TT FF; do \
-		BANK_CORNER=$$corner BANK_VIEWS=1 $(PNR_RUN) flow/bank/views.tcl \
+		BANK_CORNER=$$corner BANK_VIEW_SESSION=1 $(PNR_RUN) flow/bank/views.tcl \
 			> $(BANK_DIR)/abstract/views_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -174,13 +174,14 @@ $(BANK_DIR)/groute.odb: $(BANK_DIR)/groute.sum
 
 bank-groute: $(BANK_DIR)/groute.odb
 
-# Detailed route
+# Detailed route; this stage and the timing ECO stop on any router marker
 $(BANK_DIR)/droute.sum: $(BANK_DIR)/groute.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank/droute.tcl $(PNR_HOOKS) FORCE
 	$(update_sum)
 
 $(BANK_DIR)/droute.odb: $(BANK_DIR)/droute.sum
 	BANK_CORNERS="$(BANK_REPAIR_CORNERS)" $(PNR_RUN) flow/bank/droute.tcl > $(BANK_DIR)/droute.log 2>&1 \
 		|| { tail -20 $(BANK_DIR)/droute.log; exit 1; }
+	python3 scripts/route_markers.py $(BANK_DIR)/reports/droute_drc.rpt || { rm -f $@; exit 1; }
 
 bank-droute: $(BANK_DIR)/droute.odb
 
@@ -191,6 +192,7 @@ $(BANK_DIR)/eco.sum: $(BANK_DIR)/droute.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank
 $(BANK_DIR)/eco.odb: $(BANK_DIR)/eco.sum
 	BANK_CORNERS="$(BANK_REPAIR_CORNERS)" $(PNR_RUN) flow/bank/eco.tcl > $(BANK_DIR)/eco.log 2>&1 \
 		|| { tail -20 $(BANK_DIR)/eco.log; exit 1; }
+	python3 scripts/route_markers.py $(BANK_DIR)/reports/eco_drc.rpt || { rm -f $@; exit 1; }
 	@grep -E '^(eco:|wns|tns|worst|Design area)' $(BANK_DIR)/eco.log
 
 bank-eco: $(BANK_DIR)/eco.odb
@@ -220,7 +222,7 @@ bank-gds: $(BANK_DIR)/final.gds
 bank-views: $(BANK_DIR)/final.odb
 	@mkdir -p $(BANK_DIR)/abstract
 	for corner in SS TT FF; do \
-		BANK_CORNER=$$corner BANK_VIEWS=1 $(PNR_RUN) flow/bank/views.tcl \
+		BANK_CORNER=$$corner BANK_VIEW_SESSION=1 $(PNR_RUN) flow/bank/views.tcl \
 			> $(BANK_DIR)/abstract/views_$$corner.log 2>&1 || exit 1; \
 	done
 	echo "$$(date '+%Y-%m-%d %H:%M')  trm_bank.lef and trm_bank_ss.lib, trm_bank_tt.lib, trm_bank_ff.lib now come from the routed partition (final.odb): built clock tree, extracted wires, one corner a session, no driving cell." \

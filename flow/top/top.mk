@@ -153,7 +153,9 @@ $(TOP_BUILD)/route/rhodonite_trm.odb: $(TOP_BUILD)/route/inputs.sum
 	    || { tail -n 20 $(TOP_BUILD)/route/route.log; exit 1; }
 	$(call top_layout_verdict,$(TOP_BUILD)/route/route.log)
 
-# Detailed route
+# Detailed route; this stage, the timing ECO and the last-violation stage each
+# stop on any router marker, so that a layout that did not route clean goes no
+# further
 $(TOP_BUILD)/droute/inputs.sum: $(TOP_BUILD)/route/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/droute.tcl FORCE
 	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
 
@@ -161,6 +163,7 @@ $(TOP_BUILD)/droute/rhodonite_trm.odb: $(TOP_BUILD)/droute/inputs.sum
 	$(TOP_LATE_ENV) ROUTE_ODB=$(TOP_BUILD)/route/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/droute \
 	    $(PNR_RUN) $(TOP_FLOW)/droute.tcl > $(TOP_BUILD)/droute/droute.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/droute/droute.log; exit 1; }
+	python3 scripts/route_markers.py $(TOP_BUILD)/droute/droute_drc.rpt || { rm -f $@; exit 1; }
 
 top-route: $(TOP_BUILD)/droute/rhodonite_trm.odb
 
@@ -172,6 +175,7 @@ $(TOP_BUILD)/eco/rhodonite_trm.odb: $(TOP_BUILD)/eco/inputs.sum
 	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/droute/rhodonite_trm.odb \
 	    STAGE_DIR=$(TOP_BUILD)/eco $(PNR_RUN) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/eco/eco.log; exit 1; }
+	python3 scripts/route_markers.py $(TOP_BUILD)/eco/eco_drc.rpt || { rm -f $@; exit 1; }
 
 top-eco: $(TOP_BUILD)/eco/rhodonite_trm.odb
 
@@ -183,6 +187,7 @@ $(TOP_BUILD)/fix/rhodonite_trm.odb: $(TOP_BUILD)/fix/inputs.sum
 	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/eco/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/fix \
 	    $(PNR_RUN) $(TOP_FLOW)/fix.tcl > $(TOP_BUILD)/fix/fix.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/fix/fix.log; exit 1; }
+	python3 scripts/route_markers.py $(TOP_BUILD)/fix/fix_drc.rpt || { rm -f $@; exit 1; }
 
 top-fix: $(TOP_BUILD)/fix/rhodonite_trm.odb
 

@@ -129,12 +129,6 @@ Open:
 - The top's return lane uses 661 to 691 ps of the spine (`trm-route-10`)
   against the 500 ps that the partition's constraints budget for it. Flat
   timing closes only because the partition's outputs are fast.
-- A make call that names `BANK_VIEWS` on its command line passes it on to
-  the partition's flow, whose constraints then drop `set_driving_cell` as
-  they do for the timing views, and the partition is built differently.
-  `make signoff` names no such variable.
-- The detailed-route stage does not stop on router markers, so a layout
-  that did not close still runs through the ECO and GDS stages.
 - The top's own logic is 64,581 placed cells (33,967 synthesized): about
   10,000 registers of the stations, port fronts and output registers,
   about 4,300 inverters behind the scan flops' inverted output, and the
