@@ -15,6 +15,24 @@ along a central spine.
 M6 (blue) and M7 (pink) of the routed top (run `trm-route-11`, the release
 layout), 188.6 x 820.8 um, pair 1 at the bottom above the south end.
 
+## State at commit `b09e134` (run `closure-1`)
+
+One `make signoff` from a clean clone of commit `b09e134` (run `closure-1`,
+`runs/closure_1.rst`, 2 h 54 min) built both levels from RTL to GDS, signed
+each off and ran the project's own checks, and exited 0. Its layouts are
+byte for byte those of release 1.0.
+
+- The partition `trm_bank` is signed off: SIGNOFF PASS
+  (`runs/closure_1_bank.txt`).
+- The top `rhodonite_trm` is **not signed off**: SIGNOFF OPEN, with 28
+  checks passed and one open, the slew on the spine buses (3,635 pins over
+  at SS), which stands in `signoff/pending` after three attempts. The
+  record check, which failed in the release run, passes
+  (`runs/closure_1_trm.txt`).
+- Flat timing, the clock-arrival check, scan shift, four-state reset, Vt
+  share and the final-netlist latency check pass
+  (`runs/closure_1_checks.txt`).
+
 ## Release 1.0
 
 Release 1.0 is commit `1b3489c`. The release run `release-1.0`
@@ -41,7 +59,8 @@ views (`make views`).
 ## Targets and results
 
 The RTL is frozen at commit `778e15b` (specification, section "RTL freeze").
-Every figure below comes from `release-1.0` (commit `1b3489c`) unless the
+Every figure below comes from `closure-1` (commit `b09e134`), whose layouts
+equal those of `release-1.0` (commit `1b3489c`) byte for byte, unless the
 row names another run. The SRAM views are typical-only, so figures of paths through
 the SRAMs are estimates.
 
@@ -63,7 +82,7 @@ the SRAMs are estimates.
 | clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -28.9 to +39.7 ps at SS, -18.3 to +28.1 ps at FF | `make clock-check` |
 | scan shift | every chain | 20 chains, 50,301 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
-| SLVT share | at most 35% of cells | partition 0.52%, top 9.01% | `check-vt-bank`, `check-vt-top` |
+| SLVT share | at most 35% of cells | partition 0.52% (2.88% placed), top 9.01% | `check-vt-bank`, `check-vt-top` on the final DEFs |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | floorplan check in CI |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
 | coverage | 90% of lines and branches | top 99.8% and 99.3%, partition 100% | both sign-offs |
@@ -87,7 +106,14 @@ Closed:
   partitions with the new clock tree.
 - The project's own checks on the release layouts: scan shift, four-state
   reset, Vt share, final-netlist latency, flat timing and clock arrival
-  (`runs/release_1_0_checks.txt`).
+  (`runs/release_1_0_checks.txt`, and again in `closure-1`).
+- One `make signoff` from a clean checkout runs to its end: `closure-1`
+  passed the top's record check, which the release run had failed, and
+  ran the project's checks as its last step.
+- The routing stages of both levels stop on any router marker, and the
+  partition's constraints switch the driving cell off only under their own
+  variable, so a `BANK_VIEWS` on the make command line no longer changes
+  the partition.
 - The hand-off views build from a clean checkout (`make views` in the
   release run), and the document "Integration notes" gives their use.
 
@@ -105,10 +131,6 @@ Open:
   spine buses, which the RTL decides, or repeater sites over the
   partitions. The item stands in `signoff/pending`, so the top is not
   signed off.
-- The record check of the top's sign-off failed in the release run, as
-  said above. The record now holds the release layout's figures, but no
-  `make signoff` from a clean checkout has run since to show the record
-  check passing.
 - Timing paths through the SRAMs rest on the kit's typical-only SRAM views
   and are estimates.
 - A surviving mutant at the top inverts the clock of the first
@@ -149,6 +171,8 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
 - `release-1.0`: `make signoff` from a clean clone of `1b3489c`, which
   rebuilt the layout of `trm-route-11` byte for byte
   (`runs/release_1_0.rst`).
+- `closure-1`: `make signoff` from a clean clone of `b09e134`, the same
+  layouts again, with the record check passing (`runs/closure_1.rst`).
 
 ## Layout of the repository
 
