@@ -2,7 +2,8 @@
 #
 # Run as: gatesyn tools/synth.tcl name=value ...
 # Words: top, files, sdc, out, libs (kit Liberty, slow corner, macros last),
-# params (NAME=VALUE list), reset, dont_use, threads, stages, sdc_dir.
+# params (NAME=VALUE list), reset, dont_use, threads, stages, sdc_dir, keep
+# (modules whose borders the build keeps).
 
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
@@ -15,7 +16,7 @@ foreach key {top files sdc out libs threads} {
         error "synth.tcl: $key= is missing"
     }
 }
-foreach key {params reset dont_use stages sdc_dir} {
+foreach key {params reset dont_use stages sdc_dir keep} {
     if {![info exists option($key)]} {
         set option($key) ""
     }
@@ -46,6 +47,9 @@ foreach param $option(params) {
     lappend read_options -parameter $param
 }
 read_rtl {*}$read_options {*}$option(files)
+if {$option(keep) ne ""} {
+    set_keep_hierarchy {*}$option(keep)
+}
 link_design $option(top)
 
 # Constraints
