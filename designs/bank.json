@@ -42,6 +42,7 @@
       "rtl/trm_reset_sync.sv",
       "rtl/trm_reset_tree.sv",
       "rtl/trm_response_merge.sv",
+      "rtl/trm_return_merge.sv",
       "rtl/trm_return_station.sv",
       "rtl/trm_sram_256x32.sv",
       "tb/trm_model.sv",

@@ -23,6 +23,7 @@
     "rtl/trm_reset_sync.sv",
     "rtl/trm_reset_tree.sv",
     "rtl/trm_response_merge.sv",
+    "rtl/trm_return_merge.sv",
     "rtl/trm_return_station.sv",
     "rtl/trm_slot_arbiter.sv",
     "rtl/trm_sram_256x128.sv",

@@ -224,9 +224,9 @@ Top units
 ---------
 
 The top is split into the datapath, which holds the port fronts, dispatch,
-credits, stations, the read-return merge and the reset tree, and the control
-unit (``trm_control``), which holds the allocator, record table, fence and
-launch queues, in-order release and configuration.
+credits, stations, the return merge, the port output registers and the reset
+tree, and the control unit (``trm_control``), which holds the allocator,
+record table, fence and launch queues, in-order release and configuration.
 
 =======================  =====================================================
 module                   instances and job
@@ -240,10 +240,13 @@ module                   instances and job
 ``trm_request_station``  ``u_south_request_station``,
                          ``u_mid_request_station``. One register stage on the
                          way to the partitions.
-``trm_return_station``   ``u_south_return_station``, ``u_mid_return_station``.
+``trm_return_station``   ``u_near_return_station``, ``u_mid_return_station``.
                          One register stage on the way back, with returns
                          sorted into four per-port lanes.
-``trm_response_merge``   ``u_response_merge``. Port output registers.
+``trm_return_merge``     ``u_return_merge``. OR of the two return stations'
+                         lanes, without a register.
+``trm_response_merge``   ``u_response_merge``. Port output registers, with
+                         the OR of the read lanes and the control answers.
 ``trm_reset_sync``       ``u_reset_sync``. Reset synchronizer.
 ``trm_reset_tree``       ``u_reset_tree``. Retiming of the reset and port
                          opening.
@@ -348,15 +351,38 @@ A return station takes the outputs of four partitions. It sorts their read
 returns by ``ret_port`` into four lanes, one per port, and registers them.
 Dispatch sends a port at most one read per cycle, so at most one bank drives
 a lane and the sort is a plain OR. The station also registers the
-partitions' pulses and events. The south return station serves banks 0 to 3
-and is reset by ``rst``. The mid return station serves banks 4 to 7 and is
-reset by ``rst_south``.
+partitions' pulses and events. The near return station serves banks 0 to 3
+from channel 1, between pairs 1 and 2, which the outputs of both pairs face,
+and is reset by ``rst``. The mid return station serves banks 4 to 7 from
+channel 2, between pairs 2 and 3, beside the mid request station, and is
+reset by ``rst_south``. Pair 3's outputs face channel 2, and pair 4's run
+one pair pitch from channel 3. Up to release 1.0 the near station stood in
+the south end and was named ``u_south_return_station``.
 
-The response merge holds the four port output registers. Each loads the OR of
-the two stations' lanes and the control unit's answer for its port. In-order
-issue puts at most one of them in any cycle. The station lanes are zero while
-not valid, so only the control answer is masked, and every field returns to
-zero in the cycle after a response.
+The return merge in channel 1 ORs the two stations' lanes after their
+registers, so one set of four port lanes (valid, tag and data, 540 wires)
+runs from there to the south end. Dispatch sends a port at most one read per
+cycle, so at most one station drives a lane in any cycle, and a station's
+lane is zero while not valid. The merge has no register, and synthesis keeps
+its module boundary so that the layout can place its gates in channel 1.
+
+The pulses and events are not merged. ``write_done``, ``retire_credit``,
+``inc_done`` with its slot, ``done_valid`` with its slot and
+``retire_error`` reach the south end separately for every bank, because the
+credits unit counts them per port and bank, and the control unit tells the
+count events apart by bank and slot.
+
+The response merge holds the four port output registers in the south end.
+Each loads the OR of the merged read lane and the control unit's ``ALLOC``
+and ``LAUNCH`` answer for its port. The merged lanes carry no status, so
+this second OR stays at the port output register. A port issues at most one
+request per cycle and in order, and every request that has a response gets
+it exactly 7 cycles after issue, whether it is a read through either
+station or an answer of the control unit. The near station's lane, the mid
+station's lane and the control answer are therefore one-hot for each port
+in every cycle. The read lane is zero while not valid, so only the control
+answer is masked, and every field returns to zero in the cycle after a
+response.
 
 Control unit
 ~~~~~~~~~~~~
@@ -527,23 +553,31 @@ cycle  place             register
 =====  ================  =====================================================
 1      south end         port head register, where dispatch picks one read per
                          bank
-2      spine             request station (south station for pairs 1 and 2, mid
-                         station for pairs 3 and 4)
+2      spine             request station (south station in the south end for
+                         pairs 1 and 2, mid station in channel 2 for pairs 3
+                         and 4)
 3      bank, spine edge  partition input register, with SRAM address and
                          enable sampled at the end of the cycle
 4      bank              SRAM output
 5      bank, corridor    read data register
 6      bank, spine edge  partition output register
-7      spine             return station (south station for pairs 1 and 2, mid
-                         station for pairs 3 and 4), merged into four
-                         per-port lanes
-8      south end         port output register, after the merge with the other
-                         station and with allocator and launch answers
+7      spine             return station (near station in channel 1 for pairs
+                         1 and 2, mid station in channel 2 for pairs 3 and
+                         4), sorted into four per-port lanes. The return
+                         merge in channel 1 ORs the two stations' lanes after
+                         their registers.
+8      south end         port output register, after the OR with the
+                         control unit's ``ALLOC`` and ``LAUNCH`` answers
 =====  ================  =====================================================
 
 Banks 0 and 1 form pair 1, nearest the ports, banks 2 and 3 pair 2, banks 4
-and 5 pair 3 and banks 6 and 7 pair 4. Even banks are the east partition of
-their pair (placed R0), odd banks the west one (mirrored, MY).
+and 5 pair 3 and banks 6 and 7 pair 4. Channel 1 lies between pairs 1 and
+2, channel 2 between pairs 2 and 3 and channel 3 between pairs 3 and 4.
+Even banks are the east partition of their pair, odd banks the west one. Pair
+1 is placed R0 (east) and MY (west). Pairs 2, 3 and 4 are flipped north-south
+(MX east and R180 west), so the return lanes and events, which leave a
+partition at one end of its spine edge, face channel 1 in pairs 1 and 2,
+channel 2 in pair 3 and channel 3 in pair 4.
 
 Write lanes, retire lanes and the increment lane are registered in the south
 station and then in the mid station, so they reach pairs 1 and 2 in cycle 3
@@ -943,7 +977,7 @@ the credits afterwards.
 
 The port output registers clear their fields while ``rst`` is high and
 load only when a response passes, so a line that the mid return station
-flushes a cycle after the south one never shows on a port, and response
+flushes a cycle after the near one never shows on a port, and response
 fields stay zero while ``rsp_valid`` is low.
 
 Partitions and floorplan
@@ -951,16 +985,20 @@ Partitions and floorplan
 
 The block is a strip between the engine's two cluster columns, about four
 times as long as it is wide. The south end holds the port fronts, dispatch,
-credits, the control unit, the three record-table SRAMs, the south stations
-and the port output registers, and every port of the top enters on the
-south edge. The long edges carry no signal pins. The spine runs north from
-the south end between the two partitions of every pair, and it is at most
-10 um wide, like the channels between pairs. The mid stations stand in the
-channel between pairs 2 and 3 and the spine beside it.
+credits, the control unit, the three record-table SRAMs, the south request
+station and the port output registers, and every port of the top enters on
+the south edge. The long edges carry no signal pins. The spine runs north
+from the south end between the two partitions of every pair, and it is at
+most 10 um wide, like the channels between pairs. The near return station
+and the return merge stand in channel 1 and the spine beside it, and the mid
+stations in channel 2 and the spine beside it.
 
 The four pairs sit along the spine, pair 1 nearest the south end. The east
-partition of a pair is placed R0 and the west one mirrored (MY), so both face
+partition of pair 1 is placed R0 and the west one mirrored (MY), so both face
 the spine with their pins, which lie on one edge only, in the same order.
+Pairs 2, 3 and 4 are flipped north-south as well (MX and R180), which keeps
+the pins facing the spine and brings each partition's outputs next to the
+channel of its return station, as the read pipeline section describes.
 Partitions route M1 to M5 and leave M6 and M7 above them to the spine, the
 top routes to M7, and M8 and M9 carry power.
 
@@ -1007,8 +1045,19 @@ and repair.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``778e15b``, the last commit that
-changed ``rtl/``. The runs of the routed top (``trm-route-4`` and later) and
-of the signed-off partition (``bank-route-7``) were built from it. From here
-on an RTL change needs a reason from a report, a review finding or a failing
-test, written in its commit.
+The RTL of both levels was frozen for release 1.0 at commit ``778e15b``.
+The runs of the routed top (``trm-route-4`` and later) and of the signed-off
+partition (``bank-route-7``) were built from it. From there on an RTL change
+needs a reason from a report, a review finding or a failing test, written in
+its commit.
+
+The top's RTL was changed after that freeze for release 1.1. The sign-off of
+run ``release-1.0`` (record ``runs/release_1_0.rst``) left 3,635 pins over the
+slew limit at SS, every one on a spine bus. The cause was the number of buses
+over pair 1, where the return lanes of pairs 1 and 2 and the mid station's
+four port lanes all ran to the south end. The near return station moved from
+the south end into channel 1 and the return merge was added there, as the
+spine stations section describes. The pipeline, the eight-cycle latency of
+every bank, the top's ports and the partition's RTL did not change. The RTL
+is frozen again at the commit that closes release 1.1, which this section
+names once it is made.

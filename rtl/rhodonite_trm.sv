@@ -798,10 +798,10 @@ module rhodonite_trm (
 
     assign scan_out[19:16] = 4'b0000;
 
-    // Return stations
-    logic [3:0]        south_lane_valid;
-    logic [3:0][5:0]   south_lane_tag;
-    logic [3:0][127:0] south_lane_data;
+    // Return stations, pairs 1 and 2 in channel 1 and pairs 3 and 4 in channel 2
+    logic [3:0]        near_lane_valid;
+    logic [3:0][5:0]   near_lane_tag;
+    logic [3:0][127:0] near_lane_data;
     logic [3:0]        mid_lane_valid;
     logic [3:0][5:0]   mid_lane_tag;
     logic [3:0][127:0] mid_lane_data;
@@ -811,7 +811,7 @@ module rhodonite_trm (
     logic [7:0][6:0]   bank_done_slot;
     logic [7:0]        bank_retire_error;
 
-    trm_return_station u_south_return_station (
+    trm_return_station u_near_return_station (
         .clk(clk),
         .rst(rst),
         .scan_en(scan_en),
@@ -826,9 +826,9 @@ module rhodonite_trm (
         .done_valid_in(partition_done_valid[3:0]),
         .done_slot_in(partition_done_slot[3:0]),
         .retire_error_in(partition_retire_error[3:0]),
-        .lane_valid(south_lane_valid),
-        .lane_tag(south_lane_tag),
-        .lane_data(south_lane_data),
+        .lane_valid(near_lane_valid),
+        .lane_tag(near_lane_tag),
+        .lane_data(near_lane_data),
         .write_done(bank_write_done[3:0]),
         .retire_credit(bank_retire_credit[3:0]),
         .inc_done(bank_inc_done[3:0]),
@@ -863,6 +863,23 @@ module rhodonite_trm (
         .done_valid(bank_done_valid[7:4]),
         .done_slot(bank_done_slot[7:4]),
         .retire_error(bank_retire_error[7:4])
+    );
+
+    // Station merge in channel 1
+    logic [3:0]        read_lane_valid;
+    logic [3:0][5:0]   read_lane_tag;
+    logic [3:0][127:0] read_lane_data;
+
+    trm_return_merge u_return_merge (
+        .near_valid(near_lane_valid),
+        .near_tag(near_lane_tag),
+        .near_data(near_lane_data),
+        .mid_valid(mid_lane_valid),
+        .mid_tag(mid_lane_tag),
+        .mid_data(mid_lane_data),
+        .lane_valid(read_lane_valid),
+        .lane_tag(read_lane_tag),
+        .lane_data(read_lane_data)
     );
 
     // Control unit
@@ -915,12 +932,9 @@ module rhodonite_trm (
         .clk(clk),
         .rst(rst),
         .scan_en(scan_en),
-        .south_valid(south_lane_valid),
-        .south_tag(south_lane_tag),
-        .south_data(south_lane_data),
-        .mid_valid(mid_lane_valid),
-        .mid_tag(mid_lane_tag),
-        .mid_data(mid_lane_data),
+        .read_valid(read_lane_valid),
+        .read_tag(read_lane_tag),
+        .read_data(read_lane_data),
         .ctl_valid(ctl_rsp_valid),
         .ctl_status(ctl_rsp_status),
         .ctl_tag(ctl_rsp_tag),

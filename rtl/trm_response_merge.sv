@@ -1,20 +1,17 @@
-// Port output registers. Each port's response is the OR of the two return
-// stations' lanes and the control unit's answer. In-order issue puts at most
-// one of them in any cycle. The stations' lanes are zero while not valid, so
-// only the control unit's answer is masked. Fields return to zero in the cycle
-// after a response.
+// Port output registers. Each port's response is the OR of the merged read
+// lane and the control unit's answer. In-order issue with the fixed response
+// slot puts at most one of them in any cycle. The read lane is zero while not
+// valid, so only the control unit's answer is masked. Fields return to zero in
+// the cycle after a response.
 
 module trm_response_merge (
     input  logic               clk,
     input  logic               rst,
     input  logic               scan_en,
 
-    input  logic [3:0]         south_valid,
-    input  logic [3:0][5:0]    south_tag,
-    input  logic [3:0][127:0]  south_data,
-    input  logic [3:0]         mid_valid,
-    input  logic [3:0][5:0]    mid_tag,
-    input  logic [3:0][127:0]  mid_data,
+    input  logic [3:0]         read_valid,
+    input  logic [3:0][5:0]    read_tag,
+    input  logic [3:0][127:0]  read_data,
     input  logic [3:0]         ctl_valid,
     input  logic [3:0][1:0]    ctl_status,
     input  logic [3:0][5:0]    ctl_tag,
@@ -33,10 +30,10 @@ module trm_response_merge (
 
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            valid_next[p] = south_valid[p] | mid_valid[p] | ctl_valid[p];
+            valid_next[p] = read_valid[p] | ctl_valid[p];
             status_next[p] = ctl_status[p] & {2{ctl_valid[p]}};
-            tag_next[p] = south_tag[p] | mid_tag[p] | (ctl_tag[p] & {6{ctl_valid[p]}});
-            data_next[p] = south_data[p] | mid_data[p] | {64'd0, ctl_data[p] & {64{ctl_valid[p]}}};
+            tag_next[p] = read_tag[p] | (ctl_tag[p] & {6{ctl_valid[p]}});
+            data_next[p] = read_data[p] | {64'd0, ctl_data[p] & {64{ctl_valid[p]}}};
         end
     end
 

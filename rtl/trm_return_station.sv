@@ -1,8 +1,8 @@
 // Spine return station for one half of the banks. The four banks' read returns
 // are sorted by port into four lanes and registered. Dispatch sends a port at
 // most one read a cycle, so at most one bank drives each lane. A lane's tag and
-// data return to zero in the cycle after it was valid, so the port output
-// register can merge the stations with a plain OR. The banks' credit and count
+// data return to zero in the cycle after it was valid, so the return merge
+// can join the two stations' lanes with a plain OR. The banks' credit and count
 // events take the same register stage.
 
 module trm_return_station (

@@ -23,6 +23,8 @@ TOP_SDC        := constraints/trm_func.sdc
 TOP_KIT_LIBS    = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 TOP_LIBS        = $(TOP_KIT_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TOP_BANK_LIB)
 TOP_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+# The station merge keeps its border, so that its OR stays in channel 1 and one set of lanes runs south
+TOP_KEEP       := trm_return_merge
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(TOP_FLOW) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) \
           TOP_SDC=$(TOP_SDC)
@@ -48,11 +50,11 @@ $(TOP_VIEW_FILES): $(TOP_VIEWS)/%: FORCE
 
 # Synthesis
 $(TOP_BUILD)/synth/inputs.sum: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(TOP_BANK_LIB) FORCE
-	$(call top_stamp,$(THREADS) $(TOP_DONT_USE))
+	$(call top_stamp,$(THREADS) $(TOP_DONT_USE) $(TOP_KEEP))
 
 $(TOP_BUILD)/synth/rhodonite_trm.v: $(TOP_BUILD)/synth/inputs.sum
 	$(SYNTH_RUN) top=rhodonite_trm "files=$(TOP_RTL)" sdc=$(TOP_SDC) out=$@ sdc_dir=/opt/signoff \
-	    "libs=$(TOP_LIBS)" "dont_use=$(TOP_DONT_USE)" > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	    "libs=$(TOP_LIBS)" "dont_use=$(TOP_DONT_USE)" "keep=$(TOP_KEEP)" > $(TOP_BUILD)/synth/synth.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/synth/synth.log; exit 1; }
 
 top-synth: $(TOP_BUILD)/synth/rhodonite_trm.v
