@@ -56,19 +56,31 @@ ci-top: bank-views top-ci
 ci-checks: check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top
 
 # Whole sign-off, one level at a time, partition first, then the project's
-# own checks on the final layouts
-signoff: signoff-bank signoff-trm signoff-checks
+# own checks on the final layouts. Every part runs even when an earlier one
+# fails, so that a failed sign-off hides none of the checks; the target fails
+# at its end if any part failed or a level is not SIGNOFF PASS.
+SIGNOFF_LOGS  ?= build/signoff-logs
+SIGNOFF_PARTS ?= bank:signoff-bank trm:bank-views,top-signoff checks:signoff-checks flat:-k,flat-timing,clock-check
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	    name=$${part%%:*}; goals=$${part#*:}; \
+	    $(MAKE) $${goals//,/ } 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || failed="$$failed $$name"; \
+	    case $$name in bank|trm) grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$name.log || failed="$$failed $$name-verdict";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels SIGNOFF PASS and every check passed"
 
 signoff-bank: bank-signoff
 
 # The top is built on the routed partition's views, which only bank-views
 # writes, so they are made before the top's flow starts.
-signoff-trm: signoff-bank bank-views
+signoff-trm: bank-views
 	$(MAKE) top-signoff
 
-signoff-checks: signoff-trm
-	$(MAKE) check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top check-latency-top \
+signoff-checks:
+	$(MAKE) -k check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top check-latency-top \
 	    SCAN_BANK_NETLIST=build/bank/final.v VT_BANK_DEF=build/bank/final.def \
 	    SCAN_TOP_NETLIST=build/top/final/rhodonite_trm.v VT_TOP_DEF=build/top/final/rhodonite_trm.def \
 	    LATENCY_TOP_NETLIST=build/top/final/rhodonite_trm.v LATENCY_BANK_NETLIST=build/bank/final.v
-	$(MAKE) -k flat-timing clock-check
