@@ -15,7 +15,14 @@ TOP_CHAINS = range(16, 20)
 CHAIN_SPREAD_MAX = 1.10
 BUFFER_PATTERN = re.compile(r'^(BUF|CKBUF|HB)\w*')
 INVERTER_PATTERN = re.compile(r'^(INV|CKINV)\w*')
-ORIENT_NAMES = {'N': 'R0', 'FN': 'MY', 'S': 'R180', 'FS': 'MX'}
+ORIENT_NAMES = {'N': 'R0', 'FN': 'MY', 'S': 'R180', 'FS': 'MX', 'E': 'R90', 'W': 'R270', 'FE': 'MX90', 'FW': 'MY90'}
+# Orientations of the east (even) and west (odd) partition of pairs 1 to 4
+PAIR_ORIENTS = [('R0', 'MY'), ('MX', 'R180'), ('MX', 'R180'), ('MX', 'R180')]
+PARTITION = 'trm_bank'
+
+
+class ParseError(Exception):
+    pass
 
 
 class Layout:
@@ -27,50 +34,107 @@ def clean(name):
 
 
 def read_lefs(paths):
-    masters = {}
+    masters, directions = {}, {}
     for path in paths:
-        text = open(path).read()
+        with open(path) as handle:
+            text = handle.read()
+        for layer, body in re.findall(r'^LAYER\s+(\S+)(.*?)^END\s+\1\b', text, re.S | re.M):
+            direction = re.search(r'DIRECTION\s+(HORIZONTAL|VERTICAL)', body)
+            if direction:
+                directions[layer] = direction.group(1)
         for macro in re.finditer(r'^MACRO\s+(\S+)(.*?)^END\s+\1\b', text, re.S | re.M):
             body = macro.group(2)
             size = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', body)
+            if not size:
+                raise ParseError(f'{path}: MACRO {macro.group(1)} has no SIZE')
             kind = re.search(r'CLASS\s+(\w+)(?:\s+(\w+))?', body)
             outputs = set(re.findall(r'PIN\s+(\S+)\s+DIRECTION\s+OUTPUT', body))
             masters[macro.group(1)] = {
                 'width': float(size.group(1)), 'height': float(size.group(2)),
                 'class': ' '.join(part for part in kind.groups() if part) if kind else 'CORE',
                 'outputs': outputs,
+                'body': body,
+                'path': path,
             }
-    return masters
+    return masters, directions
+
+
+def signal_pin_shapes(master, name):
+    """Signal pin shapes of a macro: (pin, layer, x0, y0, x1, y1) in um, every pin with at least one shape."""
+    shapes = []
+    for pin in re.finditer(r'^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)', master['body'], re.S | re.M):
+        if re.search(r'USE\s+(POWER|GROUND)', pin.group(2)):
+            continue
+        found = 0
+        for port in re.findall(r'PORT(.*?)END', pin.group(2), re.S):
+            layer = None
+            for line in port.splitlines():
+                line = line.strip()
+                if not line:
+                    continue
+                named = re.fullmatch(r'LAYER\s+(\S+)\s*;', line)
+                rect = re.fullmatch(r'RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;', line)
+                if named:
+                    layer = named.group(1)
+                elif rect and layer:
+                    shapes.append((pin.group(1), layer) + tuple(float(value) for value in rect.groups()))
+                    found += 1
+                else:
+                    raise ParseError(f'{master["path"]}: {name} pin {pin.group(1)}: cannot read "{line}"')
+        if not found:
+            raise ParseError(f'{master["path"]}: {name} pin {pin.group(1)} has no shape')
+    if not shapes:
+        raise ParseError(f'{master["path"]}: {name} has no signal pins')
+    return shapes
 
 
 def read_def(path):
-    text = open(path).read()
+    with open(path) as handle:
+        text = handle.read()
     layout = Layout()
-    layout.units = float(re.search(r'UNITS\s+DISTANCE\s+MICRONS\s+(\d+)', text).group(1))
+    units = re.search(r'UNITS\s+DISTANCE\s+MICRONS\s+(\d+)', text)
     box = re.search(r'DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', text)
+    if not units or not box:
+        raise ParseError(f'{path}: no UNITS or DIEAREA')
+    layout.units = float(units.group(1))
     layout.die = [int(value) / layout.units for value in box.groups()]
 
-    def section(name):
-        found = re.search(r'^%s\s+\d+\s*;(.*?)^END\s+%s' % (name, name), text, re.S | re.M)
-        return found.group(1) if found else ''
+    def section(name, required=True):
+        found = re.search(r'^%s\s+(\d+)\s*;(.*?)^END\s+%s' % (name, name), text, re.S | re.M)
+        if not found:
+            if required:
+                raise ParseError(f'{path}: no {name} section')
+            return []
+        entries = [entry for entry in found.group(2).split(';') if entry.strip()]
+        if any(not entry.strip().startswith('- ') for entry in entries) or len(entries) != int(found.group(1)):
+            raise ParseError(f'{path}: {name} declares {found.group(1)} entries, {len(entries)} read')
+        return entries
+
+    layout.tracks = {}
+    for line in re.findall(r'^TRACKS\b[^;]*;', text, re.M):
+        track = re.fullmatch(r'TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)\s*;', line)
+        if not track:
+            raise ParseError(f'{path}: cannot read "{line}"')
+        axis, start, count, step, layer = track.groups()
+        layout.tracks[(axis, layer)] = (int(start), int(count), int(step))
 
     layout.components = {}
-    for entry in section('COMPONENTS').split(';'):
+    for entry in section('COMPONENTS'):
         fields = entry.split()
-        if len(fields) < 3 or fields[0] != '-':
-            continue
+        if len(fields) < 3:
+            raise ParseError(f'{path}: cannot read component "{entry.strip()}"')
         name, master = clean(fields[1]), fields[2]
         placed = re.search(r'\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)', entry)
         location = None
         if placed:
             location = (int(placed.group(2)) / layout.units, int(placed.group(3)) / layout.units, placed.group(4))
+        elif re.search(r'\+\s+(PLACED|FIXED|FIRM|COVER)\b', entry):
+            raise ParseError(f'{path}: cannot read the place of component {name}')
         layout.components[name] = (master, location)
 
     layout.pins = {}
-    for entry in section('PINS').split(';'):
+    for entry in section('PINS'):
         name = re.search(r'^\s*-\s+(\S+)', entry)
-        if not name:
-            continue
         use = re.search(r'\+\s+USE\s+(\w+)', entry)
         layer = re.search(r'\+\s+LAYER\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', entry)
         placed = re.search(r'\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)', entry)
@@ -86,17 +150,15 @@ def read_def(path):
 
     layout.nets = {}
     layout.net_layers = set()
-    for entry in section('NETS').split(';'):
+    for entry in section('NETS'):
         name = re.search(r'^\s*-\s+(\S+)', entry)
-        if not name:
-            continue
         members = [(clean(inst), pin) for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', entry)
                    if not re.fullmatch(r'-?\d+|\*', inst)]
         layout.nets[clean(name.group(1))] = members
         layout.net_layers.update(re.findall(r'(?:ROUTED|NEW)\s+(M\d+)', entry))
 
     layout.power_layers = set()
-    for entry in section('SPECIALNETS').split(';'):
+    for entry in section('SPECIALNETS', required=False):
         layout.power_layers.update(re.findall(r'(?:ROUTED|NEW|\+\s+RECT|\+\s+POLYGON)\s+(M\d+)', entry))
     return layout
 
@@ -145,10 +207,9 @@ def check_partitions(layout, masters, failures):
     spines, channels, centres = [], [], []
     for pair in range(4):
         east, west = banks[2 * pair], banks[2 * pair + 1]
-        if ORIENT_NAMES.get(east[4]) != 'R0':
-            failures.append(f'bank {2 * pair} is placed {ORIENT_NAMES.get(east[4], east[4])}, not R0')
-        if ORIENT_NAMES.get(west[4]) != 'MY':
-            failures.append(f'bank {2 * pair + 1} is placed {ORIENT_NAMES.get(west[4], west[4])}, not MY')
+        for bank, box, planned in ((2 * pair, east, PAIR_ORIENTS[pair][0]), (2 * pair + 1, west, PAIR_ORIENTS[pair][1])):
+            if ORIENT_NAMES.get(box[4]) != planned:
+                failures.append(f'bank {bank} is placed {ORIENT_NAMES.get(box[4], box[4])}, not {planned}')
         if not west[2] <= east[0]:
             failures.append(f'pair {pair + 1}: bank {2 * pair} is not east of bank {2 * pair + 1}')
         if abs(east[1] - west[1]) > 0.001:
@@ -167,6 +228,42 @@ def check_partitions(layout, masters, failures):
     if max(centres) - min(centres) > 0.001:
         failures.append(f'the spine moves between pairs: centres {", ".join(f"{c:.3f}" for c in centres)}')
     return banks, spines, channels
+
+
+def check_pin_tracks(layout, masters, directions, failures):
+    """Every signal pin of every partition on a top track of its layer, across the layer's direction."""
+    units = layout.units
+    shapes = signal_pin_shapes(masters[PARTITION], PARTITION)
+    width = round(masters[PARTITION]['width'] * units)
+    height = round(masters[PARTITION]['height'] * units)
+    checked, off = 0, {}
+    for name, (master, location) in sorted(layout.components.items()):
+        if master != PARTITION or location is None:
+            continue
+        x, y, orient = round(location[0] * units), round(location[1] * units), ORIENT_NAMES.get(location[2])
+        if orient not in ('R0', 'MY', 'MX', 'R180'):
+            failures.append(f'{name}: pins not checked on tracks in orientation {orient}')
+            continue
+        for pin, layer, x0, y0, x1, y1 in shapes:
+            direction = directions.get(layer)
+            axis = {'HORIZONTAL': 'Y', 'VERTICAL': 'X'}.get(direction)
+            if axis is None or (axis, layer) not in layout.tracks:
+                raise ParseError(f'no direction or no {axis} tracks for layer {layer} of {PARTITION} pin {pin}')
+            if axis == 'Y':
+                centre = round((y0 + y1) / 2 * units)
+                centre = y + (height - centre if orient in ('MX', 'R180') else centre)
+            else:
+                centre = round((x0 + x1) / 2 * units)
+                centre = x + (width - centre if orient in ('MY', 'R180') else centre)
+            start, count, step = layout.tracks[(axis, layer)]
+            checked += 1
+            if (centre - start) % step or not start <= centre <= start + (count - 1) * step:
+                off.setdefault(name, []).append((pin, layer, centre / units, (centre - start) % step))
+    for name, pins in off.items():
+        pin, layer, centre, offset = pins[0]
+        failures.append(f'{name}: {len(pins)} pins off the top tracks, such as {pin} on {layer} at {centre:.3f} um, '
+                        f'{offset / units * 1000:.0f} nm past a track')
+    return checked
 
 
 def check_utilization(layout, masters, banks, failures):
@@ -324,9 +421,18 @@ def main():
     parser.add_argument('--no-chains', action='store_true', help='for a floorplan, before the chains are stitched')
     args = parser.parse_args()
 
-    masters = read_lefs(args.lef)
-    layout = read_def(args.def_path)
     failures = []
+    try:
+        masters, directions = read_lefs(args.lef)
+        layout = read_def(args.def_path)
+        settings = open(args.flow_settings).read()
+        if PARTITION not in masters:
+            raise ParseError(f'no LEF of {PARTITION} among {", ".join(args.lef)}')
+        partition_pins = check_pin_tracks(layout, masters, directions, failures)
+    except (OSError, ParseError) as error:
+        print(f'FAIL: cannot check: {error}')
+        print('TOP FLOORPLAN FAIL')
+        return 1
 
     pins = check_pins(layout, failures)
     result = check_partitions(layout, masters, failures)
@@ -335,7 +441,7 @@ def main():
     else:
         banks, spines, channels = result
     total, top_share, south_share = check_utilization(layout, masters, banks, failures)
-    check_layers(layout, open(args.flow_settings).read(), failures)
+    check_layers(layout, settings, failures)
     chain_text = 'not checked (floorplan)'
     if not args.no_chains:
         top_lengths, flop_count = check_chains(layout, masters, failures)
@@ -343,6 +449,8 @@ def main():
 
     x0, y0, x1, y1 = layout.die
     print(f'outline {x1 - x0:.3f} x {y1 - y0:.3f} um, {pins} signal pins')
+    print(f'partitions: {", ".join(f"{b} {ORIENT_NAMES.get(banks[b][4])} at y {banks[b][1]:.3f}" for b in sorted(banks))}; '
+          f'{partition_pins} partition pins checked on the top tracks')
     print(f'spine {", ".join(f"{value:.3f}" for value in spines)} um; channels {", ".join(f"{value:.3f}" for value in channels)} um')
     print(f'utilization {total:.1%} overall, top cells {top_share:.1%} beside the macros, south end {south_share:.1%}')
     print(f'chains: {chain_text}')

@@ -24,13 +24,41 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Station clock gates at the middle of their registers
+# A clock gate of a channel station clocks registers that follow the pins of their partitions along about 60 um of
+# the spine. Placed by its enable logic, the near station's gate of lane 2 stood 12 um west of the
+# spine in the first global route of this floorplan, and the route of its net to the tree below it held 56 fF, so
+# that its registers saw the edge up to 150 ps after the gate. Each gate goes to the middle of its registers
+# before the tree is built.
+set dbu [$block getDefUnits]
+set station_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {![string match u_near_return_station.* $name] && ![string match u_mid_request_station.* $name] &&
+        ![string match u_mid_return_station.* $name]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] [expr {round($y)}]
+    incr station_gates
+}
+puts "cts: $station_gates station clock gates moved to the middle of their registers"
+
 # Leaves behind clock gates
 # The tree builder builds a tree behind a clock gate with many flops, but leaves a gate with a few dozen whole
 # however far they spread. In trm-route-7 a read gate 40 um from its 19 flops gave 72 ps at TT on routed wire.
 # Where such a gate (at most 32 loads) spreads over more than 20 um, its loads are split into groups of at most
 # 16 within 15 um, each behind a buffer at its centre, before the tree is built, so that the tree balances them
 # with the rest.
-set dbu [$block getDefUnits]
 proc load_groups {loads dbu} {
     set xs [lmap load $loads { lindex $load 1 }]
     set ys [lmap load $loads { lindex $load 2 }]
@@ -75,6 +103,9 @@ detailed_placement
 # well ahead of the top's own flops. LVT buffers as in the partition.
 # Routed leaves came out with about twice the resistance of their estimates, so leaves hold at most 16 sinks
 # within 15 um, no tree wire runs more than 60 um between two cells, and the tree aims at 45 ps at SS.
+# The partitions cover most of the core, so the tree builder would give every level above the registers a wide
+# rule. In the spine beside channel 1 the wide nets behind the station gates then detoured at global route, and
+# the registers of the near station saw the edge up to 120 ps apart. Only the upper half of the tree takes the rule.
 set tree_skew 30
 set tree_slew 45
 clock_tree_synthesis \
@@ -83,6 +114,7 @@ clock_tree_synthesis \
     -sink_clustering_size 16 \
     -sink_clustering_max_diameter 15 \
     -distance_between_buffers 60 \
+    -apply_ndr half \
     {*}[tree_limit_options $tree_skew $tree_slew]
 
 # SRAM clocks
@@ -245,6 +277,32 @@ report_worst_slack -min -digits 1 >> $reports/worst_slack.rpt
 report_tns -digits 1 >> $reports/worst_slack.rpt
 report_design_area > $reports/area.rpt
 report_cell_usage > $reports/cells.rpt
+
+# Station registers against their partitions' clock pins
+# The clock-arrival check holds every top register at a partition pin within 50 ps of that partition's mean on the
+# final layout. The stations in channels 1 and 2 stand among their partitions, far up the tree, so their arrivals
+# and those of the partition clock pins are written here for each corner's bound (late at SS, early at FF).
+set handle [open $reports/station_clock.rpt w]
+puts $handle [format "%-22s %-6s %9s %19s %21s %19s" station corner registers "registers (ps)" "partition pins (ps)" "difference (ps)"]
+foreach {station pattern banks} {
+    near_return u_near_return_station.* {0 1 2 3}
+    mid_request u_mid_request_station.* {4 5 6 7}
+    mid_return u_mid_return_station.* {4 5 6 7}
+} {
+    set clock_pins [get_pins -of_objects [get_cells $pattern -filter "is_sequential == 1"] -filter "is_register_clock == 1"]
+    foreach {property corner} {arrival_max_rise SS arrival_min_rise FF} {
+        set times [lmap pin $clock_pins { get_property $pin $property }]
+        set partition_times [lmap bank $banks { get_property [get_pins u_bank$bank/clk] $property }]
+        set early [tcl::mathfunc::min {*}$times]
+        set late [tcl::mathfunc::max {*}$times]
+        set first [tcl::mathfunc::min {*}$partition_times]
+        set last [tcl::mathfunc::max {*}$partition_times]
+        puts $handle [format "%-22s %-6s %9d %8.1f to %7.1f %9.1f to %8.1f %8.1f to %7.1f" $station $corner \
+            [llength $times] $early $late $first $last [expr {$early - $last}] [expr {$late - $first}]]
+    }
+}
+close $handle
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -57,10 +57,12 @@ def read_cell_areas(lef_paths):
     return areas
 
 
-def netlist_cell_area(netlist_path, areas):
+def netlist_cell_area(netlist_path, areas, left_out):
     # Flops are counted as the scan flops that replace them after the floorplan.
     total = 0.0
-    for cell in re.findall(r'^\s*(\w+_ASAP7_75t_\w+)\s', open(netlist_path).read(), re.M):
+    for cell, name in re.findall(r'^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)', open(netlist_path).read(), re.M):
+        if name.lstrip('\\').startswith(left_out):
+            continue
         scan = re.sub(r'^DFFHQNx(\d)', r'SDFHx\1', cell)
         total += areas.get(scan, areas.get(cell, 0.0))
     return total
@@ -125,8 +127,9 @@ def main():
     spine_x0, spine_x1 = bank_width_grid, bank_width_grid + spine
 
     # Outline along: south end, four pairs, three channels
-    # The south end holds the top's logic but the mid station at its target density, and at least the SRAMs.
-    cell_area = netlist_cell_area(args.netlist, read_cell_areas(args.cell_lef))
+    # The south end holds the top's logic at its target density, and at least the SRAMs. The near return station
+    # stands in channel 1 and is left out. The mid station is still counted, as it was when the outline was frozen.
+    cell_area = netlist_cell_area(args.netlist, read_cell_areas(args.cell_lef), ('u_near_return_station.',))
     south_need = (cell_area * REPAIR_GROWTH / SOUTH_UTILIZATION + 3 * sram_width * sram_height) / die_width
     south = snap_up(max(sram_height + SOUTH_ROWS_BELOW_SRAM * ROW_HEIGHT, south_need), PARTITION_Y_GRID)
     pair_pitch = snap_down(bank_height + CHANNEL_MAX, PARTITION_Y_GRID)
@@ -136,14 +139,18 @@ def main():
     pair_y = [south + index * pair_pitch for index in range(4)]
     die_height = pair_y[-1] + bank_height
 
-    # Partitions: even banks east at R0, odd banks west mirrored
+    # Partitions: pair 1 as the partition was drawn (even bank east at R0, odd bank west at MY), pairs 2 to 4
+    # turned north-south (MX and R180), so that the return lane and events at the north end of the spine edge face
+    # channel 1 for pairs 1 and 2, channel 2 for pair 3 and channel 3 for pair 4. The layout step moves a flipped
+    # pair off this grid until its pins stand on the top's tracks.
     banks = {}
     for bank in range(8):
         pair = bank // 2
+        flipped = pair > 0
         if bank % 2 == 0:
-            banks[bank] = (east_x, pair_y[pair], 'R0')
+            banks[bank] = (east_x, pair_y[pair], 'MX' if flipped else 'R0')
         else:
-            banks[bank] = (west_x, pair_y[pair], 'MY')
+            banks[bank] = (west_x, pair_y[pair], 'R180' if flipped else 'MY')
 
     # Record-table SRAMs at the east of the south end, pins facing west, against pair 1 rather than the south
     # edge, so that the ports of cluster 3 below them reach their port front without going round them. On the
@@ -154,18 +161,22 @@ def main():
         x = snap_down(die_width - sram_width - index * (sram_width + SRAM_GAP), SITE_WIDTH)
         srams.append((x, sram_y, 'R0'))
 
-    # Station regions
-    south_box = (0.0, 0.0, die_width, south)
-    channel_23 = (0.0, pair_y[1] + bank_height, die_width, pair_y[2])
-    mid_spine = (spine_x0, pair_y[1] + bank_height / 2, spine_x1, pair_y[2] + bank_height / 2)
+    # Station regions: the channel of each station and the spine from the middle of the pair below it to the middle
+    # of the pair above
+    def station_region(channel_index):
+        below, above = pair_y[channel_index], pair_y[channel_index + 1]
+        return ((0.0, below + bank_height, die_width, above),
+                (spine_x0, below + bank_height / 2, spine_x1, above + bank_height / 2))
 
-    # Spine and channels outside the mid station are kept for repeaters alone
-    keepouts = [(spine_x0, south, spine_x1, mid_spine[1]), (spine_x0, mid_spine[3], spine_x1, die_height)]
-    for pair in (0, 2):
-        keepouts.append((0.0, pair_y[pair] + bank_height, die_width, pair_y[pair + 1]))
-    # South band: the top rows of the south end, one channel high, for the repeaters of the buses that cross
-    # between the south end and channel 1
-    keepouts.append((0.0, south - channel, die_width, south))
+    near_region = station_region(0)
+    mid_region = station_region(1)
+
+    # Spine and channel 3 are kept for repeaters alone, as is the south band: the top rows of the south end, one
+    # channel high, for the repeaters of the buses that cross between the south end and channel 1
+    keepouts = [(spine_x0, south, spine_x1, near_region[1][1]),
+                (spine_x0, mid_region[1][3], spine_x1, die_height),
+                (0.0, pair_y[2] + bank_height, die_width, pair_y[3]),
+                (0.0, south - channel, die_width, south)]
 
     # Pins on the south edge, groups from west to east, M5 and M7 in turn
     groups = port_groups(read_ports(args.netlist, args.top))
@@ -198,8 +209,9 @@ def main():
         for sx, sy, orient in srams:
             out.write(f'  {{{sx:.3f} {sy:.3f} {orient}}}\n')
         out.write('}\n')
-        out.write('set south_region {%.3f %.3f %.3f %.3f}\n' % south_box)
-        out.write('set mid_region {{%.3f %.3f %.3f %.3f} {%.3f %.3f %.3f %.3f}}\n' % (channel_23 + mid_spine))
+        for name, region in (('near', near_region), ('mid', mid_region)):
+            out.write('set %s_region {{%%.3f %%.3f %%.3f %%.3f} {%%.3f %%.3f %%.3f %%.3f}}\n' % name
+                      % (region[0] + region[1]))
         out.write('set keepouts {\n')
         for box in keepouts:
             out.write('  {%.3f %.3f %.3f %.3f}\n' % box)

@@ -15,6 +15,33 @@ initialize_floorplan -die_area $die_area -core_area $die_area -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Partitions
+# Each partition is placed on the 2.16 um grid of the plan and then moved south by the least amount that puts its
+# M4 pins on the top's M4 tracks. Under MX and R180 a pin at 12 nm plus a multiple of 48 nm from the origin lands
+# half a track off, so the flipped pairs move; the shift comes from the abstract's pins and the track grid.
+proc pin_track_offsets {block inst} {
+    set offsets {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} { error "no tracks on [$layer getName] for [$inst getName]/[$mterm getName]" }
+        set box [$iterm getBBox]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set tracks [$grid getGridY]
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            set axis y
+        } else {
+            set tracks [$grid getGridX]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            set axis x
+        }
+        set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        dict set offsets "$axis [$layer getName]" [expr {($centre - [lindex $tracks 0]) % $step}] 1
+    }
+    return $offsets
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "trm_bank"} continue
     if {![regexp {^u_bank(\d)$} [$inst getName] -> bank]} {
@@ -22,7 +49,27 @@ foreach inst [$block getInsts] {
     }
     lassign [dict get $bank_places $bank] x y orient
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    set shifts {}
+    dict for {key found} [pin_track_offsets $block $inst] {
+        lassign $key axis layer
+        if {$axis eq "x" && [dict keys $found] ne "0"} {
+            error "[$inst getName] at $orient: pins on $layer stand [dict keys $found] nm off its vertical tracks"
+        }
+        if {$axis eq "y"} { set shifts [concat $shifts [dict keys $found]] }
+    }
+    set shifts [lsort -unique $shifts]
+    if {[llength $shifts] > 1} { error "[$inst getName] at $orient: no single shift puts its pins on tracks ($shifts nm)" }
+    set shift [expr {[llength $shifts] ? [lindex $shifts 0] : 0}]
+    if {$shift} {
+        set y [expr {$y - double($shift) / $dbu}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        dict for {key found} [pin_track_offsets $block $inst] {
+            if {[dict keys $found] ne "0"} { error "[$inst getName] still has pins off the [lindex $key 1] tracks" }
+        }
+    }
     $inst setPlacementStatus FIRM
+    puts [format "floorplan: bank %d at %.3f %.3f %s, moved %d nm south onto the M4 tracks" $bank $x $y $orient $shift]
 }
 
 # Record-table SRAMs
@@ -71,17 +118,16 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Power grid
 source $::env(FLOW_DIR)/power_grid.tcl
 
-# Mid station region
-source $::env(FLOW_DIR)/mid_station.tcl
-set region [odb::dbRegion_create $block mid_station]
-foreach box $mid_region {
-    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-}
-set group [odb::dbGroup_create $region mid_station]
-set members [mid_station_members $block]
-foreach name [dict keys $members] { $group addInst [$block findInst $name] }
-puts "mid station group: [dict size $members] cells"
+# Station regions
+# The near station holds the return station of pairs 1 and 2 and the return merge in channel 1, the mid station
+# the request and return stations of pairs 3 and 4 in channel 2.
+source $::env(FLOW_DIR)/stations.tcl
+set mid_seeds [station_registers $block {u_mid_request_station.* u_mid_return_station.*}]
+station_group $block mid_station $mid_region [station_members $block $mid_seeds]
+set merge_gates [return_merge_gates $block u_near_return_station.* u_mid_return_station.* u_response_merge.*]
+puts "return merge: [llength $merge_gates] gates"
+set near_seeds [concat [station_registers $block {u_near_return_station.*}] $merge_gates]
+station_group $block near_station $near_region [station_members $block $near_seeds]
 
 # Spine and channel keep-outs
 # Soft blockages keep placement out of the spine and the channels, which then hold only repair buffers.

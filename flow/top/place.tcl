@@ -20,12 +20,14 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 set block [ord::get_db_block]
 global_placement -density $density
 
-# Station region and keep-outs lifted
-# The mid station region and the soft blockages over the spine and channels only steer global placement. The
+# Station regions and keep-outs lifted
+# The station regions and the soft blockages over the spine and channels only steer global placement. The
 # layout tool keeps every cell outside a group out of its region, and repair would have no room for the repeaters
 # and pin buffers that the spine needs beside the partition pins.
-odb::dbGroup_destroy [$block findGroup mid_station]
-odb::dbRegion_destroy [$block findRegion mid_station]
+foreach station {near_station mid_station} {
+    odb::dbGroup_destroy [$block findGroup $station]
+    odb::dbRegion_destroy [$block findRegion $station]
+}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }

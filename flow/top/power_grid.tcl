@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
                 if {[[$shape getTechLayer] getName] ne "M5" || [$shape yMax] - [$shape yMin] < [$master getHeight]} continue
                 set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
                 switch [$inst getOrient] {
-                    R0 { }
-                    MY { set x [expr {$width - $x}] }
+                    R0 - MX { }
+                    MY - R180 { set x [expr {$width - $x}] }
                     default { error "power grid: [$inst getName] stands in orientation [$inst getOrient]" }
                 }
                 dict lappend strap_xs $net [expr {$x0 + $x}]
@@ -39,10 +39,6 @@ foreach inst [$block getInsts] {
     }
 }
 set partition_ys [lsort -real -unique $partition_ys]
-set pair_pitch [expr {[lindex $partition_ys 1] - [lindex $partition_ys 0]}]
-foreach lower [lrange $partition_ys 0 end-1] upper [lrange $partition_ys 1 end] {
-    if {abs($upper - $lower - $pair_pitch) > 0.001} { error "power grid: partition pairs are not evenly spaced" }
-}
 set vdd_xs [lsort -real -unique [dict get $strap_xs VDD]]
 set strap_pitch [expr {[lindex $vdd_xs 1] - [lindex $vdd_xs 0]}]
 set phases [lmap x [concat $vdd_xs [dict get $strap_xs VSS]] { expr {fmod($x, $strap_pitch)} }]
@@ -81,19 +77,36 @@ proc m8_rows {lines pitch count} {
 }
 
 # Over the partitions: the middle of the partition, its two ends, and three lines evenly between each end and the middle
-set first [lindex $partition_ys 0]
+# The flipped pairs stand a fraction of a track off the pair pitch, so each run of evenly spaced pairs takes its
+# own rows. The rows of a run repeat at its pitch, because the grid refuses a single strap whose offset leaves
+# less than a strap pair below the die's top.
 set edge_line [expr {$m8_gap / 2.0 + $m8_width}]
 set middle [expr {$partition_height / 2.0}]
-set lines {}
-for {set step 0} {$step <= 4} {incr step} {
-    set offset [expr {$edge_line + ($middle - $edge_line) * $step / 4.0}]
-    lappend lines [expr {$first + $offset}] [expr {$first + $partition_height - $offset}]
+set runs [list [list [lindex $partition_ys 0]]]
+foreach y [lrange $partition_ys 1 end] {
+    set run [lindex $runs end]
+    if {[llength $run] < 2 || abs($y - [lindex $run end] - ([lindex $run 1] - [lindex $run 0])) < 0.001} {
+        lset runs end [concat $run [list $y]]
+    } else {
+        lappend runs [list $y]
+    }
 }
-m8_rows [lsort -real -unique $lines] $pair_pitch [llength $partition_ys]
+foreach run $runs {
+    set lines {}
+    for {set step 0} {$step <= 4} {incr step} {
+        set offset [expr {$edge_line + ($middle - $edge_line) * $step / 4.0}]
+        lappend lines [expr {[lindex $run 0] + $offset}] [expr {[lindex $run 0] + $partition_height - $offset}]
+    }
+    set pitch [expr {[llength $run] > 1 ? [lindex $run 1] - [lindex $run 0] : $die_height}]
+    m8_rows [lsort -real -unique $lines] $pitch [llength $run]
+}
+puts "power grid: partition rows in runs of [lmap run $runs {llength $run}] pairs"
 
 # Channels between pairs
-m8_rows [list [expr {$first + $partition_height + ($pair_pitch - $partition_height) / 2.0}]] $pair_pitch \
-    [expr {[llength $partition_ys] - 1}]
+set lines [lmap lower [lrange $partition_ys 0 end-1] upper [lrange $partition_ys 1 end] {
+    expr {($lower + $partition_height + $upper) / 2.0}
+}]
+m8_rows $lines $die_height 1
 
 # South end
 # Rows at most 10.8 um apart, from just above the lowest cell row to just below the SRAMs' tops, with one row line

@@ -99,7 +99,9 @@ proc insert_spine_repeaters {block nets} {
                     if {($centre - $launch_y) * $direction > $channel_height && ($far - $centre) * $direction > 0} {
                         lappend stops [list $index $centre]
                     }
-                } elseif {($centre - $launch_y) * $direction > 0 && ($far - $centre) * $direction > $channel_reach} {
+                } elseif {($centre - $launch_y) * $direction > $local_reach && ($far - $centre) * $direction > $channel_reach} {
+                    # A bus launched in or beside the channel, such as a station lane or the return merge's output,
+                    # takes no second buffer next to its launch
                     lappend stops [list $index $centre]
                 }
             }

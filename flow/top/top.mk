@@ -61,7 +61,7 @@ top-synth: $(TOP_BUILD)/synth/rhodonite_trm.v
 
 # Floorplan
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth/rhodonite_trm.v $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_SDC) \
-    $(addprefix $(TOP_FLOW)/,floorplan.py floorplan.tcl power_grid.tcl scan_swap.tcl mid_station.tcl read_views.tcl)
+    $(addprefix $(TOP_FLOW)/,floorplan.py floorplan.tcl power_grid.tcl scan_swap.tcl stations.tcl read_views.tcl)
 
 $(TOP_BUILD)/floorplan/inputs.sum: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call top_stamp,$(THREADS))
