@@ -11,6 +11,7 @@ include tools/checks.mk
 include model/model.mk
 include flow/bank/bank.mk
 include flow/top/top.mk
+include flow/top/budget.mk
 include flow/flat.mk
 include flow/views.mk
 include flow/docs.mk

@@ -197,207 +197,119 @@ Port budgets
 
 Every lane, pulse and reset port of the partition lies on a path of one
 cycle between a spine station register and a register at the partition's
-spine edge. Inputs leave a request station in cycle 2 of the read
-pipeline and are captured by the partition's input registers at its end.
-Outputs leave the partition's output registers in cycle 6 and are captured in
-a return station in cycle 7 (specification, section "Read pipeline"). The
-south stations, in the south end, serve pairs 1 and 2, and the mid stations,
-in the channel between pairs 2 and 3, serve pairs 3 and 4. Writes,
-retires and increments for pairs 3 and 4 pass both request stations, but the
-stretch between the stations is a path of the top alone, so no partition port
-sees more than one station's reach of spine.
+spine edge. Inputs leave a request station in cycle 2 of the read pipeline
+and are captured by the partition's input registers at its end. Outputs
+leave the partition's output registers in cycle 6 and are captured in a
+return station in cycle 7 (specification, section "Read pipeline"). From
+release 1.1 the south request station serves pairs 1 and 2 from the south
+end, the mid request station pairs 3 and 4 from channel 2, the near return
+station takes pairs 1 and 2 in channel 1, and the mid return station pairs
+3 and 4 in channel 2 (document "Top floorplan", section "Spine, channels
+and stations").
 
-The partition's constraints split the 1,000 ps of that cycle at the pin. The
-input and output delay are the top's share, counted from the mean clock
-arrival of the partition's registers. The partition keeps the rest, less the
-30 ps of setup uncertainty. There is no multicycle or false path on a
+The partition's constraints split the 1,000 ps of that cycle at the pin.
+The input and output delay are the top's share, counted from the mean clock
+arrival of the partition's registers. The partition keeps the rest, less
+the 30 ps of setup uncertainty. There is no multicycle or false path on a
 partition port.
 
-The top's share
-~~~~~~~~~~~~~~~
+Split of the cycle
+~~~~~~~~~~~~~~~~~~
 
-The top floorplan stands pair k at y = 69.12 + 190.08 (k - 1) um, and the
-lanes and pulses take offsets 1.0 to 177.2 um of the partition, so the
-farthest pin of each station is the top of the pulses of its outer pair.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stations
-     - registers placed at
-     - farthest pin
-     - spine to it
-   * - south
-     - south end, y below 69.12 um
-     - pair 2, y = 436.4 um
-     - 367 to 436 um, and the run inside the south end
-   * - mid
-     - mid station region, y = 349.9 to 540.0 um
-     - pair 4, y = 816.5 um
-     - 277 to 467 um
-
-Either way a crossing path takes about 450 um of spine. The top floorplan
-repeats the buses once a pair pitch with ``BUFx8`` and prices a 190 um
-segment on M7 at about 90 ps at SS, so 450 um take about three segments,
-270 ps. The clock term is the bound that the clock-arrival check holds the
-top to: every top register at a partition pin within 50 ps of that
-partition's mean arrival. On the output side the return station sorts the
-lines into per-port lanes, so the decode of ``ret_port`` with ``ret_valid``,
-the fanout of each select to the 134 bits of its lane and an AND-OR of four
-banks lie between the pin and the station register. At about 20 ps a level
-for six levels we allow 120 ps for them. The estimate at SS is as follows.
+The top's share is the worst run of the top's spine budget for the group,
+from the station register to the pin with its repeated wire, in all eight
+placements. It holds the 50 ps that the clock-arrival check allows between
+a station register and the partition's mean, 5% OCV on cells and wires, and
+for outputs the return station's sort (422 ps, as measured on the release
+layout) and the station register's setup. The partition's share is read
+from its SS timing model (``bank-route-7``): for inputs the setup arc at the
+arriving slew plus the mean clock insertion (324 ps), for outputs the
+clock-to-output arc less that insertion. Figures are from
+``scripts/spine_budget.py`` on the 1.1 arrangement.
 
 .. list-table::
    :header-rows: 1
 
-   * - part of the top's share
-     - input (ps)
-     - output (ps)
-   * - station register's clock after the partition's mean
-     - 50
-     - 0
-   * - station clock to output (scan flop)
-     - 120
-     -
-   * - spine, three repeated segments
+   * - group
+     - worst run, station and wire
+     - top's share (ps)
+     - partition's share (ps)
+     - sum with 30 ps (ps)
+   * - write lanes, increment lane
+     - south station to the farthest write pin of pair 2: launch in the
+       south end, south band, spine repeater at pair 1's pins, channel 1,
+       spine repeater at pair 2's pins (about 610 um of track)
+     - 690
+     - 238
+     - 958
+   * - read lanes
+     - south station to the read pins of pair 2: launch, south band,
+       channel 1, spine repeater at the pins (about 420 um)
+     - 577
+     - 232
+     - 839
+   * - return lane
+     - pair 4 to the mid station: launch at the pin, channel 3, landing in
+       the spine at the middle of pair 3 (about 140 um), then the sort
+     - 630
+     - 282
+     - 942
+   * - return lane, pairs 1 to 3
+     - pin to the station in the channel beside it (at most 42 um and the
+       run into the station)
+     - 573
+     - 282
+     - 885
+   * - events (write done, credits, increment done and slot, done slot,
+       retire error)
+     - as the return lane, without the sort: registered as they arrive
+     - about 270
+     - at most 282
+     - under 590
+
+So the budgets are set as follows, one set for all eight placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input or output delay, max (ps)
+     - partition keeps (ps)
+     - partition needs, from its model (ps)
+   * - read, write and increment lanes, reset, scan inputs
+     - 700
      - 270
-     - 270
-   * - return station sort and lane clock-gate enable
-     -
-     - 120
-   * - station setup
-     -
-     - 50
-   * - 5% derate on the cells and wires above
-     - 20
-     - 20
-   * - total
-     - 460
-     - 460
+     - 238
+   * - return lane, events, scan outputs
+     - 640
+     - 330
+     - 282
+   * - ``bank_id``
+     - 10
+     - 960
+     - strap tied at the top
 
-A station register that sees the clock after the partition's mean costs an
-input that much and gives an output as much, so the output column counts it as
-zero. The clock to output is taken from the partition's own output registers,
-scan flops like the stations', in the flat run below (113.0 and 129.6 ps on
-its worst paths). Both delays are set to 500 ps, which leaves the partition
-470 ps. Its side of an input is only the wire from the pin to the input
-register and that register's setup, and its side of an output the clock offset
-and clock to output of the output register and the wire to the pin, since
-every port is registered at the spine edge. The margin is thus kept on the
-top's side.
+The delays of release 1.0 were 500 ps each way. The top's return lane then
+took 661 to 691 ps (below), and the new spine takes 573 to 630 ps, still
+over 500 ps, because the return station's sort alone takes about 420 ps.
+The budgets above put that on the top's side, where it is, and leave the
+partition 48 ps over what its own model asks on outputs and 32 ps on
+inputs. With them the partition is re-closed and signed off again. For
+hold, inputs keep an outside minimum of 20 ps and outputs none; with the
+stations beside the pins the hold checks into the stations have little
+wire, and their hold buffers stand in channels 1 and 2.
 
-For hold, an input arrives at least 20 ps after the mean edge (a station
-beside the pins at the fast corner), and outputs have no outside minimum
-delay. ``bank_id`` is a strap tied at the top. It feeds the bank match in the
-same cycle as the lane registers, so it gets a token input delay of 10 ps
-rather than the spine budget. ``clk`` has no budget. The scan ports take the
-spine budgets too, although they lead to the top's scan ports rather than to
-a station, and ``scan_en`` is held at 0 in the functional mode. The timing
-views for the top are written without the driving cell on the inputs, so
-that the top times its own repeater at every pin.
+Release 1.0
+~~~~~~~~~~~
 
-Check in all eight placements
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The partition of run ``bank-route-7`` was built and signed off against this
-one set of budgets. The flat timing of the top of run ``trm-route-7`` with
-it (document "Flat timing", section "Results") times every path across a
-partition pin whole, with the extracted wires of both levels, and writes the
-worst setup and hold path into and out of each partition for every session.
-The table gives them for the functional mode, setup at SS and hold at FF,
-which was lower than SS for every entry.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bank
-     - pair, station
-     - placed
-     - setup into (ps)
-     - setup out (ps)
-     - hold into (ps)
-     - hold out (ps)
-   * - 0
-     - 1, south
-     - R0
-     - 174.5
-     - 33.2
-     - 81.1
-     - 72.0
-   * - 1
-     - 1, south
-     - MY
-     - 175.2
-     - 80.1
-     - 75.7
-     - 71.3
-   * - 2
-     - 2, south
-     - R0
-     - 92.8
-     - 36.0
-     - 177.9
-     - 184.3
-   * - 3
-     - 2, south
-     - MY
-     - 92.9
-     - 22.3
-     - 177.6
-     - 189.1
-   * - 4
-     - 3, mid
-     - R0
-     - 271.0
-     - 138.3
-     - 128.1
-     - 44.2
-   * - 5
-     - 3, mid
-     - MY
-     - 268.3
-     - 65.0
-     - 127.7
-     - 50.0
-   * - 6
-     - 4, mid
-     - R0
-     - 179.2
-     - 44.6
-     - 189.2
-     - 100.8
-   * - 7
-     - 4, mid
-     - MY
-     - 180.6
-     - 33.5
-     - 188.6
-     - 110.9
-
-In the shift mode every crossing path meets setup by 9,159.6 ps or more and
-hold by 44.2 ps or more. Every path across a partition pin is therefore met
-in all eight placements, in both modes. The worst setup path of the whole
-flat run, +22.3 ps, is one of them (bank 3's ``ret_port[1]`` into the south
-return station). On its inputs the mirrored partition of a pair closes
-within 3 ps of the R0 one.
-
-The top registers at the pins arrive 10.7 to 53.8 ps after their
-partition's mean at SS and -15.4 to 36.7 ps at FF. The clock-arrival check
-fails at SS, and it names only the worst register of each partition.
-Counted from the session's arrival file in the same way, 27 registers of the
-south return station's lanes 0 and 2 are 50.0 to 53.8 ps after the mean of
-banks 0 and 1, over the 50 ps of the estimate. All of them capture outputs,
-where a late clock helps setup.
-
-How the cycle is split
-~~~~~~~~~~~~~~~~~~~~~~
-
-The run's files give the split at the pin only for the ten worst setup paths
-of each session, which it writes in full. Three of those at SS cross a
-partition, all of them outputs. For each, the partition's side is the arrival
-at the output of its last buffer before the pin, less the partition's mean
-clock arrival, and the top's side is what the 970 ps leave after the
-partition's side and the slack.
+The partition of run ``bank-route-7`` was built and signed off against
+500 ps each way. The flat timing of the top of run ``trm-route-7`` with it
+(document "Flat timing", section "Results") met every path across a
+partition pin in all eight placements, in both modes: the least setup slack
+into a partition was 92.8 ps and out of one 22.3 ps, with hold at least
+44.2 ps. The split at the pin did not hold on the return lane. The ten
+worst setup paths of the run's SS session include three that leave a
+partition:
 
 .. list-table::
    :header-rows: 1
@@ -419,32 +331,12 @@ partition's side and the slack.
      - 691.0
      - 33.5
 
-The partition keeps its outputs well inside its 470 ps, but on these paths
-the top takes 161 to 191 ps more than its 500 ps. The estimate missed on the
-top's side in two places. On the bank 3 path, 393 ps of the 644.4 ps from
-the pin to the station register's input are spine wire and its buffers, in
-stretches of 75.4, 107.6 (a 51 fF run and the inverter that it drives),
-156.7 and 53.3 ps, against 270 ps estimated. The M6 hops of the routed buses
-make a segment slower than the 90 ps of the floorplan (top floorplan,
-section "Routing layers"). The other 251 ps are the sort, against 120 ps
-estimated: the gates that decode ``ret_port`` (71.4 ps), the fanout of the
-select to its lane (116.7 ps) and the AND-OR (63.2 ps). On the bank 7 path
-the capturing element is the enable of the lane's clock gate. Its clock
-reaches the gate 63.3 ps ahead of bank 7's mean (643.2 ps early arrival and
-28.0 ps of reconvergence credit, against 734.5 ps), and the clock-arrival
-check leaves clock gates out.
-
-So the one set of budgets holds as the specification asks it to: the
-partition built to it closes with the top in all eight placements. It does
-not hold as a split on the return lane. There it rests on the partition's
-output registers standing beside their pins, and a partition layout that let
-``ret_port[0]`` reach its pin later than 279 ps after its mean would still
-pass its own sign-off and fail flat timing at bank 7. The input side is not
-split in the run's files, so whether the top keeps its inputs within 500 ps
-is not shown. The least setup slack of a whole path into a partition is
-92.8 ps. Splitting every crossing path at its pin needs the flat sessions to
-report the arrival at the partition pins, which they do not do yet. Until
-then the output budget of the return lane is open.
+On the bank 3 path 393 ps of the top's side were spine wire and its
+buffers, with the M6 hops of the routed buses, and 251 ps the sort. A
+partition layout that let ``ret_port[0]`` reach its pin later than 279 ps
+after its mean would have passed its own sign-off and failed flat timing at
+bank 7. Under the budgets above a partition that passes its own sign-off
+leaves the top the 630 ps that its worst return lane takes.
 
 Power grid
 ----------

@@ -69,14 +69,18 @@ South end
 ---------
 
 The south end holds the port fronts, read dispatch, credits, the south
-stations, the control unit with the record table, the response merge and the
-reset synchronizer and tree. Its height is the larger of two figures:
+request station, the control unit with the record table, the response merge
+and the reset synchronizer and tree. Its height is the larger of two
+figures:
 
 * the SRAM height (42 um) plus twelve rows, so that rows below the SRAMs can
   take the hold buffers of their inputs;
 * the area of the top's cells in the synthesized netlist, counting every flop
   as the scan flop that replaces it, times 1.2 for what placement repair adds,
   over a target density of 0.6, plus the SRAM area, divided by the die width.
+  The near return station, which stands in channel 1 from release 1.1, is
+  left out; the mid station is still counted, as it was when the outline
+  was frozen, so the south end stays 69.12 um high.
 
 For run ``trm-place-16`` the netlist holds 5,964 um2 of cells with scan flops,
 which asks for 68.8 um, so the south end is 69.12 um high. The factor of 1.2
@@ -106,228 +110,509 @@ the rest of the south end dropped 8 mV at most.
 Spine, channels and stations
 ----------------------------
 
-The spine, the channels and the south band (the top 8.64 um of the south
-end, see "South band" below) are kept for the buses. During global
-placement soft placement blockages cover them, so the synthesized logic has
-two places to go:
-
-* the south end below the band;
-* the mid station region, made of the whole channel between pairs 2 and 3
-  and the spine from the middle of pair 2 to the middle of pair 3.
-
-The mid station region is a fence. Its group holds every register of
-``u_mid_request_station`` and ``u_mid_return_station``, found by name, and
-every gate of the synthesized netlist whose loads all lie in that group,
-found by connectivity. The south stations need no fence: with the spine and
-the channels closed, the south end is the only room near their ports.
-
-The fence and the blockages are removed once global placement is done. The
-layout tool keeps every cell outside a group out of its region, so with them
-in place repair found no room for buffers beside the partition pins. In run
-``trm-place-6`` it took its whole repair back for that reason and left the
-spine buses to setup repair, which inserted 39,731 buffers.
-
-The mid station sits 2 x 190.08 um above the south end, so the wire between
-the south and mid request stations, and between the mid return station and
-the response merge, is about 380 um plus the run along the south end. That
-is within the 450 um that the read pipeline allows for one stage.
-
-Spine repeaters
-~~~~~~~~~~~~~~~
-
-The flow repeats the spine buses itself (``flow/top/spine_repeaters.tcl``),
-once a pair pitch. On M7 (12.5 ohm/um and 0.147 fF/um) a 190 um segment
-has 2.4 kohm and 28 fF, whose own delay is about 35 ps, and a ``BUFx8``
-drives it in about 55 ps at the slow corner (``spine_launch1514`` in
-``trm-place-16`` takes 53.4 ps into 28.1 fF). A segment thus costs about
-90 ps, and the 450 um of one pipeline stage take about three of them. Left to
-itself, repair put a repeater every 64 um whatever length limit it was given,
-at 65 ps a stage. That makes the bus slower and puts three times the cells
-into it, and the spine could not take the pins of so many cells.
-
-Each bus gets the following buffers, all ``BUFx8``:
-
-* a launch buffer beside its driver. For a partition output it stands in
-  the spine beside the pin, so that the partition's weak output drives only
-  a few micrometres. Loads beside the driver, or in the south
-  end with it, stay on the driver's net for repair to serve;
-* one repeater in each channel that the bus crosses, where at least 60 um of
-  the bus lie beyond it;
-* one repeater in the south band (below) where the bus crosses between the
-  south end's logic and pair 1;
-* a landing buffer where the loads beyond the last repeater are more than
-  four or spread over more than 20 um across the strip, such as the fence
-  logic that takes a done slot. Behind a repeater it stands in the
-  repeater's column at the near edge of its loads, so that the bus keeps its
-  own M7 track down to it, and repair buffers the net behind it.
-
-The repeaters of a channel are spread over its whole width, in columns of
-one bit each row, sorted by the position of the bus's ends so that buses do
-not cross. Kept within 40 um of the spine, they asked for more M7 tracks
-there than it has, and the router detoured them through steps of M6
-and M7 at over twice their length (run ``trm-place-9``). In
-``trm-place-16`` the channels hold 1,647, 1,016 and 742 repeaters, 3.1, 4.9
-and 6.7 um apart.
-
-The buses and their buffers are marked dont_touch through repair. Released
-to setup repair (``trm-place-13``), they were cut into 64 um pieces again,
-18,457 buffers in all, and the global route overflowed. Setup repair at
-placement aims 100 ps past the clock, because the global routes of the
-buses run longer than their estimates where they converge on the pins:
-``trm-place-16`` reads +164.1 ps at placement and +40.2 ps on its global
-routes.
-
-South band
-^^^^^^^^^^
-
-The south end has no channel between it and pair 1, so a bus that crossed
-from the south end's logic to channel 1, or from channel 1 down to the
-south end, ran 250 to 330 um without a repeater: the 69 um of the south end
-and the 181 um of pair 1, with the spread of its loads and its hops. In
-``trm-route-10`` these segments held 1,633 of the 2,475 nets over the slew
-limit: 734 from a channel-1 repeater into the south end, 725 from a
-launch in the south end to pair 1 and channel 1 and 174 return lanes of
-pair 1, with a median of 312 to 333 um of routed wire against about 220 um
-where the misses begin.
-
-The top 8.64 um of the south end (one channel height, 28 rows) is
-therefore a band kept for repeaters like a channel: a soft blockage keeps
-the logic out during global placement, and the spine repeaters treat it as
-one more stop. A bus gets a repeater in the band when its driver lies more
-than the band's height beyond the band's middle and it has loads on the
-other side: every north-going bus from the south end's logic and every
-south-going bus into it. The band's repeaters stand in columns in the same
-order as those of the channels, over the band's width less the three
-record-table SRAMs (and 1 um beside each), which reach into it. With the
-band, the longest unrepeated run between the south end and pair 2 is a pair
-pitch plus the hops, as between two channels.
-
-In ``trm-place-21`` (the band on ``trm-route-10``'s synthesized netlist and
-flow) the band took 1,859 repeaters, the south end was 53.4% full against
-50.6% without it, and on the global routes the slew misses fell from 4,545
-to 3,007, setup from -31.2 to -3.8 ps (TNS -267.1 to -4.0 ps), hold from
--0.3 to +11.8 ps and the global router's congestion total from 85,441 to
-66,432 (``runs/top_spine_band.rst``). Giving the buses with partition pins
-the columns nearest the spine as well (``trm-place-22``) made every figure
-worse: 3,469 misses and -18.3 ps, because a bus's column then changed from
-one channel to the next.
-
-Wire plan
-^^^^^^^^^
-
-The channel repeaters leave 5,614 slew misses on the routed buses
-(``trm-route-7``), so a wire plan was designed and tried. It is not part of
-the flow.
-
-The buses fall into the classes below (widths from the RTL, both station
-groups alike). A pair's partitions share every request lane, so each
-request bit is one bus with loads at four partitions.
+Release 1.1 rearranges the spine so that no return lane passes over a pair
+that it does not come from, and every partition's outputs stand next to the
+station that takes them. The read pipeline keeps its eight cycles and its
+registers; only their places change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 30 32
+   :widths: 30 30 40
+
+   * - unit
+     - place
+     - serves
+   * - south request station (``u_south_request_station``)
+     - south end
+     - pairs 1 and 2, and the write, retire and increment lanes of the
+       mid station
+   * - near return station (``u_near_return_station``)
+     - channel 1 and the spine beside it
+     - pairs 1 and 2
+   * - station merge (``u_return_merge``, 540 two-input ORs)
+     - channel 1
+     - the port lanes of both return stations, after their registers
+   * - mid request and return stations (``u_mid_request_station``,
+       ``u_mid_return_station``)
+     - channel 2 and the spine from the middle of pair 2 to the middle of
+       pair 3
+     - pairs 3 and 4
+   * - response merge and event logic (``u_response_merge``,
+       ``u_credits``, ``u_control``)
+     - south end
+     - the merged lanes, the control unit's answers, every bank's events
+
+Pair 1 stays as it was (even bank R0 east, odd bank MY west). Pairs 2, 3 and
+4 are flipped north-south, the even bank MX and the odd bank R180, and stand
+24 nm lower, so that the partition's M4 pins stay on the top's M4 tracks.
+The return lane, the events and the clock pin lie at the north end of the
+partition's spine edge, so they face these channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - read pins (um)
+     - write pins (um)
+     - return lane (um)
+     - faces
+   * - 1
+     - 70.1 to 86.6
+     - 87.1 to 205.8
+     - 212.4 to 240.7
+     - channel 1 (250.6 to 259.2)
+   * - 2 (flipped)
+     - 423.2 to 439.7
+     - 303.9 to 422.6
+     - 269.1 to 297.3
+     - channel 1
+   * - 3 (flipped)
+     - 613.3 to 629.8
+     - 494.0 to 612.7
+     - 459.2 to 487.4
+     - channel 2 (440.6 to 449.3)
+   * - 4 (flipped)
+     - 803.4 to 819.8
+     - 684.1 to 802.8
+     - 649.2 to 677.5
+     - channel 3, one pitch above the mid station
+
+The heights are those of the partition's abstract (``bank-route-7``) on the
+release floorplan, before the 24 nm shift.
+
+The buses are repeated with ``BUFx8`` by ``flow/top/spine_repeaters.tcl``:
+a launch beside each driver, in the spine beside the pin for a partition
+output, a repeater in each channel that a bus crosses, and one in the south
+band, the top 8.64 um of the south end, kept free of logic during global
+placement like a channel. The band took the release layout's slew misses
+from 5,271 to 3,635 (``runs/top_spine_band.rst``); the three attempts
+before this arrangement are in that record and in
+``runs/top_spine_plan.rst``. The budget below adds spine repeaters at the
+request pins of every pair and at the read pins of pairs 2 to 4.
+
+Spine budget
+~~~~~~~~~~~~
+
+Every figure of this section is printed by ``scripts/spine_budget.py``
+(``make spine-budget``, from ``flow/top/budget.mk``), run on the partition
+views of ``bank-route-7`` and checked against the release layout
+``trm-route-11`` with its sign-off of run ``closure-1``. No layout of the
+new arrangement had been made when they were written. The script exits 1 when a place has more
+buses than usable tracks, a class is over its slew limit or a run has no
+setup margin.
+
+The model takes the wire from the kit's extraction rules, a minimum wire
+between two neighbours at minimum space with a layer above and below: M6
+11.88 ohm/um and 0.217 fF/um, M7 12.51 ohm/um and 0.238 fF/um, and 8.2 ohm
+a V6 cut from the kit's RC script. A segment is the repeater's SS table at
+the segment's whole load, and the Elmore time from the repeater to each pin,
+with the pins of a pair where they join the trunk. The slew at a pin is the
+driver's slew and ln 9 times the Elmore time added in quadrature, and the
+wire's delay is ln 2 times the Elmore time. Planned lengths are stretched
+by 1.15, the median of routed over straight length of the release layout's
+two-pin spine nets, and every segment is charged ten V6 cuts. Each
+partition pin is taken with its own capacitance and limit from the
+partition's SS model, up to 17.9 fF and down to 240 ps (``write3_line[8]``).
+
+Check against the release layout
+''''''''''''''''''''''''''''''''
+
+The script first reads the routed M6 and M7 of every spine segment of
+``trm-route-11`` and its V6 cuts from the final DEF, finds the driver of
+each and the bus that it belongs to by tracing through the buffers, and
+predicts the slew at its worst pin. The sign-off's slew report gives the
+segments that missed.
+
+.. list-table::
+   :header-rows: 1
 
    * - class
-     - bits
-     - ends
-     - plan
-   * - write and retire lanes (4 ports, valid, retire, line, data)
-     - 572
-     - south request station to banks 0 to 3 and the mid station; mid
-       station to banks 4 to 7
-     - inner tracks, a repeater in each channel, spine repeaters where a
-       segment runs long
-   * - read lanes (4 ports, valid, line, tag)
-     - 80
-     - as above; a second copy from read dispatch to the mid station
-     - as above
-   * - increment lane (valid, record, count)
-     - 27
-     - as the write lanes
-     - as above
-   * - return lanes (valid, port, tag, data) of each partition
-     - 137
-     - partition pin to its return station
-     - launch in the spine at the pin, inner tracks
-   * - events of each partition (write done, credits, increment done,
-       done slot, retire error)
-     - 25
-     - partition pin to its return station
-     - as the return lanes
-   * - mid-station return lanes (4 lanes, valid, tag, data) and the events
-       of banks 4 to 7
-     - 640
-     - mid return station to the response merge and control in the south
-       end
-     - outer tracks, a repeater in each channel, a landing under the track
-       at the south end's top edge
+     - segments
+     - over, sign-off
+     - over, model
+     - both
+     - worst, sign-off / model there (ps)
+     - model less sign-off, median of misses (ps)
+   * - write, retire and increment lanes
+     - 3,020
+     - 935
+     - 1,268
+     - 912
+     - 876 / 893
+     - +42
+   * - mid station lanes and events to the south end
+     - 1,898
+     - 326
+     - 311
+     - 257
+     - 630 / 685
+     - 0
+   * - return lanes
+     - 1,761
+     - 317
+     - 355
+     - 295
+     - 793 / 902
+     - 0
+   * - read lanes
+     - 252
+     - 151
+     - 156
+     - 151
+     - 876 / 834
+     - +28
+   * - events
+     - 334
+     - 73
+     - 70
+     - 62
+     - 515 / 548
+     - -13
+   * - read copy to the mid station
+     - 214
+     - 10
+     - 15
+     - 9
+     - 465 / 573
+     - -10
+   * - all
+     - 7,520
+     - 1,813
+     - 2,175
+     - 1,686
+     -
+     -
 
-About 2,000 buses cross pair 1 (2,042 spine net segments crossed its middle
-in ``trm-route-7``), against 2,947 M7 tracks across the die. Of those, 1,070
-have a load or driver at the spine within pair 1, and the rest pass over it.
-
-Segment length
-''''''''''''''
-
-The kit's M6 and M7 carry about 15 ohm/um and 0.21 fF/um once extracted
-(``spine_bus4210`` of ``trm-route-7``: 5.06 kohm and 70 fF over 340 um). A
-distributed line of length L then has a 10 to 90% edge of about
-0.9 r c L\ :sup:`2`, 147 ps at 230 um, and the ``BUFx8`` adds about 40 ps
-driving 50 fF at SS. The routed spine nets of ``trm-route-7`` agree: a
-median of 127 ps at 150 to 200 um of routed wire and 215 ps at 200 to
-250 um, where the first misses of the partitions' 262 ps appear. Segments
-between channel repeaters in one column, 190 um long with no M6 hop, met
-the limit in every case.
-
-A segment is therefore planned at most 170 um long, counting its M7 run and
-every M6 hop between its track and a load or repeater off the track, so
-that with 15% of router detour it stays near 200 um of routed wire and
-about 170 ps. Segments between channel repeaters on one track have no hop
-and may run the full 190 um pair pitch.
+The model finds 93% of the segments that sign-off reports over (1,686 of
+1,813) and puts the worst of each class within -42 to +109 ps. It calls
+489 segments over that sign-off passes, most of them write lanes, because
+it takes the whole routed wire in series to the farthest pin, where a
+segment with four partition pins branches. Of the 3,635 pins over, 3,519 lie
+on the segments that it classifies. The misses of the release layout were
+segments of about 190 um of M7 and 100 to 130 um of M6 in steps: their
+median was 30 to 100 V6 cuts a segment, against 16 to 42 on the segments
+that passed. Without the cuts the model read 75 ps low on the misses. So
+the plan below keeps every bus on one track and charges only ten cuts a
+segment.
 
 Tracks
 ''''''
 
-Each bus gets one track position for its whole length, a column 0.08 um
-wide, and every buffer of the bus stands under it (channel repeaters,
-launch and landing buffers in the south end and channels). Buses with a
-load or driver at the spine take the columns nearest the spine, the
-longest first, so that their M6 hops stay short. Buses that only pass a
-pair take the outer columns. A column holds several buses whose spans do
-not overlap, with 2 um between them. With 1,100 columns on each side the
-3,463 buses of ``trm-place-20`` all found a column.
+The M7 tracks left after the supply stacks are 2,871 at the middle of a
+pair (2,947 across the die, less 68 stacks on the partitions' straps and 8
+on the spine) and 2,772 in a channel, where the row at the channel's centre
+puts a stack on every top strap. The global route holds back 30% of M7, so
+70% is usable. Buses with pins in a pair take the tracks next to the spine,
+half on each side, and buses that pass take the tracks outside them. The
+read lanes take the 156 tracks over the spine itself.
 
-Repeater sites
-''''''''''''''
+.. list-table::
+   :header-rows: 1
 
-* Launch: beside the driver in the spine for a partition output, so that
-  the partition's weak output drives only a few micrometres; under the
-  track at the south end's top edge for a driver in the south end, and
-  under the track for one in a channel. Loads beside the driver, or in the
-  south end with it, stay on the driver's net for repair to serve.
-* Channels: a repeater under the track in each channel that the bus
-  crosses, where at least 60 um of it lie beyond. The repeaters of a
-  channel are set in rows by their order across it.
-* Spine: a repeater in the spine wherever the segment, with its hops, would
-  run over 170 um, for buses whose track lies within 40 um of the spine
-  (further out, the two hops to the spine would take most of the next
-  segment). The spine rows between the channels are free but for the mid
-  station and the pin buffers.
-* South edge: a bus that comes down into the south end lands under its
-  track at the end's top edge, and repair buffers the spread to its loads.
-* Landing: where the loads beyond the last repeater are more than four or
-  spread over more than 20 um across the strip, a landing buffer under the
-  track at the near edge of the loads, and repair buffers the net behind it.
+   * - place
+     - buses
+     - usable tracks
+     - margin
+     - reach from the spine edge (um)
+   * - south band
+     - 1,499
+     - 1,940
+     - 441
+     - 69.2
+   * - pair 1, middle
+     - 1,499
+     - 2,009
+     - 510
+     - 66.5
+   * - pair 2, middle
+     - 1,399
+     - 2,009
+     - 610
+     - 61.8
+   * - pair 3, middle
+     - 1,003
+     - 2,009
+     - 1,006
+     - 43.2
+   * - pair 4, middle
+     - 679
+     - 2,009
+     - 1,330
+     - 28.1
+   * - channel 1
+     - 859
+     - 1,940
+     - 1,081
+     - 38.0
+   * - channel 3
+     - 1,003
+     - 1,940
+     - 937
+     - 45.0
 
-The plan was judged at global route, on the floorplan of ``trm-route-5``
-(``runs/top_spine_plan.rst``). In ``trm-place-20`` it took the slew misses
-on the global routes from 5,359 to 1,533, with setup at -74.5 ps against
--80.1 ps. Its detailed routes did not close: with every launch and landing
-in the south end's top rows the router stopped at 416,616 markers
-(``trm-route-8``), and with them spread over the south end at 113,192,
-most of them M6 shorts and V6 cut spacing around the spine repeaters' hops
-(``trm-route-9``). The flow therefore keeps the channel repeaters above, and
-the plan waits for repeater sites whose hops the M6 tracks can carry.
+Channel 2 has no bus that crosses it, since every bus ends or starts at the
+mid station. The release arrangement had 2,047 buses at pair 1 against the
+same 2,009 usable tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - buses
+     - band from the spine edge, each side (um)
+     - horizontal runs
+     - repeaters
+   * - read lanes, each station
+     - 80
+     - over the spine (148 tracks left there, 103 usable)
+     - none
+     - launch, south band, channel 1; a spine repeater at the read pins
+       of pairs 2, 3 and 4
+   * - write, retire and increment lanes, each station
+     - 599
+     - 0 to 28.1 (29.2 in a channel)
+     - M6 from the track to the spine repeater at the pins
+     - launch, south band or station, every channel crossed, a spine
+       repeater at each bit's pins in every pair, which drives both
+       partitions' pins
+   * - read copy to the mid station
+     - 80
+     - 28.1 to 31.8, pairs 1 and 2
+     - none
+     - launch, south band, channel 1
+   * - mid station lanes to the merge
+     - 540
+     - 31.8 to 57.1 over pair 2
+     - M6 in channels 1 and 2
+     - launch in channel 2
+   * - merged lanes to the south end
+     - 540
+     - 31.8 to 57.1 over pair 1
+     - M6 in channel 1; M4 and M6 in the south end
+     - channel 1 (the OR), south band
+   * - events of banks 0 to 3, 4 to 7
+     - 100 each
+     - 57.1 to 61.8 and 61.8 to 66.5 over pair 1
+     - none
+     - launch, every channel crossed, south band
+   * - return lanes and events, pairs 1 to 3
+     - 324 a pair
+     - none, in the spine to the channel beside the pins
+     - into the station
+     - launch in the spine at the pin
+   * - return lanes and events, pair 4
+     - 324
+     - 28.1 to 43.2 over pair 3
+     - M6 to the spine at the middle of pair 3
+     - launch at the pin, channel 3; they land at the north end of the
+       mid station's region
+
+The worst stub of a bus with pins is its band's outer edge plus the spine,
+38 um for the write lanes, against 90 um in the release layout. With a
+spine repeater at the pins, that stub lies on the segment into the
+repeater, whose only load is the repeater, and the partition pins hang on
+the repeater's output about 6 um away.
+
+The horizontal runs into the stations do not fit in the channels on M6
+alone. A channel holds 115 M6 tracks after the two stack rows, and the
+near station takes 4 x 162 lane and event bits and the 540 lanes from the
+mid station, about 1,190 runs or about 590 on each side of the spine. The
+station registers must therefore stand in the spine beside the pins, as the
+mid station's already do: the near station's region is channel 1 and the
+spine from the return pins of pair 1 to those of pair 2 (212 to 297 um), so
+that each lane runs north or south on M5 and M7 in the spine and only the
+merged lanes turn in the channel. The budget does not check the area of
+that region.
+
+Segments
+''''''''
+
+The longest segment of each class, on lengths as planned and stretched by
+1.15, with the repeater that the flow places (``BUFx8``, R):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - segment
+     - trunk / worst stub (um)
+     - slew / limit at the pins (ps)
+     - slew at the far end (ps)
+     - margin (ps)
+   * - write, retire, increment
+     - spine repeater at pair 1's pins on to channel 1
+     - 196 / 6
+     - 179 / 252 (17.9 fF pin)
+     - 260
+     - +60
+   * - write, retire, increment
+     - channel to the spine repeater at the farthest pins of pairs 2 to 4
+     - 168 / 28
+     - -
+     - 207
+     - +113
+   * - write, retire, increment
+     - spine repeater at the pins of pairs 2 and 3 on to the next channel
+     - 169 / 6
+     - 162 / 240
+     - 216
+     - +79
+   * - read lanes
+     - south band to channel 1, pair 1's pins beside the band
+     - 190 / 6
+     - 183 / 275
+     - 265
+     - +55
+   * - read lanes
+     - channel 1 or 2 to the spine repeater at the read pins of pair 2 or 3
+     - 185 / 6
+     - -
+     - 201
+     - +119
+   * - read lanes
+     - spine repeater at pair 3 to the one at pair 4
+     - 206 / 6
+     - 182 / 275
+     - 283
+     - +37
+   * - read copy, events, merged lanes
+     - channel to channel
+     - 190 / 0
+     - -
+     - 201
+     - +119
+   * - return lanes, pairs 1 to 3
+     - pin launch into the station
+     - 42 / 47
+     - -
+     - 70
+     - +250
+   * - return lanes, pair 4
+     - channel 3 to the mid station's north end
+     - 95 / 43
+     - -
+     - 124
+     - +196
+   * - mid station lanes
+     - channel 2 to the OR in channel 1
+     - 190 / 47
+     - -
+     - 292
+     - +28
+
+The least margin is the mid station's lanes into the OR, whose last 47 um
+run in channel 1 or the spine to the merge cell. The read lanes of pair 2
+stay on the tracks over the spine and get a spine repeater at their pins.
+Feeding pair 2 from the mid station's read copy, which would save that
+repeater, is an RTL change that the figures do not call for.
+
+Runs
+''''
+
+Every register-to-register run on the spine at SS, with 30 ps of
+uncertainty and 5% OCV. Into or out of a partition the clock term is the
+50 ps that the clock-arrival check allows between a station register and
+the partition's mean; between two top registers it is 40 ps, the OCV of the
+unshared clock paths on the release layout's worst spine path. The
+partition's share comes from its SS model: the setup arcs of its inputs at
+the arriving slew, and the clock-to-output arcs of its outputs, each less
+its mean insertion (324 ps). The return station's sort is 422 ps, as
+measured from the last spine repeater to the station register on the
+release layout's worst path (``u_bank6/ret_port[1]`` to
+``u_mid_return_station``). The repeaters on these runs are timed as
+``BUFx16f`` (L), the size that the release layout's repair gave its
+critical spine buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - top's share (ps)
+     - partition's share (ps)
+     - slack (ps)
+     - from
+   * - port fronts to the mid station
+     - 1 to 2
+     -
+     -
+     - +128
+     - release sign-off, path unchanged
+   * - south station to the mid station
+     - 2 to 3
+     -
+     -
+     - +63
+     - release sign-off, path unchanged
+   * - south station to the farthest write pin of pair 2
+     - 2 to 3
+     - 690
+     - 238
+     - +42
+     - model
+   * - south station to the farthest read pin of pair 2
+     - 2 to 3
+     - 577
+     - 232
+     - +161
+     - model
+   * - mid station to the farthest write pin of pair 4
+     - 2 to 3
+     - 613
+     - 238
+     - +119
+     - model
+   * - mid station to the farthest read pin of pair 4
+     - 2 to 3
+     - 516
+     - 234
+     - +220
+     - model
+   * - return lanes of pairs 1 to 3 to their station
+     - 6 to 7
+     - 573
+     - 282
+     - +115
+     - model, sort measured
+   * - return lanes of pair 4 to the mid station
+     - 6 to 7
+     - 630
+     - 282
+     - +58
+     - model, sort measured
+   * - mid station through the OR in channel 1 to the port output
+       registers
+     - 7 to 8
+     -
+     -
+     - +16
+     - release sign-off (+75.3 ps) less the OR (59 ps with OCV)
+   * - near station through the OR to the port output registers
+     - 7 to 8
+     -
+     -
+     - +149
+     - the line above, one segment shorter
+   * - mid station events to the credits and fence logic
+     - 7 to 8
+     -
+     -
+     - +106
+     - release sign-off, path unchanged
+
+The run from the mid station to the port output registers has the least
+margin. Its figure is the release layout's sign-off on the same registers
+and wires, since the model does not hold the response merge's own logic
+(its valid bit enables the lane's clock gate), less the OR of the merge.
+The model's own figure for the wire and the OR is +161 ps, which shows how
+much of that run is logic in the south end.
+
+Pair 4's return lanes land at the north end of the mid station's region,
+the spine at the middle of pair 3, and not in channel 2. Landed in channel 2
+they take 95 um more and the run reads -7 ps. The release arrangement
+fails the same budget (``--arrangement release``): 2,047 buses at pair 1
+against 2,009 usable tracks, and -92 ps on the return lanes of pairs 2 and
+4.
 
 Pins
 ----
@@ -870,9 +1155,13 @@ Floorplan check
 ``--no-chains``, a floorplan) to this section:
 
 * every signal pin on the south edge, on M5 or M7, and inside the die;
-* banks 0 to 7 present, even banks east at R0, odd banks west at MY, the two
-  partitions of a pair at the same height, the spine centred alike for every
-  pair;
+* banks 0 to 7 present, even banks east and odd banks west, pair 1 at R0
+  and MY, pairs 2 to 4 at MX and R180, the two partitions of a pair at the
+  same height, the spine centred alike for every pair;
+* every signal pin of every partition on a top track of its layer, read
+  from the DEF's tracks and the partition's abstract, so a flipped pair
+  left on the 2.16 um grid fails (851 pins of bank 2 24 nm off a track, in
+  the check's own trial on a copy of the ``trm-place-24`` floorplan);
 * the spine over 0 and at most 10 um, each channel at most 10 um;
 * the top's cells at most 70% of the area beside the macros, and the south
   end at most 70% full;
