@@ -187,3 +187,180 @@ Second reading
      - The interface requires room for the answer to every ``READ``,
        ``ALLOC`` and ``LAUNCH`` before it is sent.
      - a rule of the interface; bench response-order assertion
+
+Spine change for release 1.1
+----------------------------
+
+The rearranged spine was reviewed twice. The plan's own review found S6 to
+S11. A fresh review, given only the requirements, the specification and the
+two floorplan documents of the change, found S12 to S24. It read the
+documents while the first placement of the new floorplan ran and had none of
+its results. It recomputed the bus and pin counts, the track table, the
+outline, the 24 nm shift, the segment lengths, the run arithmetic, the
+latency and the one-hot merge without finding a fault, and did not examine
+the delay tables, the stations' area, the clock tree, hold figures, scan or
+power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S6
+     - With the return station of pairs 3 and 4 in channel 3, a read of
+       pair 4 runs about 640 um from the station through the OR in channel
+       1 to the port output register in one cycle, 880 to 1,020 ps at SS,
+       and pairs 3 and 4's events reach the south end too late.
+     - serious
+     - The mid station stays in channel 2 and pairs 2 to 4 are flipped, so
+       pair 3's outputs face channel 2 and pair 4's lie one pitch above it.
+       The budget gives every register-to-register run on the spine.
+     - the spine budget (``make spine-budget``); setup at SS at placement,
+       global route and sign-off
+   * - S7
+     - A partition placed MX with its origin on the 2.16 um grid puts its
+       M4 pins half a track off the top's tracks, 3,404 pins of pairs 2
+       and 4 unroutable or shorted.
+     - serious
+     - Flipped pairs move 24 nm south, found from the abstract and the
+       track grid; each channel loses a row.
+     - floorplan check in CI (every partition pin on a top track; seen to
+       fail on bank 2 left on the grid); router markers
+   * - S8
+     - Read pins lie at one end of a partition, so a read bus runs 168 to
+       185 um of track from its pins to the next channel repeater plus a
+       stub of up to 30 um, 198 to 215 um against the 220 um where misses
+       begin.
+     - serious
+     - The read lanes take the tracks over the spine with a spine repeater
+       at the read pins of pairs 2 to 4; the budget decided against feeding
+       pair 2 from the mid station's read copy.
+     - the spine budget; the slew estimate on the global routes; sign-off
+       slew
+   * - S9
+     - The merged lanes carry valid, tag and data only, so the control
+       unit's ``ALLOC`` and ``LAUNCH`` answers still need an OR at the port
+       output register.
+     - minor
+     - Both OR stages are stated, with the one-hot argument extended to the
+       control answers (specification, spine stations).
+     - bench ``latency``, ``r1`` and ``hazards``, which allocate, launch and
+       read on all four ports at once with the response-order assertion;
+       mutants in both ORs killed
+   * - S10
+     - Return pins stand 10 to 38 um from the partition edge, and with
+       almost no wire into the station, hold at FF rests on clock-to-output
+       (45 to 60 ps) against up to 50 ps of skew and 8 ps of uncertainty.
+     - minor
+     - Figure corrected; hold buffers for up to about 1,300 bits counted in
+       the channels.
+     - hold at FF at sign-off and in flat timing; the clock-arrival check
+   * - S11
+     - Moving the mid request station to channel 3 adds 600 to 640 um runs
+       in cycles 1 to 2 and 2 to 3 and about 1,750 crossings at pair 3.
+     - minor
+     - Option dropped.
+     - none needed
+   * - S12
+     - The read lanes are planned on the M7 tracks over the spine, but the
+       route stage holds back 90% of M7 and 60% of M3 and M5 there, which
+       leaves about 15 tracks for 80 buses, and the near station's 274
+       north-south runs per pair need the same spine.
+     - serious
+     - The route stage's spine reserve is set from the plan's classes; see
+       the run records of the release 1.1 placements.
+     - overflow in the spine at global route (run records
+       ``trm-place-25`` and later); router markers
+   * - S13
+     - The mid return station's registers are taken at the north end of
+       its region for pair 4's returns (+58 ps) and in channel 2 for its
+       lanes to the OR (+16 ps); 95 um between the two places costs about
+       65 ps, so one of the runs fails.
+     - serious
+     - One place for the mid station's lane registers, with all four runs
+       timed from it; the 422 ps sort to be measured on the new layout.
+     - setup at SS on the global routes and at sign-off; flat timing
+   * - S14
+     - The merged lanes turn on M6 in channel 1 from the ORs at the spine
+       to their tracks 31.8 to 57.1 um out, 270 runs a side, where the
+       channel has 115 M6 tracks.
+     - serious
+     - The ORs stand under their own tracks in the band, so the mid lane
+       and the merged lane stay on one track.
+     - M6 overflow in channel 1 at global route; router markers
+   * - S15
+     - The port budgets leave 10 ps on the top's side, but a station's
+       clock path beyond the partition's clock pin (about 324 ps) carries
+       16 ps of OCV that the 50 ps clock window does not hold.
+     - serious
+     - The budgets take the 16 ps: 710 ps before an input pin and 650 ps
+       after an output pin (partition floorplan, port budgets).
+     - the partition's sign-off under the new budgets; flat timing at SS
+       with 5% OCV
+   * - S16
+     - "Zero while not valid" had no stated mechanism, and the port output
+       register was said both to load only on a response and to clear its
+       fields after one. With stale lane data a port reading bank 0 then
+       bank 4 would see the OR of two lines.
+     - minor
+     - The specification states that a lane's gate opens in the cycle of a
+       return and the cycle after it, and so do the port output registers.
+     - bench ``workload`` (each port reads consecutive lines, so banks 3
+       and 4 in consecutive cycles, through both stations)
+   * - S17
+     - Statements of the old orientation remained: R0 and MY for every pair
+       in the floorplan check, clock pins at one place in every copy, pin
+       order the same from south to north, pairs on the 2.16 um grid.
+     - minor
+     - The check and the floorplan document now hold the flips; the spine
+       pin order says how a flipped copy reads.
+     - floorplan check in CI (seen to fail on a pair left at R0)
+   * - S18
+     - The 24 nm shift costs each channel one row, and channel 1 is
+       8.616 um high, not 8.640.
+     - minor
+     - Stated in the outline table; channel area counted with 31 rows.
+     - floorplan check (channel widths)
+   * - S19
+     - The runs are timed with ``BUFx16f`` repeaters and the slews computed
+       with ``BUFx8``, the cell that the flow places.
+     - minor
+     - One cell for both in the budget; repair sizes the critical ones.
+     - setup and slew at SS on the global routes
+   * - S20
+     - Three runs taken from the release sign-off no longer hold: the
+       south to mid station run passes the new spine repeaters, the mid
+       station's events move with S13, and the near station's events to
+       the credits logic are a new run.
+     - minor
+     - Timed on the layout instead of carried over.
+     - setup at SS on the global routes and at sign-off
+   * - S21
+     - The OR drives the merged lanes from channel 1 to the south band,
+       but the segment's only row assumes a ``BUFx8`` driver.
+     - minor
+     - The merged lanes take a launch buffer after the OR.
+     - the slew estimate on the global routes; sign-off slew
+   * - S22
+     - Hold into the stations is not budgeted, and hold buffers near the
+       return pins add to the setup of the same run.
+     - minor
+     - Left to repair, which places hold cells in the channels.
+     - hold at FF at sign-off and in flat timing in all eight placements
+   * - S23
+     - Several figures did not add up: segment column 7,479 not 7,520,
+       70 M7 tracks lost to stacks not 68, read pin ends, and "one pair
+       pitch" where pair 4's lanes run about 95 um.
+     - minor
+     - Not yet corrected in the budget's tables; listed here.
+     - ``make spine-budget`` once corrected
+   * - S24
+     - The mid lanes' turns in channel 1 are counted both as M6 runs of
+       the lanes and as the near station's horizontal runs.
+     - minor
+     - Resolved with S14.
+     - as S14

@@ -363,7 +363,9 @@ The return merge in channel 1 ORs the two stations' lanes after their
 registers, so one set of four port lanes (valid, tag and data, 540 wires)
 runs from there to the south end. Dispatch sends a port at most one read per
 cycle, so at most one station drives a lane in any cycle, and a station's
-lane is zero while not valid. The merge has no register, and synthesis keeps
+lane is zero while not valid: the clock gate of a lane's tag and data
+registers opens in the cycle of a return and in the cycle after it, and also
+in reset, so the registers load zeros once the return has passed. The merge has no register, and synthesis keeps
 its module boundary so that the layout can place its gates in channel 1.
 
 The pulses and events are not merged. ``write_done``, ``retire_credit``,
@@ -976,7 +978,8 @@ margin, so nothing in flight from pairs 3 and 4, which reset later, reaches
 the credits afterwards.
 
 The port output registers clear their fields while ``rst`` is high and
-load only when a response passes, so a line that the mid return station
+load only in the cycle of a response and the cycle after it, when they take
+zeros, so a line that the mid return station
 flushes a cycle after the near one never shows on a port, and response
 fields stay zero while ``rsp_valid`` is low.
 

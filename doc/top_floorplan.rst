@@ -50,8 +50,9 @@ height plus one channel, with no channel above pair 4.
      - 190.080
      - partition height plus the channel, rounded down to 2.16
    * - channel between pairs
-     - 8.640
-     - pair pitch less the partition height
+     - 8.640 (8.616 under a flipped pair)
+     - pair pitch less the partition height, less the 24 nm that a flipped
+       pair moves south
    * - south end
      - 69.120
      - see below, rounded up to 2.16
@@ -59,10 +60,16 @@ height plus one channel, with no channel above pair 4.
      - 188.622 x 820.800
      - two partitions and the spine, by the south end and four pairs
 
-Partitions stand on a grid of 2.16 um, where the standard-cell rows (0.27 um)
+Pair 1 stands on a grid of 2.16 um, where the standard-cell rows (0.27 um)
 and the M4 tracks (0.048 um) of the partition pins line up again, so that a
-partition pin at the same place in its own view lands on a top track in every
-copy. The channel limit and the spine limit (10 um each) are the
+partition pin lands on a top track in both of its copies. Pairs 2 to 4 are
+flipped north-south (MX and R180) from release 1.1. The partition's pins lie
+12 nm plus a multiple of 48 nm above its origin, so under MX they land
+half a track off when the origin is on that grid. The flipped pairs
+therefore stand 24 nm south of it (at 259.176, 449.256 and 639.336 um),
+found by the floorplan step from the abstract and the track grid. The row
+that straddles a flipped pair's south edge is lost, so channels 1 to 3 keep
+31 rows each instead of 32. The channel limit and the spine limit (10 um each) are the
 specification's. The strip is about 4.4 times as long as it is wide.
 
 South end
@@ -652,9 +659,11 @@ Clock entry
 
 The clock enters at the south edge below the spine. Its trunk will run north
 in the spine on M5, and the placement estimates price clock wires on M5. The
-partitions' clock pins stand at the same place in every copy, since the
-copies differ only by mirroring about their vertical axis, which keeps pin
-heights.
+two partitions of a pair have their clock pins at the same height, since
+they differ only by mirroring about their vertical axis. From release 1.1
+the flipped pairs have theirs at the south end of the pair, so the clock
+pins stand at 246.9, 262.9, 452.9 and 643.0 um for pairs 1 to 4, each next
+to the channel of its return station or one pitch above it.
 
 Ideal clocks are used up to placement. The partition's timing model states
 its shortest and longest clock path (192.7 and 309.9 ps at the slow corner),

@@ -396,6 +396,12 @@ def document(abstract, pins, lef_name, run):
         "in the outline) and every y is kept, so both partitions of a pair show the same order and the "
         "same offsets from south to north, and each pin faces its twin across the spine.")
     lines += paragraph(
+        "Pairs 2 to 4 are flipped north-south: the east partition is placed MX and the west one R180. "
+        f"There a pin stands at {microns(2 * height, database)} um less its offset above the partition's "
+        "origin, so the order along the spine is reversed and the return lane, events and clock pin lie at "
+        "the south end of the pair. The floorplan moves these pairs 24 nm south, which puts the pins, 12 nm "
+        "plus a multiple of 48 nm from the origin, back on the top's M4 tracks.")
+    lines += paragraph(
         "Consecutive bits of a bus share a row where they follow one another on the edge in bit order. "
         "The pitch is the distance between the centres of neighbouring pins of the row. Where it takes "
         "two values, the pins sit on the tracks of their layer at an uneven spread, and the exact offset "
