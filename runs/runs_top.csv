@@ -54,3 +54,4 @@ trm-route-11,trm,final,10.2,0.0,12.7,,,,,,"after the timing ECO and the last-vio
 trm-place-23,trm,global route,-98.0,-9702.5,12.6,100333,,,,,"south band, and 970 partition-output launches with all loads south raised into the channel above their pin: pair-1 return lanes over 174 to 20 nets, but 3955 slew misses in all; not routed; see top_spine_band.rst"
 release-1.0,trm,sign-off,8.1,0.0,12.2,,0,9721,64581,91.0,"make signoff from a clean clone of 1b3489c: the layout of trm-route-11 byte for byte; SIGNOFF FAIL on the record check (synth_cells missing from runs/signoff.csv), electrical open (3635 slew pins at SS); flat timing and clock arrival pass; see release_1_0.rst"
 closure-1,trm,sign-off,8.1,0.0,12.2,,0,9721,64581,91.0,"make signoff from a clean clone of b09e134: final DEF and GDS byte for byte those of trm-route-11 and release-1.0; SIGNOFF OPEN with electrical the only open check (3635 slew pins at SS, pending); record 42 of 42; flat timing, clock arrival, scan shift, four-state reset, Vt share and latency pass; see closure_1.rst"
+trm-repeat-1,trm,detailed route,,,,,0,,,,"closure-1 stages run again from their inputs on 1 to 4 cores at 8 threads: clock tree, global route, detailed route (3 cores) and timing ECO (3 cores) byte for byte; detailed route on 1 core stopped at its 1800 s limit with no marker and another layout (DEF e31e58e7 against 798abeae); wall-clock limits taken out of the top routing stages; runs/top_repeat_1.rst"

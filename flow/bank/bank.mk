@@ -174,14 +174,17 @@ $(BANK_DIR)/groute.odb: $(BANK_DIR)/groute.sum
 
 bank-groute: $(BANK_DIR)/groute.odb
 
-# Detailed route; this stage and the timing ECO stop on any router marker
+# Detailed route; this stage stops on more router markers than the timing ECO,
+# which routes their nets again first, can be expected to clear, and the ECO
+# stops on any
+DROUTE_MARKERS_MAX ?= 200
 $(BANK_DIR)/droute.sum: $(BANK_DIR)/groute.odb $(BANK_SDC) $(BANK_LAYOUT) flow/bank/droute.tcl $(PNR_HOOKS) FORCE
 	$(update_sum)
 
 $(BANK_DIR)/droute.odb: $(BANK_DIR)/droute.sum
 	BANK_CORNERS="$(BANK_REPAIR_CORNERS)" $(PNR_RUN) flow/bank/droute.tcl > $(BANK_DIR)/droute.log 2>&1 \
 		|| { tail -20 $(BANK_DIR)/droute.log; exit 1; }
-	python3 scripts/route_markers.py $(BANK_DIR)/reports/droute_drc.rpt || { rm -f $@; exit 1; }
+	python3 scripts/route_markers.py --max $(DROUTE_MARKERS_MAX) $(BANK_DIR)/reports/droute_drc.rpt || { rm -f $@; exit 1; }
 
 bank-droute: $(BANK_DIR)/droute.odb
 

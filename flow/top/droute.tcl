@@ -9,13 +9,12 @@ set_propagated_clock [all_clocks]
 set_wire_values
 estimate_like_extraction $platform/rcx_patterns.rules
 
-# The route stops after 30 minutes with whatever markers are left, so that a stuck run still leaves a database
-# to read the markers from.
+# No wall-clock limit: a limit makes the result depend on the machine's speed, since the router changes what it
+# routes again in the last quarter of it. The iteration bound still ends a stuck run with a database to read.
 set reports $::env(STAGE_DIR)
 detailed_route \
     -bottom_routing_layer M2 \
     -top_routing_layer M7 \
-    -droute_time_limit 1800 \
     -output_drc $reports/droute_drc.rpt \
     -verbose 1
 

@@ -20,13 +20,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Hold repair may use the kit's delay cells, as in the earlier stages. The routes of all rounds together get
-# 40 minutes.
+# Hold repair may use the kit's delay cells, as in the earlier stages. The routes have no wall-clock limit, which
+# would let the machine's speed decide the rounds and so the layout.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_on_routes $platform/rcx_patterns.rules 5 5 [list \
     -bottom_routing_layer M2 \
     -top_routing_layer M7 \
-    -droute_time_limit 2400 \
     -output_drc $reports/eco_drc.rpt \
     -verbose 1]
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -114,7 +114,6 @@ global_route -end_incremental
 detailed_route \
     -bottom_routing_layer M2 \
     -top_routing_layer M7 \
-    -droute_time_limit 1200 \
     -output_drc $reports/fix_drc.rpt \
     -verbose 1
 

@@ -155,9 +155,11 @@ $(TOP_BUILD)/route/rhodonite_trm.odb: $(TOP_BUILD)/route/inputs.sum
 	    || { tail -n 20 $(TOP_BUILD)/route/route.log; exit 1; }
 	$(call top_layout_verdict,$(TOP_BUILD)/route/route.log)
 
-# Detailed route; this stage, the timing ECO and the last-violation stage each
-# stop on any router marker, so that a layout that did not route clean goes no
-# further
+# Detailed route; this stage stops on more router markers than the timing ECO,
+# which routes their nets again first, can be expected to clear, and the ECO
+# and the last-violation stage stop on any, so that a layout that did not
+# route clean goes no further
+DROUTE_MARKERS_MAX ?= 200
 $(TOP_BUILD)/droute/inputs.sum: $(TOP_BUILD)/route/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/droute.tcl FORCE
 	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
 
@@ -165,7 +167,7 @@ $(TOP_BUILD)/droute/rhodonite_trm.odb: $(TOP_BUILD)/droute/inputs.sum
 	$(TOP_LATE_ENV) ROUTE_ODB=$(TOP_BUILD)/route/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/droute \
 	    $(PNR_RUN) $(TOP_FLOW)/droute.tcl > $(TOP_BUILD)/droute/droute.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/droute/droute.log; exit 1; }
-	python3 scripts/route_markers.py $(TOP_BUILD)/droute/droute_drc.rpt || { rm -f $@; exit 1; }
+	python3 scripts/route_markers.py --max $(DROUTE_MARKERS_MAX) $(TOP_BUILD)/droute/droute_drc.rpt || { rm -f $@; exit 1; }
 
 top-route: $(TOP_BUILD)/droute/rhodonite_trm.odb
 
