@@ -56,13 +56,15 @@ set_load 5 $spine_outputs
 
 # Spine ports, budgets
 # Every input is captured and every output launched by a register at the
-# spine edge. The station register and up to 450 um of repeated spine wire
-# lie outside, so they take most of the period.
+# spine edge. The top's share is its worst run in any of the eight places,
+# south station to the farthest write pin of pair 2 (690 ps) and pair 4's
+# return lane to the mid station with the station's sort (630 ps), and 16 ps
+# of OCV on the station's clock path beyond the partition's clock pin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 500 $spine_inputs
+set_input_delay {*}$outside -max 710 $spine_inputs
 set_input_delay {*}$outside -min 20 $spine_inputs
-set_output_delay {*}$outside -max 500 $spine_outputs
+set_output_delay {*}$outside -max 650 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # The bank number is tied at the top and never changes while the clock runs,

@@ -267,7 +267,10 @@ clock-to-output arc less that insertion. Figures are from
      - at most 282
      - under 590
 
-So the budgets are set as follows, one set for all eight placements:
+The station's clock leaves the partition's clock pin about 324 ps before it
+reaches the station registers, and 5% OCV on that unshared path adds 16 ps
+to the top's side, which the clock-arrival window does not hold. So the
+budgets are set as follows, one set for all eight placements:
 
 .. list-table::
    :header-rows: 1
@@ -277,12 +280,12 @@ So the budgets are set as follows, one set for all eight placements:
      - partition keeps (ps)
      - partition needs, from its model (ps)
    * - read, write and increment lanes, reset, scan inputs
-     - 700
-     - 270
+     - 710 (690 and 16 of clock OCV, rounded up)
+     - 260
      - 238
    * - return lane, events, scan outputs
-     - 640
-     - 330
+     - 650 (630 and 16 of clock OCV, rounded up)
+     - 320
      - 282
    * - ``bank_id``
      - 10
@@ -293,7 +296,7 @@ The delays of release 1.0 were 500 ps each way. The top's return lane then
 took 661 to 691 ps (below), and the new spine takes 573 to 630 ps, still
 over 500 ps, because the return station's sort alone takes about 420 ps.
 The budgets above put that on the top's side, where it is, and leave the
-partition 48 ps over what its own model asks on outputs and 32 ps on
+partition 38 ps over what its own model asks on outputs and 22 ps on
 inputs. With them the partition is re-closed and signed off again. For
 hold, inputs keep an outside minimum of 20 ps and outputs none; with the
 stations beside the pins the hold checks into the stations have little

@@ -14,3 +14,4 @@ bank-route-7,bank,sign-off,119.7,0,10.5,1 (adjusted only),0,9099,20665,56.1,"as 
 bank-route-7,bank,sign-off,119.7,0.0,10.5,,0,,,,"the same layout (final DEF byte for byte) signed off again after its GDS was streamed without a write time; SIGNOFF PASS, record 39 of 39; see bank_signoff_route_7_restream.txt"
 release-1.0,bank,sign-off,119.7,0.0,10.5,,0,3393,20665,56.1,"make signoff from a clean clone of 1b3489c: SIGNOFF PASS, and SIGNOFF PASS with the release bars (--release); figures equal to bank-route-7's; see release_1_0.rst"
 closure-1,bank,sign-off,119.7,0.0,10.5,,0,3393,20665,56.1,"make signoff from a clean clone of b09e134 (routing stages stop on router markers, view switch renamed): final DEF, GDS and timing views byte for byte those of release-1.0; SIGNOFF PASS, record 39 of 39; see closure_1.rst"
+bank-route-8,bank,sign-off,20.0,0.0,11.0,,0,3290,,56,"re-closed under the release 1.1 port budgets (710 ps before an input pin, 650 ps after an output pin); 5 markers after the first route, none after the ECO; SIGNOFF PASS with --record after a first run failed only the record check; abstract pins unchanged; see bank_route_8.rst"

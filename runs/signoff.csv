@@ -20,22 +20,22 @@ bank,bench_read_latency_pair2_cycles,8
 bank,bench_read_latency_pair3_cycles,8
 bank,bench_read_latency_pair4_cycles,8
 bank,bench_read_lines_per_kcycle,3970
-bank,bench_records_cycles,11757
+bank,bench_records_cycles,11773
 bank,bench_reset_cycles,8227
 bank,bench_ring_cycles,14567
 bank,bench_workload_cycles,4435
-bank,cell_area_um2,3393.48
+bank,cell_area_um2,3290.02
 bank,core_area_um2,16205.5
 bank,die_area_um2,16205.5
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.010518
+bank,hold_slack_ns,0.011048
 bank,period_ns,1
-bank,power_mw,24.2769
-bank,setup_slack_ns,0.119658
-bank,synth_cells,14914
+bank,power_mw,24.3149
+bank,setup_slack_ns,0.020034
+bank,synth_cells,14160
 bank,timed_endpoints,21780
-bank,wire_length_um,238099
+bank,wire_length_um,235972
 trm,bench_errors_cycles,1781
 trm,bench_hazards_cycles,11379
 trm,bench_latency_cycles,1483

@@ -15,62 +15,64 @@ sdc = ["constraints/bank.sdc"]
 name = "shift"
 sdc = ["constraints/bank.sdc"]
 
-# Spine budgets, from the top floorplan: a station register and up to
-# 450 um of repeated spine wire lie outside every pin. The bank number is a
-# strap tied at the top, so it has no outside delay and its own entry.
+# Spine budgets, from the top's spine budget (partition floorplan, port
+# budgets): 710 ps from a request station to an input pin, 650 ps from an
+# output pin through the return station's sort, each with 16 ps of OCV on
+# the station's unshared clock path. The bank number is a strap
+# tied at the top, so it has no outside delay and its own entry.
 [[timing.port]]
 name = "rst"
-input_ns = [0.02, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.71]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "read*"
-input_ns = [0.02, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.71]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "write*"
-input_ns = [0.02, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.71]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "inc_*"
-input_ns = [0.02, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.71]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ret_*"
-input_ns = [0.02, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.71]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "retire_*"
-input_ns = [0.02, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.71]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "done_*"
-input_ns = [0.02, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.71]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.02, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.02, 0.71]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
