@@ -55,3 +55,12 @@ trm-place-23,trm,global route,-98.0,-9702.5,12.6,100333,,,,,"south band, and 970
 release-1.0,trm,sign-off,8.1,0.0,12.2,,0,9721,64581,91.0,"make signoff from a clean clone of 1b3489c: the layout of trm-route-11 byte for byte; SIGNOFF FAIL on the record check (synth_cells missing from runs/signoff.csv), electrical open (3635 slew pins at SS); flat timing and clock arrival pass; see release_1_0.rst"
 closure-1,trm,sign-off,8.1,0.0,12.2,,0,9721,64581,91.0,"make signoff from a clean clone of b09e134: final DEF and GDS byte for byte those of trm-route-11 and release-1.0; SIGNOFF OPEN with electrical the only open check (3635 slew pins at SS, pending); record 42 of 42; flat timing, clock arrival, scan shift, four-state reset, Vt share and latency pass; see closure_1.rst"
 trm-repeat-1,trm,detailed route,,,,,0,,,,"closure-1 stages run again from their inputs on 1 to 4 cores at 8 threads: clock tree, global route, detailed route (3 cores) and timing ECO (3 cores) byte for byte; detailed route on 1 core stopped at its 1800 s limit with no marker and another layout (DEF e31e58e7 against 798abeae); wall-clock limits taken out of the top routing stages; runs/top_repeat_1.rst"
+trm-place-25,trm,global route,20.2,0.0,9.4,6410,,9951,66102,91,"release 1.1 floorplan with the spine budget's repeaters: 2655 spine repeaters at partition pins, channel columns in M7 bands from the spine, no extra M7 reserve over the spine; 533 slew pins at SS on the global routes (none on partition pins) against 2642, first-pass overflow 5850 against 62730; see top_place_25.rst"
+trm-place-26,trm,global route,-111.5,-1745.0,-0.7,47806,,10214,70149,91,"return merge in its own region in channel 1 (31.8 to 57.1 um band); its group grew over the near station's registers; 159 slew pins; not kept; see top_place_26.rst"
+trm-place-27,trm,global route,-65.5,-264.7,8.9,28004,,10165,69083,91,"merge band with gates only, near station over the whole channel 1: route-stage legalization moved about 300 spine buffers by over 20 um; 243 slew pins; not kept; see top_place_26.rst"
+trm-place-28,trm,global route,-23584.7,,-143.1,,,14316,118760,94,"merge band, near station in the spine only: global route -146.7 ps before repair, repair ran away (28 min, 14780 slew pins); cause not found; not kept; see top_place_26.rst"
+trm-place-29,trm,global route,-84.1,-3419.3,2.4,11172,,10038,68100,91,"committed regions; repeaters where buses enter or leave a station region (966) and in a station's own channel on runs over a pair pitch; 95 slew pins (none on partition pins); worst setup a port-front input after route-stage hold repair; see top_place_29.rst"
+trm-place-30,trm,global route,-32.0,-39.5,0.3,17494,,10154,69629,91,"trm-place-29 with setup repair run again after hold repair at global route: 2 endpoints short on the mid station to response merge run; 115 slew pins; first-pass overflow 7596; near station clock arrival estimated 419 to 476 ps after its partitions' clock pins at SS; see top_place_29.rst"
+trm-place-31,trm,global route,2.7,0.0,-1.9,7012,,9844,64984,91,"entry, exit and own-channel repeaters only on runs over 210 um (295 left of 966): setup met, but 86 mid station lanes over the slew limit into merge gates spread down to 230 um; 201 slew pins; first-pass overflow 6939; see top_place_31.rst"
+trm-place-32,trm,global route,23.4,0.0,1.0,12843,,9921,66356,91,"return merge's gates and inverters steered into the spine within 25 um of channel 1's centre; 139 slew pins (none on partition pins), mostly 200 um runs through the crossing of the spine and channel 1; first-pass overflow 10273; near station clock arrival estimated 360 to 434 ps after its partitions' clock pins at SS; see top_place_31.rst"
+trm-place-33,trm,global route,-46.0,-432.1,0.5,53125,,10286,70443,91,"return merge's region moved to the spine from channel 1's south edge to 25 um north of its centre: first-pass overflow 6849 but 53125 after repair, 366 slew pins; not kept; see top_place_31.rst"

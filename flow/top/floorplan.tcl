@@ -119,14 +119,25 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 source $::env(FLOW_DIR)/power_grid.tcl
 
 # Station regions
-# The near station holds the return station of pairs 1 and 2 and the return merge in channel 1, the mid station
-# the request and return stations of pairs 3 and 4 in channel 2.
+# The near station holds the return station of pairs 1 and 2 in channel 1, the mid station the request and
+# return stations of pairs 3 and 4 in channel 2.
 source $::env(FLOW_DIR)/stations.tcl
 set mid_seeds [station_registers $block {u_mid_request_station.* u_mid_return_station.*}]
 station_group $block mid_station $mid_region [station_members $block $mid_seeds]
 set merge_gates [return_merge_gates $block u_near_return_station.* u_mid_return_station.* u_response_merge.*]
 puts "return merge: [llength $merge_gates] gates"
-set near_seeds [concat [station_registers $block {u_near_return_station.*}] $merge_gates]
+
+# Return merge beside channel 1
+# The merge's gates and their inverters stand in the spine within 25 um of the channel's centre, so that the mid
+# station's lanes into them and the merged lanes out of them each stay one segment of at most about 200 um. Spread
+# over the near station's spine, they stood down to 221 um, and those lanes took a repeater more or missed the
+# slew limit (trm-place-29 to -31). Registers are left to the near station.
+lassign $spine spine_x0 spine_x1
+lassign [lindex $near_region 0] channel_x0 channel_y0 channel_x1 channel_y1
+set channel_centre [expr {($channel_y0 + $channel_y1) / 2.0}]
+set merge_region [list [list $spine_x0 [expr {$channel_centre - 25.0}] $spine_x1 [expr {$channel_centre + 25.0}]]]
+station_group $block return_merge $merge_region [station_members $block $merge_gates 0]
+set near_seeds [station_registers $block {u_near_return_station.*}]
 station_group $block near_station $near_region [station_members $block $near_seeds]
 
 # Spine and channel keep-outs

@@ -24,7 +24,7 @@ global_placement -density $density
 # The station regions and the soft blockages over the spine and channels only steer global placement. The
 # layout tool keeps every cell outside a group out of its region, and repair would have no room for the repeaters
 # and pin buffers that the spine needs beside the partition pins.
-foreach station {near_station mid_station} {
+foreach station {near_station mid_station return_merge} {
     odb::dbGroup_destroy [$block findGroup $station]
     odb::dbRegion_destroy [$block findRegion $station]
 }
@@ -56,9 +56,9 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Setup repair before the clock tree
-# The spine repeaters keep their dont_touch mark, because setup repair cut the buses into 64 um pieces again
-# when it was lifted. Repair aims 100 ps past the clock because the global routes of the spine buses run longer
-# than their estimates where they converge on the pins.
+# The spine buses keep their dont_touch mark, because setup repair cut them into 64 um pieces again when it was
+# lifted, and their repeaters may be sized. Repair aims 100 ps past the clock because the global routes of the
+# spine buses run longer than their estimates where they converge on the pins.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 100
 detailed_placement

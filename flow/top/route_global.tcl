@@ -18,21 +18,30 @@ set spine_buses [spine_nets $block 50]
 keep_nets_on_layers $spine_buses M6-M7
 puts "spine buses on M6 and M7: [llength $spine_buses] nets"
 
-# No bus along the spine
-# The spine's 156 M7 tracks were full in the guides, and the first detailed route left 290,000 markers, most of
-# them M7 shorts between spine buses in the spine. With M7 alone closed there, the buses moved to M3 and M5 in the
-# spine. With all three vertical layers mostly closed, the buses turn over the partitions on M6 and run north on
-# their M7 tracks, and the spine keeps its vertical tracks for the clock trunk and the pin connections.
+# Spine reserve outside the stations
+# The spine's 156 M7 tracks were full in the guides of release 1.0, and the first detailed route left 290,000
+# markers, most of them M7 shorts between spine buses in the spine. The read lanes now take those tracks, with
+# the reserve of M7 elsewhere, and the other buses turn over the partitions on M6 to tracks of their own. M3 and
+# M5 of the spine stay mostly closed outside the station regions, so that they keep their tracks for the clock
+# trunk and the pin connections. Inside the regions (the spine from the middle of pair 1 to that of pair 3) the
+# station lanes run north and south in the spine, and with the reserve there the first global route of this
+# floorplan overflowed by 62,730 tracks around channel 1.
 lassign [spine_layout $block] spine_x0 spine_x1
 set dbu [$block getDefUnits]
-set south [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+set pairs [lsort -real -index 0 [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "trm_bank"} continue
-    expr {[[$inst getBBox] yMin] / double($dbu)}
+    set box [$inst getBBox]
+    list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
 }]]
+set south [lindex $pairs 0 0]
+set station_low [expr {([lindex $pairs 0 0] + [lindex $pairs 0 1]) / 2.0}]
+set station_high [expr {([lindex $pairs 4 0] + [lindex $pairs 4 1]) / 2.0}]
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
-foreach {layer reserve} {M3 0.6 M5 0.6 M7 0.9} {
-    set_global_routing_region_adjustment [list $spine_x0 $south $spine_x1 $die_top] -layer $layer -adjustment $reserve
+foreach layer {M3 M5} {
+    set_global_routing_region_adjustment [list $spine_x0 $south $spine_x1 $station_low] -layer $layer -adjustment 0.6
+    set_global_routing_region_adjustment [list $spine_x0 $station_high $spine_x1 $die_top] -layer $layer -adjustment 0.6
 }
+puts [format "spine reserve on M3 and M5 outside %.2f to %.2f um" $station_low $station_high]
 
 # Keep-out bands along the partitions' north and south edges
 # The partitions' abstract covers M1 to M5 up to their edges. In trm-route-4 the router ran M4 and M5 wires in
@@ -95,19 +104,18 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
     > $reports/setup_before.rpt
 
 # Repair, with the routes updated where cells changed
-# The spine buffers were placed for 190 um segments of about 28 fF; on global routes some drive more. Repair may
-# size them now, while their nets stay as placed, so that no bus is cut into short pieces again.
-foreach inst [$block getInsts] {
-    if {[string match spine_launch* [$inst getName]] || [string match spine_repeater* [$inst getName]]} {
-        unset_dont_touch [sta::find_instance [$inst getName]]
-    }
-}
+# The spine repeaters may be sized, while their nets stay as placed, so that no bus is cut into short pieces.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 12
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Setup again after hold
+# Hold repair put two buffers on a valid input whose enable tree repair had just rebuilt as a chain, and left it
+# 84 ps short in trm-place-29. A second setup pass sizes and rebuffers around them.
+repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -1,9 +1,11 @@
-# Launch, channel and landing buffers of the spine buses
+# Launch, channel, pin and landing buffers of the spine buses
 
 set repeater_master BUFx8_ASAP7_75t_R
 set channel_reach 60.0
 set local_reach 20.0
 set landing_fanout 4
+set track_pitch 0.064
+set track_share 0.7
 
 # Partition outlines and the channels between pairs, in um
 proc spine_layout {block} {
@@ -35,17 +37,71 @@ proc sta_pin {iterm} {
     return $pin
 }
 
+# Cell that a net comes from through buffers and inverters
+proc net_origin {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[llength [$net getBTerms]]} { return port }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Track band of a bus, counted from the spine outwards
+# 0: over the spine itself (read lanes); 1: next to the spine (buses with partition pins); 2: the read copy and the
+# return lanes of pair 4; 3: the station lanes and merged lanes; 4: the events of the return stations.
+proc bus_band {net loads} {
+    set read 0
+    set request 0
+    foreach load $loads {
+        if {[[[$load getInst] getMaster] getName] ne "trm_bank"} continue
+        if {[string match read* [[$load getMTerm] getName]]} { set read 1 } else { set request 1 }
+    }
+    if {$read} { return 0 }
+    if {$request} { return 1 }
+    set origin [net_origin $net]
+    if {[regexp {^u_(bank|port|south_request_station|mid_request_station)} $origin]} { return 2 }
+    if {[regexp {^u_(near|mid)_return_station\.} $origin] && ![regexp {gen_lane|lane_valid} $origin]} { return 4 }
+    return 3
+}
+
 proc insert_spine_repeaters {block nets} {
-    global repeater_master channel_reach local_reach landing_fanout
+    global repeater_master channel_reach local_reach landing_fanout track_pitch track_share
     set dbu [$block getDefUnits]
     lassign [spine_layout $block] spine_x0 spine_x1 channels
-    set south [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    set spine_centre [expr {($spine_x0 + $spine_x1) / 2.0}]
+    set banks [lsort -real -index 0 [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "trm_bank"} continue
-        expr {[[$inst getBBox] yMin] / double($dbu)}
+        set box [$inst getBBox]
+        list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
     }]]
+    set south [lindex $banks 0 0]
+    # A run longer than a pair pitch and a local reach gets a repeater inside it; the 173 to 193 um runs of the
+    # mid station lanes into the merge and of the merged lanes out of it need none, and each repeater there cost
+    # the cycle 7 to 8 run a stage (trm-place-30)
+    set long_run [expr {[lindex $banks 2 0] - [lindex $banks 0 0] + $local_reach}]
+    set middles [lsort -unique -real [lmap bank $banks { expr {([lindex $bank 0] + [lindex $bank 1]) / 2.0} }]]
+
+    # Station regions: channel 1 with the spine from the middle of pair 1 to that of pair 2, channel 2 with the
+    # spine on to the middle of pair 3. A bus launched inside one takes a repeater in its channel only for a
+    # long run (below).
+    set stations [list [list 0 [lindex $middles 0] [lindex $middles 1]] [list 1 [lindex $middles 1] [lindex $middles 2]]]
+
     set inserted {}
     set landings {}
     set column_landings {}
+    set pin_repeaters 0
+    set entry_repeaters 0
     # South band: the top rows of the south end, one channel high. Buses that cross between the south end and
     # channel 1 ran 250 um and more without a repeater; the band takes one, so that no segment is longer than a
     # pair pitch.
@@ -64,11 +120,19 @@ proc insert_spine_repeaters {block nets} {
         }
         if {$driver eq "" || [llength [$net getBTerms]]} continue
         if {[string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+        set band [bus_band $net $loads]
 
         # Launch point: beside the driver, or in the spine beside a partition pin
         lassign [pin_place $driver $dbu] launch_x launch_y
         if {[[[$driver getInst] getMaster] isBlock]} {
             set launch_x [expr {min(max($launch_x, $spine_x0 + 1.5), $spine_x1 - 1.5)}]
+        }
+        set launch_station ""
+        if {$launch_x > $spine_x0 && $launch_x < $spine_x1} {
+            foreach station $stations {
+                lassign $station index low high
+                if {$launch_y > $low && $launch_y < $high} { set launch_station $index }
+            }
         }
 
         # Loads beside the driver, or in the south end with it, stay on the driver's net for repair to serve
@@ -84,42 +148,156 @@ proc insert_spine_repeaters {block nets} {
         if {![llength [dict get $sides 1]] && ![llength [dict get $sides -1]]} continue
         set preferred_x [expr {($launch_x + $sum_x / [llength $loads]) / 2.0}]
 
-        # Repeaters from the far end back, one in each channel with enough wire beyond it
+        # Repeaters from the far end back
         set launch_loads {}
         foreach direction {1 -1} {
             set side [lsort -real -index 1 [dict get $sides $direction]]
             if {![llength $side]} continue
             set far [expr {$direction > 0 ? [lindex $side end 1] : [lindex $side 0 1]}]
-            set stops {}
+
+            # Pin stops: a repeater in the spine at the pins of each pair that the bus serves, which drives both
+            # partitions' pins and the bus on, so that the stub from the bus's track to the spine lies on the
+            # segment into the repeater
+            set pair_pins [dict create]
+            foreach entry $side {
+                set inst [[lindex $entry 0] getInst]
+                if {[[$inst getMaster] getName] ne "trm_bank"} continue
+                set box [$inst getBBox]
+                dict lappend pair_pins [expr {round([$box yMin] / double($dbu))}] [lindex $entry 1]
+            }
+            set pin_stops {}
+            dict for {pair ys} $pair_pins {
+                set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+                set near_end [expr {$direction > 0 ? [tcl::mathfunc::min {*}$ys] : [tcl::mathfunc::max {*}$ys]}]
+                if {($near_end - $launch_y) * $direction > $local_reach} {
+                    lappend pin_stops [list $y [expr {$near_end - 0.5 * $direction}]]
+                }
+            }
+
+            # Channel stops with enough wire beyond them
+            set channel_stops {}
+            set own_channel ""
             foreach channel $channels index [lsearch -all $channels *] {
                 set centre [expr {([lindex $channel 0] + [lindex $channel 1]) / 2.0}]
                 if {$index == $band_index} {
                     # The band serves a bus whose driver lies beyond it by more than the band itself: north-going
                     # buses from the south end's logic, and south-going ones into it
                     if {($centre - $launch_y) * $direction > $channel_height && ($far - $centre) * $direction > 0} {
-                        lappend stops [list $index $centre]
+                        lappend channel_stops [list $index $centre]
                     }
                 } elseif {($centre - $launch_y) * $direction > $local_reach && ($far - $centre) * $direction > $channel_reach} {
-                    # A bus launched in or beside the channel, such as a station lane or the return merge's output,
-                    # takes no second buffer next to its launch
-                    lappend stops [list $index $centre]
+                    if {$index eq $launch_station} {
+                        set own_channel [list $index $centre]
+                    } else {
+                        lappend channel_stops [list $index $centre]
+                    }
                 }
+            }
+
+            # A pin stop just past a channel stop is served by the channel repeater, and a channel stop just past
+            # a pin stop by the pin repeater
+            set kept_pins {}
+            foreach stop $pin_stops {
+                set covered 0
+                foreach channel_stop $channel_stops {
+                    set gap [expr {([lindex $stop 1] - [lindex $channel_stop 1]) * $direction}]
+                    if {$gap >= 0 && $gap <= $local_reach} { set covered 1 }
+                }
+                if {!$covered} { lappend kept_pins $stop }
+            }
+
+            # Station entry and exit: on a long run, a bus without partition pins whose far loads all lie in
+            # another station's region takes a repeater in the spine where it enters that region, and one that
+            # leaves its own station takes one where it leaves. The return lanes of pair 4 ran 245 um from their
+            # pins to the mid station's logic at the south end of its region, and the merged lanes up to 233 um
+            # from the merge to the south band.
+            set entry_stops {}
+            if {$band >= 2} {
+                foreach station $stations {
+                    lassign $station index low high
+                    if {$index eq $launch_station} continue
+                    set edge [expr {$direction > 0 ? $low : $high}]
+                    if {($edge - $launch_y) * $direction <= $local_reach || ($far - $edge) * $direction <= $channel_reach} continue
+                    set previous $launch_y
+                    foreach stop $channel_stops {
+                        set y [lindex $stop 1]
+                        if {($y - $previous) * $direction > 0 && ($edge - $y) * $direction > 0} { set previous $y }
+                    }
+                    if {($far - $previous) * $direction <= $long_run} continue
+                    lassign [lindex $channels $index] channel_low channel_high
+                    set inside 1
+                    foreach entry $side {
+                        lassign [pin_place [lindex $entry 0] $dbu] x y
+                        if {($y - $edge) * $direction <= 0} continue
+                        if {!($x > $spine_x0 && $x < $spine_x1 && $y > $low && $y < $high) && !($y > $channel_low && $y < $channel_high)} {
+                            set inside 0
+                        }
+                    }
+                    if {$inside} { lappend entry_stops [list $edge [expr {$edge - 1.0 * $direction}]] }
+                }
+            }
+            if {$band >= 2 && $launch_station ne ""} {
+                lassign [lindex $stations $launch_station] index low high
+                set edge [expr {$direction > 0 ? $high : $low}]
+                if {($edge - $launch_y) * $direction > $local_reach && ($far - $edge) * $direction > $channel_reach} {
+                    set next_y $far
+                    foreach stop [concat [lmap stop $channel_stops { lindex $stop 1 }] [lmap stop $entry_stops { lindex $stop 0 }]] {
+                        if {($stop - $edge) * $direction >= 0 && ($stop - $next_y) * $direction < 0} { set next_y $stop }
+                    }
+                    if {($next_y - $launch_y) * $direction > $long_run && ($next_y - $edge) * $direction > $local_reach} {
+                        lappend entry_stops [list $edge [expr {$edge - 1.0 * $direction}]]
+                    }
+                }
+            }
+
+            # A bus launched in a station takes a repeater in the station's channel only where its run to the next
+            # stop would be long: a read lane of the mid station launched at the south end of its region ran 258 um
+            # to the pins of pair 3
+            if {$own_channel ne ""} {
+                set next_y $far
+                foreach stop [concat $channel_stops [lmap stop $entry_stops { lindex $stop 0 }] [lmap entry [dict values $pair_pins] { lindex [lsort -real $entry] [expr {$direction > 0 ? 0 : "end"}] }]] {
+                    set y [lindex $stop end]
+                    if {($y - $launch_y) * $direction > 0 && ($y - $next_y) * $direction < 0} { set next_y $y }
+                }
+                if {($next_y - $launch_y) * $direction > $long_run} { lappend channel_stops $own_channel }
+            }
+
+            set stops {}
+            foreach stop $entry_stops {
+                lappend stops [list entry [lindex $stop 0] "" [lindex $stop 1]]
+            }
+            foreach channel_stop $channel_stops {
+                set covered 0
+                foreach stop $kept_pins {
+                    set gap [expr {([lindex $channel_stop 1] - [lindex $stop 0]) * $direction}]
+                    if {$gap >= 0 && $gap <= $local_reach} { set covered 1 }
+                }
+                if {!$covered} { lappend stops [list channel [lindex $channel_stop 1] [lindex $channel_stop 0] [lindex $channel_stop 1]] }
+            }
+            foreach stop $kept_pins {
+                lappend stops [list pins [lindex $stop 1] "" [lindex $stop 0]]
             }
             set stops [lsort -real -index 1 $stops]
             if {$direction > 0} { set stops [lreverse $stops] }
 
             # Landing buffer amid far loads that spread across the strip or are many, such as the south end's logic,
-            # whose net repair then buffers
+            # whose net repair then buffers; partition pins beyond the last stop stay on its repeater
             set last [expr {[llength $stops] ? [lindex $stops 0 1] : $launch_y}]
             set far_group {}
             set rest {}
+            set far_pins 0
             foreach entry $side {
-                if {([lindex $entry 1] - $last) * $direction > 0} { lappend far_group $entry } else { lappend rest $entry }
+                if {([lindex $entry 1] - $last) * $direction > 0} {
+                    lappend far_group $entry
+                    if {[[[[lindex $entry 0] getInst] getMaster] getName] eq "trm_bank"} { incr far_pins }
+                } else {
+                    lappend rest $entry
+                }
             }
             set next ""
             set xs [lmap entry $far_group { lindex [pin_place [lindex $entry 0] $dbu] 0 }]
-            if {[llength $far_group] > $landing_fanout ||
-                ([llength $far_group] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $local_reach)} {
+            if {!$far_pins && ([llength $far_group] > $landing_fanout ||
+                ([llength $far_group] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $local_reach))} {
                 set ys [lmap entry $far_group { lindex $entry 1 }]
                 set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
                 set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -128,7 +306,7 @@ proc insert_spine_repeaters {block nets} {
                     -location [list $x $y] -buffer_name spine_landing -net_name spine_landing]
                 set next [$block findInst [get_full_name $buffer]]
                 lappend landings $next
-                if {[llength $stops]} {
+                if {[llength $stops] && [lindex $stops 0 0] eq "channel"} {
                     set edge [expr {$direction > 0 ? [tcl::mathfunc::min {*}$ys] : [tcl::mathfunc::max {*}$ys]}]
                     lappend column_landings [list $next $edge]
                 }
@@ -136,11 +314,11 @@ proc insert_spine_repeaters {block nets} {
                 set next ""
             }
             foreach stop $stops {
-                lassign $stop index centre
+                lassign $stop kind key index place_y
                 set pins {}
                 set rest {}
                 foreach entry $side {
-                    if {([lindex $entry 1] - $centre) * $direction > 0} {
+                    if {([lindex $entry 1] - $key) * $direction > 0} {
                         lappend pins [sta_pin [lindex $entry 0]]
                     } else {
                         lappend rest $entry
@@ -148,11 +326,22 @@ proc insert_spine_repeaters {block nets} {
                 }
                 set side $rest
                 if {$next ne ""} { lappend pins [sta_pin [$next findITerm A]] }
-                set buffer [insert_buffer -buffer_cell $repeater_master -load_pins $pins \
-                    -location [list [expr {($spine_x0 + $spine_x1) / 2.0}] $centre] \
-                    -buffer_name spine_repeater -net_name spine_bus]
-                set next [$block findInst [get_full_name $buffer]]
-                lset channel_repeaters $index [concat [lindex $channel_repeaters $index] [list [list $preferred_x $next]]]
+                if {$kind eq "pins"} {
+                    set buffer [insert_buffer -buffer_cell $repeater_master -load_pins $pins \
+                        -location [list $spine_centre $place_y] -buffer_name spine_pin_repeater -net_name spine_bus]
+                    set next [$block findInst [get_full_name $buffer]]
+                    incr pin_repeaters
+                } elseif {$kind eq "entry"} {
+                    set buffer [insert_buffer -buffer_cell $repeater_master -load_pins $pins \
+                        -location [list $spine_centre $place_y] -buffer_name spine_entry_repeater -net_name spine_bus]
+                    set next [$block findInst [get_full_name $buffer]]
+                    incr entry_repeaters
+                } else {
+                    set buffer [insert_buffer -buffer_cell $repeater_master -load_pins $pins \
+                        -location [list $spine_centre $place_y] -buffer_name spine_repeater -net_name spine_bus]
+                    set next [$block findInst [get_full_name $buffer]]
+                    lset channel_repeaters $index [concat [lindex $channel_repeaters $index] [list [list $band $preferred_x $next]]]
+                }
                 lappend inserted $next
             }
             foreach entry $side { lappend launch_loads [sta_pin [lindex $entry 0]] }
@@ -164,16 +353,43 @@ proc insert_spine_repeaters {block nets} {
         incr count
     }
 
-    # Repeaters spread over the whole channel in the order of the buses' ends, a column at a time
-    # Kept beside the spine, the buses asked for more M7 tracks there than the partitions' width gives, and the
-    # router detoured them in steps of M6 and M7 for over twice their length.
+    # Columns of the channel repeaters, in track bands from the spine outwards
+    # Each column holds one repeater a row, and its buses take one M7 track each, so columns stand as far apart
+    # as a row count of tracks at the usable share. Read lanes take columns in the spine. The other bands are
+    # split into a west and an east half in the order of the buses' ends and packed outwards in band order, each
+    # band starting at the same column in every channel, so that a bus keeps its track from channel to channel.
     set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
-    foreach channel $channels repeaters $channel_repeaters {
-        if {![llength $repeaters]} continue
+    set rows [expr {int(($channel_height - 1.08) / 0.27)}]
+    set step [expr {$rows * $track_pitch / $track_share}]
+    set halves [lrepeat [llength $channels] {}]
+    set widest [dict create]
+    foreach repeaters $channel_repeaters index [lsearch -all $channel_repeaters *] {
+        set split {}
+        foreach band {0 1 2 3 4} {
+            set members [lsort -real -index 1 [lsearch -all -inline -index 0 $repeaters $band]]
+            set members [lmap entry $members { lindex $entry 2 }]
+            if {$band == 0} {
+                dict set split $band 0 $members
+                continue
+            }
+            set half [expr {[llength $members] / 2}]
+            dict set split $band -1 [lreverse [lrange $members 0 [expr {$half - 1}]]]
+            dict set split $band 1 [lrange $members $half end]
+            foreach direction {-1 1} {
+                set columns [expr {int(ceil([llength [dict get $split $band $direction]] / double($rows)))}]
+                if {![dict exists $widest $band $direction] || [dict get $widest $band $direction] < $columns} {
+                    dict set widest $band $direction $columns
+                }
+            }
+        }
+        lset halves $index $split
+    }
+    foreach channel $channels split $halves {
+        if {![dict size $split]} continue
         lassign $channel low high
-        # Free stretches across the strip: the whole width in a channel; in the south band, the width less the
-        # record-table SRAMs that reach into it, with 1 um kept at each side of them
-        set free [list [list 1.0 [expr {$die_width - 1.0}]]]
+        # Free stretches on each side of the spine, from the spine outwards: the width less the record-table SRAMs
+        # that reach into the south band, with 1 um kept at each side of them
+        set stretches [dict create -1 [list [list $spine_x0 1.0]] 1 [list [list $spine_x1 [expr {$die_width - 1.0}]]]]
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {![$master isBlock] || [$master getName] eq "trm_bank"} continue
@@ -181,33 +397,58 @@ proc insert_spine_repeaters {block nets} {
             if {[$box yMax] / double($dbu) <= $low || [$box yMin] / double($dbu) >= $high} continue
             set mx0 [expr {[$box xMin] / double($dbu) - 1.0}]
             set mx1 [expr {[$box xMax] / double($dbu) + 1.0}]
-            set cut {}
-            foreach stretch $free {
-                lassign $stretch a b
-                if {$mx1 <= $a || $mx0 >= $b} { lappend cut $stretch; continue }
-                if {$mx0 - $a > 1.0} { lappend cut [list $a $mx0] }
-                if {$b - $mx1 > 1.0} { lappend cut [list $mx1 $b] }
+            foreach direction {-1 1} {
+                set cut {}
+                foreach stretch [dict get $stretches $direction] {
+                    lassign [lsort -real $stretch] a b
+                    if {$mx1 <= $a || $mx0 >= $b} { lappend cut $stretch; continue }
+                    set pieces {}
+                    if {$mx0 - $a > 1.0} { lappend pieces [list $a $mx0] }
+                    if {$b - $mx1 > 1.0} { lappend pieces [list $mx1 $b] }
+                    if {$direction < 0} { set pieces [lreverse [lmap piece $pieces { lreverse $piece }]] }
+                    set cut [concat $cut $pieces]
+                }
+                dict set stretches $direction $cut
             }
-            set free $cut
         }
-        set free_width [tcl::mathop::+ 0.0 {*}[lmap stretch $free { expr {[lindex $stretch 1] - [lindex $stretch 0]} }]]
-        set rows [expr {int(($high - $low - 1.08) / 0.27)}]
-        set columns [expr {int(ceil([llength $repeaters] / double($rows)))}]
-        set step [expr {$free_width / $columns}]
-        set repeaters [lmap entry [lsort -real -index 0 $repeaters] { lindex $entry 1 }]
-        foreach repeater $repeaters index [lsearch -all $repeaters *] {
-            # Distance along the free stretches, then the place in them
-            set along [expr {($index / $rows + 0.5) * $step}]
-            foreach stretch $free {
-                lassign $stretch a b
-                set x [expr {$a + $along}]
-                if {$along <= $b - $a} break
-                set along [expr {$along - ($b - $a)}]
+        set placed 0
+        foreach direction {-1 1} {
+            set free [tcl::mathop::+ 0.0 {*}[lmap stretch [dict get $stretches $direction] {
+                expr {abs([lindex $stretch 1] - [lindex $stretch 0])}
+            }]]
+            set needed [tcl::mathop::+ 0 {*}[lmap band {1 2 3 4} {
+                expr {[dict exists $widest $band $direction] ? [dict get $widest $band $direction] : 0}
+            }]]
+            # The south band is narrowed by the SRAMs, so its columns close up where the side runs short
+            set side_step [expr {$needed ? min($step, ($free - 0.7) / $needed) : $step}]
+            set start 0
+            foreach band {1 2 3 4} {
+                set members [dict get $split $band $direction]
+                foreach repeater $members position [lsearch -all $members *] {
+                    set along [expr {($start + $position / $rows + 0.5) * $side_step}]
+                    foreach stretch [dict get $stretches $direction] {
+                        lassign $stretch a b
+                        set x [expr {$a + $direction * $along}]
+                        if {$along <= abs($b - $a)} break
+                        set along [expr {$along - abs($b - $a)}]
+                    }
+                    if {$direction < 0} { set x [expr {$x - [[$repeater getMaster] getWidth] / double($dbu)}] }
+                    set y [expr {$low + 0.54 + ($position % $rows) * 0.27}]
+                    $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                    incr placed
+                }
+                if {[dict exists $widest $band $direction]} { incr start [dict get $widest $band $direction] }
             }
-            set y [expr {$low + 0.54 + ($index % $rows) * 0.27}]
+        }
+        set members [dict get $split 0 0]
+        set columns [expr {int(ceil([llength $members] / double($rows)))}]
+        foreach repeater $members position [lsearch -all $members *] {
+            set x [expr {$spine_x0 + ($spine_x1 - $spine_x0) * ($position / $rows + 0.5) / $columns - 0.3}]
+            set y [expr {$low + 0.54 + ($position % $rows) * 0.27}]
             $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            incr placed
         }
-        puts "channel [format %.1f $low]: [llength $repeaters] repeaters in $columns columns [format %.1f $step] um apart"
+        puts "channel [format %.1f $low]: $placed repeaters, [llength $members] over the spine"
     }
 
     # A landing behind a channel repeater stands in the repeater's column at the near edge of its loads, so that
@@ -222,13 +463,15 @@ proc insert_spine_repeaters {block nets} {
         $landing setLocation $x [expr {round($edge * $dbu)}]
     }
 
-    # Repair leaves the repeated buses and their buffers as placed here, and buffers the loads behind each landing
-    foreach inst [concat $inserted $landings] {
+    # Repair leaves the repeated buses as placed here, and buffers the loads behind each landing. It may size the
+    # repeaters, whose critical ones the spine budget takes as BUFx16f.
+    foreach inst $landings {
         set_dont_touch [sta::find_instance [$inst getName]]
     }
     foreach inst $inserted {
         set_dont_touch [sta::find_net [[[$inst findITerm Y] getNet] getName]]
     }
-    puts "spine repeaters: $count buses, [llength $inserted] buffers, [llength $landings] landing buffers"
+    puts "spine repeaters: $count buses, [llength $inserted] buffers ($pin_repeaters at partition pins,\
+        $entry_repeaters at station entries), [llength $landings] landing buffers"
     return [concat $inserted $landings]
 }

@@ -82,8 +82,9 @@ proc reaches_register {net pattern depth} {
     return 0
 }
 
-# Members: the seeds, then every gate outside a group whose loads all lie among the members
-proc station_members {block seeds} {
+# Members: the seeds, then every gate outside a group whose loads all lie among the members; registers only where
+# sequential is set
+proc station_members {block seeds {sequential 1}} {
     set members {}
     foreach inst $seeds { dict set members [$inst getName] 1 }
     set grown 1
@@ -91,6 +92,7 @@ proc station_members {block seeds} {
         set grown 0
         foreach inst [$block getInsts] {
             if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+            if {!$sequential && [[$inst getMaster] isSequential]} continue
             set loads 0
             set outside 0
             foreach iterm [$inst getITerms] {
