@@ -64,3 +64,4 @@ trm-place-30,trm,global route,-32.0,-39.5,0.3,17494,,10154,69629,91,"trm-place-2
 trm-place-31,trm,global route,2.7,0.0,-1.9,7012,,9844,64984,91,"entry, exit and own-channel repeaters only on runs over 210 um (295 left of 966): setup met, but 86 mid station lanes over the slew limit into merge gates spread down to 230 um; 201 slew pins; first-pass overflow 6939; see top_place_31.rst"
 trm-place-32,trm,global route,23.4,0.0,1.0,12843,,9921,66356,91,"return merge's gates and inverters steered into the spine within 25 um of channel 1's centre; 139 slew pins (none on partition pins), mostly 200 um runs through the crossing of the spine and channel 1; first-pass overflow 10273; near station clock arrival estimated 360 to 434 ps after its partitions' clock pins at SS; see top_place_31.rst"
 trm-place-33,trm,global route,-46.0,-432.1,0.5,53125,,10286,70443,91,"return merge's region moved to the spine from channel 1's south edge to 25 um north of its centre: first-pass overflow 6849 but 53125 after repair, 366 slew pins; not kept; see top_place_31.rst"
+trm-route-12,trm,detailed route,,,,,235760,,,,"probe: detailed route of trm-place-32 despite its overflow, to see where the router fails; gave up after 119 s with 235760 markers, half in the spine and 69525 in channel 1 at the channel repeater columns; not used further; see top_route_12.rst"
