@@ -38,8 +38,11 @@ Outline
      - M9 straps (see "Supply")
    * - ``trm_bank``
      - 89.316 x 181.440
-     - eight times inside the top, even banks R0 on the east side, odd
-       banks MY on the west side
+     - eight times inside the top, even banks on the east side and odd
+       banks on the west; pair 1 (banks 0 and 1) R0 and MY at y = 69.120,
+       pairs 2 to 4 flipped north-south, MX and R180, at y = 259.176,
+       449.256 and 639.336 (24 nm below the 2.16 um grid, so that the
+       partition's M4 pins stay on the top's tracks)
      - M1 to M5
      - M5 straps, 0.12 um wide at a 5.4 um pitch, joined by the top's grid
 
@@ -260,6 +263,13 @@ uncertainty, 5% on-chip variation, and 10% on the SRAMs' delays.
      - at most one period from the port, no hold check
      - at most one period from the port, no hold check
 
+Inside the block, the partition's constraints give the top 710 ps before a
+partition input pin and 650 ps after an output pin, from release 1.1 on
+(500 ps each way before), so that the partition keeps 260 ps on its inputs
+and 320 ps on its outputs; document "Partition floorplan", section "Port
+budgets", derives them. The engine never times these ports, but a partition
+rebuilt for another use must keep them.
+
 The engine times the block with the Liberty model at SS and FF
 (``rhodonite_trm_ss.lib``, ``rhodonite_trm_ff.lib``). The model was written
 from the functional constraints without their driving cells, so its arcs
@@ -419,6 +429,14 @@ threads.
 
 What is open
 ------------
+
+Release 1.1 rearranges the spine inside the block (flipped pairs 2 to 4,
+the return station of pairs 1 and 2 and the return merge in channel 1) and
+re-closes the partition under new port budgets. Its top has not yet been
+routed: the views, clock entry figures, static-drop shares and model figures
+of this document still come from the release 1.0 layout (``trm-route-11``),
+except the partition's placement and port budgets above. The block's
+outline, pins and ports do not change with it.
 
 The sign-off of ``release-1.0``, on the layout of ``trm-route-11``, still
 fails on slew on the spine buses, with 3,635 pins over the limit at SS (the

@@ -55,6 +55,7 @@ trm-place-23,trm,global route,-98.0,-9702.5,12.6,100333,,,,,"south band, and 970
 release-1.0,trm,sign-off,8.1,0.0,12.2,,0,9721,64581,91.0,"make signoff from a clean clone of 1b3489c: the layout of trm-route-11 byte for byte; SIGNOFF FAIL on the record check (synth_cells missing from runs/signoff.csv), electrical open (3635 slew pins at SS); flat timing and clock arrival pass; see release_1_0.rst"
 closure-1,trm,sign-off,8.1,0.0,12.2,,0,9721,64581,91.0,"make signoff from a clean clone of b09e134: final DEF and GDS byte for byte those of trm-route-11 and release-1.0; SIGNOFF OPEN with electrical the only open check (3635 slew pins at SS, pending); record 42 of 42; flat timing, clock arrival, scan shift, four-state reset, Vt share and latency pass; see closure_1.rst"
 trm-repeat-1,trm,detailed route,,,,,0,,,,"closure-1 stages run again from their inputs on 1 to 4 cores at 8 threads: clock tree, global route, detailed route (3 cores) and timing ECO (3 cores) byte for byte; detailed route on 1 core stopped at its 1800 s limit with no marker and another layout (DEF e31e58e7 against 798abeae); wall-clock limits taken out of the top routing stages; runs/top_repeat_1.rst"
+trm-place-24,trm,global route,-0.1,-0.1,4.7,62730,,,62401,91,"release 1.1 floorplan (pairs 2 to 4 flipped and moved 24 nm, near station fenced in channel 1) with release 1.0's channel repeaters; 2642 slew pins at SS on the global routes (3007 in the release flow at the same stage), most on write and retire lanes; floorplan check passes (6808 partition pins on tracks)"
 trm-place-25,trm,global route,20.2,0.0,9.4,6410,,9951,66102,91,"release 1.1 floorplan with the spine budget's repeaters: 2655 spine repeaters at partition pins, channel columns in M7 bands from the spine, no extra M7 reserve over the spine; 533 slew pins at SS on the global routes (none on partition pins) against 2642, first-pass overflow 5850 against 62730; see top_place_25.rst"
 trm-place-26,trm,global route,-111.5,-1745.0,-0.7,47806,,10214,70149,91,"return merge in its own region in channel 1 (31.8 to 57.1 um band); its group grew over the near station's registers; 159 slew pins; not kept; see top_place_26.rst"
 trm-place-27,trm,global route,-65.5,-264.7,8.9,28004,,10165,69083,91,"merge band with gates only, near station over the whole channel 1: route-stage legalization moved about 300 spine buffers by over 20 um; 243 slew pins; not kept; see top_place_26.rst"

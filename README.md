@@ -15,15 +15,53 @@ along a central spine.
 M6 (blue) and M7 (pink) of the routed top (run `trm-route-11`, the release
 layout), 188.6 x 820.8 um, pair 1 at the bottom above the south end.
 
-## State at commit `b09e134` (run `closure-1`)
+## Release 1.1 in progress
+
+Release 1.1 rearranges the spine so that the top can close slew. Its RTL,
+floorplan, spine budget, design review and partition are in place; its top
+has not been routed clean yet, so the top is **not signed off** and release
+1.0's layout stays the best routed top.
+
+- RTL (commit `486039f`, a change after the freeze at `778e15b` for the
+  release run's slew report): the return station of pairs 1 and 2 stands in
+  channel 1 (`u_near_return_station`), and a kept `trm_return_merge` ORs
+  both stations' port lanes there after their registers. The top's and the
+  partition's function checks pass with release 1.0's figures (mutants 29 of
+  30 at the top, the merge's mutants killed; coverage 99.8% and 99.3%;
+  latency 8 cycles at every pair).
+- Spine budget (`make spine-budget`, document "Top floorplan", Spine
+  budget), checked first against the release layout (93% of its slew
+  misses predicted), and partition port budgets derived from it (710 ps
+  before a partition input pin, 650 ps after an output pin).
+- Design review of the change (document "Design review", S6 to S24): four
+  serious findings of a fresh review, S12 to S15.
+- The partition, re-closed under the new budgets (`bank-route-8`,
+  `runs/bank_route_8.rst`), is signed off: SIGNOFF PASS, setup +20.0 ps at
+  SS, hold +11.0 ps at FF.
+- Top floorplan: pairs 2 to 4 flipped north-south and moved 24 nm so that
+  their pins stay on the top's tracks (the floorplan check in CI holds
+  every partition pin on a track), the near station fenced in channel 1.
+- Top layout attempts (`runs/top_place_25.rst` to `top_place_31.rst`,
+  `runs/top_route_12.rst`): at global route the best (`trm-place-32`)
+  meets setup (+23.4 ps) and hold (+1.0 ps) with 139 slew pins over the
+  limit, against 2,642 with release 1.0's repeaters on the same floorplan,
+  but its detailed route gave up with 235,760 markers in the spine and
+  channel 1.
+- The top rebuilds the same on any machine: its routing stages no longer
+  stop at a wall-clock limit, which had given another machine another
+  layout (`runs/top_repeat_1.rst`).
+- `make signoff` runs every part even when a level's sign-off fails, and
+  fails at its end if any part failed or a level is not SIGNOFF PASS.
+
+## State of release 1.0's layout (run `closure-1`, commit `b09e134`)
 
 One `make signoff` from a clean clone of commit `b09e134` (run `closure-1`,
 `runs/closure_1.rst`, 2 h 54 min) built both levels from RTL to GDS, signed
 each off and ran the project's own checks, and exited 0. Its layouts are
 byte for byte those of release 1.0.
 
-- The partition `trm_bank` is signed off: SIGNOFF PASS
-  (`runs/closure_1_bank.txt`).
+- The partition `trm_bank` of release 1.0 (`bank-route-7`) is signed off:
+  SIGNOFF PASS (`runs/closure_1_bank.txt`).
 - The top `rhodonite_trm` is **not signed off**: SIGNOFF OPEN, with 28
   checks passed and one open, the slew on the spine buses (3,635 pins over
   at SS), which stands in `signoff/pending` after three attempts. The
@@ -58,10 +96,13 @@ views (`make views`).
 
 ## Targets and results
 
-The RTL is frozen at commit `778e15b` (specification, section "RTL freeze").
-Every figure below comes from `closure-1` (commit `b09e134`), whose layouts
-equal those of `release-1.0` (commit `1b3489c`) byte for byte, unless the
-row names another run. The SRAM views are typical-only, so figures of paths through
+The RTL was frozen at commit `778e15b` for release 1.0 and changed at
+`486039f` for release 1.1 (specification, section "RTL freeze"). Every
+figure below comes from `closure-1` (commit `b09e134`), whose layouts equal
+those of `release-1.0` (commit `1b3489c`) byte for byte, unless the row
+names another run. The partition at the head of main is `bank-route-8`
+(commit `41d77a7`), built under release 1.1's port budgets; its rows give
+both. The top of release 1.1 has no routed layout yet. The SRAM views are typical-only, so figures of paths through
 the SRAMs are estimates.
 
 | target | specification | measured | run |
@@ -70,9 +111,9 @@ the SRAMs are estimates.
 | sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload` |
 | allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1` |
 | `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,914 cells synthesized) | partition sign-off, size |
-| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted | partition sign-off |
-| partition utilization at start | 52% | 53.3% placed (`bank-route-7`), 56.1% routed | `bank-route-7`; partition sign-off |
-| partition static IR drop | 1.0% share of 3% | 0.91% | partition sign-off |
+| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted (500 ps port budgets); `bank-route-8`: setup +20.0 ps, hold +11.0 ps (710 and 650 ps budgets) | partition sign-off |
+| partition utilization at start | 52% | 53.3% placed (`bank-route-7`), 56.1% routed; `bank-route-8` 53% and 56% | `bank-route-7`, `bank-route-8` |
+| partition static IR drop | 1.0% share of 3% | 0.91%; `bank-route-8` 0.56% | partition sign-off |
 | top setup and hold, routed | met at SS and FF, both modes | setup +8.1 ps at SS, hold +12.2 ps at FF (func); shift +4.83 ns and +12.2 ps | top sign-off |
 | top static IR drop | 1.9% share of 3% | 0.72% worst rail, with each partition at 24.28 mW (233.5 mW in all) | top sign-off |
 | top slew limits | Liberty's | **open**: 3,635 pins over at SS, all on spine buses, worst 0.876 ns against 0.320 ns | top sign-off |
@@ -83,7 +124,7 @@ the SRAMs are estimates.
 | scan shift | every chain | 20 chains, 50,301 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
 | SLVT share | at most 35% of cells | partition 0.52% (2.88% placed), top 9.01% | `check-vt-bank`, `check-vt-top` on the final DEFs |
-| channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um | floorplan check in CI |
+| channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um (8.616 um under the flipped pairs of release 1.1) | floorplan check in CI |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
 | coverage | 90% of lines and branches | top 99.8% and 99.3%, partition 100% | both sign-offs |
 
@@ -110,10 +151,18 @@ Closed:
 - One `make signoff` from a clean checkout runs to its end: `closure-1`
   passed the top's record check, which the release run had failed, and
   ran the project's checks as its last step.
-- The routing stages of both levels stop on any router marker, and the
-  partition's constraints switch the driving cell off only under their own
-  variable, so a `BANK_VIEWS` on the make command line no longer changes
-  the partition.
+- The routing stages of both levels stop on router markers (the first
+  detailed route on more than 200, which the timing ECO routes first; the
+  ECO and later stages on any), and the partition's constraints switch the
+  driving cell off only under their own variable, so a `BANK_VIEWS` on the
+  make command line no longer changes the partition.
+- The partition's port budgets come from the top's spine budget (710 ps
+  before an input pin, 650 ps after an output pin), and the partition is
+  signed off under them (`bank-route-8`). Release 1.0's budgets of 500 ps
+  each way had let the top's return lane take 661 to 691 ps.
+- The top's routing stages set no wall-clock limit, which had made the top
+  differ on a slower machine (`runs/top_repeat_1.rst`); `make signoff` runs
+  every part and fails at its end if one failed.
 - The hand-off views build from a clean checkout (`make views` in the
   release run), and the document "Integration notes" gives their use.
 
@@ -148,9 +197,20 @@ Open:
   the record table with SRAM 0 clocked on the falling edge and passes only
   when the bench reports wrong entries (264 in that run). Sign-off's figure
   does not count this bench.
-- The top's return lane uses 661 to 691 ps of the spine (`trm-route-10`)
-  against the 500 ps that the partition's constraints budget for it. Flat
-  timing closes only because the partition's outputs are fast.
+- Release 1.1's top is not routed. Its best global route
+  (`trm-place-32`) meets setup and hold with 139 slew pins over, but the
+  spine and channel 1 cannot take the read lanes, the 2,655 pin repeaters'
+  hops and the stations' runs together (design review S12): a detailed
+  route of it gave up with 235,760 markers (`runs/top_route_12.rst`).
+- The near return station's registers are estimated on the global routes
+  at 30 to 104 ps after their partitions' mean clock arrival, against the
+  50 ps of the clock-arrival check (`runs/top_place_31.rst`).
+- The spine budget's figures that the review found wrong (S23) are not yet
+  corrected, and its delay model is checked against the release layout
+  only through that layout's slacks.
+- Release 1.1's `make signoff`, release bars, `make views`, the regenerated
+  spine pin order and the integration notes' clock entry and drop shares
+  wait for a routed top.
 - The top's own logic is 64,581 placed cells (33,967 synthesized): about
   10,000 registers of the stations, port fronts and output registers,
   about 4,300 inverters behind the scan flops' inverted output, and the
@@ -173,6 +233,13 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
   (`runs/release_1_0.rst`).
 - `closure-1`: `make signoff` from a clean clone of `b09e134`, the same
   layouts again, with the record check passing (`runs/closure_1.rst`).
+- `trm-repeat-1`: stages of `closure-1` run again on fewer cores, which
+  found the detailed route's wall-clock limit behind another machine's
+  different layout (`runs/top_repeat_1.rst`).
+- `trm-place-24` to `-33` and `trm-route-12`: release 1.1's floorplan with
+  release 1.0's repeaters, then with the spine budget's, judged at global
+  route, and one detailed route to see where it fails
+  (`runs/top_place_25.rst` to `top_place_31.rst`, `runs/top_route_12.rst`).
 
 ## Layout of the repository
 
