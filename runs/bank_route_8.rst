@@ -62,6 +62,10 @@ budgets. A second whole run with ``--record`` wrote the figures to
 ``bank-route-7``'s, line for line, so the top's floorplan and pin tracks do
 not change; only the timing views do.
 
-Not run on this layout: the release bars, flat timing with the top (which
-waits for the release 1.1 top), and the lock check, which had no locked
-limits beside the copy that built it.
+A third whole run, with the release bars (``--release``), ended SIGNOFF
+PASS with 28 checks passed, the record check among them (39 of 39), in
+26 min on four cores (``runs/bank_signoff_route_8_release.txt``).
+
+Not run on this layout: flat timing with the top (which waits for the
+release 1.1 top), and the lock check, which had no locked limits beside the
+copy that built it.
