@@ -53,3 +53,19 @@ proc repair_on_routes {rules setup_margin hold_margin route_options} {
 proc extract_for_timing_despite_faults {rules} {
     extract_for_timing $rules -allow_connection_faults
 }
+
+# Whether the placed and globally routed design will route clean, judged on
+# a copy routed without timing; the crowded places go to the report, the
+# worst first, in the form of a DRC report
+proc routability_check {report} {
+    set clean [check_routability -allow_congestion -report_file $report]
+    puts "routability: [expr {$clean ? {clean} : {not clean}}], see $report"
+    return $clean
+}
+
+# Repairs that buffer for the constraints' limits only, not against the
+# coupling of switching neighbours on nets into or over hardened blocks,
+# which no limit asks for; the setting is kept in the database
+proc repair_for_limits_only {} {
+    set_signoff_parts -noise_cures 0
+}
