@@ -66,3 +66,11 @@ trm-place-31,trm,global route,2.7,0.0,-1.9,7012,,9844,64984,91,"entry, exit and 
 trm-place-32,trm,global route,23.4,0.0,1.0,12843,,9921,66356,91,"return merge's gates and inverters steered into the spine within 25 um of channel 1's centre; 139 slew pins (none on partition pins), mostly 200 um runs through the crossing of the spine and channel 1; first-pass overflow 10273; near station clock arrival estimated 360 to 434 ps after its partitions' clock pins at SS; see top_place_31.rst"
 trm-place-33,trm,global route,-46.0,-432.1,0.5,53125,,10286,70443,91,"return merge's region moved to the spine from channel 1's south edge to 25 um north of its centre: first-pass overflow 6849 but 53125 after repair, 366 slew pins; not kept; see top_place_31.rst"
 trm-route-12,trm,detailed route,,,,,235760,,,,"probe: detailed route of trm-place-32 despite its overflow, to see where the router fails; gave up after 119 s with 235760 markers, half in the spine and 69525 in channel 1 at the channel repeater columns; not used further; see top_route_12.rst"
+trm-place-40,trm,global route,20.4,0.0,6.2,41679,,9632,63989,91,"spine M7 reserved 90% again, read lanes in a band over the partitions, pin repeaters only at pins over 4 fF (903); routability check not clean (373751 faults, worst on channel-1 repeater clumps pushed aside by 10047 route-stage repair buffers); 1423 slew pins (804 on partition pins); see top_place_40.rst"
+trm-place-41,trm,global route,-204.9,-1267.4,-17.1,39716,,10159,67384,91,"trm-place-40 with channel columns outside the placed station cells and 1.5 times apart; check not clean (335337); setup lost on the reset to the mid station's clock gates; 1239 slew pins; see top_place_40.rst"
+trm-place-42,trm,global route,-17.5,-60.7,12.5,54007,,10027,67820,91,"pin repeaters also where a segment would exceed a pair pitch (1346), channel repeaters FIRM once legal; check not clean (360207); 428 slew pins (189 on partition pins); see top_place_40.rst"
+trm-place-43,trm,global route,2.3,0.0,11.6,37419,,,,,"route stage of trm-place-42 with M7 free in the station regions: check not clean (384308, more in the stations' spine), not kept; see top_place_40.rst"
+trm-place-44,trm,global route,-35.1,-270.9,12.9,25699,,8276,55232,91,"trm-place-42 with repair for the limits only (94 route-stage buffers against 8123); routability check clean (125% at the tightest place, 71 tracks over 115%); 783 slew pins (256 on partition pins); setup misses from one mid return station register to the fence; see top_place_40.rst"
+trm-route-13,trm,detailed route,,,,,116942,,,,"detailed route of trm-place-44: rested after 57 s with 116942 markers (235760 in trm-route-12), 70125 in the spine, 40936 of them in the mid station's region on launch nets that run along the spine; not converged; see top_place_40.rst"
+trm-place-45,trm,global route,-70.2,-80.3,12.4,28259,,8272,55856,91,"trm-place-44 with spine nets kept to M6 and M7 only where they leave the spine (1494 spine-internal nets take every layer); routability check clean (116% at the tightest place, 53 tracks over 115%); 886 slew pins (259 on partition pins); setup misses on three mid return station to south end runs; see top_place_40.rst"
+trm-route-14,trm,detailed route,,,,,0,,,,"detailed route of trm-place-45: 67280 markers after the first pass, none from the ninth, clean at the end after 1095 s on 8 threads; 1003 nets off their set layers or lengths (DRT-9860) not looked at; timing ECO not run; see top_place_40.rst"

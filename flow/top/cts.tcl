@@ -11,7 +11,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $::env(STAGE_DIR)
-keep_nets_on_layers [spine_nets $block 50] M6-M7
+keep_nets_on_layers [nets_leaving_spine $block [spine_nets $block 50]] M6-M7
 
 # Record-table SRAMs off the tree
 # The tree builder would put them on a macro tree of their own, clocked well ahead of the registers that drive

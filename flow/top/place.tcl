@@ -7,6 +7,7 @@ source $::env(PNR_HOOKS)
 read_db $::env(FLOORPLAN_ODB)
 read_mode_constraints
 set_wire_values
+repair_for_limits_only
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Spread for the scan order
@@ -39,10 +40,20 @@ detailed_placement
 insert_spine_repeaters $block [spine_nets $block 50]
 detailed_placement
 
+# Channel repeaters held in their columns
+# Legalization after the route stage's hold repair pushed the columns of channel 1 aside for the near station's
+# hold buffers, into clumps of up to 226 repeaters in 10 um that the router could not reach (trm-place-40). Once
+# legal, the channel repeaters keep their places, and repair may still size them.
+foreach inst [$block getInsts] {
+    if {[string match spine_repeater* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 # Spine buses on M6 and M7
 # Only M7 runs north over the partitions. Left to itself the router fills M3 and M5 of the 10 um spine with the
-# long buses, which leaves no tracks for the pin connections there.
-set spine_buses [spine_nets $block 50]
+# long buses, which leaves no tracks for the pin connections there. Nets with every pin in the spine keep the whole
+# range: in trm-route-13, 1,494 of them (station launches into pin repeaters, entries and landings) crossed the
+# stations' spine 480 to 690 at a time on M7, which has 156 tracks there.
+set spine_buses [nets_leaving_spine $block [spine_nets $block 50]]
 keep_nets_on_layers $spine_buses M6-M7
 puts "spine buses on M6 and M7: [llength $spine_buses] nets"
 estimate_parasitics -placement

@@ -12,20 +12,18 @@ set_wire_values
 estimate_like_extraction $platform/rcx_patterns.rules
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Spine buses on M6 and M7, found again on the repaired netlist
+# Spine buses on M6 and M7, found again on the repaired netlist; those with every pin in the spine keep the range
 set block [ord::get_db_block]
-set spine_buses [spine_nets $block 50]
+set spine_buses [nets_leaving_spine $block [spine_nets $block 50]]
 keep_nets_on_layers $spine_buses M6-M7
 puts "spine buses on M6 and M7: [llength $spine_buses] nets"
 
-# Spine reserve outside the stations
-# The spine's 156 M7 tracks were full in the guides of release 1.0, and the first detailed route left 290,000
-# markers, most of them M7 shorts between spine buses in the spine. The read lanes now take those tracks, with
-# the reserve of M7 elsewhere, and the other buses turn over the partitions on M6 to tracks of their own. M3 and
-# M5 of the spine stay mostly closed outside the station regions, so that they keep their tracks for the clock
-# trunk and the pin connections. Inside the regions (the spine from the middle of pair 1 to that of pair 3) the
-# station lanes run north and south in the spine, and with the reserve there the first global route of this
-# floorplan overflowed by 62,730 tracks around channel 1.
+# Spine reserve
+# The spine carries no bus along it: M7 is held back 90% over its whole length, as in release 1.0, and M3 and M5
+# 60% outside the station regions (the spine from the middle of pair 1 to that of pair 3), where the stations'
+# lanes run north and south. With the read lanes on the spine's M7 and no reserve there, trm-route-12 left 112,525
+# router markers in the spine. With M7 free inside the station regions (trm-place-43) the routability check found
+# more faults in the stations' spine than with it held back (146,000 against 113,000 in pairs 2 and 3).
 lassign [spine_layout $block] spine_x0 spine_x1
 set dbu [$block getDefUnits]
 set pairs [lsort -real -index 0 [lmap inst [$block getInsts] {
@@ -37,11 +35,12 @@ set south [lindex $pairs 0 0]
 set station_low [expr {([lindex $pairs 0 0] + [lindex $pairs 0 1]) / 2.0}]
 set station_high [expr {([lindex $pairs 4 0] + [lindex $pairs 4 1]) / 2.0}]
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set_global_routing_region_adjustment [list $spine_x0 $south $spine_x1 $die_top] -layer M7 -adjustment 0.9
 foreach layer {M3 M5} {
     set_global_routing_region_adjustment [list $spine_x0 $south $spine_x1 $station_low] -layer $layer -adjustment 0.6
     set_global_routing_region_adjustment [list $spine_x0 $station_high $spine_x1 $die_top] -layer $layer -adjustment 0.6
 }
-puts [format "spine reserve on M3 and M5 outside %.2f to %.2f um" $station_low $station_high]
+puts [format "spine reserve: M7 from %.2f um, M3 and M5 outside %.2f to %.2f um" $south $station_low $station_high]
 
 # Keep-out bands along the partitions' north and south edges
 # The partitions' abstract covers M1 to M5 up to their edges. In trm-route-4 the router ran M4 and M5 wires in
@@ -103,6 +102,12 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/setup_before.rpt
 
+# Repair for the limits only
+# On the global routes of trm-place-40 to -42 repair otherwise added 7,800 to 10,000 buffers against coupling on
+# the 5,200 to 5,800 nets over the partitions. Their only rows are the spine's and the channels', where they
+# pushed the channel repeaters into clumps that the router could not reach.
+repair_for_limits_only
+
 # Repair, with the routes updated where cells changed
 # The spine repeaters may be sized, while their nets stay as placed, so that no bus is cut into short pieces.
 global_route -start_incremental
@@ -133,6 +138,9 @@ report_design_area > $reports/area.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Routability of the repaired layout, on a copy routed without timing
+routability_check $reports/routability.rpt
 
 write_db $reports/rhodonite_trm.odb
 write_def $reports/rhodonite_trm.def

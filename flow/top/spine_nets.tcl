@@ -30,3 +30,33 @@ proc spine_nets {block min_height} {
     }
     return $nets
 }
+
+# Spine nets that leave the spine: a partition pin, a port or a cell beside it. The others run along the spine
+# between station cells and repeaters.
+proc nets_leaving_spine {block nets} {
+    set x0 {}
+    set x1 {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "trm_bank"} continue
+        set box [$inst getBBox]
+        if {[$box xMin] == 0} {
+            lappend x0 [$box xMax]
+        } else {
+            lappend x1 [$box xMin]
+        }
+    }
+    set x0 [tcl::mathfunc::max {*}$x0]
+    set x1 [tcl::mathfunc::min {*}$x1]
+    set leaving {}
+    foreach net $nets {
+        set inside [expr {![llength [$net getBTerms]]}]
+        foreach iterm [$net getITerms] {
+            if {!$inside} break
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x
+            if {[[$inst getMaster] isBlock] || $x < $x0 || $x > $x1} { set inside 0 }
+        }
+        if {!$inside} { lappend leaving $net }
+    }
+    return $leaving
+}

@@ -6,6 +6,10 @@ set local_reach 20.0
 set landing_fanout 4
 set track_pitch 0.064
 set track_share 0.7
+# Columns stand half as far apart again as their buses' tracks need, so that the two M6 hops of each repeater
+# stay among fewer neighbours' (trm-route-12 found up to 988 markers in 6 um of a channel-1 column)
+set column_spread 1.5
+set heavy_pin_cap 4.0
 
 # Partition outlines and the channels between pairs, in um
 proc spine_layout {block} {
@@ -58,8 +62,10 @@ proc net_origin {net} {
 }
 
 # Track band of a bus, counted from the spine outwards
-# 0: over the spine itself (read lanes); 1: next to the spine (buses with partition pins); 2: the read copy and the
-# return lanes of pair 4; 3: the station lanes and merged lanes; 4: the events of the return stations.
+# 1: next to the spine (write, retire and increment lanes); 2: the read lanes; 3: the read copy and the return lanes
+# of pair 4; 4: the station lanes and merged lanes; 5: the events of the return stations. The spine's own M7
+# tracks carry no bus: in trm-route-12 the read lanes there, with the pin repeaters' hops and the stations' runs,
+# left 112,525 router markers in the spine.
 proc bus_band {net loads} {
     set read 0
     set request 0
@@ -67,16 +73,28 @@ proc bus_band {net loads} {
         if {[[[$load getInst] getMaster] getName] ne "trm_bank"} continue
         if {[string match read* [[$load getMTerm] getName]]} { set read 1 } else { set request 1 }
     }
-    if {$read} { return 0 }
     if {$request} { return 1 }
+    if {$read} { return 2 }
     set origin [net_origin $net]
-    if {[regexp {^u_(bank|port|south_request_station|mid_request_station)} $origin]} { return 2 }
-    if {[regexp {^u_(near|mid)_return_station\.} $origin] && ![regexp {gen_lane|lane_valid} $origin]} { return 4 }
-    return 3
+    if {[regexp {^u_(bank|port|south_request_station|mid_request_station)} $origin]} { return 3 }
+    if {[regexp {^u_(near|mid)_return_station\.} $origin] && ![regexp {gen_lane|lane_valid} $origin]} { return 5 }
+    return 4
+}
+
+# Input capacitance of a partition pin, from the partition's timing model
+proc bank_pin_cap {iterm} {
+    global bank_pin_caps
+    set name [[$iterm getMTerm] getName]
+    if {![info exists bank_pin_caps($name)]} {
+        set lib_pins [get_lib_pins */trm_bank/$name]
+        if {![llength $lib_pins]} { error "no timing model pin trm_bank/$name" }
+        set bank_pin_caps($name) [get_property [lindex $lib_pins 0] capacitance]
+    }
+    return $bank_pin_caps($name)
 }
 
 proc insert_spine_repeaters {block nets} {
-    global repeater_master channel_reach local_reach landing_fanout track_pitch track_share
+    global repeater_master channel_reach local_reach landing_fanout track_pitch track_share heavy_pin_cap column_spread
     set dbu [$block getDefUnits]
     lassign [spine_layout $block] spine_x0 spine_x1 channels
     set spine_centre [expr {($spine_x0 + $spine_x1) / 2.0}]
@@ -155,24 +173,30 @@ proc insert_spine_repeaters {block nets} {
             if {![llength $side]} continue
             set far [expr {$direction > 0 ? [lindex $side end 1] : [lindex $side 0 1]}]
 
-            # Pin stops: a repeater in the spine at the pins of each pair that the bus serves, which drives both
-            # partitions' pins and the bus on, so that the stub from the bus's track to the spine lies on the
-            # segment into the repeater
+            # Pin stops: a repeater in the spine at the pins of a pair, which drives both partitions' pins and the
+            # bus on, only where a pin there takes over 4 fF (224 write bits and 4 read bits) or the segment
+            # would run long without it (below). Lighter pins hang on the segment from the channel repeater below
+            # as in release 1.0, since the spine could not take the pin repeaters of every bus (trm-route-12).
             set pair_pins [dict create]
+            set heavy_pairs {}
             foreach entry $side {
                 set inst [[lindex $entry 0] getInst]
                 if {[[$inst getMaster] getName] ne "trm_bank"} continue
                 set box [$inst getBBox]
-                dict lappend pair_pins [expr {round([$box yMin] / double($dbu))}] [lindex $entry 1]
+                set pair [expr {round([$box yMin] / double($dbu))}]
+                dict lappend pair_pins $pair [lindex $entry 1]
+                if {[bank_pin_cap [lindex $entry 0]] > $heavy_pin_cap} { lappend heavy_pairs $pair }
             }
             set pin_stops {}
             dict for {pair ys} $pair_pins {
                 set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
                 set near_end [expr {$direction > 0 ? [tcl::mathfunc::min {*}$ys] : [tcl::mathfunc::max {*}$ys]}]
                 if {($near_end - $launch_y) * $direction > $local_reach} {
-                    lappend pin_stops [list $y [expr {$near_end - 0.5 * $direction}]]
+                    lappend pin_stops [list $y [expr {$near_end - 0.5 * $direction}] [expr {$pair in $heavy_pairs}]]
                 }
             }
+            set pin_stops [lsort -real -index 1 $pin_stops]
+            if {$direction < 0} { set pin_stops [lreverse $pin_stops] }
 
             # Channel stops with enough wire beyond them
             set channel_stops {}
@@ -203,7 +227,36 @@ proc insert_spine_repeaters {block nets} {
                     set gap [expr {([lindex $stop 1] - [lindex $channel_stop 1]) * $direction}]
                     if {$gap >= 0 && $gap <= $local_reach} { set covered 1 }
                 }
-                if {!$covered} { lappend kept_pins $stop }
+                if {$covered} continue
+
+                # A light pair keeps its repeater where the segment from the stop before it to its farthest load
+                # short of the next channel stop would exceed a pair pitch: in trm-place-40 the write lanes that
+                # pass pair 2's pins on to the mid station's registers read up to 778 ps
+                if {![lindex $stop 2]} {
+                    set previous_y $launch_y
+                    set previous_x $launch_x
+                    foreach other [concat $channel_stops $kept_pins] {
+                        set y [lindex $other 1]
+                        if {($y - $previous_y) * $direction > 0 && ($y - [lindex $stop 1]) * $direction < 0} {
+                            set previous_y $y
+                            set previous_x $spine_centre
+                        }
+                    }
+                    set next_y [expr {$far + $direction}]
+                    foreach channel_stop $channel_stops {
+                        set y [lindex $channel_stop 1]
+                        if {($y - [lindex $stop 1]) * $direction > 0 && ($y - $next_y) * $direction < 0} { set next_y $y }
+                    }
+                    set reach 0.0
+                    foreach entry $side {
+                        set y [lindex $entry 1]
+                        if {($y - $previous_y) * $direction <= 0 || ($y - $next_y) * $direction >= 0} continue
+                        set x [lindex [pin_place [lindex $entry 0] $dbu] 0]
+                        set reach [expr {max($reach, abs($y - $previous_y) + abs($x - $previous_x))}]
+                    }
+                    if {$reach <= $long_run - $local_reach} continue
+                }
+                lappend kept_pins $stop
             }
 
             # Station entry and exit: on a long run, a bus without partition pins whose far loads all lie in
@@ -212,7 +265,7 @@ proc insert_spine_repeaters {block nets} {
             # pins to the mid station's logic at the south end of its region, and the merged lanes up to 233 um
             # from the merge to the south band.
             set entry_stops {}
-            if {$band >= 2} {
+            if {$band >= 3} {
                 foreach station $stations {
                     lassign $station index low high
                     if {$index eq $launch_station} continue
@@ -236,7 +289,7 @@ proc insert_spine_repeaters {block nets} {
                     if {$inside} { lappend entry_stops [list $edge [expr {$edge - 1.0 * $direction}]] }
                 }
             }
-            if {$band >= 2 && $launch_station ne ""} {
+            if {$band >= 3 && $launch_station ne ""} {
                 lassign [lindex $stations $launch_station] index low high
                 set edge [expr {$direction > 0 ? $high : $low}]
                 if {($edge - $launch_y) * $direction > $local_reach && ($far - $edge) * $direction > $channel_reach} {
@@ -355,23 +408,19 @@ proc insert_spine_repeaters {block nets} {
 
     # Columns of the channel repeaters, in track bands from the spine outwards
     # Each column holds one repeater a row, and its buses take one M7 track each, so columns stand as far apart
-    # as a row count of tracks at the usable share. Read lanes take columns in the spine. The other bands are
-    # split into a west and an east half in the order of the buses' ends and packed outwards in band order, each
-    # band starting at the same column in every channel, so that a bus keeps its track from channel to channel.
+    # as a row count of tracks at the usable share, times the spread. The bands are split into a west and an east
+    # half in the order of the buses' ends and packed outwards in band order, each band starting at the same column
+    # in every channel, so that a bus keeps its track from channel to channel.
     set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
     set rows [expr {int(($channel_height - 1.08) / 0.27)}]
-    set step [expr {$rows * $track_pitch / $track_share}]
+    set step [expr {$column_spread * $rows * $track_pitch / $track_share}]
     set halves [lrepeat [llength $channels] {}]
     set widest [dict create]
     foreach repeaters $channel_repeaters index [lsearch -all $channel_repeaters *] {
         set split {}
-        foreach band {0 1 2 3 4} {
+        foreach band {1 2 3 4 5} {
             set members [lsort -real -index 1 [lsearch -all -inline -index 0 $repeaters $band]]
             set members [lmap entry $members { lindex $entry 2 }]
-            if {$band == 0} {
-                dict set split $band 0 $members
-                continue
-            }
             set half [expr {[llength $members] / 2}]
             dict set split $band -1 [lreverse [lrange $members 0 [expr {$half - 1}]]]
             dict set split $band 1 [lrange $members $half end]
@@ -387,9 +436,42 @@ proc insert_spine_repeaters {block nets} {
     foreach channel $channels split $halves {
         if {![dict size $split]} continue
         lassign $channel low high
-        # Free stretches on each side of the spine, from the spine outwards: the width less the record-table SRAMs
-        # that reach into the south band, with 1 um kept at each side of them
-        set stretches [dict create -1 [list [list $spine_x0 1.0]] 1 [list [list $spine_x1 [expr {$die_width - 1.0}]]]]
+        # Station cells beside the spine
+        # Global placement puts a station's logic in its channel next to the spine (the near station's at 70 to
+        # 120 um in trm-place-40), and columns planned there were pushed to its edges, up to 226 repeaters in
+        # 10 um of channel 1 that the router could not reach. The columns start outside the span that the placed
+        # cells fill to a fifth or more, counted in 2.5 um bins from the spine edge outwards.
+        set bin 2.5
+        set fill [dict create]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match spine_* [$inst getName]] || [string match TAPCELL* [$master getName]]} continue
+            lassign [$inst getLocation] x y
+            set y [expr {$y / double($dbu)}]
+            if {$y < $low || $y >= $high} continue
+            set x [expr {$x / double($dbu)}]
+            if {$x < $spine_x0} {
+                set key [list -1 [expr {int(($spine_x0 - $x) / $bin)}]]
+            } elseif {$x >= $spine_x1} {
+                set key [list 1 [expr {int(($x - $spine_x1) / $bin)}]]
+            } else continue
+            dict incr fill $key [expr {[$master getWidth] * [$master getHeight]}]
+        }
+        set bin_area [expr {$bin * ($high - $low) * $dbu * $dbu}]
+        set inner [dict create -1 $spine_x0 1 $spine_x1]
+        foreach direction {-1 1} {
+            set index 0
+            while {[dict exists $fill [list $direction $index]] && [dict get $fill [list $direction $index]] > 0.2 * $bin_area} {
+                incr index
+            }
+            if {$index} {
+                dict set inner $direction [expr {($direction < 0 ? $spine_x0 : $spine_x1) + $direction * ($index * $bin + 1.0)}]
+            }
+        }
+
+        # Free stretches on each side of the spine, from the station's cells outwards: the width less the
+        # record-table SRAMs that reach into the south band, with 1 um kept at each side of them
+        set stretches [dict create -1 [list [list [dict get $inner -1] 1.0]] 1 [list [list [dict get $inner 1] [expr {$die_width - 1.0}]]]]
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
             if {![$master isBlock] || [$master getName] eq "trm_bank"} continue
@@ -416,13 +498,13 @@ proc insert_spine_repeaters {block nets} {
             set free [tcl::mathop::+ 0.0 {*}[lmap stretch [dict get $stretches $direction] {
                 expr {abs([lindex $stretch 1] - [lindex $stretch 0])}
             }]]
-            set needed [tcl::mathop::+ 0 {*}[lmap band {1 2 3 4} {
+            set needed [tcl::mathop::+ 0 {*}[lmap band {1 2 3 4 5} {
                 expr {[dict exists $widest $band $direction] ? [dict get $widest $band $direction] : 0}
             }]]
             # The south band is narrowed by the SRAMs, so its columns close up where the side runs short
             set side_step [expr {$needed ? min($step, ($free - 0.7) / $needed) : $step}]
             set start 0
-            foreach band {1 2 3 4} {
+            foreach band {1 2 3 4 5} {
                 set members [dict get $split $band $direction]
                 foreach repeater $members position [lsearch -all $members *] {
                     set along [expr {($start + $position / $rows + 0.5) * $side_step}]
@@ -440,15 +522,7 @@ proc insert_spine_repeaters {block nets} {
                 if {[dict exists $widest $band $direction]} { incr start [dict get $widest $band $direction] }
             }
         }
-        set members [dict get $split 0 0]
-        set columns [expr {int(ceil([llength $members] / double($rows)))}]
-        foreach repeater $members position [lsearch -all $members *] {
-            set x [expr {$spine_x0 + ($spine_x1 - $spine_x0) * ($position / $rows + 0.5) / $columns - 0.3}]
-            set y [expr {$low + 0.54 + ($position % $rows) * 0.27}]
-            $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            incr placed
-        }
-        puts "channel [format %.1f $low]: $placed repeaters, [llength $members] over the spine"
+        puts [format "channel %.1f: %d repeaters, columns from %.1f and %.1f um" $low $placed [dict get $inner -1] [dict get $inner 1]]
     }
 
     # A landing behind a channel repeater stands in the repeater's column at the near edge of its loads, so that
