@@ -271,10 +271,12 @@ power.
        leaves about 15 tracks for 80 buses, and the near station's 274
        north-south runs per pair need the same spine.
      - serious
-     - The route stage's spine reserve is set from the plan's classes; see
-       the run records of the release 1.1 placements.
-     - overflow in the spine at global route (run records
-       ``trm-place-25`` and later); router markers
+     - The read lanes take a band over the partitions next to the write
+       band, and the route stage keeps 90% of the spine's M7 reserved.
+       Without that, the detailed route of ``trm-place-32`` gave up with
+       235,760 markers, half of them in the spine (``trm-route-12``).
+     - router markers: none after the detailed route of ``trm-place-45``
+       (``trm-route-14``, ``runs/top_place_40.rst``)
    * - S13
      - The mid return station's registers are taken at the north end of
        its region for pair 4's returns (+58 ps) and in channel 2 for its
@@ -289,9 +291,12 @@ power.
        to their tracks 31.8 to 57.1 um out, 270 runs a side, where the
        channel has 115 M6 tracks.
      - serious
-     - The ORs stand under their own tracks in the band, so the mid lane
-       and the merged lane stay on one track.
-     - M6 overflow in channel 1 at global route; router markers
+     - Tried and not kept: ORs in channel 1's band crowded the channel
+       (``trm-place-26`` and ``-27``, overflow 28,004 to 47,806 tracks).
+       The ORs stand in the spine within 25 um of channel 1's centre, and
+       the merged lanes turn there.
+     - router markers (``trm-route-14``: none); slew at SS on the mid
+       station and merged lanes at sign-off
    * - S15
      - The port budgets leave 10 ps on the top's side, but a station's
        clock path beyond the partition's clock pin (about 324 ps) carries

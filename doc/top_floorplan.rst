@@ -621,6 +621,37 @@ fails the same budget (``--arrangement release``): 2,047 buses at pair 1
 against 2,009 usable tracks, and -92 ps on the return lanes of pairs 2 and
 4.
 
+As built
+~~~~~~~~
+
+The layout runs of release 1.1 changed three points of the plan above,
+because the spine could not carry it (``runs/top_place_25.rst`` to
+``runs/top_place_40.rst``, ``runs/top_route_12.rst``):
+
+* The read lanes take a band over the partitions next to the write band,
+  not the spine's own M7 tracks. The route stage again holds back 90% of
+  the spine's M7, and 60% of M3 and M5 outside the station regions (review
+  finding S12). With the spine's M7 free, the first detailed route
+  (``trm-route-12``) gave up with 235,760 markers, half of them in the
+  spine.
+* A pair gets a spine repeater at the pins of a bus only where one of its
+  pins takes over 4 fF or the segment would run longer than a pair pitch,
+  1,346 of the 2,655 that the budget counts. The others drive their pins
+  from the channel repeater below, as in release 1.0.
+* Repair buffers for the constraints' limits only. Buffering against the
+  coupling of neighbours on the nets over the partitions had added 8,000 to
+  10,000 buffers that could stand only in the spine and the channels.
+  Nets that run only along the spine may use every layer, and the channel
+  repeaters are fixed once legal, in columns that start outside the
+  station cells.
+
+The return merge's ORs and their inverters stand in the spine within 25 um
+of channel 1's centre, not in channel 1's band (S14), which crowded the
+channel (``runs/top_place_26.rst``). With these changes the detailed route
+of ``trm-place-45`` ended with no marker, at the price of setup (-70.2 ps
+at SS on the global routes) and slew (886 pins over) before the timing
+ECO.
+
 Pins
 ----
 
@@ -1106,7 +1137,8 @@ The detailed router could not use the spine that way. Routed as above, it
 stopped after its first pass with 290,613 markers, 214,464 of them over the
 spine and most of them M7 shorts between spine buses (run ``trm-route-1``).
 The global route stage (``flow/top/route_global.tcl``) therefore holds back
-90% of M7 and 60% of M3 and M5 inside the spine above the south end, and
+90% of M7 inside the spine above the south end, 60% of M3 and M5 there
+outside the station regions of release 1.1, and
 15% of M2 to M5 and 30% of M6 and M7 everywhere. The buses then turn over a
 partition on M6 and run north on their own M7 tracks. Keep-out bands of
 0.1 um on M4 and M5 run along the partitions' north and south edges, where
