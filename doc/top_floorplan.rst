@@ -14,12 +14,13 @@ the channel between pairs 2 and 3.
 .. figure:: images/top_placement.png
    :width: 30%
 
-   The placed top of run ``trm-route-11``. The partitions are the light
-   blocks and the top's cells are grey: the south end, the mid station in the
-   channel between pairs 2 and 3 and the spine beside it, the columns of
-   repeaters in the channels and in the south band at the top of the south
-   end, and the pin buffers along the spine. The three SRAMs stand at the
-   south-east corner and reach into the band.
+   The placed top of run ``trm-route-16`` (release 1.1). The partitions
+   are the light blocks and the top's cells are grey: the south end, the
+   near station and return merge in the spine around channel 1, the mid
+   station in the spine around channel 2, the columns of repeaters in the
+   channels and in the south band at the top of the south end, and the pin
+   repeaters along the spine. The three SRAMs stand at the south-east
+   corner and reach into the band.
 
 The floorplan is worked out by ``flow/top/floorplan.py`` from three inputs:
 the partition's abstract, the SRAM's LEF and the synthesized netlist. Every
@@ -1169,9 +1170,9 @@ channels along the buses, so the rest stays open.
 .. figure:: images/top_routed.png
    :width: 30%
 
-   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-11``, before
-   the ECO and fill. The buses' M7 covers the partitions from the south end
-   to pair 3.
+   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-16``
+   (release 1.1), before the ECO and fill. The buses' M7 covers the
+   partitions from the south end to pair 3 and narrows over pair 4.
 
 Scan
 ----

@@ -74,3 +74,5 @@ trm-place-44,trm,global route,-35.1,-270.9,12.9,25699,,8276,55232,91,"trm-place-
 trm-route-13,trm,detailed route,,,,,116942,,,,"detailed route of trm-place-44: rested after 57 s with 116942 markers (235760 in trm-route-12), 70125 in the spine, 40936 of them in the mid station's region on launch nets that run along the spine; not converged; see top_place_40.rst"
 trm-place-45,trm,global route,-70.2,-80.3,12.4,28259,,8272,55856,91,"trm-place-44 with spine nets kept to M6 and M7 only where they leave the spine (1494 spine-internal nets take every layer); routability check clean (116% at the tightest place, 53 tracks over 115%); 886 slew pins (259 on partition pins); setup misses on three mid return station to south end runs; see top_place_40.rst"
 trm-route-14,trm,detailed route,,,,,0,,,,"detailed route of trm-place-45: 67280 markers after the first pass, none from the ninth, clean at the end after 1095 s on 8 threads; 1003 nets off their set layers or lengths (DRT-9860) not looked at; timing ECO not run; see top_place_40.rst"
+trm-route-15,trm,sign-off,28.3,0.0,-3.9,33075,0,,,90,"the flow at 427d0a4 from synthesis with the partition of bank-route-8 (39 min 41 s): no marker at any stage; sign-off --only slack,electrical: 948 slew pins at SS (worst 0.545 ns), hold -3.9 ps at FF on one port input (cluster3_req_valid); project checks pass; see top_route_15.rst"
+trm-route-16,trm,sign-off,32.4,0.0,9.9,38581,0,,,90,"as trm-route-15 with a pin repeater at every pair of every request bus (2668), from a clean clone: no marker at any stage; sign-off --only slack,electrical: setup and hold met in both modes at every corner, 524 slew pins at SS (worst 0.503 ns); scan, Vt, latency pass; best routed top of release 1.1; see top_route_15.rst"

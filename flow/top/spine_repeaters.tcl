@@ -9,7 +9,10 @@ set track_share 0.7
 # Columns stand half as far apart again as their buses' tracks need, so that the two M6 hops of each repeater
 # stay among fewer neighbours' (trm-route-12 found up to 988 markers in 6 um of a channel-1 column)
 set column_spread 1.5
-set heavy_pin_cap 4.0
+# Every pair of a request bus gets its pin repeater: with limits-only repair and the spine's M7 reserved, all
+# 2,655 routed clean and left 562 pins over the slew limit after the timing ECO, where pin repeaters for pins
+# over 4 fF alone (1,471) left 997 (trm-route-16 against trm-route-15)
+set heavy_pin_cap 0.0
 
 # Partition outlines and the channels between pairs, in um
 proc spine_layout {block} {
@@ -174,9 +177,8 @@ proc insert_spine_repeaters {block nets} {
             set far [expr {$direction > 0 ? [lindex $side end 1] : [lindex $side 0 1]}]
 
             # Pin stops: a repeater in the spine at the pins of a pair, which drives both partitions' pins and the
-            # bus on, only where a pin there takes over 4 fF (224 write bits and 4 read bits) or the segment
-            # would run long without it (below). Lighter pins hang on the segment from the channel repeater below
-            # as in release 1.0, since the spine could not take the pin repeaters of every bus (trm-route-12).
+            # bus on, where a pin there takes over heavy_pin_cap or the segment would run long without it (below).
+            # Lighter pins hang on the segment from the channel repeater below, as in release 1.0.
             set pair_pins [dict create]
             set heavy_pairs {}
             foreach entry $side {
