@@ -12,15 +12,20 @@ along a central spine.
 
 <img src="doc/images/top_routed.png" width="120" alt="Routed top, M6 and M7">
 
-M6 (blue) and M7 (pink) of the routed top (run `trm-route-11`, the release
-layout), 188.6 x 820.8 um, pair 1 at the bottom above the south end.
+M6 (blue) and M7 (pink) of the routed top of release 1.1 (run
+`trm-route-16`), 188.6 x 820.8 um, pair 1 at the bottom above the south
+end.
 
 ## Release 1.1 in progress
 
 Release 1.1 rearranges the spine so that the top can close slew. Its RTL,
-floorplan, spine budget, design review and partition are in place; its top
-has not been routed clean yet, so the top is **not signed off** and release
-1.0's layout stays the best routed top.
+floorplan, spine budget, design review and partition are in place, and its
+top is routed to GDS with no router marker (run `trm-route-16`, commit
+`a7bb20d`, `runs/top_route_15.rst`). The top is **not signed off**: slew on
+the spine is still open, with 524 pins over at SS (worst 0.503 ns against
+0.320 ns), where release 1.0 had 3,635. Only the sign-off's slack and
+electrical checks and the project's scan, Vt and latency checks have run on
+it; the whole `make signoff` of release 1.1 has not.
 
 - RTL (commit `486039f`, a change after the freeze at `778e15b` for the
   release run's slew report): the return station of pairs 1 and 2 stands in
@@ -41,15 +46,21 @@ has not been routed clean yet, so the top is **not signed off** and release
 - Top floorplan: pairs 2 to 4 flipped north-south and moved 24 nm so that
   their pins stay on the top's tracks (the floorplan check in CI holds
   every partition pin on a track), the near station fenced in channel 1.
-- Top layout attempts (`runs/top_place_25.rst` to `top_place_31.rst`,
-  `runs/top_route_12.rst`): at global route the best (`trm-place-32`)
-  meets setup (+23.4 ps) and hold (+1.0 ps) with 139 slew pins over the
-  limit, against 2,642 with release 1.0's repeaters on the same floorplan,
-  but its detailed route gave up with 235,760 markers in the spine and
-  channel 1.
-- The top rebuilds the same on any machine: its routing stages no longer
-  stop at a wall-clock limit, which had given another machine another
-  layout (`runs/top_repeat_1.rst`).
+- Top layout attempts (`runs/top_place_25.rst` to `top_place_40.rst`,
+  `runs/top_route_12.rst`): the spine budget's repeaters cut the slew
+  misses at global route from 2,642 to 139, but the first detailed route
+  gave up with 235,760 markers in the spine and channel 1. With the spine's
+  M7 reserved again, the read lanes over the partitions and repair for
+  limits only, the top routes with no marker.
+- `trm-route-16`: setup +32.4 ps at SS and hold +9.9 ps at FF in both
+  modes at every corner, 524 slew pins over at SS
+  (`runs/top_signoff_route_16.txt`); scan shift, Vt share (SLVT 6.08%) and
+  a read latency of 8 cycles at every pair on its final netlist
+  (`runs/checks_trm_route_16.txt`). Flat timing and the clock-arrival check
+  have not run on it.
+- The top's routing stages no longer stop at a wall-clock limit, which
+  had given another machine another layout (`runs/top_repeat_1.rst`); a
+  rebuild on a second machine with this fix has not been tried.
 - `make signoff` runs every part even when a level's sign-off fails, and
   fails at its end if any part failed or a level is not SIGNOFF PASS.
 
@@ -102,7 +113,9 @@ figure below comes from `closure-1` (commit `b09e134`), whose layouts equal
 those of `release-1.0` (commit `1b3489c`) byte for byte, unless the row
 names another run. The partition at the head of main is `bank-route-8`
 (commit `41d77a7`), built under release 1.1's port budgets; its rows give
-both. The top of release 1.1 has no routed layout yet. The SRAM views are typical-only, so figures of paths through
+both. Release 1.1's best routed top is `trm-route-16` (commit `a7bb20d`),
+signed off on slack and electrical only; rows that name it give its
+figures beside release 1.0's. The SRAM views are typical-only, so figures of paths through
 the SRAMs are estimates.
 
 | target | specification | measured | run |
@@ -114,16 +127,16 @@ the SRAMs are estimates.
 | partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted (500 ps port budgets); `bank-route-8`: setup +20.0 ps, hold +11.0 ps (710 and 650 ps budgets) | partition sign-off |
 | partition utilization at start | 52% | 53.3% placed (`bank-route-7`), 56.1% routed; `bank-route-8` 53% and 56% | `bank-route-7`, `bank-route-8` |
 | partition static IR drop | 1.0% share of 3% | 0.91%; `bank-route-8` 0.56% | partition sign-off |
-| top setup and hold, routed | met at SS and FF, both modes | setup +8.1 ps at SS, hold +12.2 ps at FF (func); shift +4.83 ns and +12.2 ps | top sign-off |
+| top setup and hold, routed | met at SS and FF, both modes | setup +8.1 ps at SS, hold +12.2 ps at FF (func); shift +4.83 ns and +12.2 ps; `trm-route-16`: +32.4 ps and +9.9 ps, shift +5.42 ns and +9.9 ps | top sign-off; `trm-route-16` slack |
 | top static IR drop | 1.9% share of 3% | 0.72% worst rail, with each partition at 24.28 mW (233.5 mW in all) | top sign-off |
-| top slew limits | Liberty's | **open**: 3,635 pins over at SS, all on spine buses, worst 0.876 ns against 0.320 ns | top sign-off |
+| top slew limits | Liberty's | **open**: 3,635 pins over at SS, all on spine buses, worst 0.876 ns against 0.320 ns; `trm-route-16`: 524 pins, worst 0.503 ns | top sign-off; `trm-route-16` electrical |
 | top clock-pin slew at TT | 60 ps | 30.1 ps | top sign-off, clocks |
 | DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn; partition: 36 of 171) | both sign-offs |
 | flat timing across both levels | met | met in every mode: setup +12.2 ps at SS, hold +10.5 ps at FF (func); shift +6.37 ns and +13.6 ps | `make flat-timing` |
 | clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -28.9 to +39.7 ps at SS, -18.3 to +28.1 ps at FF | `make clock-check` |
 | scan shift | every chain | 20 chains, 50,301 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
-| SLVT share | at most 35% of cells | partition 0.52% (2.88% placed), top 9.01% | `check-vt-bank`, `check-vt-top` on the final DEFs |
+| SLVT share | at most 35% of cells | partition 0.52% (2.88% placed), top 9.01%; `bank-route-8` 1.52%, `trm-route-16` 6.08% | `check-vt-bank`, `check-vt-top` on the final DEFs |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um (8.616 um under the flipped pairs of release 1.1) | floorplan check in CI |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
 | coverage | 90% of lines and branches | top 99.8% and 99.3%, partition 100% | both sign-offs |
@@ -197,20 +210,24 @@ Open:
   the record table with SRAM 0 clocked on the falling edge and passes only
   when the bench reports wrong entries (264 in that run). Sign-off's figure
   does not count this bench.
-- Release 1.1's top is not routed. Its best global route
-  (`trm-place-32`) meets setup and hold with 139 slew pins over, but the
-  spine and channel 1 cannot take the read lanes, the 2,655 pin repeaters'
-  hops and the stations' runs together (design review S12): a detailed
-  route of it gave up with 235,760 markers (`runs/top_route_12.rst`).
-- The near return station's registers are estimated on the global routes
-  at 30 to 104 ps after their partitions' mean clock arrival, against the
-  50 ps of the clock-arrival check (`runs/top_place_31.rst`).
+- Slew on release 1.1's best routed top (`trm-route-16`): 524 pins over
+  at SS, on segments of about 200 um through the crossing of the spine and
+  channel 1 (the mid station's lanes into the merge, the merged lanes, pin
+  repeater inputs) and light pins on channel-to-channel segments. It stands
+  in `signoff/pending`.
+- Flat timing and the clock-arrival check have not run on a release 1.1
+  top. The near return station's registers were estimated on the global
+  routes at 26 to 47 ps after their partitions' mean clock arrival in
+  `trm-place-45`, against the check's 50 ps (`runs/top_place_40.rst`).
+- `trm-route-15`, the flow one commit earlier, missed hold by 3.9 ps at FF
+  on one port input, which the flow's own timing put at +9.7 ps; the
+  disagreement was not looked into.
 - The spine budget's figures that the review found wrong (S23) are not yet
   corrected, and its delay model is checked against the release layout
   only through that layout's slacks.
-- Release 1.1's `make signoff`, release bars, `make views`, the regenerated
-  spine pin order and the integration notes' clock entry and drop shares
-  wait for a routed top.
+- Release 1.1's `make signoff`, the top's release bars, `make views`, the
+  regenerated spine pin order and the integration notes' clock entry and
+  drop shares have not been done.
 - The top's own logic is 64,581 placed cells (33,967 synthesized): about
   10,000 registers of the stations, port fronts and output registers,
   about 4,300 inverters behind the scan flops' inverted output, and the
@@ -236,10 +253,13 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
 - `trm-repeat-1`: stages of `closure-1` run again on fewer cores, which
   found the detailed route's wall-clock limit behind another machine's
   different layout (`runs/top_repeat_1.rst`).
-- `trm-place-24` to `-33` and `trm-route-12`: release 1.1's floorplan with
-  release 1.0's repeaters, then with the spine budget's, judged at global
-  route, and one detailed route to see where it fails
-  (`runs/top_place_25.rst` to `top_place_31.rst`, `runs/top_route_12.rst`).
+- `trm-place-24` to `-45` and `trm-route-12` to `-14`: release 1.1's
+  floorplan with release 1.0's repeaters, then with the spine budget's,
+  judged at global route, a detailed route to see where it failed, and the
+  changes that made it route (`runs/top_place_25.rst` to
+  `top_place_40.rst`, `runs/top_route_12.rst`).
+- `trm-route-15` and `-16`: release 1.1's top routed to GDS
+  (`runs/top_route_15.rst`).
 
 ## Layout of the repository
 
