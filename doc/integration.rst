@@ -432,11 +432,13 @@ What is open
 
 Release 1.1 rearranges the spine inside the block (flipped pairs 2 to 4,
 the return station of pairs 1 and 2 and the return merge in channel 1) and
-re-closes the partition under new port budgets. Its top has not yet been
-routed: the views, clock entry figures, static-drop shares and model figures
-of this document still come from the release 1.0 layout (``trm-route-11``),
-except the partition's placement and port budgets above. The block's
-outline, pins and ports do not change with it.
+re-closes the partition under new port budgets. Its best routed top
+(``trm-route-16``) has been signed off on slack and electrical only, and
+slew is still open there (524 pins over at SS). The views, clock entry
+figures, static-drop shares and model figures of this document still come
+from the release 1.0 layout (``trm-route-11``), except the partition's
+placement and port budgets above. The block's outline, pins and ports do
+not change with it.
 
 The sign-off of ``release-1.0``, on the layout of ``trm-route-11``, still
 fails on slew on the spine buses, with 3,635 pins over the limit at SS (the

@@ -89,5 +89,18 @@ On ``trm-route-16`` (``runs/checks_trm_route_16.txt``) scan shift (20
 chains, 50,301 flops), the SLVT share (6.08%) and the read latency (8 cycles
 at every pair) pass.
 
+Flat timing of ``trm-route-16`` with the partition's netlist and parasitics
+of ``bank-route-8`` passes in all four sessions
+(``runs/flat_timing_trm_route_16.txt``): func SS setup +31.7 ps and hold
++19.7 ps, func FF hold +11.0 ps, shift +6.29 ns and +11.0 ps. Every
+partition's boundary has slack in both directions, in pair 1 (R0 and MY)
+and in the flipped pairs (MX and R180), so the one set of partition
+constraints of ``bank-route-8`` holds in all eight placements. The least
+boundary setup slack at SS is 73.7 ps (out of bank 7) and the least hold
+slack 14.4 ps at FF (out of bank 1, into the near station). The
+clock-arrival check passes: the station registers arrive -14.7 to +36.2 ps
+from their partitions' mean at SS and -13.6 to +12.0 ps at FF, against
+50 ps.
+
 Not run on either: the whole sign-off (DRC, LVS, IR, power, equivalence,
 gate simulation and the rest), the release bars and ``make views``.

@@ -24,8 +24,9 @@ top is routed to GDS with no router marker (run `trm-route-16`, commit
 `a7bb20d`, `runs/top_route_15.rst`). The top is **not signed off**: slew on
 the spine is still open, with 524 pins over at SS (worst 0.503 ns against
 0.320 ns), where release 1.0 had 3,635. Only the sign-off's slack and
-electrical checks and the project's scan, Vt and latency checks have run on
-it; the whole `make signoff` of release 1.1 has not.
+electrical checks and the project's scan, Vt, latency, flat-timing and
+clock-arrival checks have run on it; the whole `make signoff` of release
+1.1 has not.
 
 - RTL (commit `486039f`, a change after the freeze at `778e15b` for the
   release run's slew report): the return station of pairs 1 and 2 stands in
@@ -56,8 +57,11 @@ it; the whole `make signoff` of release 1.1 has not.
   modes at every corner, 524 slew pins over at SS
   (`runs/top_signoff_route_16.txt`); scan shift, Vt share (SLVT 6.08%) and
   a read latency of 8 cycles at every pair on its final netlist
-  (`runs/checks_trm_route_16.txt`). Flat timing and the clock-arrival check
-  have not run on it.
+  (`runs/checks_trm_route_16.txt`). Flat timing across both levels passes
+  (func setup +31.7 ps at SS, hold +11.0 ps at FF), with every partition's
+  boundary met in all eight placements and both orientations under one set
+  of partition constraints, and the clock-arrival check passes (-14.7 to
+  +36.2 ps at SS against 50 ps) (`runs/flat_timing_trm_route_16.txt`).
 - The top's routing stages no longer stop at a wall-clock limit, which
   had given another machine another layout (`runs/top_repeat_1.rst`); a
   rebuild on a second machine with this fix has not been tried.
@@ -132,8 +136,8 @@ the SRAMs are estimates.
 | top slew limits | Liberty's | **open**: 3,635 pins over at SS, all on spine buses, worst 0.876 ns against 0.320 ns; `trm-route-16`: 524 pins, worst 0.503 ns | top sign-off; `trm-route-16` electrical |
 | top clock-pin slew at TT | 60 ps | 30.1 ps | top sign-off, clocks |
 | DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn; partition: 36 of 171) | both sign-offs |
-| flat timing across both levels | met | met in every mode: setup +12.2 ps at SS, hold +10.5 ps at FF (func); shift +6.37 ns and +13.6 ps | `make flat-timing` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -28.9 to +39.7 ps at SS, -18.3 to +28.1 ps at FF | `make clock-check` |
+| flat timing across both levels | met | met in every mode: setup +12.2 ps at SS, hold +10.5 ps at FF (func); shift +6.37 ns and +13.6 ps; `trm-route-16` with `bank-route-8`: +31.7 ps and +11.0 ps, shift +6.29 ns and +11.0 ps | `make flat-timing` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -28.9 to +39.7 ps at SS, -18.3 to +28.1 ps at FF; `trm-route-16`: -14.7 to +36.2 ps and -13.6 to +12.0 ps | `make clock-check` |
 | scan shift | every chain | 20 chains, 50,301 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
 | SLVT share | at most 35% of cells | partition 0.52% (2.88% placed), top 9.01%; `bank-route-8` 1.52%, `trm-route-16` 6.08% | `check-vt-bank`, `check-vt-top` on the final DEFs |
@@ -215,10 +219,6 @@ Open:
   channel 1 (the mid station's lanes into the merge, the merged lanes, pin
   repeater inputs) and light pins on channel-to-channel segments. It stands
   in `signoff/pending`.
-- Flat timing and the clock-arrival check have not run on a release 1.1
-  top. The near return station's registers were estimated on the global
-  routes at 26 to 47 ps after their partitions' mean clock arrival in
-  `trm-place-45`, against the check's 50 ps (`runs/top_place_40.rst`).
 - `trm-route-15`, the flow one commit earlier, missed hold by 3.9 ps at FF
   on one port input, which the flow's own timing put at +9.7 ps; the
   disagreement was not looked into.
