@@ -2,7 +2,7 @@
 
 # PIN_ORDER_RUN must name the run that wrote the abstract, because the table quotes it.
 PIN_ORDER_LEF ?= $(BANK_DIR)/abstract/trm_bank.lef
-PIN_ORDER_RUN ?= bank-route-7
+PIN_ORDER_RUN ?= bank-route-8
 
 .PHONY: pin-order
 

@@ -225,9 +225,10 @@ Open:
 - The spine budget's figures that the review found wrong (S23) are not yet
   corrected, and its delay model is checked against the release layout
   only through that layout's slacks.
-- Release 1.1's `make signoff`, the top's release bars, `make views`, the
-  regenerated spine pin order and the integration notes' clock entry and
-  drop shares have not been done.
+- Release 1.1's `make signoff`, the top's release bars, `make views` and
+  the integration notes' clock entry and drop shares have not been done.
+  The spine pin order is regenerated from `bank-route-8`'s abstract, whose
+  pins equal `bank-route-7`'s.
 - The top's own logic is 64,581 placed cells (33,967 synthesized): about
   10,000 registers of the stations, port fronts and output registers,
   about 4,300 inverters behind the scan flops' inverted output, and the
