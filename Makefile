@@ -61,6 +61,9 @@ ci-checks: check-xprop check-scan-bank check-vt-bank check-scan-top check-vt-top
 # fails, so that a failed sign-off hides none of the checks; the target fails
 # at its end if any part failed or a level is not SIGNOFF PASS.
 SIGNOFF_LOGS  ?= build/signoff-logs
+# make signoff SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv; --release applies the release bars
+SIGNOFF_FLAGS ?=
+export SIGNOFF_FLAGS
 SIGNOFF_PARTS ?= bank:signoff-bank trm:bank-views,top-signoff checks:signoff-checks flat:-k,flat-timing,clock-check
 
 signoff:

@@ -239,6 +239,6 @@ bank-routed-picture: $(BANK_DIR)/final.odb
 		> $(BANK_DIR)/routed_picture.log 2>&1 || { tail -20 $(BANK_DIR)/routed_picture.log; exit 1; }
 	magick $(BANK_DIR)/routed_full.png -resize 50% -colors 32 doc/images/bank_routed.png
 
-# Whole sign-off of the partition, RTL to GDS first
+# Whole sign-off of the partition, RTL to GDS first; SIGNOFF_FLAGS may add --record or --release
 bank-signoff: $(BANK_DIR)/final.gds
-	signoff run signoff/bank.toml -j 4
+	signoff run signoff/bank.toml -j 4 $(SIGNOFF_FLAGS)

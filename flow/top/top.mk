@@ -215,9 +215,10 @@ $(TOP_BUILD)/final/rhodonite_trm.gds: $(TOP_BUILD)/final/rhodonite_trm.odb $(TOP
 
 top-gds: $(TOP_BUILD)/final/rhodonite_trm.gds
 
-# Whole sign-off of the top on its routed layout and the partition's views and GDS
+# Whole sign-off of the top on its routed layout and the partition's views and GDS; SIGNOFF_FLAGS may add
+# --record or --release
 top-signoff: $(TOP_BUILD)/final/rhodonite_trm.gds
-	signoff run signoff/trm.toml -j 4 -D bank_views=$(TOP_VIEWS) -D bank_gds=$(TOP_BANK_GDS) -D top_build=$(TOP_BUILD)
+	signoff run signoff/trm.toml -j 4 $(SIGNOFF_FLAGS) -D bank_views=$(TOP_VIEWS) -D bank_gds=$(TOP_BANK_GDS) -D top_build=$(TOP_BUILD)
 
 # Picture of the routed top for the documents
 top-routed-picture: $(TOP_BUILD)/droute/rhodonite_trm.odb
