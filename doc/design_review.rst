@@ -361,8 +361,25 @@ power.
        70 M7 tracks lost to stacks not 68, read pin ends, and "one pair
        pitch" where pair 4's lanes run about 95 um.
      - minor
-     - Not yet corrected in the budget's tables; listed here.
-     - ``make spine-budget`` once corrected
+     - Corrected in the budget. The check table had left out the 41
+       segments of class "other" that its total counts, and now lists
+       them. The stacks were undercounted because a partition's short VSS
+       pin at its north end takes one too, so a pair loses 70 tracks on
+       the partitions and keeps 2,869 (2,008 usable). The script now
+       counts every M5 supply column and compares its 78 stacks a pair
+       with the 78 of ``trm-route-11``. The read pins of pairs 2 and 3 end
+       at 439.6 and 629.7 um, not 439.7 and 629.8, and the script prints
+       the pin heights. The read segment from pair 3's repeater to pair
+       4's was taken from the near end of one pair's read pins to the far
+       end of the other's (206 um). A lane's two repeaters stand one pair
+       pitch (190 um) apart, so that segment has +65 ps, not +37 ps, and
+       the run to pair 4's read pins +245 ps, not +220 ps. The pin table
+       said pair 4's outputs face a channel one pitch above the mid
+       station, but they land 95 um below channel 3, at the north end of
+       its region, as the budget has them. The specification (spine
+       stations) and S6 still say one pitch.
+     - ``make spine-budget`` on the views of ``bank-route-7`` against
+       ``trm-route-11`` and its ``closure-1`` sign-off: PASS
    * - S24
      - The mid lanes' turns in channel 1 are counted both as M6 runs of
        the lanes and as the near station's horizontal runs.

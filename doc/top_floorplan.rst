@@ -170,12 +170,12 @@ partition's spine edge, so they face these channels:
      - 212.4 to 240.7
      - channel 1 (250.6 to 259.2)
    * - 2 (flipped)
-     - 423.2 to 439.7
+     - 423.2 to 439.6
      - 303.9 to 422.6
      - 269.1 to 297.3
      - channel 1
    * - 3 (flipped)
-     - 613.3 to 629.8
+     - 613.3 to 629.7
      - 494.0 to 612.7
      - 459.2 to 487.4
      - channel 2 (440.6 to 449.3)
@@ -183,10 +183,11 @@ partition's spine edge, so they face these channels:
      - 803.4 to 819.8
      - 684.1 to 802.8
      - 649.2 to 677.5
-     - channel 3, one pitch above the mid station
+     - channel 3, 95 um above the north end of the mid station's region
 
 The heights are those of the partition's abstract (``bank-route-7``) on the
-release floorplan, before the 24 nm shift.
+release floorplan, before the 24 nm shift, as the spine budget below prints
+them.
 
 The buses are repeated with ``BUFx8`` by ``flow/top/spine_repeaters.tcl``:
 a launch beside each driver, in the spine beside the pin for a partition
@@ -283,6 +284,13 @@ segments that missed.
      - 9
      - 465 / 573
      - -10
+   * - other
+     - 41
+     - 1
+     - 0
+     - 0
+     - 353 / 307
+     - -47
    * - all
      - 7,520
      - 1,813
@@ -291,12 +299,14 @@ segments that missed.
      -
      -
 
-The model finds 93% of the segments that sign-off reports over (1,686 of
-1,813) and puts the worst of each class within -42 to +109 ps. It calls
-489 segments over that sign-off passes, most of them write lanes, because
-it takes the whole routed wire in series to the farthest pin, where a
-segment with four partition pins branches. Of the 3,635 pins over, 3,519 lie
-on the segments that it classifies. The misses of the release layout were
+The class "other" holds the 41 segments that the tracing does not tie to
+a bus, such as scan links and nets into the south end's gates, and the
+total counts them too. The model finds 93% of the segments that sign-off
+reports over (1,686 of 1,813) and puts the worst of each bus class within
+-42 to +109 ps. It calls 489 segments over that sign-off passes, most of
+them write lanes, because it takes the whole routed wire in series to the
+farthest pin, where a segment with four partition pins branches. Of the
+3,635 pins over, 3,519 lie on the segments of the table. The misses of the release layout were
 segments of about 190 um of M7 and 100 to 130 um of M6 in steps: their
 median was 30 to 100 V6 cuts a segment, against 16 to 42 on the segments
 that passed. Without the cuts the model read 75 ps low on the misses. So
@@ -306,13 +316,17 @@ segment.
 Tracks
 ''''''
 
-The M7 tracks left after the supply stacks are 2,871 at the middle of a
-pair (2,947 across the die, less 68 stacks on the partitions' straps and 8
-on the spine) and 2,772 in a channel, where the row at the channel's centre
-puts a stack on every top strap. The global route holds back 30% of M7, so
-70% is usable. Buses with pins in a pair take the tracks next to the spine,
-half on each side, and buses that pass take the tracks outside them. The
-read lanes take the 156 tracks over the spine itself.
+The M7 tracks left after the supply stacks are 2,869 at the middle of a
+pair (2,947 across the die, less 70 stacks on the partitions and 8 on the
+spine) and 2,772 in a channel, where the row at the channel's centre puts a
+stack on every top strap. A partition takes 35 stacks, one on each of its
+34 full-height M5 straps and one on the short VSS pin at its north end,
+which the M8 row at that end reaches. The script compares these 78 with
+the DEF of ``trm-route-11``, which has stacks at 78 M7 positions over
+pair 1. The global route holds back 30% of M7, so 70% is usable. Buses
+with pins in a pair take the tracks next to the spine, half on each side,
+and buses that pass take the tracks outside them. The read lanes take the
+156 tracks over the spine itself.
 
 .. list-table::
    :header-rows: 1
@@ -329,23 +343,23 @@ read lanes take the 156 tracks over the spine itself.
      - 69.2
    * - pair 1, middle
      - 1,499
-     - 2,009
-     - 510
+     - 2,008
+     - 509
      - 66.5
    * - pair 2, middle
      - 1,399
-     - 2,009
-     - 610
+     - 2,008
+     - 609
      - 61.8
    * - pair 3, middle
      - 1,003
-     - 2,009
-     - 1,006
-     - 43.2
+     - 2,008
+     - 1,005
+     - 43.3
    * - pair 4, middle
      - 679
-     - 2,009
-     - 1,330
+     - 2,008
+     - 1,329
      - 28.1
    * - channel 1
      - 859
@@ -360,7 +374,7 @@ read lanes take the 156 tracks over the spine itself.
 
 Channel 2 has no bus that crosses it, since every bus ends or starts at the
 mid station. The release arrangement had 2,047 buses at pair 1 against the
-same 2,009 usable tracks.
+same 2,008 usable tracks.
 
 .. list-table::
    :header-rows: 1
@@ -390,17 +404,17 @@ same 2,009 usable tracks.
      - launch, south band, channel 1
    * - mid station lanes to the merge
      - 540
-     - 31.8 to 57.1 over pair 2
+     - 31.8 to 57.2 over pair 2
      - M6 in channels 1 and 2
      - launch in channel 2
    * - merged lanes to the south end
      - 540
-     - 31.8 to 57.1 over pair 1
+     - 31.8 to 57.2 over pair 1
      - M6 in channel 1; M4 and M6 in the south end
      - channel 1 (the OR), south band
    * - events of banks 0 to 3, 4 to 7
      - 100 each
-     - 57.1 to 61.8 and 61.8 to 66.5 over pair 1
+     - 57.2 to 61.8 and 61.8 to 66.5 over pair 1
      - none
      - launch, every channel crossed, south band
    * - return lanes and events, pairs 1 to 3
@@ -410,7 +424,7 @@ same 2,009 usable tracks.
      - launch in the spine at the pin
    * - return lanes and events, pair 4
      - 324
-     - 28.1 to 43.2 over pair 3
+     - 28.1 to 43.3 over pair 3
      - M6 to the spine at the middle of pair 3
      - launch at the pin, channel 3; they land at the north end of the
        mid station's region
@@ -479,10 +493,10 @@ The longest segment of each class, on lengths as planned and stretched by
      - +119
    * - read lanes
      - spine repeater at pair 3 to the one at pair 4
-     - 206 / 6
-     - 182 / 275
-     - 283
-     - +37
+     - 190 / 6
+     - 174 / 275
+     - 255
+     - +65
    * - read copy, events, merged lanes
      - channel to channel
      - 190 / 0
@@ -512,7 +526,11 @@ The least margin is the mid station's lanes into the OR, whose last 47 um
 run in channel 1 or the spine to the merge cell. The read lanes of pair 2
 stay on the tracks over the spine and get a spine repeater at their pins.
 Feeding pair 2 from the mid station's read copy, which would save that
-repeater, is an RTL change that the figures do not call for.
+repeater, is an RTL change that the figures do not call for. Each read
+lane's repeater stands at that lane's own pins, which lie at the same
+height in the flipped pairs 3 and 4, so the segment between those two
+repeaters is one pair pitch, and the repeater at pair 4 drives its pins in
+place.
 
 Runs
 ''''
@@ -572,9 +590,9 @@ critical spine buffers.
      - model
    * - mid station to the farthest read pin of pair 4
      - 2 to 3
-     - 516
-     - 234
-     - +220
+     - 493
+     - 232
+     - +245
      - model
    * - return lanes of pairs 1 to 3 to their station
      - 6 to 7
@@ -619,7 +637,7 @@ Pair 4's return lanes land at the north end of the mid station's region,
 the spine at the middle of pair 3, and not in channel 2. Landed in channel 2
 they take 95 um more and the run reads -7 ps. The release arrangement
 fails the same budget (``--arrangement release``): 2,047 buses at pair 1
-against 2,009 usable tracks, and -92 ps on the return lanes of pairs 2 and
+against 2,008 usable tracks, and -92 ps on the return lanes of pairs 2 and
 4.
 
 As built

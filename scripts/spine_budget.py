@@ -501,6 +501,37 @@ def read_def(path):
     return die, components, nets
 
 
+def release_stacks(path, low, high):
+    """M7 positions of the supply via stacks up to M8 between two heights (um) of a layout's DEF."""
+    units = None
+    columns = set()
+    inside = False
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    with handle:
+        for line in handle:
+            if units is None:
+                found = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
+                if found:
+                    units = float(found.group(1))
+                continue
+            if line.startswith("SPECIALNETS "):
+                inside = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            if not inside:
+                continue
+            found = re.search(r"(?:NEW|ROUTED) M7 \d+ \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) [A-Za-z]\S*", line)
+            if found and low <= int(found.group(2)) / units < high:
+                columns.add(int(found.group(1)))
+    if not columns:
+        fail(f"{path}: no via stack on M7 between {low:.2f} and {high:.2f} um")
+    return len(columns)
+
+
 def read_slew_report(path):
     """Pins over their limit in the sign-off's max_slew report: pin -> (limit, slew) in ps."""
     over = {}
@@ -826,18 +857,19 @@ def track_plan(plan, groups, wires, stacks_pair, stacks_channel, die_width, usab
 def supply_stacks(lef_path, grid_path, plan, die_width):
     """M7 tracks that the supply stacks take over a pair (partitions, spine) and across a channel."""
     lef = read_text(lef_path)
-    straps = 0
+    # Every M5 column of the supply pins counts, the short VSS pins at the partition's ends included, because the
+    # top's M8 row at the partition's end stacks onto them as well as onto the full-height straps
+    columns = set()
     for net in ("VDD", "VSS"):
         block = re.search(rf"\n\s*PIN {net}\n(.*?)\n\s*END {net}\n", lef, re.S)
         if not block:
             fail(f"{lef_path}: no supply pin {net}")
         for rect in re.findall(r"LAYER M5 ;(.*?)(?:LAYER|END)", block.group(1), re.S):
             for box in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", rect):
-                if float(box[3]) - float(box[1]) >= plan.height - 0.01:
-                    straps += 1
+                columns.add(round((float(box[0]) + float(box[2])) / 2.0, 3))
     grid = read_text(grid_path)
     found = re.search(r"-layer M5 -width ([\d.]+) -spacing ([\d.]+) -pitch ([\d.]+) -offset ([\d.]+)", grid)
-    if not found or not straps:
+    if not found or not columns:
         fail(f"{grid_path} or {lef_path}: M5 straps not found")
     width, spacing, pitch, offset = (float(value) for value in found.groups())
     xs = []
@@ -847,7 +879,7 @@ def supply_stacks(lef_path, grid_path, plan, die_width):
         x += pitch
     west = plan.width
     spine = [x for x in xs if west < x < west + plan.spine]
-    return (2 * straps, len(spine)), (len([x for x in xs if x < die_width]), 0)
+    return (2 * len(columns), len(spine)), (len([x for x in xs if x < die_width]), 0)
 
 
 def row_stub(plan, rows, place, name):
@@ -921,10 +953,12 @@ def segments(plan, model, rows, arrangement, station_reach, south_reach):
                     near, None, None, 320.0))
         out.append((read_mid, "channel 2 to the spine repeater at the read pins of pair 3", high3 - ch[2], [],
                     near, None, None, 320.0))
-        out.append((read_mid, "spine repeater at pair 3 to the one at pair 4", high4 - low3,
+        # A lane's spine repeater stands at that lane's own pins, which lie at the same height in pairs 3 and 4,
+        # so the two repeaters are a pair pitch apart and the one at pair 4 drives its pins in place
+        out.append((read_mid, "spine repeater at pair 3 to the one at pair 4", high4 - high3,
                     [(0.0, near, "read lanes"), (0.0, near, "read lanes")], near, None, "read lanes", 320.0))
-        out.append((read_mid, "spine repeater to the read pins of pair 4", high4 - low4,
-                    [(0.0, near, "read lanes"), (high4 - low4, near, "read lanes")], 0.0, 0.0, "read lanes", 320.0))
+        out.append((read_mid, "spine repeater to the read pins of pair 4", 0.0,
+                    [(0.0, near, "read lanes"), (0.0, near, "read lanes")], 0.0, 0.0, "read lanes", 320.0))
     out.append(("read copy to the mid station", "channel to channel", plan.pitch, [], 0.0, None, None, 320.0))
     for pair in (1, 2, 3, 4):
         low, high = plan.span(pair, "return lane")
@@ -1046,13 +1080,12 @@ def runs(plan, model, flop, gate, bank_cell, insertion, rows, arrangement, stati
         into_partition("south station to the farthest read pin of pair 2",
                        [launch, (ch[1] - band, [(high1 - band, near, cap_of["read lanes"])] * 2, 0.0, None)]
                        + through_pair("read lanes, south station", 2, ch[1], None, "read lanes"), "read lanes")
-        low3, high3 = plan.span(3, "read lanes")
-        low4, high4 = plan.span(4, "read lanes")
+        high3 = plan.span(3, "read lanes")[1]
+        high4 = plan.span(4, "read lanes")[1]
         into_partition("mid station to the farthest read pin of pair 4",
                        [(high3 - ch[2], [], near, None),
-                        (high4 - low3, [(0.0, near, cap_of["read lanes"])] * 2, near, None),
-                        (high4 - low4, [(0.0, near, cap_of["read lanes"]), (high4 - low4, near, cap_of["read lanes"])],
-                         0.0, 0.0)], "read lanes")
+                        (high4 - high3, [(0.0, near, cap_of["read lanes"])] * 2, near, None),
+                        (0.0, [(0.0, near, cap_of["read lanes"])] * 2, 0.0, 0.0)], "read lanes")
 
     # Partition outputs into their station: the partition's own side, the wire, the sort and the setup
     for pair in (1, 2, 3, 4):
@@ -1196,6 +1229,12 @@ def main():
     flipped = (2, 3, 4) if args.arrangement == "1.1" else ()
     die_width = 2 * bank[0] + 9.99
     plan = Floorplan(bank, args.south_end, 9.99, 8.64, flipped)
+    lines = []
+    for pair in (1, 2, 3, 4):
+        spans = ["%.1f to %.1f" % plan.span(pair, group) for group in ("read lanes", "write lanes", "return lane")]
+        lines.append([f"{pair} (flipped)" if pair in flipped else str(pair)] + spans)
+    table("Partition pins along the strip (um), flipped pairs before their 24 nm shift",
+          ["pair", "read lanes", "write lanes", "return lane"], lines)
     groups = buses(plan, args.arrangement)
     stacks_pair, stacks_channel = supply_stacks(args.bank_lef, args.grid_tcl, plan, die_width)
     tracks = track_plan(plan, groups, wires, stacks_pair, stacks_channel, die_width, args.usable)
@@ -1209,6 +1248,9 @@ def main():
     table("M7 tracks: buses that cross, tracks left after the supply stacks, usable share "
           f"{args.usable:.0%}", ["place", "y (um)", "buses", "tracks left", "usable", "reach each side (um)",
                                   "margin"], lines)
+    measured = release_stacks(args.release_def, plan.base(1), plan.base(1) + plan.height)
+    print(f"  supply stacks over a pair: {stacks_pair[0]} on the partitions and {stacks_pair[1]} on the spine; "
+          f"the release layout has them at {measured} M7 positions over pair 1")
     lines = []
     for row in tracks:
         for name, count, low, high in row["bands"]:
