@@ -108,10 +108,101 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 # pushed the channel repeaters into clumps that the router could not reach.
 repair_for_limits_only
 
+# Spine segments over the slew limit
+# The spine repeaters' nets stay as placed, so that no bus is cut into short pieces, and repair neither buffers
+# them nor sizes their drivers for slew. In trm-route-16 every one of the 524 pins over the slew limit at SS lay
+# on such a net, segments of 160 to 210 um between channels with 60 to 68 fF. On its repaired global routes 939 of
+# these nets reached 280 ps at a load, and 462 of their drivers were BUFx2 to BUFx5: every repeater is inserted as
+# BUFx8, and timing repair had sized them down. Sizing those 939 drivers to BUFx16f took the nets over 320 ps from
+# 437 to 145. So the drivers of held nets at 280 ps or more become BUFx16f of the same Vt, in two passes (the
+# larger inputs load the segments before them), and are held, so that no later repair sizes them down again. The
+# nets still over the limit, which their wire alone keeps there, are then freed for the electrical repair, which
+# buffers them before detailed routing; their pieces are held again before setup repair, which would otherwise
+# cut them into 64 um lengths. Freeing every held net from 256, 300 or 320 ps on without the sizing (1,614, 662
+# and 410 nets, 1,946 to 657 buffers) left 175 to 247 pins over at global route and made the routability check
+# fail (166,000 to 262,000 predicted markers around channel 1); sizing alone left 87 over and setup at -39.7 ps
+# (trm-place-46 to -48 and -50). The time unit is the kit Liberty's, ps.
+set spine_size_slew 280.0
+set spine_free_slew 320.0
+proc held_spine_nets {block slew} {
+    set result {}
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set worst 0.0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {![$iterm isInputSignal]} continue
+            set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+        if {$worst >= $slew} { lappend result [list $net $driver] }
+    }
+    return $result
+}
+set spine_sized 0
+set spine_sized_insts {}
+foreach pass {1 2} {
+    foreach entry [held_spine_nets $block $spine_size_slew] {
+        set driver [lindex $entry 1]
+        if {$driver eq "" || ![regexp {^BUFx(\d+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]} continue
+        if {$size eq "16f"} continue
+        set instance [sta::find_instance [$driver getName]]
+        replace_cell $instance BUFx16f_ASAP7_75t_$vt
+        lappend spine_sized_insts $instance
+        incr spine_sized
+    }
+    estimate_parasitics -global_routing
+}
+# The wider cells are legalized before they are held. The channel repeaters stand fixed in their columns, where a
+# wider cell can overlap a tap cell, so they are let move for this legalization and then fixed again.
+set spine_fixed {}
+foreach instance $spine_sized_insts {
+    set inst [$block findInst [get_full_name $instance]]
+    if {[$inst isFixed]} {
+        lappend spine_fixed $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach {inst status} $spine_fixed { $inst setPlacementStatus $status }
+foreach instance $spine_sized_insts { set_dont_touch $instance }
+estimate_parasitics -global_routing
+puts [format "spine repeaters sized to BUFx16f and held: %d with a load slew of %.0f ps or more" $spine_sized $spine_size_slew]
+set spine_nets_before [dict create]
+foreach net [$block getNets] { dict set spine_nets_before [$net getName] 1 }
+set spine_insts_before [dict create]
+foreach inst [$block getInsts] { dict set spine_insts_before [$inst getName] 1 }
+set spine_freed [lmap entry [held_spine_nets $block $spine_free_slew] { lindex $entry 0 }]
+foreach net $spine_freed { unset_dont_touch [sta::find_net [$net getName]] }
+puts [format "spine nets freed for electrical repair: %d with a load slew of %.0f ps or more" \
+    [llength $spine_freed] $spine_free_slew]
+
 # Repair, with the routes updated where cells changed
-# The spine repeaters may be sized, while their nets stay as placed, so that no bus is cut into short pieces.
+# The other spine repeaters may be sized, while their nets stay as placed, so that no bus is cut into short pieces.
 global_route -start_incremental
 repair_design
+
+# The freed nets and the nets behind the buffers that repair put on them are held again
+set spine_held 0
+set spine_added 0
+set spine_queue $spine_freed
+while {[llength $spine_queue]} {
+    set net [lindex $spine_queue 0]
+    set spine_queue [lrange $spine_queue 1 end]
+    set_dont_touch [sta::find_net [$net getName]]
+    incr spine_held
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $spine_insts_before [$inst getName]]} continue
+        incr spine_added
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {![dict exists $spine_nets_before [[$output getNet] getName]]} { lappend spine_queue [$output getNet] }
+        }
+    }
+}
+puts "spine nets held again: $spine_held, behind $spine_added buffers that repair added"
 repair_timing -setup -setup_margin 10
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 12
