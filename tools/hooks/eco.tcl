@@ -1,0 +1,16 @@
+# Layout tool words for the top's timing ECO beyond those of layout.tcl
+#
+# Only the ECO stage reads this file, so that a change here reruns that stage
+# and the ones after it, not the whole back end.
+
+# Timing repair on a routed design, as repair_on_routes in layout.tcl, whose
+# repair of the slew and load limits also keeps the given share of each slew
+# limit in hand, in percent
+proc repair_on_routes_with_slew_margin {rules setup_margin hold_margin slew_margin route_options} {
+    repair_routed_timing \
+        -setup_margin $setup_margin \
+        -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules -allow_connection_faults] \
+        -design_args [list -slew_margin $slew_margin] \
+        -route_args $route_options
+}
