@@ -6,6 +6,7 @@
 
 source $::env(FLOW_DIR)/corner_views.tcl
 source $::env(PNR_HOOKS)
+source $::env(PNR_ECO_HOOKS)
 read_db $::env(ROUTED_ODB)
 set ::clock_tree_built 1
 read_mode_constraints
@@ -20,14 +21,48 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Held spine nets over the slew limit
+# The spine repeaters' nets are held (spine_repeaters.tcl, route_global.tcl), so repair leaves them. After the
+# global-route stage had sized and buffered the slowest, trm-route-17 still left 332 pins over the limit after
+# this stage and 380 at sign-off, every one on a held net, where the global routes had shown 46. So the held nets
+# with a load at the threshold or more on the extracted wires are freed here, and the repair on the routes, which
+# keeps 5% of each slew limit in hand, buffers and sizes them; a second pass from a lower threshold takes those
+# that the first pass's wires pushed over. On trm-route-17's detailed route the first pass freed 424 nets at
+# 300 ps and took the pins at or over a limit from 412 to 39 (19 past it), and the second freed 855 at 250 ps
+# and took them to none in eight rounds, with setup +8.8 ps, hold +12.2 ps and no router marker (trm-route-19).
+# Sign-off's own extraction still found 23 pins over at SS there, against 380 in trm-route-17, on nets where it
+# reads up to 1.8 times this stage's slew. The time unit is the kit Liberty's, ps.
+proc free_slow_held_nets {block slew} {
+    set freed 0
+    foreach net [$block getNets] {
+        if {![$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst >= $slew} {
+            unset_dont_touch [sta::find_net [$net getName]]
+            incr freed
+        }
+    }
+    puts [format "eco: %d held nets with a load at %.0f ps or more freed for repair" $freed $slew]
+}
+
 # Hold repair may use the kit's delay cells, as in the earlier stages. The routes have no wall-clock limit, which
 # would let the machine's speed decide the rounds and so the layout.
+set block [ord::get_db_block]
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_on_routes $platform/rcx_patterns.rules 5 5 [list \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc $reports/eco_drc.rpt \
-    -verbose 1]
+foreach free_slew {300.0 250.0} {
+    extract_for_timing_despite_faults $platform/rcx_patterns.rules
+    free_slow_held_nets $block $free_slew
+    repair_on_routes_with_slew_margin $platform/rcx_patterns.rules 5 5 5 [list \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -output_drc $reports/eco_drc.rpt \
+        -verbose 1]
+}
 set_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 write_db $reports/rhodonite_trm.odb

@@ -130,6 +130,8 @@ TOP_CORNERS    ?= SS FF
 TOP_BANK_GDS   ?= build/bank/final.gds
 TOP_LATE_ENV    = $(TOP_ENV) BANK_VIEWS=$(TOP_VIEWS) TOP_CORNERS="$(TOP_CORNERS)"
 TOP_LATE_FILES  = $(TOP_VIEW_FILES) $(TOP_SDC) $(PNR_HOOKS) $(addprefix $(TOP_FLOW)/,corner_views.tcl spine_nets.tcl)
+# Hooks that only the timing ECO reads, so that a change to them reruns the ECO and later stages alone
+export PNR_ECO_HOOKS := $(CURDIR)/tools/hooks/eco.tcl
 
 .PHONY: top-cts top-route top-eco top-fix top-final top-gds top-signoff top-routed-picture
 
@@ -172,7 +174,7 @@ $(TOP_BUILD)/droute/rhodonite_trm.odb: $(TOP_BUILD)/droute/inputs.sum
 top-route: $(TOP_BUILD)/droute/rhodonite_trm.odb
 
 # Timing ECO on extracted wires, with the touched nets and those of the router's markers routed again
-$(TOP_BUILD)/eco/inputs.sum: $(TOP_BUILD)/droute/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/eco.tcl FORCE
+$(TOP_BUILD)/eco/inputs.sum: $(TOP_BUILD)/droute/rhodonite_trm.odb $(TOP_LATE_FILES) $(PNR_ECO_HOOKS) $(TOP_FLOW)/eco.tcl FORCE
 	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
 
 $(TOP_BUILD)/eco/rhodonite_trm.odb: $(TOP_BUILD)/eco/inputs.sum
