@@ -76,3 +76,13 @@ trm-place-45,trm,global route,-70.2,-80.3,12.4,28259,,8272,55856,91,"trm-place-4
 trm-route-14,trm,detailed route,,,,,0,,,,"detailed route of trm-place-45: 67280 markers after the first pass, none from the ninth, clean at the end after 1095 s on 8 threads; 1003 nets off their set layers or lengths (DRT-9860) not looked at; timing ECO not run; see top_place_40.rst"
 trm-route-15,trm,sign-off,28.3,0.0,-3.9,33075,0,,,90,"the flow at 427d0a4 from synthesis with the partition of bank-route-8 (39 min 41 s): no marker at any stage; sign-off --only slack,electrical: 948 slew pins at SS (worst 0.545 ns), hold -3.9 ps at FF on one port input (cluster3_req_valid); project checks pass; see top_route_15.rst"
 trm-route-16,trm,sign-off,32.4,0.0,9.9,38581,0,,,90,"as trm-route-15 with a pin repeater at every pair of every request bus (2668), from a clean clone: no marker at any stage; sign-off --only slack,electrical: setup and hold met in both modes at every corner, 524 slew pins at SS (worst 0.503 ns); scan, Vt, latency pass; best routed top of release 1.1; see top_route_15.rst"
+closure-2,trm,sign-off,,,,,0,,,,"make signoff --record from a clean clone of 39a6c9d on a new machine: both levels byte for byte as bank-route-8 and trm-route-16 (top final DEF 187fe86d); partition SIGNOFF PASS, top SIGNOFF OPEN on the slew row only (524 pins at SS), lock check passed, project checks pass; see closure_2.rst"
+trm-place-46,trm,global route,-72.1,-1626.7,11.6,40459,,,,,"held spine nets with a load at 256 ps or more freed for repair (1614 nets, 1946 buffers): 175 pins over a limit, routability check fails (262477 predicted markers in channel 1); see top_route_17.rst"
+trm-place-47,trm,global route,-56.0,-322.9,7.8,,,,,,"the same from 300 ps (662 nets, 920 buffers): 195 pins over, routability check fails (240393); see top_route_17.rst"
+trm-place-48,trm,global route,-17.7,-131.2,12.8,35115,,,,,"the same from 320 ps (410 nets, 657 buffers): 247 pins over, routability check fails (165925); see top_route_17.rst"
+trm-place-50,trm,global route,-39.7,-39.7,12.0,29734,,,,,"drivers of held spine nets at 280 ps or more sized to BUFx16f and held (1022): 87 pins over, routability check clean; see top_route_17.rst"
+trm-place-49,trm,global route,15.6,0.0,12.4,31261,,,,,"the sizing of trm-place-50, then held nets still at 320 ps or more freed for repair (36 nets, 51 buffers): 46 pins over, routability check clean; the flow from feed32a; see top_route_17.rst"
+trm-route-17,trm,sign-off,20.3,0.0,11.7,31261,0,8330.5,53846,90,"trm-place-49 routed to GDS, no marker at any stage; whole sign-off in release-1.1: 380 slew pins over at SS (worst 0.462 ns), the rest passes; see top_route_17.rst and release_1_1.rst"
+trm-route-18,trm,timing ECO,-158.3,-3143.5,12.5,27428,0,,,,"sizing from 220 ps and freeing from 280 ps (2928 sized, 58 freed): 23 pins over at global route and -3.2 ps, but -171.5 ps and 740 pins on the extracted wires of its detailed route; not taken further; see top_route_17.rst"
+release-1.1,trm,sign-off,20.3,0.0,11.7,,0,8330.5,53846,90,"make signoff --record of feed32a from a clean clone beside the locked limits: partition SIGNOFF PASS (and with the release bars), top SIGNOFF OPEN on slew only (380 pins at SS), project checks, flat timing and clock arrival pass, make views; see release_1_1.rst"
+trm-route-19,trm,sign-off,19.4,0.0,11.7,,0,,,,"trm-route-17's detailed route with the ECO of f477ed7 (held nets over 300 ps then 250 ps freed for the routed repair): no pin over a limit in the flow, no marker; sign-off --only slack,electrical: 23 slew pins over at SS (worst load_slew16352/A 0.401 ns), 8 at TT, 5 at FF; see top_route_17.rst"

@@ -157,17 +157,67 @@ ps and 626 pins. The 2,928 larger inputs load the segments before them,
 which the estimate on the global routes did not show. It was not taken
 further.
 
+trm-route-19: the held nets freed in the timing ECO
+----------------------------------------------------
+
+The findings above point at the ECO: there the wires are extracted, and the
+held nets that are still slow can be freed for the routed repair. Commit
+``f477ed7`` frees, on ``trm-route-17``'s detailed route, every held net with
+a load at 300 ps or more on the extracted wires and runs the routed repair
+with 5% of each slew limit kept in hand; then, in the same session, it
+extracts again, frees those at 250 ps or more and repairs again. The stages
+ran outside ``make`` with ``make``'s commands and 8 threads (the
+working tree's global-route stamps were older than a comment change of
+``route_global.tcl``, and a clone's build can't be moved into the working
+tree, because the stamps hold absolute paths).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures (flow, extracted wires)
+   * - before the ECO
+     - setup +15.0 ps, hold +12.2 ps, 412 pins at or over a limit
+   * - first pass: 424 nets freed at 300 ps, 455 repeaters added
+     - round 1 kept (+8.5 ps, 39 pins), rounds 2 and 3 undone; 19 pins past
+       a limit
+   * - second pass: 855 nets freed at 250 ps
+     - eight rounds kept, down to no pin; setup +8.8 ps, hold +12.2 ps, no
+       router marker
+   * - last-violation stage, final, GDS
+     - no cell added, 9 nets routed again, no marker; final DEF
+       ``b8243f93``, GDS ``dd54ff0f``
+
+The same two passes as two sessions, the second reading the first's
+database, also ended with no pin in the flow (setup +8.0 ps, after two
+rounds of the second pass); that variant was not taken further.
+
+Sign-off on ``--only slack,electrical`` (``runs/top_signoff_route_19.txt``)
+passes setup and hold in both modes at every corner (setup +19.4 ps at SS,
+hold +11.7 ps at FF) and finds 23 slew pins over at SS, 8 at TT and 5 at FF,
+against 380, 226 and 166 in ``trm-route-17``. The worst is
+``load_slew16352/A`` at 0.401 ns, a buffer that the ECO put on the net that
+also feeds ``u_bank3/bank_id[1]``. The others are four partition pins
+``bank_id`` (0.348 to 0.372 ns against 0.319 ns), 13 spine repeater inputs
+(0.323 to 0.372 ns), four more buffers of the ECO (0.329 to 0.349 ns) and
+one gate input, ``_47045_/A``, at 0.32004 ns. On these nets the flow's extraction
+reads far less than sign-off's: 226 ps against 401 ps at
+``load_slew16352/A``, 280 against 372 at ``spine_repeater9786/A``, 306
+against 320 at ``_47045_/A``. Sign-off's SPEF holds 548 coupling
+capacitors on that first net, where the flow's extraction reports none
+("0 ccs"); whether coupling is the whole difference was not found.
+
 What this leaves
 ----------------
 
-The slew item stays open in ``signoff/pending`` with ``trm-route-17``'s
-380 pins. Two findings are for the next attempt. The flow's slew and setup
-estimates on the global routes do not predict the extracted ones for the
-spine's held nets (46 against 332 pins, and -3.2 against -171.5 ps), so
-these stages can't be judged there; a probe that read the written route
-guides back gave slews at about the extracted ones (median ratio 0.94 on
-held nets over 200 ps). And the misses that remain are wire-bound segments
-of pair 2's height and repeaters that were sized before the repair that
-followed: sizing and freeing should run on the repaired routes, the last
-step of the stage, or on the extracted wires of the ECO with the held nets
-freed there.
+The slew item stays open in ``signoff/pending``. The release layout
+(``release-1.1``, ``trm-route-17``) has 380 pins over at SS; the flow at the
+head of main, on the same detailed route, has 23 (``trm-route-19``), which
+has had no whole sign-off and no clean ``make signoff`` yet. The findings for
+the next attempt: the flow's slew and setup estimates on the global routes
+do not predict the extracted ones for the spine's held nets (46 against 332
+pins, and -3.2 against -171.5 ps), so these stages can't be judged there; a
+probe that read the written route guides back gave slews at about the
+extracted ones (median ratio 0.94 on held nets over 200 ps). And the flow's
+extraction reads up to 1.8 times less slew than sign-off's on the last 23
+pins' nets, so the ECO's slew margin of 5% does not cover them.
