@@ -12,13 +12,12 @@ and VSS, which it takes from M9 straps. Chip integration places and connects
 only ``rhodonite_trm``. The partition's views are handed over as well,
 because the top's netlist and parasitics stop at the partition pins.
 
-The figures below come from the last routed layouts: the top of run
-``trm-route-11`` and the partition of run ``bank-route-7``. The release run
-``release-1.0`` rebuilt both from a clean checkout, and its top layout, its
-netlist and every hand-off view came out byte for byte equal to these, so the
-sign-off figures below are those of ``release-1.0``. The partition is signed
-off. The top is not (see "What is open"), so every figure of the top can
-still change.
+The figures below come from the release 1.1 run ``release-1.1``, which
+built both levels from a clean checkout of commit ``feed32a``: the top of
+run ``trm-route-17`` and the partition of run ``bank-route-8``, both
+rebuilt there byte for byte, with the hand-off views that ``make views``
+wrote in the same clone. The partition is signed off. The top is not (see
+"What is open"), so every figure of the top can still change.
 
 Outline
 -------
@@ -65,7 +64,9 @@ groups. Within a cluster group the order is ``req_valid``, ``req_ready``,
 ``req_opcode``, ``req_operand``, ``req_tag``, ``req_data``, ``rsp_valid``,
 ``rsp_status``, ``rsp_tag``, ``rsp_data``, and the bits of a bus follow one
 another from bit 0 eastwards. The document "Top floorplan", section "Pins",
-gives the rule. The positions are those of the abstract of ``trm-route-11``.
+gives the rule. The positions are those of the abstract of ``trm-route-11``;
+in that of ``release-1.1`` ``clk`` and ``cluster0_req_data[0]`` stand at the
+same places, and the other signal pins were not compared.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +149,11 @@ positions below are read from the abstract of ``trm-route-11``.
    * - channel above pair n (n = 1 to 3)
      - 254.880 + 190.08(n - 1)
 
+In the abstract of ``release-1.1`` the VDD and VSS shapes were counted
+again: 35 M9 straps of each net at the same centres, 92 M8 shapes of each,
+254 M1 and 254 M2 rail ends of VDD, and 256 M1 and 256 M2 rail ends of VSS
+(262 each in ``trm-route-11``'s). The M8 row lines were not read again.
+
 The rail ends belong to cell rows that reach the edge and are not meant for
 connection.
 
@@ -169,20 +175,21 @@ comes on top.
      - run
    * - ``trm_bank``
      - 1.0%
-     - 0.91% on VSS, 0.48% on VDD
-     - ``bank-route-7`` sign-off
+     - 0.56% on VSS, 0.41% on VDD
+     - ``release-1.1`` sign-off (``bank-route-8``)
    * - ``rhodonite_trm``, partitions drawing their own power
      - 1.9%
-     - 0.71% on VDD (4.95 mV), 0.72% on VSS (5.01 mV), both at
-       ``clkbuf_leaf_5_clk`` in the mid station's part of the spine
-     - ``release-1.0`` sign-off
+     - 0.89% on VDD (6.21 mV at ``_48092_``), 0.87% on VSS (6.08 mV at
+       ``spine_launch8820``), both in the spine by channel 1, where the
+       near station and the merge stand
+     - ``release-1.1`` sign-off
    * - sum
      - under 3%
-     - 1.63% on VSS
+     - 1.43% on VSS, 1.30% on VDD
      -
 
-The block draws 233.5 mW at TT on the workload's activity, of which each
-partition takes 24.28 mW (``release-1.0`` and ``bank-route-7`` sign-off). The
+The block draws 228.5 mW at TT on the workload's activity, of which each
+partition takes 24.31 mW (``release-1.1`` sign-off of both levels). The
 SRAMs count with 2.5 mW per 256x128 macro and 1 mW per 256x32 macro, the
 specification's figures, so power and drop are estimates.
 
@@ -205,26 +212,26 @@ clock tree path of ``clk``.
      - FF
      - run
    * - mean arrival at the 2,715 port registers (ps)
-     - 801.3
-     - 608.0
-     - 497.4
-     - ``release-1.0`` sign-off, func
+     - 752.6
+     - 569.3
+     - 464.8
+     - ``release-1.1`` sign-off, func
    * - largest offset of a port register from that mean (ps, bound 50)
-     - 14.6
-     - 9.8
-     - 8.8
-     - ``release-1.0`` sign-off, func
-   * - clock tree path in the timing model, min and max, rising, at 0 ps
-       input transition (ps)
-     - 660.1, 837.8
-     - 495.6, 644.3
-     - 401.4, 531.5
-     - model written from ``trm-route-11``
+     - 18.4
+     - 11.3
+     - 7.5
+     - ``release-1.1`` sign-off, func
+   * - clock tree path in the timing model, min and max, rising, at the
+       table's smallest input transition (ps)
+     - 620.1, 793.5
+     - 465.2, 600.4
+     - 377.5, 489.7
+     - model of ``release-1.1``
    * - clock tree path of ``trm_bank``, min and max (ps)
-     - 236.4, 375.2
-     - 170.6, 277.5
-     - 133.5, 221.5
-     - ``bank-route-7`` views
+     - 239.5, 377.4
+     - 172.2, 277.1
+     - 134.5, 220.1
+     - ``release-1.1`` views (``bank-route-8``)
 
 The model's minimum carries the 5% early derate of the constraints, so it
 lies below the mean arrival of the registers.
@@ -277,9 +284,10 @@ hold the block's own paths only and the engine adds its real drivers. It
 knows nothing of the shift mode. Note that the model keeps arcs to
 ``scan_out``, which the functional constraints cut, because the writer drops
 exceptions given with ``-to``. At SS, for example, the model gives
-``cluster0_req_valid`` a setup time of -342 ps and a hold time of 659 ps
-against ``clk`` (at 0 ps transition, model written from ``trm-route-11``),
-because the port registers see the edge about 800 ps after the pin does.
+``cluster0_req_valid`` a setup time of -264 ps and a hold time of 604 ps
+against ``clk`` (at the smallest transitions of its table, model of
+``release-1.1``), because the port registers see the edge about 750 ps after
+the pin does.
 
 Reset
 -----
@@ -319,7 +327,9 @@ kit's scan flop has only an inverted output, so a chain inverts at every
 flop, and the table gives whether a whole chain inverts. The lengths were
 traced with ``scripts/scan_chains.py`` on the netlists that ``make views``
 copied from ``trm-route-11`` and ``bank-route-7``, and the scan shift check
-passed a walking one through every chain on the same netlists.
+passed a walking one through every chain on the same netlists. The scan
+shift check of ``release-1.1`` traced the same lengths and inversions on its
+final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -423,38 +433,31 @@ corners hold the same wires. Only node numbering and the last digit of a few
 values differ with the libraries loaded. The written constraints name the
 reference register that the slow corner gives. Sign-off finds it for each
 corner, and at SS (``release-1.0``) it chose another register, whose arrival
-in the views' session lies 0.2 ps from that of the written one. From
-``trm-route-11`` and ``bank-route-7``, ``make views`` took 49 s on six
-threads.
+in the views' session lies 0.2 ps from that of the written one; that was not
+compared again for ``release-1.1``. In ``release-1.1`` ``make views`` took
+31 s.
 
 What is open
 ------------
 
-Release 1.1 rearranges the spine inside the block (flipped pairs 2 to 4,
-the return station of pairs 1 and 2 and the return merge in channel 1) and
-re-closes the partition under new port budgets. Its best routed top
-(``trm-route-16``) has been signed off on slack and electrical only, and
-slew is still open there (524 pins over at SS). The views, clock entry
-figures, static-drop shares and model figures of this document still come
-from the release 1.0 layout (``trm-route-11``), except the partition's
-placement and port budgets above. The block's outline, pins and ports do
-not change with it.
+The top is not signed off. The sign-off of ``release-1.1`` passes every
+check but one: slew on the spine's repeater nets, with 380 pins over at SS
+(worst 0.462 ns against 0.320 ns), where release 1.0 had 3,635. The timing
+ECO at the head of main took that to 23 pins on the same detailed route
+(``trm-route-19``, sign-off on slack and electrical only), and a layout
+from it has had neither a whole sign-off nor a clean ``make signoff``. Its
+figures would replace this document's once it has. The block's outline,
+pins and ports do not change with it.
 
-The sign-off of ``release-1.0``, on the layout of ``trm-route-11``, still
-fails on slew on the spine buses, with 3,635 pins over the limit at SS (the
-worst at 0.876 ns against 0.32 ns). Its record check failed as well, because
-the recorded sign-off figures (``runs/signoff.csv``) lacked ``synth_cells``. Setup, hold, static drop,
-clock-pin slew, size, LVS, equivalence and gate simulation passed, and DRC
-found no judged marker in the 316 of 1,577 windows that the deck sampled.
-The release's ``make signoff`` stopped at the top's sign-off, so its last
-step, the project's own checks, was run on its own in the same clone. Scan
-shift, the four-state reset, the Vt share, the read latency on the final
-netlists, flat timing (func setup +12.2 ps at SS, hold +10.5 ps at FF) and
-the clock arrival check (-28.9 to +39.7 ps at SS against 50 ps) all pass.
+The project's checks on ``release-1.1`` pass: scan shift, the four-state
+reset, the Vt share, the read latency on the final netlists, flat timing
+(func setup +32.4 ps at SS, hold +11.0 ps at FF) and the clock arrival
+check (-16.3 to +46.1 ps at SS against 50 ps).
 
-For the hand-off itself, the LEF files were read back by OpenROAD, the
+For release 1.0's hand-off, the LEF files were read back by OpenROAD, the
 Liberty files by OpenSTA, and the written constraints read back onto the
-netlists of both levels without an error. The timing model was not compared
+netlists of both levels without an error; the views of ``release-1.1`` were
+written by the same ``make views`` and were not read back. The timing model was not compared
 with the flat timing of the block, no engine-level timing run has used it,
 and no model exists for the shift mode. The GDS files are the ones that
 sign-off judged and were not checked again.

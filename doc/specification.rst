@@ -1061,6 +1061,11 @@ over pair 1, where the return lanes of pairs 1 and 2 and the mid station's
 four port lanes all ran to the south end. The near return station moved from
 the south end into channel 1 and the return merge was added there, as the
 spine stations section describes. The pipeline, the eight-cycle latency of
-every bank, the top's ports and the partition's RTL did not change. The RTL
-is frozen again at the commit that closes release 1.1, which this section
-names once it is made.
+every bank, the top's ports and the partition's RTL did not change.
+
+The RTL of both levels is frozen again for release 1.1 at commit
+``486039f``, its last RTL change; this is declared at the commit that
+closes release 1.1's run. The partition of ``bank-route-8`` and the tops of
+``trm-route-15`` and later, ``release-1.1`` among them, were built from it.
+An RTL change from here on again needs a reason from a report, a review
+finding or a failing test, written in its commit.

@@ -14,7 +14,8 @@ the channel between pairs 2 and 3.
 .. figure:: images/top_placement.png
    :width: 30%
 
-   The placed top of run ``trm-route-16`` (release 1.1). The partitions
+   The placed top of runs ``trm-route-16`` and ``-17`` (release 1.1), whose
+   placements are the same. The partitions
    are the light blocks and the top's cells are grey: the south end, the
    near station and return merge in the spine around channel 1, the mid
    station in the spine around channel 2, the columns of repeaters in the
@@ -1188,8 +1189,8 @@ channels along the buses, so the rest stays open.
 .. figure:: images/top_routed.png
    :width: 30%
 
-   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-16``
-   (release 1.1), before the ECO and fill. The buses' M7 covers the
+   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-17``
+   (the layout of ``release-1.1``), before the ECO and fill. The buses' M7 covers the
    partitions from the south end to pair 3 and narrows over pair 4.
 
 Scan

@@ -13,60 +13,71 @@ along a central spine.
 <img src="doc/images/top_routed.png" width="120" alt="Routed top, M6 and M7">
 
 M6 (blue) and M7 (pink) of the routed top of release 1.1 (run
-`trm-route-16`), 188.6 x 820.8 um, pair 1 at the bottom above the south
-end.
+`trm-route-17`, the layout of `release-1.1`, before its timing ECO),
+188.6 x 820.8 um, pair 1 at the bottom above the south end.
 
-## Release 1.1 in progress
+## Release 1.1 (run `release-1.1`, commit `feed32a`)
 
-Release 1.1 rearranges the spine so that the top can close slew. Its RTL,
-floorplan, spine budget, design review and partition are in place, and its
-top is routed to GDS with no router marker (run `trm-route-16`, commit
-`a7bb20d`, `runs/top_route_15.rst`). The top is **not signed off**: slew on
-the spine is still open, with 524 pins over at SS (worst 0.503 ns against
-0.320 ns), where release 1.0 had 3,635. Only the sign-off's slack and
-electrical checks and the project's scan, Vt, latency, flat-timing and
-clock-arrival checks have run on it; the whole `make signoff` of release
-1.1 has not.
+Release 1.1 rearranges the spine so that the top can close slew. One
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of `feed32a`
+beside the locked limits (run `release-1.1`, `runs/release_1_1.rst`, 3 h 2
+min on a machine shared with other runs) built both levels from RTL to GDS,
+signed each off, ran the project's checks, and then the partition's
+sign-off with the release bars and `make views` in the same clone:
+
+- The partition `trm_bank` (`bank-route-8`) is signed off: SIGNOFF PASS
+  with 28 checks passed, the lock check among them
+  (`runs/release_1_1_bank.txt`), and SIGNOFF PASS with the release bars
+  (`runs/release_1_1_bank_release.txt`).
+- The top `rhodonite_trm` (`trm-route-17`) is **not signed off**: SIGNOFF
+  OPEN, with 28 checks passed, the lock check among them, and one open,
+  slew on the spine's repeater nets: 380 pins over at SS, worst 0.462 ns
+  against 0.320 ns (`runs/release_1_1_trm.txt`), where release 1.0 had
+  3,635 and `trm-route-16` 524. It stands in `signoff/pending`. The top was
+  not run with the release bars, which admit no open item.
+- Flat timing (func setup +32.4 ps at SS, hold +11.0 ps at FF), the
+  clock-arrival check, scan shift, four-state reset, Vt share and the
+  final-netlist latency check pass (`runs/release_1_1_checks.txt`).
+  `make signoff` ended with `signoff: failed: trm-verdict`, its only failed
+  part.
+- `make views` wrote the hand-off views; the document "Integration notes"
+  gives their figures.
+
+After the release run, the head of main frees the spine's held repeater
+nets that are still over 300 ps and then 250 ps on the extracted wires for
+the timing ECO's routed repair (commit `f477ed7`). On `release-1.1`'s
+detailed route this left no pin over a limit in the flow's own report and
+23 at SS in sign-off on slack and electrical (worst 0.401 ns), with setup
++19.4 ps and hold +11.7 ps (run `trm-route-19`,
+`runs/top_signoff_route_19.txt`). That layout has had no whole sign-off and
+no clean `make signoff`; the release figures are `release-1.1`'s.
+
+A rebuild of `trm-route-16`'s commit on a new machine (run `closure-2`,
+`runs/closure_2.rst`) came out byte for byte equal to the earlier runs at
+both levels, so the top now rebuilds on another machine.
 
 - RTL (commit `486039f`, a change after the freeze at `778e15b` for the
-  release run's slew report): the return station of pairs 1 and 2 stands in
-  channel 1 (`u_near_return_station`), and a kept `trm_return_merge` ORs
-  both stations' port lanes there after their registers. The top's and the
-  partition's function checks pass with release 1.0's figures (mutants 29 of
-  30 at the top, the merge's mutants killed; coverage 99.8% and 99.3%;
+  release run's slew report; frozen again for release 1.1 at `486039f`):
+  the return station of pairs 1 and 2 stands in channel 1
+  (`u_near_return_station`), and a kept `trm_return_merge` ORs both
+  stations' port lanes there after their registers. The top's and the
+  partition's function checks pass with release 1.0's figures (mutants 29
+  of 30 at the top, the merge's mutants killed; coverage 99.8% and 99.3%;
   latency 8 cycles at every pair).
 - Spine budget (`make spine-budget`, document "Top floorplan", Spine
   budget), checked first against the release layout (93% of its slew
-  misses predicted), and partition port budgets derived from it (710 ps
-  before a partition input pin, 650 ps after an output pin).
+  misses predicted), with the review's S23 corrections, and partition port
+  budgets derived from it (710 ps before a partition input pin, 650 ps
+  after an output pin).
 - Design review of the change (document "Design review", S6 to S24): four
   serious findings of a fresh review, S12 to S15.
-- The partition, re-closed under the new budgets (`bank-route-8`,
-  `runs/bank_route_8.rst`), is signed off: SIGNOFF PASS, setup +20.0 ps at
-  SS, hold +11.0 ps at FF.
 - Top floorplan: pairs 2 to 4 flipped north-south and moved 24 nm so that
   their pins stay on the top's tracks (the floorplan check in CI holds
   every partition pin on a track), the near station fenced in channel 1.
-- Top layout attempts (`runs/top_place_25.rst` to `top_place_40.rst`,
-  `runs/top_route_12.rst`): the spine budget's repeaters cut the slew
-  misses at global route from 2,642 to 139, but the first detailed route
-  gave up with 235,760 markers in the spine and channel 1. With the spine's
-  M7 reserved again, the read lanes over the partitions and repair for
-  limits only, the top routes with no marker.
-- `trm-route-16`: setup +32.4 ps at SS and hold +9.9 ps at FF in both
-  modes at every corner, 524 slew pins over at SS
-  (`runs/top_signoff_route_16.txt`); scan shift, Vt share (SLVT 6.08%) and
-  a read latency of 8 cycles at every pair on its final netlist
-  (`runs/checks_trm_route_16.txt`). Flat timing across both levels passes
-  (func setup +31.7 ps at SS, hold +11.0 ps at FF), with every partition's
-  boundary met in all eight placements and both orientations under one set
-  of partition constraints, and the clock-arrival check passes (-14.7 to
-  +36.2 ps at SS against 50 ps) (`runs/flat_timing_trm_route_16.txt`).
-- The top's routing stages no longer stop at a wall-clock limit, which
-  had given another machine another layout (`runs/top_repeat_1.rst`); a
-  rebuild on a second machine with this fix has not been tried.
-- `make signoff` runs every part even when a level's sign-off fails, and
-  fails at its end if any part failed or a level is not SIGNOFF PASS.
+- Top layout attempts on the new arrangement: `runs/top_place_25.rst` to
+  `top_place_40.rst`, `runs/top_route_12.rst`, `runs/top_route_15.rst`
+  (`trm-route-14` to `-16`) and `runs/top_route_17.rst` (`trm-place-46` to
+  `-50`, `trm-route-17` to `-19`).
 
 ## State of release 1.0's layout (run `closure-1`, commit `b09e134`)
 
@@ -111,37 +122,36 @@ views (`make views`).
 
 ## Targets and results
 
-The RTL was frozen at commit `778e15b` for release 1.0 and changed at
-`486039f` for release 1.1 (specification, section "RTL freeze"). Every
-figure below comes from `closure-1` (commit `b09e134`), whose layouts equal
-those of `release-1.0` (commit `1b3489c`) byte for byte, unless the row
-names another run. The partition at the head of main is `bank-route-8`
-(commit `41d77a7`), built under release 1.1's port budgets; its rows give
-both. Release 1.1's best routed top is `trm-route-16` (commit `a7bb20d`),
-signed off on slack and electrical only; rows that name it give its
-figures beside release 1.0's. The SRAM views are typical-only, so figures of paths through
-the SRAMs are estimates.
+The RTL was frozen at commit `778e15b` for release 1.0, changed at
+`486039f` for release 1.1 and frozen again there (specification, section
+"RTL freeze"). Every figure below comes from `release-1.1` (commit
+`feed32a`: partition `bank-route-8`, top `trm-route-17`) unless the row
+names another run; release 1.0's figures (`closure-1`, commit `b09e134`,
+layouts equal to `release-1.0`'s) follow in brackets where they differ, and
+`trm-route-19` (commit `f477ed7`, sign-off on slack and electrical only)
+where it has one. The SRAM views are typical-only, so figures of paths
+through the SRAMs are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency` in both sign-offs; `check-latency-top` |
 | sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload` |
 | allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1` |
-| `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,914 cells synthesized) | partition sign-off, size |
-| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +119.7 ps, hold +10.5 ps, extracted (500 ps port budgets); `bank-route-8`: setup +20.0 ps, hold +11.0 ps (710 and 650 ps budgets) | partition sign-off |
-| partition utilization at start | 52% | 53.3% placed (`bank-route-7`), 56.1% routed; `bank-route-8` 53% and 56% | `bank-route-7`, `bank-route-8` |
-| partition static IR drop | 1.0% share of 3% | 0.91%; `bank-route-8` 0.56% | partition sign-off |
-| top setup and hold, routed | met at SS and FF, both modes | setup +8.1 ps at SS, hold +12.2 ps at FF (func); shift +4.83 ns and +12.2 ps; `trm-route-16`: +32.4 ps and +9.9 ps, shift +5.42 ns and +9.9 ps | top sign-off; `trm-route-16` slack |
-| top static IR drop | 1.9% share of 3% | 0.72% worst rail, with each partition at 24.28 mW (233.5 mW in all) | top sign-off |
-| top slew limits | Liberty's | **open**: 3,635 pins over at SS, all on spine buses, worst 0.876 ns against 0.320 ns; `trm-route-16`: 524 pins, worst 0.503 ns | top sign-off; `trm-route-16` electrical |
-| top clock-pin slew at TT | 60 ps | 30.1 ps | top sign-off, clocks |
-| DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn; partition: 36 of 171) | both sign-offs |
-| flat timing across both levels | met | met in every mode: setup +12.2 ps at SS, hold +10.5 ps at FF (func); shift +6.37 ns and +13.6 ps; `trm-route-16` with `bank-route-8`: +31.7 ps and +11.0 ps, shift +6.29 ns and +11.0 ps | `make flat-timing` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -28.9 to +39.7 ps at SS, -18.3 to +28.1 ps at FF; `trm-route-16`: -14.7 to +36.2 ps and -13.6 to +12.0 ps | `make clock-check` |
+| `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,160 cells synthesized; [14,914]) | partition sign-off, size |
+| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +20.0 ps, hold +11.0 ps at FF, extracted, under 710 and 650 ps port budgets ([+119.7 ps, +10.5 ps under 500 ps budgets]) | partition sign-off |
+| partition utilization at start | 52% | 53% placed, 55.5% routed ([53.3%, 56.1%]) | `bank-route-8` ([`bank-route-7`]) |
+| partition static IR drop | 1.0% share of 3% | 0.56% ([0.91%]) | partition sign-off |
+| top setup and hold, routed | met at SS and FF, both modes | setup +20.3 ps at SS, hold +11.7 ps at FF (func); shift +5.48 ns and +11.7 ps ([+8.1 ps, +12.2 ps]); `trm-route-19`: +19.4 ps and +11.7 ps | top sign-off |
+| top static IR drop | 1.9% share of 3% | 0.89% worst rail, with each partition at 24.31 mW (228.5 mW in all) ([0.72%]) | top sign-off |
+| top slew limits | Liberty's | **open**: 380 pins over at SS, all on the spine's repeater nets, worst 0.462 ns against 0.320 ns ([3,635, 0.876 ns]); `trm-route-19`: 23 pins, worst 0.401 ns | top sign-off; `trm-route-19` electrical |
+| top clock-pin slew at TT | 60 ps | 27.6 ps ([30.1 ps]) | top sign-off, clocks |
+| DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn) | both sign-offs |
+| flat timing across both levels | met | met in every mode: setup +32.4 ps at SS, hold +11.0 ps at FF (func); shift +6.34 ns and +11.0 ps ([+12.2 ps, +10.5 ps]) | `make flat-timing` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -16.3 to +46.1 ps at SS, -14.6 to +20.1 ps at FF ([-28.9 to +39.7 ps at SS]) | `make clock-check` |
 | scan shift | every chain | 20 chains, 50,301 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
-| SLVT share | at most 35% of cells | partition 0.52% (2.88% placed), top 9.01%; `bank-route-8` 1.52%, `trm-route-16` 6.08% | `check-vt-bank`, `check-vt-top` on the final DEFs |
-| channels and spine | at most 10 um | spine 9.99 um, channels 8.64 um (8.616 um under the flipped pairs of release 1.1) | floorplan check in CI |
+| SLVT share | at most 35% of cells | partition 1.52%, top 1.51% ([0.52%, 9.01%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
+| channels and spine | at most 10 um | spine 9.99 um, channels 8.616 um under the flipped pairs (8.64 um in release 1.0) | floorplan check in CI |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
 | coverage | 90% of lines and branches | top 99.8% and 99.3%, partition 100% | both sign-offs |
 
@@ -149,54 +159,49 @@ the SRAMs are estimates.
 
 Closed:
 
-- The partition is signed off, with the release bars
-  (`runs/release_1_0_bank.txt`).
-- Setup and hold at the top, in both modes at every corner, on the release
-  layout. The south band of spine repeaters (document "Top floorplan",
-  South band) took the buses between the south end and pair 1 down to a
-  pair pitch, which closed the last setup miss of `trm-route-10` (-5.6 ps)
-  and cut the slew misses from 5,271 to 3,635.
-- Static drop at the top (0.72% against 1.9%) on the grid of M8 rows
-  through every partition's middle and ends and M9 at every strap pitch.
-- DRC of the top on the final layout, with the supply stacks' M6.W.2 and
-  V7.M7.EN.1 markers of the old grid gone.
-- Clock-pin slew (30.1 ps at TT against 60 ps) and the clock arrival at the
-  partitions with the new clock tree.
+- The partition is signed off, with the release bars, under release 1.1's
+  port budgets (`runs/release_1_1_bank.txt`,
+  `runs/release_1_1_bank_release.txt`). Its budgets come from the top's
+  spine budget (710 ps before an input pin, 650 ps after an output pin);
+  release 1.0's 500 ps each way had let the top's return lane take 661 to
+  691 ps.
+- At the top, on `release-1.1`: setup and hold in both modes at every
+  corner, static drop (0.89% against 1.9%), DRC, LVS, clocks (clock-pin
+  slew 27.6 ps at TT against 60 ps, port registers within 18.4 ps of their
+  mean against 50 ps), equivalence, gate simulation, mutants, coverage, the
+  record of figures and the lock check; every check but slew.
 - The project's own checks on the release layouts: scan shift, four-state
   reset, Vt share, final-netlist latency, flat timing and clock arrival
-  (`runs/release_1_0_checks.txt`, and again in `closure-1`).
-- One `make signoff` from a clean checkout runs to its end: `closure-1`
-  passed the top's record check, which the release run had failed, and
-  ran the project's checks as its last step.
-- The routing stages of both levels stop on router markers (the first
-  detailed route on more than 200, which the timing ECO routes first; the
-  ECO and later stages on any), and the partition's constraints switch the
-  driving cell off only under their own variable, so a `BANK_VIEWS` on the
-  make command line no longer changes the partition.
-- The partition's port budgets come from the top's spine budget (710 ps
-  before an input pin, 650 ps after an output pin), and the partition is
-  signed off under them (`bank-route-8`). Release 1.0's budgets of 500 ps
-  each way had let the top's return lane take 661 to 691 ps.
-- The top's routing stages set no wall-clock limit, which had made the top
-  differ on a slower machine (`runs/top_repeat_1.rst`); `make signoff` runs
-  every part and fails at its end if one failed.
-- The hand-off views build from a clean checkout (`make views` in the
-  release run), and the document "Integration notes" gives their use.
+  (`runs/release_1_1_checks.txt`).
+- One `make signoff` from a clean checkout builds both levels, runs every
+  part even when a level's sign-off fails, and fails at its end if any part
+  failed or a level is not SIGNOFF PASS.
+- The top rebuilds byte for byte on another machine (`closure-2`,
+  `runs/closure_2.rst`), since its routing stages set no wall-clock limit
+  (`runs/top_repeat_1.rst`).
+- The routing stages of both levels stop on router markers, and the
+  partition's constraints switch the driving cell off only under their own
+  variable.
+- The hand-off views build from a clean checkout (`make views` in
+  `release-1.1`), and the document "Integration notes" gives their use and
+  release 1.1's clock entry, drop shares and port budgets.
 
 Open:
 
-- Slew on the spine buses: 3,635 pins over at SS (worst 0.876 ns against
-  0.320 ns), every one on a spine bus segment of more than about 220 um of
-  routed wire, a third of it M6 hops between the buses' M7 tracks and the
-  partition pins at the spine, whose own tracks are full. Three attempts
-  are recorded. A wire plan with repeaters in the spine reached 1,533 on
-  global routes, but did not route (`runs/top_spine_plan.rst`). The south
-  band routed clean and is kept. Columns ordered by partition pins, and
-  partition launches raised into the channel above, were worse at global
-  route (`runs/top_spine_band.rst`). What remains needs fewer or narrower
-  spine buses, which the RTL decides, or repeater sites over the
-  partitions. The item stands in `signoff/pending`, so the top is not
-  signed off.
+- Slew on the spine's repeater nets at the top: 380 pins over at SS in
+  `release-1.1` (worst 0.462 ns against 0.320 ns), every one on a net that
+  the flow holds so that repair does not cut the spine buses; 178 of them on
+  the segments at pair 2's height between the mid station and the merge in
+  channel 1. It stands in `signoff/pending`, so the top is not signed off.
+  The timing ECO at the head of main (`f477ed7`) frees the still-slow held
+  nets for the routed repair and leaves 23 pins over at SS on the same
+  detailed route (`trm-route-19`), with setup and hold met; on those nets
+  the flow's extraction reads up to 1.8 times less slew than sign-off's,
+  so its 5% slew margin does not cover them. That layout has had neither a
+  whole sign-off nor a clean `make signoff` (`runs/top_route_17.rst`).
+- The flow's slew and setup estimates on the global routes do not predict
+  the extracted ones on the spine's held nets (46 against 332 pins in
+  `trm-route-17`), so the spine's global-route stage can't be judged there.
 - Timing paths through the SRAMs rest on the kit's typical-only SRAM views
   and are estimates.
 - A surviving mutant at the top inverts the clock of the first
@@ -214,25 +219,21 @@ Open:
   the record table with SRAM 0 clocked on the falling edge and passes only
   when the bench reports wrong entries (264 in that run). Sign-off's figure
   does not count this bench.
-- Slew on release 1.1's best routed top (`trm-route-16`): 524 pins over
-  at SS, on segments of about 200 um through the crossing of the spine and
-  channel 1 (the mid station's lanes into the merge, the merged lanes, pin
-  repeater inputs) and light pins on channel-to-channel segments. It stands
-  in `signoff/pending`.
-- `trm-route-15`, the flow one commit earlier, missed hold by 3.9 ps at FF
-  on one port input, which the flow's own timing put at +9.7 ps; the
-  disagreement was not looked into.
-- The spine budget's figures that the review found wrong (S23) are not yet
-  corrected, and its delay model is checked against the release layout
-  only through that layout's slacks.
-- Release 1.1's `make signoff`, the top's release bars, `make views` and
-  the integration notes' clock entry and drop shares have not been done.
-  The spine pin order is regenerated from `bank-route-8`'s abstract, whose
-  pins equal `bank-route-7`'s.
-- The top's own logic is 64,581 placed cells (33,967 synthesized): about
+- `trm-route-15` missed hold by 3.9 ps at FF on one port input, which the
+  flow's own timing put at +9.7 ps; the disagreement was not looked into.
+- The spine budget's delay model is checked against the release 1.0 layout
+  only through that layout's slacks. With the partition views of
+  `bank-route-8` its return-lane runs read -136 and -193 ps, because it
+  reads 869 ps of clock-to-output where `bank-route-7`'s views give 611 ps;
+  this was not explained, and the budget in the document "Top floorplan"
+  was made with `bank-route-7`'s views.
+- The final stage's per-corner lines ("corner SS worst slack max 975.2")
+  print the first path that the timer returns, not the worst; sign-off's
+  figures are the ones to read.
+- The top's own logic is 53,846 placed cells (35,644 synthesized): about
   10,000 registers of the stations, port fronts and output registers,
-  about 4,300 inverters behind the scan flops' inverted output, and the
-  spine and repair buffers.
+  inverters behind the scan flops' inverted output, and the spine and
+  repair buffers.
 
 Runs of the top, in order (the run table is `runs/runs_top.csv`):
 
@@ -261,6 +262,13 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
   `top_place_40.rst`, `runs/top_route_12.rst`).
 - `trm-route-15` and `-16`: release 1.1's top routed to GDS
   (`runs/top_route_15.rst`).
+- `closure-2`: `make signoff` of `trm-route-16`'s flow from a clean clone
+  on a new machine, byte for byte the same layouts (`runs/closure_2.rst`).
+- `trm-place-46` to `-50`, `trm-route-17` to `-19`: the spine repeaters
+  sized and the slow held nets buffered at global route, then freed in the
+  timing ECO (`runs/top_route_17.rst`).
+- `release-1.1`: `make signoff` from a clean clone of `feed32a`, the
+  partition's release bars and `make views` (`runs/release_1_1.rst`).
 
 ## Layout of the repository
 
