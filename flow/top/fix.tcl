@@ -47,6 +47,180 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use $delay_cell
 
+# Slew on OpenRCX's parasitics
+# From here the timer reads the parasitics of OpenRCX (rcx.tcl), which read long straight runs slower than the
+# layout tool's extraction, as sign-off does. On trm-route-19 sign-off found 23 pins over the slew limit at SS
+# that the earlier stages, on their own extraction, did not see, of three kinds:
+# - spine nets whose single long run OpenRCX reads up to 1.33 times slower (spine_repeater9786/A: 279.8 ps
+#   against 372.5 ps); their loads over the threshold below get a repeater;
+# - the partitions' bank_id pins, tied to constants: one tie cell of each value fed all eight partitions through
+#   a buffer tree that crossed the die (372.0 ps at u_bank3/bank_id[1]). The timer gives constant nets no slew, so
+#   no repair saw them; the tree's buffers are removed, and each pin gets a tie cell of its own beside it;
+# - the buffer tree of scan_en (329.9 ps at load_slew10348/A), which both modes hold constant by case analysis;
+#   the case analysis of the scan ports is lifted for the repair and set again, as the functional constraints have
+#   it, after it.
+# The threshold keeps 20 ps of the 320 ps limit in hand, for the nets that the router touches again.
+read_spef $::env(RCX_SPEF)
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_rcx_before.rpt
+
+proc tie_tree_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [get_property [lindex [get_lib_cells -of_objects [get_cells [$inst getName]]] 0] is_buffer]} {
+            lappend found $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[tie_tree_buffers [$out getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+set tie_buffers {}
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend tie_nets [[$iterm getNet] getName]
+            lappend tie_buffers {*}[tie_tree_buffers [$iterm getNet]]
+        }
+    }
+}
+puts "fix: [llength $tie_buffers] buffers on the nets of [llength $tie_nets] tie cells removed"
+# remove_buffers with no instance would remove every buffer of the design
+if {[llength $tie_buffers]} {
+    remove_buffers [get_cells [lmap inst $tie_buffers { $inst getName }]]
+}
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+# The layout tool's tie repair leaves partition pins on their shared tie, so each pin gets its own tie cell here,
+# at the pin; the legaliser moves it out of the partition to the nearest free site.
+set ties_added 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} continue
+            set name "tie_[[$load getInst] getName]_[[$load getMTerm] getName]"
+            regsub -all {[][]} $name _ name
+            set tie [odb::dbInst_create $block $master $name]
+            set box [$load getBBox]
+            $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $tie setPlacementStatus PLACED
+            set tied [odb::dbNet_create $block $name]
+            $load disconnect
+            $load connect $tied
+            foreach out [$tie getITerms] {
+                if {[$out isOutputSignal]} { $out connect $tied }
+            }
+            incr ties_added
+        }
+    }
+}
+# Tie cells left with no load go
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            puts "fix: tie cell [$inst getName] left with no load removed"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            break
+        }
+    }
+}
+puts "fix: $ties_added partition pins given a tie cell of their own"
+
+# Loads over the threshold get a repeater of their driver's size halfway along the driver-to-load path, down the
+# spine first, where the longer leg runs; where a net has several such loads, one repeater drives them all, halfway
+# to their centre. repair_design, given these nets, chose small buffers and made their drivers smaller, which cost
+# 82 ps of setup after routing on trm-route-19's ECO database, and 39 ps when it had only the unheld nets. The case
+# analysis of the scan ports is lifted meanwhile, so that the timer gives scan_en's tree its slew.
+set scan_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_ports
+set split_slew 300.0
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set slow {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set slew [get_property [sta::find_pin $name] slew_max]
+            if {$slew >= $split_slew} {
+                lappend slow $iterm
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+    }
+    if {$driver eq "" || ![llength $slow]} continue
+    lassign [pin_centre $driver] xd yd
+    set xl 0.0
+    set yl 0.0
+    foreach iterm $slow {
+        lassign [pin_centre $iterm] x y
+        set xl [expr {$xl + $x / [llength $slow]}]
+        set yl [expr {$yl + $y / [llength $slow]}]
+    }
+    set half [expr {(abs($xl - $xd) + abs($yl - $yd)) / 2.0}]
+    if {abs($yl - $yd) >= $half} {
+        set x $xd
+        set y [expr {$yd + ($yl > $yd ? $half : -$half)}]
+    } else {
+        set x [expr {$xd + ($xl > $xd ? 1 : -1) * ($half - abs($yl - $yd))}]
+        set y $yl
+    }
+    # A driver that is no buffer gives the strongest size that the spine's repeaters use
+    set master [[[$driver getInst] getMaster] getName]
+    if {![get_property [lindex [get_lib_cells $master] 0] is_buffer]} { set master BUFx12f_ASAP7_75t_R }
+    # Held nets and load cells keep their place and size; only the net in front of the loads changes
+    set held [$net isDoNotTouch]
+    if {$held} { unset_dont_touch [sta::find_net [$net getName]] }
+    set held_cells {}
+    set held_names [lmap iterm $slow { if {![[$iterm getInst] isDoNotTouch]} continue; [$iterm getInst] getName }]
+    if {[llength $held_names]} {
+        set held_cells [get_cells $held_names]
+        unset_dont_touch $held_cells
+    }
+    set load_names [lmap iterm $slow { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    set repeater [insert_buffer -buffer_cell $master -load_pins $load_names \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_split -net_name slew_split]
+    if {[llength $held_cells]} { set_dont_touch $held_cells }
+    if {[catch {get_full_name $repeater} repeater_name]} { set repeater_name [$repeater getName] }
+    if {$held} {
+        foreach iterm [[$block findInst $repeater_name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { set_dont_touch [sta::find_net [[$iterm getNet] getName]] }
+        }
+    }
+    incr split
+    puts [format "fix: %s and %d more load(s) at up to %.1f ps: %s put halfway, at (%.1f, %.1f)" [lindex $load_names 0] \
+        [expr {[llength $load_names] - 1}] $worst $master [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+puts "fix: $split nets split by a repeater"
+set_case_analysis 0 $scan_ports
+
 # Setup: sizing alone, so that no net is cut and rerouted far
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 

@@ -185,12 +185,16 @@ $(TOP_BUILD)/eco/rhodonite_trm.odb: $(TOP_BUILD)/eco/inputs.sum
 
 top-eco: $(TOP_BUILD)/eco/rhodonite_trm.odb
 
-# Last violations: sizing and delay cells on the few endpoints under the margins
-$(TOP_BUILD)/fix/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/fix.tcl FORCE
+# Last violations: the slew limit on OpenRCX's parasitics of the ECO's wires, then sizing and delay cells on the
+# few endpoints under the margins
+$(TOP_BUILD)/fix/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/fix.tcl $(TOP_FLOW)/rcx.tcl FORCE
 	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
 
 $(TOP_BUILD)/fix/rhodonite_trm.odb: $(TOP_BUILD)/fix/inputs.sum
-	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/eco/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/fix \
+	PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(TOP_BANK_LEF) RCX_DEF=$(TOP_BUILD)/eco/rhodonite_trm.def \
+	    RCX_SPEF=$(TOP_BUILD)/fix/rcx.spef openroad -exit -no_init -threads $(THREADS) $(TOP_FLOW)/rcx.tcl \
+	    > $(TOP_BUILD)/fix/rcx.log 2>&1 || { tail -n 20 $(TOP_BUILD)/fix/rcx.log; exit 1; }
+	$(TOP_LATE_ENV) ROUTED_ODB=$(TOP_BUILD)/eco/rhodonite_trm.odb STAGE_DIR=$(TOP_BUILD)/fix RCX_SPEF=$(TOP_BUILD)/fix/rcx.spef \
 	    $(PNR_RUN) $(TOP_FLOW)/fix.tcl > $(TOP_BUILD)/fix/fix.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/fix/fix.log; exit 1; }
 	python3 scripts/route_markers.py $(TOP_BUILD)/fix/fix_drc.rpt || { rm -f $@; exit 1; }
