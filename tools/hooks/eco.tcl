@@ -1,7 +1,7 @@
 # Layout tool words for the top's timing ECO beyond those of layout.tcl
 #
-# Only the ECO stage reads this file, so that a change here reruns that stage
-# and the ones after it, not the whole back end.
+# Only the ECO and last-violation stages read this file, so that a change here
+# reruns those stages, not the whole back end.
 
 # Timing repair on a routed design, as repair_on_routes in layout.tcl, whose
 # repair of the slew and load limits also keeps the given share of each slew
@@ -13,4 +13,11 @@ proc repair_on_routes_with_slew_margin {rules setup_margin hold_margin slew_marg
         -extract_args [list -ext_model_file $rules -allow_connection_faults] \
         -design_args [list -slew_margin $slew_margin] \
         -route_args $route_options
+}
+
+# Drops the layer range that the given nets were held to, so that the router
+# may take any layer for them
+proc free_nets_of_layers {nets} {
+    if {![llength $nets]} return
+    set_net_routing -reset [lmap net $nets { sta::find_net [$net getName] }]
 }
