@@ -7,6 +7,7 @@
 
 source $::env(FLOW_DIR)/corner_views.tcl
 source $::env(PNR_HOOKS)
+source $::env(PNR_ECO_HOOKS)
 read_db $::env(ROUTED_ODB)
 set ::clock_tree_built 1
 read_mode_constraints
@@ -102,8 +103,10 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 }
-# The layout tool's tie repair leaves partition pins on their shared tie, so each pin gets its own tie cell here,
-# at the pin; the legaliser moves it out of the partition to the nearest free site.
+# The layout tool's tie repair leaves partition pins on their shared tie, so each load, a partition pin or a cell's
+# input, gets its own tie cell here, at the pin; the legaliser moves it to the nearest free site. A tie left with
+# the tree's other loads drove them all after its buffers had gone: 130 pins over the limit at SS, up to 1.893 ns
+# at the data inputs of u_control's constant answer bits (trm-route-20's second try).
 set ties_added 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -112,9 +115,8 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL"} continue
         foreach load [$net getITerms] {
-            if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} continue
-            set name "tie_[[$load getInst] getName]_[[$load getMTerm] getName]"
-            regsub -all {[][]} $name _ name
+            if {![$load isInputSignal]} continue
+            set name "tie_split_$ties_added"
             set tie [odb::dbInst_create $block $master $name]
             set box [$load getBBox]
             $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -142,154 +144,220 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "fix: $ties_added partition pins given a tie cell of their own"
+puts "fix: $ties_added tied pins given a tie cell of their own"
 
 # Loads over the threshold get a repeater of their driver's size halfway along the driver-to-load path, down the
 # spine first, where the longer leg runs; where a net has several such loads, one repeater drives them all, halfway
 # to their centre. repair_design, given these nets, chose small buffers and made their drivers smaller, which cost
 # 82 ps of setup after routing on trm-route-19's ECO database, and 39 ps when it had only the unheld nets. The case
 # analysis of the scan ports is lifted meanwhile, so that the timer gives scan_en's tree its slew.
-set scan_ports [get_ports {scan_en scan_mode}]
-unset_case_analysis $scan_ports
-set split_slew 300.0
-set dbu [$block getDbUnitsPerMicron]
-set split 0
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set driver ""
-    set slow {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            set slew [get_property [sta::find_pin $name] slew_max]
-            if {$slew >= $split_slew} {
-                lappend slow $iterm
-                set worst [expr {max($worst, $slew)}]
+proc split_slow_loads {block split_slew} {
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    set scan_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $scan_ports
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set slow {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set slew [get_property [sta::find_pin $name] slew_max]
+                if {$slew >= $split_slew} {
+                    lappend slow $iterm
+                    set worst [expr {max($worst, $slew)}]
+                }
             }
         }
+        if {$driver eq "" || ![llength $slow]} continue
+        lassign [pin_centre $driver] xd yd
+        set xl 0.0
+        set yl 0.0
+        foreach iterm $slow {
+            lassign [pin_centre $iterm] x y
+            set xl [expr {$xl + $x / [llength $slow]}]
+            set yl [expr {$yl + $y / [llength $slow]}]
+        }
+        set half [expr {(abs($xl - $xd) + abs($yl - $yd)) / 2.0}]
+        if {abs($yl - $yd) >= $half} {
+            set x $xd
+            set y [expr {$yd + ($yl > $yd ? $half : -$half)}]
+        } else {
+            set x [expr {$xd + ($xl > $xd ? 1 : -1) * ($half - abs($yl - $yd))}]
+            set y $yl
+        }
+        # The repeater is a BUFx12f, or the driver's own size where that is larger. In trm-route-20's third try
+        # repeaters of the driver's size left a BUFx10 driving half a spine run, and a delay cell that the timing
+        # ECO had left as a spine launch drove 25.5 fF, over its 23.0 fF limit.
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match {BUFx16f_*} $master] && ![string match {BUFx24_*} $master]} { set master BUFx12f_ASAP7_75t_R }
+        # Held nets and load cells keep their place and size; only the net in front of the loads changes
+        set held [$net isDoNotTouch]
+        if {$held} { unset_dont_touch [sta::find_net [$net getName]] }
+        set held_cells {}
+        set held_names [lmap iterm $slow { if {![[$iterm getInst] isDoNotTouch]} continue; [$iterm getInst] getName }]
+        if {[llength $held_names]} {
+            set held_cells [get_cells $held_names]
+            unset_dont_touch $held_cells
+        }
+        set load_names [lmap iterm $slow { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        set repeater [insert_buffer -buffer_cell $master -load_pins $load_names \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_split -net_name slew_split]
+        if {[llength $held_cells]} { set_dont_touch $held_cells }
+        if {[catch {get_full_name $repeater} repeater_name]} { set repeater_name [$repeater getName] }
+        # The two nets may take any layer: held to M6 and M7 as the spine's nets are, the driver's side of
+        # spine_bus9880 in the spine at 190 to 250 um found no room there and was routed as 5.8 kohm and 75 fF
+        # between pins 40 um apart, 0.568 ns at its repeater at sign-off (trm-route-20's sixth try)
+        set repeater_inst [$block findInst $repeater_name]
+        free_nets_of_layers [list $net [[$repeater_inst findITerm Y] getNet]]
+        if {$held} {
+            foreach iterm [[$block findInst $repeater_name] getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { set_dont_touch [sta::find_net [[$iterm getNet] getName]] }
+            }
+        }
+        incr split
+        puts [format "fix: %s and %d more load(s) at up to %.1f ps: %s put halfway, at (%.1f, %.1f)" [lindex $load_names 0] \
+            [expr {[llength $load_names] - 1}] $worst $master [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
-    if {$driver eq "" || ![llength $slow]} continue
-    lassign [pin_centre $driver] xd yd
-    set xl 0.0
-    set yl 0.0
-    foreach iterm $slow {
-        lassign [pin_centre $iterm] x y
-        set xl [expr {$xl + $x / [llength $slow]}]
-        set yl [expr {$yl + $y / [llength $slow]}]
+    # As the functional constraints have it
+    set_case_analysis 0 $scan_ports
+    puts "fix: $split nets split by a repeater"
+    return $split
+}
+split_slow_loads $block 300.0
+
+# Repairs on the timer's present parasitics, then only the new and resized cells move and only the nets whose pins
+# changed or moved are routed again
+proc repair_and_route {block cells_before pins_before drc_report} {
+    global setup_margin hold_margin delay_cell hold_room
+    # Setup: sizing alone, so that no net is cut and rerouted far
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+    # Hold: a delay cell on each hold path under the margin, at the pin nearest the endpoint whose own setup slack
+    # has room for it. At the endpoint itself that can be too little: in trm-route-5 the short path into
+    # u_control.u_fence.descriptor_count[2] entered an adder at a pin with 110 ps of setup slack, where the
+    # endpoint had 7.5 ps.
+    set hold_fixed 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -slack_max $hold_margin] {
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        set chosen ""
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} continue
+            set setup_path [lindex [find_timing_paths -through $pin -path_delay max] 0]
+            if {$setup_path ne "" && [get_property $setup_path slack] >= $hold_room} {
+                set chosen $pin
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            puts "fix: hold at $endpoint left, no pin on its path has $hold_room ps of setup slack"
+            continue
+        }
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $chosen] -buffer_name hold_fix -net_name hold_fix
+        incr hold_fixed
+        puts "fix: delay cell at [get_full_name $chosen] for $endpoint, hold slack [format %.1f [get_property $path_end slack]] ps"
     }
-    set half [expr {(abs($xl - $xd) + abs($yl - $yd)) / 2.0}]
-    if {abs($yl - $yd) >= $half} {
-        set x $xd
-        set y [expr {$yd + ($yl > $yd ? $half : -$half)}]
-    } else {
-        set x [expr {$xd + ($xl > $xd ? 1 : -1) * ($half - abs($yl - $yd))}]
-        set y $yl
-    }
-    # A driver that is no buffer gives the strongest size that the spine's repeaters use
-    set master [[[$driver getInst] getMaster] getName]
-    if {![get_property [lindex [get_lib_cells $master] 0] is_buffer]} { set master BUFx12f_ASAP7_75t_R }
-    # Held nets and load cells keep their place and size; only the net in front of the loads changes
-    set held [$net isDoNotTouch]
-    if {$held} { unset_dont_touch [sta::find_net [$net getName]] }
-    set held_cells {}
-    set held_names [lmap iterm $slow { if {![[$iterm getInst] isDoNotTouch]} continue; [$iterm getInst] getName }]
-    if {[llength $held_names]} {
-        set held_cells [get_cells $held_names]
-        unset_dont_touch $held_cells
-    }
-    set load_names [lmap iterm $slow { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-    set repeater [insert_buffer -buffer_cell $master -load_pins $load_names \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_split -net_name slew_split]
-    if {[llength $held_cells]} { set_dont_touch $held_cells }
-    if {[catch {get_full_name $repeater} repeater_name]} { set repeater_name [$repeater getName] }
-    if {$held} {
-        foreach iterm [[$block findInst $repeater_name] getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { set_dont_touch [sta::find_net [[$iterm getNet] getName]] }
+
+    # Only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    incr split
-    puts [format "fix: %s and %d more load(s) at up to %.1f ps: %s put halfway, at (%.1f, %.1f)" [lindex $load_names 0] \
-        [expr {[llength $load_names] - 1}] $worst $master [expr {$x / $dbu}] [expr {$y / $dbu}]]
-}
-puts "fix: $split nets split by a repeater"
-set_case_analysis 0 $scan_ports
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 
-# Setup: sizing alone, so that no net is cut and rerouted far
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
-
-# Hold: a delay cell on each hold path under the margin, at the pin nearest the endpoint whose own setup slack
-# has room for it. At the endpoint itself that can be too little: in trm-route-5 the short path into
-# u_control.u_fence.descriptor_count[2] entered an adder at a pin with 110 ps of setup slack, where the
-# endpoint had 7.5 ps.
-set hold_fixed 0
-foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -slack_max $hold_margin] {
-    set endpoint [get_full_name [get_property $path_end endpoint]]
-    set chosen ""
-    foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} continue
-        set setup_path [lindex [find_timing_paths -through $pin -path_delay max] 0]
-        if {$setup_path ne "" && [get_property $setup_path slack] >= $hold_room} {
-            set chosen $pin
-            break
+    # Nets whose pins changed or moved are routed again
+    set changed [dict create]
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed $name 1 }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
         }
     }
-    if {$chosen eq ""} {
-        puts "fix: hold at $endpoint left, no pin on its path has $hold_room ps of setup slack"
-        continue
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $chosen] -buffer_name hold_fix -net_name hold_fix
-    incr hold_fixed
-    puts "fix: delay cell at [get_full_name $chosen] for $endpoint, hold slack [format %.1f [get_property $path_end slack]] ps"
-}
+    puts "fix: $hold_fixed delay cells, [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added,\
+        [dict size $changed] nets to route again"
+    global_route -end_incremental
 
-# Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    detailed_route \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -output_drc $drc_report \
+        -verbose 1
+}
+repair_and_route $block $cells_before $pins_before $reports/fix_round1_drc.rpt
+
+# Further rounds on OpenRCX's parasitics of the last round's routes
+# A round's routes change the couplings of their neighbours, and its repeaters' timing was estimated: in
+# trm-route-20's third try, sign-off then found 4 pins over the slew limit at SS on nets that the round had not
+# touched, and a setup miss of 0.4 ps through one of its repeaters; after a second round, one pin (0.467 ns, on the
+# detoured net named in split_slow_loads) and setup +0.1 ps. So the routed
+# result is extracted by OpenRCX again, and the split, the sizing and the delay cells run once more on it, until a
+# round finds no load over the threshold and setup at the margin below, three rounds after the first at most.
+proc slow_loads {block split_slew} {
+    set scan_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $scan_ports
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[get_property [sta::find_pin $name] slew_max] >= $split_slew} { incr count }
+        }
     }
+    set_case_analysis 0 $scan_ports
+    return $count
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Nets whose pins changed or moved are routed again
-set changed [dict create]
-dict for {name pins} [net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed $name 1 }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] &&
-        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+set round_setup_margin 3.0
+set last_drc $reports/fix_round1_drc.rpt
+for {set round 2} {$round <= 4} {incr round} {
+    write_def $reports/round[expr {$round - 1}].def
+    set ::env(RCX_DEF) $reports/round[expr {$round - 1}].def
+    set ::env(RCX_SPEF) $reports/rcx_round$round.spef
+    exec openroad -exit -no_init $::env(FLOW_DIR)/rcx.tcl > $reports/rcx_round$round.log 2>@1
+    read_spef $reports/rcx_round$round.spef
+    set slow [slow_loads $block 300.0]
+    set wns [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+    puts [format "fix: round %d on OpenRCX's parasitics: %d loads at 300 ps or more, setup %.1f ps" $round $slow $wns]
+    report_worst_slack -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators > $reports/electrical_rcx_round$round.rpt
+    if {$slow == 0 && $wns >= $round_setup_margin} break
+    set pins_before [net_pins $block]
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    global_route -start_incremental
+    split_slow_loads $block 300.0
+    set last_drc $reports/fix_round${round}_drc.rpt
+    repair_and_route $block $cells_before $pins_before $last_drc
 }
-foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "fix: $hold_fixed delay cells, [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added,\
-    [dict size $changed] nets to route again"
-global_route -end_incremental
-
-detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc $reports/fix_drc.rpt \
-    -verbose 1
+# The router's report of the last routed round is the stage's
+file copy -force $last_drc $reports/fix_drc.rpt
 
 write_db $reports/rhodonite_trm.odb
 write_def $reports/rhodonite_trm.def

@@ -130,7 +130,8 @@ TOP_CORNERS    ?= SS FF
 TOP_BANK_GDS   ?= build/bank/final.gds
 TOP_LATE_ENV    = $(TOP_ENV) BANK_VIEWS=$(TOP_VIEWS) TOP_CORNERS="$(TOP_CORNERS)"
 TOP_LATE_FILES  = $(TOP_VIEW_FILES) $(TOP_SDC) $(PNR_HOOKS) $(addprefix $(TOP_FLOW)/,corner_views.tcl spine_nets.tcl)
-# Hooks that only the timing ECO reads, so that a change to them reruns the ECO and later stages alone
+# Hooks that only the timing ECO and the last-violation stage read, so that a change to them reruns those stages and
+# later ones alone
 export PNR_ECO_HOOKS := $(CURDIR)/tools/hooks/eco.tcl
 
 .PHONY: top-cts top-route top-eco top-fix top-final top-gds top-signoff top-routed-picture
@@ -187,7 +188,7 @@ top-eco: $(TOP_BUILD)/eco/rhodonite_trm.odb
 
 # Last violations: the slew limit on OpenRCX's parasitics of the ECO's wires, then sizing and delay cells on the
 # few endpoints under the margins
-$(TOP_BUILD)/fix/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(TOP_FLOW)/fix.tcl $(TOP_FLOW)/rcx.tcl FORCE
+$(TOP_BUILD)/fix/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(PNR_ECO_HOOKS) $(TOP_FLOW)/fix.tcl $(TOP_FLOW)/rcx.tcl FORCE
 	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
 
 $(TOP_BUILD)/fix/rhodonite_trm.odb: $(TOP_BUILD)/fix/inputs.sum
