@@ -56,7 +56,7 @@ unset_dont_use $delay_cell
 #   against 372.5 ps); their loads over the threshold below get a repeater;
 # - the partitions' bank_id pins, tied to constants: one tie cell of each value fed all eight partitions through
 #   a buffer tree that crossed the die (372.0 ps at u_bank3/bank_id[1]). The timer gives constant nets no slew, so
-#   no repair saw them; the tree's buffers are removed, and each pin gets a tie cell of its own beside it;
+#   no repair saw them; the tree's buffers are made BUFx16f;
 # - the buffer tree of scan_en (329.9 ps at load_slew10348/A), which both modes hold constant by case analysis;
 #   the case analysis of the scan ports is lifted for the repair and set again, as the functional constraints have
 #   it, after it.
@@ -91,60 +91,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "fix: [llength $tie_buffers] buffers on the nets of [llength $tie_nets] tie cells removed"
-# remove_buffers with no instance would remove every buffer of the design
-if {[llength $tie_buffers]} {
-    remove_buffers [get_cells [lmap inst $tie_buffers { $inst getName }]]
+# The tree's buffers become BUFx16f, so that only the wire is left to slow the edge at the tied pins; on the flow's
+# extraction, which gives the trees' drivers no slew, the tied pins of trm-route-19 read 226 ps at most. Tie cells of
+# their own at each tied pin were tried first: sign-off's OpenRCX extraction then left 143 of their 148 nets
+# without a connection to the load (the parasitics check of trm-route-20's whole sign-off).
+set tie_sized 0
+foreach inst $tie_buffers {
+    if {[[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_R"} continue
+    replace_cell [get_cells [$inst getName]] BUFx16f_ASAP7_75t_R
+    incr tie_sized
 }
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-}
-# The layout tool's tie repair leaves partition pins on their shared tie, so each load, a partition pin or a cell's
-# input, gets its own tie cell here, at the pin; the legaliser moves it to the nearest free site. A tie left with
-# the tree's other loads drove them all after its buffers had gone: 130 pins over the limit at SS, up to 1.893 ns
-# at the data inputs of u_control's constant answer bits (trm-route-20's second try).
-set ties_added 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match TIE* [$master getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set name "tie_split_$ties_added"
-            set tie [odb::dbInst_create $block $master $name]
-            set box [$load getBBox]
-            $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-            $tie setPlacementStatus PLACED
-            set tied [odb::dbNet_create $block $name]
-            $load disconnect
-            $load connect $tied
-            foreach out [$tie getITerms] {
-                if {[$out isOutputSignal]} { $out connect $tied }
-            }
-            incr ties_added
-        }
-    }
-}
-# Tie cells left with no load go
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            puts "fix: tie cell [$inst getName] left with no load removed"
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            break
-        }
-    }
-}
-puts "fix: $ties_added tied pins given a tie cell of their own"
+puts "fix: $tie_sized of the [llength $tie_buffers] buffers on the nets of [llength $tie_nets] tie cells made BUFx16f"
 
 # Loads over the threshold get a repeater of their driver's size halfway along the driver-to-load path, down the
 # spine first, where the longer leg runs; where a net has several such loads, one repeater drives them all, halfway
