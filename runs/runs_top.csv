@@ -86,3 +86,11 @@ trm-route-17,trm,sign-off,20.3,0.0,11.7,31261,0,8330.5,53846,90,"trm-place-49 ro
 trm-route-18,trm,timing ECO,-158.3,-3143.5,12.5,27428,0,,,,"sizing from 220 ps and freeing from 280 ps (2928 sized, 58 freed): 23 pins over at global route and -3.2 ps, but -171.5 ps and 740 pins on the extracted wires of its detailed route; not taken further; see top_route_17.rst"
 release-1.1,trm,sign-off,20.3,0.0,11.7,,0,8330.5,53846,90,"make signoff --record of feed32a from a clean clone beside the locked limits: partition SIGNOFF PASS (and with the release bars), top SIGNOFF OPEN on slew only (380 pins at SS), project checks, flat timing and clock arrival pass, make views; see release_1_1.rst"
 trm-route-19,trm,sign-off,19.4,0.0,11.7,,0,,,,"trm-route-17's detailed route with the ECO of f477ed7 (held nets over 300 ps then 250 ps freed for the routed repair): no pin over a limit in the flow, no marker; sign-off --only slack,electrical: 23 slew pins over at SS (worst load_slew16352/A 0.401 ns), 8 at TT, 5 at FF; see top_route_17.rst"
+trm-fix-2,trm,last-violation ECO,-81.9,-344.1,12.2,,0,,,,"trm-route-19's ECO database; OpenRCX's SPEF read; held nets with a load at 290 ps or more freed and repair_design -slew_margin 5 run: repair made a spine launch a BUFx2; flow's figures after routing, not taken to sign-off; see top_route_20.rst"
+trm-fix-3,trm,last-violation ECO,-38.8,-101.7,12.2,,0,,,,"repeaters of the driver's size halfway on two-pin nets over 290 ps, repair_design on the rest (made a pin repeater a BUFx2); flow's figures after routing, not taken to sign-off; see top_route_20.rst"
+trm-fix-4,trm,sign-off,3.9,0.0,11.7,,0,,,,"a repeater halfway to each load over 300 ps; tie tree's buffers removed and only partition pins tied on their own; sign-off --only slack,electrical: 130 slew pins over at SS (1.893 ns at constant registers' data inputs); see top_route_20.rst"
+trm-fix-5,trm,sign-off,-0.4,-0.4,11.7,,0,,,,"every tied pin tied on its own; sign-off --only slack,electrical: 4 slew pins at SS (0.420 ns), 1 capacitance pin (a delay cell left as a spine launch, 25.5 fF); see top_route_20.rst"
+trm-fix-6,trm,sign-off,0.1,0.0,11.7,,0,,,,"BUFx12f repeaters and a second round on OpenRCX's extraction of the first round's routes; sign-off --only slack,electrical: 1 slew pin at SS (0.467 ns); see top_route_20.rst"
+trm-fix-7,trm,sign-off,13.3,0.0,11.7,,0,,,,"rounds until clean, three after the first at most; sign-off --only slack,electrical: 1 slew pin at SS (0.568 ns, a split net held to M6 and M7 that detoured to 5.8 kohm); see top_route_20.rst"
+trm-route-20,trm,sign-off,15.4,0.0,11.7,,0,,,,"the last-violation stage of 6d5aa0d (split nets free of the layer range) in the clean build release-1.1b; sign-off --only slack,electrical: no pin over a slew, capacitance or fanout limit; the whole sign-off then failed parasitics (143 of 148 tie cells' nets open at the load in OpenRCX) and was stopped; see top_route_20.rst"
+trm-route-21,trm,sign-off,11.7,0.0,11.7,,0,,,,"the last-violation stage of 377ca83 (tie trees' buffers made BUFx16f, 127 repeaters in three rounds, the fourth found none to add) in release-1.1b; sign-off --only slack,electrical,parasitics passes; whole sign-off in release-1.1b; see top_route_20.rst"
