@@ -61,18 +61,18 @@ trm,bench_records_cycles,11773
 trm,bench_reset_cycles,8227
 trm,bench_ring_cycles,14567
 trm,bench_workload_cycles,4435
-trm,cell_area_um2,8330.52
+trm,cell_area_um2,8414.09
 trm,core_area_um2,154617
 trm,die_area_um2,154821
 trm,excepted_endpoints,74
 trm,exceptions,11
-trm,hold_slack_ns,0.011713
+trm,hold_slack_ns,0.011712
 trm,max_delays_ns,11
 trm,multicycles,19
 trm,period_ns,1
-trm,power_mw,228.463
+trm,power_mw,228.703
 trm,read_latency_spread_cycles,0
-trm,setup_slack_ns,0.020324
+trm,setup_slack_ns,0.011673
 trm,synth_cells,35644
 trm,timed_endpoints,52505
-trm,wire_length_um,1.69135e+06
+trm,wire_length_um,1.69064e+06
