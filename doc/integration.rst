@@ -12,12 +12,14 @@ and VSS, which it takes from M9 straps. Chip integration places and connects
 only ``rhodonite_trm``. The partition's views are handed over as well,
 because the top's netlist and parasitics stop at the partition pins.
 
-The figures below come from the release 1.1 run ``release-1.1``, which
-built both levels from a clean checkout of commit ``feed32a``: the top of
-run ``trm-route-17`` and the partition of run ``bank-route-8``, both
-rebuilt there byte for byte, with the hand-off views that ``make views``
-wrote in the same clone. The partition is signed off. The top is not (see
-"What is open"), so every figure of the top can still change.
+The figures below come from the release 1.1 run ``release-1.1b``, which
+built both levels with ``make signoff``, the partition at commit
+``094a4d9`` and the top at ``377ca83`` (the top of run ``trm-route-21``,
+the partition of run ``bank-route-8``), with the hand-off views that
+``make views`` wrote in the same clone. Both levels are signed off. Where
+a figure still comes from the earlier run ``release-1.1`` (commit
+``feed32a``, the same partition, the top's layout before its last timing
+stages), it says so.
 
 Outline
 -------
@@ -176,20 +178,20 @@ comes on top.
    * - ``trm_bank``
      - 1.0%
      - 0.56% on VSS, 0.41% on VDD
-     - ``release-1.1`` sign-off (``bank-route-8``)
+     - ``release-1.1b`` sign-off (``bank-route-8``)
    * - ``rhodonite_trm``, partitions drawing their own power
      - 1.9%
-     - 0.89% on VDD (6.21 mV at ``_48092_``), 0.87% on VSS (6.08 mV at
-       ``spine_launch8820``), both in the spine by channel 1, where the
-       near station and the merge stand
-     - ``release-1.1`` sign-off
+     - 0.83% on VDD (5.79 mV), 0.82% on VSS (5.76 mV); in ``release-1.1``
+       the worst nodes lay in the spine by channel 1, where the near
+       station and the merge stand, and they were not located again
+     - ``release-1.1b`` sign-off
    * - sum
      - under 3%
-     - 1.43% on VSS, 1.30% on VDD
+     - 1.38% on VSS, 1.24% on VDD
      -
 
-The block draws 228.5 mW at TT on the workload's activity, of which each
-partition takes 24.31 mW (``release-1.1`` sign-off of both levels). The
+The block draws 228.7 mW at TT on the workload's activity, of which each
+partition takes 24.31 mW (``release-1.1b`` sign-off of both levels). The
 SRAMs count with 2.5 mW per 256x128 macro and 1 mW per 256x32 macro, the
 specification's figures, so power and drop are estimates.
 
@@ -212,15 +214,15 @@ clock tree path of ``clk``.
      - FF
      - run
    * - mean arrival at the 2,715 port registers (ps)
-     - 752.6
-     - 569.3
-     - 464.8
-     - ``release-1.1`` sign-off, func
+     - 759.6
+     - 575.2
+     - 470.1
+     - ``release-1.1b`` sign-off, func
    * - largest offset of a port register from that mean (ps, bound 50)
-     - 18.4
-     - 11.3
+     - 18.6
+     - 11.4
      - 7.5
-     - ``release-1.1`` sign-off, func
+     - ``release-1.1b`` sign-off, func
    * - clock tree path in the timing model, min and max, rising, at the
        table's smallest input transition (ps)
      - 620.1, 793.5
@@ -434,30 +436,29 @@ values differ with the libraries loaded. The written constraints name the
 reference register that the slow corner gives. Sign-off finds it for each
 corner, and at SS (``release-1.0``) it chose another register, whose arrival
 in the views' session lies 0.2 ps from that of the written one; that was not
-compared again for ``release-1.1``. In ``release-1.1`` ``make views`` took
-31 s.
+compared again for ``release-1.1`` or ``release-1.1b``. In ``release-1.1`` ``make views`` took
+31 s, and in ``release-1.1b`` 37 s.
 
 What is open
 ------------
 
-The top is not signed off. The sign-off of ``release-1.1`` passes every
-check but one: slew on the spine's repeater nets, with 380 pins over at SS
-(worst 0.462 ns against 0.320 ns), where release 1.0 had 3,635. The timing
-ECO at the head of main took that to 23 pins on the same detailed route
-(``trm-route-19``, sign-off on slack and electrical only), and a layout
-from it has had neither a whole sign-off nor a clean ``make signoff``. Its
-figures would replace this document's once it has. The block's outline,
-pins and ports do not change with it.
+Both levels are signed off in ``release-1.1b``: every check of the top's
+sign-off passes, with no pin over a slew, capacitance or fanout limit,
+where ``release-1.1`` had 380 slew pins over at SS and release 1.0 3,635.
+The block's outline, pins and ports are those of ``release-1.1``. That run
+was not one uninterrupted ``make signoff`` of one commit (the partition at
+``094a4d9``, the top at ``377ca83``).
 
-The project's checks on ``release-1.1`` pass: scan shift, the four-state
+The project's checks on ``release-1.1b`` pass: scan shift, the four-state
 reset, the Vt share, the read latency on the final netlists, flat timing
-(func setup +32.4 ps at SS, hold +11.0 ps at FF) and the clock arrival
-check (-16.3 to +46.1 ps at SS against 50 ps).
+(func setup +32.5 ps at SS, hold +11.0 ps at FF) and the clock arrival
+check (-16.0 to +46.8 ps at SS against 50 ps).
 
 For release 1.0's hand-off, the LEF files were read back by OpenROAD, the
 Liberty files by OpenSTA, and the written constraints read back onto the
-netlists of both levels without an error; the views of ``release-1.1`` were
-written by the same ``make views`` and were not read back. The timing model was not compared
+netlists of both levels without an error; the views of ``release-1.1`` and
+``release-1.1b`` were written by the same ``make views`` and were not read
+back, and the model figures above are ``release-1.1``'s. The timing model was not compared
 with the flat timing of the block, no engine-level timing run has used it,
 and no model exists for the shift mode. The GDS files are the ones that
 sign-off judged and were not checked again.

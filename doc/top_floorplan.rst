@@ -1189,9 +1189,12 @@ channels along the buses, so the rest stays open.
 .. figure:: images/top_routed.png
    :width: 30%
 
-   M6 (blue) and M7 (pink) of the routed top of run ``trm-route-17``
-   (the layout of ``release-1.1``), before the ECO and fill. The buses' M7 covers the
-   partitions from the south end to pair 3 and narrows over pair 4.
+   M6 (blue) and M7 (pink) of the final top of run ``trm-route-21``
+   (the layout of ``release-1.1b``), after the timing ECO, the
+   last-violation stage and fill. The buses' M7 covers the partitions from
+   the south end to pair 3 and narrows over pair 4. The last slew misses of
+   release 1.1's arrangement were closed in the last-violation stage
+   (``runs/top_route_20.rst``).
 
 Scan
 ----

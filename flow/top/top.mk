@@ -227,9 +227,9 @@ top-gds: $(TOP_BUILD)/final/rhodonite_trm.gds
 top-signoff: $(TOP_BUILD)/final/rhodonite_trm.gds
 	signoff run signoff/trm.toml -j 4 $(SIGNOFF_FLAGS) -D bank_views=$(TOP_VIEWS) -D bank_gds=$(TOP_BANK_GDS) -D top_build=$(TOP_BUILD)
 
-# Picture of the routed top for the documents
-top-routed-picture: $(TOP_BUILD)/droute/rhodonite_trm.odb
-	PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(TOP_BANK_LEF) PICTURE_DEF=$(TOP_BUILD)/droute/rhodonite_trm.def PICTURE_LAYERS="M6 M7" \
+# Picture of the final top for the documents
+top-routed-picture: $(TOP_BUILD)/final/rhodonite_trm.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(TOP_BANK_LEF) PICTURE_DEF=$(TOP_BUILD)/final/rhodonite_trm.def PICTURE_LAYERS="M6 M7" \
 	    PICTURE_PNG=$(TOP_BUILD)/final/routed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1
 	magick $(TOP_BUILD)/final/routed_full.png -resize 50% -colors 32 doc/images/top_routed.png

@@ -12,45 +12,60 @@ along a central spine.
 
 <img src="doc/images/top_routed.png" width="120" alt="Routed top, M6 and M7">
 
-M6 (blue) and M7 (pink) of the routed top of release 1.1 (run
-`trm-route-17`, the layout of `release-1.1`, before its timing ECO),
-188.6 x 820.8 um, pair 1 at the bottom above the south end.
+M6 (blue) and M7 (pink) of the final top of release 1.1 (run
+`trm-route-21`, the layout of `release-1.1b`, drawn by `make
+top-routed-picture` from its final DEF), 188.6 x 820.8 um, pair 1 at the
+bottom above the south end.
 
-## Release 1.1 (run `release-1.1`, commit `feed32a`)
+## Release 1.1 (run `release-1.1b`, commit `377ca83`)
 
-Release 1.1 rearranges the spine so that the top can close slew. One
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of `feed32a`
-beside the locked limits (run `release-1.1`, `runs/release_1_1.rst`, 3 h 2
-min on a machine shared with other runs) built both levels from RTL to GDS,
-signed each off, ran the project's checks, and then the partition's
-sign-off with the release bars and `make views` in the same clone:
+Release 1.1 rearranges the spine so that the top can close slew. The
+release run `release-1.1b` (`runs/release_1_1b.rst`) is `make signoff
+SIGNOFF_FLAGS=--record` in a clone beside the locked limits, from an empty
+build. It was paused and brought forward while the top's last-violation
+stage was changed, so its partition part ran at `094a4d9` and its top part
+at `377ca83`; only top files differ between the two, and a single
+uninterrupted `make signoff` of `377ca83` has not been run.
 
-- The partition `trm_bank` (`bank-route-8`) is signed off: SIGNOFF PASS
-  with 28 checks passed, the lock check among them
-  (`runs/release_1_1_bank.txt`), and SIGNOFF PASS with the release bars
-  (`runs/release_1_1_bank_release.txt`).
-- The top `rhodonite_trm` (`trm-route-17`) is **not signed off**: SIGNOFF
-  OPEN, with 28 checks passed, the lock check among them, and one open,
-  slew on the spine's repeater nets: 380 pins over at SS, worst 0.462 ns
-  against 0.320 ns (`runs/release_1_1_trm.txt`), where release 1.0 had
-  3,635 and `trm-route-16` 524. It stands in `signoff/pending`. The top was
-  not run with the release bars, which admit no open item.
-- Flat timing (func setup +32.4 ps at SS, hold +11.0 ps at FF), the
-  clock-arrival check, scan shift, four-state reset, Vt share and the
-  final-netlist latency check pass (`runs/release_1_1_checks.txt`).
-  `make signoff` ended with `signoff: failed: trm-verdict`, its only failed
-  part.
-- `make views` wrote the hand-off views; the document "Integration notes"
-  gives their figures.
+- The partition `trm_bank` (`bank-route-8`, the same layout as in
+  `release-1.1`) is signed off: SIGNOFF PASS with 28 checks passed, the
+  lock check among them (`runs/release_1_1b_bank.txt`), and SIGNOFF PASS
+  with the release bars (`runs/release_1_1b_bank_release.txt`).
+- The top `rhodonite_trm` (`trm-route-21`) is signed off: SIGNOFF PASS
+  with 29 checks passed, the lock check among them, and nothing pending
+  (`runs/release_1_1b_trm.txt`). No pin is over a slew, capacitance or
+  fanout limit in either mode at any corner; setup is +11.7 ps at SS and
+  hold +11.7 ps at FF. Its run with the release bars was started after this
+  sign-off and is not recorded at this commit.
+- Flat timing (func setup +32.5 ps at SS, hold +11.0 ps at FF), the
+  clock-arrival check (-16.0 to +46.8 ps at SS against 50 ps),
+  scan shift, four-state reset, Vt share and the final-netlist latency
+  check pass (`runs/release_1_1b_checks.txt`).
+- `make views` wrote the hand-off views in the same clone (37 s); the
+  document "Integration notes" gives their figures.
 
-After the release run, the head of main frees the spine's held repeater
-nets that are still over 300 ps and then 250 ps on the extracted wires for
-the timing ECO's routed repair (commit `f477ed7`). On `release-1.1`'s
-detailed route this left no pin over a limit in the flow's own report and
-23 at SS in sign-off on slack and electrical (worst 0.401 ns), with setup
-+19.4 ps and hold +11.7 ps (run `trm-route-19`,
-`runs/top_signoff_route_19.txt`). That layout has had no whole sign-off and
-no clean `make signoff`; the release figures are `release-1.1`'s.
+The top's last open item was slew. `release-1.1` (commit `feed32a`) left
+380 pins over the limit at SS, and the timing ECO of `f477ed7` left 23
+(`trm-route-19`). The flow had not seen those 23. The layout tool's extraction
+splits long straight wires into short pieces, while OpenRCX, which sign-off
+runs, keeps each straight piece whole, so long spine runs read up to 1.33
+times faster in the flow. The flow's timer also gives constant nets no slew.
+That hid the tie tree feeding the partitions' `bank_id` pins and the
+`scan_en` tree, which case analysis holds in both modes. The last-violation
+stage now extracts the ECO's layout with OpenRCX, judges slew on it, and
+works in rounds:
+
+- it puts a BUFx12f repeater halfway to each load at 300 ps or more;
+- it makes the tie trees' buffers BUFx16f;
+- it sizes for setup;
+- it extracts with OpenRCX again after each round.
+
+Its attempts are `trm-fix-2` to `-7`, `trm-route-20` and `-21`
+(`runs/top_route_20.rst`).
+
+The first release run, `release-1.1` (commit `feed32a`,
+`runs/release_1_1.rst`), signed the same partition off and left the top
+SIGNOFF OPEN on those 380 slew pins, with every other check passing.
 
 A rebuild of `trm-route-16`'s commit on a new machine (run `closure-2`,
 `runs/closure_2.rst`) came out byte for byte equal to the earlier runs at
@@ -76,8 +91,9 @@ both levels, so the top now rebuilds on another machine.
   every partition pin on a track), the near station fenced in channel 1.
 - Top layout attempts on the new arrangement: `runs/top_place_25.rst` to
   `top_place_40.rst`, `runs/top_route_12.rst`, `runs/top_route_15.rst`
-  (`trm-route-14` to `-16`) and `runs/top_route_17.rst` (`trm-place-46` to
-  `-50`, `trm-route-17` to `-19`).
+  (`trm-route-14` to `-16`), `runs/top_route_17.rst` (`trm-place-46` to
+  `-50`, `trm-route-17` to `-19`) and `runs/top_route_20.rst` (the
+  last-violation stage, `trm-fix-2` to `-7`, `trm-route-20` and `-21`).
 
 ## State of release 1.0's layout (run `closure-1`, commit `b09e134`)
 
@@ -124,13 +140,12 @@ views (`make views`).
 
 The RTL was frozen at commit `778e15b` for release 1.0, changed at
 `486039f` for release 1.1 and frozen again there (specification, section
-"RTL freeze"). Every figure below comes from `release-1.1` (commit
-`feed32a`: partition `bank-route-8`, top `trm-route-17`) unless the row
-names another run; release 1.0's figures (`closure-1`, commit `b09e134`,
-layouts equal to `release-1.0`'s) follow in brackets where they differ, and
-`trm-route-19` (commit `f477ed7`, sign-off on slack and electrical only)
-where it has one. The SRAM views are typical-only, so figures of paths
-through the SRAMs are estimates.
+"RTL freeze"). Every figure below comes from `release-1.1b` (partition
+`bank-route-8` at `094a4d9`, top `trm-route-21` at `377ca83`) unless the
+row names another run; release 1.0's figures (`closure-1`, commit
+`b09e134`, layouts equal to `release-1.0`'s) follow in brackets where they
+differ. The SRAM views are typical-only, so figures of paths through the
+SRAMs are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -141,16 +156,16 @@ through the SRAMs are estimates.
 | partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +20.0 ps, hold +11.0 ps at FF, extracted, under 710 and 650 ps port budgets ([+119.7 ps, +10.5 ps under 500 ps budgets]) | partition sign-off |
 | partition utilization at start | 52% | 53% placed, 55.5% routed ([53.3%, 56.1%]) | `bank-route-8` ([`bank-route-7`]) |
 | partition static IR drop | 1.0% share of 3% | 0.56% ([0.91%]) | partition sign-off |
-| top setup and hold, routed | met at SS and FF, both modes | setup +20.3 ps at SS, hold +11.7 ps at FF (func); shift +5.48 ns and +11.7 ps ([+8.1 ps, +12.2 ps]); `trm-route-19`: +19.4 ps and +11.7 ps | top sign-off |
-| top static IR drop | 1.9% share of 3% | 0.89% worst rail, with each partition at 24.31 mW (228.5 mW in all) ([0.72%]) | top sign-off |
-| top slew limits | Liberty's | **open**: 380 pins over at SS, all on the spine's repeater nets, worst 0.462 ns against 0.320 ns ([3,635, 0.876 ns]); `trm-route-19`: 23 pins, worst 0.401 ns | top sign-off; `trm-route-19` electrical |
+| top setup and hold, routed | met at SS and FF, both modes | setup +11.7 ps at SS, hold +11.7 ps at FF (func); shift +5.47 ns and +11.7 ps ([+8.1 ps, +12.2 ps]) | top sign-off |
+| top static IR drop | 1.9% share of 3% | 0.83% on VDD, 0.82% on VSS, with each partition at 24.31 mW (228.7 mW in all) ([0.72%]) | top sign-off |
+| top slew limits | Liberty's | met: no pin over a slew, capacitance or fanout limit in either mode at any corner ([3,635 pins over at SS, worst 0.876 ns]; `release-1.1`: 380, 0.462 ns) | top sign-off |
 | top clock-pin slew at TT | 60 ps | 27.6 ps ([30.1 ps]) | top sign-off, clocks |
 | DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn) | both sign-offs |
-| flat timing across both levels | met | met in every mode: setup +32.4 ps at SS, hold +11.0 ps at FF (func); shift +6.34 ns and +11.0 ps ([+12.2 ps, +10.5 ps]) | `make flat-timing` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -16.3 to +46.1 ps at SS, -14.6 to +20.1 ps at FF ([-28.9 to +39.7 ps at SS]) | `make clock-check` |
+| flat timing across both levels | met | met in every mode: setup +32.5 ps at SS, hold +11.0 ps at FF (func); shift +6.33 ns and +11.0 ps ([+12.2 ps, +10.5 ps]) | `make flat-timing` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -16.0 to +46.8 ps at SS, -14.4 to +20.5 ps at FF ([-28.9 to +39.7 ps at SS]) | `make clock-check` |
 | scan shift | every chain | 20 chains, 50,301 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
-| SLVT share | at most 35% of cells | partition 1.52%, top 1.51% ([0.52%, 9.01%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
+| SLVT share | at most 35% of cells | partition 1.52%, top 2.06% ([0.52%, 9.01%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.616 um under the flipped pairs (8.64 um in release 1.0) | floorplan check in CI |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
 | coverage | 90% of lines and branches | top 99.8% and 99.3%, partition 100% | both sign-offs |
@@ -159,46 +174,56 @@ through the SRAMs are estimates.
 
 Closed:
 
-- The partition is signed off, with the release bars, under release 1.1's
-  port budgets (`runs/release_1_1_bank.txt`,
-  `runs/release_1_1_bank_release.txt`). Its budgets come from the top's
-  spine budget (710 ps before an input pin, 650 ps after an output pin);
-  release 1.0's 500 ps each way had let the top's return lane take 661 to
-  691 ps.
-- At the top, on `release-1.1`: setup and hold in both modes at every
-  corner, static drop (0.89% against 1.9%), DRC, LVS, clocks (clock-pin
-  slew 27.6 ps at TT against 60 ps, port registers within 18.4 ps of their
-  mean against 50 ps), equivalence, gate simulation, mutants, coverage, the
-  record of figures and the lock check; every check but slew.
+- Both levels are signed off in `release-1.1b`: the partition with the
+  release bars too (`runs/release_1_1b_bank.txt`,
+  `runs/release_1_1b_bank_release.txt`), the top in `make signoff` (its run with the release bars is not recorded
+  at this commit)
+  (`runs/release_1_1b_trm.txt`). The partition's budgets come from the
+  top's spine budget (710 ps before an input pin, 650 ps after an output
+  pin); release 1.0's 500 ps each way had let the top's return lane take
+  661 to 691 ps.
+- At the top: setup and hold in both modes at every corner, slew,
+  capacitance and fanout, static drop (0.83% against 1.9%), DRC, LVS,
+  clocks (clock-pin slew 27.6 ps at TT against 60 ps, port registers within
+  18.6 ps of their mean at SS against 50 ps), equivalence, gate simulation,
+  mutants, coverage, parasitics and the lock check.
 - The project's own checks on the release layouts: scan shift, four-state
   reset, Vt share, final-netlist latency, flat timing and clock arrival
-  (`runs/release_1_1_checks.txt`).
-- One `make signoff` from a clean checkout builds both levels, runs every
-  part even when a level's sign-off fails, and fails at its end if any part
-  failed or a level is not SIGNOFF PASS.
+  (`runs/release_1_1b_checks.txt`).
+- `make signoff` builds both levels, runs every part even when a level's
+  sign-off fails, and fails at its end if any part failed or a level is not
+  SIGNOFF PASS.
 - The top rebuilds byte for byte on another machine (`closure-2`,
   `runs/closure_2.rst`), since its routing stages set no wall-clock limit
-  (`runs/top_repeat_1.rst`).
+  (`runs/top_repeat_1.rst`); `release-1.1b` rebuilt `release-1.1`'s
+  partition and detailed route, and `trm-route-19`'s ECO, byte for byte.
 - The routing stages of both levels stop on router markers, and the
   partition's constraints switch the driving cell off only under their own
   variable.
-- The hand-off views build from a clean checkout (`make views` in
-  `release-1.1`), and the document "Integration notes" gives their use and
-  release 1.1's clock entry, drop shares and port budgets.
+- The hand-off views build from the release clone (`make views` in
+  `release-1.1b`), and the document "Integration notes" gives their use
+  and release 1.1's clock entry, drop shares and port budgets.
 
 Open:
 
-- Slew on the spine's repeater nets at the top: 380 pins over at SS in
-  `release-1.1` (worst 0.462 ns against 0.320 ns), every one on a net that
-  the flow holds so that repair does not cut the spine buses; 178 of them on
-  the segments at pair 2's height between the mid station and the merge in
-  channel 1. It stands in `signoff/pending`, so the top is not signed off.
-  The timing ECO at the head of main (`f477ed7`) frees the still-slow held
-  nets for the routed repair and leaves 23 pins over at SS on the same
-  detailed route (`trm-route-19`), with setup and hold met; on those nets
-  the flow's extraction reads up to 1.8 times less slew than sign-off's,
-  so its 5% slew margin does not cover them. That layout has had neither a
-  whole sign-off nor a clean `make signoff` (`runs/top_route_17.rst`).
+- `release-1.1b` is not one uninterrupted `make signoff` of one commit:
+  its partition part ran at `094a4d9` and its top part, in a second
+  invocation on the same build, at `377ca83` (`runs/release_1_1b.rst`).
+  Only top files differ between the two. A clean, single `make signoff` of
+  the head has not been run.
+- The top's last-violation stage judges slew on OpenRCX's parasitics, run
+  by OpenROAD beside the layout tool, since the layout tool's extraction
+  reads long straight spine runs up to 1.33 times faster than sign-off's.
+  Its repeaters go in by rule (halfway to each load at 300 ps or more,
+  BUFx12f or larger), in at most four rounds; the last round, where the
+  rounds run out, is checked by sign-off alone. The flow's timer gives
+  constant nets no slew, so the tie trees' buffers are sized by rule and
+  only sign-off measures the tied pins. With a tie cell at each tied pin
+  (`trm-route-20`), OpenRCX left 143 short nets open at the load although
+  the router reported no marker and LVS passed; why was not found
+  (`runs/top_route_20.rst`).
+- The flow's own timing after the last-violation stage reads setup -6.4 ps
+  on the layout tool's extraction where sign-off reads +11.7 ps.
 - The flow's slew and setup estimates on the global routes do not predict
   the extracted ones on the spine's held nets (46 against 332 pins in
   `trm-route-17`), so the spine's global-route stage can't be judged there.
@@ -230,7 +255,7 @@ Open:
 - The final stage's per-corner lines ("corner SS worst slack max 975.2")
   print the first path that the timer returns, not the worst; sign-off's
   figures are the ones to read.
-- The top's own logic is 53,846 placed cells (35,644 synthesized): about
+- The top's own logic is 54,482 placed cells (35,644 synthesized): about
   10,000 registers of the stations, port fronts and output registers,
   inverters behind the scan flops' inverted output, and the spine and
   repair buffers.
@@ -269,6 +294,11 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
   timing ECO (`runs/top_route_17.rst`).
 - `release-1.1`: `make signoff` from a clean clone of `feed32a`, the
   partition's release bars and `make views` (`runs/release_1_1.rst`).
+- `trm-fix-2` to `-7`, `trm-route-20` and `-21`: the last-violation stage
+  on OpenRCX's parasitics (`runs/top_route_20.rst`).
+- `release-1.1b`: `make signoff` in a clone beside the locked limits,
+  partition at `094a4d9` and top at `377ca83`, both levels SIGNOFF PASS,
+  with the release bars and `make views` (`runs/release_1_1b.rst`).
 
 ## Layout of the repository
 
@@ -280,7 +310,7 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
 | `constraints/` | SDC of each level by mode |
 | `flow/bank/`, `flow/top/` | floorplan, pins, power grid, scan, placement, clock tree, routing and view scripts |
 | `scripts/` | floorplan, scan and Vt checks |
-| `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
+| `signoff/` | sign-off configuration and locked limits; a list of open items (`pending`) stands there only while an item is open |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, design review, floorplans, protocol models |
 | `runs/` | run table and records of the runs that decided something |
