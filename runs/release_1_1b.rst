@@ -98,8 +98,9 @@ Verdicts
        pending; record N/A (``--record`` wrote 40 figures)
      - ``runs/release_1_1b_trm.txt``
    * - top, ``--release``
-     - started at 00:41, after the top's sign-off above; not recorded at
-       this commit
+     - SIGNOFF PASS: 30 passed, the record 42 of 42 among them, release
+       bars applied (00:41 to 01:53, after the top's sign-off above, while
+       the project's checks and flat timing ran)
      - ``runs/release_1_1b_trm_release.txt``
    * - project checks, flat timing, clock arrival
      - all PASS; ``make signoff`` ended with ``signoff: both levels

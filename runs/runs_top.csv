@@ -94,3 +94,4 @@ trm-fix-6,trm,sign-off,0.1,0.0,11.7,,0,,,,"BUFx12f repeaters and a second round 
 trm-fix-7,trm,sign-off,13.3,0.0,11.7,,0,,,,"rounds until clean, three after the first at most; sign-off --only slack,electrical: 1 slew pin at SS (0.568 ns, a split net held to M6 and M7 that detoured to 5.8 kohm); see top_route_20.rst"
 trm-route-20,trm,sign-off,15.4,0.0,11.7,,0,,,,"the last-violation stage of 6d5aa0d (split nets free of the layer range) in the clean build release-1.1b; sign-off --only slack,electrical: no pin over a slew, capacitance or fanout limit; the whole sign-off then failed parasitics (143 of 148 tie cells' nets open at the load in OpenRCX) and was stopped; see top_route_20.rst"
 trm-route-21,trm,sign-off,11.7,0.0,11.7,,0,,,,"the last-violation stage of 377ca83 (tie trees' buffers made BUFx16f, 127 repeaters in three rounds, the fourth found none to add) in release-1.1b; sign-off --only slack,electrical,parasitics passes; whole sign-off in release-1.1b; see top_route_20.rst"
+release-1.1b,trm,sign-off,11.7,0.0,11.7,,0,8414.1,54482,90,"make signoff --record beside the locked limits, partition at 094a4d9 and top at 377ca83 (trm-route-21): both levels SIGNOFF PASS, and again with the release bars; project checks, flat timing and clock arrival pass; make views; see release_1_1b.rst"

@@ -35,8 +35,9 @@ uninterrupted `make signoff` of `377ca83` has not been run.
   with 29 checks passed, the lock check among them, and nothing pending
   (`runs/release_1_1b_trm.txt`). No pin is over a slew, capacitance or
   fanout limit in either mode at any corner; setup is +11.7 ps at SS and
-  hold +11.7 ps at FF. Its run with the release bars was started after this
-  sign-off and is not recorded at this commit.
+  hold +11.7 ps at FF. With the release bars it is SIGNOFF PASS too, with
+  30 checks passed, the record of figures 42 of 42 among them
+  (`runs/release_1_1b_trm_release.txt`).
 - Flat timing (func setup +32.5 ps at SS, hold +11.0 ps at FF), the
   clock-arrival check (-16.0 to +46.8 ps at SS against 50 ps),
   scan shift, four-state reset, Vt share and the final-netlist latency
@@ -176,8 +177,8 @@ Closed:
 
 - Both levels are signed off in `release-1.1b`: the partition with the
   release bars too (`runs/release_1_1b_bank.txt`,
-  `runs/release_1_1b_bank_release.txt`), the top in `make signoff` (its run with the release bars is not recorded
-  at this commit)
+  `runs/release_1_1b_bank_release.txt`), the top in `make signoff` and with the release bars
+  (`runs/release_1_1b_trm_release.txt`)
   (`runs/release_1_1b_trm.txt`). The partition's budgets come from the
   top's spine budget (710 ps before an input pin, 650 ps after an output
   pin); release 1.0's 500 ps each way had let the top's return lane take
