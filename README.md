@@ -175,11 +175,10 @@ SRAMs are estimates.
 
 Closed:
 
-- Both levels are signed off in `release-1.1b`: the partition with the
-  release bars too (`runs/release_1_1b_bank.txt`,
-  `runs/release_1_1b_bank_release.txt`), the top in `make signoff` and with the release bars
-  (`runs/release_1_1b_trm_release.txt`)
-  (`runs/release_1_1b_trm.txt`). The partition's budgets come from the
+- Both levels are signed off in `release-1.1b`, in `make signoff` and
+  with the release bars (`runs/release_1_1b_bank.txt`,
+  `runs/release_1_1b_bank_release.txt`, `runs/release_1_1b_trm.txt`,
+  `runs/release_1_1b_trm_release.txt`). The partition's budgets come from the
   top's spine budget (710 ps before an input pin, 650 ps after an output
   pin); release 1.0's 500 ps each way had let the top's return lane take
   661 to 691 ps.
