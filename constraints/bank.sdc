@@ -24,9 +24,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The kit has only a typical view of the SRAM, so its own delays and checks
-# get twice the derate at every corner.
+# get twice the derate at every corner. A check's early factor scales its
+# hold time and its late factor its setup time, so both are above one.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # Scan mode
 # Scan enable is held per mode, so that func times only the functional

@@ -10,9 +10,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The kit ships the record-table SRAM at one corner only, so its delays carry 10% each way.
+# The kit ships the record-table SRAM at one corner only, so its delays carry
+# 10% each way and its setup and hold checks are 10% longer.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
 
 # Scan shift
 # Shift holds scan_en and scan_mode high: every chain shifts and the reset synchronizer is bypassed.

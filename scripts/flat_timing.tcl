@@ -45,7 +45,9 @@ note top_spef [expr {$::env(FLAT_TOP_SPEF) eq "" ? "none" : $::env(FLAT_TOP_SPEF
 note top_wires $top_wires
 
 # Kit views at the corner
-# The kit has only a typical view of both SRAMs, which the mode's SDC derates by 10%.
+# The kit has only a typical view of both SRAMs. The mode's SDC derates the
+# record-table SRAM, and the partition's SRAM gets the lines of the partition
+# constraints below.
 set lib $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
     read_liberty $lib/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
@@ -92,6 +94,29 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 }
 if {[array exists ::clock_arrival::chosen]} {
     note port_reference [lindex [array names ::clock_arrival::chosen] 0]
+}
+
+# Partition SRAM derate
+# The partition constraints' own lines are run here, so that both levels
+# derate the SRAM's delays and checks alike.
+set bank_sdc constraints/bank.sdc
+if {![file exists $bank_sdc]} {
+    cannot_run "no $bank_sdc"
+}
+set stream [open $bank_sdc]
+set bank_derates {}
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s.*\*/fakeram_256x128\]\s*$} $line]} {
+        lappend bank_derates [string trim $line]
+    }
+}
+close $stream
+if {[llength $bank_derates] != 4} {
+    cannot_run "$bank_sdc has [llength $bank_derates] SRAM derate lines, expected 4"
+}
+foreach line $bank_derates {
+    eval $line
+    note bank_sram_derate $line
 }
 
 # Annotation
