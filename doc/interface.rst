@@ -343,11 +343,19 @@ of one port meet in their issue order.
        as one without a reservation. A ``CANCEL`` that issues after the
        ``ALLOC`` acts after it, even while the ``ALLOC`` is still being
        answered, and ends any reservation that the ``ALLOC`` kept or took.
+   * - ``CANCEL`` of the reservation and another port's ``ALLOC``
+     - a ``CANCEL`` that issues no later than the ``ALLOC`` ends the
+       reservation before the ``ALLOC`` is decided, and a later one acts
+       after it
    * - ``ALLOC`` and the release of an older record
      - order is free. An ``ALLOC`` is checked against the free lines and
        records as they stand two cycles after it issues, so space that a
        release frees later goes to a later request. A release and a grant in
        the same cycle are both applied.
+   * - ``LAUNCH`` of a record whose ``ALLOC`` has issued and is not yet
+       answered
+     - order is free. The ``LAUNCH`` is answered ``ERROR`` or is decided as
+       for an allocated record.
    * - ``LAUNCH`` of a record not allocated, released or launched twice
      - ``ERROR``, counted in ``LAUNCH_ERRORS``; nothing else changes
    * - two ``LAUNCH``\ es of one record in one cycle
@@ -369,7 +377,9 @@ of one port meet in their issue order.
      - the reply leaves first
    * - request while ``rst_n`` is low, or before ``req_ready`` has risen
        after reset
-     - not accepted, since ``req_ready`` is low
+     - accepted only until ``req_ready`` falls (see Reset), and then
+       discarded with no response. Before ``req_ready`` has risen after
+       reset: not accepted.
    * - request in flight when reset asserts
      - discarded with no response; an ``ALLOC`` granted then is lost with the
        whole ring state
@@ -503,7 +513,9 @@ fill it, so a register read is never lost.
 ``RECORD_LIMIT`` limits grants only. Set below the number of records
 allocated, it lets no record be granted until releases bring that number
 below it. ``RESERVATION`` keeps the port, tag and size of the last
-reservation after it ends, with bit 31 low. The error counters add every
+reservation after it ends, with bit 31 low. A reservation ended by a
+``CANCEL`` that issues, or a ``CLEAR_RESERVATION`` that is accepted, in the
+cycle after its ``ALLOC`` issues is not shown. The error counters add every
 error of a cycle, several at once if several occur.
 
 Reset

@@ -607,7 +607,8 @@ arbiter picks which port's write goes next. The reserved port advances by one
 on every SRAM cycle that is free of reads, so each port owns one free cycle in
 four whatever the read pattern, and a reserved cycle that its port cannot use
 goes to the next waiting port in round-robin order. A second arbiter of the
-same kind, advancing every cycle, picks the retire that is applied. A bank
+same kind, advancing every cycle, picks the retire that is applied. Both
+arbiters reserve port 0 while the partition is in reset. A bank
 applies at most one increment and one retire in a cycle. When both name the
 same slot in one cycle the increment is applied first.
 
