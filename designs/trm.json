@@ -54,11 +54,11 @@
     "plusargs": [
       "+test=latency",
       "+test=workload",
-      "+test=r1",
-      "+test=r2",
+      "+test=r1,fairness",
+      "+test=r2,turns",
       "+test=r3",
       "+test=r5",
-      "+test=reset",
+      "+test=reset,reset_edge",
       "+test=errors",
       "+test=ring",
       "+test=hazards",

@@ -23,6 +23,7 @@ package trm_model_pkg;
     localparam int ALLOC_MARGIN = 8;
 
     localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+    localparam longint NEVER_TAKEN = -10;
 
     localparam bit [2:0] OP_READ = 3'd0;
     localparam bit [2:0] OP_WRITE = 3'd1;
@@ -95,6 +96,7 @@ package trm_model_pkg;
         longint issue_cycle;
         longint previous_issue;
         trm_request previous_request;
+        bit issue_guessed;
         int held_before;
         bit [1:0] status;
         bit [127:0] rsp_data;
@@ -110,6 +112,7 @@ package trm_model_pkg;
             accept_cycle = -1;
             issue_cycle = -1;
             previous_issue = -1;
+            issue_guessed = 0;
             rsp_cycle = -1;
         endfunction
 
@@ -169,6 +172,7 @@ package trm_model_pkg;
         int base;
         bit base_phase;
         int size;
+        longint grant_issue;
         bit launched;
         longint launch_issue;
         longint launch_accept;
@@ -185,6 +189,23 @@ package trm_model_pkg;
         int tag;
         int size;
     } reservation_t;
+
+    // One state of the allocator's arbiter that the answers so far allow
+    typedef struct {
+        bit [PORTS-1:0] waiting;
+        int pointer;
+        longint last_take;
+    } arbiter_t;
+
+    // A CANCEL that ends its port's wait at the end of a cycle from first to
+    // last. A CANCEL behind a request of unknown issue has no last cycle, and
+    // the port's next ALLOC accepted after it settles it.
+    typedef struct {
+        int port;
+        longint first;
+        longint last;
+        longint accept;
+    } wait_end_t;
 
     typedef struct {
         longint cycle;
@@ -235,9 +256,12 @@ package trm_model_pkg;
         bit tail_phase;
         int tail_record;
         bit tail_record_phase;
-        longint last_taken;
         longint alloc_cycles[$];
         reservation_t hypotheses[$];
+        arbiter_t arbiters[$];
+        wait_end_t wait_ends[$];
+        bit clear_wait_pending;
+        longint clear_wait_cycle;
         config_state_t config_history[$];
         bit alloc_enable;
         int record_limit;
@@ -320,10 +344,14 @@ package trm_model_pkg;
             tail_phase = 0;
             tail_record = 0;
             tail_record_phase = 0;
-            last_taken = -10;
             alloc_cycles.delete();
             hypotheses.delete();
             hypotheses.push_back('{held: 0, port: 0, tag: 0, size: 0});
+            arbiters.delete();
+            arbiters.push_back('{waiting: '0, pointer: 0, last_take: NEVER_TAKEN});
+            wait_ends.delete();
+            clear_wait_pending = 0;
+            clear_wait_cycle = -1000;
             alloc_enable = 1;
             record_limit = RECORDS;
             config_history.delete();
@@ -729,6 +757,7 @@ package trm_model_pkg;
                 issue = issue_of(request);
                 if (issue < 0 && request.accept_cycle + 1 <= horizon + 1) begin
                     issue = (request.accept_cycle + 1 > horizon + 1) ? request.accept_cycle + 1 : horizon + 1;
+                    request.issue_guessed = 1;
                     note($sformatf("port %0d: CANCEL accepted in cycle %0d sits behind a request of unknown issue; taken to issue in cycle %0d",
                                    request.port, request.accept_cycle, issue));
                 end
@@ -772,6 +801,8 @@ package trm_model_pkg;
                             hypotheses[index].held = 0;
                         dedupe_hypotheses();
                         clear_reservation_cycle = access.accept_cycle;
+                        clear_wait_pending = 1;
+                        clear_wait_cycle = access.accept_cycle;
                     end
                     if (word[2])
                         for (int counter = 0; counter < 3; counter++)
@@ -910,75 +941,236 @@ package trm_model_pkg;
             return text;
         endfunction
 
+        // ----------------------------------------------------------------
+        // arbiter
+
+        function string status_name(bit [1:0] status);
+            return status == STATUS_OK ? "OK" : (status == STATUS_RETRY ? "RETRY" : "ERROR");
+        endfunction
+
+        function void dedupe_arbiters();
+            arbiter_t kept[$];
+            foreach (arbiters[index]) begin
+                bit seen;
+                seen = 0;
+                foreach (kept[other])
+                    if (kept[other].waiting == arbiters[index].waiting && kept[other].pointer == arbiters[index].pointer &&
+                        kept[other].last_take == arbiters[index].last_take)
+                        seen = 1;
+                if (!seen)
+                    kept.push_back(arbiters[index]);
+            end
+            arbiters = kept;
+        endfunction
+
+        // After an answer that no state allows, every waiting set and pointer
+        // is kept, so that one fault is reported once.
+        function void forget_arbiter(longint cycle, bit took);
+            arbiters.delete();
+            for (int waiting = 0; waiting < (1 << PORTS); waiting++)
+                for (int pointer = 0; pointer < PORTS; pointer++)
+                    arbiters.push_back('{waiting: PORTS'(waiting), pointer: pointer,
+                                         last_take: took ? cycle : NEVER_TAKEN});
+        endfunction
+
+        function void end_waits(int port, bit branch);
+            int count;
+            count = arbiters.size();
+            for (int index = 0; index < count; index++)
+                if (branch) begin
+                    arbiter_t state;
+                    state = arbiters[index];
+                    state.waiting[port] = 0;
+                    arbiters.push_back(state);
+                end else
+                    arbiters[index].waiting[port] = 0;
+        endfunction
+
+        // Waits that have ended by the start of a cycle. Where a CANCEL may
+        // have ended one, both states are kept. CLEAR_RESERVATION ends every
+        // wait at the end of the cycle in which the front end's word is
+        // accepted, the first cycle whose ALLOCs are decided after it.
+        function void settle_waits(longint cycle, trm_request by_port [PORTS]);
+            wait_end_t kept[$];
+            foreach (wait_ends[index]) begin
+                wait_end_t item;
+                item = wait_ends[index];
+                if (item.last < cycle)
+                    end_waits(item.port, 0);
+                else if (item.last == NEVER && by_port[item.port] != null &&
+                         by_port[item.port].accept_cycle > item.accept)
+                    end_waits(item.port, 0);
+                else begin
+                    if (item.last == NEVER && cycle - 1 >= item.first)
+                        end_waits(item.port, 1);
+                    kept.push_back(item);
+                end
+            end
+            wait_ends = kept;
+            if (clear_wait_pending && clear_wait_cycle < cycle) begin
+                foreach (arbiters[index])
+                    arbiters[index].waiting = '0;
+                clear_wait_pending = 0;
+            end
+            dedupe_arbiters();
+        endfunction
+
+        // The port whose ALLOC a state takes, or -1
+        function int taken_port(arbiter_t state, longint cycle, trm_request by_port [PORTS]);
+            if (state.last_take == cycle - 1)
+                return -1;
+            for (int step = 0; step < PORTS; step++) begin
+                int port;
+                port = (state.pointer + step) % PORTS;
+                if (state.waiting[port])
+                    return by_port[port] != null ? port : -1;
+            end
+            for (int step = 0; step < PORTS; step++) begin
+                int port;
+                port = (state.pointer + step) % PORTS;
+                if (by_port[port] != null)
+                    return port;
+            end
+            return -1;
+        endfunction
+
+        function string refusal_reason(arbiter_t state, longint cycle, trm_request by_port [PORTS]);
+            int taken;
+            if (state.last_take == cycle - 1)
+                return $sformatf("the allocator took an ALLOC in cycle %0d and is busy", cycle - 1);
+            taken = taken_port(state, cycle, by_port);
+            if (state.waiting != '0) begin
+                for (int step = 0; step < PORTS; step++) begin
+                    int port;
+                    port = (state.pointer + step) % PORTS;
+                    if (state.waiting[port])
+                        return $sformatf("port %0d waits (waiting ports %b, pointer %0d) and holds the allocator", port,
+                                         state.waiting, state.pointer);
+                end
+            end
+            return $sformatf("port %0d is the first in round-robin order from port %0d", taken, state.pointer);
+        endfunction
+
+        // The ALLOCs that issue in one cycle are judged in every arbiter state
+        // still possible. A state takes none in the cycle after a take, and
+        // while a port waits only the first waiting port from the pointer can
+        // be taken. Every ALLOC that a state does not take must be answered
+        // RETRY and marks its port, and the one it takes is decided as before.
         function void alloc_batch(longint cycle, trm_request batch[$]);
-            bit taken;
             int answered;
             trm_request winner;
-            trm_request candidates[$];
+            trm_request by_port [PORTS];
+            arbiter_t successors[$];
             config_state_t states[$];
             reservation_t next[$];
             int most_released;
             int released_needed;
-            bit allowed;
+            bit consistent;
+            bit took;
+            string reason;
 
             if (cycle - clear_reservation_cycle <= CONFIG_WINDOW && clear_reservation_cycle - cycle <= CONFIG_WINDOW)
                 note($sformatf("ALLOC issued in cycle %0d close to a CLEAR_RESERVATION; the reservation is taken as cleared first", cycle));
-            taken = (last_taken != cycle - 1);
             answered = 0;
             winner = null;
-            foreach (batch[index])
+            for (int port = 0; port < PORTS; port++)
+                by_port[port] = null;
+            foreach (batch[index]) begin
+                by_port[batch[index].port] = batch[index];
                 if (batch[index].status != STATUS_RETRY) begin
                     answered++;
                     winner = batch[index];
                 end
-            if (!taken) begin
-                if (answered > 0)
-                    fail($sformatf("ALLOC issued in cycle %0d on port %0d was taken, but the allocator took one in the cycle before",
-                                   cycle, winner.port));
-                return;
             end
-            last_taken = cycle;
-            alloc_cycles.push_back(cycle);
-            while (alloc_cycles.size() > 64)
-                void'(alloc_cycles.pop_front());
             if (answered > 1) begin
                 fail($sformatf("%0d ALLOCs issued in cycle %0d were taken; at most one is", answered, cycle));
+                forget_arbiter(cycle, 1);
                 return;
             end
-            if (winner != null)
-                candidates.push_back(winner);
-            else
-                candidates = batch;
+            settle_waits(cycle, by_port);
 
             most_released = released_by(cycle, ALLOC_MARGIN);
             config_candidates(cycle, states);
             released_needed = most_released;
-            allowed = 0;
-            foreach (hypotheses[held])
-                foreach (candidates[index])
-                    foreach (states[state]) begin
-                        reservation_t after;
-                        int needed;
-                        if (alloc_allowed(candidates[index], hypotheses[held], states[state], most_released, after,
-                                          needed)) begin
-                            allowed = 1;
-                            next.push_back(after);
-                            if (needed < released_needed)
-                                released_needed = needed;
-                        end
+            consistent = 0;
+            took = 0;
+            reason = "";
+            foreach (arbiters[choice]) begin
+                arbiter_t state;
+                arbiter_t after_state;
+                int taken;
+                bit allowed;
+                string why;
+                state = arbiters[choice];
+                taken = taken_port(state, cycle, by_port);
+                allowed = 1;
+                why = "";
+                foreach (batch[index])
+                    if (batch[index].port != taken && batch[index].status != STATUS_RETRY && allowed) begin
+                        allowed = 0;
+                        why = $sformatf("ALLOC of %0d lines on port %0d tag %0d issued in cycle %0d answered %s, but %s",
+                                        int'(batch[index].operand[10:0]), batch[index].port, batch[index].tag, cycle,
+                                        status_name(batch[index].status), refusal_reason(state, cycle, by_port));
                     end
-            if (!allowed) begin
-                trm_request shown;
-                shown = candidates[0];
-                fail($sformatf("ALLOC of %0d lines on port %0d tag %0d issued in cycle %0d answered %s; free lines %0d, up to %0d more from %0d releasable records, %0d records allocated, limit %0d, enable %0d, reservation%s",
-                               int'(shown.operand[10:0]), shown.port, shown.tag, cycle,
-                               shown.status == STATUS_OK ? "OK" : (shown.status == STATUS_RETRY ? "RETRY" : "ERROR"),
-                               LINES - lines_in_use, released_lines(most_released), most_released, ring.size(),
-                               record_limit, alloc_enable, describe_hypotheses()));
+                if (allowed && taken >= 0) begin
+                    allowed = 0;
+                    foreach (hypotheses[held])
+                        foreach (states[index]) begin
+                            reservation_t after;
+                            int needed;
+                            if (alloc_allowed(by_port[taken], hypotheses[held], states[index], most_released, after,
+                                              needed)) begin
+                                allowed = 1;
+                                next.push_back(after);
+                                if (needed < released_needed)
+                                    released_needed = needed;
+                            end
+                        end
+                    if (!allowed)
+                        why = $sformatf("ALLOC of %0d lines on port %0d tag %0d issued in cycle %0d, which the allocator takes, answered %s; free lines %0d, up to %0d more from %0d releasable records, %0d records allocated, limit %0d, enable %0d, reservation%s",
+                                        int'(by_port[taken].operand[10:0]), taken, by_port[taken].tag, cycle,
+                                        status_name(by_port[taken].status), LINES - lines_in_use,
+                                        released_lines(most_released), most_released, ring.size(), record_limit,
+                                        alloc_enable, describe_hypotheses());
+                end else if (allowed)
+                    foreach (hypotheses[held])
+                        next.push_back(hypotheses[held]);
+                if (!allowed) begin
+                    if (reason == "")
+                        reason = why;
+                    continue;
+                end
+                consistent = 1;
+                after_state = state;
+                after_state.last_take = NEVER_TAKEN;
+                foreach (batch[index])
+                    if (batch[index].port != taken)
+                        after_state.waiting[batch[index].port] = 1;
+                if (taken >= 0) begin
+                    after_state.waiting[taken] = 0;
+                    after_state.pointer = (taken + 1) % PORTS;
+                    after_state.last_take = cycle;
+                    took = 1;
+                end
+                successors.push_back(after_state);
+            end
+
+            if (!consistent) begin
+                fail(arbiters.size() > 1 ? $sformatf("%s (in each of %0d allocator states)", reason, arbiters.size()) :
+                     reason);
                 released_needed = 0;
+                took = (winner != null);
+                forget_arbiter(cycle, took);
             end else begin
+                arbiters = successors;
+                dedupe_arbiters();
                 hypotheses = next;
                 dedupe_hypotheses();
+            end
+            if (took) begin
+                alloc_cycles.push_back(cycle);
+                while (alloc_cycles.size() > 64)
+                    void'(alloc_cycles.pop_front());
             end
             if (winner == null)
                 return;
@@ -1034,6 +1226,7 @@ package trm_model_pkg;
             record.base = head_line;
             record.base_phase = head_phase;
             record.size = size;
+            record.grant_issue = cycle;
             record.launched = 0;
             record.launch_issue = -1;
             record.launch_accept = -1;
@@ -1052,6 +1245,21 @@ package trm_model_pkg;
         endfunction
 
         function void apply_cancel(trm_request request, longint cycle);
+            wait_end_t item;
+            bit merged;
+            merged = 0;
+            if (request.issue_guessed)
+                foreach (wait_ends[index])
+                    if (wait_ends[index].port == request.port && wait_ends[index].last == NEVER) begin
+                        wait_ends[index].accept = request.accept_cycle;
+                        merged = 1;
+                    end
+            item.port = request.port;
+            item.first = request.issue_guessed ? request.accept_cycle + 1 : cycle;
+            item.last = request.issue_guessed ? NEVER : cycle;
+            item.accept = request.accept_cycle;
+            if (!merged)
+                wait_ends.push_back(item);
             foreach (hypotheses[index])
                 if (hypotheses[index].held && hypotheses[index].port == request.port &&
                     hypotheses[index].tag == int'(request.tag))
@@ -1106,6 +1314,12 @@ package trm_model_pkg;
                                    request.port, id, cycle, request.status, reason));
                 else
                     counter_events[COUNT_LAUNCH].push_back(cycle);
+                return;
+            end
+            if (request.status == STATUS_ERROR && cycle <= ring[index].grant_issue + 7) begin
+                note($sformatf("port %0d: LAUNCH of record %0d issued in cycle %0d, before its ALLOC was answered, answered ERROR",
+                               request.port, id, cycle));
+                counter_events[COUNT_LAUNCH].push_back(cycle);
                 return;
             end
             if (request.status == STATUS_ERROR) begin

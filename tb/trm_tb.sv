@@ -123,11 +123,16 @@ module trm_tb;
 
     bit [63:0] descriptors_seen[$];
     bit [63:0] frontend_words[$];
+    longint frontend_word_cycles[$];
+    longint last_descriptor_cycle;
     longint read_responses [PORTS];
     longint write_accepts [PORTS];
 
     bit in_reset;
     int edges_in_reset;
+    int edges_since_release;
+    int open_edge;
+    string reset_context;
     longint reset_release_cycle;
     bit waiting_for_ready;
     bit last_out_valid;
@@ -141,12 +146,12 @@ module trm_tb;
 
     // state shared with forked helpers
     bit stop_traffic;
+    bit stop_config;
     longint shared_total;
     int shared_count [PORTS];
     int shared_refused [PORTS];
     bit [63:0] shared_grants [PORTS][$];
     bit [63:0] shared_records[$];
-    int retry_jitter;
     longint trace_from;
 
     // A child that retires in the cycle after its descriptor, on this port
@@ -233,12 +238,25 @@ module trm_tb;
         endcase
     endtask
 
+    function automatic bit ports_closed();
+        bit closed;
+        closed = (frontend_in_ready === 1'b0);
+        for (int port = 0; port < PORTS; port++)
+            closed = closed && (req_ready[port] === 1'b0);
+        return closed;
+    endfunction
+
     function automatic bit outputs_quiet();
         bit quiet;
-        quiet = (frontend_out_valid === 1'b0) && (frontend_in_ready === 1'b0);
+        quiet = ports_closed() && (frontend_out_valid === 1'b0);
         for (int port = 0; port < PORTS; port++)
-            quiet = quiet && (req_ready[port] === 1'b0) && (rsp_valid[port] === 1'b0);
+            quiet = quiet && (rsp_valid[port] === 1'b0);
         return quiet;
+    endfunction
+
+    function automatic string ready_pins();
+        return $sformatf("req_ready %b%b%b%b, frontend_in_ready %b", req_ready[3], req_ready[2], req_ready[1], req_ready[0],
+                         frontend_in_ready);
     endfunction
 
     function automatic bit control_unknown();
@@ -256,6 +274,10 @@ module trm_tb;
                 in_reset = 1;
                 model.reset(cycle);
             end
+            // The first reset starts from power-up, where rst_n never fell.
+            if (judging && edges_in_reset >= 2 && !ports_closed())
+                bench_fail($sformatf("%s, %0d edges after rst_n fell; every ready is low from the second%s",
+                                     ready_pins(), edges_in_reset, reset_context));
             if (edges_in_reset >= 3 && !outputs_quiet())
                 bench_fail("a ready, response or front-end valid is not low three edges into reset");
             for (int port = 0; port < PORTS; port++)
@@ -289,8 +311,10 @@ module trm_tb;
             all_ready = (frontend_in_ready === 1'b1);
             for (int port = 0; port < PORTS; port++)
                 all_ready = all_ready && (req_ready[port] === 1'b1);
-            if (all_ready)
+            if (all_ready) begin
                 waiting_for_ready = 0;
+                open_edge = edges_since_release;
+            end
             else if (cycle - reset_release_cycle >= 16) begin
                 bench_fail("ready has not risen on every port 16 cycles after reset");
                 waiting_for_ready = 0;
@@ -337,8 +361,10 @@ module trm_tb;
             bench_fail("frontend_out dropped or changed a word before it was taken");
         if (frontend_out_valid === 1'b1 && frontend_out_ready) begin
             frontend_words.push_back(frontend_out_data);
+            frontend_word_cycles.push_back(cycle);
             if (model.frontend_out(cycle, frontend_out_data)) begin
                 descriptors_seen.push_back(frontend_out_data);
+                last_descriptor_cycle = cycle;
                 if (retire_on_descriptor >= 0) begin
                     quick_retire = make(retire_on_descriptor, OP_RETIRE, 32'(frontend_out_data[57:48]), 0);
                     quick_descriptor_cycle = cycle;
@@ -355,10 +381,14 @@ module trm_tb;
     endtask
 
     always @(posedge clk)
-        if (rst_n !== 1'b1)
+        if (rst_n !== 1'b1) begin
             edges_in_reset = edges_in_reset + 1;
-        else
+            edges_since_release = 0;
+        end else begin
             edges_in_reset = 0;
+            if (edges_since_release < 1000)
+                edges_since_release = edges_since_release + 1;
+        end
 
     // Inputs change on the falling edge and everything is sampled a quarter
     // period later, so a transfer is seen in the cycle whose rising edge ends it.
@@ -452,8 +482,6 @@ module trm_tb;
                 bench_fail($sformatf("port %0d: ALLOC of %0d lines answered ERROR", port, size));
                 return;
             end
-            if (retry_jitter > 0)
-                wait_cycles(pick(retry_jitter));
         end
     endtask
 
@@ -1233,13 +1261,9 @@ module trm_tb;
         int delay;
         int bound;
 
-        // Requesters that retry at one fixed period can lock one port out of the
-        // allocator for good, since an ALLOC issued in the cycle after a taken one
-        // is refused without a reservation. Retries are spread by a few cycles.
         small_size = 128;
         delay = 600;
         bound = 2 * delay;
-        retry_jitter = 4;
         jobs_from_descriptors = 1;
         job_reads = 2;
         job_passes = 1;
@@ -1281,7 +1305,6 @@ module trm_tb;
         end
         stop_traffic = 1;
         join_all();
-        retry_jitter = 0;
         $display("FIGURE r5_max_wait_cycles %0d", worst);
         if (worst > bound)
             bench_fail($sformatf("the 1,024-line request waited %0d cycles, over %0d", worst, bound));
@@ -2092,6 +2115,56 @@ module trm_tb;
             bench_fail($sformatf("%0d second launches of a record were not answered ERROR", bad_launches));
         expect_register(REG_LAUNCH_ERRORS, seconds.size(), "one error for every second launch");
         expect_register(REG_RETIRE_ERRORS, strays, "one error for every retire of a released record");
+
+        // Every record number launched from every port. Four passes of
+        // one-line records from all ports, where pass k launches record r
+        // from port (r + k) mod 4. A launch that leaves its record unmarked
+        // holds that record and every later one back from release.
+        for (int pass = 0; pass < PORTS; pass++) begin
+            shared_total = 0;
+            for (int port = 0; port < PORTS; port++) begin
+                automatic int worker_port = port;
+                running++;
+                fork
+                    begin
+                        trm_request asked[$];
+                        trm_request launches[$];
+                        while (shared_total < RECORDS || asked.size() > 0 || launches.size() > 0) begin
+                            if (shared_total < RECORDS && pending[worker_port].size() == 0) begin
+                                asked.push_back(make(worker_port, OP_ALLOC, 32'd1, worker_port));
+                                put(asked[$]);
+                            end
+                            while (asked.size() > 0 && asked[0].done()) begin
+                                trm_request answer;
+                                answer = asked.pop_front();
+                                if (answer.status == STATUS_OK) begin
+                                    int id;
+                                    id = int'(answer.rsp_data[9:0]);
+                                    shared_total++;
+                                    launches.push_back(make((id + pass) % PORTS, OP_LAUNCH, launch_operand(id, 0), id % 64,
+                                                            answer.rsp_data));
+                                    put(launches[$]);
+                                end
+                            end
+                            while (launches.size() > 0 && launches[0].done()) begin
+                                trm_request launch;
+                                launch = launches.pop_front();
+                                if (launch.status == STATUS_RETRY) begin
+                                    launches.push_back(make(launch.port, OP_LAUNCH, launch.operand, int'(launch.tag),
+                                                            launch.data));
+                                    put(launches[$]);
+                                end
+                            end
+                            @(posedge clk);
+                        end
+                        running--;
+                    end
+                join_none
+            end
+            join_all();
+            quiesce();
+            expect_register(REG_RING_STATUS, 32'd0, $sformatf("every record released after launch pass %0d", pass));
+        end
     endtask
 
     // ----------------------------------------------------------------
@@ -2348,12 +2421,711 @@ module trm_tb;
         end
     endtask
 
+    // The word goes through a variable, since Verilator passes a function's
+    // result to this constructor as zero.
+    function automatic trm_config front_end_word(bit [63:0] word);
+        trm_config access;
+        access = new(word);
+        return access;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // run: fairness
+
+    // An ALLOC that issues in a given cycle, from a port with nothing queued
+    task automatic alloc_at(int port, int size, int tag, longint issue, output trm_request request);
+        request = make(port, OP_ALLOC, 32'(size), tag);
+        request.not_before = issue - 1;
+        put(request);
+        await(request);
+        if (!request.discarded && request.accept_cycle != issue - 1)
+            bench_fail($sformatf("port %0d: ALLOC meant to issue in cycle %0d was accepted in cycle %0d", port, issue,
+                                 request.accept_cycle));
+    endtask
+
+    // Zero-child launches of the grants in a queue, repeated after a RETRY
+    task automatic launch_all(int port, ref bit [63:0] grants[$]);
+        while (grants.size() > 0)
+            launch_until_ok(port, grants.pop_front(), 0, 4);
+    endtask
+
+    task automatic test_fairness();
+        longint start;
+        longint window_end;
+        longint first_issue;
+        longint granted_issue;
+        int attempts;
+        int port1_grants;
+        int port1_refused;
+        int most_passed;
+        bit [63:0] grants[$];
+        trm_request request;
+
+        // (a) Port 1 asks in every even cycle and ports 2 and 3 launch its
+        // records, so alone it is granted every other cycle. Port 0 asks in an
+        // odd cycle and repeats in odd cycles.
+        start = cycle + 20 + cycle % 2;
+        window_end = start + 1200;
+        port1_grants = 0;
+        port1_refused = 0;
+        running++;
+        fork
+            begin
+                bit in_use [64];
+                int again[$];
+                int fresh;
+                longint slot;
+                trm_request asked[$];
+                trm_request launches[$];
+                fresh = 0;
+                slot = start;
+                foreach (in_use[tag])
+                    in_use[tag] = 0;
+                while (slot < window_end || asked.size() > 0 || launches.size() > 0) begin
+                    while (asked.size() > 0 && asked[0].done()) begin
+                        trm_request answer;
+                        answer = asked.pop_front();
+                        if (answer.accept_cycle != answer.not_before)
+                            bench_fail($sformatf("port 1: ALLOC meant for cycle %0d was accepted in cycle %0d",
+                                                 answer.not_before, answer.accept_cycle));
+                        if (answer.status == STATUS_OK) begin
+                            trm_request launch;
+                            port1_grants++;
+                            in_use[answer.tag] = 0;
+                            launch = make(2 + port1_grants % 2, OP_LAUNCH, launch_operand(int'(answer.rsp_data[9:0]), 0),
+                                          int'(answer.rsp_data[9:0]) % 64, answer.rsp_data);
+                            put(launch);
+                            launches.push_back(launch);
+                        end else begin
+                            port1_refused++;
+                            again.push_back(int'(answer.tag));
+                        end
+                    end
+                    while (launches.size() > 0 && launches[0].done()) begin
+                        trm_request launch;
+                        launch = launches.pop_front();
+                        if (launch.status == STATUS_RETRY) begin
+                            launch = make(launch.port, OP_LAUNCH, launch.operand, int'(launch.tag), launch.data);
+                            put(launch);
+                            launches.push_back(launch);
+                        end
+                    end
+                    if (slot < window_end && cycle >= slot - 3) begin
+                        trm_request ask;
+                        int tag;
+                        if (again.size() > 0)
+                            tag = again.pop_front();
+                        else begin
+                            while (in_use[fresh])
+                                fresh = (fresh + 1) % 64;
+                            tag = fresh;
+                            in_use[tag] = 1;
+                            fresh = (fresh + 1) % 64;
+                        end
+                        ask = make(1, OP_ALLOC, 32'd1, tag);
+                        ask.not_before = slot - 1;
+                        put(ask);
+                        asked.push_back(ask);
+                        slot += 2;
+                    end
+                    @(posedge clk);
+                end
+                running--;
+            end
+        join_none
+
+        attempts = 0;
+        first_issue = start + 21;
+        granted_issue = -1;
+        begin
+            longint issue;
+            issue = first_issue;
+            while (granted_issue < 0 && issue < window_end) begin
+                alloc_at(0, 1, 40, issue, request);
+                attempts++;
+                if (request.status == STATUS_OK) begin
+                    granted_issue = issue;
+                    grants.push_back(request.rsp_data[63:0]);
+                end else begin
+                    if (request.status == STATUS_ERROR)
+                        bench_fail("port 0: one-line ALLOC answered ERROR");
+                    issue = cycle + 3;
+                    if (issue % 2 == 0)
+                        issue++;
+                end
+            end
+        end
+        join_all();
+        $display("NOTE port 0: %0d ALLOCs from cycle %0d; port 1: %0d granted and %0d refused from cycle %0d to %0d",
+                 attempts, first_issue, port1_grants, port1_refused, start, window_end);
+        if (granted_issue < 0)
+            bench_fail($sformatf("port 0: ALLOC answered RETRY %0d times from cycle %0d to %0d and never granted, while port 1 was granted %0d records",
+                                 attempts, first_issue, window_end, port1_grants));
+        else if (attempts != 2)
+            bench_fail($sformatf("port 0: ALLOC granted at its attempt %0d, cycle %0d; its first repeat after the refusal is due",
+                                 attempts, granted_issue));
+        if (port1_grants < (window_end - start) / 2 - 16)
+            bench_fail($sformatf("port 1 was granted %0d records in %0d cycles", port1_grants, window_end - start));
+        $display("FIGURE fairness_port0_attempts %0d", attempts);
+        $display("FIGURE fairness_port0_wait_cycles %0d", granted_issue < 0 ? window_end - first_issue :
+                 granted_issue - first_issue);
+        launch_all(0, grants);
+        quiesce();
+
+        // (b) Port 0 is refused, then stays silent. Port 1 asks in every cycle
+        // and is refused until port 0 sends a CANCEL of another tag, or until
+        // CLEAR_RESERVATION.
+        for (int way = 0; way < 2; way++) begin
+            longint base;
+            longint ended;
+            longint first_grant;
+            int held_back;
+            trm_request tries[$];
+            trm_request holder;
+            trm_config clear;
+            string ending;
+            ending = way == 0 ? "CANCEL" : "CLEAR_RESERVATION";
+            base = cycle + 20 + cycle % 2;
+            ended = base + 30;
+            holder = make(1, OP_ALLOC, 32'd1, 50);
+            holder.not_before = base - 1;
+            put(holder);
+            alloc_at(0, 1, 41, base + 1, request);
+            if (request.status != STATUS_RETRY)
+                bench_fail($sformatf("port 0: ALLOC in the cycle after port 1's take answered %0d", request.status));
+            await(holder);
+            if (holder.status == STATUS_OK)
+                grants.push_back(holder.rsp_data[63:0]);
+            for (longint issue = base + 8; issue < ended + 12; issue++) begin
+                trm_request ask;
+                ask = make(1, OP_ALLOC, 32'd1, 51);
+                ask.not_before = issue - 1;
+                put(ask);
+                tries.push_back(ask);
+            end
+            if (way == 0) begin
+                trm_request cancel;
+                cancel = make(0, OP_CANCEL, 32'd0, 63);
+                cancel.not_before = ended - 1;
+                put(cancel);
+            end else begin
+                clear = front_end_word(register_write_word(REG_CONTROL, 32'h3));
+                clear.not_before = ended;
+                config_pending.push_back(clear);
+            end
+            held_back = 0;
+            first_grant = -1;
+            foreach (tries[index]) begin
+                longint issue;
+                await(tries[index]);
+                issue = tries[index].rsp_cycle - 7;
+                if (tries[index].status == STATUS_OK) begin
+                    grants.push_back(tries[index].rsp_data[63:0]);
+                    if (first_grant < 0)
+                        first_grant = issue;
+                end else if (first_grant < 0)
+                    held_back++;
+            end
+            if (way == 1) begin
+                await_config(clear);
+                ended = clear.accept_cycle;
+            end
+            if (first_grant >= 0 && first_grant <= ended)
+                bench_fail($sformatf("port 1 granted in cycle %0d while port 0 waited, %0d cycles before its %s", first_grant,
+                                     ended - first_grant, ending));
+            else if (first_grant != ended + 1)
+                bench_fail($sformatf("port 1 first granted in cycle %0d, with port 0's wait ended by a %s in cycle %0d; cycle %0d is due",
+                                     first_grant, ending, ended, ended + 1));
+            $display("NOTE port 1 refused %0d times while port 0 waited", held_back);
+            launch_all(2, grants);
+            quiesce();
+        end
+
+        // (c) Four ports ask at once, each repeating a refused ALLOC after its
+        // own delay. A port that keeps repeating is passed by at most three
+        // grants of other ports.
+        begin
+            int grant_ports[$];
+            longint grant_issues[$];
+            int wait_ports[$];
+            longint wait_from[$];
+            longint wait_to[$];
+            for (int port = 0; port < PORTS; port++) begin
+                automatic int worker_port = port;
+                running++;
+                fork
+                    begin
+                        bit [63:0] own[$];
+                        for (int record = 0; record < 20; record++) begin
+                            trm_request ask;
+                            int size;
+                            longint refused;
+                            size = 1 + pick(3);
+                            refused = -1;
+                            forever begin
+                                ask = make(worker_port, OP_ALLOC, 32'(size), worker_port);
+                                put(ask);
+                                await(ask);
+                                if (ask.status == STATUS_OK)
+                                    break;
+                                if (ask.status == STATUS_ERROR) begin
+                                    bench_fail($sformatf("port %0d: ALLOC of %0d lines answered ERROR", worker_port, size));
+                                    break;
+                                end
+                                if (refused < 0)
+                                    refused = ask.rsp_cycle - 7;
+                                wait_cycles(worker_port * worker_port / 2 + pick(2));
+                            end
+                            if (ask.status == STATUS_OK) begin
+                                grant_ports.push_back(worker_port);
+                                grant_issues.push_back(ask.rsp_cycle - 7);
+                                own.push_back(ask.rsp_data[63:0]);
+                                if (refused >= 0) begin
+                                    wait_ports.push_back(worker_port);
+                                    wait_from.push_back(refused);
+                                    wait_to.push_back(ask.rsp_cycle - 7);
+                                end
+                            end
+                            if (own.size() >= 2)
+                                launch_all(worker_port, own);
+                            wait_cycles(pick(3));
+                        end
+                        launch_all(worker_port, own);
+                        running--;
+                    end
+                join_none
+            end
+            join_all();
+            most_passed = 0;
+            foreach (wait_ports[index]) begin
+                int passed;
+                passed = 0;
+                foreach (grant_ports[other])
+                    if (grant_ports[other] != wait_ports[index] && grant_issues[other] > wait_from[index] &&
+                        grant_issues[other] < wait_to[index])
+                        passed++;
+                if (passed > most_passed)
+                    most_passed = passed;
+                if (passed > 3)
+                    bench_fail($sformatf("port %0d, refused in cycle %0d and granted in cycle %0d, was passed by %0d grants of other ports",
+                                         wait_ports[index], wait_from[index], wait_to[index], passed));
+            end
+            $display("NOTE %0d of %0d grants followed a refusal", wait_ports.size(), grant_ports.size());
+            $display("FIGURE fairness_most_grants_passed %0d", most_passed);
+        end
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the fairness runs");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: turns
+
+    function automatic string word_kinds(int first, int count);
+        string kinds;
+        kinds = "";
+        for (int index = first; index < first + count && index < frontend_words.size(); index++)
+            kinds = {kinds, frontend_words[index][63:62] == 2'd1 ? "D" : (frontend_words[index][63:62] == 2'd2 ? "R" : "?")};
+        return kinds;
+    endfunction
+
+    // Retires one child of every descriptor seen, from port 2
+    task automatic retire_children();
+        while (descriptors_seen.size() > 0) begin
+            bit [63:0] descriptor;
+            descriptor = descriptors_seen.pop_front();
+            for (int child = 0; child < int'(descriptor[15:0]); child++)
+                void'(retire(2, int'(descriptor[57:48])));
+        end
+    endtask
+
+    // A record and a register read whose words reach frontend_out in one
+    // cycle, after a reset and after a first word of the given kind. Without
+    // a read it measures the lone descriptor, and a lone reply later on.
+    task automatic turn_trial(string earlier, longint read_offset, output longint descriptor_at,
+                              output longint reply_at, output string kinds);
+        longint opened;
+        longint launch_cycle;
+        int first_word;
+        int record;
+        trm_request ask;
+        trm_request launch;
+        trm_config read;
+
+        apply_reset(4);
+        wait_ready();
+        opened = reset_release_cycle;
+        ask = make(0, OP_ALLOC, 32'd2, 1);
+        ask.not_before = opened + 20;
+        put(ask);
+        if (earlier == "D") begin
+            ask = make(0, OP_ALLOC, 32'd2, 2);
+            ask.not_before = opened + 24;
+            put(ask);
+            launch = make(1, OP_LAUNCH, launch_operand(0, 1), 0, {64'd0, grant_word(0, 0, 2)});
+            launch.not_before = opened + 40;
+            put(launch);
+        end
+        if (earlier == "R") begin
+            read = front_end_word(register_read_word(REG_ID));
+            read.not_before = opened + 40;
+            config_pending.push_back(read);
+        end
+        wait_idle();
+        while (cycle < opened + 80)
+            @(posedge clk);
+        retire_children();
+        wait_idle();
+        while (cycle < opened + 120)
+            @(posedge clk);
+
+        record = (earlier == "D") ? 1 : 0;
+        first_word = frontend_words.size();
+        launch_cycle = opened + 140;
+        launch = make(1, OP_LAUNCH, launch_operand(record, 1), record, {64'd0, grant_word(record, 2 * record, 2)});
+        launch.not_before = launch_cycle;
+        put(launch);
+        read = front_end_word(register_read_word(REG_RECORD_LIMIT));
+        read.not_before = read_offset > -100 ? launch_cycle + read_offset : launch_cycle + 60;
+        config_pending.push_back(read);
+        await(launch);
+        await_config(read);
+        while (descriptors_seen.size() == 0 && cycle < launch_cycle + 200)
+            @(posedge clk);
+        if (launch.status != STATUS_OK || launch.accept_cycle != launch_cycle || read.accept_cycle != read.not_before)
+            bench_fail($sformatf("turn trial: LAUNCH answered %0d and accepted in cycle %0d, read accepted in cycle %0d, not in cycles %0d and %0d",
+                                 launch.status, launch.accept_cycle, read.accept_cycle, launch_cycle, read.not_before));
+        wait_cycles(4);
+        descriptor_at = -1;
+        reply_at = -1;
+        for (int index = first_word; index < frontend_words.size(); index++)
+            if (frontend_words[index][63:62] == 2'd1)
+                descriptor_at = frontend_word_cycles[index] - launch_cycle;
+            else
+                reply_at = frontend_word_cycles[index] - read.accept_cycle;
+        kinds = word_kinds(first_word, 2);
+        retire_children();
+        quiesce();
+    endtask
+
+    task automatic test_turns();
+        trm_request request;
+        trm_request launch;
+        trm_config reads[$];
+        bit [63:0] grant;
+        longint give_up;
+        longint descriptor_at;
+        longint quiet_descriptor;
+        longint quiet_reply;
+        longint other_descriptor;
+        longint other_reply;
+        int first_word;
+        int replies_ahead;
+        int unanswered;
+        bit released;
+        string kinds;
+        string turn_names [3];
+        string turn_cases [3];
+        string turn_due [3];
+
+        turn_names = '{"", "R", "D"};
+        turn_cases = '{"after reset", "after a reply", "after a descriptor"};
+        turn_due = '{"RD", "DR", "RD"};
+
+        // (a) One record with a child, launched while the front end reads
+        // RING_STATUS in every cycle. The child runs once its descriptor is
+        // out, and the reads stop when the record has been released.
+        alloc_once(0, 4, 1, request);
+        grant = request.rsp_data[63:0];
+        launch = make(1, OP_LAUNCH, launch_operand(int'(grant[9:0]), 1), 1, {64'd0, grant});
+        put(launch);
+        await(launch);
+        if (request.status != STATUS_OK || launch.status != STATUS_OK)
+            bench_fail($sformatf("ALLOC answered %0d and LAUNCH %0d before the read stream", request.status,
+                                 launch.status));
+        first_word = frontend_words.size();
+        give_up = cycle + 2000;
+        descriptor_at = -1;
+        released = 0;
+        while (!released) begin
+            if (cycle < give_up ? config_pending.size() < 2 : reads.size() == 0) begin
+                trm_config access;
+                access = front_end_word(register_read_word(REG_RING_STATUS));
+                config_pending.push_back(access);
+                reads.push_back(access);
+            end
+            while (reads.size() > 0 && reads[0].done()) begin
+                trm_config access;
+                access = reads.pop_front();
+                if (!access.discarded && access.reply[13:0] == 14'd0)
+                    released = 1;
+            end
+            if (descriptor_at < 0 && descriptors_seen.size() > 0) begin
+                descriptor_at = last_descriptor_cycle;
+                for (int line = 0; line < 4; line++)
+                    read_line(2, (int'(grant[28:16]) + line) % LINES, request);
+                retire_children();
+            end
+            if (cycle > give_up + 400)
+                break;
+            @(posedge clk);
+        end
+        replies_ahead = 0;
+        for (int index = first_word; index < frontend_words.size() && frontend_words[index][63:62] == 2'd2; index++)
+            replies_ahead++;
+        unanswered = 0;
+        wait_cycles(64);
+        foreach (reads[index])
+            if (!reads[index].done())
+                unanswered++;
+        $display("NOTE %0d register replies left ahead of the descriptor", replies_ahead);
+        if (descriptor_at < 0 || descriptor_at >= give_up)
+            bench_fail($sformatf("the descriptor of record %0d, launched in cycle %0d, was held back by %0d register replies until cycle %0d, %0d cycles after the reads stopped",
+                                 grant[9:0], launch.accept_cycle, replies_ahead, descriptor_at, descriptor_at - give_up));
+        if (unanswered > 0)
+            bench_fail($sformatf("%0d register reads of the stream have no reply", unanswered));
+        if (!released)
+            bench_fail("RING_STATUS never read the record released");
+        quiesce();
+
+        // (b) Lone words first, then a reply and a descriptor that reach the
+        // output register in one cycle: after reset, after a reply and after a
+        // descriptor
+        turn_trial("", -100, quiet_descriptor, quiet_reply, kinds);
+        turn_trial("D", -100, other_descriptor, other_reply, kinds);
+        $display("NOTE lone descriptor %0d cycles after its LAUNCH (record 1: %0d), lone reply %0d cycles after its read (%0d)",
+                 quiet_descriptor, other_descriptor, quiet_reply, other_reply);
+        $display("FIGURE turns_descriptor_delay_cycles %0d", descriptor_at < 0 ? -1 : descriptor_at - launch.accept_cycle);
+        $display("FIGURE turns_lone_descriptor_cycles %0d", quiet_descriptor);
+        if (descriptor_at >= 0 && descriptor_at - launch.accept_cycle > quiet_descriptor + 4)
+            bench_fail($sformatf("the descriptor beside the read stream left %0d cycles after its LAUNCH; alone it takes %0d",
+                                 descriptor_at - launch.accept_cycle, quiet_descriptor));
+        foreach (turn_names[index]) begin
+            longint offset;
+            longint tie;
+            longint reply_at;
+            offset = (turn_names[index] == "D" ? other_descriptor : quiet_descriptor) - quiet_reply;
+            turn_trial(turn_names[index], offset, descriptor_at, reply_at, kinds);
+            tie = turn_names[index] == "D" ? other_descriptor : quiet_descriptor;
+            if (kinds != turn_due[index] || (kinds == "RD" ? reply_at != quiet_reply : descriptor_at != tie))
+                bench_fail($sformatf("%s: a reply and a descriptor reaching frontend_out together left as %s (descriptor after %0d cycles, reply after %0d), %s in cycle %0d is due",
+                                     turn_cases[index], kinds, descriptor_at, reply_at, turn_due[index],
+                                     turn_due[index] == "RD" ? quiet_reply : tie));
+        end
+
+        // (c) Descriptors and replies queued behind a stalled front end, with
+        // a descriptor and then a reply held in the output register
+        for (int held = 0; held < 2; held++) begin
+            bit [63:0] records[$];
+            trm_config stalled[$];
+            string due;
+            string holder;
+            bit [1:0] status;
+            longint first;
+            longint stall_end;
+            for (int index = 0; index < 4; index++) begin
+                alloc_until_ok(index % 2, 2, 10 + index, grant, first);
+                records.push_back(grant);
+            end
+            quiesce();
+            out_ready_mode = 1;
+            first_word = frontend_words.size();
+            if (held == 1) begin
+                trm_config access;
+                access = front_end_word(register_read_word(REG_ID));
+                config_pending.push_back(access);
+                stalled.push_back(access);
+                wait_cycles(20);
+            end
+            foreach (records[index]) begin
+                launch_once(index % 2, records[index], 1, status);
+                if (status != STATUS_OK)
+                    bench_fail($sformatf("LAUNCH %0d behind the stalled front end answered %0d", index, status));
+            end
+            wait_cycles(60);
+            for (int index = held; index < 4; index++) begin
+                trm_config access;
+                access = front_end_word(register_read_word(index % 2 == 0 ? REG_ID : REG_RECORD_LIMIT));
+                config_pending.push_back(access);
+                stalled.push_back(access);
+            end
+            wait_cycles(40);
+            if (config_pending.size() > 0 || config_presented != null)
+                bench_fail("the front end did not take four register reads while stalled");
+            out_ready_mode = 0;
+            stall_end = cycle;
+            due = held == 1 ? "RDRDRDRD" : "DRDRDRDR";
+            holder = held == 1 ? "reply" : "descriptor";
+            while (frontend_words.size() < first_word + 8 && cycle < stall_end + 200)
+                @(posedge clk);
+            wait_cycles(4);
+            if (word_kinds(first_word, 8) != due)
+                bench_fail($sformatf("with a %s held on the stalled front end, 4 descriptors and 4 replies left as %s, %s is due",
+                                     holder, word_kinds(first_word, 8), due));
+            for (int index = first_word + 1; index < first_word + 8 && index < frontend_words.size(); index++)
+                if (frontend_word_cycles[index] != frontend_word_cycles[index - 1] + 1)
+                    bench_fail($sformatf("front-end word %0d after the stall left %0d cycles after the one before",
+                                         index - first_word, frontend_word_cycles[index] - frontend_word_cycles[index - 1]));
+            retire_children();
+            quiesce();
+        end
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the turns");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: reset_edge
+
+    // Every port and the front end offer a transfer in every cycle.
+    task automatic offer_everywhere(int trial);
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    while (!stop_traffic) begin
+                        if (pending[worker_port].size() < 2)
+                            case (pick(3))
+                                0: put(make(worker_port, OP_READ, 32'(pick(LINES)), pick(64)));
+                                1: put(make(worker_port, OP_WRITE, 32'(pick(LINES)), 0, random_line()));
+                                default: put(make(worker_port, OP_ALLOC, 32'(1 + pick(8)), worker_port));
+                            endcase
+                        @(posedge clk);
+                    end
+                    running--;
+                end
+            join_none
+        end
+        running++;
+        fork
+            begin
+                while (!stop_config) begin
+                    if (config_pending.size() < 2) begin
+                        trm_config access;
+                        if (pick(2) == 0)
+                            access = front_end_word(register_write_word(REG_RECORD_LIMIT, 32'(RECORDS - 1 - trial)));
+                        else
+                            access = front_end_word(register_write_word(REG_CONTROL, 32'h1));
+                        config_pending.push_back(access);
+                    end
+                    @(posedge clk);
+                end
+                running--;
+            end
+        join_none
+    endtask
+
+    task automatic test_reset_edge();
+        real fall_phases [5];
+        int earliest;
+        int latest;
+
+        fall_phases = '{0.1, 0.3, 0.5, 0.7, 0.9};
+        earliest = 1000;
+        latest = 0;
+        for (int trial = 0; trial < 20; trial++) begin
+            real fall;
+            real rise;
+            fall = fall_phases[trial % 5];
+            rise = fall_phases[(trial + 2) % 5];
+            reset_context = $sformatf(" (trial %0d: rst_n falls %0.1f of a period after an edge, after %0d cycles of traffic)",
+                                      trial, fall, 24 + trial / 5);
+            stop_traffic = 0;
+            stop_config = 0;
+            offer_everywhere(trial);
+            wait_cycles(24 + trial / 5);
+            #(fall * period_ns);
+            rst_n = 0;
+            repeat (5 + trial % 3) @(posedge clk);
+            #(rise * period_ns);
+
+            // The register writes stop with the reset, so that none lands after it.
+            stop_config = 1;
+            foreach (config_pending[index])
+                config_pending[index].discarded = 1;
+            config_pending.delete();
+            if (config_presented != null)
+                config_presented.discarded = 1;
+            config_presented = null;
+            rst_n = 1;
+            wait_ready();
+            wait_cycles(8);
+            if (open_edge < earliest)
+                earliest = open_edge;
+            if (open_edge > latest)
+                latest = open_edge;
+            stop_traffic = 1;
+            join_all();
+            reset_context = "";
+            quiesce();
+            expect_register(REG_RECORD_LIMIT, RECORDS, $sformatf("record limit after reset trial %0d", trial));
+            expect_register(REG_CONTROL, 32'h1, $sformatf("control after reset trial %0d", trial));
+        end
+        $display("FIGURE reset_edge_ready_rise_edges_min %0d", earliest);
+        $display("FIGURE reset_edge_ready_rise_edges_max %0d", latest);
+    endtask
+
     // ----------------------------------------------------------------
     // main
 
+    function automatic longint run_limit(string name);
+        case (name)
+            "workload": return 40000;
+            "r1": return 12000;
+            "r2": return 20000;
+            "r5": return 30000;
+            "ring": return 20000;
+            "records": return 30000;
+            "random": return 30000;
+            "turns": return 12000;
+            default: return 16000;
+        endcase
+    endfunction
+
+    task automatic run_test(string name);
+        case (name)
+            "latency": test_latency();
+            "workload": test_workload();
+            "r1": test_r1();
+            "r2": test_r2();
+            "r3": test_r3();
+            "r5": test_r5();
+            "errors": test_errors();
+            "ring": test_ring();
+            "hazards": test_hazards();
+            "records": test_records();
+            "reset": test_reset();
+            "random": test_random(6000);
+            "fairness": test_fairness();
+            "turns": test_turns();
+            "reset_edge": test_reset_edge();
+            default: bench_fail({"unknown test ", name});
+        endcase
+    endtask
+
+    // Bench settings back to their start values between the tests of one run
+    task automatic restart_bench();
+        out_ready_mode = 0;
+        retire_on_descriptor = -1;
+        quick_retire = null;
+        jobs_from_descriptors = 0;
+        hold_last_child = 0;
+        job_reads = -1;
+        job_passes = 1;
+        job_retire_delay = 0;
+        stop_traffic = 0;
+        stop_config = 0;
+        reset_context = "";
+        for (int port = 0; port < PORTS; port++)
+            workers_on[port] = 0;
+        apply_reset(4);
+        wait_ready();
+        wait_cycles(4);
+    endtask
+
+    // +test=NAME runs one test, and +test=FIRST,SECOND runs several in turn
+    // with a reset between them.
     initial begin
         int seed;
-        longint limit;
+        string names[$];
 
         model = new();
         rst_n = 0;
@@ -2364,9 +3136,13 @@ module trm_tb;
         in_reset = 0;
         judging = 0;
         edges_in_reset = 0;
+        edges_since_release = 0;
+        open_edge = 0;
+        last_descriptor_cycle = -1;
+        reset_context = "";
+        stop_config = 0;
         bench_errors = 0;
         running = 0;
-        retry_jitter = 0;
         retire_on_descriptor = -1;
         quick_retire = null;
         jobs_from_descriptors = 0;
@@ -2390,17 +3166,18 @@ module trm_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
-        case (test_name)
-            "workload": limit = 40000;
-            "r1": limit = 12000;
-            "r2": limit = 20000;
-            "r5": limit = 30000;
-            "ring": limit = 20000;
-            "records": limit = 20000;
-            "random": limit = 30000;
-            default: limit = 16000;
-        endcase
-        watchdog_limit = limit;
+        begin
+            int from;
+            from = 0;
+            for (int index = 0; index <= test_name.len(); index++)
+                if (index == test_name.len() || test_name[index] == ",") begin
+                    names.push_back(test_name.substr(from, index - 1));
+                    from = index + 1;
+                end
+        end
+        watchdog_limit = 0;
+        foreach (names[index])
+            watchdog_limit += run_limit(names[index]);
 
         for (int port = 0; port < PORTS; port++) begin
             automatic int worker_port = port;
@@ -2414,22 +3191,14 @@ module trm_tb;
         wait_ready();
         wait_cycles(4);
 
-        case (test_name)
-            "latency": test_latency();
-            "workload": test_workload();
-            "r1": test_r1();
-            "r2": test_r2();
-            "r3": test_r3();
-            "r5": test_r5();
-            "errors": test_errors();
-            "ring": test_ring();
-            "hazards": test_hazards();
-            "records": test_records();
-            "reset": test_reset();
-            "random": test_random(6000);
-            default: bench_fail({"unknown test ", test_name});
-        endcase
-        finish_run();
+        foreach (names[index]) begin
+            if (index > 0)
+                restart_bench();
+            run_test(names[index]);
+            if (index < names.size() - 1)
+                close_test(names[index]);
+        end
+        finish_run(names[names.size() - 1]);
     end
 
     // The cluster's part of draining the ring: every record still allocated is
@@ -2484,7 +3253,7 @@ module trm_tb;
                                  model.counter_total(COUNT_REQUEST)));
     endtask
 
-    task automatic finish_run();
+    task automatic close_test(string name);
         drain_ring();
         wait_cycles(50);
         void'(model.lost_responses(cycle, 0));
@@ -2492,7 +3261,11 @@ module trm_tb;
         $display("NOTE %0d cycles, %0d reads checked, %0d grants, %0d releases seen by the model, %0d register reads taken while the ring moved",
                  cycle, model.checked_reads, model.grants, model.releases, model.unchecked_register_reads);
         $display("NOTE answers: %s", model.answer_summary());
-        $display("FIGURE %s_cycles %0d", test_name, cycle);
+        $display("FIGURE %s_cycles %0d", name, cycle);
+    endtask
+
+    task automatic finish_run(string name);
+        close_test(name);
         if (model.errors + bench_errors == 0)
             $display("BENCH PASS");
         else
