@@ -305,8 +305,10 @@ inside the block. The document "Rhodonite-TRM specification", section
      - value
    * - shortest assertion, with ``clk`` running
      - 4 cycles
-   * - outputs quiet (``req_ready``, ``rsp_valid``, ``frontend_in_ready``,
-       ``frontend_out_valid`` low)
+   * - ports closed (``req_ready`` and ``frontend_in_ready`` low)
+     - from the second rising edge after ``rst_n`` falls, the third when it
+       falls within a setup time of an edge
+   * - outputs quiet (``rsp_valid`` and ``frontend_out_valid`` low)
      - from the third rising edge after ``rst_n`` falls, the fourth when it
        falls within a setup time of an edge
    * - ports open (``req_ready`` and ``frontend_in_ready`` high)
@@ -319,6 +321,8 @@ inside the block. The document "Rhodonite-TRM specification", section
 The engine should start traffic on ``req_ready`` and ``frontend_in_ready``
 rather than on a cycle count. A word offered on ``frontend_out`` and not
 taken when reset asserts is dropped, and requests in flight get no response.
+So do requests and front-end words accepted after ``rst_n`` falls and before
+the ports close, and a register write then is lost.
 
 Scan
 ----

@@ -213,11 +213,31 @@ so a port that stalls takes at most two more requests after its head.
 Allocation
 ----------
 
-The allocator takes at most one ``ALLOC`` every two cycles, in round-robin
-order over the ports. An ``ALLOC`` that issues while the allocator is busy,
-or that loses to another port's ``ALLOC`` in the same cycle, is answered
-``RETRY`` and takes no reservation. An ``ALLOC`` that the allocator takes is
-answered as follows, in this order:
+The allocator takes at most one ``ALLOC`` every two cycles. It is busy in
+the cycle after a take and takes no ``ALLOC`` then. In any other cycle it
+takes one of the ``ALLOC``\ s that issue, the first in round-robin order from
+a pointer. The pointer starts at port 0 after reset and moves to the port
+after the one taken.
+
+An ``ALLOC`` that issues and is not taken is answered ``RETRY``, takes no
+reservation, and marks its port as waiting. While any port is waiting, the
+first waiting port in round-robin order from the pointer holds the
+allocator. Only that port's ``ALLOC`` can be taken, and every other
+``ALLOC`` is refused and marks its own port. A port stops waiting at the end
+of the cycle in which one of its ``ALLOC``\ s is taken or it issues a
+``CANCEL`` of any tag. ``CONTROL.CLEAR_RESERVATION`` ends every port's wait
+in the cycle in which it ends the reservation, a mark made in that cycle
+included. A port that keeps repeating a refused ``ALLOC`` is therefore taken
+after at most three ``ALLOC``\ s of other ports, and where ``ALLOC``\ s don't
+collide one is still taken every two cycles.
+
+For example, port 1 issues an ``ALLOC`` in every even cycle, and port 0
+issues one in an odd cycle and repeats it in an odd cycle after each
+``RETRY``. Port 0's first ``ALLOC`` finds the allocator busy and marks
+port 0. Port 1's ``ALLOC``\ s are then refused until port 0's repeat is
+taken, and port 1 is served next.
+
+An ``ALLOC`` that the allocator takes is answered as follows, in this order:
 
 #. ``ERROR`` if its size is 0 or over 1,024.
 #. ``RETRY`` if ``CONTROL.ALLOC_ENABLE`` is 0, and no reservation is taken
@@ -240,8 +260,10 @@ line after the previous record's last line, modulo 8,192.
 A cluster whose ``ALLOC`` was answered ``RETRY`` must repeat it with the same
 tag and size, and must not use that tag for another ``ALLOC`` on that port
 until it is granted or cancelled. ``CANCEL`` with the reservation's port and
-tag ends the reservation; a ``CANCEL`` that matches no reservation does
-nothing. ``CONTROL.CLEAR_RESERVATION`` ends it from the front end.
+tag ends the reservation, and any ``CANCEL`` ends its port's wait. A
+``CANCEL`` that matches no reservation and whose port is not waiting does
+nothing. ``CONTROL.CLEAR_RESERVATION`` ends the reservation from the front
+end.
 
 Launch
 ------
@@ -332,11 +354,14 @@ of one port meet in their issue order.
        after the descriptor. The bank applies the increment first, so the
        count becomes the old count plus the child count less one.
    * - two ``ALLOC``\ s in one cycle
-     - at most one is taken, in round-robin order. The other is answered
-       ``RETRY`` and takes no reservation.
+     - at most one is taken, the first in round-robin order, or while a port
+       is waiting only the holding port's (see Allocation). The other is
+       answered ``RETRY``, takes no reservation and marks its port as
+       waiting.
    * - ``ALLOC``\ s that issue in consecutive cycles
-     - the later one is answered ``RETRY`` and takes no reservation, unless
-       the earlier one was itself refused because the allocator was busy
+     - the later one is answered ``RETRY``, takes no reservation and marks
+       its port as waiting, unless no ``ALLOC`` was taken in the earlier
+       cycle
    * - ``CANCEL`` and ``ALLOC`` of the reservation's port and tag
      - ordered by their issue in that port. A ``CANCEL`` that issues first
        ends the reservation held before, and the ``ALLOC`` is then decided
@@ -374,7 +399,8 @@ of one port meet in their issue order.
      - order is free. The read returns the values that the registers hold
        in the cycle after the word is accepted.
    * - register reply and descriptor waiting together
-     - the reply leaves first
+     - they take turns. The descriptor leaves first if the last word sent
+       was a reply, and the reply leaves first otherwise.
    * - request while ``rst_n`` is low, or before ``req_ready`` has risen
        after reset
      - accepted only until ``req_ready`` falls (see Reset), and then
@@ -402,8 +428,11 @@ Front-end words
      - write value
 
 A read is answered on ``frontend_out`` by a reply word. Replies leave in
-request order. When the next word is chosen, a waiting reply goes ahead of a
-waiting descriptor.
+request order. When a reply and a descriptor wait together, they take
+turns. The descriptor goes first if the last word sent was a reply, and the
+reply goes first otherwise, also for the first word after reset. A front end
+that reads a register in every cycle therefore still receives every
+descriptor, one in every two words.
 
 .. list-table::
    :header-rows: 1
@@ -522,11 +551,13 @@ Reset
 -----
 
 ``rst_n`` must be low for at least 4 cycles with ``clk`` running, and must be
-low whenever ``scan_mode`` changes. From the third rising edge after
-``rst_n`` falls (the fourth when it falls within a setup time before an
-edge), every ``req_ready``, ``rsp_valid``, ``frontend_in_ready`` and
-``frontend_out_valid`` is low, and they stay low while ``rst_n`` is low.
-Responses can still appear before that edge. A word offered on
+low whenever ``scan_mode`` changes. From the second rising edge after
+``rst_n`` falls (the third when it falls within a setup time before an
+edge), every ``req_ready`` and ``frontend_in_ready`` is low, and from the
+third (the fourth) every ``rsp_valid`` and ``frontend_out_valid`` too. They
+stay low while ``rst_n`` is low. A request or front-end word accepted after
+``rst_n`` falls and before its ready is low is discarded with no response,
+and a register write then is lost. Responses can still appear before the third edge. A word offered on
 ``frontend_out`` and not yet taken is dropped.
 After ``rst_n`` rises, ``req_ready`` and ``frontend_in_ready`` stay low until
 every bank has left reset and every pipeline behind the ports is empty. They

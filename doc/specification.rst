@@ -774,8 +774,8 @@ a two-cycle loop.
 =====  =======================================================================
 cycle  allocator
 =====  =======================================================================
-c      take. One ``ALLOC`` on ``ctl_req`` is picked, unless a take of the
-       previous cycle keeps the allocator busy.
+c      take. One eligible ``ALLOC`` on ``ctl_req`` is picked, unless a take
+       of the previous cycle keeps the allocator busy.
 c+1    checks. Size, ``ALLOC_ENABLE``, whether a reservation is held and whose
        it is, free lines against the size (alone and beside the reservation),
        and one or two free record numbers against the record limit. A
@@ -800,6 +800,20 @@ without a reservation takes one, for its port, tag and size. The holder's
 own refused retry updates the reservation's size, and its grant ends the
 reservation.
 
+A busy cycle alone would let one port lock another out. If port 1's
+``ALLOC``\ s issue in every even cycle and port 0's repeats always issue in
+an odd one, every take falls on port 1 and port 0 always finds the allocator
+busy. So every port whose ``ALLOC`` issues and is not taken gets a waiting
+bit, and while any bit is set only the first waiting port in round-robin
+order from the pointer is eligible. That port holds the next take, in the way
+that a reservation holds space, until one of its ``ALLOC``\ s is taken, it
+issues a ``CANCEL``, or ``CLEAR_RESERVATION`` clears every bit. The pointer
+moves only on a take, to the port after the one taken, so a waiting port has
+at most three ports ahead of it and a port that keeps asking is served. The
+cost is throughput under collisions only. While a port waits, the allocator
+idles until that port's repeat arrives, and where ``ALLOC``\ s don't collide
+the rate stays at one take every two cycles.
+
 A ``CANCEL`` and ``CONTROL.CLEAR_RESERVATION`` are ordered around a take by
 the cycle in which they arrive. One that arrives in cycle c+1 keeps the take
 from creating a reservation. One that arrives in cycle c+2 and matches the
@@ -817,6 +831,7 @@ free lines                         14           8,192
 records in use                     10           0
 reservation held, port, tag, size  1, 2, 6, 11  not held
 round-robin pointer                2            port 0
+waiting ports                      4            none
 =================================  ===========  ==============================
 
 The record table's request register is shared by the allocator's write and
@@ -836,8 +851,13 @@ counting a read in the input register and a word accepted in the same
 cycle.
 
 The output register of ``frontend_out`` loads a new word when it is empty or
-its word is taken. A waiting reply goes ahead of a waiting descriptor, and
-the word then stays stable until the front end takes it.
+its word is taken, and the word then stays stable until the front end takes
+it. A reply and a descriptor that wait together take turns. A flag set by
+every reply loaded and cleared by every descriptor loaded sends the
+descriptor first after a reply and the reply first otherwise. The front end
+can accept a read in every cycle, so with a fixed priority the reply queue
+is never empty when the register loads, and descriptors would wait as long
+as the reads go on.
 
 The control registers and their fields are listed in the interface
 specification. ``RECORD_LIMIT`` reads back the value written, while the
@@ -949,10 +969,17 @@ The ports open 12 cycles after the release, or 13 when ``rst_n`` rises within
 the synchronizer's setup window. The reset tree raises ``ports_open`` 7 cycles
 after ``rst`` falls. That is 4 cycles after banks 4 to 7 leave reset, which
 covers any reset stage inside a partition, and the ready registers add one
-more edge. After ``rst_n`` falls, every ``req_ready``, ``rsp_valid``,
-``frontend_in_ready`` and ``frontend_out_valid`` is low from the third rising
-edge, or the fourth if ``rst_n`` falls within a setup time of an edge, since
-the retiming flops delay the assertion by the same two edges.
+more edge.
+
+On assertion the ports close one edge ahead of ``rst``. ``ports_open`` is the
+opening register masked by the first retiming flop, so every ``req_ready``
+and ``frontend_in_ready`` register loads low at the second rising edge after
+``rst_n`` falls, the edge at which ``rst`` rises, and no port accepts a
+transfer in a cycle in which ``rst`` is high. ``rsp_valid`` and
+``frontend_out_valid`` are low from the third edge, which ``rst`` clears.
+Each edge is one later if ``rst_n`` falls within a setup time of an edge. A
+transfer accepted at the first or second edge is cleared with the queue or
+pipeline stage that holds it.
 
 Minimum length
 ~~~~~~~~~~~~~~

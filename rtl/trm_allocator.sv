@@ -3,7 +3,9 @@
 // grant updates head, free lines, record count and reservation at the end of
 // t+2, just before the next take can read them. Releases are folded into the
 // same free-line and record-count update, and CANCELs are ordered around the
-// take by the cycle in which they arrive.
+// take by the cycle in which they arrive. A port whose ALLOC was refused
+// waits, and while any port waits only the first waiting port in round-robin
+// order can be taken, so a port that keeps asking is served.
 
 module trm_allocator #(
     parameter int RECORDS_PER_BANK = 80
@@ -60,8 +62,36 @@ module trm_allocator #(
         assign request_size[port] = ctl_req_operand[32*port +: 11];
     end
 
-    // Round-robin pick
+    // Held port
+    // A refused ALLOC marks its port waiting. The first waiting port in
+    // round-robin order holds the next take, as a reservation holds space,
+    // until one of its ALLOCs is taken, it sends a CANCEL, or the front end
+    // clears the reservation.
     logic [1:0] priority_port;
+    logic [3:0] waiting;
+    logic       any_waiting;
+    logic [1:0] held_port;
+    logic [1:0] waiting_port;
+    logic [3:0] eligible;
+
+    assign any_waiting = |waiting;
+
+    always_comb begin
+        held_port = priority_port;
+        waiting_port = priority_port;
+        for (int step = 3; step >= 0; step--) begin
+            waiting_port = priority_port + 2'(step);
+            if (waiting[waiting_port]) begin
+                held_port = waiting_port;
+            end
+        end
+    end
+
+    for (genvar port = 0; port < 4; port++) begin : g_eligible
+        assign eligible[port] = alloc_request[port] && (!any_waiting || held_port == 2'(port));
+    end
+
+    // Round-robin pick
     logic       pick_valid;
     logic [1:0] pick_port;
     logic [1:0] candidate_port;
@@ -73,7 +103,7 @@ module trm_allocator #(
         candidate_port = priority_port;
         for (int step = 3; step >= 0; step--) begin
             candidate_port = priority_port + 2'(step);
-            if (alloc_request[candidate_port]) begin
+            if (eligible[candidate_port]) begin
                 pick_valid = 1'b1;
                 pick_port = candidate_port;
             end
@@ -98,6 +128,25 @@ module trm_allocator #(
             if (take) begin
                 priority_port <= pick_port + 2'd1;
             end
+        end
+    end
+
+    // Waiting ports
+    logic [3:0] taken_port;
+    logic [3:0] refused;
+    logic [3:0] waiting_ended;
+
+    for (genvar port = 0; port < 4; port++) begin : g_waiting
+        assign taken_port[port] = take && pick_port == 2'(port);
+        assign refused[port] = alloc_request[port] & ~taken_port[port];
+        assign waiting_ended[port] = taken_port[port] | cancel_request[port] | clear_reservation;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            waiting <= 4'd0;
+        end else begin
+            waiting <= (waiting | refused) & ~waiting_ended;
         end
     end
 

@@ -236,21 +236,30 @@ module trm_config #(
         end
     end
 
-    // Output word, replies first
+    // Output word
+    // A reply and a descriptor that wait together take turns, so that a
+    // front end reading a register every cycle still lets descriptors out.
     logic [39:0] reply_head;
     logic        load;
+    logic        descriptor_first;
+    logic        send_descriptor;
     logic        output_clock;
 
     assign reply_head = reply_entry[reply_read];
     assign load = ~frontend_out_valid | frontend_out_ready;
-    assign reply_pop = load & reply_available;
-    assign descriptor_pop = load & ~reply_available & descriptor_valid;
+    assign send_descriptor = descriptor_valid & (~reply_available | descriptor_first);
+    assign reply_pop = load & reply_available & ~send_descriptor;
+    assign descriptor_pop = load & send_descriptor;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             frontend_out_valid <= 1'b0;
+            descriptor_first <= 1'b0;
         end else if (load) begin
             frontend_out_valid <= reply_available | descriptor_valid;
+            if (reply_available | descriptor_valid) begin
+                descriptor_first <= reply_pop;
+            end
         end
     end
 
@@ -262,7 +271,7 @@ module trm_config #(
     );
 
     always_ff @(posedge output_clock) begin
-        frontend_out_data <= reply_available ? {2'b10, 6'd0, reply_head[39:32], 16'd0, reply_head[31:0]} : descriptor_word;
+        frontend_out_data <= send_descriptor ? descriptor_word : {2'b10, 6'd0, reply_head[39:32], 16'd0, reply_head[31:0]};
     end
 
     logic unused_input;
