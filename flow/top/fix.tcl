@@ -191,6 +191,90 @@ proc split_slow_loads {block split_slew} {
 }
 split_slow_loads $block 300.0
 
+# Clock of early registers
+# A register's clock can come late by one buffer in front of its leaf, where the paths that it launches have the
+# room: about 20 ps at SS.
+set late_clock_cell BUFx12f_ASAP7_75t_L
+set late_clock_room 35.0
+proc leaf_registers {block names} {
+    set leaves [dict create]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict lappend leaves [[$iterm getNet] getName] [sta::find_pin "$name/CLK"]
+    }
+    return $leaves
+}
+proc delay_leaf {block name pins why} {
+    global late_clock_cell late_clock_room
+    set path [lindex [find_timing_paths -from $pins -path_delay max] 0]
+    set slack [expr {$path eq "" ? 1e3 : [get_property $path slack]}]
+    if {$slack < $late_clock_room} {
+        puts [format "fix: leaf %s (%s) left, its registers have %.1f ps of setup" $name $why $slack]
+        return 0
+    }
+    set buffer [insert_buffer -buffer_cell $late_clock_cell -load_pins $pins -buffer_name late_clock -net_name late_clock]
+    set_dont_touch $buffer
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    return 1
+}
+
+# The clock arrival check holds every top register at a partition pin within 50 ps of the mean arrival of the
+# partition's registers, which is the pin's arrival plus the insertion of the partition's timing view. In
+# trm-route-22 the routed tree reached the clock pins of pairs 1 and 2 about 35 ps after those of pairs 3 and 4, so
+# the south request station's registers saw the edge 22 to 54 ps before bank 0's registers at SS, while the near
+# return station's registers saw it up to 50 ps after them. A leaf of the station with a register more than 45 ps
+# ahead of the partitions' mean gets the buffer.
+proc partition_insertion {lib} {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> insertion]} {
+        error "no max_clock_tree_path in $lib"
+    }
+    return $insertion
+}
+set insertion [partition_insertion $::env(BANK_VIEWS)/trm_bank_ss.lib]
+set latest_pin 0.0
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set latest_pin [expr {max($latest_pin, [get_property [get_pins $bank/clk] arrival_max_rise])}]
+}
+set early_limit [expr {$latest_pin + $insertion - 45.0}]
+set station [lmap inst [$block getInsts] {
+    if {![string match u_south_request_station.* [$inst getName]]} continue
+    $inst getName
+}]
+set leaves [leaf_registers $block $station]
+set moved 0
+dict for {name pins} $leaves {
+    set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    if {$earliest >= $early_limit} continue
+    incr moved [delay_leaf $block $name $pins "south station, [format %.1f [expr {$early_limit - $earliest}]] ps early"]
+}
+puts [format "fix: %d of %d south station leaves given a buffer, partition pins at %.1f ps, insertion %.1f ps" \
+    $moved [dict size $leaves] $latest_pin $insertion]
+
+# The port budgets count from the mean register arrival, and flat timing takes that mean over the partitions'
+# registers too, about 15 ps later than the top's own. In trm-route-23 the registers that take the front end's words
+# and frontend_out_ready, on a leaf at the root that reaches them about 150 ps before the mean at SS, missed by up to
+# 4.3 ps there. A leaf with a register whose path from an input port has under 25 ps of setup gets the buffer.
+set endpoints {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max 25.0] {
+    set pin [get_property $path_end endpoint]
+    lappend endpoints [get_full_name [get_cells -of_objects $pin]]
+}
+set leaves [leaf_registers $block [lsort -unique $endpoints]]
+set moved 0
+dict for {name pins} $leaves {
+    incr moved [delay_leaf $block $name $pins "input port paths under 25 ps"]
+}
+puts "fix: $moved of [dict size $leaves] leaves of registers on input port paths under 25 ps given a buffer"
+
 # Repairs on the timer's present parasitics, then only the new and resized cells move and only the nets whose pins
 # changed or moved are routed again
 proc repair_and_route {block cells_before pins_before drc_report} {
