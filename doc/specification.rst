@@ -1091,9 +1091,25 @@ the south end into channel 1 and the return merge was added there, as the
 spine stations section describes. The pipeline, the eight-cycle latency of
 every bank, the top's ports and the partition's RTL did not change.
 
-The RTL of both levels is frozen again for release 1.1 at commit
-``486039f``, its last RTL change; this is declared at the commit that
-closes release 1.1's run. The partition of ``bank-route-8`` and the tops of
-``trm-route-15`` and later, ``release-1.1`` among them, were built from it.
-An RTL change from here on again needs a reason from a report, a review
-finding or a failing test, written in its commit.
+The RTL of both levels was frozen again for release 1.1 at commit
+``486039f``. The partition of ``bank-route-8`` and the tops of
+``trm-route-15`` to ``trm-route-21`` were built from it.
+
+The top's RTL was changed after that freeze for three faults, each shown by
+a testbench run that fails on ``486039f``:
+
+* ``fairness``: a port whose ``ALLOC`` always issued in the cycle after
+  another port's take was refused for ever. The allocator now marks refused
+  ports as waiting and serves them in round-robin order (see "Allocator").
+* ``turns``: a front end that read a register in every cycle held every
+  launch descriptor back. A reply and a descriptor now take turns (see
+  "Configuration").
+* ``reset_edge``: the ready registers fell one edge after ``rst`` rose, so
+  transfers were accepted in the first cycle of reset and lost. The ports now
+  close with the first retiming flop (see "Reset").
+
+The partition's RTL did not change. The RTL of both levels is frozen at
+commit ``724328c``, the commit of these three changes. The partition
+of ``bank-route-9`` and the tops of ``trm-route-22`` and later were built from it. An
+RTL change from here on again needs a reason from a report, a review finding
+or a failing test, written in its commit.
