@@ -99,6 +99,38 @@ tapcell -distance 25 \
     -halo_width_x $plan_halo \
     -halo_width_y $plan_halo
 
+# Top row keep-out
+# The top row's ground rail lies on the die edge, where no strap via fits, so
+# it is fed only in the upper gap, up to 44 um away. In bank-route-9 the root
+# clock buffer beside the clock pin sat at its far end and dropped 5.4% of
+# VSS there. No cell is placed in that row between its taps and end caps,
+# and fill takes the rest.
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_bottom [expr {[$die yMax] - $row_height}]
+set fixed {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] >= $row_bottom && [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        lappend fixed [list [$box xMin] [$box xMax]]
+    }
+}
+set x [$die xMin]
+set top_keepouts 0
+foreach span [lsort -integer -index 0 $fixed] {
+    lassign $span x0 x1
+    if {$x0 > $x} {
+        odb::dbBlockage_create $block $x $row_bottom $x0 [$die yMax]
+        incr top_keepouts
+    }
+    set x [expr {max($x, $x1)}]
+}
+if {$x < [$die xMax]} {
+    odb::dbBlockage_create $block $x $row_bottom [$die xMax] [$die yMax]
+    incr top_keepouts
+}
+puts "floorplan: $top_keepouts keep-outs in the top row beside [llength $fixed] fixed cells"
+
 # Power grid
 source flow/bank/pdn.tcl
 
