@@ -15,3 +15,6 @@ bank-route-7,bank,sign-off,119.7,0.0,10.5,,0,,,,"the same layout (final DEF byte
 release-1.0,bank,sign-off,119.7,0.0,10.5,,0,3393,20665,56.1,"make signoff from a clean clone of 1b3489c: SIGNOFF PASS, and SIGNOFF PASS with the release bars (--release); figures equal to bank-route-7's; see release_1_0.rst"
 closure-1,bank,sign-off,119.7,0.0,10.5,,0,3393,20665,56.1,"make signoff from a clean clone of b09e134 (routing stages stop on router markers, view switch renamed): final DEF, GDS and timing views byte for byte those of release-1.0; SIGNOFF PASS, record 39 of 39; see closure_1.rst"
 bank-route-8,bank,sign-off,20.0,0.0,11.0,,0,3290,,56,"re-closed under the release 1.1 port budgets (710 ps before an input pin, 650 ps after an output pin); 5 markers after the first route, none after the ECO; SIGNOFF PASS with --record after a first run failed only the record check; abstract pins unchanged; see bank_route_8.rst"
+bank-route-9,bank,sign-off,3.2,0.0,11.3,,0,,,,"the partition's flow under the SRAM check derate of a3fe20b (55 ps setup and hold at the SRAM pins); sign-off --only slack,electrical passes; see top_route_22.rst"
+closure-3,bank,sign-off,3.2,0.0,11.3,,0,,,,"make signoff --record from a clean clone of 852ade2 (layout of bank-route-9): SIGNOFF FAIL, 27 passed, ir failed (VSS 5.44% at the root clock buffer on the top row's edge rail); see closure_3.rst"
+bank-route-10,bank,sign-off,15.9,0.0,8.3,,0,3302.1,,,"the floorplan of 9bb1b43 (top row kept free); sign-off --only ir,slack,placement,routing passes, worst drop 0.79% on VSS; floorplan check passes; see closure_3.rst"

@@ -95,3 +95,8 @@ trm-fix-7,trm,sign-off,13.3,0.0,11.7,,0,,,,"rounds until clean, three after the 
 trm-route-20,trm,sign-off,15.4,0.0,11.7,,0,,,,"the last-violation stage of 6d5aa0d (split nets free of the layer range) in the clean build release-1.1b; sign-off --only slack,electrical: no pin over a slew, capacitance or fanout limit; the whole sign-off then failed parasitics (143 of 148 tie cells' nets open at the load in OpenRCX) and was stopped; see top_route_20.rst"
 trm-route-21,trm,sign-off,11.7,0.0,11.7,,0,,,,"the last-violation stage of 377ca83 (tie trees' buffers made BUFx16f, 127 repeaters in three rounds, the fourth found none to add) in release-1.1b; sign-off --only slack,electrical,parasitics passes; whole sign-off in release-1.1b; see top_route_20.rst"
 release-1.1b,trm,sign-off,11.7,0.0,11.7,,0,8414.1,54482,90,"make signoff --record beside the locked limits, partition at 094a4d9 and top at 377ca83 (trm-route-21): both levels SIGNOFF PASS, and again with the release bars; project checks, flat timing and clock arrival pass; make views; see release_1_1b.rst"
+trm-route-22,trm,sign-off,10.6,0.0,7.8,38609,0,,,,"the flow of cfbbbb2 on the RTL of 724328c and bank-route-9's views; global route -58.6 ps (TNS -270.0); sign-off --only slack,electrical,parasitics passes; flat timing passes; clock arrival fails (-53.8 ps at SS, south request station against bank 0); see top_route_22.rst"
+trm-route-23,trm,sign-off,10.5,0.0,6.5,,0,,,,"trm-route-22's ECO database with the last-violation stage's south station leaves (53 of 100 given a buffer); clock arrival passes (-47.3 to +48.3 ps at SS); flat func setup -4.3 ps at frontend_in_data[5]; see top_route_22.rst"
+trm-route-24,trm,sign-off,10.6,0.0,6.3,,0,8918.6,,90,"and leaves of registers on input port paths under 25 ps (4 given a buffer); sign-off --only slack,electrical,parasitics passes; flat func setup +6.9 ps at SS, hold +7.0 ps at FF; clock arrival -48.0 to +48.6 ps at SS; see top_route_22.rst"
+trm-route-25,trm,sign-off,13.1,0.0,7.2,,0,,,,"the top on bank-route-10's views (9bb1b43): global route -11.9 ps; no leaf given a buffer; sign-off --only slack,electrical,parasitics passes; flat timing passes (func +4.9 ps SS, hold +5.7 ps FF); clock arrival fails (+60.5 ps at SS, mid return station against banks 6 and 7); see closure_3.rst"
+closure-3,trm,sign-off,10.6,0.0,6.3,,0,8692.9,,,"make signoff --record from a clean clone of 852ade2 (layout of trm-route-24): 28 checks pass, SIGNOFF FAIL on the levels check only (the partition failed ir); project checks pass; see closure_3.rst"
