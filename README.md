@@ -12,253 +12,202 @@ along a central spine.
 
 <img src="doc/images/top_routed.png" width="120" alt="Routed top, M6 and M7">
 
-M6 (blue) and M7 (pink) of the final top of release 1.1 (run
-`trm-route-21`, the layout of `release-1.1b`, drawn by `make
-top-routed-picture` from its final DEF), 188.6 x 820.8 um, pair 1 at the
-bottom above the south end.
+M6 (blue) and M7 (pink) of the final top of run `closure-3` (the layout of
+`trm-route-24`, drawn by `make top-routed-picture` from its final DEF),
+188.6 x 820.8 um, pair 1 at the bottom above the south end.
+
+## State (run `closure-3` of `852ade2`, and the partition floorplan of `9bb1b43`)
+
+Neither level is signed off at the head. The last whole sign-off is
+`closure-3` (`runs/closure_3.rst`), one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of `852ade2` beside the locked
+limits. The commits since it change the partition's floorplan and the
+documents, and `make signoff` of the head has not been run.
+
+Since release 1.1 (`release-1.1b`, below) the design changed in three ways:
+
+- The SRAMs' setup and hold checks get the 10% derate that their delays had,
+  at both levels, and flat timing runs the partition constraints' SRAM
+  derate lines (`a3fe20b`).
+- The top's RTL (`724328c`, the new freeze) mends three faults, each shown
+  by a testbench run that fails on `486039f`. A port whose `ALLOC` is
+  refused now holds the allocator until it is served (`fairness`), register
+  replies and launch descriptors take turns on `frontend_out` (`turns`),
+  and `req_ready` and `frontend_in_ready` fall at the edge at which the
+  top's reset rises (`reset_edge`). The interface, the specification and
+  the integration notes state the new behaviour.
+- The top's last-violation stage gives a leaf of early registers one buffer
+  where their paths have room: leaves of the south request station more
+  than 45 ps ahead of the partitions' mean, and leaves of registers on input
+  port paths under 25 ps of setup (`ba239f3`).
+
+In `closure-3`:
+
+- The partition `trm_bank` (`bank-route-9`) is **not signed off**: SIGNOFF
+  FAIL with 27 checks passed and the static drop failed, 5.44% on VSS at
+  the root clock buffer beside the clock pin, against 1%
+  (`runs/closure_3_bank.txt`). The top row's ground rail lies on the die
+  edge, where no strap via fits, and is fed only in the upper gap, 44 um
+  away. Setup (+3.2 ps at SS) and hold (+11.3 ps at FF) are met with the
+  derated SRAM checks.
+- The top `rhodonite_trm` (`trm-route-24`) passes every check of its own,
+  28 of them, and its verdict is SIGNOFF FAIL only on the levels check,
+  which reads the partition's FAIL (`runs/closure_3_trm.txt`). Setup is
+  +10.6 ps at SS and hold +6.3 ps at FF, no pin is over a slew,
+  capacitance or fanout limit, and the drop is 0.84%.
+- The project's checks pass: scan shift of both levels, four-state reset,
+  Vt share (SLVT 3.16% and 7.30%), read latency of 8 cycles at every pair on
+  the final netlists, flat timing in both modes (func setup +6.9 ps at SS,
+  hold +7.0 ps at FF) and the clock arrival check (-48.0 to +48.6 ps at SS
+  against 50 ps) (`runs/closure_3_checks.txt`).
+- `make signoff` ended with `signoff: failed: bank bank-verdict trm
+  trm-verdict` after 2 h 33 min.
+
+The partition's top row is kept free of cells since `9bb1b43`, which mends
+the drop. On it the partition's flow (`bank-route-10`) and the top's
+(`trm-route-25`) were run in the working tree, with sign-off subsets only:
+
+- `bank-route-10`: `--only ir,slack,placement,routing` passes, with a
+  worst drop of 0.79% on VSS, setup +15.9 ps at SS and hold +8.3 ps at FF.
+- `trm-route-25`: `--only slack,electrical,parasitics` passes (setup
+  +13.1 ps at SS, hold +7.2 ps at FF, no pin over a limit), and flat
+  timing passes in both modes (func +4.9 ps at SS, hold +5.7 ps at FF).
+  The clock arrival check fails: the mid return station's lane 2
+  registers see the edge up to 60.5 ps after the mean of pairs 3 and 4's
+  registers at SS, against 50 ps.
+
+No ECO or metal-change script of an earlier layout is left outside the
+flow: the timing ECO and the last-violation stage are stages of
+`flow/top/`, and `make signoff` runs them.
 
 ## Release 1.1 (run `release-1.1b`, commit `377ca83`)
 
-Release 1.1 rearranges the spine so that the top can close slew. The
-release run `release-1.1b` (`runs/release_1_1b.rst`) is `make signoff
-SIGNOFF_FLAGS=--record` in a clone beside the locked limits, from an empty
-build. It was paused and brought forward while the top's last-violation
-stage was changed, so its partition part ran at `094a4d9` and its top part
-at `377ca83`; only top files differ between the two, and a single
-uninterrupted `make signoff` of `377ca83` has not been run.
-
-- The partition `trm_bank` (`bank-route-8`, the same layout as in
-  `release-1.1`) is signed off: SIGNOFF PASS with 28 checks passed, the
-  lock check among them (`runs/release_1_1b_bank.txt`), and SIGNOFF PASS
-  with the release bars (`runs/release_1_1b_bank_release.txt`).
-- The top `rhodonite_trm` (`trm-route-21`) is signed off: SIGNOFF PASS
-  with 29 checks passed, the lock check among them, and nothing pending
-  (`runs/release_1_1b_trm.txt`). No pin is over a slew, capacitance or
-  fanout limit in either mode at any corner; setup is +11.7 ps at SS and
-  hold +11.7 ps at FF. With the release bars it is SIGNOFF PASS too, with
-  30 checks passed, the record of figures 42 of 42 among them
-  (`runs/release_1_1b_trm_release.txt`).
-- Flat timing (func setup +32.5 ps at SS, hold +11.0 ps at FF), the
-  clock-arrival check (-16.0 to +46.8 ps at SS against 50 ps),
-  scan shift, four-state reset, Vt share and the final-netlist latency
-  check pass (`runs/release_1_1b_checks.txt`).
-- `make views` wrote the hand-off views in the same clone (37 s); the
-  document "Integration notes" gives their figures.
-
-The top's last open item was slew. `release-1.1` (commit `feed32a`) left
-380 pins over the limit at SS, and the timing ECO of `f477ed7` left 23
-(`trm-route-19`). The flow had not seen those 23. The layout tool's extraction
-splits long straight wires into short pieces, while OpenRCX, which sign-off
-runs, keeps each straight piece whole, so long spine runs read up to 1.33
-times faster in the flow. The flow's timer also gives constant nets no slew.
-That hid the tie tree feeding the partitions' `bank_id` pins and the
-`scan_en` tree, which case analysis holds in both modes. The last-violation
-stage now extracts the ECO's layout with OpenRCX, judges slew on it, and
-works in rounds:
-
-- it puts a BUFx12f repeater halfway to each load at 300 ps or more;
-- it makes the tie trees' buffers BUFx16f;
-- it sizes for setup;
-- it extracts with OpenRCX again after each round.
-
-Its attempts are `trm-fix-2` to `-7`, `trm-route-20` and `-21`
-(`runs/top_route_20.rst`).
-
-The first release run, `release-1.1` (commit `feed32a`,
-`runs/release_1_1.rst`), signed the same partition off and left the top
-SIGNOFF OPEN on those 380 slew pins, with every other check passing.
-
-A rebuild of `trm-route-16`'s commit on a new machine (run `closure-2`,
-`runs/closure_2.rst`) came out byte for byte equal to the earlier runs at
-both levels, so the top now rebuilds on another machine.
-
-- RTL (commit `486039f`, a change after the freeze at `778e15b` for the
-  release run's slew report; frozen again for release 1.1 at `486039f`):
-  the return station of pairs 1 and 2 stands in channel 1
-  (`u_near_return_station`), and a kept `trm_return_merge` ORs both
-  stations' port lanes there after their registers. The top's and the
-  partition's function checks pass with release 1.0's figures (mutants 29
-  of 30 at the top, the merge's mutants killed; coverage 99.8% and 99.3%;
-  latency 8 cycles at every pair).
-- Spine budget (`make spine-budget`, document "Top floorplan", Spine
-  budget), checked first against the release layout (93% of its slew
-  misses predicted), with the review's S23 corrections, and partition port
-  budgets derived from it (710 ps before a partition input pin, 650 ps
-  after an output pin).
-- Design review of the change (document "Design review", S6 to S24): four
-  serious findings of a fresh review, S12 to S15.
-- Top floorplan: pairs 2 to 4 flipped north-south and moved 24 nm so that
-  their pins stay on the top's tracks (the floorplan check in CI holds
-  every partition pin on a track), the near station fenced in channel 1.
-- Top layout attempts on the new arrangement: `runs/top_place_25.rst` to
-  `top_place_40.rst`, `runs/top_route_12.rst`, `runs/top_route_15.rst`
-  (`trm-route-14` to `-16`), `runs/top_route_17.rst` (`trm-place-46` to
-  `-50`, `trm-route-17` to `-19`) and `runs/top_route_20.rst` (the
-  last-violation stage, `trm-fix-2` to `-7`, `trm-route-20` and `-21`).
-
-## State of release 1.0's layout (run `closure-1`, commit `b09e134`)
-
-One `make signoff` from a clean clone of commit `b09e134` (run `closure-1`,
-`runs/closure_1.rst`, 2 h 54 min) built both levels from RTL to GDS, signed
-each off and ran the project's own checks, and exited 0. Its layouts are
-byte for byte those of release 1.0.
-
-- The partition `trm_bank` of release 1.0 (`bank-route-7`) is signed off:
-  SIGNOFF PASS (`runs/closure_1_bank.txt`).
-- The top `rhodonite_trm` is **not signed off**: SIGNOFF OPEN, with 28
-  checks passed and one open, the slew on the spine buses (3,635 pins over
-  at SS), which stands in `signoff/pending` after three attempts. The
-  record check, which failed in the release run, passes
-  (`runs/closure_1_trm.txt`).
-- Flat timing, the clock-arrival check, scan shift, four-state reset, Vt
-  share and the final-netlist latency check pass
-  (`runs/closure_1_checks.txt`).
-
-## Release 1.0
-
-Release 1.0 is commit `1b3489c`. The release run `release-1.0`
-(`runs/release_1_0.rst`) built it with `make signoff` from a clean clone:
-both levels from RTL to GDS, the whole sign-off of each, and the hand-off
-views (`make views`).
-
-- The partition `trm_bank` is signed off: SIGNOFF PASS in `make signoff`,
-  and again with the release bars (`signoff run signoff/bank.toml
-  --release`).
-- The top `rhodonite_trm` is **not signed off**. Its sign-off passes 27
-  checks, among them setup and hold in both modes at every corner, DRC,
-  LVS, IR drop, clocks, equivalence, gate simulation and mutants. One check
-  is open and one failed. Slew on the spine buses is open (3,635 pins over at SS, in
-  `signoff/pending` after three attempts). The record check failed because
-  the top's figures in `runs/signoff.csv` lacked `synth_cells`, so
-  `make signoff` stopped before its last step. That step (scan shift,
-  four-state reset, Vt share, final-netlist latency, flat timing and clock
-  arrival) was run on its own in the same clone and passes. A second whole
-  sign-off of the same layout with `--record` then wrote the top's figures
-  to `runs/signoff.csv` and ended SIGNOFF OPEN, with the slew row as its
-  only open item (`runs/release_1_0_trm_record.txt`).
+Release 1.1 signed both levels off (SIGNOFF PASS at each, with and without
+the release bars) on the RTL of `486039f` and constraints without the SRAM
+check derate (`runs/release_1_1b.rst`). Its partition part ran at `094a4d9`
+and its top part, in a second invocation on the same build, at `377ca83`.
+Its layouts are `bank-route-8` and `trm-route-21`, and `make views` wrote
+the hand-off views that the document "Integration notes" describes.
+Release 1.0 (`1b3489c`, `runs/release_1_0.rst`) and its rebuild
+`closure-1` (`b09e134`, `runs/closure_1.rst`) left the top SIGNOFF OPEN on
+3,635 slew pins.
 
 ## Targets and results
 
-The RTL was frozen at commit `778e15b` for release 1.0, changed at
-`486039f` for release 1.1 and frozen again there (specification, section
-"RTL freeze"). Every figure below comes from `release-1.1b` (partition
-`bank-route-8` at `094a4d9`, top `trm-route-21` at `377ca83`) unless the
-row names another run; release 1.0's figures (`closure-1`, commit
-`b09e134`, layouts equal to `release-1.0`'s) follow in brackets where they
-differ. The SRAM views are typical-only, so figures of paths through the
-SRAMs are estimates.
+The RTL was frozen at `778e15b` for release 1.0, at `486039f` for release
+1.1 and at `724328c` now (specification, section "RTL freeze"). Every figure
+below comes from `closure-3` (commit `852ade2`, partition `bank-route-9`,
+top `trm-route-24`) unless the row names another run. Figures of
+`release-1.1b` (partition `bank-route-8`, top `trm-route-21`) follow in
+brackets where they differ. The SRAM views are typical-only, so figures of
+paths through the SRAMs are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency` in both sign-offs; `check-latency-top` |
 | sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload` |
 | allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1` |
-| `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,160 cells synthesized; [14,914]) | partition sign-off, size |
-| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV | setup +20.0 ps, hold +11.0 ps at FF, extracted, under 710 and 650 ps port budgets ([+119.7 ps, +10.5 ps under 500 ps budgets]) | partition sign-off |
-| partition utilization at start | 52% | 53% placed, 55.5% routed ([53.3%, 56.1%]) | `bank-route-8` ([`bank-route-7`]) |
-| partition static IR drop | 1.0% share of 3% | 0.56% ([0.91%]) | partition sign-off |
-| top setup and hold, routed | met at SS and FF, both modes | setup +11.7 ps at SS, hold +11.7 ps at FF (func); shift +5.47 ns and +11.7 ps ([+8.1 ps, +12.2 ps]) | top sign-off |
-| top static IR drop | 1.9% share of 3% | 0.83% on VDD, 0.82% on VSS, with each partition at 24.31 mW (228.7 mW in all) ([0.72%]) | top sign-off |
-| top slew limits | Liberty's | met: no pin over a slew, capacitance or fanout limit in either mode at any corner ([3,635 pins over at SS, worst 0.876 ns]; `release-1.1`: 380, 0.462 ns) | top sign-off |
-| top clock-pin slew at TT | 60 ps | 27.6 ps ([30.1 ps]) | top sign-off, clocks |
+| allocation under a lock-out pattern | every port that keeps asking is served | port 0 granted at its second attempt, 10 cycles after its first; at most 3 grants pass a waiting port ([never granted]) | bench `fairness` |
+| descriptors while the front end reads every cycle | a descriptor leaves in bounded time | 15 cycles from `LAUNCH`, as alone ([held for 2,000 cycles]) | bench `turns` |
+| ready after `rst_n` falls | no transfer taken while the logic is in reset | low from the second edge in all 20 trials; ready again at edge 12 | bench `reset_edge` |
+| `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,175 cells synthesized) | partition sign-off, size |
+| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV, SRAM checks derated 10% | setup +3.2 ps, hold +11.3 ps at FF ([+20.0 ps, +11.0 ps, SRAM checks not derated]); `bank-route-10`: +15.9 ps, +8.3 ps | partition sign-off |
+| partition static IR drop | 1.0% share of 3% | **5.44% on VSS, failed**, at the root clock buffer on the top row's edge rail ([0.56%]); `bank-route-10`: 0.79% | partition sign-off |
+| top setup and hold, routed | met at SS and FF, both modes | setup +10.6 ps at SS, hold +6.3 ps at FF (func); shift +5.54 ns and +6.3 ps ([+11.7 ps, +11.7 ps]); `trm-route-25`: +13.1 ps, +7.2 ps | top sign-off |
+| top static IR drop | 1.9% share of 3% | 0.84% on VDD, 0.84% on VSS, with each partition at 24.39 mW (230.2 mW in all) ([0.83%]) | top sign-off |
+| top slew limits | Liberty's | met: no pin over a slew, capacitance or fanout limit in either mode at any corner | top sign-off |
+| top clock-pin slew at TT | 60 ps | 32.9 ps ([27.6 ps]) | top sign-off, clocks |
+| port register skew | 50 ps | 20.1 ps at SS ([18.6 ps]) | top sign-off, clocks |
 | DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn) | both sign-offs |
-| flat timing across both levels | met | met in every mode: setup +32.5 ps at SS, hold +11.0 ps at FF (func); shift +6.33 ns and +11.0 ps ([+12.2 ps, +10.5 ps]) | `make flat-timing` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -16.0 to +46.8 ps at SS, -14.4 to +20.5 ps at FF ([-28.9 to +39.7 ps at SS]) | `make clock-check` |
-| scan shift | every chain | 20 chains, 50,301 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
+| flat timing across both levels | met | met in every mode: setup +6.9 ps at SS, hold +7.0 ps at FF (func); shift +6.39 ns and +13.9 ps ([+32.5 ps, +11.0 ps]); `trm-route-25`: +4.9 ps, +5.7 ps | `make flat-timing` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -48.0 to +48.6 ps at SS, -42.3 to +15.5 ps at FF ([-16.0 to +46.8 ps at SS]); **`trm-route-25`: +60.5 ps at SS, failed** | `make clock-check` |
+| scan shift | every chain | 20 chains, 50,306 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
-| SLVT share | at most 35% of cells | partition 1.52%, top 2.06% ([0.52%, 9.01%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
-| channels and spine | at most 10 um | spine 9.99 um, channels 8.616 um under the flipped pairs (8.64 um in release 1.0) | floorplan check in CI |
+| SLVT share | at most 35% of cells | partition 3.16%, top 7.30% ([1.52%, 2.06%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
+| channels and spine | at most 10 um | spine 9.99 um, channels 8.616 um | floorplan check in CI |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
-| coverage | 90% of lines and branches | top 99.8% and 99.3%, partition 100% | both sign-offs |
+| coverage | 90% of lines and branches | top 99.77% and 99.29%, partition 100% | both sign-offs |
 
 ## What is closed and what is open
 
 Closed:
 
-- Both levels are signed off in `release-1.1b`, in `make signoff` and
-  with the release bars (`runs/release_1_1b_bank.txt`,
-  `runs/release_1_1b_bank_release.txt`, `runs/release_1_1b_trm.txt`,
-  `runs/release_1_1b_trm_release.txt`). The partition's budgets come from the
-  top's spine budget (710 ps before an input pin, 650 ps after an output
-  pin); release 1.0's 500 ps each way had let the top's return lane take
-  661 to 691 ps.
-- At the top: setup and hold in both modes at every corner, slew,
-  capacitance and fanout, static drop (0.83% against 1.9%), DRC, LVS,
-  clocks (clock-pin slew 27.6 ps at TT against 60 ps, port registers within
-  18.6 ps of their mean at SS against 50 ps), equivalence, gate simulation,
-  mutants, coverage, parasitics and the lock check.
-- The project's own checks on the release layouts: scan shift, four-state
-  reset, Vt share, final-netlist latency, flat timing and clock arrival
-  (`runs/release_1_1b_checks.txt`).
-- `make signoff` builds both levels, runs every part even when a level's
-  sign-off fails, and fails at its end if any part failed or a level is not
-  SIGNOFF PASS.
-- The top rebuilds byte for byte on another machine (`closure-2`,
-  `runs/closure_2.rst`), since its routing stages set no wall-clock limit
-  (`runs/top_repeat_1.rst`); `release-1.1b` rebuilt `release-1.1`'s
-  partition and detailed route, and `trm-route-19`'s ECO, byte for byte.
-- The routing stages of both levels stop on router markers, and the
-  partition's constraints switch the driving cell off only under their own
-  variable.
-- The hand-off views build from the release clone (`make views` in
-  `release-1.1b`), and the document "Integration notes" gives their use
-  and release 1.1's clock entry, drop shares and port budgets.
+- The three faults of the top's RTL (allocator lock-out, descriptors held
+  back by register replies, ports open in the first cycle of reset) are
+  mended at `724328c`, each with a testbench run that fails on `486039f`
+  and passes now (`fairness`, `turns`, `reset_edge`), in both simulators
+  and in both sign-offs' benches. The interface, the specification and the
+  integration notes give the new allocator arbitration, the turns on
+  `frontend_out` and the reset edges. Mutants stay at 29 of 30 at the top.
+- The typical-only SRAMs' setup and hold checks carry the 10% derate at
+  both levels, and flat timing gives the partition's SRAMs the partition
+  constraints' derate. Setup and hold are met with it at both levels in
+  `closure-3` and in `trm-route-25` with `bank-route-10`.
+- At the top in `closure-3`: setup and hold in both modes at every corner,
+  slew, capacitance and fanout, static drop (0.84% against 1.9%), DRC, LVS,
+  clocks (clock-pin slew 32.9 ps at TT against 60 ps, port registers within
+  20.1 ps of their mean at SS against 50 ps), equivalence, gate simulation,
+  mutants, coverage, parasitics and the lock check; and the project's own
+  checks: scan shift, four-state reset, Vt share, final-netlist latency,
+  flat timing and clock arrival (`runs/closure_3_checks.txt`).
+- `make signoff` of one commit ran uninterrupted from an empty build in a
+  clean clone (`closure-3`, 852ade2).
+- The interface and the specification: the two wrong statements and three
+  gaps of `abe5e02` (reset acceptance, `RESERVATION` after a cancel in the
+  next cycle, `LAUNCH` against a pending `ALLOC`, `CANCEL` against another
+  port's `ALLOC`, the slot arbiters in reset).
 
 Open:
 
-- `release-1.1b` is not one uninterrupted `make signoff` of one commit:
-  its partition part ran at `094a4d9` and its top part, in a second
-  invocation on the same build, at `377ca83` (`runs/release_1_1b.rst`).
-  Only top files differ between the two. A clean, single `make signoff` of
-  the head has not been run.
+- Neither level is signed off at the head. In `closure-3` the partition
+  failed the static drop (5.44% on VSS at the root clock buffer, on the top
+  row's edge rail, against 1%). `9bb1b43` mends it (`bank-route-10`: 0.79%),
+  but the top built on that partition (`trm-route-25`) fails the clock
+  arrival check at pairs 3 and 4: the mid return station's lane 2 registers
+  see the edge up to 60.5 ps after the partitions' mean at SS, against
+  50 ps (`signoff/pending`). The last-violation stage only moves early registers later. A step
+  that clocks pairs 3 and 4 about 20 ps later was tried on `trm-route-25`
+  and found no partition it could move: its own estimate of the boundary
+  registers ran from -64.7 to +57.2 ps, wider than the flat check's, and it
+  was not kept. Then a clean `make signoff` of the head is due.
+- The clock tree's depth moves with small netlist changes: the top's
+  registers saw the edge at 886 ps on average at SS in `trm-route-22`,
+  738 ps in `release-1.1b` and 765 ps in `trm-route-25`, and the clock
+  arrival check passes or fails by a few picoseconds with it. Why the tree
+  builder gives such different trees was not looked into.
+- The partition's setup margin at SS is +3.2 ps in `bank-route-9` and
+  +15.9 ps in `bank-route-10`, under the derated SRAM checks.
+- The integration notes' timing-model figures, clock entry and drop shares
+  are still release 1.1's; `make views` was not run on `closure-3` or the
+  head.
+- The bench in Verilator opens the ports at the tenth edge after `rst_n`
+  rises, where Poppy and sign-off see the twelfth, because of the kit's
+  flop model in the reset synchronizer; `reset_edge` therefore checks no
+  "no ready before edge 12", and it tests only falls outside the setup
+  window.
+- The allocator's waiting ports cost throughput under collisions only: while
+  a port waits the allocator idles until that port's repeat arrives. The
+  bench measures the rate without collisions (500 grants per 1,000 cycles)
+  and the bound with them (a waiting port passes at most 3 grants), not the
+  rate under sustained collisions.
 - The top's last-violation stage judges slew on OpenRCX's parasitics, run
-  by OpenROAD beside the layout tool, since the layout tool's extraction
-  reads long straight spine runs up to 1.33 times faster than sign-off's.
-  Its repeaters go in by rule (halfway to each load at 300 ps or more,
-  BUFx12f or larger), in at most four rounds; the last round, where the
-  rounds run out, is checked by sign-off alone. The flow's timer gives
-  constant nets no slew, so the tie trees' buffers are sized by rule and
-  only sign-off measures the tied pins. With a tie cell at each tied pin
-  (`trm-route-20`), OpenRCX left 143 short nets open at the load although
-  the router reported no marker and LVS passed; why was not found
-  (`runs/top_route_20.rst`).
-- The flow's own timing after the last-violation stage reads setup -6.4 ps
-  on the layout tool's extraction where sign-off reads +11.7 ps.
-- The flow's slew and setup estimates on the global routes do not predict
-  the extracted ones on the spine's held nets (46 against 332 pins in
-  `trm-route-17`), so the spine's global-route stage can't be judged there.
+  by OpenROAD beside the layout tool, and its last round, where the rounds
+  run out, is checked by sign-off alone (`trm-route-24`'s fourth round
+  split 5 nets). The flow's timer gives constant nets no slew, so the tie
+  trees' buffers are sized by rule.
 - Timing paths through the SRAMs rest on the kit's typical-only SRAM views
   and are estimates.
 - A surviving mutant at the top inverts the clock of the first
-  record-table SRAM (records 0 to 255), and no test at the ports can tell
-  it. Release reads the table at most every second cycle, and the
-  allocator's writes in between leave the SRAM's read data as it is, so the
-  table's output register takes the same entry whether the SRAM clocks on
-  the rising or the falling edge. Only two reads of that SRAM in
-  consecutive cycles would show it, and the design never issues them. The
-  sign-off's mutant check passes with it (29 of 30), since its benches may
-  drive only the top's ports. A unit bench of the record table
-  (`tb/unit/trm_record_table_tb.sv`, `make unit-record-table`, in CI) reads
-  different records in consecutive cycles, 1,565 of its 2,284 reads, and
-  catches the mutant: `make unit-record-table-mutant` runs it on a copy of
-  the record table with SRAM 0 clocked on the falling edge and passes only
-  when the bench reports wrong entries (264 in that run). Sign-off's figure
-  does not count this bench.
-- `trm-route-15` missed hold by 3.9 ps at FF on one port input, which the
-  flow's own timing put at +9.7 ps; the disagreement was not looked into.
-- The spine budget's delay model is checked against the release 1.0 layout
-  only through that layout's slacks. With the partition views of
-  `bank-route-8` its return-lane runs read -136 and -193 ps, because it
-  reads 869 ps of clock-to-output where `bank-route-7`'s views give 611 ps;
-  this was not explained, and the budget in the document "Top floorplan"
-  was made with `bank-route-7`'s views.
-- The final stage's per-corner lines ("corner SS worst slack max 975.2")
+  record-table SRAM, and no test at the ports can tell it, since release
+  reads the table at most every second cycle. A unit bench of the record
+  table (`make unit-record-table`, `make unit-record-table-mutant`, in CI)
+  catches it; sign-off's figure (29 of 30) does not count that bench.
+- The final stage's per-corner lines ("corner SS worst slack max 973.8")
   print the first path that the timer returns, not the worst; sign-off's
   figures are the ones to read.
-- The top's own logic is 54,482 placed cells (35,644 synthesized): about
-  10,000 registers of the stations, port fronts and output registers,
-  inverters behind the scan flops' inverted output, and the spine and
-  repair buffers.
+- No fresh design review covered the allocator's new arbitration; the
+  protocol models abstract arbitration as a loss at any time and were not
+  changed or run again.
 
 Runs of the top, in order (the run table is `runs/runs_top.csv`):
 
@@ -299,6 +248,13 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
 - `release-1.1b`: `make signoff` in a clone beside the locked limits,
   partition at `094a4d9` and top at `377ca83`, both levels SIGNOFF PASS,
   with the release bars and `make views` (`runs/release_1_1b.rst`).
+- `trm-route-22` to `-24` and `bank-route-9`: the SRAM check derate and the
+  RTL of `724328c`, then the last-violation stage's leaf buffers
+  (`runs/top_route_22.rst`).
+- `closure-3`: `make signoff` from a clean clone of `852ade2`, the layouts
+  of `bank-route-9` and `trm-route-24`; `bank-route-10` and `trm-route-25`:
+  the partition's top row kept free, and the top on it
+  (`runs/closure_3.rst`).
 
 ## Layout of the repository
 
@@ -310,7 +266,7 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
 | `constraints/` | SDC of each level by mode |
 | `flow/bank/`, `flow/top/` | floorplan, pins, power grid, scan, placement, clock tree, routing and view scripts |
 | `scripts/` | floorplan, scan and Vt checks |
-| `signoff/` | sign-off configuration and locked limits; a list of open items (`pending`) stands there only while an item is open |
+| `signoff/` | sign-off configuration and locked limits; the list of open items (`pending`), while an item is open |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, design review, floorplans, protocol models |
 | `runs/` | run table and records of the runs that decided something |
