@@ -25,7 +25,10 @@ One session runs for each mode and corner, in OpenSTA
      - the kit's NLDM Liberty of the corner (SS or FF), RVT, LVT and SLVT
    * - SRAMs
      - the kit's only view of ``fakeram_256x128`` and ``fakeram7_256x32``,
-       which is typical. The mode's SDC derates both by 10%, as at sign-off.
+       which is typical. Both SRAMs' delays and setup and hold checks are
+       derated by 10%, as at sign-off: the mode's SDC derates
+       ``fakeram7_256x32``, and the session runs the four
+       ``fakeram_256x128`` derate lines of the partition constraints.
    * - partition
      - the netlist and SPEF that the partition's sign-off wrote from its final
        layout (``build/signoff/bank/layout/final.v`` and

@@ -368,7 +368,8 @@ SRAM views
 ----------
 
 The kit ships each SRAM with a typical Liberty view only, used at every
-corner with 10% of derate each way, and with no layout.
+corner with 10% of derate each way on its delays and its setup and hold
+checks, and with no layout.
 
 .. list-table::
    :header-rows: 1
