@@ -151,7 +151,13 @@ Closed:
   checks: scan shift, four-state reset, Vt share, final-netlist latency,
   flat timing and clock arrival (`runs/closure_3_checks.txt`).
 - `make signoff` of one commit ran uninterrupted from an empty build in a
-  clean clone (`closure-3`, 852ade2).
+  clean clone (`closure-3`, `852ade2`). It builds both levels, runs every
+  part even when a level's sign-off fails, and fails at its end if any part
+  failed or a level is not SIGNOFF PASS.
+- From earlier runs, and not changed since: the top rebuilds byte for byte
+  on another machine (`closure-2`), the routing stages of both levels stop
+  on router markers, and `make views` builds the hand-off views
+  (`release-1.1b`).
 - The interface and the specification: the two wrong statements and three
   gaps of `abe5e02` (reset acceptance, `RESERVATION` after a cancel in the
   next cycle, `LAUNCH` against a pending `ALLOC`, `CANCEL` against another
