@@ -10,6 +10,11 @@ register replies and descriptors on ``frontend_out``, and the port closing
 in the first cycle of ``rst``. Every run was made in the working tree on a
 new machine at ``THREADS=8``, with sign-off on 4 cores.
 
+The flat session's new guard was seen to fail once: with a copy of
+``bank.sdc`` lacking the late check line, the session on ``trm-route-25``'s
+inputs ended with ``verdict FAIL cannot run: constraints/bank.sdc has 3 SRAM
+derate lines, expected 4`` and exit 1.
+
 Partition
 ---------
 
