@@ -854,6 +854,37 @@ with this tree, met sign-off's clock-pin slew limit at TT, and every top
 register at a partition pin arrived within -18.0 to +32.9 ps of its
 partition's mean at SS (``runs/top_route_10.rst``).
 
+The last-violation stage (``flow/top/fix.tcl``) sets the partitions against
+their boundary registers once more, on the routed tree. The padding that the
+tree builder puts above the top's leaves comes out unequal: in
+``trm-route-25`` the tree reached the clock pins of pairs 3 and 4 about
+45 ps after those of pairs 1 and 2, and the mid return station's registers,
+behind their lane gates, saw the edge up to 60.5 ps after bank 6's registers
+at SS, against the check's 50 ps. ``flow/top/partition_clock.tcl`` takes the
+top registers at each partition's pins as the clock arrival check selects
+them and sets each against the partition's mean: the clock pin's arrival
+plus the mean insertion of the partition's registers, which the partition's
+view session writes beside its timing view (289.4 ps at SS for
+``bank-route-10``). A partition whose boundary registers come more than
+50 ps after its mean gets a buffer in front of its clock pin, the strongest
+of ``BUFx12f`` to ``BUFx2`` that brings them within 50 ps while none comes
+more than 40 ps early, the paths that the partition launches keep their
+setup at SS and the paths into it 15 ps of hold at FF. On ``trm-route-25``'s
+timing-ECO database the estimate read 6 to 11 ps later than flat timing of
+the final layout (71.2 against 60.5 ps at bank 6), 5 ps of it on the top's
+wires before the final stage and 6 ps in the partition's mean insertion, so
+the limit of 50 ps keeps that in hand.
+
+Clocking partitions later moves the mean arrival over both levels later.
+The SDC counts the port budgets from the late arrival at the register
+nearest the mean, which the layout tool takes over the top's own registers
+(the partitions are macros there) and flat timing over both levels. So the
+same stage estimates that reference across both levels, with each
+partition's registers at its clock pin plus their mean insertion and their
+mean half gap between early and late, and asks the input-port paths for
+25 ps of setup in flat timing, by that estimate, before it gives their
+registers' leaves a later clock.
+
 Power grid
 ----------
 

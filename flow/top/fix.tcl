@@ -191,6 +191,10 @@ proc split_slow_loads {block split_slew} {
 }
 split_slow_loads $block 300.0
 
+# Partitions clocked early against their boundary registers get a buffer in front of their clock pin
+source $::env(FLOW_DIR)/partition_clock.tcl
+puts "fix: [delay_partition_clocks $block $::env(BANK_VIEWS)] buffers in front of partition clock pins"
+
 # Clock of early registers
 # A register's clock can come late by one buffer in front of its leaf, where the paths that it launches have the
 # room: about 20 ps at SS.
@@ -259,26 +263,30 @@ puts [format "fix: %d of %d south station leaves given a buffer, partition pins 
     $moved [dict size $leaves] $latest_pin $insertion]
 
 # The port budgets count from the mean register arrival, and flat timing takes that mean over the partitions'
-# registers too, about 15 ps later than the top's own. In trm-route-23 the registers that take the front end's words
+# registers too, later than the top's own. In trm-route-23 the registers that take the front end's words
 # and frontend_out_ready, on a leaf at the root that reaches them about 150 ps before the mean at SS, missed by up to
-# 4.3 ps there. A leaf with a register whose path from an input port has under 25 ps of setup gets the buffer.
+# 4.3 ps there. A leaf with a register whose path from an input port has under 25 ps of setup in flat timing, by the
+# estimate of flat_reference_shift (flow/top/partition_clock.tcl), gets the buffer.
+set input_shift [flat_reference_shift $::env(BANK_VIEWS) frontend_in_valid]
+set input_room [expr {25.0 + max(0.0, $input_shift)}]
+puts [format "fix: input port paths %+.1f ps in flat timing, leaves under %.1f ps here" [expr {-$input_shift}] $input_room]
 set endpoints {}
 foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max 25.0] {
+        -slack_max $input_room] {
     set pin [get_property $path_end endpoint]
     lappend endpoints [get_full_name [get_cells -of_objects $pin]]
 }
 set leaves [leaf_registers $block [lsort -unique $endpoints]]
 set moved 0
 dict for {name pins} $leaves {
-    incr moved [delay_leaf $block $name $pins "input port paths under 25 ps"]
+    incr moved [delay_leaf $block $name $pins "input port paths under [format %.1f $input_room] ps"]
 }
-puts "fix: $moved of [dict size $leaves] leaves of registers on input port paths under 25 ps given a buffer"
+puts "fix: $moved of [dict size $leaves] leaves of registers on input port paths under [format %.1f $input_room] ps given a buffer"
 
 # Repairs on the timer's present parasitics, then only the new and resized cells move and only the nets whose pins
 # changed or moved are routed again
 proc repair_and_route {block cells_before pins_before drc_report} {
-    global setup_margin hold_margin delay_cell hold_room
+    global setup_margin hold_margin delay_cell hold_room input_shift
     # Setup: sizing alone, so that no net is cut and rerouted far
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
@@ -290,13 +298,15 @@ proc repair_and_route {block cells_before pins_before drc_report} {
     foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -slack_max $hold_margin] {
         set endpoint [get_full_name [get_property $path_end endpoint]]
         set chosen ""
+        # A path from an input port has the shift of the port budgets' reference less setup in flat timing
         foreach pin [[$path_end path] pins] {
             if {[get_property $pin direction] ne "input" || [string first / [get_full_name $pin]] < 0} continue
             set setup_path [lindex [find_timing_paths -through $pin -path_delay max] 0]
-            if {$setup_path ne "" && [get_property $setup_path slack] >= $hold_room} {
-                set chosen $pin
-                break
-            }
+            if {$setup_path eq "" || [get_property $setup_path slack] < $hold_room} continue
+            set port_path [lindex [find_timing_paths -from [all_inputs] -through $pin -path_delay max] 0]
+            if {$port_path ne "" && [get_property $port_path slack] - max(0.0, $input_shift) < $hold_room} continue
+            set chosen $pin
+            break
         }
         if {$chosen eq ""} {
             puts "fix: hold at $endpoint left, no pin on its path has $hold_room ps of setup slack"

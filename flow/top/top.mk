@@ -7,6 +7,8 @@ PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 BANK_VIEWS     ?= build/bank/abstract
 TOP_VIEWS      := $(TOP_BUILD)/views
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,trm_bank.lef trm_bank_ss.lib trm_bank_tt.lib trm_bank_ff.lib)
+# The partition's mean register insertion at SS, which only the last-violation stage reads
+TOP_CLOCK_VIEW := $(TOP_VIEWS)/trm_bank_ss_clock.txt
 TOP_BANK_LEF   ?= $(TOP_VIEWS)/trm_bank.lef
 TOP_BANK_LIB   ?= $(TOP_VIEWS)/trm_bank_ss.lib
 TOP_DENSITY    ?= 0.6
@@ -44,7 +46,7 @@ endef
 .PHONY: top-synth top-floorplan top-place top-groute top-check top-early top-picture top-ci FORCE
 
 # Partition views, copied at the start of every run so that a run repeats while the partition's flow rewrites them
-$(TOP_VIEW_FILES): $(TOP_VIEWS)/%: FORCE
+$(TOP_VIEW_FILES) $(TOP_CLOCK_VIEW): $(TOP_VIEWS)/%: FORCE
 	@mkdir -p $(TOP_VIEWS)
 	@cmp -s $(BANK_VIEWS)/$* $@ || cp $(BANK_VIEWS)/$* $@
 
@@ -188,7 +190,8 @@ top-eco: $(TOP_BUILD)/eco/rhodonite_trm.odb
 
 # Last violations: the slew limit on OpenRCX's parasitics of the ECO's wires, then sizing and delay cells on the
 # few endpoints under the margins
-$(TOP_BUILD)/fix/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(PNR_ECO_HOOKS) $(TOP_FLOW)/fix.tcl $(TOP_FLOW)/rcx.tcl FORCE
+$(TOP_BUILD)/fix/inputs.sum: $(TOP_BUILD)/eco/rhodonite_trm.odb $(TOP_LATE_FILES) $(PNR_ECO_HOOKS) $(TOP_FLOW)/fix.tcl $(TOP_FLOW)/rcx.tcl \
+    $(TOP_FLOW)/partition_clock.tcl $(TOP_CLOCK_VIEW) FORCE
 	$(call top_stamp,$(THREADS) $(TOP_CORNERS))
 
 $(TOP_BUILD)/fix/rhodonite_trm.odb: $(TOP_BUILD)/fix/inputs.sum
