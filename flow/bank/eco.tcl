@@ -50,6 +50,41 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 
+# Port buffers, once more
+# Sign-off asks for a buffer at every port that switches, and a register is
+# no buffer. The clock tree stage buffers the ports that meet logic; those
+# that meet only registers are left to the hold repair, which put a buffer
+# in front of all of them but scan_in[1] in bank-route-10, where the port
+# met a scan input directly. Any port that still meets, or is driven by,
+# something other than a buffer gets one here, and the net between pin and
+# buffer is kept from later repair.
+proc is_buffer_or_block {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [string match BUF* [$master getName]] || [string match HB* [$master getName]]}
+}
+set eco_port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set input [expr {[$port getIoType] eq "INPUT"}]
+    set needed 0
+    foreach iterm [$net getITerms] {
+        # An input's loads, an output's driver
+        if {$input != [$iterm isOutputSignal] && ![is_buffer_or_block [$iterm getInst]]} { set needed 1 }
+    }
+    if {!$needed} continue
+    set name [$net getName]
+    if {$input} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $name]
+    } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$port getName]]
+    }
+    set_dont_touch [get_nets [[$port getNet] getName]]
+    puts "eco: port buffer at [$port getName]"
+    incr eco_port_buffers
+}
+puts "eco: $eco_port_buffers port buffers"
+
 # New and resized cells find legal places; the others stay locked.
 foreach inst [$block getInsts] {
     set name [$inst getName]
