@@ -17,11 +17,15 @@
 # limit keeps the other side of the window.
 #
 # A later clock at a partition costs the paths that the partition launches the same delay, and gives the paths into
-# it as much hold less. The buffer is kept only while both keep the room below at SS and FF.
+# it as much hold less. The buffer is kept only while both keep the room below at SS and FF. The setup repair that
+# follows sizes the launched paths to its own margin, and this session, on the timing-ECO database, reads them short of
+# the final layout (trm-route-25: 32.0 ps here against 47.4 ps on the final layout for bank 6's worst launched path).
+# With no room below zero, closure-4 left banks 1 and 2 at +50.3 and +59.6 ps in the clock arrival check; with
+# -10 ps the same database gave +42.6 ps at most, and sign-off's setup +15.3 ps after the repair (runs/closure_4.rst).
 
 set partition_late_limit 50.0
 set partition_early_limit -40.0
-set partition_setup_room 0.0
+set partition_setup_room -10.0
 set partition_hold_room 15.0
 # Strongest first: the delay that a cell adds grows down the list
 set partition_clock_cells {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
