@@ -868,8 +868,13 @@ view session writes beside its timing view (289.4 ps at SS for
 ``bank-route-10``). A partition whose boundary registers come more than
 50 ps after its mean gets a buffer in front of its clock pin, the strongest
 of ``BUFx12f`` to ``BUFx2`` that brings them within 50 ps while none comes
-more than 40 ps early, the paths that the partition launches keep their
-setup at SS and the paths into it 15 ps of hold at FF. On ``trm-route-25``'s
+more than 40 ps early, the paths that the partition launches read no worse
+than -10 ps of setup at SS and the paths into it keep 15 ps of hold at FF.
+The setup repair that follows sizes the launched paths to its own margin,
+and the stage reads them short of the final layout. With no room below
+zero, ``closure-4`` left banks 1 and 2 at +50.3 and +59.6 ps in the clock
+arrival check; with -10 ps the same database (``trm-route-31``) gave
++42.6 ps at most and sign-off's setup +15.3 ps. On ``trm-route-25``'s
 timing-ECO database the estimate read 6 to 11 ps later than flat timing of
 the final layout (71.2 against 60.5 ps at bank 6), 5 ps of it on the top's
 wires before the final stage and 6 ps in the partition's mean insertion, so

@@ -18,3 +18,5 @@ bank-route-8,bank,sign-off,20.0,0.0,11.0,,0,3290,,56,"re-closed under the releas
 bank-route-9,bank,sign-off,3.2,0.0,11.3,,0,,,,"the partition's flow under the SRAM check derate of a3fe20b (55 ps setup and hold at the SRAM pins); sign-off --only slack,electrical passes; see top_route_22.rst"
 closure-3,bank,sign-off,3.2,0.0,11.3,,0,,,,"make signoff --record from a clean clone of 852ade2 (layout of bank-route-9): SIGNOFF FAIL, 27 passed, ir failed (VSS 5.44% at the root clock buffer on the top row's edge rail); see closure_3.rst"
 bank-route-10,bank,sign-off,15.9,0.0,8.3,,0,3302.1,,,"the floorplan of 9bb1b43 (top row kept free); sign-off --only ir,slack,placement,routing passes, worst drop 0.79% on VSS; floorplan check passes; see closure_3.rst"
+bank-route-11,bank,sign-off,15.9,0.0,8.3,,0,3302.2,,,"the timing ECO's port buffers (128110c: scan_in[1] and scan_en); sign-off --only electrical,slack,ir,placement,routing passes; see top_route_25.rst"
+closure-4,bank,sign-off,15.9,0.0,8.3,,0,3302.2,,,"make signoff --record from a clean clone of 128110c (layout of bank-route-11): SIGNOFF PASS, 28 checks; drop 0.79% on VSS; see closure_4.rst"

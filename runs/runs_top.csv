@@ -100,3 +100,9 @@ trm-route-23,trm,sign-off,10.5,0.0,6.5,,0,,,,"trm-route-22's ECO database with t
 trm-route-24,trm,sign-off,10.6,0.0,6.3,,0,8918.6,,90,"and leaves of registers on input port paths under 25 ps (4 given a buffer); sign-off --only slack,electrical,parasitics passes; flat func setup +6.9 ps at SS, hold +7.0 ps at FF; clock arrival -48.0 to +48.6 ps at SS; see top_route_22.rst"
 trm-route-25,trm,sign-off,13.1,0.0,7.2,,0,,,,"the top on bank-route-10's views (9bb1b43): global route -11.9 ps; no leaf given a buffer; sign-off --only slack,electrical,parasitics passes; flat timing passes (func +4.9 ps SS, hold +5.7 ps FF); clock arrival fails (+60.5 ps at SS, mid return station against banks 6 and 7); see closure_3.rst"
 closure-3,trm,sign-off,10.6,0.0,6.3,,0,8692.9,,,"make signoff --record from a clean clone of 852ade2 (layout of trm-route-24): 28 checks pass, SIGNOFF FAIL on the levels check only (the partition failed ir); project checks pass; see closure_3.rst"
+trm-route-26,trm,sign-off,12.6,0.0,6.5,,0,,,,"trm-route-25's ECO database with partitions 4 and 5 behind a BUFx12f and 6 and 7 behind a BUFx4 in the last-violation stage; sign-off --only slack,electrical,parasitics passes; clock arrival -14.8 to +36.1 ps at SS; flat func setup -4.1 ps at SS (frontend_in_data[7], flat timing's port reference 36 ps later); see top_route_25.rst"
+trm-route-27,trm,sign-off,12.7,0.0,6.4,,0,,,,"and the input-port leaves judged on flat timing's reference (8 leaves); sign-off --only clocks passes; flat func +1.1 ps at SS, hold +5.8 ps at FF; clock arrival -14.6 to +36.2 ps at SS; see top_route_25.rst"
+trm-route-28,trm,sign-off,12.2,0.0,6.4,,0,,,,"27 with weaker leaf buffers where input paths stayed short; twelve hold delay cells; flat func +1.3 ps at SS; not kept; see top_route_25.rst"
+trm-route-29,trm,sign-off,12.7,0.0,6.4,,0,,,,"27 with hold delay cells judged on flat timing's reference (38c431a); figures as 27; see top_route_25.rst"
+closure-4,trm,sign-off,10.6,0.0,6.2,,0,8401.2,,90,"make signoff --record from a clean clone of 128110c (top trm-route-30, built again on bank-route-11's views): SIGNOFF PASS, 29 checks; flat timing passes; clock arrival fails (+59.6 ps at bank 2 at SS); see closure_4.rst"
+trm-route-31,trm,sign-off,15.3,0.0,6.0,,0,,,,"closure-4's timing-ECO database with the last-violation stage of 6dcb274 (launched-setup room -10 ps), working tree at 4 threads; sign-off --only slack,electrical,parasitics passes; flat func +26.0 ps at SS, hold +8.6 ps at FF; clock arrival -34.5 to +42.6 ps at SS (PASS); see closure_4.rst"

@@ -24,18 +24,18 @@ bank,bench_records_cycles,17927
 bank,bench_reset_cycles,8227
 bank,bench_ring_cycles,14567
 bank,bench_workload_cycles,4444
-bank,cell_area_um2,3353.71
+bank,cell_area_um2,3302.22
 bank,core_area_um2,16205.5
 bank,die_area_um2,16205.5
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.011344
+bank,hold_slack_ns,0.008345
 bank,period_ns,1
-bank,power_mw,24.3912
-bank,setup_slack_ns,0.003238
+bank,power_mw,24.3342
+bank,setup_slack_ns,0.015851
 bank,synth_cells,14175
 bank,timed_endpoints,21780
-bank,wire_length_um,235544
+bank,wire_length_um,234204
 trm,bench_errors_cycles,1781
 trm,bench_fairness_cycles,7428
 trm,bench_fairness_most_grants_passed,3
@@ -71,18 +71,18 @@ trm,bench_turns_cycles,14975
 trm,bench_turns_descriptor_delay_cycles,15
 trm,bench_turns_lone_descriptor_cycles,15
 trm,bench_workload_cycles,4444
-trm,cell_area_um2,8692.9
+trm,cell_area_um2,8401.2
 trm,core_area_um2,154617
 trm,die_area_um2,154821
 trm,excepted_endpoints,74
 trm,exceptions,11
-trm,hold_slack_ns,0.006322
+trm,hold_slack_ns,0.00619
 trm,max_delays_ns,11
 trm,multicycles,19
 trm,period_ns,1
-trm,power_mw,230.174
+trm,power_mw,229.171
 trm,read_latency_spread_cycles,0
-trm,setup_slack_ns,0.010557
-trm,synth_cells,35962
+trm,setup_slack_ns,0.01056
+trm,synth_cells,35728
 trm,timed_endpoints,52525
-trm,wire_length_um,1.71066e+06
+trm,wire_length_um,1.69209e+06

@@ -12,19 +12,28 @@ along a central spine.
 
 <img src="doc/images/top_routed.png" width="120" alt="Routed top, M6 and M7">
 
-M6 (blue) and M7 (pink) of the final top of run `closure-3` (the layout of
-`trm-route-24`, drawn by `make top-routed-picture` from its final DEF),
-188.6 x 820.8 um, pair 1 at the bottom above the south end.
+M6 (blue) and M7 (pink) of the final top of run `closure-4` (drawn by the
+top's picture script from its final DEF), 188.6 x 820.8 um, pair 1 at the
+bottom above the south end.
 
-## State (run `closure-3` of `852ade2`, and the partition floorplan of `9bb1b43`)
+## State (run `closure-4` of `128110c`)
 
-Neither level is signed off at the head. The last whole sign-off is
-`closure-3` (`runs/closure_3.rst`), one uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of `852ade2` beside the locked
-limits. The commits since it change the partition's floorplan and the
-documents, and `make signoff` of the head has not been run.
+The last whole sign-off is `closure-4` (`runs/closure_4.rst`), one
+uninterrupted `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean
+clone of `128110c` beside the locked limits. Both levels give **SIGNOFF
+PASS** there, and the project's checks and flat timing pass, but the clock
+arrival check fails: the near return station's registers see the edge up to
+59.6 ps after the mean of bank 2's registers at SS (+50.3 ps at bank 1),
+against 50 ps (`signoff/pending`).
 
-Since release 1.1 (`release-1.1b`, below) the design changed in three ways:
+The head, `6dcb274`, lets the top's last-violation stage clock a partition
+later until the paths that it launches read -10 ps by its own estimate,
+instead of 0 ps. Run in the working tree on `closure-4`'s timing-ECO
+database, that gave the clock arrival check -34.5 to +42.6 ps at SS with
+sign-off's setup at +15.3 ps (`trm-route-31`, `runs/closure_4.rst`). A
+`make signoff` of the head has not been run, so the head is not signed off.
+
+Since release 1.1 (`release-1.1b`, below) the design changed in these ways:
 
 - The SRAMs' setup and hold checks get the 10% derate that their delays had,
   at both levels, and flat timing runs the partition constraints' SRAM
@@ -36,49 +45,52 @@ Since release 1.1 (`release-1.1b`, below) the design changed in three ways:
   and `req_ready` and `frontend_in_ready` fall at the edge at which the
   top's reset rises (`reset_edge`). The interface, the specification and
   the integration notes state the new behaviour.
-- The top's last-violation stage gives a leaf of early registers one buffer
-  where their paths have room: leaves of the south request station more
-  than 45 ps ahead of the partitions' mean, and leaves of registers on input
-  port paths under 25 ps of setup (`ba239f3`).
+- The partition's top row is kept free between its taps (`9bb1b43`), which
+  mends closure-3's static drop on the edge rail, and its timing ECO puts a
+  buffer at every port that still meets or is driven by a cell other than a
+  buffer (`128110c`), which sign-off's electrical check asks for.
+- The top's last-violation stage moves clocks where the tree left them
+  apart (`ba239f3`, `38c431a`): a leaf of south request station registers
+  more than 45 ps ahead of the partitions' mean, and a leaf of registers
+  on input-port paths under 25 ps of setup in flat timing, get a buffer; a
+  partition whose boundary registers see the edge more than 50 ps after
+  its registers' mean gets a buffer in front of its clock pin, as far as
+  the paths that it launches read no worse than -10 ps of setup by the
+  stage's estimate (`6dcb274`; 0 ps in `closure-4`). Flat timing's reference for
+  the port budgets is estimated across both levels for the input steps and
+  the hold repair (`doc/top_floorplan.rst`, "Clock tree").
 
-In `closure-3`:
+In `closure-4`:
 
-- The partition `trm_bank` (`bank-route-9`) is **not signed off**: SIGNOFF
-  FAIL with 27 checks passed and the static drop failed, 5.44% on VSS at
-  the root clock buffer beside the clock pin, against 1%
-  (`runs/closure_3_bank.txt`). The top row's ground rail lies on the die
-  edge, where no strap via fits, and is fed only in the upper gap, 44 um
-  away. Setup (+3.2 ps at SS) and hold (+11.3 ps at FF) are met with the
-  derated SRAM checks.
-- The top `rhodonite_trm` (`trm-route-24`) passes every check of its own,
-  28 of them, and its verdict is SIGNOFF FAIL only on the levels check,
-  which reads the partition's FAIL (`runs/closure_3_trm.txt`). Setup is
-  +10.6 ps at SS and hold +6.3 ps at FF, no pin is over a slew,
-  capacitance or fanout limit, and the drop is 0.84%.
-- The project's checks pass: scan shift of both levels, four-state reset,
-  Vt share (SLVT 3.16% and 7.30%), read latency of 8 cycles at every pair on
-  the final netlists, flat timing in both modes (func setup +6.9 ps at SS,
-  hold +7.0 ps at FF) and the clock arrival check (-48.0 to +48.6 ps at SS
-  against 50 ps) (`runs/closure_3_checks.txt`).
-- `make signoff` ended with `signoff: failed: bank bank-verdict trm
-  trm-verdict` after 2 h 33 min.
+- The partition `trm_bank` is **signed off**: SIGNOFF PASS, 28 checks
+  passed (`runs/closure_4_bank.txt`). Setup +15.9 ps at SS, hold +8.3 ps
+  at FF, worst static drop 0.79% on VSS.
+- The top `rhodonite_trm` is **signed off**: SIGNOFF PASS, 29 checks
+  passed, the levels check among them (`runs/closure_4_trm.txt`). Setup
+  +10.6 ps at SS and hold +6.2 ps at FF (func; shift +5.47 ns and
+  +6.2 ps), no pin over a slew, capacitance or fanout limit, drop 0.85% on
+  VDD and 0.83% on VSS, 229.2 mW.
+- The project's checks: scan shift of both levels, four-state reset, Vt
+  share (SLVT 0.88% and 4.20%), read latency of 8 cycles at every pair on the final
+  netlists and flat timing in both modes (func setup +23.6 ps at SS, hold
+  +8.7 ps at FF; shift +6.35 ns and +11.5 ps) pass; the clock arrival
+  check fails (+59.6 ps at bank 2 and +50.3 ps at bank 1 at SS, against
+  50 ps) (`runs/closure_4_checks.txt`).
+- `make signoff` ended with `signoff: failed: flat` (the clock arrival
+  check) after 2 h 17 min.
 
-The partition's top row is kept free of cells since `9bb1b43`, which mends
-the drop. On it the partition's flow (`bank-route-10`) and the top's
-(`trm-route-25`) were run in the working tree, with sign-off subsets only:
-
-- `bank-route-10`: `--only ir,slack,placement,routing` passes, with a
-  worst drop of 0.79% on VSS, setup +15.9 ps at SS and hold +8.3 ps at FF.
-- `trm-route-25`: `--only slack,electrical,parasitics` passes (setup
-  +13.1 ps at SS, hold +7.2 ps at FF, no pin over a limit), and flat
-  timing passes in both modes (func +4.9 ps at SS, hold +5.7 ps at FF).
-  The clock arrival check fails: the mid return station's lane 2
-  registers see the edge up to 60.5 ps after the mean of pairs 3 and 4's
-  registers at SS, against 50 ps.
+The clock arrival check failed because the top's tree is new with the
+partition's new views: the top was synthesized and laid out again, and its
+tree put the latest boundary registers 55 to 83 ps after the mean of banks
+0 to 3 by the last-violation stage's estimate. The stage clocked every
+partition later (bank 3 behind two buffers, the others behind one), but
+left banks 0, 1 and 2 where a slower or one more buffer would have taken
+the paths that they launch below 0 ps by its own estimate, which reads
+those paths short of the final layout.
 
 No ECO or metal-change script of an earlier layout is left outside the
 flow: the timing ECO and the last-violation stage are stages of
-`flow/top/`, and `make signoff` runs them.
+`flow/bank/` and `flow/top/`, and `make signoff` runs them.
 
 ## Release 1.1 (run `release-1.1b`, commit `377ca83`)
 
@@ -96,34 +108,34 @@ Release 1.0 (`1b3489c`, `runs/release_1_0.rst`) and its rebuild
 
 The RTL was frozen at `778e15b` for release 1.0, at `486039f` for release
 1.1 and at `724328c` now (specification, section "RTL freeze"). Every figure
-below comes from `closure-3` (commit `852ade2`, partition `bank-route-9`,
-top `trm-route-24`) unless the row names another run. Figures of
-`release-1.1b` (partition `bank-route-8`, top `trm-route-21`) follow in
-brackets where they differ. The SRAM views are typical-only, so figures of
-paths through the SRAMs are estimates.
+below comes from `closure-4` (commit `128110c`, a clean `make signoff`)
+unless the row names another run. Figures of `closure-3` (`852ade2`) and of
+`release-1.1b` follow in brackets where they differ. The SRAM views are
+typical-only, so figures of paths through the SRAMs are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency` in both sign-offs; `check-latency-top` |
 | sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload` |
 | allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1` |
-| allocation under a lock-out pattern | every port that keeps asking is served | port 0 granted at its second attempt, 10 cycles after its first; at most 3 grants pass a waiting port ([never granted]) | bench `fairness` |
-| descriptors while the front end reads every cycle | a descriptor leaves in bounded time | 15 cycles from `LAUNCH`, as alone ([held for 2,000 cycles]) | bench `turns` |
+| allocation under a lock-out pattern | every port that keeps asking is served | port 0 granted at its second attempt, 10 cycles after its first; at most 3 grants pass a waiting port (`release-1.1b`'s RTL: never granted) | bench `fairness` |
+| descriptors while the front end reads every cycle | a descriptor leaves in bounded time | 15 cycles from `LAUNCH`, as alone (`release-1.1b`'s RTL: held for 2,000 cycles) | bench `turns` |
 | ready after `rst_n` falls | no transfer taken while the logic is in reset | low from the second edge in all 20 trials; ready again at edge 12 | bench `reset_edge` |
 | `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,175 cells synthesized) | partition sign-off, size |
-| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV, SRAM checks derated 10% | setup +3.2 ps, hold +11.3 ps at FF ([+20.0 ps, +11.0 ps, SRAM checks not derated]); `bank-route-10`: +15.9 ps, +8.3 ps | partition sign-off |
-| partition static IR drop | 1.0% share of 3% | **5.44% on VSS, failed**, at the root clock buffer on the top row's edge rail ([0.56%]); `bank-route-10`: 0.79% | partition sign-off |
-| top setup and hold, routed | met at SS and FF, both modes | setup +10.6 ps at SS, hold +6.3 ps at FF (func); shift +5.54 ns and +6.3 ps ([+11.7 ps, +11.7 ps]); `trm-route-25`: +13.1 ps, +7.2 ps | top sign-off |
-| top static IR drop | 1.9% share of 3% | 0.84% on VDD, 0.84% on VSS, with each partition at 24.39 mW (230.2 mW in all) ([0.83%]) | top sign-off |
+| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV, SRAM checks derated 10% | setup +15.9 ps, hold +8.3 ps at FF ([`closure-3`: +3.2 ps, +11.3 ps]) | partition sign-off |
+| partition static IR drop | 1.0% share of 3% | 0.79% on VSS, 0.34% on VDD ([`closure-3`: 5.44% on VSS, failed]) | partition sign-off |
+| partition ports | a buffer at every port that switches | met (`closure-3`'s build had one by chance at `scan_in[1]`; `38c431a`'s had none there) | partition sign-off, electrical |
+| top setup and hold, routed | met at SS and FF, both modes | setup +10.6 ps at SS, hold +6.2 ps at FF (func); shift +5.47 ns and +6.2 ps ([`closure-3`: +10.6 ps, +6.3 ps]) | top sign-off |
+| top static IR drop | 1.9% share of 3% | 0.85% on VDD, 0.83% on VSS, with each partition at 24.33 mW (229.2 mW in all) ([0.84%]) | top sign-off |
 | top slew limits | Liberty's | met: no pin over a slew, capacitance or fanout limit in either mode at any corner | top sign-off |
-| top clock-pin slew at TT | 60 ps | 32.9 ps ([27.6 ps]) | top sign-off, clocks |
-| port register skew | 50 ps | 20.1 ps at SS ([18.6 ps]) | top sign-off, clocks |
+| top clock-pin slew at TT | 60 ps | 32.1 ps ([32.9 ps]) | top sign-off, clocks |
+| port register skew | 50 ps | 21.8 ps at SS ([20.1 ps]) | top sign-off, clocks |
 | DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn) | both sign-offs |
-| flat timing across both levels | met | met in every mode: setup +6.9 ps at SS, hold +7.0 ps at FF (func); shift +6.39 ns and +13.9 ps ([+32.5 ps, +11.0 ps]); `trm-route-25`: +4.9 ps, +5.7 ps | `make flat-timing` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -48.0 to +48.6 ps at SS, -42.3 to +15.5 ps at FF ([-16.0 to +46.8 ps at SS]); **`trm-route-25`: +60.5 ps at SS, failed** | `make clock-check` |
+| flat timing across both levels | met | met in every mode: setup +23.6 ps at SS, hold +8.7 ps at FF (func); shift +6.35 ns and +11.5 ps ([`closure-3`: +6.9 ps, +7.0 ps]) | `make flat-timing` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | **+59.6 ps at bank 2 and +50.3 ps at bank 1 at SS, failed**; -28.2 to +59.6 ps at SS, -25.9 to +20.3 ps at FF ([`closure-3`: -48.0 to +48.6 ps]); `trm-route-31` (head, working tree): -34.5 to +42.6 ps at SS, -28.7 to +13.0 ps at FF | `make clock-check` |
 | scan shift | every chain | 20 chains, 50,306 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
-| SLVT share | at most 35% of cells | partition 3.16%, top 7.30% ([1.52%, 2.06%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
+| SLVT share | at most 35% of cells | partition 0.88%, top 4.20% ([3.16%, 7.30%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.616 um | floorplan check in CI |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
 | coverage | 90% of lines and branches | top 99.77% and 99.29%, partition 100% | both sign-offs |
@@ -142,16 +154,18 @@ Closed:
 - The typical-only SRAMs' setup and hold checks carry the 10% derate at
   both levels, and flat timing gives the partition's SRAMs the partition
   constraints' derate. Setup and hold are met with it at both levels in
-  `closure-3` and in `trm-route-25` with `bank-route-10`.
-- At the top in `closure-3`: setup and hold in both modes at every corner,
-  slew, capacitance and fanout, static drop (0.84% against 1.9%), DRC, LVS,
-  clocks (clock-pin slew 32.9 ps at TT against 60 ps, port registers within
-  20.1 ps of their mean at SS against 50 ps), equivalence, gate simulation,
-  mutants, coverage, parasitics and the lock check; and the project's own
-  checks: scan shift, four-state reset, Vt share, final-netlist latency,
-  flat timing and clock arrival (`runs/closure_3_checks.txt`).
+  `closure-4`.
+- Both levels are signed off in `closure-4` (`128110c`): SIGNOFF PASS at
+  the partition (28 checks, drop 0.79% with the top row kept free, a buffer
+  at every port) and at the top (29 checks: setup and hold in both modes at
+  every corner, slew, capacitance and fanout, drop 0.85% against 1.9%, DRC,
+  LVS, clocks with clock-pin slew 32.1 ps at TT and port registers within
+  21.8 ps of their mean at SS, equivalence, gate simulation, mutants,
+  coverage, parasitics, levels and the lock check). The project's scan
+  shift, four-state reset, Vt share, final-netlist latency and flat timing
+  pass on it (`runs/closure_4_checks.txt`).
 - `make signoff` of one commit ran uninterrupted from an empty build in a
-  clean clone (`closure-3`, `852ade2`). It builds both levels, runs every
+  clean clone (`closure-4`, `128110c`). It builds both levels, runs every
   part even when a level's sign-off fails, and fails at its end if any part
   failed or a level is not SIGNOFF PASS.
 - From earlier runs, and not changed since: the top rebuilds byte for byte
@@ -165,27 +179,39 @@ Closed:
 
 Open:
 
-- Neither level is signed off at the head. In `closure-3` the partition
-  failed the static drop (5.44% on VSS at the root clock buffer, on the top
-  row's edge rail, against 1%). `9bb1b43` mends it (`bank-route-10`: 0.79%),
-  but the top built on that partition (`trm-route-25`) fails the clock
-  arrival check at pairs 3 and 4: the mid return station's lane 2 registers
-  see the edge up to 60.5 ps after the partitions' mean at SS, against
-  50 ps (`signoff/pending`). The last-violation stage only moves early registers later. A step
-  that clocks pairs 3 and 4 about 20 ps later was tried on `trm-route-25`
-  and found no partition it could move: its own estimate of the boundary
-  registers ran from -64.7 to +57.2 ps, wider than the flat check's, and it
-  was not kept. Then a clean `make signoff` of the head is due.
+- The clock arrival check fails in `closure-4`: the near return station's
+  registers see the edge up to 59.6 ps after the mean of bank 2's registers
+  at SS (+50.3 ps at bank 1), against 50 ps (`signoff/pending`). The head
+  (`6dcb274`) lets the last-violation stage clock a partition later until
+  its launched paths read -10 ps by the stage's estimate; in the working
+  tree on `closure-4`'s timing-ECO database (`trm-route-31`, at 4 threads,
+  where `make signoff` runs 8) that passed the check at -34.5 to +42.6 ps,
+  with sign-off's setup +15.3 ps and flat timing +26.0 ps. A clean `make
+  signoff` of the head is the next run; until then the head is not signed
+  off and issue 22 stays open.
+- The tree builder leaves the station registers at the partition pins
+  late against the partitions' mean: it balances each partition clock pin
+  against the longest clock path of the timing view (328.5 ps at SS), while
+  the partition's registers see the edge on average 289 ps after the pin,
+  and the station registers sit behind clock gates. The last-violation stage corrects it afterwards, partition
+  by partition, and its room is bounded by the setup of the paths that the
+  partitions launch.
 - The clock tree's depth moves with small netlist changes: the top's
   registers saw the edge at 886 ps on average at SS in `trm-route-22`,
-  738 ps in `release-1.1b` and 765 ps in `trm-route-25`, and the clock
-  arrival check passes or fails by a few picoseconds with it. Why the tree
+  738 ps in `release-1.1b`, 765 ps in `trm-route-25` and 881 ps in
+  `closure-4`, and the clock arrival check passes or fails with it. Why the tree
   builder gives such different trees was not looked into.
-- The partition's setup margin at SS is +3.2 ps in `bank-route-9` and
-  +15.9 ps in `bank-route-10`, under the derated SRAM checks.
+- The partition's setup margin at SS is +15.9 ps in `closure-4`, under the
+  derated SRAM checks (+3.2 ps in `closure-3`'s `bank-route-9`).
+- The last-violation stage's estimates differ from flat timing: the
+  boundary registers by 6 to 17 ps (late side, on the timing-ECO database),
+  the port budgets' reference by under 1 ps on a final layout and 15 ps on
+  a timing-ECO database. Its hold repair asks a pin for 25 ps of setup
+  where the delay cell takes 31.9 ps at SS, which left flat timing +1.1 ps
+  on one input path in `trm-route-27`.
 - The integration notes' timing-model figures, clock entry and drop shares
-  are still release 1.1's; `make views` was not run on `closure-3` or the
-  head.
+  are still release 1.1's; `make views` was not run on `closure-3`,
+  `closure-4` or the head.
 - The bench in Verilator opens the ports at the tenth edge after `rst_n`
   rises, where Poppy and sign-off see the twelfth, because of the kit's
   flop model in the reset synchronizer; `reset_edge` therefore checks no
@@ -261,6 +287,13 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
   of `bank-route-9` and `trm-route-24`; `bank-route-10` and `trm-route-25`:
   the partition's top row kept free, and the top on it
   (`runs/closure_3.rst`).
+- `trm-route-26` to `-29`: the last-violation stage's partition clock
+  buffers and input-port steps on `trm-route-25`'s timing-ECO database;
+  `bank-route-11`: the partition's port buffers (`runs/top_route_25.rst`).
+- `closure-4`: `make signoff` from a clean clone of `128110c`, both levels
+  SIGNOFF PASS with the top built again (`trm-route-30`), the clock arrival
+  check failed; `trm-route-31`: the head's last-violation stage on its
+  timing-ECO database (`runs/closure_4.rst`).
 
 ## Layout of the repository
 
