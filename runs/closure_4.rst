@@ -140,8 +140,7 @@ short of the final layout.
 -10 ps there, was run in the working tree on this run's timing-ECO database
 (a copy of the clone's, the rcx, last-violation and final scripts run by
 hand with the make file's settings but at 4 threads, where ``make
-signoff`` runs 8, so a clean run of ``6dcb274`` need not give the same
-layout). Banks 0 and 2 got a second buffer and bank 1 a ``BUFx2`` in place
+signoff`` runs 8; see below for the same stages at 8 threads). Banks 0 and 2 got a second buffer and bank 1 a ``BUFx2`` in place
 of its ``BUFx6f``, eleven in all. The setup repair of its first round sized
 25 endpoints, and the fourth round found no load at 300 ps or more (setup
 +14.5 ps); the router report had no marker. Sign-off ``--only
@@ -155,5 +154,15 @@ FF) and the clock arrival check passed:
     func_FF: -28.7 to +13.0 ps
     clock-check: PASS
 
-The shift sessions of that flat run passed as well (setup +6.35 ns at SS, hold +11.4 ps at FF). No whole sign-off of
-``6dcb274`` was run.
+The shift sessions of that flat run passed as well (setup +6.35 ns at SS,
+hold +11.4 ps at FF).
+
+Afterwards the clone of this run was pulled to ``3f19924`` (which holds
+``6dcb274``) and ``make top-final THREADS=8`` run in it: its stamps reran
+only the last-violation and final stages, at 8 threads, and the final DEF
+came out byte for byte equal to ``trm-route-31``'s (SHA-256
+``2c941b4a81f1f343...``). The partition's flow has not changed since
+``128110c``. No whole sign-off of ``6dcb274`` was run: the top's sign-off
+of that layout, the flat run of ``make signoff`` and one uninterrupted
+``make signoff`` of the head are the next runs.
+

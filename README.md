@@ -184,11 +184,12 @@ Open:
   at SS (+50.3 ps at bank 1), against 50 ps (`signoff/pending`). The head
   (`6dcb274`) lets the last-violation stage clock a partition later until
   its launched paths read -10 ps by the stage's estimate; in the working
-  tree on `closure-4`'s timing-ECO database (`trm-route-31`, at 4 threads,
-  where `make signoff` runs 8) that passed the check at -34.5 to +42.6 ps,
-  with sign-off's setup +15.3 ps and flat timing +26.0 ps. A clean `make
-  signoff` of the head is the next run; until then the head is not signed
-  off and issue 22 stays open.
+  tree on `closure-4`'s timing-ECO database (`trm-route-31`) that passed the
+  check at -34.5 to +42.6 ps, with sign-off's subset setup +15.3 ps and
+  flat timing +26.0 ps. The same stages at 8 threads in `closure-4`'s clone
+  wrote the same final DEF byte for byte. A clean `make signoff` of the
+  head is the next run; until then the head is not signed off and issue 22
+  stays open.
 - The tree builder leaves the station registers at the partition pins
   late against the partitions' mean: it balances each partition clock pin
   against the longest clock path of the timing view (328.5 ps at SS), while
