@@ -188,8 +188,7 @@ Open:
   check at -34.5 to +42.6 ps, with sign-off's subset setup +15.3 ps and
   flat timing +26.0 ps. The same stages at 8 threads in `closure-4`'s clone
   wrote the same final DEF byte for byte. A clean `make signoff` of the
-  head is the next run; until then the head is not signed off and issue 22
-  stays open.
+  head is the next run; until then the head is not signed off.
 - The tree builder leaves the station registers at the partition pins
   late against the partitions' mean: it balances each partition clock pin
   against the longest clock path of the timing view (328.5 ps at SS), while
