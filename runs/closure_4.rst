@@ -162,7 +162,8 @@ Afterwards the clone of this run was pulled to ``3f19924`` (which holds
 only the last-violation and final stages, at 8 threads, and the final DEF
 came out byte for byte equal to ``trm-route-31``'s (SHA-256
 ``2c941b4a81f1f343...``). The partition's flow has not changed since
-``128110c``. No whole sign-off of ``6dcb274`` was run: the top's sign-off
-of that layout, the flat run of ``make signoff`` and one uninterrupted
-``make signoff`` of the head are the next runs.
+``128110c``. ``make top-signoff THREADS=8`` in that clone then signed the
+layout off: ``SIGNOFF PASS trm: 30 passed; not applicable: frozen,
+antenna, rebuilt, faults`` (18:28 to 19:19 UTC). One uninterrupted ``make
+signoff`` of the head was not run; it is the next run.
 

@@ -30,7 +30,10 @@ The head, `6dcb274`, lets the top's last-violation stage clock a partition
 later until the paths that it launches read -10 ps by its own estimate,
 instead of 0 ps. Run in the working tree on `closure-4`'s timing-ECO
 database, that gave the clock arrival check -34.5 to +42.6 ps at SS with
-sign-off's setup at +15.3 ps (`trm-route-31`, `runs/closure_4.rst`). A
+sign-off's setup at +15.3 ps (`trm-route-31`, `runs/closure_4.rst`). The
+top's whole sign-off of that layout, run alone (`make top-signoff`) in
+`closure-4`'s clone after its top's last two stages were rebuilt there at
+8 threads, gives SIGNOFF PASS with 30 checks passed. One uninterrupted
 `make signoff` of the head has not been run, so the head is not signed off.
 
 Since release 1.1 (`release-1.1b`, below) the design changed in these ways:
