@@ -54,9 +54,9 @@
     "plusargs": [
       "+test=latency",
       "+test=workload",
-      "+test=r1,fairness",
-      "+test=r2,turns",
-      "+test=r3",
+      "+test=r1,fairness,clear_lockout",
+      "+test=r2,turns,handover",
+      "+test=r3,load",
       "+test=r5",
       "+test=reset,reset_edge",
       "+test=errors",

@@ -190,11 +190,25 @@ package trm_model_pkg;
         int size;
     } reservation_t;
 
-    // One state of the allocator's arbiter that the answers so far allow
+    // Arbiter limits: passes that put a waiting port ahead, passes that make
+    // it hold the allocator, and silent cycles that end a hold
+    localparam int PASS_AHEAD = 4;
+    localparam int PASS_HOLD = 7;
+    localparam int HOLD_SILENCE = 64;
+
+    // States kept after an answer that no state allows
+    localparam int ARBITER_STATES = 16;
+
+    // One state of the allocator's arbiter that the answers so far allow.
+    // The silence count belongs to silent_port, the port that held the
+    // allocator in the cycle before.
     typedef struct {
         bit [PORTS-1:0] waiting;
+        bit [PORTS-1:0][2:0] passes;
         int pointer;
         longint last_take;
+        int silence;
+        int silent_port;
     } arbiter_t;
 
     // A CANCEL that ends its port's wait at the end of a cycle from first to
@@ -257,11 +271,11 @@ package trm_model_pkg;
         int tail_record;
         bit tail_record_phase;
         longint alloc_cycles[$];
+        int freed_lines[$];
         reservation_t hypotheses[$];
         arbiter_t arbiters[$];
+        longint arbiter_cycle;
         wait_end_t wait_ends[$];
-        bit clear_wait_pending;
-        longint clear_wait_cycle;
         config_state_t config_history[$];
         bit alloc_enable;
         int record_limit;
@@ -348,10 +362,10 @@ package trm_model_pkg;
             hypotheses.delete();
             hypotheses.push_back('{held: 0, port: 0, tag: 0, size: 0});
             arbiters.delete();
-            arbiters.push_back('{waiting: '0, pointer: 0, last_take: NEVER_TAKEN});
+            arbiters.push_back('{waiting: '0, passes: '0, pointer: 0, last_take: NEVER_TAKEN, silence: 0,
+                                 silent_port: -1});
+            arbiter_cycle = cycle;
             wait_ends.delete();
-            clear_wait_pending = 0;
-            clear_wait_cycle = -1000;
             alloc_enable = 1;
             record_limit = RECORDS;
             config_history.delete();
@@ -734,6 +748,7 @@ package trm_model_pkg;
             place_cancels(horizon);
             while (timeline.size() > 0 && timeline[0].cycle <= horizon) begin
                 event_t item;
+                advance_arbiter(timeline[0].cycle - 1);
                 item = timeline.pop_front();
                 if (item.kind == EVENT_ALLOC) begin
                     trm_request batch[$];
@@ -744,6 +759,7 @@ package trm_model_pkg;
                 end else
                     apply(item);
             end
+            advance_arbiter(horizon);
             if (horizon > processed)
                 processed = horizon;
         endfunction
@@ -801,8 +817,6 @@ package trm_model_pkg;
                             hypotheses[index].held = 0;
                         dedupe_hypotheses();
                         clear_reservation_cycle = access.accept_cycle;
-                        clear_wait_pending = 1;
-                        clear_wait_cycle = access.accept_cycle;
                     end
                     if (word[2])
                         for (int counter = 0; counter < 3; counter++)
@@ -855,13 +869,25 @@ package trm_model_pkg;
             return count;
         endfunction
 
+        // Lines that releasing the oldest records frees, by count, while one
+        // cycle's ALLOCs are judged
+        function void count_freed(int most);
+            freed_lines.delete();
+            freed_lines.push_back(0);
+            for (int index = 0; index < most && index < ring.size(); index++)
+                freed_lines.push_back(freed_lines[index] + ring[index].size);
+        endfunction
+
         function bit fits(int released, int need_lines, int need_records, int limit);
             int free_lines;
             int allocated;
             int effective_limit;
             free_lines = LINES - lines_in_use;
-            for (int index = 0; index < released; index++)
-                free_lines += ring[index].size;
+            if (released < freed_lines.size())
+                free_lines += freed_lines[released];
+            else
+                for (int index = 0; index < released; index++)
+                    free_lines += ring[index].size;
             allocated = ring.size() - released;
             effective_limit = (limit > RECORDS) ? RECORDS : limit;
             return free_lines >= need_lines && effective_limit - allocated >= need_records;
@@ -894,9 +920,11 @@ package trm_model_pkg;
                 if (!fits(most_released, need_lines, need_records, state.limit))
                     return 0;
                 released_needed = most_released;
-                for (int count = most_released; count >= 0; count--)
-                    if (fits(count, need_lines, need_records, state.limit))
+                for (int count = 0; count < most_released; count++)
+                    if (fits(count, need_lines, need_records, state.limit)) begin
                         released_needed = count;
+                        break;
+                    end
                 if (own)
                     after.held = 0;
                 return 1;
@@ -929,6 +957,18 @@ package trm_model_pkg;
             hypotheses = kept;
         endfunction
 
+        // Adds a reservation state to a list unless it holds it already, which
+        // keeps the list short where many arbiter states agree.
+        function void add_hypothesis(ref reservation_t list[$], input reservation_t item);
+            if (!item.held)
+                item = '{held: 0, port: 0, tag: 0, size: 0};
+            foreach (list[index])
+                if (list[index].held == item.held && list[index].port == item.port && list[index].tag == item.tag &&
+                    list[index].size == item.size)
+                    return;
+            list.push_back(item);
+        endfunction
+
         function string describe_hypotheses();
             string text;
             text = "";
@@ -948,14 +988,19 @@ package trm_model_pkg;
             return status == STATUS_OK ? "OK" : (status == STATUS_RETRY ? "RETRY" : "ERROR");
         endfunction
 
+        function bit same_arbiter(arbiter_t first, arbiter_t second);
+            return first.waiting == second.waiting && first.passes == second.passes &&
+                   first.pointer == second.pointer && first.last_take == second.last_take &&
+                   first.silence == second.silence && first.silent_port == second.silent_port;
+        endfunction
+
         function void dedupe_arbiters();
             arbiter_t kept[$];
             foreach (arbiters[index]) begin
                 bit seen;
                 seen = 0;
                 foreach (kept[other])
-                    if (kept[other].waiting == arbiters[index].waiting && kept[other].pointer == arbiters[index].pointer &&
-                        kept[other].last_take == arbiters[index].last_take)
+                    if (!seen && same_arbiter(kept[other], arbiters[index]))
                         seen = 1;
                 if (!seen)
                     kept.push_back(arbiters[index]);
@@ -963,33 +1008,28 @@ package trm_model_pkg;
             arbiters = kept;
         endfunction
 
-        // After an answer that no state allows, every waiting set and pointer
-        // is kept, so that one fault is reported once.
-        function void forget_arbiter(longint cycle, bit took);
-            arbiters.delete();
-            for (int waiting = 0; waiting < (1 << PORTS); waiting++)
-                for (int pointer = 0; pointer < PORTS; pointer++)
-                    arbiters.push_back('{waiting: PORTS'(waiting), pointer: pointer,
-                                         last_take: took ? cycle : NEVER_TAKEN});
+        function string describe_arbiter(arbiter_t state);
+            return $sformatf("waiting ports %b, passes %0d %0d %0d %0d, pointer %0d", state.waiting, state.passes[0],
+                             state.passes[1], state.passes[2], state.passes[3], state.pointer);
         endfunction
 
         function void end_waits(int port, bit branch);
             int count;
             count = arbiters.size();
-            for (int index = 0; index < count; index++)
-                if (branch) begin
-                    arbiter_t state;
-                    state = arbiters[index];
-                    state.waiting[port] = 0;
+            for (int index = 0; index < count; index++) begin
+                arbiter_t state;
+                state = arbiters[index];
+                state.waiting[port] = 0;
+                state.passes[port] = 0;
+                if (branch)
                     arbiters.push_back(state);
-                end else
-                    arbiters[index].waiting[port] = 0;
+                else
+                    arbiters[index] = state;
+            end
         endfunction
 
-        // Waits that have ended by the start of a cycle. Where a CANCEL may
-        // have ended one, both states are kept. CLEAR_RESERVATION ends every
-        // wait at the end of the cycle in which the front end's word is
-        // accepted, the first cycle whose ALLOCs are decided after it.
+        // Waits that CANCELs have ended by the start of a cycle. Where a CANCEL
+        // may have ended one, both states are kept.
         function void settle_waits(longint cycle, trm_request by_port [PORTS]);
             wait_end_t kept[$];
             foreach (wait_ends[index]) begin
@@ -1007,23 +1047,39 @@ package trm_model_pkg;
                 end
             end
             wait_ends = kept;
-            if (clear_wait_pending && clear_wait_cycle < cycle) begin
-                foreach (arbiters[index])
-                    arbiters[index].waiting = '0;
-                clear_wait_pending = 0;
-            end
             dedupe_arbiters();
+        endfunction
+
+        // The waiting port with seven passes that holds the allocator, or -1
+        function int holder(arbiter_t state);
+            for (int step = 0; step < PORTS; step++) begin
+                int port;
+                port = (state.pointer + step) % PORTS;
+                if (state.waiting[port] && state.passes[port] == PASS_HOLD)
+                    return port;
+            end
+            return -1;
+        endfunction
+
+        function bit goes_ahead(arbiter_t state, int port, trm_request by_port [PORTS]);
+            if (port < 0)
+                return 0;
+            return by_port[port] != null && state.waiting[port] && state.passes[port] >= PASS_AHEAD;
         endfunction
 
         // The port whose ALLOC a state takes, or -1
         function int taken_port(arbiter_t state, longint cycle, trm_request by_port [PORTS]);
+            int held;
             if (state.last_take == cycle - 1)
                 return -1;
+            held = holder(state);
+            if (held >= 0)
+                return by_port[held] != null ? held : -1;
             for (int step = 0; step < PORTS; step++) begin
                 int port;
                 port = (state.pointer + step) % PORTS;
-                if (state.waiting[port])
-                    return by_port[port] != null ? port : -1;
+                if (goes_ahead(state, port, by_port))
+                    return port;
             end
             for (int step = 0; step < PORTS; step++) begin
                 int port;
@@ -1035,27 +1091,89 @@ package trm_model_pkg;
         endfunction
 
         function string refusal_reason(arbiter_t state, longint cycle, trm_request by_port [PORTS]);
+            int held;
             int taken;
             if (state.last_take == cycle - 1)
                 return $sformatf("the allocator took an ALLOC in cycle %0d and is busy", cycle - 1);
+            held = holder(state);
+            if (held >= 0)
+                return $sformatf("port %0d has %0d passes and holds the allocator (%s)", held, PASS_HOLD,
+                                 describe_arbiter(state));
             taken = taken_port(state, cycle, by_port);
-            if (state.waiting != '0) begin
-                for (int step = 0; step < PORTS; step++) begin
-                    int port;
-                    port = (state.pointer + step) % PORTS;
-                    if (state.waiting[port])
-                        return $sformatf("port %0d waits (waiting ports %b, pointer %0d) and holds the allocator", port,
-                                         state.waiting, state.pointer);
-                end
+            if (goes_ahead(state, taken, by_port))
+                return $sformatf("port %0d waits with %0d passes and goes ahead (%s)", taken, state.passes[taken],
+                                 describe_arbiter(state));
+            return $sformatf("port %0d is the first in round-robin order (%s)", taken, describe_arbiter(state));
+        endfunction
+
+        // One cycle of a state, in which the ALLOC of port taken (or none) is
+        // taken. Refused ALLOCs mark their ports, and a take adds a pass to every
+        // other port that waits after the cycle. The holding port counts the
+        // cycles in a row in which it issues no ALLOC, and the 64th ends its
+        // wait. The documents leave open whether a port holds the allocator in
+        // a busy cycle, so a busy cycle is kept both counted and not counted.
+        function void step_arbiter(arbiter_t state, longint cycle, trm_request by_port [PORTS], int taken,
+                                   ref arbiter_t successors[$]);
+            arbiter_t after;
+            int held;
+            held = holder(state);
+            if (held != state.silent_port) begin
+                state.silence = 0;
+                state.silent_port = held;
             end
-            return $sformatf("port %0d is the first in round-robin order from port %0d", taken, state.pointer);
+            after = state;
+            after.last_take = NEVER_TAKEN;
+            for (int port = 0; port < PORTS; port++)
+                if (by_port[port] != null && port != taken)
+                    after.waiting[port] = 1;
+            if (taken >= 0) begin
+                for (int port = 0; port < PORTS; port++)
+                    if (port != taken && after.waiting[port] && after.passes[port] != 3'(PASS_HOLD))
+                        after.passes[port] = after.passes[port] + 3'd1;
+                after.waiting[taken] = 0;
+                after.passes[taken] = 0;
+                after.pointer = (taken + 1) % PORTS;
+                after.last_take = cycle;
+            end
+            if (held < 0 || by_port[held] != null) begin
+                after.silence = 0;
+                successors.push_back(after);
+                return;
+            end
+            if (state.last_take == cycle - 1)
+                successors.push_back(after);
+            after.silence = state.silence + 1;
+            if (after.silence == HOLD_SILENCE) begin
+                after.waiting[held] = 0;
+                after.passes[held] = 0;
+                after.silence = 0;
+            end
+            successors.push_back(after);
+        endfunction
+
+        // Cycles in which no ALLOC issued, up to and including last
+        function void advance_arbiter(longint last);
+            trm_request none [PORTS];
+            for (int port = 0; port < PORTS; port++)
+                none[port] = null;
+            while (arbiter_cycle < last) begin
+                arbiter_t successors[$];
+                arbiter_cycle++;
+                settle_waits(arbiter_cycle, none);
+                foreach (arbiters[index])
+                    step_arbiter(arbiters[index], arbiter_cycle, none, -1, successors);
+                arbiters = successors;
+                dedupe_arbiters();
+            end
         endfunction
 
         // The ALLOCs that issue in one cycle are judged in every arbiter state
-        // still possible. A state takes none in the cycle after a take, and
-        // while a port waits only the first waiting port from the pointer can
-        // be taken. Every ALLOC that a state does not take must be answered
-        // RETRY and marks its port, and the one it takes is decided as before.
+        // still possible. A state takes none in the cycle after a take. Otherwise
+        // it takes the holding port's ALLOC, if a port holds the allocator, else
+        // the first from the pointer of the waiting ports with four passes or
+        // more, else the first from the pointer. Every ALLOC that a state does
+        // not take must be answered RETRY, and the one it takes is decided as
+        // before.
         function void alloc_batch(longint cycle, trm_request batch[$]);
             int answered;
             trm_request winner;
@@ -1071,6 +1189,11 @@ package trm_model_pkg;
 
             if (cycle - clear_reservation_cycle <= CONFIG_WINDOW && clear_reservation_cycle - cycle <= CONFIG_WINDOW)
                 note($sformatf("ALLOC issued in cycle %0d close to a CLEAR_RESERVATION; the reservation is taken as cleared first", cycle));
+            if (cycle <= arbiter_cycle)
+                fail($sformatf("model: ALLOCs issued in cycle %0d are judged after the arbiter passed cycle %0d", cycle,
+                               arbiter_cycle));
+            advance_arbiter(cycle - 1);
+            arbiter_cycle = cycle;
             answered = 0;
             winner = null;
             for (int port = 0; port < PORTS; port++)
@@ -1082,91 +1205,111 @@ package trm_model_pkg;
                     winner = batch[index];
                 end
             end
+            settle_waits(cycle, by_port);
             if (answered > 1) begin
                 fail($sformatf("%0d ALLOCs issued in cycle %0d were taken; at most one is", answered, cycle));
-                forget_arbiter(cycle, 1);
-                return;
+                winner = null;
             end
-            settle_waits(cycle, by_port);
 
             most_released = released_by(cycle, ALLOC_MARGIN);
+            count_freed(most_released);
             config_candidates(cycle, states);
             released_needed = most_released;
             consistent = 0;
             took = 0;
             reason = "";
-            foreach (arbiters[choice]) begin
-                arbiter_t state;
-                arbiter_t after_state;
-                int taken;
-                bit allowed;
-                string why;
-                state = arbiters[choice];
-                taken = taken_port(state, cycle, by_port);
-                allowed = 1;
-                why = "";
-                foreach (batch[index])
-                    if (batch[index].port != taken && batch[index].status != STATUS_RETRY && allowed) begin
+            if (answered <= 1)
+                foreach (arbiters[choice]) begin
+                    arbiter_t state;
+                    int taken;
+                    bit allowed;
+                    string why;
+                    state = arbiters[choice];
+                    taken = taken_port(state, cycle, by_port);
+                    allowed = 1;
+                    why = "";
+                    foreach (batch[index])
+                        if (batch[index].port != taken && batch[index].status != STATUS_RETRY && allowed) begin
+                            allowed = 0;
+                            why = $sformatf("ALLOC of %0d lines on port %0d tag %0d issued in cycle %0d answered %s, but %s",
+                                            int'(batch[index].operand[10:0]), batch[index].port, batch[index].tag,
+                                            cycle, status_name(batch[index].status),
+                                            refusal_reason(state, cycle, by_port));
+                        end
+                    if (allowed && taken >= 0) begin
                         allowed = 0;
-                        why = $sformatf("ALLOC of %0d lines on port %0d tag %0d issued in cycle %0d answered %s, but %s",
-                                        int'(batch[index].operand[10:0]), batch[index].port, batch[index].tag, cycle,
-                                        status_name(batch[index].status), refusal_reason(state, cycle, by_port));
+                        foreach (hypotheses[held])
+                            foreach (states[index]) begin
+                                reservation_t after;
+                                int needed;
+                                if (alloc_allowed(by_port[taken], hypotheses[held], states[index], most_released,
+                                                  after, needed)) begin
+                                    allowed = 1;
+                                    add_hypothesis(next, after);
+                                    if (needed < released_needed)
+                                        released_needed = needed;
+                                end
+                            end
+                        if (!allowed)
+                            why = $sformatf("ALLOC of %0d lines on port %0d tag %0d issued in cycle %0d, which the allocator takes, answered %s; free lines %0d, up to %0d more from %0d releasable records, %0d records allocated, limit %0d, enable %0d, reservation%s",
+                                            int'(by_port[taken].operand[10:0]), taken, by_port[taken].tag, cycle,
+                                            status_name(by_port[taken].status), LINES - lines_in_use,
+                                            released_lines(most_released), most_released, ring.size(),
+                                            record_limit, alloc_enable, describe_hypotheses());
+                    end else if (allowed)
+                        foreach (hypotheses[held])
+                            add_hypothesis(next, hypotheses[held]);
+                    if (!allowed) begin
+                        if (reason == "")
+                            reason = why;
+                        continue;
                     end
-                if (allowed && taken >= 0) begin
-                    allowed = 0;
-                    foreach (hypotheses[held])
-                        foreach (states[index]) begin
-                            reservation_t after;
-                            int needed;
-                            if (alloc_allowed(by_port[taken], hypotheses[held], states[index], most_released, after,
-                                              needed)) begin
-                                allowed = 1;
-                                next.push_back(after);
-                                if (needed < released_needed)
-                                    released_needed = needed;
+                    consistent = 1;
+                    if (taken >= 0)
+                        took = 1;
+                    step_arbiter(state, cycle, by_port, taken, successors);
+                end
+
+            // After an answer that no state allows, the states go on as if the
+            // port answered OK or ERROR had been taken, or, with every ALLOC
+            // answered RETRY, any one or none, and with every wait kept or ended.
+            // A fault in the waits is then reported once. Every record that may
+            // have been released by then is taken as released, so that the ring
+            // does not grow behind a faulty allocator.
+            if (!consistent) begin
+                if (answered <= 1)
+                    fail(arbiters.size() > 1 ?
+                         $sformatf("%s (in each of %0d allocator states)", reason, arbiters.size()) : reason);
+                released_needed = most_released;
+                took = (winner != null);
+                foreach (arbiters[choice])
+                    for (int ended = 0; ended < 2; ended++)
+                        if (ended == 0 || arbiters[choice].waiting != '0) begin
+                            arbiter_t state;
+                            state = arbiters[choice];
+                            if (ended == 1) begin
+                                state.waiting = '0;
+                                state.passes = '0;
+                            end
+                            if (winner != null)
+                                step_arbiter(state, cycle, by_port, winner.port, successors);
+                            else begin
+                                step_arbiter(state, cycle, by_port, -1, successors);
+                                foreach (batch[index])
+                                    step_arbiter(state, cycle, by_port, batch[index].port, successors);
                             end
                         end
-                    if (!allowed)
-                        why = $sformatf("ALLOC of %0d lines on port %0d tag %0d issued in cycle %0d, which the allocator takes, answered %s; free lines %0d, up to %0d more from %0d releasable records, %0d records allocated, limit %0d, enable %0d, reservation%s",
-                                        int'(by_port[taken].operand[10:0]), taken, by_port[taken].tag, cycle,
-                                        status_name(by_port[taken].status), LINES - lines_in_use,
-                                        released_lines(most_released), most_released, ring.size(), record_limit,
-                                        alloc_enable, describe_hypotheses());
-                end else if (allowed)
-                    foreach (hypotheses[held])
-                        next.push_back(hypotheses[held]);
-                if (!allowed) begin
-                    if (reason == "")
-                        reason = why;
-                    continue;
-                end
-                consistent = 1;
-                after_state = state;
-                after_state.last_take = NEVER_TAKEN;
-                foreach (batch[index])
-                    if (batch[index].port != taken)
-                        after_state.waiting[batch[index].port] = 1;
-                if (taken >= 0) begin
-                    after_state.waiting[taken] = 0;
-                    after_state.pointer = (taken + 1) % PORTS;
-                    after_state.last_take = cycle;
-                    took = 1;
-                end
-                successors.push_back(after_state);
-            end
-
-            if (!consistent) begin
-                fail(arbiters.size() > 1 ? $sformatf("%s (in each of %0d allocator states)", reason, arbiters.size()) :
-                     reason);
-                released_needed = 0;
-                took = (winner != null);
-                forget_arbiter(cycle, took);
+                arbiters = successors;
+                dedupe_arbiters();
+                while (arbiters.size() > ARBITER_STATES)
+                    void'(arbiters.pop_back());
             end else begin
                 arbiters = successors;
                 dedupe_arbiters();
                 hypotheses = next;
                 dedupe_hypotheses();
             end
+            freed_lines.delete();
             if (took) begin
                 alloc_cycles.push_back(cycle);
                 while (alloc_cycles.size() > 64)
@@ -1549,7 +1692,7 @@ package trm_model_pkg;
         // Once the ports have been idle for a while, every release that may have
         // happened is taken to have happened and every write to have landed.
         function void settle(longint cycle);
-            end_of_cycle(cycle + 8);
+            end_of_cycle(cycle + 7);
             now = cycle;
             release_records(releasable_by(cycle), cycle);
             for (int port = 0; port < PORTS; port++)

@@ -141,6 +141,7 @@ module trm_tb;
     bit judging;
 
     int bench_errors;
+    int run_seed;
     longint watchdog_limit;
     int running;
 
@@ -2449,25 +2450,38 @@ module trm_tb;
             launch_until_ok(port, grants.pop_front(), 0, 4);
     endtask
 
-    task automatic test_fairness();
+    // The lock-out example. Port 1 asks in every even cycle, ports 2 and 3
+    // launch its records, and a refused ALLOC is repeated in a later even
+    // cycle. Port 0 asks in an odd cycle, which finds the allocator busy, and
+    // repeats in an odd cycle 3 or 4 cycles after each RETRY. With clearing
+    // set, the front end writes CONTROL = 0x3 in every third cycle from 11
+    // cycles before port 0's first ALLOC. Seven of port 1's ALLOCs must pass
+    // port 0, which then holds the allocator until its next repeat is taken,
+    // and port 1 must be served next.
+    task automatic lockout(string name, bit clearing, longint length);
         longint start;
         longint window_end;
         longint first_issue;
         longint granted_issue;
+        longint seventh;
+        longint next_issue;
         int attempts;
         int port1_grants;
         int port1_refused;
-        int most_passed;
+        int passed;
+        int clears;
+        longint port0_issues[$];
+        longint port1_issues[$];
+        bit port1_taken[$];
         bit [63:0] grants[$];
         trm_request request;
 
-        // (a) Port 1 asks in every even cycle and ports 2 and 3 launch its
-        // records, so alone it is granted every other cycle. Port 0 asks in an
-        // odd cycle and repeats in odd cycles.
         start = cycle + 20 + cycle % 2;
-        window_end = start + 1200;
+        window_end = start + length;
+        first_issue = start + 21;
         port1_grants = 0;
         port1_refused = 0;
+        clears = 0;
         running++;
         fork
             begin
@@ -2488,6 +2502,8 @@ module trm_tb;
                         if (answer.accept_cycle != answer.not_before)
                             bench_fail($sformatf("port 1: ALLOC meant for cycle %0d was accepted in cycle %0d",
                                                  answer.not_before, answer.accept_cycle));
+                        port1_issues.push_back(answer.rsp_cycle - 7);
+                        port1_taken.push_back(answer.status == STATUS_OK);
                         if (answer.status == STATUS_OK) begin
                             trm_request launch;
                             port1_grants++;
@@ -2534,8 +2550,30 @@ module trm_tb;
             end
         join_none
 
+        if (clearing) begin
+            running++;
+            fork
+                begin
+                    longint write_at;
+                    write_at = first_issue - 11;
+                    while (write_at < window_end) begin
+                        trm_config clear;
+                        clear = front_end_word(register_write_word(REG_CONTROL, 32'h3));
+                        clear.not_before = write_at;
+                        config_pending.push_back(clear);
+                        await_config(clear);
+                        if (clear.accept_cycle != write_at)
+                            bench_fail($sformatf("CONTROL write meant for cycle %0d was accepted in cycle %0d",
+                                                 write_at, clear.accept_cycle));
+                        clears++;
+                        write_at += 3;
+                    end
+                    running--;
+                end
+            join_none
+        end
+
         attempts = 0;
-        first_issue = start + 21;
         granted_issue = -1;
         begin
             longint issue;
@@ -2543,9 +2581,12 @@ module trm_tb;
             while (granted_issue < 0 && issue < window_end) begin
                 alloc_at(0, 1, 40, issue, request);
                 attempts++;
+                port0_issues.push_back(issue);
                 if (request.status == STATUS_OK) begin
                     granted_issue = issue;
                     grants.push_back(request.rsp_data[63:0]);
+                    if (window_end > issue + 100)
+                        window_end = issue + 100;
                 end else begin
                     if (request.status == STATUS_ERROR)
                         bench_fail("port 0: one-line ALLOC answered ERROR");
@@ -2556,53 +2597,120 @@ module trm_tb;
             end
         end
         join_all();
-        $display("NOTE port 0: %0d ALLOCs from cycle %0d; port 1: %0d granted and %0d refused from cycle %0d to %0d",
-                 attempts, first_issue, port1_grants, port1_refused, start, window_end);
+        $display("NOTE %s: port 0 issued %0d ALLOCs from cycle %0d; port 1 was granted %0d and refused %0d from cycle %0d to %0d%s",
+                 name, attempts, first_issue, port1_grants, port1_refused, start, window_end,
+                 clearing ? $sformatf(", %0d CLEAR_RESERVATION writes", clears) : "");
+
+        // Port 1's takes between port 0's mark and its take
+        passed = 0;
+        seventh = -1;
+        foreach (port1_issues[index])
+            if (port1_issues[index] > first_issue && (granted_issue < 0 || port1_issues[index] < granted_issue) &&
+                port1_taken[index]) begin
+                passed++;
+                if (passed == 7)
+                    seventh = port1_issues[index];
+            end
+        begin
+            int after_mark;
+            after_mark = 0;
+            foreach (port1_issues[index])
+                if (port1_issues[index] > first_issue && after_mark < 7) begin
+                    after_mark++;
+                    if (!port1_taken[index])
+                        bench_fail($sformatf("%s: port 1's ALLOC issued in cycle %0d, its ALLOC %0d after port 0 was marked, answered RETRY; seven are taken before port 0 holds the allocator",
+                                             name, port1_issues[index], after_mark));
+                end
+        end
+
         if (granted_issue < 0)
-            bench_fail($sformatf("port 0: ALLOC answered RETRY %0d times from cycle %0d to %0d and never granted, while port 1 was granted %0d records",
-                                 attempts, first_issue, window_end, port1_grants));
-        else if (attempts != 2)
-            bench_fail($sformatf("port 0: ALLOC granted at its attempt %0d, cycle %0d; its first repeat after the refusal is due",
-                                 attempts, granted_issue));
+            bench_fail($sformatf("%s: port 0's ALLOC answered RETRY %0d times from cycle %0d to %0d and never granted, while port 1 was granted %0d records",
+                                 name, attempts, first_issue, window_end, port1_grants));
+        else begin
+            if (attempts == 1)
+                bench_fail($sformatf("%s: port 0's first ALLOC, issued in cycle %0d in the cycle after a take, was answered OK",
+                                     name, first_issue));
+            if (passed > 10)
+                bench_fail($sformatf("%s: port 0 was passed by %0d of port 1's ALLOCs before it was taken in cycle %0d; at most ten are allowed",
+                                     name, passed, granted_issue));
+            if (passed != 7)
+                bench_fail($sformatf("%s: port 0, marked in cycle %0d, was taken in cycle %0d after %0d of port 1's ALLOCs; exactly seven pass it",
+                                     name, first_issue, granted_issue, passed));
+            else begin
+                next_issue = -1;
+                foreach (port0_issues[index])
+                    if (next_issue < 0 && port0_issues[index] > seventh)
+                        next_issue = port0_issues[index];
+                if (next_issue != granted_issue)
+                    bench_fail($sformatf("%s: port 0 holds the allocator from cycle %0d, yet its ALLOC issued in cycle %0d was answered RETRY",
+                                         name, seventh + 1, next_issue));
+            end
+            next_issue = -1;
+            foreach (port1_issues[index])
+                if (next_issue < 0 && port1_issues[index] > granted_issue + 1) begin
+                    next_issue = port1_issues[index];
+                    if (!port1_taken[index])
+                        bench_fail($sformatf("%s: port 1's ALLOC issued in cycle %0d, its first after port 0's take in cycle %0d, answered RETRY; port 1 is served next",
+                                             name, next_issue, granted_issue));
+                end
+        end
         if (port1_grants < (window_end - start) / 2 - 16)
-            bench_fail($sformatf("port 1 was granted %0d records in %0d cycles", port1_grants, window_end - start));
-        $display("FIGURE fairness_port0_attempts %0d", attempts);
-        $display("FIGURE fairness_port0_wait_cycles %0d", granted_issue < 0 ? window_end - first_issue :
+            bench_fail($sformatf("%s: port 1 was granted %0d records in %0d cycles", name, port1_grants,
+                                 window_end - start));
+        $display("FIGURE %s_port0_attempts %0d", name, attempts);
+        $display("FIGURE %s_port0_passes %0d", name, passed);
+        $display("FIGURE %s_port0_wait_cycles %0d", name, granted_issue < 0 ? window_end - first_issue :
                  granted_issue - first_issue);
         launch_all(0, grants);
         quiesce();
+    endtask
 
-        // (b) Port 0 is refused, then stays silent. Port 1 asks in every cycle
-        // and is refused until port 0 sends a CANCEL of another tag, or until
-        // CLEAR_RESERVATION.
+    task automatic test_fairness();
+        int most_passed;
+        bit [63:0] grants[$];
+        trm_request request;
+
+        // (a) lock-out example
+        lockout("fairness", 0, 1200);
+
+        // (b) Port 0 is refused in the cycle after a take and then stays
+        // silent, while port 1 asks in every cycle. Seven of port 1's ALLOCs
+        // are taken, and port 0 then holds the allocator until it issues a
+        // CANCEL of another tag, or to the end of its 64th silent cycle in a
+        // row. A CLEAR_RESERVATION in the middle of the second hold must leave
+        // the wait as it is.
         for (int way = 0; way < 2; way++) begin
             longint base;
             longint ended;
-            longint first_grant;
+            longint last;
+            longint seventh;
+            longint first_after;
+            int taken_before;
             int held_back;
             trm_request tries[$];
             trm_request holder;
             trm_config clear;
             string ending;
-            ending = way == 0 ? "CANCEL" : "CLEAR_RESERVATION";
+            ending = way == 0 ? "CANCEL" : "silence";
             base = cycle + 20 + cycle % 2;
-            ended = base + 30;
+            ended = base + 50;
+            last = way == 0 ? ended + 12 : base + 100;
             holder = make(1, OP_ALLOC, 32'd1, 50);
             holder.not_before = base - 1;
             put(holder);
-            alloc_at(0, 1, 41, base + 1, request);
-            if (request.status != STATUS_RETRY)
-                bench_fail($sformatf("port 0: ALLOC in the cycle after port 1's take answered %0d", request.status));
-            await(holder);
-            if (holder.status == STATUS_OK)
-                grants.push_back(holder.rsp_data[63:0]);
-            for (longint issue = base + 8; issue < ended + 12; issue++) begin
+            for (longint issue = base + 8; issue < last; issue++) begin
                 trm_request ask;
                 ask = make(1, OP_ALLOC, 32'd1, 51);
                 ask.not_before = issue - 1;
                 put(ask);
                 tries.push_back(ask);
             end
+            alloc_at(0, 1, 41, base + 1, request);
+            if (request.status != STATUS_RETRY)
+                bench_fail($sformatf("port 0: ALLOC in the cycle after port 1's take answered %0d", request.status));
+            await(holder);
+            if (holder.status == STATUS_OK)
+                grants.push_back(holder.rsp_data[63:0]);
             if (way == 0) begin
                 trm_request cancel;
                 cancel = make(0, OP_CANCEL, 32'd0, 63);
@@ -2610,40 +2718,65 @@ module trm_tb;
                 put(cancel);
             end else begin
                 clear = front_end_word(register_write_word(REG_CONTROL, 32'h3));
-                clear.not_before = ended;
+                clear.not_before = base + 40;
                 config_pending.push_back(clear);
             end
+
+            // Takes every two cycles from base + 8, seven passes by base + 20
+            taken_before = 0;
             held_back = 0;
-            first_grant = -1;
+            seventh = -1;
+            first_after = -1;
             foreach (tries[index]) begin
                 longint issue;
                 await(tries[index]);
                 issue = tries[index].rsp_cycle - 7;
-                if (tries[index].status == STATUS_OK) begin
+                if (tries[index].status == STATUS_OK)
                     grants.push_back(tries[index].rsp_data[63:0]);
-                    if (first_grant < 0)
-                        first_grant = issue;
-                end else if (first_grant < 0)
-                    held_back++;
+                if (seventh < 0) begin
+                    if (tries[index].status == STATUS_OK) begin
+                        taken_before++;
+                        if (issue != base + 8 + 2 * (taken_before - 1))
+                            bench_fail($sformatf("port 1's ALLOC %0d after port 0's mark was taken in cycle %0d; cycle %0d is due",
+                                                 taken_before, issue, base + 8 + 2 * (taken_before - 1)));
+                        if (taken_before == 7)
+                            seventh = issue;
+                    end
+                end else if (first_after < 0) begin
+                    if (tries[index].status == STATUS_OK)
+                        first_after = issue;
+                    else
+                        held_back++;
+                end
             end
             if (way == 1) begin
                 await_config(clear);
                 ended = clear.accept_cycle;
             end
-            if (first_grant >= 0 && first_grant <= ended)
-                bench_fail($sformatf("port 1 granted in cycle %0d while port 0 waited, %0d cycles before its %s", first_grant,
-                                     ended - first_grant, ending));
-            else if (first_grant != ended + 1)
-                bench_fail($sformatf("port 1 first granted in cycle %0d, with port 0's wait ended by a %s in cycle %0d; cycle %0d is due",
-                                     first_grant, ending, ended, ended + 1));
-            $display("NOTE port 1 refused %0d times while port 0 waited", held_back);
+            if (seventh < 0)
+                bench_fail($sformatf("port 1 was taken %0d times from cycle %0d to %0d; seven pass port 0 before it holds the allocator",
+                                     taken_before, base + 8, last - 1));
+            else if (way == 0) begin
+                if (first_after != ended + 1)
+                    bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's seventh pass in cycle %0d; port 0's CANCEL in cycle %0d ends its hold, so cycle %0d is due",
+                                         first_after, seventh, ended, ended + 1));
+            end else begin
+                // A busy cycle may or may not count as one in which port 0
+                // holds the allocator, which moves the end by a cycle.
+                if (first_after != seventh + 65 && first_after != seventh + 66)
+                    bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's seventh pass in cycle %0d, with a CLEAR_RESERVATION accepted in cycle %0d; port 0's 64th silent cycle as the holder ends in cycle %0d or %0d",
+                                         first_after, seventh, ended, seventh + 64, seventh + 65));
+                $display("FIGURE fairness_silence_cycles %0d", first_after - seventh - 1);
+            end
+            $display("NOTE %s: port 1 taken %0d times before the hold, refused %0d times in it, first taken again in cycle %0d",
+                     ending, taken_before, held_back, first_after);
             launch_all(2, grants);
             quiesce();
         end
 
         // (c) Four ports ask at once, each repeating a refused ALLOC after its
-        // own delay. A port that keeps repeating is passed by at most three
-        // grants of other ports.
+        // own delay. A port that keeps repeating is passed by at most ten
+        // grants of other ports, counted from the cycle of its first refusal.
         begin
             int grant_ports[$];
             longint grant_issues[$];
@@ -2701,12 +2834,12 @@ module trm_tb;
                 int passed;
                 passed = 0;
                 foreach (grant_ports[other])
-                    if (grant_ports[other] != wait_ports[index] && grant_issues[other] > wait_from[index] &&
+                    if (grant_ports[other] != wait_ports[index] && grant_issues[other] >= wait_from[index] &&
                         grant_issues[other] < wait_to[index])
                         passed++;
                 if (passed > most_passed)
                     most_passed = passed;
-                if (passed > 3)
+                if (passed > 10)
                     bench_fail($sformatf("port %0d, refused in cycle %0d and granted in cycle %0d, was passed by %0d grants of other ports",
                                          wait_ports[index], wait_from[index], wait_to[index], passed));
             end
@@ -2717,6 +2850,306 @@ module trm_tb;
         expect_register(REG_RING_STATUS, 32'd0, "ring empty after the fairness runs");
     endtask
 
+    // ----------------------------------------------------------------
+    // run: clear_lockout
+
+    // The lock-out example with CLEAR_RESERVATION written in every third cycle
+    task automatic test_clear_lockout();
+        lockout("clear_lockout", 1, 3040);
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the lock-out");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: load
+
+    // Each port keeps a number of one-line ALLOCs outstanding under tags of
+    // its own, and sends the next 1 to 8 cycles after each answer: the same
+    // ALLOC after a RETRY, a new one after an OK. Every grant is launched at
+    // once on its port with no children. Grants are counted by issue cycle
+    // over 2,000 cycles from 500 cycles after the first ALLOCs. The ports
+    // that wait are followed as the answers show them: a refusal marks a
+    // port and a grant of its own ends the wait.
+    task automatic load_phase(int outstanding, int seed, output int granted, output int most_passed,
+                              output int refused);
+        longint first;
+        longint window_start;
+        longint window_end;
+        int answer_ports[$];
+        longint answer_issues[$];
+        bit answer_taken[$];
+
+        random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
+        first = cycle + 10;
+        window_start = first + 500;
+        window_end = window_start + 2000;
+        stop_traffic = 0;
+        for (int port = 0; port < PORTS; port++) begin
+            automatic int worker_port = port;
+            running++;
+            fork
+                begin
+                    trm_request asked[$];
+                    trm_request later[$];
+                    trm_request launches[$];
+                    for (int slot = 0; slot < outstanding; slot++) begin
+                        trm_request ask;
+                        ask = make(worker_port, OP_ALLOC, 32'd1, 8 * worker_port + slot);
+                        ask.not_before = first - 1;
+                        later.push_back(ask);
+                    end
+                    while (!stop_traffic || asked.size() > 0 || later.size() > 0 || launches.size() > 0) begin
+                        trm_request kept[$];
+
+                        // answers
+                        foreach (asked[index]) begin
+                            trm_request answer;
+                            answer = asked[index];
+                            if (!answer.done()) begin
+                                kept.push_back(answer);
+                                continue;
+                            end
+                            if (answer.discarded)
+                                continue;
+                            begin
+                                int place;
+                                place = answer_issues.size();
+                                while (place > 0 && answer_issues[place - 1] > answer.rsp_cycle - 7)
+                                    place--;
+                                answer_ports.insert(place, worker_port);
+                                answer_issues.insert(place, answer.rsp_cycle - 7);
+                                answer_taken.insert(place, answer.status == STATUS_OK);
+                            end
+                            if (answer.status == STATUS_ERROR)
+                                bench_fail($sformatf("port %0d: one-line ALLOC answered ERROR", worker_port));
+                            else if (answer.status == STATUS_OK) begin
+                                trm_request launch;
+                                launch = make(worker_port, OP_LAUNCH, launch_operand(int'(answer.rsp_data[9:0]), 0),
+                                              int'(answer.rsp_data[9:0]) % 64, answer.rsp_data);
+                                pending[worker_port].push_front(launch);
+                                launches.push_back(launch);
+                                if (!stop_traffic) begin
+                                    trm_request ask;
+                                    ask = make(worker_port, OP_ALLOC, 32'd1, int'(answer.tag));
+                                    ask.not_before = cycle + pick(8);
+                                    later.push_back(ask);
+                                end
+                            end else begin
+                                trm_request ask;
+                                ask = make(worker_port, OP_ALLOC, 32'd1, int'(answer.tag));
+                                ask.not_before = cycle + pick(8);
+                                later.push_back(ask);
+                            end
+                        end
+                        asked = kept;
+
+                        // next ALLOCs, in the order they fall due
+                        kept.delete();
+                        foreach (later[index])
+                            if (later[index].not_before <= cycle) begin
+                                later[index].not_before = 0;
+                                put(later[index]);
+                                asked.push_back(later[index]);
+                            end else
+                                kept.push_back(later[index]);
+                        later = kept;
+
+                        // launches, again at once after a RETRY
+                        kept.delete();
+                        foreach (launches[index])
+                            if (!launches[index].done())
+                                kept.push_back(launches[index]);
+                            else if (launches[index].status == STATUS_RETRY) begin
+                                trm_request launch;
+                                launch = make(worker_port, OP_LAUNCH, launches[index].operand,
+                                              int'(launches[index].tag), launches[index].data);
+                                pending[worker_port].push_front(launch);
+                                kept.push_back(launch);
+                            end else if (launches[index].status == STATUS_ERROR)
+                                bench_fail($sformatf("port %0d: LAUNCH of record %0d answered ERROR", worker_port,
+                                                     launches[index].operand[9:0]));
+                        launches = kept;
+                        @(posedge clk);
+                    end
+                    running--;
+                end
+            join_none
+        end
+        while (cycle < window_end)
+            @(posedge clk);
+        stop_traffic = 1;
+        join_all();
+
+        granted = 0;
+        refused = 0;
+        foreach (answer_issues[index])
+            if (answer_issues[index] >= window_start && answer_issues[index] < window_end) begin
+                if (answer_taken[index])
+                    granted++;
+                else
+                    refused++;
+            end
+
+        // Other ports' grants while a port waits
+        most_passed = 0;
+        begin
+            bit waiting [PORTS];
+            int passed [PORTS];
+            longint since [PORTS];
+            int index;
+            for (int port = 0; port < PORTS; port++) begin
+                waiting[port] = 0;
+                passed[port] = 0;
+                since[port] = -1;
+            end
+            index = 0;
+            while (index < answer_issues.size()) begin
+                longint issue;
+                int winner;
+                bit marked [PORTS];
+                issue = answer_issues[index];
+                winner = -1;
+                for (int port = 0; port < PORTS; port++)
+                    marked[port] = 0;
+                while (index < answer_issues.size() && answer_issues[index] == issue) begin
+                    if (!answer_taken[index])
+                        marked[answer_ports[index]] = 1;
+                    else if (winner >= 0)
+                        bench_fail($sformatf("ALLOCs of ports %0d and %0d issued in cycle %0d were both granted", winner,
+                                             answer_ports[index], issue));
+                    else
+                        winner = answer_ports[index];
+                    index++;
+                end
+                for (int port = 0; port < PORTS; port++)
+                    if (port != winner && (waiting[port] || marked[port])) begin
+                        if (!waiting[port])
+                            since[port] = issue;
+                        waiting[port] = 1;
+                        if (winner >= 0)
+                            passed[port]++;
+                        if (passed[port] > most_passed)
+                            most_passed = passed[port];
+                        if (winner >= 0 && passed[port] == 11)
+                            bench_fail($sformatf("port %0d, refused in cycle %0d, was passed by an 11th grant of another port in cycle %0d; at most ten are allowed",
+                                                 port, since[port], issue));
+                    end
+                if (winner >= 0) begin
+                    waiting[winner] = 0;
+                    passed[winner] = 0;
+                end
+            end
+        end
+    endtask
+
+    task automatic test_load();
+        for (int phase = 0; phase < 4; phase++) begin
+            int outstanding;
+            int seed;
+            int granted;
+            int most_passed;
+            int refused;
+            outstanding = phase < 2 ? 8 : 4;
+            seed = run_seed + phase % 2;
+            load_phase(outstanding, seed, granted, most_passed, refused);
+            $display("NOTE load: %0d outstanding a port, seed %0d: %0d granted and %0d refused in 2,000 cycles",
+                     outstanding, seed, granted, refused);
+            $display("FIGURE load%0d_seed%0d_grants %0d", outstanding, seed, granted);
+            $display("FIGURE load%0d_seed%0d_most_passed %0d", outstanding, seed, most_passed);
+            if (outstanding == 8 && granted < 950)
+                bench_fail($sformatf("%0d grants in 2,000 cycles with 8 one-line ALLOCs outstanding a port (seed %0d); at least 950 are due",
+                                     granted, seed));
+            quiesce();
+        end
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the load");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: handover
+
+    // Ports 0 and 2 are refused in the cycle after a take and stay silent,
+    // so port 1's next seven takes give both seven passes. Port 2 comes first
+    // from the pointer and holds the allocator until its CANCEL, and then
+    // port 0 holds it. Port 0's own 64th silent cycle in a row as the holder
+    // ends its wait, however long port 2 held before it.
+    task automatic test_handover();
+        longint base;
+        longint cancel_at;
+        longint last;
+        longint seventh;
+        longint first_after;
+        int taken_before;
+        int held_back;
+        bit [63:0] grants[$];
+        trm_request tries[$];
+        trm_request holder;
+        trm_request refused [2];
+        trm_request cancel;
+
+        base = cycle + 20 + cycle % 2;
+        cancel_at = base + 40;
+        last = base + 130;
+        holder = make(1, OP_ALLOC, 32'd1, 50);
+        holder.not_before = base - 1;
+        put(holder);
+        for (longint issue = base + 8; issue < last; issue++) begin
+            trm_request ask;
+            ask = make(1, OP_ALLOC, 32'd1, 51);
+            ask.not_before = issue - 1;
+            put(ask);
+            tries.push_back(ask);
+        end
+        for (int index = 0; index < 2; index++) begin
+            refused[index] = make(2 * index, OP_ALLOC, 32'd1, 41);
+            refused[index].not_before = base;
+            put(refused[index]);
+        end
+        cancel = make(2, OP_CANCEL, 32'd0, 63);
+        cancel.not_before = cancel_at - 1;
+        put(cancel);
+
+        taken_before = 0;
+        held_back = 0;
+        seventh = -1;
+        first_after = -1;
+        foreach (tries[index]) begin
+            longint issue;
+            await(tries[index]);
+            issue = tries[index].rsp_cycle - 7;
+            if (tries[index].status == STATUS_OK)
+                grants.push_back(tries[index].rsp_data[63:0]);
+            if (seventh < 0) begin
+                if (tries[index].status == STATUS_OK) begin
+                    taken_before++;
+                    if (taken_before == 7)
+                        seventh = issue;
+                end
+            end else if (first_after < 0) begin
+                if (tries[index].status == STATUS_OK)
+                    first_after = issue;
+                else
+                    held_back++;
+            end
+        end
+        await(holder);
+        if (holder.status == STATUS_OK)
+            grants.push_back(holder.rsp_data[63:0]);
+        for (int index = 0; index < 2; index++)
+            if (refused[index].status != STATUS_RETRY)
+                bench_fail($sformatf("port %0d: ALLOC in the cycle after port 1's take answered %0d", 2 * index,
+                                     refused[index].status));
+        if (seventh != base + 20)
+            bench_fail($sformatf("port 1's seventh take after the marks was in cycle %0d; cycle %0d is due", seventh,
+                                 base + 20));
+        else if (first_after != cancel_at + 65)
+            bench_fail($sformatf("port 1 first taken in cycle %0d after port 2's CANCEL in cycle %0d; port 0 holds the allocator from cycle %0d, so its 64th silent cycle ends in cycle %0d",
+                                 first_after, cancel_at, cancel_at + 1, cancel_at + 64));
+        $display("NOTE handover: port 1 taken %0d times before the holds, refused %0d times in them, first taken again in cycle %0d",
+                 taken_before, held_back, first_after);
+        $display("FIGURE handover_second_hold_cycles %0d", first_after - cancel_at - 1);
+        launch_all(2, grants);
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the hand-over");
+    endtask
     // ----------------------------------------------------------------
     // run: turns
 
@@ -3076,6 +3509,7 @@ module trm_tb;
             "records": return 30000;
             "random": return 30000;
             "turns": return 12000;
+            "load": return 20000;
             default: return 16000;
         endcase
     endfunction
@@ -3095,6 +3529,9 @@ module trm_tb;
             "reset": test_reset();
             "random": test_random(6000);
             "fairness": test_fairness();
+            "clear_lockout": test_clear_lockout();
+            "load": test_load();
+            "handover": test_handover();
             "turns": test_turns();
             "reset_edge": test_reset_edge();
             default: bench_fail({"unknown test ", name});
@@ -3166,6 +3603,7 @@ module trm_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
+        run_seed = seed;
         begin
             int from;
             from = 0;
