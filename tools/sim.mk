@@ -1,7 +1,8 @@
 # Simulator commands for the top-level testbench (Verilator and Poppy)
 
 BENCH_DIR     ?= build/bench
-BENCH_RUNS    ?= latency workload r1 r2 r3 r5 reset errors ring hazards records random fairness turns reset_edge
+BENCH_RUNS    ?= latency workload r1 r2 r3 r5 reset errors ring hazards records random fairness turns reset_edge \
+                 clear_lockout load handover
 BENCH_SEED    ?= 1
 BENCH_PERIOD  ?= 1.0
 BENCH_STARTS  ?= 1 2 3
