@@ -214,28 +214,45 @@ Allocation
 ----------
 
 The allocator takes at most one ``ALLOC`` every two cycles. It is busy in
-the cycle after a take and takes no ``ALLOC`` then. In any other cycle it
-takes one of the ``ALLOC``\ s that issue, the first in round-robin order from
-a pointer. The pointer starts at port 0 after reset and moves to the port
-after the one taken.
+the cycle after a take and takes no ``ALLOC`` then. The pointer starts at
+port 0 after reset and moves to the port after the one taken.
 
 An ``ALLOC`` that issues and is not taken is answered ``RETRY``, takes no
-reservation, and marks its port as waiting. While any port is waiting, the
-first waiting port in round-robin order from the pointer holds the
-allocator. Only that port's ``ALLOC`` can be taken, and every other
-``ALLOC`` is refused and marks its own port. A port stops waiting at the end
-of the cycle in which one of its ``ALLOC``\ s is taken or it issues a
-``CANCEL`` of any tag. ``CONTROL.CLEAR_RESERVATION`` ends every port's wait
-in the cycle in which it ends the reservation, a mark made in that cycle
-included. A port that keeps repeating a refused ``ALLOC`` is therefore taken
-after at most three ``ALLOC``\ s of other ports, and where ``ALLOC``\ s don't
-collide one is still taken every two cycles.
+reservation, and marks its port as waiting. A waiting port counts its
+passes: every take of another port's ``ALLOC`` in the cycle in which the
+port is marked or while it waits adds one, up to seven. From the cycle
+after its seventh pass, busy or not, the first waiting port with seven passes
+in round-robin order from the pointer holds the allocator. A port stops
+waiting, and its passes return to zero, at the end of the cycle in which one
+of its ``ALLOC``\ s is taken, in which it issues a ``CANCEL`` of any tag, or
+which is the 64th cycle in a row in which it holds the allocator and issues
+no ``ALLOC``. ``CONTROL.CLEAR_RESERVATION`` ends the reservation and leaves
+every wait as it is.
+
+In a cycle in which it is not busy, the allocator takes:
+
+#. if a port holds the allocator, only that port's ``ALLOC``. Every other
+   ``ALLOC`` is refused and marks its own port;
+#. otherwise, of the ``ALLOC``\ s that issue from waiting ports with four
+   passes or more, the first in round-robin order from the pointer;
+#. otherwise, of all the ``ALLOC``\ s that issue, the first in round-robin
+   order from the pointer.
+
+A port that keeps repeating a refused ``ALLOC``, and issues an ``ALLOC``
+within every 64 cycles while it holds the allocator, is therefore taken
+after at most ten ``ALLOC``\ s of other ports: seven pass it before it can
+hold the allocator, and after that at most three other ports that hold it in
+turn are taken before it. While no port holds the allocator, an
+``ALLOC`` is taken in every cycle in which the allocator is not busy and an
+``ALLOC`` issues. Where ``ALLOC``\ s don't collide, one is taken every two
+cycles, and under load the rate stays close to that.
 
 For example, port 1 issues an ``ALLOC`` in every even cycle, and port 0
-issues one in an odd cycle and repeats it in an odd cycle after each
-``RETRY``. Port 0's first ``ALLOC`` finds the allocator busy and marks
-port 0. Port 1's ``ALLOC``\ s are then refused until port 0's repeat is
-taken, and port 1 is served next.
+issues one in an odd cycle and repeats it in an odd cycle 3 or 4 cycles
+after each ``RETRY``. Port 0's first ``ALLOC`` finds the allocator busy and
+marks port 0. Port 1's next seven ``ALLOC``\ s are taken and pass port 0,
+which then holds the allocator. Port 1's ``ALLOC``\ s are refused until
+port 0's repeat is taken, and port 1 is served next.
 
 An ``ALLOC`` that the allocator takes is answered as follows, in this order:
 
@@ -263,7 +280,7 @@ until it is granted or cancelled. ``CANCEL`` with the reservation's port and
 tag ends the reservation, and any ``CANCEL`` ends its port's wait. A
 ``CANCEL`` that matches no reservation and whose port is not waiting does
 nothing. ``CONTROL.CLEAR_RESERVATION`` ends the reservation from the front
-end.
+end, and ends no port's wait.
 
 Launch
 ------
@@ -354,14 +371,16 @@ of one port meet in their issue order.
        after the descriptor. The bank applies the increment first, so the
        count becomes the old count plus the child count less one.
    * - two ``ALLOC``\ s in one cycle
-     - at most one is taken, the first in round-robin order, or while a port
-       is waiting only the holding port's (see Allocation). The other is
-       answered ``RETRY``, takes no reservation and marks its port as
-       waiting.
+     - at most one is taken, picked as Allocation states: while a port holds
+       the allocator only that port's, otherwise a waiting port's with four
+       passes or more ahead of the others, and among equals the first in
+       round-robin order. The other is answered ``RETRY``, takes no
+       reservation and marks its port as waiting, with one pass if the first
+       was taken.
    * - ``ALLOC``\ s that issue in consecutive cycles
      - the later one is answered ``RETRY``, takes no reservation and marks
        its port as waiting, unless no ``ALLOC`` was taken in the earlier
-       cycle
+       cycle. A busy cycle adds no pass.
    * - ``CANCEL`` and ``ALLOC`` of the reservation's port and tag
      - ordered by their issue in that port. A ``CANCEL`` that issues first
        ends the reservation held before, and the ``ALLOC`` is then decided

@@ -804,15 +804,27 @@ A busy cycle alone would let one port lock another out. If port 1's
 ``ALLOC``\ s issue in every even cycle and port 0's repeats always issue in
 an odd one, every take falls on port 1 and port 0 always finds the allocator
 busy. So every port whose ``ALLOC`` issues and is not taken gets a waiting
-bit, and while any bit is set only the first waiting port in round-robin
-order from the pointer is eligible. That port holds the next take, in the way
-that a reservation holds space, until one of its ``ALLOC``\ s is taken, it
-issues a ``CANCEL``, or ``CLEAR_RESERVATION`` clears every bit. The pointer
-moves only on a take, to the port after the one taken, so a waiting port has
-at most three ports ahead of it and a port that keeps asking is served. The
-cost is throughput under collisions only. While a port waits, the allocator
-idles until that port's repeat arrives, and where ``ALLOC``\ s don't collide
-the rate stays at one take every two cycles.
+bit and a 3-bit pass count, which counts the takes of other ports while it
+waits and stops at seven. A port with seven passes holds the next take, in
+the way that a reservation holds space: while one does, only the first such
+port in round-robin order from the pointer is eligible. Below that, a waiting
+port with four passes or more goes ahead of the others, which keeps most
+waits short of a hold. A port's bit and count clear when one of its
+``ALLOC``\ s is taken or it issues a ``CANCEL``. The pointer moves only on a
+take, to the port after the one taken, so a holding port has at most three
+holding ports ahead of it, and a port that keeps asking is taken after at
+most ten takes of other ports.
+
+A hold costs throughput, since the allocator idles until the holding port's
+repeat arrives, so it comes only after seven passes. Under load every port
+nearly always waits, and a hold on the first refusal would cost about a
+third of the takes. With the pass count the allocator takes an
+``ALLOC`` in every free cycle in which one issues and no port holds it. A
+6-bit silence count ends the wait of a holding port that issues no
+``ALLOC`` for 64 cycles in a row, so a cluster that stops repeating cannot
+stall the others for good. ``CLEAR_RESERVATION`` clears no wait, because a
+front end that writes it often would otherwise wipe a waiting port's passes
+between its repeats and bring the lock-out back.
 
 A ``CANCEL`` and ``CONTROL.CLEAR_RESERVATION`` are ordered around a take by
 the cycle in which they arrive. One that arrives in cycle c+1 keeps the take
@@ -832,6 +844,8 @@ records in use                     10           0
 reservation held, port, tag, size  1, 2, 6, 11  not held
 round-robin pointer                2            port 0
 waiting ports                      4            none
+pass counts                        4 x 3        0
+silence count                      6            0
 =================================  ===========  ==============================
 
 The record table's request register is shared by the allocator's write and

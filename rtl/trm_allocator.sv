@@ -4,8 +4,11 @@
 // t+2, just before the next take can read them. Releases are folded into the
 // same free-line and record-count update, and CANCELs are ordered around the
 // take by the cycle in which they arrive. A port whose ALLOC was refused
-// waits, and while any port waits only the first waiting port in round-robin
-// order can be taken, so a port that keeps asking is served.
+// waits and counts the takes of other ports that pass it. A waiting port
+// passed four times goes ahead of the others, and one passed seven times
+// holds the allocator until it is taken, so a port that keeps asking is
+// served after at most ten takes of other ports, while under load the
+// allocator still takes an ALLOC in nearly every cycle in which it is free.
 
 module trm_allocator #(
     parameter int RECORDS_PER_BANK = 80
@@ -62,33 +65,52 @@ module trm_allocator #(
         assign request_size[port] = ctl_req_operand[32*port +: 11];
     end
 
-    // Held port
-    // A refused ALLOC marks its port waiting. The first waiting port in
-    // round-robin order holds the next take, as a reservation holds space,
-    // until one of its ALLOCs is taken, it sends a CANCEL, or the front end
-    // clears the reservation.
+    // Waiting ports
+    // A refused ALLOC marks its port waiting, and every take of another port
+    // while it waits adds one to its passes, up to PASS_HOLD. A waiting port
+    // with PASS_AHEAD passes or more goes ahead of the ports with fewer. While
+    // a port has PASS_HOLD passes, the first such port in round-robin order
+    // holds the allocator: only its ALLOC can be taken. A port stops waiting
+    // when one of its ALLOCs is taken, when it issues a CANCEL, or when it
+    // has held the allocator for HOLD_SILENCE + 1 cycles in a row without
+    // issuing an ALLOC.
+    localparam logic [2:0] PASS_AHEAD = 3'd4;
+    localparam logic [2:0] PASS_HOLD = 3'd7;
+    localparam logic [5:0] HOLD_SILENCE = 6'd63;
+
     logic [1:0] priority_port;
     logic [3:0] waiting;
-    logic       any_waiting;
+    logic [2:0] passes [4];
+    logic [3:0] holding;
+    logic [3:0] ahead;
+    logic       any_holding;
+    logic       any_ahead;
     logic [1:0] held_port;
-    logic [1:0] waiting_port;
+    logic [1:0] holding_port;
     logic [3:0] eligible;
 
-    assign any_waiting = |waiting;
+    for (genvar port = 0; port < 4; port++) begin : g_passes
+        assign holding[port] = waiting[port] && passes[port] == PASS_HOLD;
+        assign ahead[port] = alloc_request[port] && waiting[port] && passes[port] >= PASS_AHEAD;
+    end
+
+    assign any_holding = |holding;
+    assign any_ahead = |ahead;
 
     always_comb begin
         held_port = priority_port;
-        waiting_port = priority_port;
+        holding_port = priority_port;
         for (int step = 3; step >= 0; step--) begin
-            waiting_port = priority_port + 2'(step);
-            if (waiting[waiting_port]) begin
-                held_port = waiting_port;
+            holding_port = priority_port + 2'(step);
+            if (holding[holding_port]) begin
+                held_port = holding_port;
             end
         end
     end
 
     for (genvar port = 0; port < 4; port++) begin : g_eligible
-        assign eligible[port] = alloc_request[port] && (!any_waiting || held_port == 2'(port));
+        assign eligible[port] = any_holding ? (alloc_request[port] && held_port == 2'(port)) :
+                                any_ahead ? ahead[port] : alloc_request[port];
     end
 
     // Round-robin pick
@@ -131,22 +153,49 @@ module trm_allocator #(
         end
     end
 
-    // Waiting ports
+    // Wait and pass counts
     logic [3:0] taken_port;
     logic [3:0] refused;
+    logic [3:0] passed;
     logic [3:0] waiting_ended;
+    logic [3:0] waiting_next;
+    logic [5:0] silence;
+    logic       held_silent;
+    logic       silence_out;
+
+    // The holding port issues no ALLOC in this cycle, busy or not; after
+    // HOLD_SILENCE such cycles in a row, the next one ends its wait. The count
+    // starts again whenever a wait ends, since only then can another port
+    // come to hold the allocator.
+    assign held_silent = any_holding && !alloc_request[held_port];
+    assign silence_out = held_silent && silence == HOLD_SILENCE;
 
     for (genvar port = 0; port < 4; port++) begin : g_waiting
         assign taken_port[port] = take && pick_port == 2'(port);
         assign refused[port] = alloc_request[port] & ~taken_port[port];
-        assign waiting_ended[port] = taken_port[port] | cancel_request[port] | clear_reservation;
+        assign passed[port] = take && pick_port != 2'(port);
+        assign waiting_ended[port] = taken_port[port] | cancel_request[port] |
+                                     (silence_out && held_port == 2'(port));
+        assign waiting_next[port] = (waiting[port] | refused[port]) & ~waiting_ended[port];
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             waiting <= 4'd0;
+            for (int port = 0; port < 4; port++) begin
+                passes[port] <= 3'd0;
+            end
+            silence <= 6'd0;
         end else begin
-            waiting <= (waiting | refused) & ~waiting_ended;
+            waiting <= waiting_next;
+            for (int port = 0; port < 4; port++) begin
+                if (!waiting_next[port]) begin
+                    passes[port] <= 3'd0;
+                end else if (passed[port] && passes[port] != PASS_HOLD) begin
+                    passes[port] <= passes[port] + 3'd1;
+                end
+            end
+            silence <= (held_silent && !waiting_ended[held_port]) ? silence + 6'd1 : 6'd0;
         end
     end
 
