@@ -1122,8 +1122,22 @@ a testbench run that fails on ``486039f``:
   transfers were accepted in the first cycle of reset and lost. The ports now
   close with the first retiming flop (see "Reset").
 
+The partition's RTL did not change. The RTL of both levels was frozen
+again at commit ``724328c``, the commit of these three changes. The partition
+of ``bank-route-9`` and the tops of ``trm-route-22`` to ``trm-route-31`` were
+built from it.
+
+The top's allocator was changed after that freeze, for faults shown by
+testbench runs that fail on ``724328c``:
+
+* ``load``: with eight ``ALLOC``\ s outstanding on every port, 750 grants
+  came in 2,000 cycles, because every refused port held the allocator. A
+  port now holds it only after seven passes (see "Allocator").
+* ``clear_lockout``: a front end that wrote ``CLEAR_RESERVATION`` in every
+  third cycle ended port 0's wait between its repeats, and port 0 was never
+  granted. ``CLEAR_RESERVATION`` now ends no wait.
+
 The partition's RTL did not change. The RTL of both levels is frozen at
-commit ``724328c``, the commit of these three changes. The partition
-of ``bank-route-9`` and the tops of ``trm-route-22`` and later were built from it. An
-RTL change from here on again needs a reason from a report, a review finding
-or a failing test, written in its commit.
+commit ``4d5d94d``, the commit of the allocator change. An RTL change from
+here on again needs a reason from a report, a review finding or a failing
+test, written in its commit.
