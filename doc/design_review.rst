@@ -386,3 +386,83 @@ power.
      - minor
      - Resolved with S14.
      - as S14
+
+Allocator arbitration
+---------------------
+
+The allocator's pass counts and hold (commit ``4d5d94d``) were read afresh
+against the requirements, the interface and the specification, with the
+RTL, the port front and the allocator runs of the testbench, by a reading
+that had no part in the change. It drove the allocator alone in a probe bench
+under Verilator with random and hand-made schedules, and ran ten hand-made
+mutants of the allocator against six bench runs. It found the marks, passes,
+the start of a hold, the silence count, ``CLEAR_RESERVATION``, the pointer
+and the reset values as the interface states them, cycle by cycle, and the
+bound of ten held over 600 random schedules with one ``ALLOC`` a port (nine
+at most). It did not run Poppy, the full bench against its mutants, or a
+port whose ``ALLOC`` stalls behind a ``READ`` or ``RETIRE``, and did not time
+the take path. A1 to A3 are not mended in the RTL. The interface now states
+the conditions of the bound and the cost of a hold, and the README lists
+them as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Port 1 issues an ``ALLOC`` in every even cycle, and port 0 repeats a
+       refused ``ALLOC`` in odd cycles, each repeat after a ``CANCEL`` of a
+       tag that matches nothing. Every ``CANCEL`` ends port 0's wait before
+       it reaches seven passes, and port 0 is never taken (333 refusals in
+       4,000 cycles of the probe bench).
+     - serious
+     - Not mended. The interface states the bound for a port that issues
+       no ``CANCEL`` while it waits.
+     - not covered; the probe's schedule is not in the bench
+   * - A2
+     - The wait is a port's, so a take of any of its ``ALLOC``\ s ends it.
+       A port whose other tags keep landing in free cycles is served, while
+       one of its ``ALLOC``\ s, always landing in busy ones, is refused for
+       ever (360 refusals in 4,000 cycles of the probe bench, with 798
+       takes of the port).
+     - serious
+     - Not mended. The interface states that the bound is on ports, and
+       that a cluster holds its other ``ALLOC``\ s back while one waits if
+       it needs the bound for that one.
+     - not covered; ``load`` counts passes per port
+   * - A3
+     - A hold idles the allocator until the holding port repeats, for up to
+       64 cycles. With one port repeating 60 cycles after each answer and
+       three ports with eight ``ALLOC``\ s outstanding, the allocator took
+       0.35 ``ALLOC`` a cycle instead of 0.5 in the probe bench.
+     - serious
+     - Not mended. The interface states the cost of a hold, and gives the
+       rate only for clusters that repeat within 8 cycles of an answer.
+     - ``load`` (prompt repeats only)
+   * - A4
+     - The bound's condition, an ``ALLOC`` within every 64 cycles of a
+       hold, is not visible to a cluster.
+     - minor
+     - The interface gives a repeat no later than 56 cycles after its
+       ``RETRY``.
+     - ``fairness`` (b), the 64th silent cycle
+   * - A5
+     - The bound counts takes. A taken ``ALLOC`` answered ``RETRY`` for
+       space ends the wait, and a grant is bounded only through the
+       reservation.
+     - minor
+     - Stated in the interface.
+     - ``r5`` (a large ``ALLOC`` among small ones)
+   * - A6
+     - The rows of two ``ALLOC``\ s in one cycle and in consecutive cycles
+       did not hold during a hold or with a port ahead, and a refused
+       ``ALLOC`` of a bad size was not said to be answered ``RETRY``.
+     - minor
+     - Corrected in the interface.
+     - ``fairness`` and ``load`` for the two rows; the bad size is not
+       covered by a run of its own

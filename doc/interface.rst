@@ -238,14 +238,35 @@ In a cycle in which it is not busy, the allocator takes:
 #. otherwise, of all the ``ALLOC``\ s that issue, the first in round-robin
    order from the pointer.
 
-A port that keeps repeating a refused ``ALLOC``, and issues an ``ALLOC``
-within every 64 cycles while it holds the allocator, is therefore taken
-after at most ten ``ALLOC``\ s of other ports: seven pass it before it can
-hold the allocator, and after that at most three other ports that hold it in
-turn are taken before it. While no port holds the allocator, an
-``ALLOC`` is taken in every cycle in which the allocator is not busy and an
-``ALLOC`` issues. Where ``ALLOC``\ s don't collide, one is taken every two
-cycles, and under load the rate stays close to that.
+A port that keeps repeating a refused ``ALLOC`` is therefore taken after at
+most ten ``ALLOC``\ s of other ports: seven pass it before it can hold the
+allocator, and after that at most three other ports that hold it in turn are
+taken before it. The bound holds for a port that issues no ``CANCEL`` while
+it waits, since any ``CANCEL`` ends the wait and its passes start again from
+zero, and that issues each repeat within 64 cycles of its previous
+``ALLOC``. A cluster meets the second condition by sending each repeat no
+later than 56 cycles after its ``RETRY`` arrives, when nothing waits ahead
+of it in its port. The bound is on takes and on ports:
+
+* a taken ``ALLOC`` that is answered ``RETRY`` for space, record numbers or
+  ``ALLOC_ENABLE`` ends the wait as any take does, and its repeat starts a
+  new one;
+* a take of any of the port's ``ALLOC``\ s ends the wait, so the block
+  bounds how long a port waits, not the order among one port's own
+  ``ALLOC``\ s. A cluster that needs the bound for one ``ALLOC`` holds its
+  other ``ALLOC``\ s back while that one waits.
+
+An ``ALLOC`` that is not taken is answered ``RETRY`` whatever its size, and
+is answered ``ERROR`` once a repeat of it is taken.
+
+While no port holds the allocator, an ``ALLOC`` is taken in every cycle in
+which the allocator is not busy and an ``ALLOC`` issues. Where ``ALLOC``\ s
+don't collide, one is taken every two cycles. A hold idles the allocator
+until the holding port's repeat arrives, so the rate under load depends on
+how soon the clusters repeat. With every port keeping eight one-line
+``ALLOC``\ s outstanding and repeating 1 to 8 cycles after each answer, the
+testbench run ``load`` counts 995 grants in 2,000 cycles. A port that repeats only late in
+its 64 cycles leaves the allocator idle for most of each hold.
 
 For example, port 1 issues an ``ALLOC`` in every even cycle, and port 0
 issues one in an odd cycle and repeats it in an odd cycle 3 or 4 cycles
@@ -375,12 +396,13 @@ of one port meet in their issue order.
        the allocator only that port's, otherwise a waiting port's with four
        passes or more ahead of the others, and among equals the first in
        round-robin order. The other is answered ``RETRY``, takes no
-       reservation and marks its port as waiting, with one pass if the first
-       was taken.
+       reservation, marks its port as waiting if it was not, and adds one
+       pass if the first was taken.
    * - ``ALLOC``\ s that issue in consecutive cycles
-     - the later one is answered ``RETRY``, takes no reservation and marks
-       its port as waiting, unless no ``ALLOC`` was taken in the earlier
-       cycle. A busy cycle adds no pass.
+     - if the earlier one was taken, the later one finds the allocator
+       busy. It is answered ``RETRY``, takes no reservation and marks its
+       port as waiting, and a busy cycle adds no pass. Otherwise the later
+       one is picked as Allocation states.
    * - ``CANCEL`` and ``ALLOC`` of the reservation's port and tag
      - ordered by their issue in that port. A ``CANCEL`` that issues first
        ends the reservation held before, and the ``ALLOC`` is then decided

@@ -813,7 +813,9 @@ waits short of a hold. A port's bit and count clear when one of its
 ``ALLOC``\ s is taken or it issues a ``CANCEL``. The pointer moves only on a
 take, to the port after the one taken, so a holding port has at most three
 holding ports ahead of it, and a port that keeps asking is taken after at
-most ten takes of other ports.
+most ten takes of other ports. The bound is a port's, not an ``ALLOC``'s,
+and any ``CANCEL`` of the port starts it again. The interface, section
+"Allocation", states its conditions.
 
 A hold costs throughput, since the allocator idles until the holding port's
 repeat arrives, so it comes only after seven passes. Under load every port
