@@ -1109,9 +1109,8 @@ package trm_model_pkg;
         // One cycle of a state, in which the ALLOC of port taken (or none) is
         // taken. Refused ALLOCs mark their ports, and a take adds a pass to every
         // other port that waits after the cycle. The holding port counts the
-        // cycles in a row in which it issues no ALLOC, and the 64th ends its
-        // wait. The documents leave open whether a port holds the allocator in
-        // a busy cycle, so a busy cycle is kept both counted and not counted.
+        // cycles in a row in which it issues no ALLOC, busy ones included, and
+        // the 64th ends its wait.
         function void step_arbiter(arbiter_t state, longint cycle, trm_request by_port [PORTS], int taken,
                                    ref arbiter_t successors[$]);
             arbiter_t after;
@@ -1140,8 +1139,6 @@ package trm_model_pkg;
                 successors.push_back(after);
                 return;
             end
-            if (state.last_take == cycle - 1)
-                successors.push_back(after);
             after.silence = state.silence + 1;
             if (after.silence == HOLD_SILENCE) begin
                 after.waiting[held] = 0;

@@ -2761,11 +2761,11 @@ module trm_tb;
                     bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's seventh pass in cycle %0d; port 0's CANCEL in cycle %0d ends its hold, so cycle %0d is due",
                                          first_after, seventh, ended, ended + 1));
             end else begin
-                // A busy cycle may or may not count as one in which port 0
-                // holds the allocator, which moves the end by a cycle.
-                if (first_after != seventh + 65 && first_after != seventh + 66)
-                    bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's seventh pass in cycle %0d, with a CLEAR_RESERVATION accepted in cycle %0d; port 0's 64th silent cycle as the holder ends in cycle %0d or %0d",
-                                         first_after, seventh, ended, seventh + 64, seventh + 65));
+                // Port 0 holds from the busy cycle after the seventh pass, and
+                // that cycle is the first of its 64 silent ones.
+                if (first_after != seventh + 65)
+                    bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's seventh pass in cycle %0d, with a CLEAR_RESERVATION accepted in cycle %0d; port 0 holds the allocator from cycle %0d, busy or not, so its 64th silent cycle ends in cycle %0d and cycle %0d is due",
+                                         first_after, seventh, ended, seventh + 1, seventh + 64, seventh + 65));
                 $display("FIGURE fairness_silence_cycles %0d", first_after - seventh - 1);
             end
             $display("NOTE %s: port 1 taken %0d times before the hold, refused %0d times in it, first taken again in cycle %0d",
@@ -2847,6 +2847,93 @@ module trm_tb;
             $display("FIGURE fairness_most_grants_passed %0d", most_passed);
         end
         quiesce();
+
+        // (d) Port 0 is refused in the cycle after a take and passed five
+        // times by port 1, which asks in every cycle. Port 0 then issues a
+        // CANCEL of a tag that names nothing, which ends its wait although it
+        // does not hold the allocator. Its next refusal, in a busy cycle, marks
+        // it again with no passes, so seven more of port 1's takes pass it
+        // before it holds, and its repeat ALLOC is taken in the hold.
+        begin
+            longint base;
+            longint cancel_at;
+            longint remark;
+            longint repeat_at;
+            longint last;
+            int before_cancel;
+            int after_remark;
+            longint first_after;
+            trm_request tries[$];
+            trm_request holder;
+            trm_request cancel;
+            base = cycle + 20 + cycle % 2;
+            cancel_at = base + 17;
+            remark = base + 19;
+            repeat_at = base + 39;
+            last = base + 50;
+            holder = make(1, OP_ALLOC, 32'd1, 52);
+            holder.not_before = base - 1;
+            put(holder);
+            for (longint issue = base + 8; issue < last; issue++) begin
+                trm_request ask;
+                ask = make(1, OP_ALLOC, 32'd1, 53);
+                ask.not_before = issue - 1;
+                put(ask);
+                tries.push_back(ask);
+            end
+            alloc_at(0, 1, 42, base + 1, request);
+            if (request.status != STATUS_RETRY)
+                bench_fail($sformatf("port 0: ALLOC in the cycle after port 1's take answered %0d", request.status));
+            cancel = make(0, OP_CANCEL, 32'd0, 63);
+            cancel.not_before = cancel_at - 1;
+            put(cancel);
+            alloc_at(0, 1, 42, remark, request);
+            if (request.status != STATUS_RETRY)
+                bench_fail($sformatf("port 0: ALLOC in cycle %0d, the cycle after port 1's take, answered %0d", remark,
+                                     request.status));
+            alloc_at(0, 1, 42, repeat_at, request);
+            if (request.status == STATUS_OK)
+                grants.push_back(request.rsp_data[63:0]);
+            await(holder);
+            if (holder.status == STATUS_OK)
+                grants.push_back(holder.rsp_data[63:0]);
+
+            // Takes every two cycles from base + 8 until the hold
+            before_cancel = 0;
+            after_remark = 0;
+            first_after = -1;
+            foreach (tries[index]) begin
+                longint issue;
+                await(tries[index]);
+                issue = tries[index].rsp_cycle - 7;
+                if (tries[index].status == STATUS_OK) begin
+                    grants.push_back(tries[index].rsp_data[63:0]);
+                    if (issue < cancel_at)
+                        before_cancel++;
+                    else if (issue > remark && issue < repeat_at)
+                        after_remark++;
+                    else if (issue > repeat_at && first_after < 0)
+                        first_after = issue;
+                end
+            end
+            if (before_cancel != 5)
+                bench_fail($sformatf("port 1 was taken %0d times before port 0's CANCEL in cycle %0d; five takes from cycle %0d are due",
+                                     before_cancel, cancel_at, base + 8));
+            else if (after_remark != 7)
+                bench_fail($sformatf("port 0, passed five times, issued a CANCEL of a tag that names nothing in cycle %0d and was marked again in cycle %0d; %0d of port 1's takes passed it before it held the allocator, and seven fresh passes are due",
+                                     cancel_at, remark, after_remark));
+            else if (request.status != STATUS_OK)
+                bench_fail($sformatf("port 0 holds the allocator from cycle %0d, yet its ALLOC issued in cycle %0d was answered %0d",
+                                     remark + 14, repeat_at, request.status));
+            else if (first_after != repeat_at + 2)
+                bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's take in cycle %0d; cycle %0d is due",
+                                     first_after, repeat_at, repeat_at + 2));
+            $display("NOTE cancel: port 1 taken %0d times before port 0's CANCEL and %0d times after its new mark, first taken again in cycle %0d",
+                     before_cancel, after_remark, first_after);
+            $display("FIGURE fairness_passes_after_cancel %0d", after_remark);
+            launch_all(2, grants);
+            quiesce();
+        end
         expect_register(REG_RING_STATUS, 32'd0, "ring empty after the fairness runs");
     endtask
 
