@@ -54,7 +54,7 @@
     "plusargs": [
       "+test=latency",
       "+test=workload",
-      "+test=r1,fairness,clear_lockout",
+      "+test=r1,fairness,clear_lockout,cancel_lockout",
       "+test=r2,turns,handover",
       "+test=r3,load",
       "+test=r5",

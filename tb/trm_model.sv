@@ -200,10 +200,12 @@ package trm_model_pkg;
     localparam int ARBITER_STATES = 16;
 
     // One state of the allocator's arbiter that the answers so far allow.
-    // The silence count belongs to silent_port, the port that held the
-    // allocator in the cycle before.
+    // A waiting port keeps the tag of the ALLOC that marked it. The silence
+    // count belongs to silent_port, the port that held the allocator in the
+    // cycle before.
     typedef struct {
         bit [PORTS-1:0] waiting;
+        bit [PORTS-1:0][5:0] waiting_tags;
         bit [PORTS-1:0][2:0] passes;
         int pointer;
         longint last_take;
@@ -211,11 +213,13 @@ package trm_model_pkg;
         int silent_port;
     } arbiter_t;
 
-    // A CANCEL that ends its port's wait at the end of a cycle from first to
-    // last. A CANCEL behind a request of unknown issue has no last cycle, and
-    // the port's next ALLOC accepted after it settles it.
+    // A CANCEL that ends its port's wait, where the port waits with its tag,
+    // at the end of a cycle from first to last. A CANCEL behind a request of
+    // unknown issue has no last cycle, and the port's next ALLOC accepted
+    // after it settles it.
     typedef struct {
         int port;
+        int tag;
         longint first;
         longint last;
         longint accept;
@@ -362,8 +366,8 @@ package trm_model_pkg;
             hypotheses.delete();
             hypotheses.push_back('{held: 0, port: 0, tag: 0, size: 0});
             arbiters.delete();
-            arbiters.push_back('{waiting: '0, passes: '0, pointer: 0, last_take: NEVER_TAKEN, silence: 0,
-                                 silent_port: -1});
+            arbiters.push_back('{waiting: '0, waiting_tags: '0, passes: '0, pointer: 0, last_take: NEVER_TAKEN,
+                                 silence: 0, silent_port: -1});
             arbiter_cycle = cycle;
             wait_ends.delete();
             alloc_enable = 1;
@@ -988,10 +992,16 @@ package trm_model_pkg;
             return status == STATUS_OK ? "OK" : (status == STATUS_RETRY ? "RETRY" : "ERROR");
         endfunction
 
+        // The tag of a port that does not wait is left out.
         function bit same_arbiter(arbiter_t first, arbiter_t second);
-            return first.waiting == second.waiting && first.passes == second.passes &&
-                   first.pointer == second.pointer && first.last_take == second.last_take &&
-                   first.silence == second.silence && first.silent_port == second.silent_port;
+            if (!(first.waiting == second.waiting && first.passes == second.passes &&
+                  first.pointer == second.pointer && first.last_take == second.last_take &&
+                  first.silence == second.silence && first.silent_port == second.silent_port))
+                return 0;
+            for (int port = 0; port < PORTS; port++)
+                if (first.waiting[port] && first.waiting_tags[port] != second.waiting_tags[port])
+                    return 0;
+            return 1;
         endfunction
 
         function void dedupe_arbiters();
@@ -1009,16 +1019,23 @@ package trm_model_pkg;
         endfunction
 
         function string describe_arbiter(arbiter_t state);
-            return $sformatf("waiting ports %b, passes %0d %0d %0d %0d, pointer %0d", state.waiting, state.passes[0],
-                             state.passes[1], state.passes[2], state.passes[3], state.pointer);
+            string tags;
+            tags = "";
+            for (int port = 0; port < PORTS; port++)
+                tags = {tags, state.waiting[port] ? $sformatf(" %0d", state.waiting_tags[port]) : " -"};
+            return $sformatf("waiting ports %b, tags%s, passes %0d %0d %0d %0d, pointer %0d", state.waiting, tags,
+                             state.passes[0], state.passes[1], state.passes[2], state.passes[3], state.pointer);
         endfunction
 
-        function void end_waits(int port, bit branch);
+        // A CANCEL ends a wait only where the port waits with the CANCEL's tag.
+        function void end_waits(int port, int tag, bit branch);
             int count;
             count = arbiters.size();
             for (int index = 0; index < count; index++) begin
                 arbiter_t state;
                 state = arbiters[index];
+                if (!state.waiting[port] || int'(state.waiting_tags[port]) != tag)
+                    continue;
                 state.waiting[port] = 0;
                 state.passes[port] = 0;
                 if (branch)
@@ -1036,13 +1053,13 @@ package trm_model_pkg;
                 wait_end_t item;
                 item = wait_ends[index];
                 if (item.last < cycle)
-                    end_waits(item.port, 0);
+                    end_waits(item.port, item.tag, 0);
                 else if (item.last == NEVER && by_port[item.port] != null &&
                          by_port[item.port].accept_cycle > item.accept)
-                    end_waits(item.port, 0);
+                    end_waits(item.port, item.tag, 0);
                 else begin
                     if (item.last == NEVER && cycle - 1 >= item.first)
-                        end_waits(item.port, 1);
+                        end_waits(item.port, item.tag, 1);
                     kept.push_back(item);
                 end
             end
@@ -1107,8 +1124,9 @@ package trm_model_pkg;
         endfunction
 
         // One cycle of a state, in which the ALLOC of port taken (or none) is
-        // taken. Refused ALLOCs mark their ports, and a take adds a pass to every
-        // other port that waits after the cycle. The holding port counts the
+        // taken. A refused ALLOC marks its port with its tag, unless the port
+        // waits already, and a take adds a pass to every other port that waits
+        // after the cycle. The holding port counts the
         // cycles in a row in which it issues no ALLOC, busy ones included, and
         // the 64th ends its wait.
         function void step_arbiter(arbiter_t state, longint cycle, trm_request by_port [PORTS], int taken,
@@ -1123,8 +1141,10 @@ package trm_model_pkg;
             after = state;
             after.last_take = NEVER_TAKEN;
             for (int port = 0; port < PORTS; port++)
-                if (by_port[port] != null && port != taken)
+                if (by_port[port] != null && port != taken && !after.waiting[port]) begin
                     after.waiting[port] = 1;
+                    after.waiting_tags[port] = by_port[port].tag;
+                end
             if (taken >= 0) begin
                 for (int port = 0; port < PORTS; port++)
                     if (port != taken && after.waiting[port] && after.passes[port] != 3'(PASS_HOLD))
@@ -1390,11 +1410,13 @@ package trm_model_pkg;
             merged = 0;
             if (request.issue_guessed)
                 foreach (wait_ends[index])
-                    if (wait_ends[index].port == request.port && wait_ends[index].last == NEVER) begin
+                    if (wait_ends[index].port == request.port && wait_ends[index].tag == int'(request.tag) &&
+                        wait_ends[index].last == NEVER) begin
                         wait_ends[index].accept = request.accept_cycle;
                         merged = 1;
                     end
             item.port = request.port;
+            item.tag = int'(request.tag);
             item.first = request.issue_guessed ? request.accept_cycle + 1 : cycle;
             item.last = request.issue_guessed ? NEVER : cycle;
             item.accept = request.accept_cycle;

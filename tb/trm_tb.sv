@@ -2444,6 +2444,22 @@ module trm_tb;
                                  request.accept_cycle));
     endtask
 
+    // A one-line ALLOC or a CANCEL queued to issue in a given cycle. Neither
+    // waits, so it issues then if the port's earlier requests have issued.
+    function automatic trm_request request_at(int port, bit [2:0] opcode, int tag, longint issue);
+        trm_request request;
+        request = make(port, opcode, opcode == OP_ALLOC ? 32'd1 : 32'd0, tag);
+        request.not_before = issue - 1;
+        put(request);
+        return request;
+    endfunction
+
+    function automatic void expect_issued(trm_request request, string what);
+        if (!request.discarded && request.accept_cycle != request.not_before)
+            bench_fail($sformatf("port %0d: %s meant to issue in cycle %0d was accepted in cycle %0d", request.port,
+                                 what, request.not_before + 1, request.accept_cycle));
+    endfunction
+
     // Zero-child launches of the grants in a queue, repeated after a RETRY
     task automatic launch_all(int port, ref bit [63:0] grants[$]);
         while (grants.size() > 0)
@@ -2455,10 +2471,11 @@ module trm_tb;
     // cycle. Port 0 asks in an odd cycle, which finds the allocator busy, and
     // repeats in an odd cycle 3 or 4 cycles after each RETRY. With clearing
     // set, the front end writes CONTROL = 0x3 in every third cycle from 11
-    // cycles before port 0's first ALLOC. Seven of port 1's ALLOCs must pass
-    // port 0, which then holds the allocator until its next repeat is taken,
-    // and port 1 must be served next.
-    task automatic lockout(string name, bit clearing, longint length);
+    // cycles before port 0's first ALLOC. With cancelling set, port 0 issues a
+    // CANCEL of tag 9, which names nothing, one or two cycles before each
+    // repeat. Seven of port 1's ALLOCs must pass port 0, which then holds the
+    // allocator until its next repeat is taken, and port 1 must be served next.
+    task automatic lockout(string name, bit clearing, bit cancelling, longint length);
         longint start;
         longint window_end;
         longint first_issue;
@@ -2474,6 +2491,7 @@ module trm_tb;
         longint port1_issues[$];
         bit port1_taken[$];
         bit [63:0] grants[$];
+        trm_request cancels[$];
         trm_request request;
 
         start = cycle + 20 + cycle % 2;
@@ -2573,13 +2591,20 @@ module trm_tb;
             join_none
         end
 
+        // Each CANCEL is queued with its ALLOC, before the answer. One that
+        // issues two cycles ahead of the repeat is accepted in the cycle of the
+        // RETRY, whose inputs are driven before the answer is sampled.
         attempts = 0;
         granted_issue = -1;
         begin
             longint issue;
             issue = first_issue;
             while (granted_issue < 0 && issue < window_end) begin
-                alloc_at(0, 1, 40, issue, request);
+                request = request_at(0, OP_ALLOC, 40, issue);
+                if (cancelling)
+                    cancels.push_back(request_at(0, OP_CANCEL, 9, issue + 9 - attempts % 2));
+                await(request);
+                expect_issued(request, "ALLOC");
                 attempts++;
                 port0_issues.push_back(issue);
                 if (request.status == STATUS_OK) begin
@@ -2590,15 +2615,22 @@ module trm_tb;
                 end else begin
                     if (request.status == STATUS_ERROR)
                         bench_fail("port 0: one-line ALLOC answered ERROR");
-                    issue = cycle + 3;
-                    if (issue % 2 == 0)
-                        issue++;
+                    if (cancelling)
+                        issue = request.rsp_cycle + 3;
+                    else begin
+                        issue = cycle + 3;
+                        if (issue % 2 == 0)
+                            issue++;
+                    end
                 end
             end
         end
         join_all();
-        $display("NOTE %s: port 0 issued %0d ALLOCs from cycle %0d; port 1 was granted %0d and refused %0d from cycle %0d to %0d%s",
-                 name, attempts, first_issue, port1_grants, port1_refused, start, window_end,
+        foreach (cancels[index])
+            expect_issued(cancels[index], "CANCEL");
+        $display("NOTE %s: port 0 issued %0d ALLOCs from cycle %0d%s; port 1 was granted %0d and refused %0d from cycle %0d to %0d%s",
+                 name, attempts, first_issue, cancelling ? $sformatf(" and %0d CANCELs of tag 9", cancels.size()) : "",
+                 port1_grants, port1_refused, start, window_end,
                  clearing ? $sformatf(", %0d CLEAR_RESERVATION writes", clears) : "");
 
         // Port 1's takes between port 0's mark and its take
@@ -2671,16 +2703,19 @@ module trm_tb;
         trm_request request;
 
         // (a) lock-out example
-        lockout("fairness", 0, 1200);
+        lockout("fairness", 0, 0, 1200);
 
         // (b) Port 0 is refused in the cycle after a take and then stays
         // silent, while port 1 asks in every cycle. Seven of port 1's ALLOCs
         // are taken, and port 0 then holds the allocator until it issues a
-        // CANCEL of another tag, or to the end of its 64th silent cycle in a
-        // row. A CLEAR_RESERVATION in the middle of the second hold must leave
-        // the wait as it is.
+        // CANCEL with the tag of its refused ALLOC, or to the end of its 64th
+        // silent cycle in a row. CANCELs of other tags in the first hold and a
+        // CLEAR_RESERVATION in the middle of the second must leave the wait as
+        // it is. Each of those CANCELs differs from the marking tag in one bit,
+        // so that every bit of the tag compare is used.
         for (int way = 0; way < 2; way++) begin
             longint base;
+            longint other_cancel;
             longint ended;
             longint last;
             longint seventh;
@@ -2689,10 +2724,12 @@ module trm_tb;
             int held_back;
             trm_request tries[$];
             trm_request holder;
+            trm_request cancels[$];
             trm_config clear;
             string ending;
             ending = way == 0 ? "CANCEL" : "silence";
             base = cycle + 20 + cycle % 2;
+            other_cancel = base + 24;
             ended = base + 50;
             last = way == 0 ? ended + 12 : base + 100;
             holder = make(1, OP_ALLOC, 32'd1, 50);
@@ -2712,10 +2749,9 @@ module trm_tb;
             if (holder.status == STATUS_OK)
                 grants.push_back(holder.rsp_data[63:0]);
             if (way == 0) begin
-                trm_request cancel;
-                cancel = make(0, OP_CANCEL, 32'd0, 63);
-                cancel.not_before = ended - 1;
-                put(cancel);
+                for (int bit_index = 0; bit_index < 6; bit_index++)
+                    cancels.push_back(request_at(0, OP_CANCEL, 41 ^ (1 << bit_index), other_cancel + 2 * bit_index));
+                cancels.push_back(request_at(0, OP_CANCEL, 41, ended));
             end else begin
                 clear = front_end_word(register_write_word(REG_CONTROL, 32'h3));
                 clear.not_before = base + 40;
@@ -2753,12 +2789,22 @@ module trm_tb;
                 await_config(clear);
                 ended = clear.accept_cycle;
             end
+            foreach (cancels[index])
+                expect_issued(cancels[index], "CANCEL");
             if (seventh < 0)
                 bench_fail($sformatf("port 1 was taken %0d times from cycle %0d to %0d; seven pass port 0 before it holds the allocator",
                                      taken_before, base + 8, last - 1));
             else if (way == 0) begin
-                if (first_after != ended + 1)
-                    bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's seventh pass in cycle %0d; port 0's CANCEL in cycle %0d ends its hold, so cycle %0d is due",
+                if (first_after > other_cancel && first_after <= ended) begin
+                    trm_request last_other;
+                    last_other = cancels[0];
+                    foreach (cancels[index])
+                        if (cancels[index].accept_cycle + 1 < first_after && cancels[index].tag != 6'd41)
+                            last_other = cancels[index];
+                    bench_fail($sformatf("port 1 taken in cycle %0d, after port 0's CANCEL of tag %0d in cycle %0d and before its CANCEL of tag 41 in cycle %0d; port 0 was marked by its ALLOC of tag 41 and holds from cycle %0d, and a CANCEL of another tag leaves the hold",
+                                         first_after, last_other.tag, last_other.accept_cycle + 1, ended, seventh + 1));
+                end else if (first_after != ended + 1)
+                    bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's seventh pass in cycle %0d; port 0's CANCEL of tag 41, the tag of the ALLOC that marked it, in cycle %0d ends its hold, so cycle %0d is due",
                                          first_after, seventh, ended, ended + 1));
             end else begin
                 // Port 0 holds from the busy cycle after the seventh pass, and
@@ -2849,58 +2895,93 @@ module trm_tb;
         quiesce();
 
         // (d) Port 0 is refused in the cycle after a take and passed five
-        // times by port 1, which asks in every cycle. Port 0 then issues a
-        // CANCEL of a tag that names nothing, which ends its wait although it
-        // does not hold the allocator. Its next refusal, in a busy cycle, marks
-        // it again with no passes, so seven more of port 1's takes pass it
-        // before it holds, and its repeat ALLOC is taken in the hold.
-        begin
+        // times by port 1, which asks in every cycle, and then issues a CANCEL.
+        // In the first way the CANCEL has a tag that names nothing, so port 0
+        // keeps its wait and its five passes. Its repeat in the busy cycle
+        // after the sixth take is refused, the seventh take two cycles later
+        // makes it hold, and its next repeat is taken in the hold. In the
+        // second way port 0 is also refused once under another tag while it
+        // waits, and the CANCEL has the tag of the ALLOC that marked it. That
+        // ends the wait, so the repeat of the other tag after the sixth take
+        // marks port 0 again with no passes, and seven more takes pass it
+        // before it holds. A CANCEL of the first tag in that new wait must
+        // leave it.
+        for (int way = 0; way < 2; way++) begin
             longint base;
             longint cancel_at;
             longint remark;
             longint repeat_at;
             longint last;
-            int before_cancel;
-            int after_remark;
+            longint seventh;
             longint first_after;
+            int before_cancel;
+            int before_repeat;
+            int after_remark;
+            int marking_tag;
+            int other_tag;
+            string what;
             trm_request tries[$];
             trm_request holder;
-            trm_request cancel;
+            trm_request refusals[$];
+            trm_request cancels[$];
+            trm_request repeated;
             base = cycle + 20 + cycle % 2;
             cancel_at = base + 17;
             remark = base + 19;
-            repeat_at = base + 39;
-            last = base + 50;
-            holder = make(1, OP_ALLOC, 32'd1, 52);
+            repeat_at = way == 0 ? base + 27 : base + 39;
+            last = repeat_at + 11;
+            marking_tag = 42 + 2 * way;
+            other_tag = way == 0 ? 63 : marking_tag + 1;
+            what = way == 0 ? "other_cancel" : "own_cancel";
+            holder = make(1, OP_ALLOC, 32'd1, 52 + 2 * way);
             holder.not_before = base - 1;
             put(holder);
             for (longint issue = base + 8; issue < last; issue++) begin
                 trm_request ask;
-                ask = make(1, OP_ALLOC, 32'd1, 53);
+                ask = make(1, OP_ALLOC, 32'd1, 53 + 2 * way);
                 ask.not_before = issue - 1;
                 put(ask);
                 tries.push_back(ask);
             end
-            alloc_at(0, 1, 42, base + 1, request);
-            if (request.status != STATUS_RETRY)
-                bench_fail($sformatf("port 0: ALLOC in the cycle after port 1's take answered %0d", request.status));
-            cancel = make(0, OP_CANCEL, 32'd0, 63);
-            cancel.not_before = cancel_at - 1;
-            put(cancel);
-            alloc_at(0, 1, 42, remark, request);
-            if (request.status != STATUS_RETRY)
-                bench_fail($sformatf("port 0: ALLOC in cycle %0d, the cycle after port 1's take, answered %0d", remark,
-                                     request.status));
-            alloc_at(0, 1, 42, repeat_at, request);
-            if (request.status == STATUS_OK)
-                grants.push_back(request.rsp_data[63:0]);
+
+            // Port 0's requests
+            refusals.push_back(request_at(0, OP_ALLOC, marking_tag, base + 1));
+            if (way == 0) begin
+                cancels.push_back(request_at(0, OP_CANCEL, other_tag, cancel_at));
+                refusals.push_back(request_at(0, OP_ALLOC, marking_tag, remark));
+                repeated = request_at(0, OP_ALLOC, marking_tag, repeat_at);
+            end else begin
+                refusals.push_back(request_at(0, OP_ALLOC, other_tag, base + 9));
+                cancels.push_back(request_at(0, OP_CANCEL, marking_tag, cancel_at));
+                refusals.push_back(request_at(0, OP_ALLOC, other_tag, remark));
+                cancels.push_back(request_at(0, OP_CANCEL, marking_tag, base + 25));
+                repeated = request_at(0, OP_ALLOC, other_tag, repeat_at);
+            end
+            foreach (refusals[index]) begin
+                await(refusals[index]);
+                expect_issued(refusals[index], "ALLOC");
+                if (refusals[index].status != STATUS_RETRY)
+                    bench_fail($sformatf("port 0: ALLOC of tag %0d in cycle %0d, the cycle after port 1's take, answered %0d",
+                                         refusals[index].tag, refusals[index].not_before + 1,
+                                         refusals[index].status));
+                if (refusals[index].status == STATUS_OK)
+                    grants.push_back(refusals[index].rsp_data[63:0]);
+            end
+            await(repeated);
+            expect_issued(repeated, "ALLOC");
+            foreach (cancels[index])
+                expect_issued(cancels[index], "CANCEL");
+            if (repeated.status == STATUS_OK)
+                grants.push_back(repeated.rsp_data[63:0]);
             await(holder);
             if (holder.status == STATUS_OK)
                 grants.push_back(holder.rsp_data[63:0]);
 
             // Takes every two cycles from base + 8 until the hold
             before_cancel = 0;
+            before_repeat = 0;
             after_remark = 0;
+            seventh = -1;
             first_after = -1;
             foreach (tries[index]) begin
                 longint issue;
@@ -2910,7 +2991,12 @@ module trm_tb;
                     grants.push_back(tries[index].rsp_data[63:0]);
                     if (issue < cancel_at)
                         before_cancel++;
-                    else if (issue > remark && issue < repeat_at)
+                    if (issue < repeat_at) begin
+                        before_repeat++;
+                        if (before_repeat == 7)
+                            seventh = issue;
+                    end
+                    if (issue > remark && issue < repeat_at)
                         after_remark++;
                     else if (issue > repeat_at && first_after < 0)
                         first_after = issue;
@@ -2919,18 +3005,28 @@ module trm_tb;
             if (before_cancel != 5)
                 bench_fail($sformatf("port 1 was taken %0d times before port 0's CANCEL in cycle %0d; five takes from cycle %0d are due",
                                      before_cancel, cancel_at, base + 8));
-            else if (after_remark != 7)
-                bench_fail($sformatf("port 0, passed five times, issued a CANCEL of a tag that names nothing in cycle %0d and was marked again in cycle %0d; %0d of port 1's takes passed it before it held the allocator, and seven fresh passes are due",
-                                     cancel_at, remark, after_remark));
-            else if (request.status != STATUS_OK)
+            else if (way == 0 && before_repeat != 7)
+                bench_fail($sformatf("port 0, marked by its ALLOC of tag %0d in cycle %0d and passed five times, issued a CANCEL of tag %0d, which names nothing, in cycle %0d; %0d of port 1's ALLOCs were taken before port 0's repeat in cycle %0d, but the CANCEL leaves the wait and its passes, so the seventh take in cycle %0d makes port 0 hold the allocator from cycle %0d and exactly seven are due",
+                                     marking_tag, base + 1, other_tag, cancel_at, before_repeat, repeat_at, base + 20,
+                                     base + 21));
+            else if (way == 0 && seventh != base + 20)
+                bench_fail($sformatf("port 1's seventh take after port 0's mark in cycle %0d was in cycle %0d; cycle %0d is due",
+                                     base + 1, seventh, base + 20));
+            else if (way == 1 && after_remark != 7)
+                bench_fail($sformatf("port 0, marked by its ALLOC of tag %0d in cycle %0d and passed five times, issued a CANCEL of tag %0d in cycle %0d and was marked again by its ALLOC of tag %0d in cycle %0d; %0d of port 1's takes passed it before it held the allocator, and seven fresh passes are due",
+                                     marking_tag, base + 1, marking_tag, cancel_at, other_tag, remark, after_remark));
+            else if (repeated.status != STATUS_OK)
                 bench_fail($sformatf("port 0 holds the allocator from cycle %0d, yet its ALLOC issued in cycle %0d was answered %0d",
-                                     remark + 14, repeat_at, request.status));
+                                     way == 0 ? base + 21 : remark + 14, repeat_at, repeated.status));
             else if (first_after != repeat_at + 2)
                 bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's take in cycle %0d; cycle %0d is due",
                                      first_after, repeat_at, repeat_at + 2));
-            $display("NOTE cancel: port 1 taken %0d times before port 0's CANCEL and %0d times after its new mark, first taken again in cycle %0d",
-                     before_cancel, after_remark, first_after);
-            $display("FIGURE fairness_passes_after_cancel %0d", after_remark);
+            $display("NOTE %s: port 1 taken %0d times before port 0's CANCEL, %0d before its taken repeat and %0d after its last refusal, first taken again in cycle %0d",
+                     what, before_cancel, before_repeat, after_remark, first_after);
+            if (way == 0)
+                $display("FIGURE fairness_passes_to_hold_other_cancel %0d", before_repeat);
+            else
+                $display("FIGURE fairness_passes_after_cancel %0d", after_remark);
             launch_all(2, grants);
             quiesce();
         end
@@ -2942,7 +3038,16 @@ module trm_tb;
 
     // The lock-out example with CLEAR_RESERVATION written in every third cycle
     task automatic test_clear_lockout();
-        lockout("clear_lockout", 1, 3040);
+        lockout("clear_lockout", 1, 0, 3040);
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the lock-out");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: cancel_lockout
+
+    // The lock-out example with a CANCEL of another tag before each repeat
+    task automatic test_cancel_lockout();
+        lockout("cancel_lockout", 0, 1, 4000);
         expect_register(REG_RING_STATUS, 32'd0, "ring empty after the lock-out");
     endtask
 
@@ -3155,9 +3260,9 @@ module trm_tb;
 
     // Ports 0 and 2 are refused in the cycle after a take and stay silent,
     // so port 1's next seven takes give both seven passes. Port 2 comes first
-    // from the pointer and holds the allocator until its CANCEL, and then
-    // port 0 holds it. Port 0's own 64th silent cycle in a row as the holder
-    // ends its wait, however long port 2 held before it.
+    // from the pointer and holds the allocator until its CANCEL of the refused
+    // ALLOC's tag, and then port 0 holds it. Port 0's own 64th silent cycle in
+    // a row as the holder ends its wait, however long port 2 held before it.
     task automatic test_handover();
         longint base;
         longint cancel_at;
@@ -3190,9 +3295,7 @@ module trm_tb;
             refused[index].not_before = base;
             put(refused[index]);
         end
-        cancel = make(2, OP_CANCEL, 32'd0, 63);
-        cancel.not_before = cancel_at - 1;
-        put(cancel);
+        cancel = request_at(2, OP_CANCEL, 41, cancel_at);
 
         taken_before = 0;
         held_back = 0;
@@ -3220,6 +3323,7 @@ module trm_tb;
         await(holder);
         if (holder.status == STATUS_OK)
             grants.push_back(holder.rsp_data[63:0]);
+        expect_issued(cancel, "CANCEL");
         for (int index = 0; index < 2; index++)
             if (refused[index].status != STATUS_RETRY)
                 bench_fail($sformatf("port %0d: ALLOC in the cycle after port 1's take answered %0d", 2 * index,
@@ -3228,7 +3332,7 @@ module trm_tb;
             bench_fail($sformatf("port 1's seventh take after the marks was in cycle %0d; cycle %0d is due", seventh,
                                  base + 20));
         else if (first_after != cancel_at + 65)
-            bench_fail($sformatf("port 1 first taken in cycle %0d after port 2's CANCEL in cycle %0d; port 0 holds the allocator from cycle %0d, so its 64th silent cycle ends in cycle %0d",
+            bench_fail($sformatf("port 1 first taken in cycle %0d after port 2's CANCEL of tag 41 in cycle %0d; port 0 holds the allocator from cycle %0d, so its 64th silent cycle ends in cycle %0d",
                                  first_after, cancel_at, cancel_at + 1, cancel_at + 64));
         $display("NOTE handover: port 1 taken %0d times before the holds, refused %0d times in them, first taken again in cycle %0d",
                  taken_before, held_back, first_after);
@@ -3617,6 +3721,7 @@ module trm_tb;
             "random": test_random(6000);
             "fairness": test_fairness();
             "clear_lockout": test_clear_lockout();
+            "cancel_lockout": test_cancel_lockout();
             "load": test_load();
             "handover": test_handover();
             "turns": test_turns();
