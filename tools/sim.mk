@@ -2,7 +2,7 @@
 
 BENCH_DIR     ?= build/bench
 BENCH_RUNS    ?= latency workload r1 r2 r3 r5 reset errors ring hazards records random fairness turns reset_edge \
-                 clear_lockout load handover
+                 clear_lockout load handover cancel_lockout
 BENCH_SEED    ?= 1
 BENCH_PERIOD  ?= 1.0
 BENCH_STARTS  ?= 1 2 3
