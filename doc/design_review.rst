@@ -401,8 +401,8 @@ and the reset values as the interface states them, cycle by cycle, and the
 bound of ten held over 600 random schedules with one ``ALLOC`` a port (nine
 at most). It did not run Poppy, the full bench against its mutants, or a
 port whose ``ALLOC`` stalls behind a ``READ`` or ``RETIRE``, and did not time
-the take path. A1 to A3 are not mended in the RTL. The interface now states
-the conditions of the bound and the cost of a hold, and the README lists
+the take path. A1 is mended in the RTL. A2 and A3 are not: the interface
+states the bound's conditions and the cost of a hold, and the README lists
 them as open.
 
 .. list-table::
@@ -421,9 +421,9 @@ them as open.
        it reaches seven passes, and port 0 is never taken (333 refusals in
        4,000 cycles of the probe bench).
      - serious
-     - Not mended. The interface states the bound for a port that issues
-       no ``CANCEL`` while it waits.
-     - not covered; the probe's schedule is not in the bench
+     - A waiting port keeps the tag of the ``ALLOC`` that marked it, and only
+       a ``CANCEL`` of that tag ends its wait.
+     - ``cancel_lockout``; ``fairness`` (b) and (d)
    * - A2
      - The wait is a port's, so a take of any of its ``ALLOC``\ s ends it.
        A port whose other tags keep landing in free cycles is served, while

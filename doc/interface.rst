@@ -218,16 +218,22 @@ the cycle after a take and takes no ``ALLOC`` then. The pointer starts at
 port 0 after reset and moves to the port after the one taken.
 
 An ``ALLOC`` that issues and is not taken is answered ``RETRY``, takes no
-reservation, and marks its port as waiting. A waiting port counts its
-passes: every take of another port's ``ALLOC`` in the cycle in which the
-port is marked or while it waits adds one, up to seven. From the cycle
-after its seventh pass, busy or not, the first waiting port with seven passes
-in round-robin order from the pointer holds the allocator. A port stops
-waiting, and its passes return to zero, at the end of the cycle in which one
-of its ``ALLOC``\ s is taken, in which it issues a ``CANCEL`` of any tag, or
-which is the 64th cycle in a row in which it holds the allocator and issues
-no ``ALLOC``. ``CONTROL.CLEAR_RESERVATION`` ends the reservation and leaves
-every wait as it is.
+reservation, and marks its port as waiting if it was not. The port keeps
+the tag of the ``ALLOC`` that marked it while it waits. A waiting port
+counts its passes: every take of another port's ``ALLOC`` in the cycle in
+which the port is marked or while it waits adds one, up to seven. From the
+cycle after its seventh pass, busy or not, the first waiting port with seven
+passes in round-robin order from the pointer holds the allocator. A port
+stops waiting, and its passes return to zero, at the end of the cycle:
+
+* in which one of its ``ALLOC``\ s is taken;
+* in which it issues a ``CANCEL`` with the tag of the ``ALLOC`` that marked
+  it;
+* which is the 64th cycle in a row in which it holds the allocator and
+  issues no ``ALLOC``.
+
+``CONTROL.CLEAR_RESERVATION`` ends the reservation and leaves every wait as
+it is.
 
 In a cycle in which it is not busy, the allocator takes:
 
@@ -241,12 +247,11 @@ In a cycle in which it is not busy, the allocator takes:
 A port that keeps repeating a refused ``ALLOC`` is therefore taken after at
 most ten ``ALLOC``\ s of other ports: seven pass it before it can hold the
 allocator, and after that at most three other ports that hold it in turn are
-taken before it. The bound holds for a port that issues no ``CANCEL`` while
-it waits, since any ``CANCEL`` ends the wait and its passes start again from
-zero, and that issues each repeat within 64 cycles of its previous
-``ALLOC``. A cluster meets the second condition by sending each repeat no
-later than 56 cycles after its ``RETRY`` arrives, when nothing waits ahead
-of it in its port. The bound is on takes and on ports:
+taken before it. A ``CANCEL`` of another tag leaves the wait and its passes
+as they are. The bound holds for a port that issues each repeat within 64
+cycles of its previous ``ALLOC``, which a cluster meets by sending each
+repeat no later than 56 cycles after its ``RETRY`` arrives, when nothing
+waits ahead of it in its port. The bound is on takes and on ports:
 
 * a taken ``ALLOC`` that is answered ``RETRY`` for space, record numbers or
   ``ALLOC_ENABLE`` ends the wait as any take does, and its repeat starts a
@@ -298,9 +303,9 @@ line after the previous record's last line, modulo 8,192.
 A cluster whose ``ALLOC`` was answered ``RETRY`` must repeat it with the same
 tag and size, and must not use that tag for another ``ALLOC`` on that port
 until it is granted or cancelled. ``CANCEL`` with the reservation's port and
-tag ends the reservation, and any ``CANCEL`` ends its port's wait. A
-``CANCEL`` that matches no reservation and whose port is not waiting does
-nothing. ``CONTROL.CLEAR_RESERVATION`` ends the reservation from the front
+tag ends the reservation, and a ``CANCEL`` with the tag of the ``ALLOC``
+that marked its port ends the port's wait. A ``CANCEL`` that matches neither
+does nothing. ``CONTROL.CLEAR_RESERVATION`` ends the reservation from the front
 end, and ends no port's wait.
 
 Launch
@@ -401,7 +406,7 @@ of one port meet in their issue order.
    * - ``ALLOC``\ s that issue in consecutive cycles
      - if the earlier one was taken, the later one finds the allocator
        busy. It is answered ``RETRY``, takes no reservation and marks its
-       port as waiting, and a busy cycle adds no pass. Otherwise the later
+       port as waiting if it was not, and a busy cycle adds no pass. Otherwise the later
        one is picked as Allocation states.
    * - ``CANCEL`` and ``ALLOC`` of the reservation's port and tag
      - ordered by their issue in that port. A ``CANCEL`` that issues first

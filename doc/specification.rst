@@ -809,13 +809,15 @@ waits and stops at seven. A port with seven passes holds the next take, in
 the way that a reservation holds space: while one does, only the first such
 port in round-robin order from the pointer is eligible. Below that, a waiting
 port with four passes or more goes ahead of the others, which keeps most
-waits short of a hold. A port's bit and count clear when one of its
-``ALLOC``\ s is taken or it issues a ``CANCEL``. The pointer moves only on a
-take, to the port after the one taken, so a holding port has at most three
-holding ports ahead of it, and a port that keeps asking is taken after at
-most ten takes of other ports. The bound is a port's, not an ``ALLOC``'s,
-and any ``CANCEL`` of the port starts it again. The interface, section
-"Allocation", states its conditions.
+waits short of a hold. The port also keeps the 6-bit tag of the ``ALLOC``
+that marked it. A port's bit and count clear when one of its ``ALLOC``\ s is
+taken or it issues a ``CANCEL`` with that tag. A ``CANCEL`` of another tag
+leaves them, since a cluster that cancels other requests between its repeats
+still asks. The pointer moves only on a take, to the port after the one
+taken, so a holding port has at most three holding ports ahead of it, and a
+port that keeps asking is taken after at most ten takes of other ports. The
+bound is a port's, not an ``ALLOC``'s. The interface, section "Allocation",
+states its conditions.
 
 A hold costs throughput, since the allocator idles until the holding port's
 repeat arrives, so it comes only after seven passes. Under load every port
@@ -846,6 +848,7 @@ records in use                     10           0
 reservation held, port, tag, size  1, 2, 6, 11  not held
 round-robin pointer                2            port 0
 waiting ports                      4            none
+waiting tags                       4 x 6        0
 pass counts                        4 x 3        0
 silence count                      6            0
 =================================  ===========  ==============================

@@ -71,15 +71,18 @@ module trm_allocator #(
     // with PASS_AHEAD passes or more goes ahead of the ports with fewer. While
     // a port has PASS_HOLD passes, the first such port in round-robin order
     // holds the allocator: only its ALLOC can be taken. A port stops waiting
-    // when one of its ALLOCs is taken, when it issues a CANCEL, or when it
-    // has held the allocator for HOLD_SILENCE + 1 cycles in a row without
-    // issuing an ALLOC.
+    // when one of its ALLOCs is taken, when it cancels the ALLOC that marked
+    // it, or when it has held the allocator for HOLD_SILENCE + 1 cycles in a
+    // row without issuing an ALLOC. A CANCEL of another tag leaves the wait,
+    // so a port that cancels other requests between its repeats still
+    // collects its passes.
     localparam logic [2:0] PASS_AHEAD = 3'd4;
     localparam logic [2:0] PASS_HOLD = 3'd7;
     localparam logic [5:0] HOLD_SILENCE = 6'd63;
 
     logic [1:0] priority_port;
     logic [3:0] waiting;
+    logic [5:0] waiting_tag [4];
     logic [2:0] passes [4];
     logic [3:0] holding;
     logic [3:0] ahead;
@@ -165,8 +168,8 @@ module trm_allocator #(
 
     // The holding port issues no ALLOC in this cycle, busy or not; after
     // HOLD_SILENCE such cycles in a row, the next one ends its wait. The count
-    // starts again whenever a wait ends, since only then can another port
-    // come to hold the allocator.
+    // starts again when the holding port's wait ends, since only then can
+    // another port come to hold the allocator.
     assign held_silent = any_holding && !alloc_request[held_port];
     assign silence_out = held_silent && silence == HOLD_SILENCE;
 
@@ -174,7 +177,8 @@ module trm_allocator #(
         assign taken_port[port] = take && pick_port == 2'(port);
         assign refused[port] = alloc_request[port] & ~taken_port[port];
         assign passed[port] = take && pick_port != 2'(port);
-        assign waiting_ended[port] = taken_port[port] | cancel_request[port] |
+        assign waiting_ended[port] = taken_port[port] |
+                                     (cancel_request[port] && request_tag[port] == waiting_tag[port]) |
                                      (silence_out && held_port == 2'(port));
         assign waiting_next[port] = (waiting[port] | refused[port]) & ~waiting_ended[port];
     end
@@ -183,12 +187,16 @@ module trm_allocator #(
         if (rst) begin
             waiting <= 4'd0;
             for (int port = 0; port < 4; port++) begin
+                waiting_tag[port] <= 6'd0;
                 passes[port] <= 3'd0;
             end
             silence <= 6'd0;
         end else begin
             waiting <= waiting_next;
             for (int port = 0; port < 4; port++) begin
+                if (refused[port] && !waiting[port]) begin
+                    waiting_tag[port] <= request_tag[port];
+                end
                 if (!waiting_next[port]) begin
                     passes[port] <= 3'd0;
                 end else if (passed[port] && passes[port] != PASS_HOLD) begin
