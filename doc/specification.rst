@@ -1141,8 +1141,12 @@ testbench runs that fail on ``724328c``:
 * ``clear_lockout``: a front end that wrote ``CLEAR_RESERVATION`` in every
   third cycle ended port 0's wait between its repeats, and port 0 was never
   granted. ``CLEAR_RESERVATION`` now ends no wait.
+* ``cancel_lockout``: a port that sent a ``CANCEL`` of another tag between
+  its repeats was never taken, because every ``CANCEL`` ended its wait.
+  Only a ``CANCEL`` of the tag that marked the port ends it now. This change
+  came in a second commit, ``24e096d``, after ``4d5d94d``.
 
 The partition's RTL did not change. The RTL of both levels is frozen at
-commit ``4d5d94d``, the commit of the allocator change. An RTL change from
-here on again needs a reason from a report, a review finding or a failing
-test, written in its commit.
+commit ``24e096d``, the commit of the second allocator change. An RTL
+change from here on again needs a reason from a report, a review finding or
+a failing test, written in its commit.
