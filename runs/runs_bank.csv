@@ -20,3 +20,4 @@ closure-3,bank,sign-off,3.2,0.0,11.3,,0,,,,"make signoff --record from a clean c
 bank-route-10,bank,sign-off,15.9,0.0,8.3,,0,3302.1,,,"the floorplan of 9bb1b43 (top row kept free); sign-off --only ir,slack,placement,routing passes, worst drop 0.79% on VSS; floorplan check passes; see closure_3.rst"
 bank-route-11,bank,sign-off,15.9,0.0,8.3,,0,3302.2,,,"the timing ECO's port buffers (128110c: scan_in[1] and scan_en); sign-off --only electrical,slack,ir,placement,routing passes; see top_route_25.rst"
 closure-4,bank,sign-off,15.9,0.0,8.3,,0,3302.2,,,"make signoff --record from a clean clone of 128110c (layout of bank-route-11): SIGNOFF PASS, 28 checks; drop 0.79% on VSS; see closure_4.rst"
+closure-5,bank,sign-off,15.9,0.0,8.3,,0,3302.2,,,"make signoff --record from a clean clone of 4482b22 (layout of bank-route-11, byte for byte closure-4's): SIGNOFF PASS, 28 checks; see closure_5.rst"

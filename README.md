@@ -12,84 +12,85 @@ along a central spine.
 
 <img src="doc/images/top_routed.png" width="120" alt="Routed top, M6 and M7">
 
-M6 (blue) and M7 (pink) of the final top of run `closure-4` (drawn by the
+M6 (blue) and M7 (pink) of the final top of run `closure-5` (drawn by the
 top's picture script from its final DEF), 188.6 x 820.8 um, pair 1 at the
-bottom above the south end.
+bottom above the south end. That layout is not signed off.
 
-## State (run `closure-4` of `128110c`)
+## State (run `closure-5` of `4482b22`; head's RTL `24e096d`)
 
-The last whole sign-off is `closure-4` (`runs/closure_4.rst`), one
+The last whole sign-off is `closure-5` (`runs/closure_5.rst`), one
 uninterrupted `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean
-clone of `128110c` beside the locked limits. Both levels give **SIGNOFF
-PASS** there, and the project's checks and flat timing pass, but the clock
-arrival check fails: the near return station's registers see the edge up to
-59.6 ps after the mean of bank 2's registers at SS (+50.3 ps at bank 1),
-against 50 ps (`signoff/pending`).
+clone of `4482b22` beside the locked limits, 2 h 48 min. It holds the
+allocator change of `4d5d94d`, and the top was synthesized and laid out
+again from it (`trm-route-32`).
 
-The head, `6dcb274`, lets the top's last-violation stage clock a partition
-later until the paths that it launches read -10 ps by its own estimate,
-instead of 0 ps. Run in the working tree on `closure-4`'s timing-ECO
-database, that gave the clock arrival check -34.5 to +42.6 ps at SS with
-sign-off's setup at +15.3 ps (`trm-route-31`, `runs/closure_4.rst`). The
-top's whole sign-off of that layout, run alone (`make top-signoff`) in
-`closure-4`'s clone after its top's last two stages were rebuilt there at
-8 threads, gives SIGNOFF PASS with 30 checks passed. One uninterrupted
-`make signoff` of the head has not been run, so the head is not signed off.
+- The partition `trm_bank` is **signed off**: SIGNOFF PASS, 28 checks
+  passed (`runs/closure_5_bank.txt`), on the layout of `closure-4`, byte for
+  byte. Setup +15.9 ps at SS, hold +8.3 ps at FF, worst static drop 0.79%
+  on VSS.
+- The top `rhodonite_trm` is **not signed off**: SIGNOFF FAIL, 27 checks
+  passed, slack and electrical failed (`runs/closure_5_trm.txt`). Setup
+  -54.5 ps at SS in func on 20 endpoints (hold +6.0 ps at FF, shift
+  +5.47 ns), 8 pins over the slew limit at SS, and two inputs
+  (`cluster0_req_opcode[0]` and `[2]`) that meet logic with no buffer.
+- The project's checks pass: scan shift of both levels, four-state reset,
+  Vt share (SLVT 0.88% and 5.23%) and read latency of 8 cycles at every
+  pair on the final netlists. Flat timing fails in func (setup -22.0 ps at
+  SS, hold -3.6 ps at FF) and passes in shift, and the clock arrival check
+  fails on the early side (-67.0 ps at bank 3 at SS)
+  (`runs/closure_5_checks.txt`). All four stand in `signoff/pending`.
+
+The new top is a worse layout than `closure-4`'s, whose flow was the same
+up to the timing ECO: its timing ECO ended at -26.4 ps, where
+`closure-4`'s reached +6.8 ps, and the
+last-violation stage, which then found the south request station's
+registers early and delayed 84 of its 85 clock leaves, split 648 slow nets
+in its first round and ended at -71.8 ps. Why the two tops part at the
+timing ECO was not found in this session.
+
+The head's RTL, `24e096d`, adds a second allocator change after
+`closure-5`: a waiting port keeps the tag of the `ALLOC` that marked it,
+and only a `CANCEL` of that tag ends its wait. It has no layout yet.
 
 Since release 1.1 (`release-1.1b`, below) the design changed in these ways:
 
 - The SRAMs' setup and hold checks get the 10% derate that their delays had,
   at both levels, and flat timing runs the partition constraints' SRAM
   derate lines (`a3fe20b`).
-- The top's RTL (`724328c`, the new freeze) mends three faults, each shown
-  by a testbench run that fails on `486039f`. A port whose `ALLOC` is
-  refused now holds the allocator until it is served (`fairness`), register
-  replies and launch descriptors take turns on `frontend_out` (`turns`),
-  and `req_ready` and `frontend_in_ready` fall at the edge at which the
-  top's reset rises (`reset_edge`). The interface, the specification and
-  the integration notes state the new behaviour.
+- The top's RTL (`724328c`) mends three faults, each shown by a testbench
+  run that fails on `486039f`: an allocator lock-out (`fairness`), register
+  replies holding launch descriptors back (`turns`), and ports open in the
+  first cycle of reset (`reset_edge`).
+- The allocator (`4d5d94d`, `24e096d`, the freeze) mends three more, each
+  shown by a run that fails on the RTL before it. A refused port now
+  counts the takes of other ports that pass it; at four it goes ahead of
+  the others and at seven it holds the allocator, which keeps the rate
+  under load at 995 grants in 2,000 cycles (`load`; 750 on `724328c`).
+  `CLEAR_RESERVATION` ends no wait (`clear_lockout`), and only a `CANCEL`
+  of the marking tag does (`cancel_lockout`). A port that keeps asking is
+  taken after at most ten `ALLOC`s of other ports. The interface and the
+  specification state the arbitration, its bound and its conditions.
 - The partition's top row is kept free between its taps (`9bb1b43`), which
   mends closure-3's static drop on the edge rail, and its timing ECO puts a
   buffer at every port that still meets or is driven by a cell other than a
   buffer (`128110c`), which sign-off's electrical check asks for.
 - The top's last-violation stage moves clocks where the tree left them
-  apart (`ba239f3`, `38c431a`): a leaf of south request station registers
-  more than 45 ps ahead of the partitions' mean, and a leaf of registers
-  on input-port paths under 25 ps of setup in flat timing, get a buffer; a
-  partition whose boundary registers see the edge more than 50 ps after
-  its registers' mean gets a buffer in front of its clock pin, as far as
-  the paths that it launches read no worse than -10 ps of setup by the
-  stage's estimate (`6dcb274`; 0 ps in `closure-4`). Flat timing's reference for
-  the port budgets is estimated across both levels for the input steps and
-  the hold repair (`doc/top_floorplan.rst`, "Clock tree").
+  apart (`ba239f3`, `38c431a`, `6dcb274`): a leaf of south request station
+  registers more than 45 ps ahead of the partitions' insertion, and a leaf
+  of registers on input-port paths under 25 ps of setup in flat timing,
+  get a buffer; a partition whose boundary registers see the edge more
+  than 50 ps after its registers' mean gets a buffer in front of its clock
+  pin, as far as the paths that it launches read no worse than -10 ps of
+  setup by the stage's estimate. Flat timing's reference for the port
+  budgets is estimated across both levels for the input steps and the hold
+  repair (`doc/top_floorplan.rst`, "Clock tree").
 
-In `closure-4`:
-
-- The partition `trm_bank` is **signed off**: SIGNOFF PASS, 28 checks
-  passed (`runs/closure_4_bank.txt`). Setup +15.9 ps at SS, hold +8.3 ps
-  at FF, worst static drop 0.79% on VSS.
-- The top `rhodonite_trm` is **signed off**: SIGNOFF PASS, 29 checks
-  passed, the levels check among them (`runs/closure_4_trm.txt`). Setup
-  +10.6 ps at SS and hold +6.2 ps at FF (func; shift +5.47 ns and
-  +6.2 ps), no pin over a slew, capacitance or fanout limit, drop 0.85% on
-  VDD and 0.83% on VSS, 229.2 mW.
-- The project's checks: scan shift of both levels, four-state reset, Vt
-  share (SLVT 0.88% and 4.20%), read latency of 8 cycles at every pair on the final
-  netlists and flat timing in both modes (func setup +23.6 ps at SS, hold
-  +8.7 ps at FF; shift +6.35 ns and +11.5 ps) pass; the clock arrival
-  check fails (+59.6 ps at bank 2 and +50.3 ps at bank 1 at SS, against
-  50 ps) (`runs/closure_4_checks.txt`).
-- `make signoff` ended with `signoff: failed: flat` (the clock arrival
-  check) after 2 h 17 min.
-
-The clock arrival check failed because the top's tree is new with the
-partition's new views: the top was synthesized and laid out again, and its
-tree put the latest boundary registers 55 to 83 ps after the mean of banks
-0 to 3 by the last-violation stage's estimate. The stage clocked every
-partition later (bank 3 behind two buffers, the others behind one), but
-left banks 0, 1 and 2 where a slower or one more buffer would have taken
-the paths that they launch below 0 ps by its own estimate, which reads
-those paths short of the final layout.
+The last signed-off top is `closure-4`'s (`128110c`, `runs/closure_4.rst`,
+SIGNOFF PASS at both levels, the clock arrival check failed at +59.6 ps),
+and the last layout that passed every check is `trm-route-31`
+(`closure-4`'s timing-ECO database with the stage of `6dcb274`, signed off
+with `make top-signoff` alone; no `make signoff` of it). Neither holds the
+allocator changes.
 
 No ECO or metal-change script of an earlier layout is left outside the
 flow: the timing ECO and the last-violation stage are stages of
@@ -110,10 +111,14 @@ Release 1.0 (`1b3489c`, `runs/release_1_0.rst`) and its rebuild
 ## Targets and results
 
 The RTL was frozen at `778e15b` for release 1.0, at `486039f` for release
-1.1 and at `724328c` now (specification, section "RTL freeze"). Every figure
-below comes from `closure-4` (commit `128110c`, a clean `make signoff`)
-unless the row names another run. Figures of `closure-3` (`852ade2`) and of
-`release-1.1b` follow in brackets where they differ. The SRAM views are
+1.1, at `724328c` for `closure-3` and `closure-4`, and at `24e096d` now
+(specification, section "RTL freeze"). Every figure below comes from
+`closure-5` (commit `4482b22`, a clean `make signoff`, RTL of `4d5d94d`)
+unless the row names another run. Figures of `closure-4` (`128110c`, the
+last top signed off) follow in brackets where they differ. The bench rows
+on the allocator come from the bench in both simulators at the head
+(`24e096d`'s RTL with the bench of `17c0425`), which gives the same figures
+as `closure-5`'s sign-off bench where both have the run. The SRAM views are
 typical-only, so figures of paths through the SRAMs are estimates.
 
 | target | specification | measured | run |
@@ -121,54 +126,55 @@ typical-only, so figures of paths through the SRAMs are estimates.
 | uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency` in both sign-offs; `check-latency-top` |
 | sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload` |
 | allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1` |
-| allocation under a lock-out pattern | every port that keeps asking is served | port 0 granted at its second attempt, 10 cycles after its first; at most 3 grants pass a waiting port (`release-1.1b`'s RTL: never granted) | bench `fairness` |
+| allocation under a lock-out pattern | every port that keeps asking is served | port 0 granted at its third attempt, 20 cycles after its first, after exactly 7 grants of port 1; the same with `CLEAR_RESERVATION` written every third cycle, and with a `CANCEL` of another tag before each repeat; at most 7 grants pass a waiting port under load, against a stated bound of 10 (`724328c`'s RTL with the frequent clear: never granted; `4d5d94d`'s with the `CANCEL`s: never granted) | bench `fairness`, `clear_lockout`, `cancel_lockout`, `load` |
+| allocation under load, 8 one-line `ALLOC`s outstanding a port | about one grant every two cycles, at least 950 in 2,000 | 995 and 992 (two seeds); 859 and 879 with 4 outstanding (`724328c`'s RTL: 750 and 741) | bench `load` |
 | descriptors while the front end reads every cycle | a descriptor leaves in bounded time | 15 cycles from `LAUNCH`, as alone (`release-1.1b`'s RTL: held for 2,000 cycles) | bench `turns` |
 | ready after `rst_n` falls | no transfer taken while the logic is in reset | low from the second edge in all 20 trials; ready again at edge 12 | bench `reset_edge` |
 | `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,175 cells synthesized) | partition sign-off, size |
-| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV, SRAM checks derated 10% | setup +15.9 ps, hold +8.3 ps at FF ([`closure-3`: +3.2 ps, +11.3 ps]) | partition sign-off |
-| partition static IR drop | 1.0% share of 3% | 0.79% on VSS, 0.34% on VDD ([`closure-3`: 5.44% on VSS, failed]) | partition sign-off |
-| partition ports | a buffer at every port that switches | met (`closure-3`'s build had one by chance at `scan_in[1]`; `38c431a`'s had none there) | partition sign-off, electrical |
-| top setup and hold, routed | met at SS and FF, both modes | setup +10.6 ps at SS, hold +6.2 ps at FF (func); shift +5.47 ns and +6.2 ps ([`closure-3`: +10.6 ps, +6.3 ps]) | top sign-off |
-| top static IR drop | 1.9% share of 3% | 0.85% on VDD, 0.83% on VSS, with each partition at 24.33 mW (229.2 mW in all) ([0.84%]) | top sign-off |
-| top slew limits | Liberty's | met: no pin over a slew, capacitance or fanout limit in either mode at any corner | top sign-off |
-| top clock-pin slew at TT | 60 ps | 32.1 ps ([32.9 ps]) | top sign-off, clocks |
-| port register skew | 50 ps | 21.8 ps at SS ([20.1 ps]) | top sign-off, clocks |
+| partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV, SRAM checks derated 10% | setup +15.9 ps, hold +8.3 ps at FF | partition sign-off |
+| partition static IR drop | 1.0% share of 3% | 0.79% on VSS, 0.34% on VDD | partition sign-off |
+| partition ports | a buffer at every port that switches | met | partition sign-off, electrical |
+| top setup and hold, routed | met at SS and FF, both modes | **setup -54.5 ps at SS on 20 endpoints, failed**; hold +6.0 ps at FF (func); shift +5.47 ns and +6.0 ps ([+10.6 ps, +6.2 ps]) | top sign-off |
+| top static IR drop | 1.9% share of 3% | 0.88%, with each partition at 24.28 mW (230.0 mW in all) ([0.85%, 229.2 mW]) | top sign-off |
+| top slew limits and port buffers | Liberty's; a buffer at every input | **8 pins over the slew limit at SS (worst 0.360 ns against 0.32 ns), and `cluster0_req_opcode[0]` and `[2]` without a buffer, failed** ([met]) | top sign-off, electrical |
+| top clock-pin slew at TT | 60 ps | 31.7 ps ([32.1 ps]) | top sign-off, clocks |
+| port register skew | 50 ps | 33.9 ps at SS ([21.8 ps]) | top sign-off, clocks |
 | DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn) | both sign-offs |
-| flat timing across both levels | met | met in every mode: setup +23.6 ps at SS, hold +8.7 ps at FF (func); shift +6.35 ns and +11.5 ps ([`closure-3`: +6.9 ps, +7.0 ps]) | `make flat-timing` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | **+59.6 ps at bank 2 and +50.3 ps at bank 1 at SS, failed**; -28.2 to +59.6 ps at SS, -25.9 to +20.3 ps at FF ([`closure-3`: -48.0 to +48.6 ps]); `trm-route-31` (head, working tree): -34.5 to +42.6 ps at SS, -28.7 to +13.0 ps at FF | `make clock-check` |
-| scan shift | every chain | 20 chains, 50,306 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
+| flat timing across both levels | met | **func setup -22.0 ps at SS and hold -3.6 ps at FF, failed**; shift +6.22 ns and +12.4 ps ([met: +23.6 ps, +8.7 ps]) | `make flat-timing` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | **-67.0 ps at bank 3 at SS, failed**; -67.0 to +49.0 ps at SS, -58.2 to +15.8 ps at FF ([+59.6 ps at bank 2, failed]); `trm-route-31`: -34.5 to +42.6 ps at SS | `make clock-check` |
+| scan shift | every chain | 20 chains, 50,324 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
-| SLVT share | at most 35% of cells | partition 0.88%, top 4.20% ([3.16%, 7.30%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
+| SLVT share | at most 35% of cells | partition 0.88%, top 5.23% ([4.20%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.616 um | floorplan check in CI |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
-| coverage | 90% of lines and branches | top 99.77% and 99.29%, partition 100% | both sign-offs |
+| coverage | 90% of lines and branches | top 99.78% and 99.31%, partition 100% | both sign-offs |
 
 ## What is closed and what is open
 
 Closed:
 
-- The three faults of the top's RTL (allocator lock-out, descriptors held
-  back by register replies, ports open in the first cycle of reset) are
-  mended at `724328c`, each with a testbench run that fails on `486039f`
-  and passes now (`fairness`, `turns`, `reset_edge`), in both simulators
-  and in both sign-offs' benches. The interface, the specification and the
-  integration notes give the new allocator arbitration, the turns on
-  `frontend_out` and the reset edges. Mutants stay at 29 of 30 at the top.
+- The allocator's rate under load and its lock-outs. Under load (eight
+  one-line `ALLOC`s outstanding a port) the allocator grants 995 and 992
+  records in 2,000 cycles (`load`; 750 and 741 on `724328c`). A port is no
+  longer locked out by frequent `CLEAR_RESERVATION` writes
+  (`clear_lockout`) or by its own `CANCEL`s of other tags
+  (`cancel_lockout`). Each run fails on the RTL before its mend and passes
+  at the head in both simulators; the sign-off's bench, coverage (99.78%
+  and 99.31%) and mutants (29 of 30, 20 of 20) pass on the head's RTL in
+  CI. The interface's Allocation section, its rows under "Requests that
+  meet" and the specification's Allocator section state the arbitration,
+  its bound of ten `ALLOC`s of other ports and the bound's conditions.
+- The three faults of `486039f` (allocator lock-out, descriptors held back
+  by register replies, ports open in the first cycle of reset), mended at
+  `724328c` (`fairness`, `turns`, `reset_edge`).
 - The typical-only SRAMs' setup and hold checks carry the 10% derate at
   both levels, and flat timing gives the partition's SRAMs the partition
-  constraints' derate. Setup and hold are met with it at both levels in
-  `closure-4`.
-- Both levels are signed off in `closure-4` (`128110c`): SIGNOFF PASS at
-  the partition (28 checks, drop 0.79% with the top row kept free, a buffer
-  at every port) and at the top (29 checks: setup and hold in both modes at
-  every corner, slew, capacitance and fanout, drop 0.85% against 1.9%, DRC,
-  LVS, clocks with clock-pin slew 32.1 ps at TT and port registers within
-  21.8 ps of their mean at SS, equivalence, gate simulation, mutants,
-  coverage, parasitics, levels and the lock check). The project's scan
-  shift, four-state reset, Vt share, final-netlist latency and flat timing
-  pass on it (`runs/closure_4_checks.txt`).
+  constraints' derate.
+- The partition is signed off in `closure-5` (`4482b22`), with the layout
+  of `closure-4`: SIGNOFF PASS, 28 checks, drop 0.79% with the top row kept
+  free, a buffer at every port.
 - `make signoff` of one commit ran uninterrupted from an empty build in a
-  clean clone (`closure-4`, `128110c`). It builds both levels, runs every
+  clean clone (`closure-5`, 2 h 48 min). It builds both levels, runs every
   part even when a level's sign-off fails, and fails at its end if any part
   failed or a level is not SIGNOFF PASS.
 - From earlier runs, and not changed since: the top rebuilds byte for byte
@@ -182,30 +188,50 @@ Closed:
 
 Open:
 
-- The clock arrival check fails in `closure-4`: the near return station's
-  registers see the edge up to 59.6 ps after the mean of bank 2's registers
-  at SS (+50.3 ps at bank 1), against 50 ps (`signoff/pending`). The head
-  (`6dcb274`) lets the last-violation stage clock a partition later until
-  its launched paths read -10 ps by the stage's estimate; in the working
-  tree on `closure-4`'s timing-ECO database (`trm-route-31`) that passed the
-  check at -34.5 to +42.6 ps, with sign-off's subset setup +15.3 ps and
-  flat timing +26.0 ps. The same stages at 8 threads in `closure-4`'s clone
-  wrote the same final DEF byte for byte. A clean `make signoff` of the
-  head is the next run; until then the head is not signed off.
+- The top is not signed off at the head. `closure-5`'s top, the first on
+  the new allocator, fails sign-off's slack (-54.5 ps at SS) and electrical
+  (8 slew pins, two inputs with no buffer) checks, flat timing (-22.0 ps,
+  hold -3.6 ps) and the clock arrival check (-67.0 ps), all in
+  `signoff/pending` (`runs/closure_5.rst`). The head's RTL (`24e096d`)
+  has no layout at all. The last top signed off, `closure-4`'s, and the
+  last that passed every check, `trm-route-31`, hold the allocator of
+  `724328c`.
+- `closure-5`'s timing ECO ended at -26.4 ps where `closure-4`'s reached
+  +6.8 ps from a similar start, and its worst paths were the south
+  station's reset register into the mid station's clock-gate enables and
+  the mid return station into the fence. Why the repair stopped there was
+  not found. The last-violation stage then delayed 84 of the south request
+  station's 85 clock leaves and split 648 slow nets, and ended 45 ps worse.
+- The top's flow buffers its inputs after placement, and nothing checks
+  afterwards that each input keeps its buffer; in `closure-5` two did not.
 - The tree builder leaves the station registers at the partition pins
-  late against the partitions' mean: it balances each partition clock pin
+  apart from the partitions' mean: it balances each partition clock pin
   against the longest clock path of the timing view (328.5 ps at SS), while
   the partition's registers see the edge on average 289 ps after the pin,
-  and the station registers sit behind clock gates. The last-violation stage corrects it afterwards, partition
-  by partition, and its room is bounded by the setup of the paths that the
-  partitions launch.
+  and the station registers sit behind clock gates. The last-violation
+  stage corrects it afterwards, partition by partition and leaf by leaf,
+  and its room is bounded by the setup of the paths that it delays. In
+  `closure-5` port 0's south request registers stayed up to 67 ps early.
 - The clock tree's depth moves with small netlist changes: the top's
   registers saw the edge at 886 ps on average at SS in `trm-route-22`,
-  738 ps in `release-1.1b`, 765 ps in `trm-route-25` and 881 ps in
-  `closure-4`, and the clock arrival check passes or fails with it. Why the tree
-  builder gives such different trees was not looked into.
-- The partition's setup margin at SS is +15.9 ps in `closure-4`, under the
-  derated SRAM checks (+3.2 ps in `closure-3`'s `bank-route-9`).
+  738 ps in `release-1.1b`, 765 ps in `trm-route-25`, 881 ps in
+  `closure-4` and 823 ps in `closure-5`, and the clock arrival check passes
+  or fails with it. Why the tree builder gives such different trees was not
+  looked into.
+- The allocator's bound is a port's, not an `ALLOC`'s: a take of any of a
+  port's `ALLOC`s ends its wait, so one `ALLOC` of a port whose other tags
+  keep landing in free cycles can be refused for ever (design review A2).
+  A hold idles the allocator until the holding port repeats, up to 64
+  cycles, so the rate under load holds only for clusters that repeat
+  promptly (A3). The interface states both. No run covers either.
+- The allocator's new arbitration was read once afresh (design review A1 to
+  A6) before the `CANCEL` tag change; that change was not read again, and
+  sign-off's mutant draw put no mutant on the tag logic. The protocol
+  models abstract arbitration as a loss at any time and were not changed or
+  run again. The take path is longer (the hold and the ahead rule in front
+  of the round-robin pick) and was timed only inside the layouts.
+- The partition's setup margin at SS is +15.9 ps, under the derated SRAM
+  checks.
 - The last-violation stage's estimates differ from flat timing: the
   boundary registers by 6 to 17 ps (late side, on the timing-ECO database),
   the port budgets' reference by under 1 ps on a final layout and 15 ps on
@@ -214,22 +240,16 @@ Open:
   on one input path in `trm-route-27`.
 - The integration notes' timing-model figures, clock entry and drop shares
   are still release 1.1's; `make views` was not run on `closure-3`,
-  `closure-4` or the head.
+  `closure-4`, `closure-5` or the head.
 - The bench in Verilator opens the ports at the tenth edge after `rst_n`
   rises, where Poppy and sign-off see the twelfth, because of the kit's
   flop model in the reset synchronizer; `reset_edge` therefore checks no
   "no ready before edge 12", and it tests only falls outside the setup
   window.
-- The allocator's waiting ports cost throughput under collisions only: while
-  a port waits the allocator idles until that port's repeat arrives. The
-  bench measures the rate without collisions (500 grants per 1,000 cycles)
-  and the bound with them (a waiting port passes at most 3 grants), not the
-  rate under sustained collisions.
 - The top's last-violation stage judges slew on OpenRCX's parasitics, run
   by OpenROAD beside the layout tool, and its last round, where the rounds
-  run out, is checked by sign-off alone (`trm-route-24`'s fourth round
-  split 5 nets). The flow's timer gives constant nets no slew, so the tie
-  trees' buffers are sized by rule.
+  run out, is checked by sign-off alone. The flow's timer gives constant
+  nets no slew, so the tie trees' buffers are sized by rule.
 - Timing paths through the SRAMs rest on the kit's typical-only SRAM views
   and are estimates.
 - A surviving mutant at the top inverts the clock of the first
@@ -237,12 +257,9 @@ Open:
   reads the table at most every second cycle. A unit bench of the record
   table (`make unit-record-table`, `make unit-record-table-mutant`, in CI)
   catches it; sign-off's figure (29 of 30) does not count that bench.
-- The final stage's per-corner lines ("corner SS worst slack max 973.8")
+- The final stage's per-corner lines ("corner SS worst slack max 974.3")
   print the first path that the timer returns, not the worst; sign-off's
   figures are the ones to read.
-- No fresh design review covered the allocator's new arbitration; the
-  protocol models abstract arbitration as a loss at any time and were not
-  changed or run again.
 
 Runs of the top, in order (the run table is `runs/runs_top.csv`):
 
@@ -297,6 +314,10 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
   SIGNOFF PASS with the top built again (`trm-route-30`), the clock arrival
   check failed; `trm-route-31`: the head's last-violation stage on its
   timing-ECO database (`runs/closure_4.rst`).
+- `closure-5`: `make signoff` from a clean clone of `4482b22`, the
+  allocator of `4d5d94d`; the partition SIGNOFF PASS, the top
+  (`trm-route-32`) SIGNOFF FAIL on slack and electrical, flat timing and
+  the clock arrival check failed (`runs/closure_5.rst`).
 
 ## Layout of the repository
 
