@@ -38,15 +38,15 @@ again from it (`trm-route-32`).
   pair on the final netlists. Flat timing fails in func (setup -22.0 ps at
   SS, hold -3.6 ps at FF) and passes in shift, and the clock arrival check
   fails on the early side (-67.0 ps at bank 3 at SS)
-  (`runs/closure_5_checks.txt`). All four stand in `signoff/pending`.
+  (`runs/closure_5_checks.txt`). The top's two failed checks, flat timing
+  and the clock arrival check stand in `signoff/pending`.
 
 The new top is a worse layout than `closure-4`'s, whose flow was the same
-up to the timing ECO: its timing ECO ended at -26.4 ps, where
-`closure-4`'s reached +6.8 ps, and the
-last-violation stage, which then found the south request station's
-registers early and delayed 84 of its 85 clock leaves, split 648 slow nets
-in its first round and ended at -71.8 ps. Why the two tops part at the
-timing ECO was not found in this session.
+up to the timing ECO. Its timing ECO ended at -26.4 ps, where `closure-4`'s
+reached +6.8 ps. The last-violation stage then found the south request
+station's registers early and delayed 84 of its 85 clock leaves, split 648
+slow nets in its first round, and ended at -71.8 ps. Why the two tops part
+at the timing ECO was not found.
 
 The head's RTL, `24e096d`, adds a second allocator change after
 `closure-5`: a waiting port keeps the tag of the `ALLOC` that marked it,
