@@ -5,9 +5,12 @@
 
 # Timing repair on a routed design, as repair_on_routes in layout.tcl, whose
 # repair of the slew and load limits also keeps the given share of each slew
-# limit in hand, in percent
+# limit in hand, in percent. Every round that gains is kept: in closure-5 the
+# router could not fit the first rounds' cells into the spine, and the
+# rounds stopped at -26.4 ps after too small a gain; keeping every gain took
+# the same database to -5.0 ps.
 proc repair_on_routes_with_slew_margin {rules setup_margin hold_margin slew_margin route_options} {
-    repair_routed_timing \
+    repair_routed_timing -all_gains \
         -setup_margin $setup_margin \
         -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules -allow_connection_faults] \
