@@ -179,10 +179,28 @@ the early side:
 Every offset lies between -67.0 and +49.0 ps at SS and between -58.2 and
 +15.8 ps at FF.
 
+The timing ECO, tried again
+---------------------------
+
+The timing ECO's log shows why its repair stopped. Its first round could
+not be routed (the router left 3,002 violations, 1,740 cells were put back
+and the round was undone), and the later rounds did the same or gained too
+little. In ``closure-4`` the first round left 93 violations and was kept,
+and the second reached +6.8 ps. Global route's total congestion figure was
+41,040 here against 37,250 there, and both were rated routable.
+
+The ECO stage was run again, after this run, on a copy of this run's routed
+database at 8 threads, with the one change of ``0e8034b``: every round that
+gains is kept. It kept ten rounds up to round 23 and ended at -5.0 ps of
+setup at SS (hold +5.1 ps), where this run's ECO ended at -26.4 ps, in about
+38 minutes against 17. The last-violation stage, the final stage and
+sign-off were not run on it.
+
 What was not done
 -----------------
 
-No ECO of this layout was tried, and ``make views`` was not run. A trial of
+No ECO of this layout beyond the trial above was tried, and ``make
+views`` was not run. A trial of
 the last-violation stage with the partitions' mean register insertion in
 place of the view's longest clock path, for the south station leaves, was
 started on a copy of this run's timing-ECO database and stopped before

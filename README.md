@@ -197,11 +197,15 @@ Open:
   last that passed every check, `trm-route-31`, hold the allocator of
   `724328c`.
 - `closure-5`'s timing ECO ended at -26.4 ps where `closure-4`'s reached
-  +6.8 ps from a similar start, and its worst paths were the south
-  station's reset register into the mid station's clock-gate enables and
-  the mid return station into the fence. Why the repair stopped there was
-  not found. The last-violation stage then delayed 84 of the south request
+  +6.8 ps from a similar start: the router could not fit its first rounds'
+  repairs into the spine, and the later rounds were undone for too small a
+  gain. Its worst paths were the south station's reset register into the
+  mid station's clock-gate enables and the mid return station into the
+  fence. The last-violation stage then delayed 84 of the south request
   station's 85 clock leaves and split 648 slow nets, and ended 45 ps worse.
+  With every gaining round kept (`0e8034b`), the same ECO stage on a copy
+  of `closure-5`'s routed database ended at -5.0 ps; no whole flow has run
+  with it (`runs/closure_5.rst`).
 - The top's flow buffers its inputs after placement, and nothing checks
   afterwards that each input keeps its buffer; in `closure-5` two did not.
 - The tree builder leaves the station registers at the partition pins
