@@ -50,6 +50,27 @@ proc free_slow_held_nets {block slew} {
     puts [format "eco: %d held nets with a load at %.0f ps or more freed for repair" $freed $slew]
 }
 
+# Held nets on failing setup paths
+# A held net keeps its driver's size through repair, and the repeaters that the placement stage sized down stay
+# weak where the routes came out long: on the global routes of the RTL after 24e096d a BUFx3 spine entry repeater
+# drove 47 fF on the path from the mid return station's retire error flags to the configuration's retire counters,
+# -84.3 ps at SS, with every load under the slew threshold below. So the held nets on paths under the repair's setup
+# margin are freed too.
+proc free_held_nets_on_failing_paths {block margin} {
+    set freed [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+        foreach pin [[$path_end path] pins] {
+            set net_name [get_full_name [get_nets -quiet -of_objects $pin]]
+            if {$net_name eq "" || [dict exists $freed $net_name]} continue
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || ![$net isDoNotTouch] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            unset_dont_touch [sta::find_net $net_name]
+            dict set freed $net_name 1
+        }
+    }
+    puts [format "eco: %d held nets on paths under %.0f ps of setup freed for repair" [dict size $freed] $margin]
+}
+
 # Hold repair may use the kit's delay cells, as in the earlier stages. The routes have no wall-clock limit, which
 # would let the machine's speed decide the rounds and so the layout.
 set block [ord::get_db_block]
@@ -57,6 +78,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 foreach free_slew {300.0 250.0} {
     extract_for_timing_despite_faults $platform/rcx_patterns.rules
     free_slow_held_nets $block $free_slew
+    free_held_nets_on_failing_paths $block 5.0
     repair_on_routes_with_slew_margin $platform/rcx_patterns.rules 5 5 5 [list \
         -bottom_routing_layer M2 \
         -top_routing_layer M7 \

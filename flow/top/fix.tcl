@@ -48,6 +48,28 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use $delay_cell
 
+# Inputs that meet logic again
+# The tree stage puts two delay cells or a held buffer at every input, but its setup repair can take the delay
+# cells out: in closure-5 cluster0_req_opcode[0] and [2] met an AND and an AO21 from the tree stage on. Such an
+# input gets a held buffer here, as the tree stage gives one.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} continue
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $port] \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr port_buffers
+    puts "fix: $name met logic, given a buffer"
+}
+puts "fix: $port_buffers inputs given a buffer"
+
 # Slew on OpenRCX's parasitics
 # From here the timer reads the parasitics of OpenRCX (rcx.tcl), which read long straight runs slower than the
 # layout tool's extraction, as sign-off does. On trm-route-19 sign-off found 23 pins over the slew limit at SS
