@@ -54,9 +54,9 @@
     "plusargs": [
       "+test=latency",
       "+test=workload",
-      "+test=r1,fairness,clear_lockout,cancel_lockout",
-      "+test=r2,turns,handover",
-      "+test=r3,load",
+      "+test=r1,fairness,clear_lockout,cancel_lockout,tag_lockout,late_repeat",
+      "+test=r2,turns,handover,hold_order",
+      "+test=r3,load,slow_port",
       "+test=r5",
       "+test=reset,reset_edge",
       "+test=errors",

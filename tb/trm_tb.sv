@@ -141,6 +141,7 @@ module trm_tb;
     bit judging;
 
     int bench_errors;
+    int bench_printed;
     int run_seed;
     longint watchdog_limit;
     int running;
@@ -154,6 +155,32 @@ module trm_tb;
     bit [63:0] shared_grants [PORTS][$];
     bit [63:0] shared_records[$];
     longint trace_from;
+
+    // Allocator decisions since the last reset, in issue order. An ALLOC's
+    // issue cycle comes from its answer. A CANCEL is taken to issue in the
+    // cycle after it is accepted, which holds on ports that carry no READ,
+    // WRITE or RETIRE, as in the runs that read this log.
+    typedef struct {
+        longint issue;
+        int port;
+        bit [2:0] opcode;
+        int tag;
+        bit taken;
+    } decision_t;
+
+    decision_t decisions[$];
+
+    // Takes of other ALLOCs that pass a waiting port before its marking
+    // ALLOC goes ahead of the others, and before the port holds
+    localparam int AHEAD_PASSES = 4;
+    localparam int HOLD_PASSES = 15;
+
+    // A wait of one of the allocator's ports, as check_arbitration follows it
+    typedef struct {
+        longint start;
+        longint last_pass;
+        int held_refusals;
+    } wait_t;
 
     // A child that retires in the cycle after its descriptor, on this port
     int retire_on_descriptor;
@@ -182,8 +209,10 @@ module trm_tb;
 
     function automatic void bench_fail(string message);
         bench_errors++;
-        if (bench_errors <= 40)
+        if (bench_printed < 40) begin
+            bench_printed++;
             $display("ERROR cycle %0d: %s", cycle, message);
+        end
     endfunction
 
     function automatic int unsigned next_random();
@@ -268,12 +297,27 @@ module trm_tb;
         return unknown;
     endfunction
 
+    function automatic void log_decision(longint issue, int port, bit [2:0] opcode, int tag, bit taken);
+        decision_t entry;
+        int place;
+        entry.issue = issue;
+        entry.port = port;
+        entry.opcode = opcode;
+        entry.tag = tag;
+        entry.taken = taken;
+        place = decisions.size();
+        while (place > 0 && decisions[place - 1].issue > issue)
+            place--;
+        decisions.insert(place, entry);
+    endfunction
+
     task automatic sample_outputs();
         // reset phase
         if (rst_n !== 1'b1) begin
             if (!in_reset) begin
                 in_reset = 1;
                 model.reset(cycle);
+                decisions.delete();
             end
             // The first reset starts from power-up, where rst_n never fell.
             if (judging && edges_in_reset >= 2 && !ports_closed())
@@ -339,6 +383,8 @@ module trm_tb;
                 taken_last[port] = 1;
                 if (presented[port].opcode == OP_WRITE)
                     write_accepts[port]++;
+                if (presented[port].opcode == OP_CANCEL)
+                    log_decision(cycle + 1, port, OP_CANCEL, int'(presented[port].tag), 0);
             end
 
         // responses, in request order on each port
@@ -351,6 +397,8 @@ module trm_tb;
                                           port, rsp_status[port], rsp_tag[port]));
                 if (answered != null && answered.opcode == OP_READ)
                     read_responses[port]++;
+                if (answered != null && answered.opcode == OP_ALLOC)
+                    log_decision(cycle - 7, port, OP_ALLOC, int'(rsp_tag[port]), rsp_status[port] != STATUS_RETRY);
             end
 
         // front-end link
@@ -1293,7 +1341,15 @@ module trm_tb;
             bit [63:0] grant;
             longint first;
             bit [31:0] status;
-            reg_read(REG_RING_STATUS, status);
+
+            // A port that is refused until it holds refills slowly, so the
+            // ring is given up to about 1,500 cycles to fill.
+            for (int poll = 0; poll < 50; poll++) begin
+                reg_read(REG_RING_STATUS, status);
+                if (int'(status[13:0]) > LINES - MAX_SIZE)
+                    break;
+                wait_cycles(20);
+            end
             if (int'(status[13:0]) <= LINES - MAX_SIZE)
                 bench_fail($sformatf("only %0d lines in use before large request %0d; the ring should be full", status[13:0],
                                      round));
@@ -2444,13 +2500,18 @@ module trm_tb;
                                  request.accept_cycle));
     endtask
 
-    // A one-line ALLOC or a CANCEL queued to issue in a given cycle. Neither
-    // waits, so it issues then if the port's earlier requests have issued.
+    // A one-line ALLOC or a CANCEL queued to issue in a given cycle, among
+    // the port's queued requests in issue order. Neither waits, so it issues
+    // then if the port's earlier requests have issued.
     function automatic trm_request request_at(int port, bit [2:0] opcode, int tag, longint issue);
         trm_request request;
+        int place;
         request = make(port, opcode, opcode == OP_ALLOC ? 32'd1 : 32'd0, tag);
         request.not_before = issue - 1;
-        put(request);
+        place = pending[port].size();
+        while (place > 0 && pending[port][place - 1].not_before > request.not_before)
+            place--;
+        pending[port].insert(place, request);
         return request;
     endfunction
 
@@ -2466,27 +2527,267 @@ module trm_tb;
             launch_until_ok(port, grants.pop_front(), 0, 4);
     endtask
 
-    // The lock-out example. Port 1 asks in every even cycle, ports 2 and 3
-    // launch its records, and a refused ALLOC is repeated in a later even
-    // cycle. Port 0 asks in an odd cycle, which finds the allocator busy, and
-    // repeats in an odd cycle 3 or 4 cycles after each RETRY. With clearing
-    // set, the front end writes CONTROL = 0x3 in every third cycle from 11
-    // cycles before port 0's first ALLOC. With cancelling set, port 0 issues a
+    // A zero-child launch that goes on beside the caller
+    task automatic launch_aside(int port, bit [63:0] grant);
+        running++;
+        fork
+            begin
+                launch_until_ok(port, grant, 0, 4);
+                running--;
+            end
+        join_none
+    endtask
+
+    // Takes and refusals of ALLOCs by issue cycle, from the decisions since reset
+    function automatic bit taken_at(longint issue);
+        foreach (decisions[index])
+            if (decisions[index].issue == issue && decisions[index].opcode == OP_ALLOC && decisions[index].taken)
+                return 1;
+        return 0;
+    endfunction
+
+    // 1 if the port's ALLOC issued in the cycle was taken, 0 if refused, -1 if none issued
+    function automatic int answer_at(int port, longint issue);
+        foreach (decisions[index])
+            if (decisions[index].issue == issue && decisions[index].port == port && decisions[index].opcode == OP_ALLOC)
+                return decisions[index].taken ? 1 : 0;
+        return -1;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // arbitration rules
+
+    // The first few breaches in one check are enough to read. The rest are
+    // counted without a message, so that later failures of the run are
+    // still among the forty printed.
+    int rule_failures;
+
+    function automatic void rule_fail(string message);
+        rule_failures++;
+        if (rule_failures <= 5)
+            bench_fail(message);
+        else
+            bench_errors++;
+    endfunction
+
+    // Replays every allocator decision since reset through the wait and pass
+    // rules, and checks those that issue from cycle from to cycle to - 1. A
+    // refused ALLOC marks its port with its tag, every take of another ALLOC
+    // passes the port up to HOLD_PASSES times, and only the take or CANCEL of
+    // the marking tag ends the wait. From the cycle after the last pass the
+    // port holds. While a holder's marking ALLOC issues in this cycle or the
+    // next, only a holding ALLOC may be taken. A holder's marking ALLOC two or
+    // more cycles after its last pass must be taken unless another holder's
+    // issues within one cycle of it, and it may be refused so at most three
+    // times in one wait. Otherwise a marking ALLOC with AHEAD_PASSES passes or
+    // more goes ahead of the others, and in a cycle that follows no take an
+    // ALLOC that issues must be taken. Takes are read from the answers, so
+    // only runs in which every take is answered OK or ERROR can use this.
+    task automatic check_arbitration(string name, longint from, longint to, output int holds,
+                                     output int most_held_refusals, output int kept_free);
+        int alloc_tag [longint];
+        int take_port [longint];
+        int cancel_tag [longint];
+        bit holder_take [longint];
+        longint cycles[$];
+        bit waiting [PORTS];
+        int waiting_tag [PORTS];
+        int passes [PORTS];
+        int open [PORTS];
+        wait_t waits[$];
+
+        holds = 0;
+        most_held_refusals = 0;
+        kept_free = 0;
+        rule_failures = 0;
+        foreach (decisions[index]) begin
+            longint issue;
+            longint key;
+            issue = decisions[index].issue;
+            key = issue * PORTS + decisions[index].port;
+            if (cycles.size() == 0 || cycles[cycles.size() - 1] != issue)
+                cycles.push_back(issue);
+            if (decisions[index].opcode == OP_CANCEL)
+                cancel_tag[key] = decisions[index].tag;
+            else begin
+                alloc_tag[key] = decisions[index].tag;
+                if (decisions[index].taken && take_port.exists(issue))
+                    rule_fail($sformatf("%s: ALLOCs of ports %0d and %0d issued in cycle %0d were both taken", name,
+                                         take_port[issue], decisions[index].port, issue));
+                else if (decisions[index].taken)
+                    take_port[issue] = decisions[index].port;
+            end
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            waiting[port] = 0;
+            waiting_tag[port] = 0;
+            passes[port] = 0;
+            open[port] = -1;
+        end
+
+        foreach (cycles[index]) begin
+            longint now;
+            int winner;
+            int due;
+            int holder;
+            bit busy;
+            bit issued;
+            bit checked;
+            int ahead;
+            bit holding [PORTS];
+            bit here [PORTS];
+            bit coming [PORTS];
+            bit going_ahead [PORTS];
+
+            // Holders here or coming, before this cycle's decision
+            now = cycles[index];
+            winner = take_port.exists(now) ? take_port[now] : -1;
+            busy = take_port.exists(now - 1);
+            checked = now >= from && now < to;
+            issued = 0;
+            due = -1;
+            holder = -1;
+            ahead = -1;
+            for (int port = 0; port < PORTS; port++) begin
+                longint key;
+                key = now * PORTS + port;
+                going_ahead[port] = waiting[port] && passes[port] >= AHEAD_PASSES && alloc_tag.exists(key) &&
+                                    alloc_tag[key] == waiting_tag[port];
+                if (going_ahead[port] && ahead < 0)
+                    ahead = port;
+                holding[port] = waiting[port] && passes[port] == HOLD_PASSES;
+                here[port] = holding[port] && alloc_tag.exists(key) && alloc_tag[key] == waiting_tag[port];
+                coming[port] = holding[port] && alloc_tag.exists(key + PORTS) &&
+                               alloc_tag[key + PORTS] == waiting_tag[port];
+                if (alloc_tag.exists(key))
+                    issued = 1;
+                if (coming[port] && !here[port] && due < 0)
+                    due = port;
+                if ((here[port] || coming[port]) && holder < 0)
+                    holder = port;
+            end
+            holder_take[now] = winner >= 0 && here[winner];
+
+            // Takes and free cycles
+            if (checked) begin
+                if (winner >= 0 && busy)
+                    rule_fail($sformatf("%s: port %0d's ALLOC issued in cycle %0d was taken in the cycle after a take",
+                                         name, winner, now));
+                else if (winner >= 0 && holder >= 0 && !here[winner])
+                    rule_fail($sformatf("%s: port %0d's ALLOC of tag %0d issued in cycle %0d was taken while port %0d holds with tag %0d, which it issues in cycle %0d or %0d; only a holding ALLOC can be taken then",
+                                         name, winner, alloc_tag[now * PORTS + winner], now, holder,
+                                         waiting_tag[holder], now, now + 1));
+                else if (winner >= 0 && holder < 0 && ahead >= 0 && !going_ahead[winner])
+                    rule_fail($sformatf("%s: port %0d's ALLOC of tag %0d issued in cycle %0d was taken, while port %0d's marking ALLOC of tag %0d, with %0d passes, goes ahead",
+                                         name, winner, alloc_tag[now * PORTS + winner], now, ahead, waiting_tag[ahead],
+                                         passes[ahead]));
+                if (issued && !busy && winner < 0) begin
+                    if (due >= 0)
+                        kept_free++;
+                    else
+                        rule_fail($sformatf("%s: ALLOCs issued in cycle %0d, which follows no take, and none was taken, yet no holding port's marking ALLOC issues in cycle %0d",
+                                             name, now, now + 1));
+                end
+            end
+
+            // Refused holding ALLOCs
+            for (int port = 0; port < PORTS; port++)
+                if (here[port] && winner != port && now >= waits[open[port]].last_pass + 2) begin
+                    bit rival;
+                    rival = busy && holder_take.exists(now - 1) && holder_take[now - 1];
+                    if (winner >= 0 && here[winner])
+                        rival = 1;
+                    for (int other = 0; other < PORTS; other++)
+                        if (other != port && winner < 0 && coming[other] && !here[other])
+                            rival = 1;
+                    waits[open[port]].held_refusals = waits[open[port]].held_refusals + 1;
+                    if (checked && !rival)
+                        rule_fail($sformatf("%s: port %0d holds with tag %0d from cycle %0d, yet its ALLOC of that tag issued in cycle %0d was refused, and no other holding port's marking ALLOC issued within one cycle of it",
+                                             name, port, waiting_tag[port], waits[open[port]].last_pass + 1, now));
+                    else if (checked && waits[open[port]].held_refusals == 4)
+                        rule_fail($sformatf("%s: port %0d holds with tag %0d from cycle %0d, and its ALLOC of that tag issued in cycle %0d was refused for the fourth time in the hold; the fourth is taken at the latest",
+                                             name, port, waiting_tag[port], waits[open[port]].last_pass + 1, now));
+                end
+
+            // Waits and passes after the decision
+            for (int port = 0; port < PORTS; port++) begin
+                longint key;
+                bit refused;
+                bit marked_take;
+                bit ended;
+                bit going_on;
+                key = now * PORTS + port;
+                refused = alloc_tag.exists(key) && winner != port;
+                marked_take = winner == port && alloc_tag[key] == waiting_tag[port];
+                ended = waiting[port] && (marked_take || (cancel_tag.exists(key) && cancel_tag[key] == waiting_tag[port]));
+                going_on = (waiting[port] || refused) && !ended;
+                if (refused && !waiting[port]) begin
+                    wait_t entry;
+                    entry.start = now;
+                    entry.last_pass = -1;
+                    entry.held_refusals = 0;
+                    waits.push_back(entry);
+                    open[port] = waits.size() - 1;
+                    waiting_tag[port] = alloc_tag[key];
+                end
+                if (!going_on)
+                    passes[port] = 0;
+                else if (winner >= 0 && !marked_take && passes[port] < HOLD_PASSES) begin
+                    passes[port] = passes[port] + 1;
+                    if (passes[port] == HOLD_PASSES)
+                        waits[open[port]].last_pass = now;
+                end
+                waiting[port] = going_on;
+            end
+        end
+
+        if (rule_failures > 5)
+            $display("NOTE %s: %0d more breaches of the arbitration rules are counted but not printed", name,
+                     rule_failures - 5);
+        foreach (waits[index])
+            if (waits[index].start >= from && waits[index].start < to && waits[index].last_pass >= 0) begin
+                holds++;
+                if (waits[index].held_refusals > most_held_refusals)
+                    most_held_refusals = waits[index].held_refusals;
+            end
+    endtask
+
+    // ----------------------------------------------------------------
+    // lock-out example
+
+    // The lock-out example. Port 1 asks in every even cycle with tags 0 to 31
+    // in turn, ports 2 and 3 launch its records, and a refused ALLOC is
+    // repeated in a later even cycle. Port 0 asks with tag 40 in an odd
+    // cycle, which finds the allocator busy, and repeats in the first odd
+    // cycle at least gap cycles after each RETRY. With others set, port 0
+    // also keeps one ALLOC of tags 41 to 63 outstanding, each issued in an
+    // even cycle, repeated after a RETRY and followed by the next tag after
+    // an OK, and ports 2 and 3 launch those records too. With clearing set,
+    // the front end writes CONTROL = 0x3 in every third cycle from 11 cycles
+    // before port 0's first ALLOC. With cancelling set, port 0 issues a
     // CANCEL of tag 9, which names nothing, one or two cycles before each
-    // repeat. Seven of port 1's ALLOCs must pass port 0, which then holds the
-    // allocator until its next repeat is taken, and port 1 must be served next.
-    task automatic lockout(string name, bit clearing, bit cancelling, longint length);
+    // repeat. Every cycle in which tag 40 issues follows a take until port 0
+    // holds, which it does after HOLD_PASSES takes of other ALLOCs (its own
+    // other tags included). Its first repeat two or more cycles after the
+    // last of them must then be taken, the hold may keep only the cycle
+    // before that repeat free, and port 1 must be served next.
+    task automatic lockout(string name, bit clearing, bit cancelling, bit others, int gap, longint length);
         longint start;
         longint window_end;
         longint first_issue;
         longint granted_issue;
-        longint seventh;
+        longint last_pass;
+        longint hold_issue;
         longint next_issue;
         int attempts;
         int port1_grants;
         int port1_refused;
+        int other_grants;
         int passed;
         int clears;
+        int holds;
+        int most_held_refusals;
+        int kept_free;
         longint port0_issues[$];
         longint port1_issues[$];
         bit port1_taken[$];
@@ -2499,11 +2800,14 @@ module trm_tb;
         first_issue = start + 21;
         port1_grants = 0;
         port1_refused = 0;
+        other_grants = 0;
         clears = 0;
+
+        // Port 1, which repeats its refused ALLOCs until they are taken
         running++;
         fork
             begin
-                bit in_use [64];
+                bit in_use [32];
                 int again[$];
                 int fresh;
                 longint slot;
@@ -2513,7 +2817,7 @@ module trm_tb;
                 slot = start;
                 foreach (in_use[tag])
                     in_use[tag] = 0;
-                while (slot < window_end || asked.size() > 0 || launches.size() > 0) begin
+                while (slot < window_end || again.size() > 0 || asked.size() > 0 || launches.size() > 0) begin
                     while (asked.size() > 0 && asked[0].done()) begin
                         trm_request answer;
                         answer = asked.pop_front();
@@ -2544,17 +2848,19 @@ module trm_tb;
                             launches.push_back(launch);
                         end
                     end
-                    if (slot < window_end && cycle >= slot - 3) begin
+                    if ((slot < window_end || again.size() > 0) && cycle >= slot - 3) begin
                         trm_request ask;
                         int tag;
+                        while (slot - 1 <= cycle)
+                            slot += 2;
                         if (again.size() > 0)
                             tag = again.pop_front();
                         else begin
                             while (in_use[fresh])
-                                fresh = (fresh + 1) % 64;
+                                fresh = (fresh + 1) % 32;
                             tag = fresh;
                             in_use[tag] = 1;
-                            fresh = (fresh + 1) % 64;
+                            fresh = (fresh + 1) % 32;
                         end
                         ask = make(1, OP_ALLOC, 32'd1, tag);
                         ask.not_before = slot - 1;
@@ -2567,6 +2873,38 @@ module trm_tb;
                 running--;
             end
         join_none
+
+        // Port 0's other tags, one outstanding, in even cycles
+        if (others) begin
+            running++;
+            fork
+                begin
+                    int tag;
+                    longint issue;
+                    trm_request ask;
+                    tag = 41;
+                    issue = first_issue + 3;
+                    while (issue < window_end || (ask != null && ask.status != STATUS_OK)) begin
+                        ask = request_at(0, OP_ALLOC, tag, issue);
+                        await(ask);
+                        expect_issued(ask, "ALLOC");
+                        if (ask.status == STATUS_ERROR) begin
+                            bench_fail($sformatf("port 0: one-line ALLOC of tag %0d answered ERROR", tag));
+                            break;
+                        end
+                        if (ask.status == STATUS_OK) begin
+                            other_grants++;
+                            launch_aside(2 + other_grants % 2, ask.rsp_data[63:0]);
+                            tag = tag == 63 ? 41 : tag + 1;
+                        end
+                        issue = ask.rsp_cycle + 3;
+                        if (issue % 2 == 1)
+                            issue++;
+                    end
+                    running--;
+                end
+            join_none
+        end
 
         if (clearing) begin
             running++;
@@ -2615,67 +2953,70 @@ module trm_tb;
                 end else begin
                     if (request.status == STATUS_ERROR)
                         bench_fail("port 0: one-line ALLOC answered ERROR");
-                    if (cancelling)
-                        issue = request.rsp_cycle + 3;
-                    else begin
-                        issue = cycle + 3;
-                        if (issue % 2 == 0)
-                            issue++;
-                    end
+                    issue = request.rsp_cycle + gap;
+                    if (issue % 2 == 0)
+                        issue++;
                 end
             end
         end
         join_all();
         foreach (cancels[index])
             expect_issued(cancels[index], "CANCEL");
-        $display("NOTE %s: port 0 issued %0d ALLOCs from cycle %0d%s; port 1 was granted %0d and refused %0d from cycle %0d to %0d%s",
+        $display("NOTE %s: port 0 issued %0d ALLOCs of tag 40 from cycle %0d%s%s; port 1 was granted %0d and refused %0d from cycle %0d to %0d%s",
                  name, attempts, first_issue, cancelling ? $sformatf(" and %0d CANCELs of tag 9", cancels.size()) : "",
+                 others ? $sformatf(", and was granted %0d records of its other tags", other_grants) : "",
                  port1_grants, port1_refused, start, window_end,
                  clearing ? $sformatf(", %0d CLEAR_RESERVATION writes", clears) : "");
 
-        // Port 1's takes between port 0's mark and its take
+        // Takes of other ALLOCs from port 0's mark to its take
         passed = 0;
-        seventh = -1;
-        foreach (port1_issues[index])
-            if (port1_issues[index] > first_issue && (granted_issue < 0 || port1_issues[index] < granted_issue) &&
-                port1_taken[index]) begin
+        last_pass = -1;
+        foreach (decisions[index])
+            if (decisions[index].opcode == OP_ALLOC && decisions[index].taken && decisions[index].issue >= first_issue &&
+                (granted_issue < 0 || decisions[index].issue < granted_issue)) begin
                 passed++;
-                if (passed == 7)
-                    seventh = port1_issues[index];
+                if (passed == HOLD_PASSES)
+                    last_pass = decisions[index].issue;
             end
-        begin
+        hold_issue = -1;
+        foreach (port0_issues[index])
+            if (hold_issue < 0 && last_pass >= 0 && port0_issues[index] >= last_pass + 2)
+                hold_issue = port0_issues[index];
+        if (!others) begin
             int after_mark;
             after_mark = 0;
             foreach (port1_issues[index])
-                if (port1_issues[index] > first_issue && after_mark < 7) begin
+                if (port1_issues[index] > first_issue && after_mark < HOLD_PASSES) begin
                     after_mark++;
                     if (!port1_taken[index])
-                        bench_fail($sformatf("%s: port 1's ALLOC issued in cycle %0d, its ALLOC %0d after port 0 was marked, answered RETRY; seven are taken before port 0 holds the allocator",
-                                             name, port1_issues[index], after_mark));
+                        bench_fail($sformatf("%s: port 1's ALLOC issued in cycle %0d, its ALLOC %0d after port 0 was marked, answered RETRY; %0d are taken before port 0 holds",
+                                             name, port1_issues[index], after_mark, HOLD_PASSES));
                 end
         end
 
         if (granted_issue < 0)
-            bench_fail($sformatf("%s: port 0's ALLOC answered RETRY %0d times from cycle %0d to %0d and never granted, while port 1 was granted %0d records",
-                                 name, attempts, first_issue, window_end, port1_grants));
+            bench_fail($sformatf("%s: port 0's ALLOC of tag 40 answered RETRY %0d times from cycle %0d to %0d and never granted, while port 1 was granted %0d records%s",
+                                 name, attempts, first_issue, window_end, port1_grants,
+                                 others ? $sformatf(" and port 0's other tags %0d", other_grants) : ""));
         else begin
             if (attempts == 1)
                 bench_fail($sformatf("%s: port 0's first ALLOC, issued in cycle %0d in the cycle after a take, was answered OK",
                                      name, first_issue));
-            if (passed > 10)
-                bench_fail($sformatf("%s: port 0 was passed by %0d of port 1's ALLOCs before it was taken in cycle %0d; at most ten are allowed",
-                                     name, passed, granted_issue));
-            if (passed != 7)
-                bench_fail($sformatf("%s: port 0, marked in cycle %0d, was taken in cycle %0d after %0d of port 1's ALLOCs; exactly seven pass it",
-                                     name, first_issue, granted_issue, passed));
+            if (last_pass < 0)
+                bench_fail($sformatf("%s: port 0, marked in cycle %0d, was taken in cycle %0d after %0d takes of other ALLOCs; each of its ALLOCs follows a take, so it is taken only when it holds after %0d",
+                                     name, first_issue, granted_issue, passed, HOLD_PASSES));
+            else if (granted_issue != hold_issue)
+                bench_fail($sformatf("%s: port 0, marked in cycle %0d and passed for the last time in cycle %0d, was taken in cycle %0d; it holds from cycle %0d, so its first ALLOC two or more cycles later, in cycle %0d, is due to be taken",
+                                     name, first_issue, last_pass, granted_issue, last_pass + 1, hold_issue));
             else begin
-                next_issue = -1;
-                foreach (port0_issues[index])
-                    if (next_issue < 0 && port0_issues[index] > seventh)
-                        next_issue = port0_issues[index];
-                if (next_issue != granted_issue)
-                    bench_fail($sformatf("%s: port 0 holds the allocator from cycle %0d, yet its ALLOC issued in cycle %0d was answered RETRY",
-                                         name, seventh + 1, next_issue));
+                // The hold keeps only the cycle before port 0's repeat free
+                if (taken_at(granted_issue - 1))
+                    bench_fail($sformatf("%s: an ALLOC issued in cycle %0d was taken, in the cycle before port 0's holding ALLOC in cycle %0d",
+                                         name, granted_issue - 1, granted_issue));
+                for (longint issue = last_pass + 1; issue < granted_issue - 1; issue++)
+                    if (answer_at(1, issue) == 0 && !taken_at(issue - 1) && !taken_at(issue))
+                        bench_fail($sformatf("%s: port 1's ALLOC issued in cycle %0d, while port 0 held from cycle %0d, answered RETRY with nothing taken in that cycle or the one before; a hold keeps only the cycle before the holder's ALLOC in cycle %0d free",
+                                             name, issue, last_pass + 1, granted_issue));
             end
             next_issue = -1;
             foreach (port1_issues[index])
@@ -2686,52 +3027,70 @@ module trm_tb;
                                              name, next_issue, granted_issue));
                 end
         end
-        if (port1_grants < (window_end - start) / 2 - 16)
-            bench_fail($sformatf("%s: port 1 was granted %0d records in %0d cycles", name, port1_grants,
-                                 window_end - start));
+        if (port1_grants + other_grants < (window_end - start) / 2 - 16)
+            bench_fail($sformatf("%s: ports 1 and 0 were granted %0d records in %0d cycles", name,
+                                 port1_grants + other_grants, window_end - start));
+        check_arbitration(name, start, cycle, holds, most_held_refusals, kept_free);
         $display("FIGURE %s_port0_attempts %0d", name, attempts);
         $display("FIGURE %s_port0_passes %0d", name, passed);
         $display("FIGURE %s_port0_wait_cycles %0d", name, granted_issue < 0 ? window_end - first_issue :
                  granted_issue - first_issue);
+        $display("FIGURE %s_port1_grants %0d", name, port1_grants);
+        if (others)
+            $display("FIGURE %s_port0_other_grants %0d", name, other_grants);
+        $display("FIGURE %s_kept_free_cycles %0d", name, kept_free);
         launch_all(0, grants);
         quiesce();
     endtask
 
     task automatic test_fairness();
         int most_passed;
+        int holds;
+        int most_held_refusals;
+        int kept_free;
         bit [63:0] grants[$];
         trm_request request;
 
         // (a) lock-out example
-        lockout("fairness", 0, 0, 1200);
+        lockout("fairness", 0, 0, 0, 3, 1200);
 
         // (b) Port 0 is refused in the cycle after a take and then stays
-        // silent, while port 1 asks in every cycle. Seven of port 1's ALLOCs
-        // are taken, and port 0 then holds the allocator until it issues a
-        // CANCEL with the tag of its refused ALLOC, or to the end of its 64th
-        // silent cycle in a row. CANCELs of other tags in the first hold and a
-        // CLEAR_RESERVATION in the middle of the second must leave the wait as
-        // it is. Each of those CANCELs differs from the marking tag in one bit,
-        // so that every bit of the tag compare is used.
-        for (int way = 0; way < 2; way++) begin
+        // silent, while port 1 asks in every cycle. HOLD_PASSES of port 1's
+        // ALLOCs are taken, and port 0 then holds. The hold costs port 1
+        // nothing while port 0 is silent: port 1 is refused only in the cycle
+        // before port 0's repeat, which is taken. In the first way port 0
+        // issues six CANCELs of tags that differ from the marking tag in one
+        // bit each, so that every bit of the tag compare is used, and repeats
+        // 24 cycles into the hold. In the second the front end writes
+        // CLEAR_RESERVATION in the hold and port 0 repeats 80 cycles into it,
+        // since a hold never times out. Neither may end the wait. In the third
+        // port 0 cancels the marking tag, which ends the wait, so its repeat
+        // in a busy cycle is refused and no cycle is kept free for it.
+        for (int way = 0; way < 3; way++) begin
             longint base;
             longint other_cancel;
             longint ended;
+            longint repeat_at;
             longint last;
-            longint seventh;
+            longint last_due;
+            longint last_pass;
             longint first_after;
             int taken_before;
             int held_back;
             trm_request tries[$];
             trm_request holder;
             trm_request cancels[$];
+            trm_request repeated;
+            trm_request closing;
             trm_config clear;
             string ending;
-            ending = way == 0 ? "CANCEL" : "silence";
+            ending = way == 0 ? "other_cancels" : way == 1 ? "clear" : "own_cancel";
             base = cycle + 20 + cycle % 2;
-            other_cancel = base + 24;
-            ended = base + 50;
-            last = way == 0 ? ended + 12 : base + 100;
+            last_due = base + 6 + 2 * HOLD_PASSES;
+            other_cancel = last_due + 4;
+            ended = last_due + 24;
+            repeat_at = way == 0 ? last_due + 25 : way == 1 ? last_due + 81 : last_due + 27;
+            last = repeat_at + 12;
             holder = make(1, OP_ALLOC, 32'd1, 50);
             holder.not_before = base - 1;
             put(holder);
@@ -2751,17 +3110,18 @@ module trm_tb;
             if (way == 0) begin
                 for (int bit_index = 0; bit_index < 6; bit_index++)
                     cancels.push_back(request_at(0, OP_CANCEL, 41 ^ (1 << bit_index), other_cancel + 2 * bit_index));
-                cancels.push_back(request_at(0, OP_CANCEL, 41, ended));
-            end else begin
+            end else if (way == 1) begin
                 clear = front_end_word(register_write_word(REG_CONTROL, 32'h3));
-                clear.not_before = base + 40;
+                clear.not_before = last_due + 14;
                 config_pending.push_back(clear);
-            end
+            end else
+                cancels.push_back(request_at(0, OP_CANCEL, 41, ended));
+            repeated = request_at(0, OP_ALLOC, 41, repeat_at);
 
-            // Takes every two cycles from base + 8, seven passes by base + 20
+            // Takes every two cycles from base + 8 up to the last pass
             taken_before = 0;
             held_back = 0;
-            seventh = -1;
+            last_pass = -1;
             first_after = -1;
             foreach (tries[index]) begin
                 longint issue;
@@ -2769,66 +3129,90 @@ module trm_tb;
                 issue = tries[index].rsp_cycle - 7;
                 if (tries[index].status == STATUS_OK)
                     grants.push_back(tries[index].rsp_data[63:0]);
-                if (seventh < 0) begin
+                if (last_pass < 0) begin
                     if (tries[index].status == STATUS_OK) begin
                         taken_before++;
                         if (issue != base + 8 + 2 * (taken_before - 1))
                             bench_fail($sformatf("port 1's ALLOC %0d after port 0's mark was taken in cycle %0d; cycle %0d is due",
                                                  taken_before, issue, base + 8 + 2 * (taken_before - 1)));
-                        if (taken_before == 7)
-                            seventh = issue;
+                        if (taken_before == HOLD_PASSES)
+                            last_pass = issue;
                     end
-                end else if (first_after < 0) begin
-                    if (tries[index].status == STATUS_OK)
-                        first_after = issue;
-                    else
+                end else if (issue < repeat_at - 1) begin
+                    if (tries[index].status != STATUS_OK && (issue - base) % 2 == 0)
+                        bench_fail($sformatf("%s: port 1's ALLOC issued in cycle %0d answered RETRY while port 0 held in silence from cycle %0d; a hold keeps only the cycle before the holder's repeat free",
+                                             ending, issue, last_pass + 1));
+                end else if (issue == repeat_at - 1) begin
+                    if (way < 2 && tries[index].status == STATUS_OK)
+                        bench_fail($sformatf("%s: port 1's ALLOC issued in cycle %0d was taken, in the cycle before port 0's holding repeat in cycle %0d",
+                                             ending, issue, repeat_at));
+                    else if (way == 2 && tries[index].status != STATUS_OK)
+                        bench_fail($sformatf("own_cancel: port 1's ALLOC issued in cycle %0d answered RETRY; port 0's CANCEL of tag 41 in cycle %0d ended its wait, so nothing is kept free for its ALLOC in cycle %0d",
+                                             issue, ended, repeat_at));
+                    if (tries[index].status != STATUS_OK)
                         held_back++;
-                end
+                end else if (first_after < 0 && tries[index].status == STATUS_OK)
+                    first_after = issue;
             end
+            await(repeated);
+            expect_issued(repeated, "ALLOC");
+            if (repeated.status == STATUS_OK)
+                grants.push_back(repeated.rsp_data[63:0]);
             if (way == 1) begin
                 await_config(clear);
-                ended = clear.accept_cycle;
+                if (clear.accept_cycle != last_due + 14)
+                    bench_fail($sformatf("CONTROL write meant for cycle %0d was accepted in cycle %0d", last_due + 14,
+                                         clear.accept_cycle));
             end
             foreach (cancels[index])
                 expect_issued(cancels[index], "CANCEL");
-            if (seventh < 0)
-                bench_fail($sformatf("port 1 was taken %0d times from cycle %0d to %0d; seven pass port 0 before it holds the allocator",
-                                     taken_before, base + 8, last - 1));
-            else if (way == 0) begin
-                if (first_after > other_cancel && first_after <= ended) begin
-                    trm_request last_other;
-                    last_other = cancels[0];
-                    foreach (cancels[index])
-                        if (cancels[index].accept_cycle + 1 < first_after && cancels[index].tag != 6'd41)
-                            last_other = cancels[index];
-                    bench_fail($sformatf("port 1 taken in cycle %0d, after port 0's CANCEL of tag %0d in cycle %0d and before its CANCEL of tag 41 in cycle %0d; port 0 was marked by its ALLOC of tag 41 and holds from cycle %0d, and a CANCEL of another tag leaves the hold",
-                                         first_after, last_other.tag, last_other.accept_cycle + 1, ended, seventh + 1));
-                end else if (first_after != ended + 1)
-                    bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's seventh pass in cycle %0d; port 0's CANCEL of tag 41, the tag of the ALLOC that marked it, in cycle %0d ends its hold, so cycle %0d is due",
-                                         first_after, seventh, ended, ended + 1));
-            end else begin
-                // Port 0 holds from the busy cycle after the seventh pass, and
-                // that cycle is the first of its 64 silent ones.
-                if (first_after != seventh + 65)
-                    bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's seventh pass in cycle %0d, with a CLEAR_RESERVATION accepted in cycle %0d; port 0 holds the allocator from cycle %0d, busy or not, so its 64th silent cycle ends in cycle %0d and cycle %0d is due",
-                                         first_after, seventh, ended, seventh + 1, seventh + 64, seventh + 65));
-                $display("FIGURE fairness_silence_cycles %0d", first_after - seventh - 1);
+            if (last_pass < 0)
+                bench_fail($sformatf("port 1 was taken %0d times from cycle %0d to %0d; %0d pass port 0 before it holds",
+                                     taken_before, base + 8, last - 1, HOLD_PASSES));
+            else if (way == 0 && repeated.status != STATUS_OK)
+                bench_fail($sformatf("other_cancels: port 0 holds with tag 41 from cycle %0d, and its CANCELs of tags %0d to %0d in cycles %0d to %0d each differ in one bit, yet its ALLOC of tag 41 in cycle %0d answered %0d; a CANCEL of another tag leaves the wait",
+                                     last_pass + 1, 41 ^ 1, 41 ^ 32, other_cancel, other_cancel + 10, repeat_at,
+                                     repeated.status));
+            else if (way == 1 && repeated.status != STATUS_OK)
+                bench_fail($sformatf("clear: port 0 holds with tag 41 from cycle %0d, with a CLEAR_RESERVATION accepted in cycle %0d, yet its ALLOC of tag 41 in cycle %0d, %0d cycles into the hold, answered %0d; a hold never times out and CLEAR_RESERVATION leaves it",
+                                     last_pass + 1, clear.accept_cycle, repeat_at, repeat_at - last_pass - 1,
+                                     repeated.status));
+            else if (way == 2 && repeated.status != STATUS_RETRY)
+                bench_fail($sformatf("own_cancel: port 0's CANCEL of tag 41 in cycle %0d ends its wait, so its ALLOC of tag 41 in cycle %0d, the cycle after port 1's take, is due to be refused, yet it answered %0d",
+                                     ended, repeat_at, repeated.status));
+            else if (way < 2 && first_after != repeat_at + 2)
+                bench_fail($sformatf("%s: port 1 first taken in cycle %0d after port 0's take in cycle %0d; cycle %0d is due",
+                                     ending, first_after, repeat_at, repeat_at + 2));
+
+            // A repeat after port 1 stops ends port 0's new wait
+            if (way == 2) begin
+                closing = request_at(0, OP_ALLOC, 41, last + 4);
+                await(closing);
+                if (closing.status == STATUS_OK)
+                    grants.push_back(closing.rsp_data[63:0]);
+                else
+                    bench_fail($sformatf("own_cancel: port 0's ALLOC of tag 41 in cycle %0d, with no other ALLOC near, answered %0d",
+                                         last + 4, closing.status));
             end
-            $display("NOTE %s: port 1 taken %0d times before the hold, refused %0d times in it, first taken again in cycle %0d",
+            check_arbitration(ending, base, cycle, holds, most_held_refusals, kept_free);
+            $display("NOTE %s: port 1 taken %0d times before the hold, refused %0d times in the cycle before port 0's repeat, first taken again in cycle %0d",
                      ending, taken_before, held_back, first_after);
+            if (way == 1)
+                $display("FIGURE fairness_silent_hold_cycles %0d", repeat_at - last_pass - 1);
             launch_all(2, grants);
             quiesce();
         end
 
         // (c) Four ports ask at once, each repeating a refused ALLOC after its
-        // own delay. A port that keeps repeating is passed by at most ten
-        // grants of other ports, counted from the cycle of its first refusal.
+        // own delay. Every decision must keep to the wait and hold rules.
         begin
             int grant_ports[$];
             longint grant_issues[$];
             int wait_ports[$];
             longint wait_from[$];
             longint wait_to[$];
+            longint from;
+            from = cycle;
             for (int port = 0; port < PORTS; port++) begin
                 automatic int worker_port = port;
                 running++;
@@ -2885,38 +3269,40 @@ module trm_tb;
                         passed++;
                 if (passed > most_passed)
                     most_passed = passed;
-                if (passed > 10)
-                    bench_fail($sformatf("port %0d, refused in cycle %0d and granted in cycle %0d, was passed by %0d grants of other ports",
-                                         wait_ports[index], wait_from[index], wait_to[index], passed));
             end
-            $display("NOTE %0d of %0d grants followed a refusal", wait_ports.size(), grant_ports.size());
+            check_arbitration("four_ports", from, cycle, holds, most_held_refusals, kept_free);
+            $display("NOTE %0d of %0d grants followed a refusal, %0d waits held", wait_ports.size(), grant_ports.size(),
+                     holds);
             $display("FIGURE fairness_most_grants_passed %0d", most_passed);
+            $display("FIGURE fairness_most_held_refusals %0d", most_held_refusals);
         end
         quiesce();
 
         // (d) Port 0 is refused in the cycle after a take and passed five
         // times by port 1, which asks in every cycle, and then issues a CANCEL.
         // In the first way the CANCEL has a tag that names nothing, so port 0
-        // keeps its wait and its five passes. Its repeat in the busy cycle
-        // after the sixth take is refused, the seventh take two cycles later
-        // makes it hold, and its next repeat is taken in the hold. In the
-        // second way port 0 is also refused once under another tag while it
-        // waits, and the CANCEL has the tag of the ALLOC that marked it. That
-        // ends the wait, so the repeat of the other tag after the sixth take
-        // marks port 0 again with no passes, and seven more takes pass it
-        // before it holds. A CANCEL of the first tag in that new wait must
-        // leave it.
+        // keeps its wait and its five passes, and its repeat in the busy cycle
+        // after the sixth take is refused. In the second way port 0 is also
+        // refused once under another tag while it waits, and the CANCEL has
+        // the tag of the ALLOC that marked it. That ends the wait, so the
+        // repeat of the other tag after the sixth take marks port 0 again
+        // with no passes. A CANCEL of the first tag in that new wait must
+        // leave it. In both ways port 0 repeats in the busy cycle after the
+        // take that gives its last pass, which is refused, and two cycles
+        // later, which is taken with the cycle before it kept free. So port 1
+        // must be taken in the cycle of the last pass, not kept out before
+        // it, and refused in the next free cycle.
         for (int way = 0; way < 2; way++) begin
             longint base;
             longint cancel_at;
             longint remark;
+            longint last_due;
             longint repeat_at;
             longint last;
-            longint seventh;
+            longint last_pass;
             longint first_after;
             int before_cancel;
-            int before_repeat;
-            int after_remark;
+            int to_hold;
             int marking_tag;
             int other_tag;
             string what;
@@ -2927,8 +3313,9 @@ module trm_tb;
             trm_request repeated;
             base = cycle + 20 + cycle % 2;
             cancel_at = base + 17;
-            remark = base + 19;
-            repeat_at = way == 0 ? base + 27 : base + 39;
+            remark = way == 0 ? base + 1 : base + 19;
+            last_due = (way == 0 ? base + 8 : base + 20) + 2 * (HOLD_PASSES - 1);
+            repeat_at = last_due + 3;
             last = repeat_at + 11;
             marking_tag = 42 + 2 * way;
             other_tag = way == 0 ? 63 : marking_tag + 1;
@@ -2948,13 +3335,15 @@ module trm_tb;
             refusals.push_back(request_at(0, OP_ALLOC, marking_tag, base + 1));
             if (way == 0) begin
                 cancels.push_back(request_at(0, OP_CANCEL, other_tag, cancel_at));
-                refusals.push_back(request_at(0, OP_ALLOC, marking_tag, remark));
+                refusals.push_back(request_at(0, OP_ALLOC, marking_tag, base + 19));
+                refusals.push_back(request_at(0, OP_ALLOC, marking_tag, last_due + 1));
                 repeated = request_at(0, OP_ALLOC, marking_tag, repeat_at);
             end else begin
                 refusals.push_back(request_at(0, OP_ALLOC, other_tag, base + 9));
                 cancels.push_back(request_at(0, OP_CANCEL, marking_tag, cancel_at));
                 refusals.push_back(request_at(0, OP_ALLOC, other_tag, remark));
                 cancels.push_back(request_at(0, OP_CANCEL, marking_tag, base + 25));
+                refusals.push_back(request_at(0, OP_ALLOC, other_tag, last_due + 1));
                 repeated = request_at(0, OP_ALLOC, other_tag, repeat_at);
             end
             foreach (refusals[index]) begin
@@ -2979,9 +3368,8 @@ module trm_tb;
 
             // Takes every two cycles from base + 8 until the hold
             before_cancel = 0;
-            before_repeat = 0;
-            after_remark = 0;
-            seventh = -1;
+            to_hold = 0;
+            last_pass = -1;
             first_after = -1;
             foreach (tries[index]) begin
                 longint issue;
@@ -2991,42 +3379,41 @@ module trm_tb;
                     grants.push_back(tries[index].rsp_data[63:0]);
                     if (issue < cancel_at)
                         before_cancel++;
-                    if (issue < repeat_at) begin
-                        before_repeat++;
-                        if (before_repeat == 7)
-                            seventh = issue;
+                    if (issue > remark && issue <= last_due) begin
+                        to_hold++;
+                        if (to_hold == HOLD_PASSES)
+                            last_pass = issue;
                     end
-                    if (issue > remark && issue < repeat_at)
-                        after_remark++;
-                    else if (issue > repeat_at && first_after < 0)
+                    if (issue > repeat_at && first_after < 0)
                         first_after = issue;
                 end
             end
             if (before_cancel != 5)
                 bench_fail($sformatf("port 1 was taken %0d times before port 0's CANCEL in cycle %0d; five takes from cycle %0d are due",
                                      before_cancel, cancel_at, base + 8));
-            else if (way == 0 && before_repeat != 7)
-                bench_fail($sformatf("port 0, marked by its ALLOC of tag %0d in cycle %0d and passed five times, issued a CANCEL of tag %0d, which names nothing, in cycle %0d; %0d of port 1's ALLOCs were taken before port 0's repeat in cycle %0d, but the CANCEL leaves the wait and its passes, so the seventh take in cycle %0d makes port 0 hold the allocator from cycle %0d and exactly seven are due",
-                                     marking_tag, base + 1, other_tag, cancel_at, before_repeat, repeat_at, base + 20,
-                                     base + 21));
-            else if (way == 0 && seventh != base + 20)
-                bench_fail($sformatf("port 1's seventh take after port 0's mark in cycle %0d was in cycle %0d; cycle %0d is due",
-                                     base + 1, seventh, base + 20));
-            else if (way == 1 && after_remark != 7)
-                bench_fail($sformatf("port 0, marked by its ALLOC of tag %0d in cycle %0d and passed five times, issued a CANCEL of tag %0d in cycle %0d and was marked again by its ALLOC of tag %0d in cycle %0d; %0d of port 1's takes passed it before it held the allocator, and seven fresh passes are due",
-                                     marking_tag, base + 1, marking_tag, cancel_at, other_tag, remark, after_remark));
+            else if (way == 0 && last_pass != last_due)
+                bench_fail($sformatf("port 0, marked by its ALLOC of tag %0d in cycle %0d and passed five times, issued a CANCEL of tag %0d, which names nothing, in cycle %0d; %0d of port 1's ALLOCs were taken up to cycle %0d, but the CANCEL leaves the wait and its passes, so %0d are due",
+                                     marking_tag, base + 1, other_tag, cancel_at, to_hold, last_due, HOLD_PASSES));
+            else if (way == 1 && last_pass != last_due)
+                bench_fail($sformatf("port 0, marked by its ALLOC of tag %0d in cycle %0d and passed five times, issued a CANCEL of tag %0d in cycle %0d and was marked again by its ALLOC of tag %0d in cycle %0d; %0d of port 1's ALLOCs were taken after that up to cycle %0d, and %0d fresh passes are due",
+                                     marking_tag, base + 1, marking_tag, cancel_at, other_tag, remark, to_hold, last_due,
+                                     HOLD_PASSES));
+            else if (answer_at(1, last_due + 2) != 0)
+                bench_fail($sformatf("%s: port 1's ALLOC in cycle %0d answered %0d; port 0 holds from cycle %0d and its repeat issues in cycle %0d, so that cycle is kept free",
+                                     what, last_due + 2, answer_at(1, last_due + 2), last_due + 1, repeat_at));
             else if (repeated.status != STATUS_OK)
-                bench_fail($sformatf("port 0 holds the allocator from cycle %0d, yet its ALLOC issued in cycle %0d was answered %0d",
-                                     way == 0 ? base + 21 : remark + 14, repeat_at, repeated.status));
+                bench_fail($sformatf("%s: port 0 holds from cycle %0d, yet its ALLOC issued in cycle %0d was answered %0d",
+                                     what, last_due + 1, repeat_at, repeated.status));
             else if (first_after != repeat_at + 2)
-                bench_fail($sformatf("port 1 first taken in cycle %0d after port 0's take in cycle %0d; cycle %0d is due",
-                                     first_after, repeat_at, repeat_at + 2));
-            $display("NOTE %s: port 1 taken %0d times before port 0's CANCEL, %0d before its taken repeat and %0d after its last refusal, first taken again in cycle %0d",
-                     what, before_cancel, before_repeat, after_remark, first_after);
+                bench_fail($sformatf("%s: port 1 first taken in cycle %0d after port 0's take in cycle %0d; cycle %0d is due",
+                                     what, first_after, repeat_at, repeat_at + 2));
+            check_arbitration(what, base, cycle, holds, most_held_refusals, kept_free);
+            $display("NOTE %s: port 1 taken %0d times before port 0's CANCEL and %0d times from the %s to the hold, first taken again in cycle %0d",
+                     what, before_cancel, to_hold, way == 0 ? "mark" : "second mark", first_after);
             if (way == 0)
-                $display("FIGURE fairness_passes_to_hold_other_cancel %0d", before_repeat);
+                $display("FIGURE fairness_passes_to_hold_other_cancel %0d", to_hold);
             else
-                $display("FIGURE fairness_passes_after_cancel %0d", after_remark);
+                $display("FIGURE fairness_passes_after_cancel %0d", to_hold);
             launch_all(2, grants);
             quiesce();
         end
@@ -3038,7 +3425,7 @@ module trm_tb;
 
     // The lock-out example with CLEAR_RESERVATION written in every third cycle
     task automatic test_clear_lockout();
-        lockout("clear_lockout", 1, 0, 3040);
+        lockout("clear_lockout", 1, 0, 0, 3, 3040);
         expect_register(REG_RING_STATUS, 32'd0, "ring empty after the lock-out");
     endtask
 
@@ -3047,7 +3434,25 @@ module trm_tb;
 
     // The lock-out example with a CANCEL of another tag before each repeat
     task automatic test_cancel_lockout();
-        lockout("cancel_lockout", 0, 1, 4000);
+        lockout("cancel_lockout", 0, 1, 0, 3, 4000);
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the lock-out");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: tag_lockout
+
+    // The lock-out example with port 0's other tags taken while tag 40 waits
+    task automatic test_tag_lockout();
+        lockout("tag_lockout", 0, 0, 1, 3, 3000);
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the lock-out");
+    endtask
+
+    // ----------------------------------------------------------------
+    // run: late_repeat
+
+    // The lock-out example with port 0 repeating 81 or 82 cycles after each RETRY
+    task automatic test_late_repeat();
+        lockout("late_repeat", 0, 0, 0, 81, 3000);
         expect_register(REG_RING_STATUS, 32'd0, "ring empty after the lock-out");
     endtask
 
@@ -3056,19 +3461,15 @@ module trm_tb;
 
     // Each port keeps a number of one-line ALLOCs outstanding under tags of
     // its own, and sends the next 1 to 8 cycles after each answer: the same
-    // ALLOC after a RETRY, a new one after an OK. Every grant is launched at
-    // once on its port with no children. Grants are counted by issue cycle
-    // over 2,000 cycles from 500 cycles after the first ALLOCs. The ports
-    // that wait are followed as the answers show them: a refusal marks a
-    // port and a grant of its own ends the wait.
-    task automatic load_phase(int outstanding, int seed, output int granted, output int most_passed,
-                              output int refused);
-        longint first;
+    // ALLOC after a RETRY, a new one after an OK. With slow_outstanding set,
+    // port 0 keeps that many instead and sends the next 16 to 56 cycles after
+    // each answer. Every grant is launched at once on its port with no
+    // children. Grants are counted by issue cycle over 2,000 cycles from 500
+    // cycles after the first ALLOCs.
+    task automatic load_phase(int outstanding, int slow_outstanding, int seed, output longint first,
+                              output int granted, output int refused, output int port0_granted);
         longint window_start;
         longint window_end;
-        int answer_ports[$];
-        longint answer_issues[$];
-        bit answer_taken[$];
 
         random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
         first = cycle + 10;
@@ -3077,13 +3478,14 @@ module trm_tb;
         stop_traffic = 0;
         for (int port = 0; port < PORTS; port++) begin
             automatic int worker_port = port;
+            automatic bit slow = port == 0 && slow_outstanding > 0;
             running++;
             fork
                 begin
                     trm_request asked[$];
                     trm_request later[$];
                     trm_request launches[$];
-                    for (int slot = 0; slot < outstanding; slot++) begin
+                    for (int slot = 0; slot < (slow ? slow_outstanding : outstanding); slot++) begin
                         trm_request ask;
                         ask = make(worker_port, OP_ALLOC, 32'd1, 8 * worker_port + slot);
                         ask.not_before = first - 1;
@@ -3102,34 +3504,22 @@ module trm_tb;
                             end
                             if (answer.discarded)
                                 continue;
-                            begin
-                                int place;
-                                place = answer_issues.size();
-                                while (place > 0 && answer_issues[place - 1] > answer.rsp_cycle - 7)
-                                    place--;
-                                answer_ports.insert(place, worker_port);
-                                answer_issues.insert(place, answer.rsp_cycle - 7);
-                                answer_taken.insert(place, answer.status == STATUS_OK);
-                            end
                             if (answer.status == STATUS_ERROR)
                                 bench_fail($sformatf("port %0d: one-line ALLOC answered ERROR", worker_port));
-                            else if (answer.status == STATUS_OK) begin
-                                trm_request launch;
-                                launch = make(worker_port, OP_LAUNCH, launch_operand(int'(answer.rsp_data[9:0]), 0),
-                                              int'(answer.rsp_data[9:0]) % 64, answer.rsp_data);
-                                pending[worker_port].push_front(launch);
-                                launches.push_back(launch);
-                                if (!stop_traffic) begin
-                                    trm_request ask;
+                            else begin
+                                trm_request ask;
+                                if (answer.status == STATUS_OK) begin
+                                    trm_request launch;
+                                    launch = make(worker_port, OP_LAUNCH, launch_operand(int'(answer.rsp_data[9:0]), 0),
+                                                  int'(answer.rsp_data[9:0]) % 64, answer.rsp_data);
+                                    pending[worker_port].push_front(launch);
+                                    launches.push_back(launch);
+                                end
+                                if (answer.status == STATUS_RETRY || !stop_traffic) begin
                                     ask = make(worker_port, OP_ALLOC, 32'd1, int'(answer.tag));
-                                    ask.not_before = cycle + pick(8);
+                                    ask.not_before = slow ? answer.rsp_cycle + 15 + pick(41) : cycle + pick(8);
                                     later.push_back(ask);
                                 end
-                            end else begin
-                                trm_request ask;
-                                ask = make(worker_port, OP_ALLOC, 32'd1, int'(answer.tag));
-                                ask.not_before = cycle + pick(8);
-                                later.push_back(ask);
                             end
                         end
                         asked = kept;
@@ -3173,113 +3563,124 @@ module trm_tb;
 
         granted = 0;
         refused = 0;
-        foreach (answer_issues[index])
-            if (answer_issues[index] >= window_start && answer_issues[index] < window_end) begin
-                if (answer_taken[index])
-                    granted++;
-                else
+        port0_granted = 0;
+        foreach (decisions[index])
+            if (decisions[index].opcode == OP_ALLOC && decisions[index].issue >= window_start &&
+                decisions[index].issue < window_end) begin
+                if (!decisions[index].taken)
                     refused++;
-            end
-
-        // Other ports' grants while a port waits
-        most_passed = 0;
-        begin
-            bit waiting [PORTS];
-            int passed [PORTS];
-            longint since [PORTS];
-            int index;
-            for (int port = 0; port < PORTS; port++) begin
-                waiting[port] = 0;
-                passed[port] = 0;
-                since[port] = -1;
-            end
-            index = 0;
-            while (index < answer_issues.size()) begin
-                longint issue;
-                int winner;
-                bit marked [PORTS];
-                issue = answer_issues[index];
-                winner = -1;
-                for (int port = 0; port < PORTS; port++)
-                    marked[port] = 0;
-                while (index < answer_issues.size() && answer_issues[index] == issue) begin
-                    if (!answer_taken[index])
-                        marked[answer_ports[index]] = 1;
-                    else if (winner >= 0)
-                        bench_fail($sformatf("ALLOCs of ports %0d and %0d issued in cycle %0d were both granted", winner,
-                                             answer_ports[index], issue));
-                    else
-                        winner = answer_ports[index];
-                    index++;
-                end
-                for (int port = 0; port < PORTS; port++)
-                    if (port != winner && (waiting[port] || marked[port])) begin
-                        if (!waiting[port])
-                            since[port] = issue;
-                        waiting[port] = 1;
-                        if (winner >= 0)
-                            passed[port]++;
-                        if (passed[port] > most_passed)
-                            most_passed = passed[port];
-                        if (winner >= 0 && passed[port] == 11)
-                            bench_fail($sformatf("port %0d, refused in cycle %0d, was passed by an 11th grant of another port in cycle %0d; at most ten are allowed",
-                                                 port, since[port], issue));
-                    end
-                if (winner >= 0) begin
-                    waiting[winner] = 0;
-                    passed[winner] = 0;
+                else begin
+                    granted++;
+                    if (decisions[index].port == 0)
+                        port0_granted++;
                 end
             end
-        end
     endtask
 
     task automatic test_load();
         for (int phase = 0; phase < 4; phase++) begin
             int outstanding;
             int seed;
+            longint first;
             int granted;
-            int most_passed;
             int refused;
+            int port0_granted;
+            int holds;
+            int most_held_refusals;
+            int kept_free;
             outstanding = phase < 2 ? 8 : 4;
             seed = run_seed + phase % 2;
-            load_phase(outstanding, seed, granted, most_passed, refused);
-            $display("NOTE load: %0d outstanding a port, seed %0d: %0d granted and %0d refused in 2,000 cycles",
-                     outstanding, seed, granted, refused);
-            $display("FIGURE load%0d_seed%0d_grants %0d", outstanding, seed, granted);
-            $display("FIGURE load%0d_seed%0d_most_passed %0d", outstanding, seed, most_passed);
+            load_phase(outstanding, 0, seed, first, granted, refused, port0_granted);
             if (outstanding == 8 && granted < 950)
                 bench_fail($sformatf("%0d grants in 2,000 cycles with 8 one-line ALLOCs outstanding a port (seed %0d); at least 950 are due",
                                      granted, seed));
+            check_arbitration($sformatf("load%0d_seed%0d", outstanding, seed), first, cycle, holds, most_held_refusals,
+                              kept_free);
+            $display("NOTE load: %0d outstanding a port, seed %0d: %0d granted and %0d refused in 2,000 cycles, %0d waits held, %0d cycles kept free for holders",
+                     outstanding, seed, granted, refused, holds, kept_free);
+            $display("FIGURE load%0d_seed%0d_grants %0d", outstanding, seed, granted);
+            $display("FIGURE load%0d_seed%0d_holds %0d", outstanding, seed, holds);
+            $display("FIGURE load%0d_seed%0d_most_held_refusals %0d", outstanding, seed, most_held_refusals);
             quiesce();
         end
         expect_register(REG_RING_STATUS, 32'd0, "ring empty after the load");
     endtask
 
     // ----------------------------------------------------------------
+    // run: slow_port
+
+    // Ports 1 to 3 as in the load run with eight ALLOCs outstanding, and
+    // port 0 with two, repeating 16 to 56 cycles after each answer. Its holds
+    // may cost the other ports only the cycle before each of its repeats.
+    task automatic test_slow_port();
+        for (int phase = 0; phase < 2; phase++) begin
+            int seed;
+            longint first;
+            int granted;
+            int refused;
+            int port0_granted;
+            int holds;
+            int most_held_refusals;
+            int kept_free;
+            seed = run_seed + phase;
+            load_phase(8, 2, seed, first, granted, refused, port0_granted);
+            if (granted < 900)
+                bench_fail($sformatf("slow_port: %0d grants in 2,000 cycles, %0d of them to port 0, with port 0 repeating 16 to 56 cycles after each answer (seed %0d); at least 900 are due",
+                                     granted, port0_granted, seed));
+            check_arbitration($sformatf("slow_port_seed%0d", seed), first, cycle, holds, most_held_refusals, kept_free);
+            $display("NOTE slow_port: seed %0d: %0d granted, %0d of them to port 0, and %0d refused in 2,000 cycles, %0d waits held, %0d cycles kept free for holders",
+                     seed, granted, port0_granted, refused, holds, kept_free);
+            $display("FIGURE slow_port_seed%0d_grants %0d", seed, granted);
+            $display("FIGURE slow_port_seed%0d_port0_grants %0d", seed, port0_granted);
+            $display("FIGURE slow_port_seed%0d_refusals %0d", seed, refused);
+            $display("FIGURE slow_port_seed%0d_kept_free_cycles %0d", seed, kept_free);
+            $display("FIGURE slow_port_seed%0d_most_held_refusals %0d", seed, most_held_refusals);
+            quiesce();
+        end
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the slow port");
+    endtask
+
+    // ----------------------------------------------------------------
     // run: handover
 
     // Ports 0 and 2 are refused in the cycle after a take and stay silent,
-    // so port 1's next seven takes give both seven passes. Port 2 comes first
-    // from the pointer and holds the allocator until its CANCEL of the refused
-    // ALLOC's tag, and then port 0 holds it. Port 0's own 64th silent cycle in
-    // a row as the holder ends its wait, however long port 2 held before it.
+    // so port 1's next HOLD_PASSES takes give both their passes. In the
+    // first round both repeat in the same cycle. Hold order starts at port 0
+    // after reset, so port 0 is taken, port 2 is refused, and port 2 is
+    // taken at its next repeat. Ports 0 and 3 are then refused under a new
+    // tag and hold, and in the second round port 0 repeats one cycle before
+    // port 3. Hold order now starts after port 2, the last holder taken, so
+    // port 3's coming repeat goes first: nothing is taken in port 0's cycle,
+    // port 3 is taken in the next one, and port 0 at its next repeat. Port 1
+    // asks in every cycle and is refused only in the busy cycles and in
+    // those kept free for a holder.
     task automatic test_handover();
         longint base;
-        longint cancel_at;
         longint last;
-        longint seventh;
-        longint first_after;
-        int taken_before;
-        int held_back;
+        longint mark [2];
+        longint last_due [2];
+        longint meet [2];
+        longint last_pass [2];
+        int taken [2];
+        int kept_free;
+        int holds;
+        int most_held_refusals;
         bit [63:0] grants[$];
         trm_request tries[$];
         trm_request holder;
-        trm_request refused [2];
-        trm_request cancel;
+        trm_request asks[$];
+        int ask_due[$];
+        longint free_cycles[$];
 
+        // Round cycles, from the mark to the repeats that meet
         base = cycle + 20 + cycle % 2;
-        cancel_at = base + 40;
-        last = base + 130;
+        mark[0] = base + 1;
+        last_due[0] = base + 6 + 2 * HOLD_PASSES;
+        meet[0] = last_due[0] + 11;
+        mark[1] = meet[0] + 8;
+        last_due[1] = mark[1] - 1 + 2 * HOLD_PASSES;
+        meet[1] = last_due[1] + 9;
+        last = meet[1] + 15;
         holder = make(1, OP_ALLOC, 32'd1, 50);
         holder.not_before = base - 1;
         put(holder);
@@ -3290,57 +3691,140 @@ module trm_tb;
             put(ask);
             tries.push_back(ask);
         end
-        for (int index = 0; index < 2; index++) begin
-            refused[index] = make(2 * index, OP_ALLOC, 32'd1, 41);
-            refused[index].not_before = base;
-            put(refused[index]);
-        end
-        cancel = request_at(2, OP_CANCEL, 41, cancel_at);
 
-        taken_before = 0;
-        held_back = 0;
-        seventh = -1;
-        first_after = -1;
-        foreach (tries[index]) begin
-            longint issue;
-            await(tries[index]);
-            issue = tries[index].rsp_cycle - 7;
-            if (tries[index].status == STATUS_OK)
-                grants.push_back(tries[index].rsp_data[63:0]);
-            if (seventh < 0) begin
-                if (tries[index].status == STATUS_OK) begin
-                    taken_before++;
-                    if (taken_before == 7)
-                        seventh = issue;
-                end
-            end else if (first_after < 0) begin
-                if (tries[index].status == STATUS_OK)
-                    first_after = issue;
-                else
-                    held_back++;
-            end
+        // Ports 0, 2 and 3, with the answer due for each ALLOC (1 taken)
+        asks.push_back(request_at(0, OP_ALLOC, 41, mark[0]));
+        ask_due.push_back(0);
+        asks.push_back(request_at(2, OP_ALLOC, 41, mark[0]));
+        ask_due.push_back(0);
+        asks.push_back(request_at(0, OP_ALLOC, 42, mark[1]));
+        ask_due.push_back(0);
+        asks.push_back(request_at(3, OP_ALLOC, 42, mark[1]));
+        ask_due.push_back(0);
+        asks.push_back(request_at(0, OP_ALLOC, 41, meet[0]));
+        ask_due.push_back(1);
+        asks.push_back(request_at(2, OP_ALLOC, 41, meet[0]));
+        ask_due.push_back(0);
+        asks.push_back(request_at(2, OP_ALLOC, 41, meet[0] + 5));
+        ask_due.push_back(1);
+        asks.push_back(request_at(0, OP_ALLOC, 42, meet[1]));
+        ask_due.push_back(0);
+        asks.push_back(request_at(3, OP_ALLOC, 42, meet[1] + 1));
+        ask_due.push_back(1);
+        asks.push_back(request_at(0, OP_ALLOC, 42, meet[1] + 6));
+        ask_due.push_back(1);
+        free_cycles = '{meet[0] - 1, meet[0] + 4, meet[1] - 1, meet[1], meet[1] + 5};
+
+        foreach (asks[index]) begin
+            await(asks[index]);
+            expect_issued(asks[index], "ALLOC");
+            if (asks[index].status == STATUS_OK)
+                grants.push_back(asks[index].rsp_data[63:0]);
+            if ((asks[index].status == STATUS_OK) != ask_due[index])
+                bench_fail($sformatf("handover: port %0d's ALLOC of tag %0d in cycle %0d answered %0d; %s is due",
+                                     asks[index].port, asks[index].tag, asks[index].not_before + 1,
+                                     asks[index].status, ask_due[index] ? "OK" : "RETRY"));
         end
         await(holder);
         if (holder.status == STATUS_OK)
             grants.push_back(holder.rsp_data[63:0]);
-        expect_issued(cancel, "CANCEL");
-        for (int index = 0; index < 2; index++)
-            if (refused[index].status != STATUS_RETRY)
-                bench_fail($sformatf("port %0d: ALLOC in the cycle after port 1's take answered %0d", 2 * index,
-                                     refused[index].status));
-        if (seventh != base + 20)
-            bench_fail($sformatf("port 1's seventh take after the marks was in cycle %0d; cycle %0d is due", seventh,
-                                 base + 20));
-        else if (first_after != cancel_at + 65)
-            bench_fail($sformatf("port 1 first taken in cycle %0d after port 2's CANCEL of tag 41 in cycle %0d; port 0 holds the allocator from cycle %0d, so its 64th silent cycle ends in cycle %0d",
-                                 first_after, cancel_at, cancel_at + 1, cancel_at + 64));
-        $display("NOTE handover: port 1 taken %0d times before the holds, refused %0d times in them, first taken again in cycle %0d",
-                 taken_before, held_back, first_after);
-        $display("FIGURE handover_second_hold_cycles %0d", first_after - cancel_at - 1);
+        foreach (tries[index]) begin
+            await(tries[index]);
+            if (tries[index].status == STATUS_OK)
+                grants.push_back(tries[index].rsp_data[63:0]);
+        end
+
+        // Port 1's takes that give the holders their passes
+        for (int round = 0; round < 2; round++) begin
+            taken[round] = 0;
+            last_pass[round] = -1;
+            foreach (tries[index]) begin
+                longint issue;
+                issue = tries[index].rsp_cycle - 7;
+                if (issue > mark[round] && tries[index].status == STATUS_OK && taken[round] < HOLD_PASSES) begin
+                    taken[round]++;
+                    if (taken[round] == HOLD_PASSES)
+                        last_pass[round] = issue;
+                end
+            end
+            if (last_pass[round] != last_due[round])
+                bench_fail($sformatf("handover: port 1's take number %0d after the marks in cycle %0d was in cycle %0d; cycle %0d is due",
+                                     HOLD_PASSES, mark[round], last_pass[round], last_due[round]));
+        end
+        foreach (free_cycles[index])
+            if (answer_at(1, free_cycles[index]) != 0 || taken_at(free_cycles[index]))
+                bench_fail($sformatf("handover: an ALLOC issued in cycle %0d was taken; a holder's repeat issues in cycle %0d, so that cycle is kept free",
+                                     free_cycles[index], free_cycles[index] + 1));
+        check_arbitration("handover", base, cycle, holds, most_held_refusals, kept_free);
+        $display("NOTE handover: %0d waits held, %0d cycles kept free for holders", holds, kept_free);
+        $display("FIGURE handover_kept_free_cycles %0d", kept_free);
+        $display("FIGURE handover_holds %0d", holds);
         launch_all(2, grants);
         quiesce();
         expect_register(REG_RING_STATUS, 32'd0, "ring empty after the hand-over");
     endtask
+
+    // ----------------------------------------------------------------
+    // run: hold_order
+
+    // Ports 0, 1 and 2 hold while port 3 asks in every cycle. Ports 0 and 2
+    // repeat in the same cycle every 50 cycles, and port 1 is taken alone
+    // between their meetings. A hold order that a lone holder's take moves
+    // can put port 2 first at every meeting; port 0 must still be taken by
+    // its fourth repeat in the hold.
+    task automatic test_hold_order();
+        longint base;
+        longint last;
+        int holds;
+        int most_held_refusals;
+        int kept_free;
+        bit [63:0] grants[$];
+        trm_request tries[$];
+        trm_request asks[$];
+
+        base = cycle + 20 + cycle % 2;
+        last = base + 400;
+        for (longint issue = base; issue < last; issue++) begin
+            trm_request ask;
+            ask = make(3, OP_ALLOC, 32'd1, 60);
+            ask.not_before = issue - 1;
+            put(ask);
+            tries.push_back(ask);
+        end
+        for (int port = 0; port < 3; port++)
+            asks.push_back(request_at(port, OP_ALLOC, 10 + port, base + 1));
+        asks.push_back(request_at(1, OP_ALLOC, 11, base + 41));
+        for (int round = 0; round < 6; round++) begin
+            longint meeting;
+            meeting = base + 48 + 50 * round;
+            asks.push_back(request_at(0, OP_ALLOC, 10, meeting));
+            asks.push_back(request_at(2, OP_ALLOC, 12, meeting));
+            asks.push_back(request_at(1, OP_ALLOC, 11, meeting + 3));
+            asks.push_back(request_at(2, OP_ALLOC, 12, meeting + 3));
+            asks.push_back(request_at(1, OP_ALLOC, 11, meeting + 43));
+        end
+        asks.push_back(request_at(0, OP_ALLOC, 10, last + 10));
+
+        foreach (asks[index]) begin
+            await(asks[index]);
+            if (asks[index].status == STATUS_OK)
+                grants.push_back(asks[index].rsp_data[63:0]);
+        end
+        foreach (tries[index]) begin
+            await(tries[index]);
+            if (tries[index].status == STATUS_OK)
+                grants.push_back(tries[index].rsp_data[63:0]);
+        end
+        check_arbitration("hold_order", base, cycle, holds, most_held_refusals, kept_free);
+        if (holds == 0)
+            bench_fail("hold_order: no port came to hold, so the meetings were not tried");
+        $display("FIGURE hold_order_holds %0d", holds);
+        $display("FIGURE hold_order_most_held_refusals %0d", most_held_refusals);
+        launch_all(2, grants);
+        quiesce();
+        expect_register(REG_RING_STATUS, 32'd0, "ring empty after the hold order");
+    endtask
+
     // ----------------------------------------------------------------
     // run: turns
 
@@ -3723,7 +4207,11 @@ module trm_tb;
             "clear_lockout": test_clear_lockout();
             "cancel_lockout": test_cancel_lockout();
             "load": test_load();
+            "slow_port": test_slow_port();
             "handover": test_handover();
+            "tag_lockout": test_tag_lockout();
+            "late_repeat": test_late_repeat();
+            "hold_order": test_hold_order();
             "turns": test_turns();
             "reset_edge": test_reset_edge();
             default: bench_fail({"unknown test ", name});
@@ -3771,6 +4259,7 @@ module trm_tb;
         reset_context = "";
         stop_config = 0;
         bench_errors = 0;
+        bench_printed = 0;
         running = 0;
         retire_on_descriptor = -1;
         quick_retire = null;
