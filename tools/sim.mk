@@ -2,7 +2,7 @@
 
 BENCH_DIR     ?= build/bench
 BENCH_RUNS    ?= latency workload r1 r2 r3 r5 reset errors ring hazards records random fairness turns reset_edge \
-                 clear_lockout load handover cancel_lockout
+                 clear_lockout load handover cancel_lockout tag_lockout late_repeat slow_port hold_order
 BENCH_SEED    ?= 1
 BENCH_PERIOD  ?= 1.0
 BENCH_STARTS  ?= 1 2 3
