@@ -108,6 +108,8 @@ module rhodonite_trm (
     logic [3:0][2:0]       ctl_req_opcode;
     logic [3:0][31:0]      ctl_req_operand;
     logic [3:0][5:0]       ctl_req_tag;
+    logic [3:0]            ctl_next_alloc;
+    logic [3:0][5:0]       ctl_next_tag;
     logic [3:0][63:0]      ctl_req_grant;
     logic [3:0]            ctl_write_valid;
     logic [3:0][2:0]       ctl_write_bank;
@@ -143,6 +145,8 @@ module rhodonite_trm (
         .ctl_req_opcode(ctl_req_opcode[0]),
         .ctl_req_operand(ctl_req_operand[0]),
         .ctl_req_tag(ctl_req_tag[0]),
+        .ctl_next_alloc(ctl_next_alloc[0]),
+        .ctl_next_tag(ctl_next_tag[0]),
         .ctl_req_grant(ctl_req_grant[0]),
         .ctl_write_valid(ctl_write_valid[0]),
         .ctl_write_bank(ctl_write_bank[0]),
@@ -179,6 +183,8 @@ module rhodonite_trm (
         .ctl_req_opcode(ctl_req_opcode[1]),
         .ctl_req_operand(ctl_req_operand[1]),
         .ctl_req_tag(ctl_req_tag[1]),
+        .ctl_next_alloc(ctl_next_alloc[1]),
+        .ctl_next_tag(ctl_next_tag[1]),
         .ctl_req_grant(ctl_req_grant[1]),
         .ctl_write_valid(ctl_write_valid[1]),
         .ctl_write_bank(ctl_write_bank[1]),
@@ -215,6 +221,8 @@ module rhodonite_trm (
         .ctl_req_opcode(ctl_req_opcode[2]),
         .ctl_req_operand(ctl_req_operand[2]),
         .ctl_req_tag(ctl_req_tag[2]),
+        .ctl_next_alloc(ctl_next_alloc[2]),
+        .ctl_next_tag(ctl_next_tag[2]),
         .ctl_req_grant(ctl_req_grant[2]),
         .ctl_write_valid(ctl_write_valid[2]),
         .ctl_write_bank(ctl_write_bank[2]),
@@ -251,6 +259,8 @@ module rhodonite_trm (
         .ctl_req_opcode(ctl_req_opcode[3]),
         .ctl_req_operand(ctl_req_operand[3]),
         .ctl_req_tag(ctl_req_tag[3]),
+        .ctl_next_alloc(ctl_next_alloc[3]),
+        .ctl_next_tag(ctl_next_tag[3]),
         .ctl_req_grant(ctl_req_grant[3]),
         .ctl_write_valid(ctl_write_valid[3]),
         .ctl_write_bank(ctl_write_bank[3]),
@@ -897,6 +907,8 @@ module rhodonite_trm (
         .ctl_req_opcode(ctl_req_opcode),
         .ctl_req_operand(ctl_req_operand),
         .ctl_req_tag(ctl_req_tag),
+        .ctl_next_alloc(ctl_next_alloc),
+        .ctl_next_tag(ctl_next_tag),
         .ctl_req_grant(ctl_req_grant),
         .ctl_write_valid(ctl_write_valid),
         .ctl_write_bank(ctl_write_bank),

@@ -3,12 +3,12 @@
 // grant updates head, free lines, record count and reservation at the end of
 // t+2, just before the next take can read them. Releases are folded into the
 // same free-line and record-count update, and CANCELs are ordered around the
-// take by the cycle in which they arrive. A port whose ALLOC was refused
-// waits and counts the takes of other ports that pass it. A waiting port
-// passed four times goes ahead of the others, and one passed seven times
-// holds the allocator until it is taken, so a port that keeps asking is
-// served after at most ten takes of other ports, while under load the
-// allocator still takes an ALLOC in nearly every cycle in which it is free.
+// take by the cycle in which they arrive. A refused ALLOC marks its port
+// waiting with its tag, and counts the takes of every other ALLOC that pass
+// it: at four it goes ahead of the others, and at fifteen it holds. We see a
+// holding ALLOC one cycle early in its port's head register, and keep only
+// that cycle free for it, so a hold costs the other ports at most one cycle
+// however late its repeat comes.
 
 module trm_allocator #(
     parameter int RECORDS_PER_BANK = 80
@@ -20,6 +20,8 @@ module trm_allocator #(
     input  logic [11:0]  ctl_req_opcode,
     input  logic [127:0] ctl_req_operand,
     input  logic [23:0]  ctl_req_tag,
+    input  logic [3:0]   ctl_next_alloc,
+    input  logic [23:0]  ctl_next_tag,
     input  logic         alloc_enable,
     input  logic [9:0]   record_limit,
     input  logic         clear_reservation,
@@ -66,53 +68,78 @@ module trm_allocator #(
     end
 
     // Waiting ports
-    // A refused ALLOC marks its port waiting, and every take of another port
-    // while it waits adds one to its passes, up to PASS_HOLD. A waiting port
-    // with PASS_AHEAD passes or more goes ahead of the ports with fewer. While
-    // a port has PASS_HOLD passes, the first such port in round-robin order
-    // holds the allocator: only its ALLOC can be taken. A port stops waiting
-    // when one of its ALLOCs is taken, when it cancels the ALLOC that marked
-    // it, or when it has held the allocator for HOLD_SILENCE + 1 cycles in a
-    // row without issuing an ALLOC. A CANCEL of another tag leaves the wait,
-    // so a port that cancels other requests between its repeats still
-    // collects its passes.
-    localparam logic [2:0] PASS_AHEAD = 3'd4;
-    localparam logic [2:0] PASS_HOLD = 3'd7;
-    localparam logic [5:0] HOLD_SILENCE = 6'd63;
+    // A refused ALLOC marks its port waiting with its tag, and every take of
+    // another ALLOC (of any port, the waiting port's other tags included)
+    // adds one to the port's passes, up to PASS_HOLD. A waiting port whose
+    // marking ALLOC issues with PASS_AHEAD passes or more goes ahead of the
+    // other ports. A port with PASS_HOLD passes holds: in the cycle before its
+    // marking ALLOC reaches us, seen in the port's head register, nothing is
+    // taken, and in the cycle it arrives only holding ALLOCs can be taken.
+    // Holders that meet within one cycle are served in their own round-robin
+    // order. The wait ends when the marking ALLOC is taken or cancelled, and
+    // only then.
+    localparam logic [3:0] PASS_AHEAD = 4'd4;
+    localparam logic [3:0] PASS_HOLD = 4'd15;
 
     logic [1:0] priority_port;
+    logic [1:0] hold_priority;
     logic [3:0] waiting;
     logic [5:0] waiting_tag [4];
-    logic [2:0] passes [4];
+    logic [3:0] passes [4];
+    logic [3:0] marked;
     logic [3:0] holding;
+    logic [3:0] hold_here;
+    logic [3:0] hold_coming;
     logic [3:0] ahead;
-    logic       any_holding;
     logic       any_ahead;
-    logic [1:0] held_port;
-    logic [1:0] holding_port;
+    logic       hold_valid;
+    logic [1:0] hold_port;
+    logic [1:0] hold_candidate;
     logic [3:0] eligible;
 
     for (genvar port = 0; port < 4; port++) begin : g_passes
+        assign marked[port] = alloc_request[port] && waiting[port] && request_tag[port] == waiting_tag[port];
         assign holding[port] = waiting[port] && passes[port] == PASS_HOLD;
-        assign ahead[port] = alloc_request[port] && waiting[port] && passes[port] >= PASS_AHEAD;
+        assign hold_here[port] = holding[port] && marked[port];
+        assign hold_coming[port] = holding[port] && ctl_next_alloc[port] &&
+                                   ctl_next_tag[6*port +: 6] == waiting_tag[port];
+        assign ahead[port] = marked[port] && passes[port] >= PASS_AHEAD;
     end
 
-    assign any_holding = |holding;
     assign any_ahead = |ahead;
 
+    // First holder, here or coming, in hold order
+    // The hold order moves only past a holder that was taken while another
+    // holder was here or coming. Moved on every holder take, a holder taken
+    // alone could set it back in front of a port that then lost each meeting.
+    logic [2:0] hold_count;
+    logic       hold_contest;
+    logic       hold_contested;
+
     always_comb begin
-        held_port = priority_port;
-        holding_port = priority_port;
+        hold_count = 3'd0;
+        for (int port = 0; port < 4; port++) begin
+            hold_count = hold_count + 3'(hold_here[port] | hold_coming[port]);
+        end
+    end
+
+    assign hold_contest = hold_count > 3'd1;
+
+    always_comb begin
+        hold_valid = 1'b0;
+        hold_port = hold_priority;
+        hold_candidate = hold_priority;
         for (int step = 3; step >= 0; step--) begin
-            holding_port = priority_port + 2'(step);
-            if (holding[holding_port]) begin
-                held_port = holding_port;
+            hold_candidate = hold_priority + 2'(step);
+            if (hold_here[hold_candidate] || hold_coming[hold_candidate]) begin
+                hold_valid = 1'b1;
+                hold_port = hold_candidate;
             end
         end
     end
 
     for (genvar port = 0; port < 4; port++) begin : g_eligible
-        assign eligible[port] = any_holding ? (alloc_request[port] && held_port == 2'(port)) :
+        assign eligible[port] = hold_valid ? (hold_here[port] && hold_port == 2'(port)) :
                                 any_ahead ? ahead[port] : alloc_request[port];
     end
 
@@ -147,39 +174,36 @@ module trm_allocator #(
     always_ff @(posedge clk) begin
         if (rst) begin
             priority_port <= 2'd0;
+            hold_priority <= 2'd0;
+            hold_contested <= 1'b0;
             stage1_valid <= 1'b0;
         end else begin
             stage1_valid <= take;
             if (take) begin
                 priority_port <= pick_port + 2'd1;
             end
+            if (take && hold_valid && (hold_contest || hold_contested)) begin
+                hold_priority <= pick_port + 2'd1;
+            end
+            hold_contested <= hold_valid && hold_contest && !take;
         end
     end
 
     // Wait and pass counts
     logic [3:0] taken_port;
+    logic [3:0] taken_marked;
     logic [3:0] refused;
     logic [3:0] passed;
     logic [3:0] waiting_ended;
     logic [3:0] waiting_next;
-    logic [5:0] silence;
-    logic       held_silent;
-    logic       silence_out;
-
-    // The holding port issues no ALLOC in this cycle, busy or not; after
-    // HOLD_SILENCE such cycles in a row, the next one ends its wait. The count
-    // starts again when the holding port's wait ends, since only then can
-    // another port come to hold the allocator.
-    assign held_silent = any_holding && !alloc_request[held_port];
-    assign silence_out = held_silent && silence == HOLD_SILENCE;
 
     for (genvar port = 0; port < 4; port++) begin : g_waiting
         assign taken_port[port] = take && pick_port == 2'(port);
+        assign taken_marked[port] = taken_port[port] && request_tag[port] == waiting_tag[port];
         assign refused[port] = alloc_request[port] & ~taken_port[port];
-        assign passed[port] = take && pick_port != 2'(port);
-        assign waiting_ended[port] = taken_port[port] |
-                                     (cancel_request[port] && request_tag[port] == waiting_tag[port]) |
-                                     (silence_out && held_port == 2'(port));
+        assign passed[port] = take && !taken_marked[port];
+        assign waiting_ended[port] = taken_marked[port] |
+                                     (cancel_request[port] && request_tag[port] == waiting_tag[port]);
         assign waiting_next[port] = (waiting[port] | refused[port]) & ~waiting_ended[port];
     end
 
@@ -188,9 +212,8 @@ module trm_allocator #(
             waiting <= 4'd0;
             for (int port = 0; port < 4; port++) begin
                 waiting_tag[port] <= 6'd0;
-                passes[port] <= 3'd0;
+                passes[port] <= 4'd0;
             end
-            silence <= 6'd0;
         end else begin
             waiting <= waiting_next;
             for (int port = 0; port < 4; port++) begin
@@ -198,12 +221,11 @@ module trm_allocator #(
                     waiting_tag[port] <= request_tag[port];
                 end
                 if (!waiting_next[port]) begin
-                    passes[port] <= 3'd0;
+                    passes[port] <= 4'd0;
                 end else if (passed[port] && passes[port] != PASS_HOLD) begin
-                    passes[port] <= passes[port] + 3'd1;
+                    passes[port] <= passes[port] + 4'd1;
                 end
             end
-            silence <= (held_silent && !waiting_ended[held_port]) ? silence + 6'd1 : 6'd0;
         end
     end
 

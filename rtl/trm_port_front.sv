@@ -42,6 +42,8 @@ module trm_port_front #(
     output logic [31:0]  ctl_req_operand,
     output logic [5:0]   ctl_req_tag,
     output logic [63:0]  ctl_req_grant,
+    output logic         ctl_next_alloc,
+    output logic [5:0]   ctl_next_tag,
     output logic         ctl_write_valid,
     output logic [2:0]   ctl_write_bank,
     output logic         ctl_retire_range_error
@@ -192,7 +194,12 @@ module trm_port_front #(
     assign retire_issue = issue_retire;
 
     // Requests for the control unit
+    // The allocator sees an ALLOC at the head one cycle before it issues to
+    // it, so that it can keep that cycle free for a holding port.
     logic control_clk;
+
+    assign ctl_next_alloc = valid[0] & head.opcode == 3'd2;
+    assign ctl_next_tag = head.tag;
 
     trm_clock_gate u_control_gate (
         .clk(clk),

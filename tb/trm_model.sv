@@ -190,27 +190,25 @@ package trm_model_pkg;
         int size;
     } reservation_t;
 
-    // Arbiter limits: passes that put a waiting port ahead, passes that make
-    // it hold the allocator, and silent cycles that end a hold
+    // Arbiter limits: passes that put a waiting port ahead, and passes that
+    // make it hold
     localparam int PASS_AHEAD = 4;
-    localparam int PASS_HOLD = 7;
-    localparam int HOLD_SILENCE = 64;
+    localparam int PASS_HOLD = 15;
 
     // States kept after an answer that no state allows
     localparam int ARBITER_STATES = 16;
 
     // One state of the allocator's arbiter that the answers so far allow.
-    // A waiting port keeps the tag of the ALLOC that marked it. The silence
-    // count belongs to silent_port, the port that held the allocator in the
-    // cycle before.
+    // A waiting port keeps the tag of the ALLOC that marked it. The hold
+    // pointer orders holders and moves only on a take during a hold.
     typedef struct {
         bit [PORTS-1:0] waiting;
         bit [PORTS-1:0][5:0] waiting_tags;
-        bit [PORTS-1:0][2:0] passes;
+        bit [PORTS-1:0][3:0] passes;
         int pointer;
+        int hold_pointer;
+        bit hold_contested;
         longint last_take;
-        int silence;
-        int silent_port;
     } arbiter_t;
 
     // A CANCEL that ends its port's wait, where the port waits with its tag,
@@ -366,8 +364,8 @@ package trm_model_pkg;
             hypotheses.delete();
             hypotheses.push_back('{held: 0, port: 0, tag: 0, size: 0});
             arbiters.delete();
-            arbiters.push_back('{waiting: '0, waiting_tags: '0, passes: '0, pointer: 0, last_take: NEVER_TAKEN,
-                                 silence: 0, silent_port: -1});
+            arbiters.push_back('{waiting: '0, waiting_tags: '0, passes: '0, pointer: 0, hold_pointer: 0,
+                                 hold_contested: 0, last_take: NEVER_TAKEN});
             arbiter_cycle = cycle;
             wait_ends.delete();
             alloc_enable = 1;
@@ -740,15 +738,17 @@ package trm_model_pkg;
             timeline.insert(place, item);
         endfunction
 
-        // Allocator, launch and retire decisions are replayed in issue order seven
-        // cycles behind the ports, because an ALLOC or LAUNCH only shows its issue
-        // cycle when its answer arrives. Where the documents leave the cycle of a
-        // release or a landed write open, the model keeps the range that is
-        // possible and checks every answer against it.
+        // Allocator, launch and retire decisions are replayed in issue order eight
+        // cycles behind the ports. An ALLOC or LAUNCH only shows its issue cycle
+        // when its answer arrives seven cycles later, and the arbiter needs the
+        // ALLOCs of the next cycle as well, since a holding port's ALLOC at its
+        // head keeps the allocator free one cycle ahead. Where the documents
+        // leave the cycle of a release or a landed write open, the model keeps
+        // the range that is possible and checks every answer against it.
         function void end_of_cycle(longint cycle);
             longint horizon;
             now = cycle;
-            horizon = cycle - 7;
+            horizon = cycle - 8;
             place_cancels(horizon);
             while (timeline.size() > 0 && timeline[0].cycle <= horizon) begin
                 event_t item;
@@ -995,8 +995,8 @@ package trm_model_pkg;
         // The tag of a port that does not wait is left out.
         function bit same_arbiter(arbiter_t first, arbiter_t second);
             if (!(first.waiting == second.waiting && first.passes == second.passes &&
-                  first.pointer == second.pointer && first.last_take == second.last_take &&
-                  first.silence == second.silence && first.silent_port == second.silent_port))
+                  first.pointer == second.pointer && first.hold_pointer == second.hold_pointer &&
+                  first.hold_contested == second.hold_contested && first.last_take == second.last_take))
                 return 0;
             for (int port = 0; port < PORTS; port++)
                 if (first.waiting[port] && first.waiting_tags[port] != second.waiting_tags[port])
@@ -1023,8 +1023,9 @@ package trm_model_pkg;
             tags = "";
             for (int port = 0; port < PORTS; port++)
                 tags = {tags, state.waiting[port] ? $sformatf(" %0d", state.waiting_tags[port]) : " -"};
-            return $sformatf("waiting ports %b, tags%s, passes %0d %0d %0d %0d, pointer %0d", state.waiting, tags,
-                             state.passes[0], state.passes[1], state.passes[2], state.passes[3], state.pointer);
+            return $sformatf("waiting ports %b, tags%s, passes %0d %0d %0d %0d, pointer %0d, hold pointer %0d",
+                             state.waiting, tags, state.passes[0], state.passes[1], state.passes[2], state.passes[3],
+                             state.pointer, state.hold_pointer);
         endfunction
 
         // A CANCEL ends a wait only where the port waits with the CANCEL's tag.
@@ -1067,12 +1068,22 @@ package trm_model_pkg;
             dedupe_arbiters();
         endfunction
 
-        // The waiting port with seven passes that holds the allocator, or -1
-        function int holder(arbiter_t state);
+        // Whether a port issues an ALLOC with the tag that marked it
+        function bit marked(arbiter_t state, int port, trm_request by_port [PORTS]);
+            return by_port[port] != null && state.waiting[port] && state.waiting_tags[port] == by_port[port].tag;
+        endfunction
+
+        function bit holding(arbiter_t state, int port);
+            return state.waiting[port] && state.passes[port] == PASS_HOLD;
+        endfunction
+
+        // The first holding port from the hold pointer whose marking ALLOC
+        // issues in this cycle or the next one, or -1
+        function int hold_port(arbiter_t state, trm_request by_port [PORTS], trm_request next_by_port [PORTS]);
             for (int step = 0; step < PORTS; step++) begin
                 int port;
-                port = (state.pointer + step) % PORTS;
-                if (state.waiting[port] && state.passes[port] == PASS_HOLD)
+                port = (state.hold_pointer + step) % PORTS;
+                if (holding(state, port) && (marked(state, port, by_port) || marked(state, port, next_by_port)))
                     return port;
             end
             return -1;
@@ -1081,17 +1092,18 @@ package trm_model_pkg;
         function bit goes_ahead(arbiter_t state, int port, trm_request by_port [PORTS]);
             if (port < 0)
                 return 0;
-            return by_port[port] != null && state.waiting[port] && state.passes[port] >= PASS_AHEAD;
+            return marked(state, port, by_port) && state.passes[port] >= PASS_AHEAD;
         endfunction
 
         // The port whose ALLOC a state takes, or -1
-        function int taken_port(arbiter_t state, longint cycle, trm_request by_port [PORTS]);
+        function int taken_port(arbiter_t state, longint cycle, trm_request by_port [PORTS],
+                                trm_request next_by_port [PORTS]);
             int held;
             if (state.last_take == cycle - 1)
                 return -1;
-            held = holder(state);
+            held = hold_port(state, by_port, next_by_port);
             if (held >= 0)
-                return by_port[held] != null ? held : -1;
+                return marked(state, held, by_port) ? held : -1;
             for (int step = 0; step < PORTS; step++) begin
                 int port;
                 port = (state.pointer + step) % PORTS;
@@ -1107,16 +1119,20 @@ package trm_model_pkg;
             return -1;
         endfunction
 
-        function string refusal_reason(arbiter_t state, longint cycle, trm_request by_port [PORTS]);
+        function string refusal_reason(arbiter_t state, longint cycle, trm_request by_port [PORTS],
+                                       trm_request next_by_port [PORTS]);
             int held;
             int taken;
             if (state.last_take == cycle - 1)
                 return $sformatf("the allocator took an ALLOC in cycle %0d and is busy", cycle - 1);
-            held = holder(state);
+            held = hold_port(state, by_port, next_by_port);
+            if (held >= 0 && !marked(state, held, by_port))
+                return $sformatf("port %0d holds with tag %0d, whose ALLOC issues in cycle %0d, so nothing is taken (%s)",
+                                 held, state.waiting_tags[held], cycle + 1, describe_arbiter(state));
             if (held >= 0)
-                return $sformatf("port %0d has %0d passes and holds the allocator (%s)", held, PASS_HOLD,
-                                 describe_arbiter(state));
-            taken = taken_port(state, cycle, by_port);
+                return $sformatf("port %0d holds with tag %0d and comes first in hold order (%s)", held,
+                                 state.waiting_tags[held], describe_arbiter(state));
+            taken = taken_port(state, cycle, by_port, next_by_port);
             if (goes_ahead(state, taken, by_port))
                 return $sformatf("port %0d waits with %0d passes and goes ahead (%s)", taken, state.passes[taken],
                                  describe_arbiter(state));
@@ -1125,45 +1141,38 @@ package trm_model_pkg;
 
         // One cycle of a state, in which the ALLOC of port taken (or none) is
         // taken. A refused ALLOC marks its port with its tag, unless the port
-        // waits already, and a take adds a pass to every other port that waits
-        // after the cycle. The holding port counts the
-        // cycles in a row in which it issues no ALLOC, busy ones included, and
-        // the 64th ends its wait.
-        function void step_arbiter(arbiter_t state, longint cycle, trm_request by_port [PORTS], int taken,
-                                   ref arbiter_t successors[$]);
+        // waits already. A take ends its port's wait only where it carries the
+        // marking tag, and adds a pass to every port that still waits after
+        // the cycle, so the taken port gains one when another of its tags is
+        // taken.
+        function void step_arbiter(arbiter_t state, longint cycle, trm_request by_port [PORTS],
+                                   trm_request next_by_port [PORTS], int taken, ref arbiter_t successors[$]);
             arbiter_t after;
-            int held;
-            held = holder(state);
-            if (held != state.silent_port) begin
-                state.silence = 0;
-                state.silent_port = held;
-            end
+            int holders;
             after = state;
             after.last_take = NEVER_TAKEN;
+            holders = 0;
+            for (int port = 0; port < PORTS; port++)
+                if (holding(state, port) && (marked(state, port, by_port) || marked(state, port, next_by_port)))
+                    holders++;
+            after.hold_contested = holders > 1 && taken < 0;
             for (int port = 0; port < PORTS; port++)
                 if (by_port[port] != null && port != taken && !after.waiting[port]) begin
                     after.waiting[port] = 1;
                     after.waiting_tags[port] = by_port[port].tag;
                 end
             if (taken >= 0) begin
+                if (marked(state, taken, by_port)) begin
+                    after.waiting[taken] = 0;
+                    after.passes[taken] = 0;
+                end
                 for (int port = 0; port < PORTS; port++)
-                    if (port != taken && after.waiting[port] && after.passes[port] != 3'(PASS_HOLD))
-                        after.passes[port] = after.passes[port] + 3'd1;
-                after.waiting[taken] = 0;
-                after.passes[taken] = 0;
+                    if (after.waiting[port] && after.passes[port] != 4'(PASS_HOLD))
+                        after.passes[port] = after.passes[port] + 4'd1;
+                if (holders >= 1 && (holders > 1 || state.hold_contested))
+                    after.hold_pointer = (taken + 1) % PORTS;
                 after.pointer = (taken + 1) % PORTS;
                 after.last_take = cycle;
-            end
-            if (held < 0 || by_port[held] != null) begin
-                after.silence = 0;
-                successors.push_back(after);
-                return;
-            end
-            after.silence = state.silence + 1;
-            if (after.silence == HOLD_SILENCE) begin
-                after.waiting[held] = 0;
-                after.passes[held] = 0;
-                after.silence = 0;
             end
             successors.push_back(after);
         endfunction
@@ -1178,23 +1187,26 @@ package trm_model_pkg;
                 arbiter_cycle++;
                 settle_waits(arbiter_cycle, none);
                 foreach (arbiters[index])
-                    step_arbiter(arbiters[index], arbiter_cycle, none, -1, successors);
+                    step_arbiter(arbiters[index], arbiter_cycle, none, none, -1, successors);
                 arbiters = successors;
                 dedupe_arbiters();
             end
         endfunction
 
         // The ALLOCs that issue in one cycle are judged in every arbiter state
-        // still possible. A state takes none in the cycle after a take. Otherwise
-        // it takes the holding port's ALLOC, if a port holds the allocator, else
-        // the first from the pointer of the waiting ports with four passes or
-        // more, else the first from the pointer. Every ALLOC that a state does
-        // not take must be answered RETRY, and the one it takes is decided as
-        // before.
+        // still possible. A state takes none in the cycle after a take. Where a
+        // holding port's marking ALLOC issues in this cycle or the next, the
+        // first such port from the hold pointer decides: its ALLOC is taken if
+        // it is here, and none if it is still coming. Otherwise the state takes
+        // the first from the pointer of the marking ALLOCs of ports with four
+        // passes or more, else the first from the pointer. Every ALLOC that a
+        // state does not take must be answered RETRY, and the one it takes is
+        // decided as before.
         function void alloc_batch(longint cycle, trm_request batch[$]);
             int answered;
             trm_request winner;
             trm_request by_port [PORTS];
+            trm_request next_by_port [PORTS];
             arbiter_t successors[$];
             config_state_t states[$];
             reservation_t next[$];
@@ -1213,8 +1225,10 @@ package trm_model_pkg;
             arbiter_cycle = cycle;
             answered = 0;
             winner = null;
-            for (int port = 0; port < PORTS; port++)
+            for (int port = 0; port < PORTS; port++) begin
                 by_port[port] = null;
+                next_by_port[port] = null;
+            end
             foreach (batch[index]) begin
                 by_port[batch[index].port] = batch[index];
                 if (batch[index].status != STATUS_RETRY) begin
@@ -1222,6 +1236,14 @@ package trm_model_pkg;
                     winner = batch[index];
                 end
             end
+
+            // ALLOCs of the next cycle, answered by now
+            if (now < cycle + 8)
+                fail($sformatf("model: ALLOCs issued in cycle %0d are judged in cycle %0d, before every ALLOC of the next cycle is answered",
+                               cycle, now));
+            foreach (timeline[index])
+                if (timeline[index].cycle == cycle + 1 && timeline[index].kind == EVENT_ALLOC)
+                    next_by_port[timeline[index].port] = timeline[index].request;
             settle_waits(cycle, by_port);
             if (answered > 1) begin
                 fail($sformatf("%0d ALLOCs issued in cycle %0d were taken; at most one is", answered, cycle));
@@ -1242,7 +1264,7 @@ package trm_model_pkg;
                     bit allowed;
                     string why;
                     state = arbiters[choice];
-                    taken = taken_port(state, cycle, by_port);
+                    taken = taken_port(state, cycle, by_port, next_by_port);
                     allowed = 1;
                     why = "";
                     foreach (batch[index])
@@ -1251,7 +1273,7 @@ package trm_model_pkg;
                             why = $sformatf("ALLOC of %0d lines on port %0d tag %0d issued in cycle %0d answered %s, but %s",
                                             int'(batch[index].operand[10:0]), batch[index].port, batch[index].tag,
                                             cycle, status_name(batch[index].status),
-                                            refusal_reason(state, cycle, by_port));
+                                            refusal_reason(state, cycle, by_port, next_by_port));
                         end
                     if (allowed && taken >= 0) begin
                         allowed = 0;
@@ -1284,7 +1306,7 @@ package trm_model_pkg;
                     consistent = 1;
                     if (taken >= 0)
                         took = 1;
-                    step_arbiter(state, cycle, by_port, taken, successors);
+                    step_arbiter(state, cycle, by_port, next_by_port, taken, successors);
                 end
 
             // After an answer that no state allows, the states go on as if the
@@ -1309,11 +1331,11 @@ package trm_model_pkg;
                                 state.passes = '0;
                             end
                             if (winner != null)
-                                step_arbiter(state, cycle, by_port, winner.port, successors);
+                                step_arbiter(state, cycle, by_port, next_by_port, winner.port, successors);
                             else begin
-                                step_arbiter(state, cycle, by_port, -1, successors);
+                                step_arbiter(state, cycle, by_port, next_by_port, -1, successors);
                                 foreach (batch[index])
-                                    step_arbiter(state, cycle, by_port, batch[index].port, successors);
+                                    step_arbiter(state, cycle, by_port, next_by_port, batch[index].port, successors);
                             end
                         end
                 arbiters = successors;
@@ -1711,7 +1733,7 @@ package trm_model_pkg;
         // Once the ports have been idle for a while, every release that may have
         // happened is taken to have happened and every write to have landed.
         function void settle(longint cycle);
-            end_of_cycle(cycle + 7);
+            end_of_cycle(cycle + 8);
             now = cycle;
             release_records(releasable_by(cycle), cycle);
             for (int port = 0; port < PORTS; port++)
