@@ -401,9 +401,10 @@ and the reset values as the interface states them, cycle by cycle, and the
 bound of ten held over 600 random schedules with one ``ALLOC`` a port (nine
 at most). It did not run Poppy, the full bench against its mutants, or a
 port whose ``ALLOC`` stalls behind a ``READ`` or ``RETIRE``, and did not time
-the take path. A1 is mended in the RTL. A2 and A3 are not: the interface
-states the bound's conditions and the cost of a hold, and the README lists
-them as open.
+the take path. A1 is mended in the RTL, and A2 and A3 are mended by the
+allocator change that followed (a wait kept to its marking tag, a hold at
+15 passes that keeps only the cycle before each holding ``ALLOC`` free). That
+change was not read afresh in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -431,26 +432,25 @@ them as open.
        ever (360 refusals in 4,000 cycles of the probe bench, with 798
        takes of the port).
      - serious
-     - Not mended. The interface states that the bound is on ports, and
-       that a cluster holds its other ``ALLOC``\ s back while one waits if
-       it needs the bound for that one.
-     - not covered; ``load`` counts passes per port
+     - The wait ends only on the take or ``CANCEL`` of its marking
+       ``ALLOC``, and the takes of the port's other tags count as passes.
+     - ``tag_lockout``
    * - A3
      - A hold idles the allocator until the holding port repeats, for up to
        64 cycles. With one port repeating 60 cycles after each answer and
        three ports with eight ``ALLOC``\ s outstanding, the allocator took
        0.35 ``ALLOC`` a cycle instead of 0.5 in the probe bench.
      - serious
-     - Not mended. The interface states the cost of a hold, and gives the
-       rate only for clusters that repeat within 8 cycles of an answer.
-     - ``load`` (prompt repeats only)
+     - The allocator sees the holding ``ALLOC`` one cycle ahead in its port's
+       head and keeps only that cycle free. There is no time-out, so a port
+       that repeats late keeps its hold.
+     - ``slow_port``, ``late_repeat``
    * - A4
      - The bound's condition, an ``ALLOC`` within every 64 cycles of a
        hold, is not visible to a cluster.
      - minor
-     - The interface gives a repeat no later than 56 cycles after its
-       ``RETRY``.
-     - ``fairness`` (b), the 64th silent cycle
+     - Gone with A3: the bound has no condition on when repeats come.
+     - ``late_repeat``
    * - A5
      - The bound counts takes. A taken ``ALLOC`` answered ``RETRY`` for
        space ends the wait, and a grant is bounded only through the

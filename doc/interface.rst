@@ -219,66 +219,79 @@ port 0 after reset and moves to the port after the one taken.
 
 An ``ALLOC`` that issues and is not taken is answered ``RETRY``, takes no
 reservation, and marks its port as waiting if it was not. The port keeps
-the tag of the ``ALLOC`` that marked it while it waits. A waiting port
-counts its passes: every take of another port's ``ALLOC`` in the cycle in
-which the port is marked or while it waits adds one, up to seven. From the
-cycle after its seventh pass, busy or not, the first waiting port with seven
-passes in round-robin order from the pointer holds the allocator. A port
-stops waiting, and its passes return to zero, at the end of the cycle:
+the tag of that ``ALLOC``, its marking ``ALLOC``, while it waits. A waiting
+port counts its passes: every take of another ``ALLOC`` in the cycle in
+which the port is marked or while it waits adds one, up to 15. Takes of the
+port's own ``ALLOC``\ s with other tags count too. A waiting port with 15
+passes holds. A port stops waiting, and its passes return to zero, at the
+end of the cycle:
 
-* in which one of its ``ALLOC``\ s is taken;
-* in which it issues a ``CANCEL`` with the tag of the ``ALLOC`` that marked
-  it;
-* which is the 64th cycle in a row in which it holds the allocator and
-  issues no ``ALLOC``.
+* in which its marking ``ALLOC`` is taken;
+* in which it issues a ``CANCEL`` with the tag of its marking ``ALLOC``.
 
-``CONTROL.CLEAR_RESERVATION`` ends the reservation and leaves every wait as
-it is.
+Nothing else ends a wait. A take of the port's other ``ALLOC``\ s, a
+``CANCEL`` of another tag, ``CONTROL.CLEAR_RESERVATION`` and any length of
+silence leave the wait and its passes as they are.
 
-In a cycle in which it is not busy, the allocator takes:
+A control request stands in its port's head one cycle before it issues, so
+the allocator knows one cycle ahead when a holding port's marking ``ALLOC``
+comes. In a cycle in which it is not busy, the allocator takes:
 
-#. if a port holds the allocator, only that port's ``ALLOC``. Every other
-   ``ALLOC`` is refused and marks its own port;
-#. otherwise, of the ``ALLOC``\ s that issue from waiting ports with four
-   passes or more, the first in round-robin order from the pointer;
+#. if the marking ``ALLOC`` of a holding port issues in this cycle or the
+   next, only the first such port in hold order, and only in the cycle in
+   which its ``ALLOC`` issues. In the cycle before, it takes nothing, so
+   that the holding ``ALLOC`` finds it free. The hold order is round robin
+   from a second pointer. It moves to the port after the one taken when a
+   holding port is taken while another holding port's marking ``ALLOC``
+   issues in the same cycle or the next, or issued in the cycle before;
+#. otherwise, of the marking ``ALLOC``\ s that issue from waiting ports with
+   four passes or more, the first in round-robin order from the pointer;
 #. otherwise, of all the ``ALLOC``\ s that issue, the first in round-robin
    order from the pointer.
 
-A port that keeps repeating a refused ``ALLOC`` is therefore taken after at
-most ten ``ALLOC``\ s of other ports: seven pass it before it can hold the
-allocator, and after that at most three other ports that hold it in turn are
-taken before it. A ``CANCEL`` of another tag leaves the wait and its passes
-as they are. The bound holds for a port that issues each repeat within 64
-cycles of its previous ``ALLOC``, which a cluster meets by sending each
-repeat no later than 56 cycles after its ``RETRY`` arrives, when nothing
-waits ahead of it in its port. The bound is on takes and on ports:
-
-* a taken ``ALLOC`` that is answered ``RETRY`` for space, record numbers or
-  ``ALLOC_ENABLE`` ends the wait as any take does, and its repeat starts a
-  new one;
-* a take of any of the port's ``ALLOC``\ s ends the wait, so the block
-  bounds how long a port waits, not the order among one port's own
-  ``ALLOC``\ s. A cluster that needs the bound for one ``ALLOC`` holds its
-  other ``ALLOC``\ s back while that one waits.
+An ``ALLOC`` that its cluster keeps repeating is therefore passed by at
+most 15 takes of other ``ALLOC``\ s before its port holds. After that it is
+taken at its first repeat, unless another holding port comes first in hold
+order within one cycle of it, and each other port can come first only once
+before it.
+So it is taken at the latest at its fourth repeat after its port began to
+hold, however late the repeats come and whatever its port's other
+``ALLOC``\ s do. A taken marking ``ALLOC`` that is answered ``RETRY`` for
+space, record numbers or ``ALLOC_ENABLE`` ends the wait, and its repeat
+starts a new one.
 
 An ``ALLOC`` that is not taken is answered ``RETRY`` whatever its size, and
 is answered ``ERROR`` once a repeat of it is taken.
 
-While no port holds the allocator, an ``ALLOC`` is taken in every cycle in
-which the allocator is not busy and an ``ALLOC`` issues. Where ``ALLOC``\ s
-don't collide, one is taken every two cycles. A hold idles the allocator
-until the holding port's repeat arrives, so the rate under load depends on
-how soon the clusters repeat. With every port keeping eight one-line
-``ALLOC``\ s outstanding and repeating 1 to 8 cycles after each answer, the
-testbench run ``load`` counts 995 grants in 2,000 cycles. A port that repeats only late in
-its 64 cycles leaves the allocator idle for most of each hold.
+A hold costs the other ports one cycle at most for each arrival of the
+holding ``ALLOC``. While that ``ALLOC`` is away the others are served as
+usual. Where ``ALLOC``\ s don't collide, one is taken every two cycles. Under
+load the testbench counts these grants in 2,000 cycles (one-line ``ALLOC``\ s,
+each granted record launched at once with no children):
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench run
+     - ports
+     - grants
+   * - ``load``
+     - four, eight ``ALLOC``\ s outstanding each, repeats 1 to 8 cycles after
+       each answer
+     - 970 and 976 (two seeds)
+   * - ``slow_port``
+     - ports 1 to 3 as in ``load``, port 0 with two outstanding and repeats
+       16 to 56 cycles after each answer
+     - 972 and 967 (two seeds)
 
 For example, port 1 issues an ``ALLOC`` in every even cycle, and port 0
 issues one in an odd cycle and repeats it in an odd cycle 3 or 4 cycles
 after each ``RETRY``. Port 0's first ``ALLOC`` finds the allocator busy and
-marks port 0. Port 1's next seven ``ALLOC``\ s are taken and pass port 0,
-which then holds the allocator. Port 1's ``ALLOC``\ s are refused until
-port 0's repeat is taken, and port 1 is served next.
+marks port 0. Port 1's next 15 ``ALLOC``\ s are taken and pass port 0,
+which then holds. In the cycle before port 0's next repeat issues, port 1's
+``ALLOC`` is refused, and the repeat is taken. The same happens if port 0
+repeats only 80 cycles after each ``RETRY``, or sends ``ALLOC``\ s of other
+tags in the even cycles meanwhile.
 
 An ``ALLOC`` that the allocator takes is answered as follows, in this order:
 
@@ -397,17 +410,18 @@ of one port meet in their issue order.
        after the descriptor. The bank applies the increment first, so the
        count becomes the old count plus the child count less one.
    * - two ``ALLOC``\ s in one cycle
-     - at most one is taken, picked as Allocation states: while a port holds
-       the allocator only that port's, otherwise a waiting port's with four
-       passes or more ahead of the others, and among equals the first in
-       round-robin order. The other is answered ``RETRY``, takes no
-       reservation, marks its port as waiting if it was not, and adds one
+     - at most one is taken, picked as Allocation states: a holding port's
+       marking ``ALLOC`` first, otherwise a marking ``ALLOC`` of a waiting
+       port with four passes or more ahead of the others, and among equals
+       the first in round-robin order. The other is answered ``RETRY``, takes
+       no reservation, marks its port as waiting if it was not, and adds one
        pass if the first was taken.
    * - ``ALLOC``\ s that issue in consecutive cycles
      - if the earlier one was taken, the later one finds the allocator
        busy. It is answered ``RETRY``, takes no reservation and marks its
-       port as waiting if it was not, and a busy cycle adds no pass. Otherwise the later
-       one is picked as Allocation states.
+       port as waiting if it was not, and a busy cycle adds no pass. Otherwise
+       the later one is picked as Allocation states. The earlier one is not
+       taken if the later one is a holding port's marking ``ALLOC``.
    * - ``CANCEL`` and ``ALLOC`` of the reservation's port and tag
      - ordered by their issue in that port. A ``CANCEL`` that issues first
        ends the reservation held before, and the ``ALLOC`` is then decided

@@ -259,7 +259,8 @@ module                   instances and job
 =======================  =====================================================
 
 Datapath and control meet at the following signals. Every signal crossing
-the boundary is driven from a register.
+the boundary is driven from a register, except ``ctl_next_alloc``, which
+decodes the opcode in the port's head register.
 
 ==================================  ========  ================================
 signal                              from      function
@@ -269,6 +270,9 @@ signal                              from      function
 ``ctl_req_operand``,                          port ``p`` issued in the
 ``ctl_req_tag``,                              previous cycle (cycle I+1 for
 ``ctl_req_grant[63:0]``                       issue in cycle I)
+``ctl_next_alloc[p]``,              datapath  an ``ALLOC`` in port ``p``'s head,
+``ctl_next_tag``                              which issues in the next cycle,
+                                              and its tag
 ``ctl_write_valid[p]``,             datapath  a ``WRITE`` that port ``p``
 ``ctl_write_bank[p]``                         issued in the previous cycle,
                                               and its bank
@@ -803,32 +807,39 @@ reservation.
 A busy cycle alone would let one port lock another out. If port 1's
 ``ALLOC``\ s issue in every even cycle and port 0's repeats always issue in
 an odd one, every take falls on port 1 and port 0 always finds the allocator
-busy. So every port whose ``ALLOC`` issues and is not taken gets a waiting
-bit and a 3-bit pass count, which counts the takes of other ports while it
-waits and stops at seven. A port with seven passes holds the next take, in
-the way that a reservation holds space: while one does, only the first such
-port in round-robin order from the pointer is eligible. Below that, a waiting
-port with four passes or more goes ahead of the others, which keeps most
-waits short of a hold. The port also keeps the 6-bit tag of the ``ALLOC``
-that marked it. A port's bit and count clear when one of its ``ALLOC``\ s is
-taken or it issues a ``CANCEL`` with that tag. A ``CANCEL`` of another tag
-leaves them, since a cluster that cancels other requests between its repeats
-still asks. The pointer moves only on a take, to the port after the one
-taken, so a holding port has at most three holding ports ahead of it, and a
-port that keeps asking is taken after at most ten takes of other ports. The
-bound is a port's, not an ``ALLOC``'s. The interface, section "Allocation",
-states its conditions.
+busy. So an ``ALLOC`` that issues and is not taken marks its port as
+waiting, and the port keeps the 6-bit tag of that marking ``ALLOC`` and a
+4-bit pass count. Every take of another ``ALLOC`` while the port waits adds
+a pass, the port's own other tags included, up to 15. A waiting port whose
+marking ``ALLOC`` issues with four passes or more goes ahead of the other
+ports, which ends most waits early. A port with 15 passes holds. The wait
+ends only when the marking ``ALLOC`` is taken or cancelled, because a wait
+that any take of the port ended let a port's other tags starve one of its
+``ALLOC``\ s for ever.
 
-A hold costs throughput, since the allocator idles until the holding port's
-repeat arrives, so it comes only after seven passes. Under load every port
-nearly always waits, and a hold on the first refusal would cost about a
-third of the takes. With the pass count the allocator takes an
-``ALLOC`` in every free cycle in which one issues and no port holds it. A
-6-bit silence count ends the wait of a holding port that issues no
-``ALLOC`` for 64 cycles in a row, so a cluster that stops repeating cannot
-stall the others for good. ``CLEAR_RESERVATION`` clears no wait, because a
-front end that writes it often would otherwise wipe a waiting port's passes
-between its repeats and bring the lock-out back.
+A hold must not idle the allocator while the holding ``ALLOC`` is away, or
+a cluster that repeats late costs every port its rate. The port fronts
+therefore show the allocator the ``ALLOC`` at their head, which issues in
+the next cycle (``ctl_next_alloc``, ``ctl_next_tag``). When a holding port's
+marking ``ALLOC`` comes next, the allocator takes nothing in this cycle, so
+that the next one is free, and then takes only that ``ALLOC``. When no
+holding ``ALLOC`` is here or coming, the other ports are served as usual. A
+hold thus costs one cycle at most per arrival, however late it comes, and
+there is no time-out. Holders that meet within one cycle are served in
+round-robin order from a second pointer, which moves only when a holder is
+taken at such a meeting (a one-bit flag carries a meeting over to the cycle
+of the take). A holder taken alone must not move it, or it could put the
+same other port first at every meeting, so each other port comes first once
+at most. An ``ALLOC`` that keeps being
+repeated is taken at the latest at its fourth repeat after its port began
+to hold. The interface, section "Allocation", states the bound.
+
+The threshold of 15 passes keeps holds rare under load. With seven, the
+testbench run ``load`` (eight ``ALLOC``\ s outstanding on every port)
+counted 939 and 935 grants in 2,000 cycles, because every hold cost a cycle;
+with 15 it counts 970 and 976. ``CLEAR_RESERVATION`` clears no wait,
+because a front end that writes it often would otherwise wipe a waiting
+port's passes between its repeats and bring the lock-out back.
 
 A ``CANCEL`` and ``CONTROL.CLEAR_RESERVATION`` are ordered around a take by
 the cycle in which they arrive. One that arrives in cycle c+1 keeps the take
@@ -849,8 +860,8 @@ reservation held, port, tag, size  1, 2, 6, 11  not held
 round-robin pointer                2            port 0
 waiting ports                      4            none
 waiting tags                       4 x 6        0
-pass counts                        4 x 3        0
-silence count                      6            0
+pass counts                        4 x 4        0
+hold pointer, meeting flag         2, 1         port 0, clear
 =================================  ===========  ==============================
 
 The record table's request register is shared by the allocator's write and
@@ -1137,7 +1148,7 @@ testbench runs that fail on ``724328c``:
 
 * ``load``: with eight ``ALLOC``\ s outstanding on every port, 750 grants
   came in 2,000 cycles, because every refused port held the allocator. A
-  port now holds it only after seven passes (see "Allocator").
+  port then held it only after seven passes (see "Allocator").
 * ``clear_lockout``: a front end that wrote ``CLEAR_RESERVATION`` in every
   third cycle ended port 0's wait between its repeats, and port 0 was never
   granted. ``CLEAR_RESERVATION`` now ends no wait.
@@ -1146,7 +1157,29 @@ testbench runs that fail on ``724328c``:
   Only a ``CANCEL`` of the tag that marked the port ends it now. This change
   came in a second commit, ``24e096d``, after ``4d5d94d``.
 
+The partition's RTL did not change. The RTL of both levels was frozen
+again at commit ``24e096d``, the commit of the second allocator change. The
+top of ``closure-5`` holds the allocator of ``4d5d94d``.
+
+The allocator was changed after that freeze, for faults shown by testbench
+runs that fail on ``24e096d``:
+
+* ``tag_lockout``: a port's ``ALLOC`` that always issued in a busy cycle was
+  refused for ever while the port's other tags were taken, because any take
+  of the port ended its wait. Only the take or ``CANCEL`` of the marking
+  ``ALLOC`` ends it now.
+* ``late_repeat``: a port that repeated 81 cycles after each ``RETRY`` lost
+  its hold to the 64-cycle silence count at every repeat and was never
+  taken. There is no silence count now.
+* ``slow_port``: a port that repeated 16 to 56 cycles after each answer cut
+  the others' grants to 693 and 566 in 2,000 cycles, because a hold idled
+  the allocator until the holder's repeat. A hold now keeps only the cycle
+  before the holding ``ALLOC`` free, which the allocator sees one cycle
+  ahead in the port's head.
+* ``hold_order``, written for the new hold, checks the order of holders
+  that meet.
+
 The partition's RTL did not change. The RTL of both levels is frozen at
-commit ``24e096d``, the commit of the second allocator change. An RTL
-change from here on again needs a reason from a report, a review finding or
-a failing test, written in its commit.
+commit ``e4bcf2f``, the commit of this change. An RTL change from here on
+again needs a reason from a report, a review finding or a failing test,
+written in its commit.
