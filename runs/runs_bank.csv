@@ -21,3 +21,4 @@ bank-route-10,bank,sign-off,15.9,0.0,8.3,,0,3302.1,,,"the floorplan of 9bb1b43 (
 bank-route-11,bank,sign-off,15.9,0.0,8.3,,0,3302.2,,,"the timing ECO's port buffers (128110c: scan_in[1] and scan_en); sign-off --only electrical,slack,ir,placement,routing passes; see top_route_25.rst"
 closure-4,bank,sign-off,15.9,0.0,8.3,,0,3302.2,,,"make signoff --record from a clean clone of 128110c (layout of bank-route-11): SIGNOFF PASS, 28 checks; drop 0.79% on VSS; see closure_4.rst"
 closure-5,bank,sign-off,15.9,0.0,8.3,,0,3302.2,,,"make signoff --record from a clean clone of 4482b22 (layout of bank-route-11, byte for byte closure-4's): SIGNOFF PASS, 28 checks; see closure_5.rst"
+closure-6,bank,sign-off,15.9,0.0,8.3,,0,3302.2,,,"make signoff --record from a clean clone of 5c4b683 (layout of bank-route-11, byte for byte closure-4's): SIGNOFF PASS, 28 checks; see closure_6.rst"

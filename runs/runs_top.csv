@@ -107,3 +107,4 @@ trm-route-29,trm,sign-off,12.7,0.0,6.4,,0,,,,"27 with hold delay cells judged on
 closure-4,trm,sign-off,10.6,0.0,6.2,,0,8401.2,,90,"make signoff --record from a clean clone of 128110c (top trm-route-30, built again on bank-route-11's views): SIGNOFF PASS, 29 checks; flat timing passes; clock arrival fails (+59.6 ps at bank 2 at SS); see closure_4.rst"
 trm-route-31,trm,sign-off,15.3,0.0,6.0,,0,,,,"closure-4's timing-ECO database with the last-violation stage of 6dcb274 (launched-setup room -10 ps), working tree at 4 threads (the same final DEF at 8 threads in closure-4's clone); sign-off --only slack,electrical,parasitics passes; flat func +26.0 ps at SS, hold +8.6 ps at FF; clock arrival -34.5 to +42.6 ps at SS (PASS); see closure_4.rst"
 closure-5,trm,sign-off,-54.5,-160.7,6.0,,0,8876.9,,90,"make signoff --record from a clean clone of 4482b22 (top trm-route-32, new RTL of 4d5d94d): SIGNOFF FAIL, 27 passed; slack (20 endpoints) and electrical (8 slew pins at SS, 2 ports without a buffer) fail; flat func -22.0 ps at SS, hold -3.6 ps at FF; clock arrival -67.0 ps at bank 3 at SS; see closure_5.rst"
+closure-6,trm,sign-off,13.5,0.0,8.8,,0,8549.7,,90,"make signoff --record from a clean clone of 5c4b683 (top trm-route-33, new RTL of e4bcf2f), top sign-off and checks again at d8c2de1 on the same build after two stale pending rows: SIGNOFF PASS, 29 checks; flat func +20.8 ps at SS, hold +10.2 ps at FF; clock arrival -21.7 to +38.9 ps at SS; see closure_6.rst"

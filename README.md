@@ -12,45 +12,37 @@ along a central spine.
 
 <img src="doc/images/top_routed.png" width="120" alt="Routed top, M6 and M7">
 
-M6 (blue) and M7 (pink) of the final top of run `closure-5` (drawn by the
+M6 (blue) and M7 (pink) of the final top of run `closure-6` (drawn by the
 top's picture script from its final DEF), 188.6 x 820.8 um, pair 1 at the
-bottom above the south end. That layout is not signed off.
+bottom above the south end.
 
-## State (run `closure-5` of `4482b22`; head's RTL `24e096d`)
+## State (run `closure-6`, commits `5c4b683` and `d8c2de1`)
 
-The last whole sign-off is `closure-5` (`runs/closure_5.rst`), one
-uninterrupted `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean
-clone of `4482b22` beside the locked limits, 2 h 48 min. It holds the
-allocator change of `4d5d94d`, and the top was synthesized and laid out
-again from it (`trm-route-32`).
+The last whole sign-off is `closure-6` (`runs/closure_6.rst`): `make
+signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean clone of `5c4b683`
+beside the locked limits, from an empty build, which built both levels and
+signed the partition off. It was stopped during the top's sign-off, whose
+slack and electrical checks failed only on two pending rows of `closure-5`
+under which nothing failed any more. With the rows removed (`d8c2de1`), a
+second invocation on the same build ran the top's sign-off, the project's
+checks and flat timing. The RTL is the freeze, `e4bcf2f`, and the top was
+synthesized and laid out again from it (`trm-route-33`).
 
 - The partition `trm_bank` is **signed off**: SIGNOFF PASS, 28 checks
-  passed (`runs/closure_5_bank.txt`), on the layout of `closure-4`, byte for
+  passed (`runs/closure_6_bank.txt`), on the layout of `closure-4`, byte for
   byte. Setup +15.9 ps at SS, hold +8.3 ps at FF, worst static drop 0.79%
   on VSS.
-- The top `rhodonite_trm` is **not signed off**: SIGNOFF FAIL, 27 checks
-  passed, slack and electrical failed (`runs/closure_5_trm.txt`). Setup
-  -54.5 ps at SS in func on 20 endpoints (hold +6.0 ps at FF, shift
-  +5.47 ns), 8 pins over the slew limit at SS, and two inputs
-  (`cluster0_req_opcode[0]` and `[2]`) that meet logic with no buffer.
+- The top `rhodonite_trm` is **signed off**: SIGNOFF PASS, 29 checks
+  passed, the levels check among them (`runs/closure_6_trm.txt`). Setup
+  +13.5 ps at SS and hold +8.8 ps at FF in func, shift +5.47 ns and
+  +8.8 ps, no pin over a limit, a buffer at every input, static drop 0.86%,
+  228.8 mW.
 - The project's checks pass: scan shift of both levels, four-state reset,
-  Vt share (SLVT 0.88% and 5.23%) and read latency of 8 cycles at every
-  pair on the final netlists. Flat timing fails in func (setup -22.0 ps at
-  SS, hold -3.6 ps at FF) and passes in shift, and the clock arrival check
-  fails on the early side (-67.0 ps at bank 3 at SS)
-  (`runs/closure_5_checks.txt`). The top's two failed checks, flat timing
-  and the clock arrival check stand in `signoff/pending`.
-
-The new top is a worse layout than `closure-4`'s, whose flow was the same
-up to the timing ECO. Its timing ECO ended at -26.4 ps, where `closure-4`'s
-reached +6.8 ps. The last-violation stage then found the south request
-station's registers early and delayed 84 of its 85 clock leaves, split 648
-slow nets in its first round, and ended at -71.8 ps. Why the two tops part
-at the timing ECO was not found.
-
-The head's RTL, `24e096d`, adds a second allocator change after
-`closure-5`: a waiting port keeps the tag of the `ALLOC` that marked it,
-and only a `CANCEL` of that tag ends its wait. It has no layout yet.
+  Vt share (SLVT 0.88% and 2.67%), read latency of 8 cycles at every pair
+  on the final netlists, flat timing across both levels (func setup
+  +20.8 ps at SS, hold +10.2 ps at FF; shift passes) and the clock arrival
+  check (-21.7 to +38.9 ps at SS, against 50 ps)
+  (`runs/closure_6_checks.txt`). `signoff/pending` is empty.
 
 Since release 1.1 (`release-1.1b`, below) the design changed in these ways:
 
@@ -61,15 +53,23 @@ Since release 1.1 (`release-1.1b`, below) the design changed in these ways:
   run that fails on `486039f`: an allocator lock-out (`fairness`), register
   replies holding launch descriptors back (`turns`), and ports open in the
   first cycle of reset (`reset_edge`).
-- The allocator (`4d5d94d`, `24e096d`, the freeze) mends three more, each
-  shown by a run that fails on the RTL before it. A refused port now
-  counts the takes of other ports that pass it; at four it goes ahead of
-  the others and at seven it holds the allocator, which keeps the rate
-  under load at 995 grants in 2,000 cycles (`load`; 750 on `724328c`).
-  `CLEAR_RESERVATION` ends no wait (`clear_lockout`), and only a `CANCEL`
-  of the marking tag does (`cancel_lockout`). A port that keeps asking is
-  taken after at most ten `ALLOC`s of other ports. The interface and the
-  specification state the arbitration, its bound and its conditions.
+- The allocator (`4d5d94d`, `24e096d`) mends three more, each shown by a
+  run that fails on the RTL before it: the rate under load (`load`),
+  `CLEAR_RESERVATION` ending waits (`clear_lockout`) and `CANCEL`s of other
+  tags ending them (`cancel_lockout`).
+- The allocator of `e4bcf2f`, the freeze, mends three more, each shown by a
+  run that fails on `24e096d`. A wait ends only when its marking `ALLOC` is
+  taken or cancelled, so a port's other tags no longer starve one of its
+  `ALLOC`s (`tag_lockout`). A hold keeps only the cycle before the holding
+  `ALLOC` free, which the allocator sees a cycle ahead in the port's head,
+  so a port that repeats late is still taken (`late_repeat`) and a slow
+  cluster no longer costs the others their rate (`slow_port`: 972 and 967
+  grants in 2,000 cycles, 693 and 566 on `24e096d`). A port holds at 15
+  passes, and holders that meet are served in a round-robin order of their
+  own (`hold_order`). An `ALLOC` that keeps being repeated is taken at the
+  latest at the fourth repeat after its port began to hold, however late
+  the repeats come. The interface and the specification state the
+  arbitration, its bound and its rates.
 - The partition's top row is kept free between its taps (`9bb1b43`), which
   mends closure-3's static drop on the edge rail, and its timing ECO puts a
   buffer at every port that still meets or is driven by a cell other than a
@@ -85,12 +85,9 @@ Since release 1.1 (`release-1.1b`, below) the design changed in these ways:
   budgets is estimated across both levels for the input steps and the hold
   repair (`doc/top_floorplan.rst`, "Clock tree").
 
-The last signed-off top is `closure-4`'s (`128110c`, `runs/closure_4.rst`,
-SIGNOFF PASS at both levels, the clock arrival check failed at +59.6 ps),
-and the last layout that passed every check is `trm-route-31`
-(`closure-4`'s timing-ECO database with the stage of `6dcb274`, signed off
-with `make top-signoff` alone; no `make signoff` of it). Neither holds the
-allocator changes.
+- The top's flow gives a buffer to any input that meets logic in the
+  last-violation stage, and its timing ECO frees the held spine nets on
+  failing paths as well as the slow ones (`a781270`).
 
 No ECO or metal-change script of an earlier layout is left outside the
 flow: the timing ECO and the last-violation stage are stages of
@@ -111,40 +108,42 @@ Release 1.0 (`1b3489c`, `runs/release_1_0.rst`) and its rebuild
 ## Targets and results
 
 The RTL was frozen at `778e15b` for release 1.0, at `486039f` for release
-1.1, at `724328c` for `closure-3` and `closure-4`, and at `24e096d` now
+1.1, at `724328c` for `closure-3` and `closure-4`, at `24e096d` after
+`closure-5`, and at `e4bcf2f` now
 (specification, section "RTL freeze"). Every figure below comes from
-`closure-5` (commit `4482b22`, a clean `make signoff`, RTL of `4d5d94d`)
-unless the row names another run. Figures of `closure-4` (`128110c`, the
-last top signed off) follow in brackets where they differ. The bench rows
-on the allocator come from the bench in both simulators at the head
-(`24e096d`'s RTL with the bench of `17c0425`), which gives the same figures
-as `closure-5`'s sign-off bench where both have the run. The SRAM views are
-typical-only, so figures of paths through the SRAMs are estimates.
+`closure-6` (`make signoff` of `5c4b683`, the top's sign-off and the checks
+in its second invocation at `d8c2de1`, RTL of `e4bcf2f`) unless the row
+names another run. Figures of `closure-4` (`128110c`, the last top signed
+off before it) follow in brackets where they differ. The bench rows come
+from `closure-6`'s sign-off bench, and both simulators give them at
+`e4bcf2f`. The SRAM views are typical-only, so figures of paths through the
+SRAMs are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | uncontended read latency, pair 1 and pair 4 | 8 cycles, equal | 8 and 8 (pairs 2 and 3 also 8), on the RTL and on the final netlists of both levels | bench `latency` in both sign-offs; `check-latency-top` |
 | sustained read rate, interleaved | 3,200 lines per 1,000 cycles | 3,970 | bench `workload` |
 | allocation rate, one-line records | one grant every two cycles | 500 grants per 1,000 cycles | bench `r1` |
-| allocation under a lock-out pattern | every port that keeps asking is served | port 0 granted at its third attempt, 20 cycles after its first, after exactly 7 grants of port 1; the same with `CLEAR_RESERVATION` written every third cycle, and with a `CANCEL` of another tag before each repeat; at most 7 grants pass a waiting port under load, against a stated bound of 10 (`724328c`'s RTL with the frequent clear: never granted; `4d5d94d`'s with the `CANCEL`s: never granted) | bench `fairness`, `clear_lockout`, `cancel_lockout`, `load` |
-| allocation under load, 8 one-line `ALLOC`s outstanding a port | about one grant every two cycles, at least 950 in 2,000 | 995 and 992 (two seeds); 859 and 879 with 4 outstanding (`724328c`'s RTL: 750 and 741) | bench `load` |
+| allocation under a lock-out pattern | every `ALLOC` that its cluster keeps repeating is served | port 0 granted at its fifth attempt, 40 cycles after its first, after 15 passes; the same with `CLEAR_RESERVATION` written every third cycle, with a `CANCEL` of another tag before each repeat, and with port 0's other tags taken meanwhile; at its second attempt when it repeats 81 or 82 cycles after each `RETRY`; at most one refusal of a holding `ALLOC` under load and when holders meet, against a stated bound of three (`24e096d`'s RTL: tag 40 among other tags and the late repeats never granted) | bench `fairness`, `clear_lockout`, `cancel_lockout`, `tag_lockout`, `late_repeat`, `load`, `hold_order` |
+| allocation under load, 8 one-line `ALLOC`s outstanding a port | about one grant every two cycles, at least 950 in 2,000 | 970 and 976 (two seeds); 864 and 868 with 4 outstanding (`724328c`'s RTL: 750 and 741) | bench `load` |
+| allocation with one slow cluster (2 outstanding, repeats 16 to 56 cycles after an answer) | at least 900 in 2,000 | 972 and 967 (two seeds; `24e096d`'s RTL: 693 and 566) | bench `slow_port` |
 | descriptors while the front end reads every cycle | a descriptor leaves in bounded time | 15 cycles from `LAUNCH`, as alone (`release-1.1b`'s RTL: held for 2,000 cycles) | bench `turns` |
 | ready after `rst_n` falls | no transfer taken while the logic is in reset | low from the second edge in all 20 trials; ready again at edge 12 | bench `reset_edge` |
 | `RECORDS_PER_BANK` | 48 to 80, nearest 19,000 cells a partition | 80 (14,175 cells synthesized) | partition sign-off, size |
 | partition setup at SS, hold at SS and FF | 1.0 GHz, 30 ps and 8 ps uncertainty, 5% OCV, SRAM checks derated 10% | setup +15.9 ps, hold +8.3 ps at FF | partition sign-off |
 | partition static IR drop | 1.0% share of 3% | 0.79% on VSS, 0.34% on VDD | partition sign-off |
 | partition ports | a buffer at every port that switches | met | partition sign-off, electrical |
-| top setup and hold, routed | met at SS and FF, both modes | **setup -54.5 ps at SS on 20 endpoints, failed**; hold +6.0 ps at FF (func); shift +5.47 ns and +6.0 ps ([+10.6 ps, +6.2 ps]) | top sign-off |
-| top static IR drop | 1.9% share of 3% | 0.88%, with each partition at 24.28 mW (230.0 mW in all) ([0.85%, 229.2 mW]) | top sign-off |
-| top slew limits and port buffers | Liberty's; a buffer at every input | **8 pins over the slew limit at SS (worst 0.360 ns against 0.32 ns), and `cluster0_req_opcode[0]` and `[2]` without a buffer, failed** ([met]) | top sign-off, electrical |
-| top clock-pin slew at TT | 60 ps | 31.7 ps ([32.1 ps]) | top sign-off, clocks |
-| port register skew | 50 ps | 33.9 ps at SS ([21.8 ps]) | top sign-off, clocks |
+| top setup and hold, routed | met at SS and FF, both modes | setup +13.5 ps at SS, hold +8.8 ps at FF (func); shift +5.47 ns and +8.8 ps ([+10.6 ps, +6.2 ps]) | top sign-off |
+| top static IR drop | 1.9% share of 3% | 0.86%, with each partition at 24.28 mW (228.8 mW in all) ([0.85%, 229.2 mW]) | top sign-off |
+| top slew limits and port buffers | Liberty's; a buffer at every input | met | top sign-off, electrical |
+| top clock-pin slew at TT | 60 ps | 28.5 ps ([32.1 ps]) | top sign-off, clocks |
+| port register skew | 50 ps | 29.5 ps at SS ([21.8 ps]) | top sign-off, clocks |
 | DRC, both levels | no class beyond a stock block's | no judged marker (top: 316 of 1,577 windows drawn) | both sign-offs |
-| flat timing across both levels | met | **func setup -22.0 ps at SS and hold -3.6 ps at FF, failed**; shift +6.22 ns and +12.4 ps ([met: +23.6 ps, +8.7 ps]) | `make flat-timing` |
-| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | **-67.0 ps at bank 3 at SS, failed**; -67.0 to +49.0 ps at SS, -58.2 to +15.8 ps at FF ([+59.6 ps at bank 2, failed]); `trm-route-31`: -34.5 to +42.6 ps at SS | `make clock-check` |
-| scan shift | every chain | 20 chains, 50,324 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
+| flat timing across both levels | met | func setup +20.8 ps at SS and hold +10.2 ps at FF; shift +6.48 ns and +13.1 ps ([+23.6 ps, +8.7 ps]) | `make flat-timing` |
+| clock arrival of top registers at partition pins | within 50 ps of the partition's mean | -21.7 to +38.9 ps at SS, -24.5 to +13.0 ps at FF ([+59.6 ps at bank 2, failed]) | `make clock-check` |
+| scan shift | every chain | 20 chains, 50,349 flops, 0 mismatches (partition 2 chains, 5,033 flops) | `check-scan-top`, `check-scan-bank` |
 | four-state reset | no control output unknown after reset | every ready output known and high at edge 12 | `check-xprop` |
-| SLVT share | at most 35% of cells | partition 0.88%, top 5.23% ([4.20%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
+| SLVT share | at most 35% of cells | partition 0.88%, top 2.67% ([4.20%]) | `check-vt-bank`, `check-vt-top` on the final DEFs |
 | channels and spine | at most 10 um | spine 9.99 um, channels 8.616 um | floorplan check in CI |
 | mutants | 85% of 30, 70% of 20 | top 29 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | both sign-offs |
 | coverage | 90% of lines and branches | top 99.78% and 99.31%, partition 100% | both sign-offs |
@@ -154,29 +153,35 @@ typical-only, so figures of paths through the SRAMs are estimates.
 Closed:
 
 - The allocator's rate under load and its lock-outs. Under load (eight
-  one-line `ALLOC`s outstanding a port) the allocator grants 995 and 992
-  records in 2,000 cycles (`load`; 750 and 741 on `724328c`). A port is no
-  longer locked out by frequent `CLEAR_RESERVATION` writes
-  (`clear_lockout`) or by its own `CANCEL`s of other tags
-  (`cancel_lockout`). Each run fails on the RTL before its mend and passes
-  at the head in both simulators; the sign-off's bench, coverage (99.78%
-  and 99.31%) and mutants (29 of 30, 20 of 20) pass on the head's RTL in
-  CI. The interface's Allocation section, its rows under "Requests that
-  meet" and the specification's Allocator section state the arbitration,
-  its bound of ten `ALLOC`s of other ports and the bound's conditions.
+  one-line `ALLOC`s outstanding a port) the allocator grants 970 and 976
+  records in 2,000 cycles (`load`), and 972 and 967 with one slow cluster
+  (`slow_port`; 693 and 566 on `24e096d`). A port is not locked out by
+  frequent `CLEAR_RESERVATION` writes (`clear_lockout`), by its own
+  `CANCEL`s of other tags (`cancel_lockout`), by its own other tags
+  (`tag_lockout`) or by repeating late (`late_repeat`), and holders that
+  meet are served in turn (`hold_order`). Each run fails on the RTL before
+  its mend and passes at `e4bcf2f` in both simulators. The interface's
+  Allocation section, its rows under "Requests that meet" and the
+  specification's Allocator section state the arbitration, its bound and
+  its rates.
 - The three faults of `486039f` (allocator lock-out, descriptors held back
   by register replies, ports open in the first cycle of reset), mended at
   `724328c` (`fairness`, `turns`, `reset_edge`).
 - The typical-only SRAMs' setup and hold checks carry the 10% derate at
   both levels, and flat timing gives the partition's SRAMs the partition
   constraints' derate.
-- The partition is signed off in `closure-5` (`4482b22`), with the layout
-  of `closure-4`: SIGNOFF PASS, 28 checks, drop 0.79% with the top row kept
-  free, a buffer at every port.
+- Both levels are signed off on the RTL of `e4bcf2f` in `closure-6`:
+  SIGNOFF PASS at the partition (28 checks, the layout of `closure-4`, drop
+  0.79%) and at the top (29 checks, setup +13.5 ps, hold +8.8 ps, no pin
+  over a limit, a buffer at every input).
+  Flat timing and the clock arrival check pass on that layout.
 - `make signoff` of one commit ran uninterrupted from an empty build in a
   clean clone (`closure-5`, 2 h 48 min). It builds both levels, runs every
   part even when a level's sign-off fails, and fails at its end if any part
-  failed or a level is not SIGNOFF PASS.
+  failed or a level is not SIGNOFF PASS. `closure-6`'s first invocation
+  built both levels in the same way and was stopped during the top's
+  sign-off for two stale pending rows; its top's sign-off and the checks
+  ran in a second invocation on the same build.
 - From earlier runs, and not changed since: the top rebuilds byte for byte
   on another machine (`closure-2`), the routing stages of both levels stop
   on router markers, and `make views` builds the hand-off views
@@ -188,52 +193,39 @@ Closed:
 
 Open:
 
-- The top is not signed off at the head. `closure-5`'s top, the first on
-  the new allocator, fails sign-off's slack (-54.5 ps at SS) and electrical
-  (8 slew pins, two inputs with no buffer) checks, flat timing (-22.0 ps,
-  hold -3.6 ps) and the clock arrival check (-67.0 ps), all in
-  `signoff/pending` (`runs/closure_5.rst`). The head's RTL (`24e096d`)
-  has no layout at all. The last top signed off, `closure-4`'s, and the
-  last that passed every check, `trm-route-31`, hold the allocator of
-  `724328c`.
-- `closure-5`'s timing ECO ended at -26.4 ps where `closure-4`'s reached
-  +6.8 ps from a similar start: the router could not fit its first rounds'
-  repairs into the spine, and the later rounds were undone for too small a
-  gain. Its worst paths were the south station's reset register into the
-  mid station's clock-gate enables and the mid return station into the
-  fence. The last-violation stage then delayed 84 of the south request
-  station's 85 clock leaves and split 648 slow nets, and ended 45 ps worse.
-  With every gaining round kept (`0e8034b`), the same ECO stage on a copy
-  of `closure-5`'s routed database ended at -5.0 ps; no whole flow has run
-  with it (`runs/closure_5.rst`).
-- The top's flow buffers its inputs after placement, and nothing checks
-  afterwards that each input keeps its buffer; in `closure-5` two did not.
-- The tree builder leaves the station registers at the partition pins
-  apart from the partitions' mean: it balances each partition clock pin
-  against the longest clock path of the timing view (328.5 ps at SS), while
-  the partition's registers see the edge on average 289 ps after the pin,
-  and the station registers sit behind clock gates. The last-violation
-  stage corrects it afterwards, partition by partition and leaf by leaf,
-  and its room is bounded by the setup of the paths that it delays. In
-  `closure-5` port 0's south request registers stayed up to 67 ps early.
-- The clock tree's depth moves with small netlist changes: the top's
+- The clock tree's depth still moves with small netlist changes: the top's
   registers saw the edge at 886 ps on average at SS in `trm-route-22`,
   738 ps in `release-1.1b`, 765 ps in `trm-route-25`, 881 ps in
-  `closure-4` and 823 ps in `closure-5`, and the clock arrival check passes
-  or fails with it. Why the tree builder gives such different trees was not
-  looked into.
-- The allocator's bound is a port's, not an `ALLOC`'s: a take of any of a
-  port's `ALLOC`s ends its wait, so one `ALLOC` of a port whose other tags
-  keep landing in free cycles can be refused for ever (design review A2).
-  A hold idles the allocator until the holding port repeats, up to 64
-  cycles, so the rate under load holds only for clusters that repeat
-  promptly (A3). The interface states both. No run covers either.
-- The allocator's new arbitration was read once afresh (design review A1 to
-  A6) before the `CANCEL` tag change; that change was not read again, and
-  sign-off's mutant draw put no mutant on the tag logic. The protocol
-  models abstract arbitration as a loss at any time and were not changed or
-  run again. The take path is longer (the hold and the ahead rule in front
-  of the round-robin pick) and was timed only inside the layouts.
+  `closure-4`, 823 ps in `closure-5` and 816.5 ps in `closure-6`. In
+  `closure-5` the routed branch to the channel stations and the partitions
+  came out about 115 ps behind the south registers, where the tree stage
+  had them within 15 ps, and the last-violation stage could not mend it.
+  `closure-6`'s tree came out balanced enough (boundary registers from
+  -16 to +53 ps of their partitions' mean before that stage), so whether the
+  next netlist passes the clock arrival check rests on the tree builder
+  again. A balance of the tree on its global routes, tried on the tree
+  stage of a `24e096d` top, made global-route setup worse (-50.4 ps
+  against +13.3 ps) and was not kept.
+- The tree builder balances each partition clock pin against the longest
+  clock path of the timing view (328.5 ps at SS), while the partition's
+  registers see the edge on average 289 ps after the pin, and the station
+  registers sit behind clock gates. The last-violation stage corrects it
+  afterwards, partition by partition and leaf by leaf, and its room is
+  bounded by the setup of the paths that it delays.
+- The allocator of `e4bcf2f` was not read afresh, as `4d5d94d`'s was
+  (design review, "Allocator arbitration"), and sign-off's mutant draw may
+  put no mutant on its hold logic. The testbench's arbitration check reads
+  takes from the answers, so it serves only runs in which every take is
+  answered `OK` or `ERROR`, and it checks the hold order exactly only in
+  `handover` and `hold_order`. The model and the bench judge
+  `ctl_next_alloc` only through the answers. The protocol models abstract
+  arbitration as a loss at any time and were not changed or run again. The
+  take path now reads the port heads' opcode and tag, and was timed only
+  inside the layouts. With a threshold of 15 passes, a port whose `ALLOC`
+  always arrives in a busy cycle gets about one grant for every 15 takes of
+  the others. A holding port that cancels its marking `ALLOC` while an
+  `ALLOC` of the same tag stands in its head leaves the allocator idle for
+  a cycle; no run drives that case.
 - The partition's setup margin at SS is +15.9 ps, under the derated SRAM
   checks.
 - The last-violation stage's estimates differ from flat timing: the
@@ -243,8 +235,13 @@ Open:
   where the delay cell takes 31.9 ps at SS, which left flat timing +1.1 ps
   on one input path in `trm-route-27`.
 - The integration notes' timing-model figures, clock entry and drop shares
-  are still release 1.1's; `make views` was not run on `closure-3`,
-  `closure-4`, `closure-5` or the head.
+  are still release 1.1's; `make views` was not run on `closure-3` to
+  `closure-6`.
+- No single uninterrupted `make signoff` holds both levels of `e4bcf2f`:
+  `closure-6`'s first invocation built both levels and signed the
+  partition off, and was stopped during the top's sign-off for two pending
+  rows under which nothing failed; the top's sign-off and the checks ran in
+  a second invocation on the same build.
 - The bench in Verilator opens the ports at the tenth edge after `rst_n`
   rises, where Poppy and sign-off see the twelfth, because of the kit's
   flop model in the reset synchronizer; `reset_edge` therefore checks no
@@ -322,6 +319,10 @@ Runs of the top, in order (the run table is `runs/runs_top.csv`):
   allocator of `4d5d94d`; the partition SIGNOFF PASS, the top
   (`trm-route-32`) SIGNOFF FAIL on slack and electrical, flat timing and
   the clock arrival check failed (`runs/closure_5.rst`).
+- `closure-6`: `make signoff` from a clean clone of `5c4b683`, the
+  allocator of `e4bcf2f`, then the top's sign-off and the checks again at
+  `d8c2de1` on the same build; both levels SIGNOFF PASS, the top
+  (`trm-route-33`) built again (`runs/closure_6.rst`).
 
 ## Layout of the repository
 
